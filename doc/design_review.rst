@@ -1,0 +1,147 @@
+Lichen design review
+====================
+
+Before any design work, the plan was reviewed against the requirements by
+reviewers who had no part in it. Each finding below came with a failing case
+worked through the plan, and the plan was changed as stated. A serious finding
+names at least one check that covers it. ``test=NAME`` is a run of the
+top-level testbench, described in *Lichen plan*, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - A readout frees segment 11 from the middle of class 0's age list, but
+       segment 10's link word still names it. Once 11 is reused by class 2,
+       a class-1 record evicts class-2 data.
+     - serious
+     - Link words are rewritten. A take unlinks its segment by
+       read-modify-write of both age-list neighbours, below ingest priority,
+       and every write also updates any cached copy.
+     - Allocator Murphi model (age-list integrity). ``test=readout_evict``
+       with several sources in one class.
+   * - R2
+     - The readout reads slot 0 of source A's head, an eviction takes the
+       segment and writes slot 1, and the readout sends the new record as
+       A's. The two halves are torn.
+     - serious
+     - The readout takes the head before it reads. The allocator detaches it
+       in its one-cycle update, and the segment belongs to the readout until
+       it is released.
+     - Allocator Murphi model (ownership). ``test=readout_evict`` with
+       ``readout_ready`` held low.
+   * - R3
+     - An open tail is released after a second record filled it, because it
+       is no longer the open tail, so that record is freed unread.
+     - serious
+     - A take hands over the fill in the same update, and a taken segment
+       never receives a record.
+     - Allocator Murphi model (ownership). ``test=readout_evict``, a source
+       read while its records stream.
+   * - R4
+     - The walk's last segment is evicted before the walk reaches it, so the
+       walk never ends and ``command_ready`` stays low.
+     - serious
+     - The segment count is taken at the request and counted down at each
+       take and each eviction of the source's head. The walk ends at zero or
+       at an empty chain.
+     - Allocator Murphi model (no deadlock). ``test=readout_evict``, a
+       source that sends faster than the host drains.
+   * - R5
+     - A drop loses the newest record, but the gap was shown at the head or
+       not at all. Class-mismatch drops were not marked, and the lost count
+       was never cleared.
+     - serious
+     - A drop closes the open tail and the next segment carries a drop-before
+       mark, where the readout sends a drop gap. A take reads and clears the
+       eviction count, and the end record gives the dropped total.
+     - ``test=rules``, readout compared with the reference model.
+   * - R6
+     - A core reset after a command header makes its argument decode as a
+       header. A reset between the beats of a record shifts every later
+       record. ``command_ready`` is 1 at the first edge in reset.
+     - serious
+     - Bit 31 marks a header, so the decoder finds the next packet.
+       ``readout_last`` marks each record's second beat. Ready and valid
+       outputs are forced low by the asynchronously asserted reset.
+     - ``test=reset_core`` in mid-packet and mid-record, with an access in
+       the first cycle after. Four-state reset check.
+   * - R7
+     - ``rx1_clk`` stops with the write pointer at 40, and ``rx1_rst_n``
+       pulses while it is stopped. The core reads the stale 40, and the
+       pointer jumps to 0 when the clock returns.
+     - serious
+     - The Gray pointers and their synchronizer pairs are reset
+       asynchronously on both sides, as non-scan flops.
+     - ``test=retrain`` with the reset released before the clock returns.
+       ``test=reset_core`` with a lane clock stopped. Lane and deskew Murphi
+       model (lane reset).
+   * - R8
+     - Publishing a frame moves the write pointer 17 entries at once, three
+       Gray bits. A synchronizer can capture a value that decodes to 31
+       entries. Discards move the read pointer the same way.
+     - serious
+     - The write pointer steps one entry per lane cycle, and discards step
+       the read pointer one entry per core cycle.
+     - Assertion in ``elastic_buffer`` that each Gray register changes at
+       most one bit a cycle, active in every bench run.
+   * - R9
+     - With the banks flush with the north edge, 47 um of core remain below
+       them. The 42 um link and time memories leave a 5 um slit, and the
+       deskew and allocator do not fit the band that is left.
+     - serious
+     - The banks form two pairs, west and east, each facing its own channel,
+       and a center column from south to north holds the link and time
+       memories, the deskew, the allocator and the readout.
+     - Floorplan check in CI. Placement density and congestion map at the
+       first placement.
+   * - R10
+     - One ICG for each enable gives several hundred gated branches, and a
+       hand-built trunk with 72 gates already gave 84 ps of skew. Each ICG
+       stage adds 50 to 90 ps of insertion. The trunk ended on the banks.
+     - serious
+     - Only groups of 16 or more registers get an ICG, placed at trunk taps,
+       and smaller groups use a D-input enable. The trunk runs down the
+       center column.
+     - Skew and insertion script on the first tree build.
+   * - R11
+     - Lane inputs at 100 ps minimum input delay against a 150 ps lane tree
+       give about -40 ps of hold at SS.
+     - minor
+     - Lane trees stay at 100 ps or less at SS, and hold is repaired at both
+       corners.
+     - Sign-off hold at SS and FF. Skew and insertion script.
+   * - R12
+     - A take costs up to six link accesses, and the plan gave the readout no
+       share of the link port beside ingest.
+     - minor
+     - The readout gets at least half of the ingest record rate at full link.
+     - ``test=workload`` reports the readout rate.
+   * - R13
+     - From the 45-entry operating point the healthy buffers overflow in about
+       52 core cycles, long before a 512-cycle timeout drops alignment.
+     - minor
+     - Alignment drops when a lane is down, or when a buffer fills while
+       another holds no whole frame.
+     - ``test=retrain`` shows no overflow on the healthy lanes.
+   * - R14
+     - A throughput run in which every record evicts is impossible, because
+       each eviction raises a segment's class, so at most 768 evictions
+       happen before records drop.
+     - minor
+     - The run prefills the store with class 0 and raises the classes, so
+       every allocation in a window of at least 1,000 records evicts and none
+       drops.
+     - ``test=throughput``
+   * - R15
+     - A lane that loses lock publishes no header, so its status still reads
+       locked with an old CRC count.
+     - minor
+     - Lane lock crosses to the core as a synchronized level.
+     - ``test=crc_lock`` reads ``LANE_STATUS`` during the loss.

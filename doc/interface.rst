@@ -1,0 +1,562 @@
+Lichen interface
+================
+
+Lichen is seen from outside through four lane inputs, a command stream, a
+readout stream and the mesh feedthrough. This page gives every port, the lane
+frame, the record formats, the command set and the order of events where two
+requests meet on one resource. Bit ranges are written high to low.
+
+Ports
+-----
+
+Every input is registered at the boundary and every output comes from a
+register, except the clocks and resets. A ready or valid output is also forced
+low by the asynchronously asserted reset of its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``rx0_clk`` to ``rx3_clk``
+     - in
+     - 1
+     -
+     - recovered lane clock, 781.25 MHz, may stop while the lane retrains
+   * - ``rx0_rst_n`` to ``rx3_rst_n``
+     - in
+     - 1
+     - async
+     - lane reset, active low
+   * - ``rxN_valid``
+     - in
+     - 1
+     - ``rxN_clk``
+     - ``rxN_data`` holds a lane word
+   * - ``rxN_data``
+     - in
+     - 32
+     - ``rxN_clk``
+     - lane word
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, main reset of the block
+   * - ``command_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - command word offered
+   * - ``command_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - command word accepted when ``command_valid`` is also 1
+   * - ``command_data``
+     - in
+     - 32
+     - ``core_clk``
+     - command word
+   * - ``readout_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - readout beat offered
+   * - ``readout_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - readout beat taken when ``readout_valid`` is also 1
+   * - ``readout_data``
+     - out
+     - 128
+     - ``core_clk``
+     - readout beat, half a record
+   * - ``readout_last``
+     - out
+     - 1
+     - ``core_clk``
+     - 1 on the second beat of every record
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - mesh clock, 1.25 GHz
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - mesh stage reset, active low
+   * - ``mesh_in``
+     - in
+     - 576
+     - ``fabric_clk``
+     - mesh bus from the west neighbor
+   * - ``mesh_out``
+     - out
+     - 576
+     - ``fabric_clk``
+     - ``mesh_in`` delayed by one ``fabric_clk`` cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - chain clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain clock
+     - scan chain outputs, 0 until the chains are stitched
+
+Both streams use the usual valid and ready rules. A beat moves on a rising
+``core_clk`` edge where valid and ready are both 1. Once valid is 1 the sender
+holds the beat until it moves. Ready may change at any time and may wait for
+valid.
+
+Lanes
+-----
+
+A lane word is taken on each rising ``rxN_clk`` edge where ``rxN_valid`` is 1.
+Words with ``rxN_valid`` at 0 are ignored, so a lane may leave gaps between
+words, inside frames too. A lane has no back-pressure.
+
+Lane frame
+~~~~~~~~~~
+
+A frame is 34 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0
+     - marker: bits 31:16 are ``16'hA5C3``, bits 15:0 the frame sequence number
+   * - 1 to 32
+     - payload
+   * - 33
+     - CRC-32 of words 0 to 32
+
+The CRC is the CRC-32 of IEEE 802.3 (polynomial ``0x04C11DB7``, reflected,
+initial value and final XOR ``0xFFFFFFFF``), computed over the 132 bytes of
+words 0 to 32 with each word in little-endian byte order (bits 7:0 first). It
+equals ``zlib.crc32`` of those bytes.
+
+Frame sequence numbers count up by one per frame, modulo 65536. A frame with
+sequence number ``q`` carries, on lane ``N``, bits ``64N+63`` to ``64N`` of
+records ``16q`` to ``16q+15`` of the trace. Payload words ``2k+1`` and ``2k+2``
+of the frame (``k`` from 0 to 15) form record ``16q+k``'s quarter, with word
+``2k+1`` in the low 32 bits.
+
+Lock
+~~~~
+
+After reset a lane hunts. Any valid word whose bits 31:16 equal the marker code
+starts a candidate frame. A candidate frame whose CRC is good is published and
+the lane becomes locked. A candidate frame with a bad CRC is discarded, and the
+lane hunts again from the word after its CRC word.
+
+A locked lane expects a marker at the first word of every frame. A frame with a
+good CRC is published. A frame with a bad CRC is discarded and counted as a CRC
+error, and the lane stays locked. A first word without the marker code loses
+lock: the loss is counted, the lane hunts, and that word is also examined as a
+possible marker.
+
+A frame is published only whole and only with a good CRC, so the core never
+sees a word of a bad frame.
+
+Buffer overflow
+~~~~~~~~~~~~~~~
+
+Each lane has an elastic buffer of 64 entries. A frame needs 17 entries (one
+header and 16 payload entries). If fewer than 17 entries are free when its
+marker arrives, the frame is not stored, the lane counts an overflow and stays
+locked, and the frame's words are skipped.
+
+Lane counters
+~~~~~~~~~~~~~
+
+Each lane counts CRC errors, overflows and lock losses in 16-bit counters that
+saturate at ``16'hFFFF``. They are cleared only by a reset of the lane or of the
+core. They reach the core in each frame's header entry, so ``LANE_STATUS``
+shows the values carried by the last header that the core read.
+
+Deskew
+------
+
+The core aligns the four lanes by frame sequence. Once the header entry of the
+next frame is published in every buffer, the sequence numbers in the four
+headers are compared. The core does not wait for the rest of the frames: each
+record is released as soon as its four entries are published.
+
+- Equal numbers release the 16 records of that frame to the allocator in order.
+- Otherwise every frame older than the newest is discarded and counted on its
+  lane, and the headers are compared again. ``a`` is older than ``b`` when
+  ``(a - b) mod 65536`` is 32768 or more.
+- While a lane is down (unlocked, or its lane or buffer in reset), every whole
+  frame published in the other buffers is discarded and counted, those already
+  held too. Frames still held in the down lane's buffer are compared as usual
+  once it is up again, so they are discarded as older.
+- A buffer that holds three whole published frames (51 entries) while another
+  buffer holds no published header has its oldest frame discarded and counted.
+
+Every header that the core reads, of a released or a discarded frame, updates
+the lane's counters shown by ``LANE_STATUS``. With 48 words of skew the earliest
+lane holds about 45 entries when the latest lane's header is published, and the
+buffer leaves room for read stalls above that.
+
+A discarded frame loses its 16 records on every lane. Records are released at
+most one per core cycle, and the allocator takes at most one every two core
+cycles, so a burst waits in the buffers.
+
+Records
+-------
+
+A record is 256 bits and travels on the readout stream as two beats: bits 127:0
+first, then bits 255:128 with ``readout_last`` at 1.
+
+Trace record
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 255:250
+     - source, 0 to ``SOURCES`` - 1
+   * - 249:248
+     - class, 0 lowest
+   * - 247:216
+     - timestamp, set by the trace producer
+   * - 215:0
+     - payload
+
+A trace record leaves the readout stream exactly as it arrived on the lanes.
+Source 63 never names a trace source. A record from a lane whose source is
+``SOURCES`` or more (63 included) is not stored, and is counted in the bad
+source counter. This check comes before every step of the storage rules, so a
+bad source is counted with capture disabled too.
+
+Control records
+~~~~~~~~~~~~~~~
+
+Gap, end and response records have source 63 and class 0. Bits 215:208 give the
+kind. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - eviction gap (kind 1)
+     - drop gap (kind 2)
+     - end (kind 3)
+     - response (kind 4)
+   * - 247:216
+     - timestamp of the first record after the gap
+     - timestamp of the first record after the gap
+     - 0
+     - 0
+   * - 207:200
+     - source read out
+     - source read out
+     - source read out
+     - opcode of the command
+   * - 199:184
+     - records lost to eviction
+     - 0
+     - records dropped, then cleared
+     - see the command
+   * - 183:152
+     - timestamp of the last record sent before the gap in this readout, or 0
+     - as for eviction
+     - timestamp of the last record sent in this readout, or 0
+     - see the command
+   * - 151:136
+     - 0
+     - 0
+     - records sent in this readout
+     - see the command
+
+Storage
+-------
+
+Records are stored two to a 64-byte segment, in 256 segments (512 records).
+Every segment belongs to one source and one class. A source's segments form its
+chain, oldest first, and every class keeps an age list of its segments, oldest
+first. A source's segments all have one class: the first record stored into an
+empty chain sets it.
+
+A record of source ``s`` and class ``c`` arriving from the deskew is handled in
+this order.
+
+#. Capture is disabled or source ``s`` is masked: the record is dropped.
+#. The chain of ``s`` holds segments of another class: the record is dropped
+   (class mismatch).
+#. The newest segment of ``s`` holds one record and is open: the record becomes
+   its second record.
+#. A segment is free: it is appended to the chain of ``s`` and to the age list
+   of ``c``, and the record becomes its first record. Which free segment is used
+   is not visible outside.
+#. Some class below ``c`` holds segments: the oldest segment of the lowest such
+   class is evicted. It is the oldest segment of its source ``v``, so that
+   chain loses it, and the records that it held are added to the eviction count
+   of ``v``. The segment is then used as in step 4.
+#. Otherwise the record is dropped (no lower class).
+
+A drop adds one to the drop count of ``s`` and closes the newest segment of
+``s``, so the next stored record of ``s`` starts a new segment. That segment
+carries a drop-before mark, which the readout turns into a drop gap record. The
+eviction and drop counts are 16 bits and saturate at ``16'hFFFF``.
+
+A drop-before mark is set by a drop even when the chain is empty. It stays until
+the source's next new segment takes it, across readouts and ``CLEAR``. Mask bits
+of sources at or above ``SOURCES`` are ignored.
+
+Class 0 records never evict. A source that has lost all its segments to eviction
+has an empty chain, and its next record may have any class. Its eviction count
+is kept until the next take of one of its segments, which reports it in an
+eviction gap record, or until ``CLEAR``. A readout of an empty chain does not
+report or clear it, and ``SOURCE_STATUS`` shows it.
+
+Readout
+-------
+
+A ``READOUT`` command names a source. The readout engine then drains that
+source's chain, oldest first, onto the readout stream, and ends with an end
+record. Only the segments that the chain holds when the command is accepted are
+read: the count taken then is reduced by each segment that the readout takes and
+by each segment of the source that is evicted, and the readout ends when the
+count reaches zero or the chain is empty. Records stored during the readout into
+segments created after the command stay in the store.
+
+For each segment taken, the stream carries in this order:
+
+#. an eviction gap record, if the source's eviction count was not zero at the
+   take (the count is then cleared),
+#. a drop gap record, if the segment carries a drop-before mark,
+#. the segment's records, one or two, oldest first.
+
+A taken segment is removed from the chain and its age list at once, is never
+evicted and never receives another record, and becomes free after its records
+are sent. The newest segment of a source, if taken while it holds one record,
+is closed, so the next record of the source starts a new segment.
+
+The end record gives the records dropped for the source since its last end
+record or counter clear, and clears that count. "Records sent" counts trace
+records only, and "the last record sent before the gap" is the last trace
+record, so a drop gap that follows an eviction gap carries the same value. A readout of a source with an
+empty chain sends only the end record. A readout of a source number of
+``SOURCES`` or more sends an end record with zero counts.
+
+Only one readout runs at a time.
+
+Commands
+--------
+
+A command packet is a header word followed by argument words. Bit 31 is 1 in a
+header and 0 in an argument word, so the decoder finds the next packet after a
+reset or a cut packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+   * - 31
+     - 1
+   * - 30:24
+     - opcode
+   * - 23:20
+     - number of argument words, 0 to 15
+   * - 19:0
+     - immediate
+
+A packet takes effect when its last argument word is accepted, or with its
+header when it has none. A header that arrives before the last argument of the
+previous packet cuts that packet, which then has no effect. Argument words
+outside a packet are ignored. A packet with an unknown opcode, or with a
+number of argument words other than the table gives, is consumed and has no
+effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - arguments
+     - immediate
+     - effect
+   * - ``7'h01``
+     - ``CAPTURE``
+     - 0
+     - bit 0: enable
+     - sets capture enable
+   * - ``7'h02``
+     - ``SOURCE_MASK``
+     - 3
+     - 0
+     - argument word ``k`` bits 15:0 enable sources ``16k`` to ``16k+15``
+   * - ``7'h03``
+     - ``CLEAR``
+     - 0
+     - 0
+     - clears the core's counters: eviction and drop counts of every source,
+       frame discard counts and the bad source count
+   * - ``7'h04``
+     - ``READOUT``
+     - 0
+     - bits 5:0: source
+     - starts a readout of the source
+   * - ``7'h05``
+     - ``LANE_STATUS``
+     - 0
+     - bits 1:0: lane
+     - sends a lane status response
+   * - ``7'h06``
+     - ``SOURCE_STATUS``
+     - 0
+     - bits 5:0: source
+     - sends a source status response
+
+After a core reset capture is enabled and every source is enabled.
+
+Responses
+~~~~~~~~~
+
+Every response is one response record. Bits 199:192 repeat the lane or source
+from the immediate. For a source at or above ``SOURCES`` every field is 0, and
+an empty chain reports class 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - ``LANE_STATUS``
+     - ``SOURCE_STATUS``
+   * - 191
+     - lane locked, as synchronized into the core
+     - source enabled
+   * - 190
+     - capture enabled
+     - chain holds segments
+   * - 189:188
+     - 0
+     - class of the chain
+   * - 175:160
+     - CRC errors
+     - eviction count
+   * - 159:144
+     - overflows
+     - drop count
+   * - 143:128
+     - lock losses
+     - segments in the chain (8:0 at bits 136:128)
+   * - 127:112
+     - frames discarded by the deskew on this lane
+     - 0
+   * - 111:96
+     - bad source records
+     - 0
+
+Order of events
+---------------
+
+Commands are accepted in order. ``CAPTURE``, ``SOURCE_MASK`` and ``CLEAR``
+act on the records that reach the allocator after the cycle in which the packet
+takes effect.
+
+A response record is sent at the next record boundary of the readout stream,
+ahead of any further record of a running readout, and never between the two
+beats of a record. One response can wait, so ``command_ready`` is 0 while a
+response waits and a second status command has arrived.
+
+A ``READOUT`` command that arrives while a readout runs waits, and
+``command_ready`` is 0 until the running readout's end record has been sent and
+the waiting readout has started.
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - ingest write and readout read on a record bank
+     - The write goes first and the read waits a cycle. They never address one
+       segment, because a taken segment receives no record.
+   * - ingest and readout on the link or time memory
+     - Ingest goes first. The readout's accesses wait, and still get at least
+       half of the ingest record rate at full link.
+   * - take of a source's oldest segment against its eviction
+     - The allocator does one of them in a cycle and the order is free. If the
+       eviction goes first, its records are lost and reported by the next
+       take's eviction gap. If the take goes first, the eviction takes the next
+       oldest segment of that class.
+   * - command during a readout
+     - Configuration commands act at once, responses go out at the next record
+       boundary, and a second ``READOUT`` waits for the end record.
+   * - drop against a readout of the same source
+     - The order is free. A drop before the take of the open segment closes it
+       and marks the next new segment. A drop after it still marks the next new
+       segment, which the running readout reads only if the segment existed
+       when the command was accepted.
+
+Resets
+------
+
+Each reset port is asserted asynchronously and released through a synchronizer
+in its own domain. ``test_mode`` at 1 bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - ports during reset
+     - first cycle after release
+   * - ``core_rst_n``
+     - Clears the deskew, the allocator (every segment free, all chains
+       empty), the readout, the command decoder, the configuration (capture
+       and every source enabled) and the counters. It also resets the four
+       elastic buffers and lane receivers, which then hunt again.
+     - ``command_ready`` and ``readout_valid`` are 0 from the assertion on.
+       Lane words are ignored.
+     - ``command_ready`` may be 1 and a command header is accepted.
+       ``readout_valid`` is 0.
+   * - ``rxN_rst_n``
+     - Clears lane N's receiver and counters and its elastic buffer on both
+       sides, so the deskew sees the lane down and discards the other lanes'
+       frames until lane N is locked and aligned again. Stored records and
+       other lanes are kept.
+     - Words on lane N are ignored. This works with ``rxN_clk`` stopped.
+     - The first word is examined as a possible marker.
+   * - ``fabric_rst_n``
+     - Clears the mesh stage.
+     - ``mesh_out`` is 0 from the first ``fabric_clk`` edge in reset.
+     - ``mesh_in`` is taken and appears on ``mesh_out`` after the next edge.
+
+Mesh feedthrough
+----------------
+
+``mesh_out`` is ``mesh_in`` one ``fabric_clk`` cycle later. Lichen neither reads
+nor changes the bus.

@@ -1,0 +1,760 @@
+Lichen plan
+===========
+
+Lichen is the post-silicon trace buffer of the I/O die. It takes trace records
+from four recovered-clock lanes, keeps up to 512 of them in 16 KB of SRAM as one
+chain per source, and returns a requested chain on a 128-bit readout stream. A
+576-bit mesh bus passes through it on a third clock. The block is one level,
+``lichen``, placed and routed flat in ASAP7, with about 48,000 instances and 10
+SRAM macros. What is seen at the ports is specified in *Lichen interface*, and
+this plan does not repeat it.
+
+Units and data flow
+-------------------
+
+Records move from the south edge to the north edge. Each lane receiver checks
+its frames and writes them into its elastic buffer. The deskew reads the four
+buffers in step and joins one quarter from each into a 256-bit record. The
+allocator decides where the record goes, evicting or dropping when the store is
+full, and the record store writes it into a segment. The readout engine takes
+the segments of a requested source from the allocator, reads their records from
+the record store and sends them, with gap, end and response records, on the
+readout stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 62
+
+   * - unit
+     - count
+     - clock
+     - contents
+   * - ``lane_rx``
+     - 4
+     - ``rxN_clk``
+     - input registers, marker lock, CRC-32 per frame, packing of two words
+       per entry, publishing of good frames
+   * - ``elastic_buffer``
+     - 4
+     - ``rxN_clk``, ``core_clk``
+     - 64x64 regfile, Gray write and read pointers, two synchronizer pairs
+   * - ``deskew``
+     - 1
+     - ``core_clk``
+     - header compare, frame discard, record assembly, lane status
+   * - ``allocator``
+     - 1
+     - ``core_clk``
+     - source contexts, class age lists, free map, eviction and drop, link
+       and time memories
+   * - ``record_store``
+     - 1
+     - ``core_clk``
+     - four 256x128 banks and the arbitration of their ports
+   * - ``readout``
+     - 1
+     - ``core_clk``
+     - chain walk, gap and end records, responses, the readout stream
+   * - ``command``
+     - 1
+     - ``core_clk``
+     - packet decoder, configuration, counters and status queries
+   * - ``feedthrough``
+     - 1
+     - ``fabric_clk``
+     - one register stage on the 576-bit mesh bus
+
+SRAMs, clock gates and synchronizers sit behind wrapper modules
+(``lane_regfile``, ``bank_ram``, ``link_ram``, ``time_ram``, ``sync_2ff`` and
+``reset_sync``). The number of source contexts is the parameter ``SOURCES``,
+32 as planned and 24 to 40 as accepted. It is set after the first synthesis to
+bring the cell count nearest 48,000.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every interface between units is on one clock. The buffers' pointers, the lane
+lock and the resets cross between clocks, as listed under Crossings. A lane
+receiver writes each entry into its buffer as it is packed, but the
+core sees an entry only when the receiver publishes it. Publishing starts once
+the frame's CRC is good and advances the write pointer one entry per lane
+cycle, so the Gray pointer changes one bit at a time. The deskew gets an entry
+one cycle after it asks for it and frees entries one per cycle. Records pass to
+the allocator on a valid and ready handshake. The allocator's writes to the
+record store are always accepted, and a readout read waits when it meets a
+write on the same bank.
+
+The readout and the allocator share the store through a take and release
+handshake. At a ``READOUT`` the readout tells the allocator which source it
+walks, and the allocator takes a snapshot of that source's segment count. For
+each segment the readout asks for a take. In its one-cycle update the
+allocator detaches the source's oldest segment from the chain and its age list
+and hands it over with its fill, its eviction count (read and cleared), its
+drop-before mark and its first timestamp. From then on the segment belongs to
+the readout, which reads its records and releases it to the free map once they
+are sent. When the count runs out or the chain is empty, the take returns the
+end of the walk with the source's drop count, read and cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 18 38
+
+   * - interface
+     - between
+     - handshake
+     - carries
+   * - buffer write
+     - ``lane_rx`` to ``elastic_buffer``
+     - strobe, publish step
+     - 64-bit entry and its address, one publish step a lane cycle at most
+   * - buffer read
+     - ``deskew`` to ``elastic_buffer``
+     - enable, read step
+     - 64-bit entry one core cycle after the enable, one entry freed a cycle
+       at most
+   * - pointers and lane state
+     - ``elastic_buffer`` and top to ``deskew``
+     - levels
+     - published write pointer and read pointer (7-bit binary), lane up
+       (synchronized lock and buffer out of reset)
+   * - records
+     - ``deskew`` to ``allocator``
+     - valid and ready
+     - 256-bit record, lane 3 to lane 0 quarters high to low
+   * - store write
+     - ``allocator`` to ``record_store``
+     - strobe, always accepted
+     - segment, slot and record
+   * - walk
+     - ``readout`` and ``allocator``
+     - start pulse, take, taken
+     - source, taken segment with fill, eviction count, drop-before mark and
+       timestamp, or the end with the drop count
+   * - release
+     - ``readout`` to ``allocator``
+     - valid and ready
+     - segment returned to the free map
+   * - store read
+     - ``readout`` to ``record_store``
+     - request and grant
+     - segment and slot, 256-bit record after a fixed latency
+   * - query
+     - ``command`` and ``allocator``
+     - valid and done
+     - source enable, chain class, segment count, eviction and drop counts
+   * - configuration
+     - ``command`` to ``allocator`` and ``deskew``
+     - levels, clear pulse
+     - capture enable, source mask, counter clear
+   * - requests and responses
+     - ``command`` and ``readout``
+     - valid and ready
+     - readout request with its source, 256-bit response record
+   * - lane status
+     - ``deskew`` and ``allocator`` to ``command``
+     - levels
+     - lock, CRC, overflow, lock-loss and discard counts, bad source count
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 54
+
+   * - clock port
+     - frequency
+     - period
+     - source and contents
+   * - ``core_clk``
+     - 1.0625 GHz
+     - 0.941 ns
+     - I/O die PLL. Buffer read sides, deskew, allocator, record store,
+       readout and command.
+   * - ``rx0_clk`` to ``rx3_clk``
+     - 781.25 MHz
+     - 1.280 ns
+     - recovered by the lane's PHY, stops while the lane retrains. Lane
+       receiver and buffer write side.
+   * - ``fabric_clk``
+     - 1.25 GHz
+     - 0.800 ns
+     - mesh clock. Feedthrough stage only.
+
+The six clocks are asynchronous to each other. Each domain has its own
+active-low reset port, asserted asynchronously and released through a
+``reset_sync`` in its domain, two rising edges after the port rises. Registers
+use synchronous resets because no ASAP7 scan flop has an asynchronous one. The
+only asynchronously reset flops are the reset synchronizers, the buffers' Gray
+pointers with their synchronizer pairs, and the lock synchronizers.
+
+A lane and both sides of its buffer are held in reset while either
+``rxN_rst_n`` or ``core_rst_n`` is low, so both pointers restart together. The
+Gray pointers and synchronizer pairs clear at once, even with ``rxN_clk``
+stopped. The rest of the lane clears at the first lane edge, because its
+synchronizer holds the reset for two more edges after the clock returns. The
+core side of each lane has its own synchronizer from the same two resets, and
+the deskew sees the lane down until that side is out of reset and the lane's
+lock, synchronized into the core, is high.
+
+*Lichen interface*, section Resets, gives what each reset clears. The table
+below adds the state of every port. "After release" is the first cycle of the
+domain's clock after its synchronizer releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - port
+     - ``core_rst_n`` alone
+     - ``rxN_rst_n`` alone
+     - ``fabric_rst_n`` alone
+   * - ``command_ready``
+     - 0 from the assertion. After release it may be 1, and a header is
+       accepted.
+     - unaffected
+     - unaffected
+   * - ``readout_valid``
+     - 0 from the assertion and after release
+     - unaffected
+     - unaffected
+   * - ``readout_last``, ``readout_data``
+     - ``readout_last`` is 0 from the first ``core_clk`` edge.
+       ``readout_data`` is not reset and means nothing while
+       ``readout_valid`` is 0.
+     - unaffected
+     - unaffected
+   * - ``command_valid``, ``command_data``, ``readout_ready``
+     - ignored
+     - taken as usual
+     - taken as usual
+   * - ``rxN_valid``, ``rxN_data``
+     - ignored on every lane. Each lane takes its first word after its own
+       release as a possible marker.
+     - ignored on lane N, also with ``rxN_clk`` stopped. The first word
+       after release is examined as a possible marker.
+     - taken as usual
+   * - ``mesh_in``, ``mesh_out``
+     - unaffected
+     - unaffected
+     - ``mesh_out`` is 0 from the first ``fabric_clk`` edge. After release
+       ``mesh_in`` is taken and appears after the next edge.
+   * - ``scan_out``
+     - unaffected
+     - unaffected
+     - unaffected
+
+The records already stored survive a lane or fabric reset. A lane reset makes
+the deskew discard the other lanes' frames until lane N is locked and aligned
+again. A core reset empties the store.
+
+The modes are ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1, every clock port runs at 10 ns
+and ``test_mode`` bypasses the reset synchronizers, so the reset ports act on
+the registers directly.
+
+Sizes and margins
+-----------------
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro sizes come from the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 18
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x128`` (record banks)
+     - 4
+     - 16.72 x 84.00
+     - 5,617.9
+   * - ``fakeram7_256x32`` (link memory)
+     - 1
+     - 8.36 x 42.00
+     - 351.1
+   * - ``fakeram7_256x34`` (time memory)
+     - 1
+     - 8.93 x 42.00
+     - 375.1
+   * - ``fakeregfile_64x64`` (lane buffers)
+     - 4
+     - 8.36 x 28.00
+     - 936.3
+   * - total
+     - 10
+     -
+     - 7,280.4
+
+The cell area is about 5,300 um2, to be replaced by the first synthesis
+figure. The core follows from 52% starting utilization at 1.4:1, long side west
+to east::
+
+    area    (7,280 + 5,300) / 0.52  = 24,190 um2
+    width   sqrt(1.4 x 24,190)      = 184.0 um
+    height  184.0 / 1.4             = 131.4 um
+    free    24,190 - 7,280          = 16,910 um2, of which cells fill 31%
+
+When you have the synthesis figure, repeat the same arithmetic. The banks are
+84 um tall, so 47.4 um of core lies below them.
+
+Throughput
+~~~~~~~~~~
+
+A lane carries a record's quarter in two 32-bit words::
+
+    link        2 lane cycles x 1.280 ns = 2.56 ns = 2.56 x 1.0625 = 2.72 core cycles a record
+    framing     34 words carry 32, so 2.72 x 34/32 = 2.89 core cycles a record
+    deskew      at most 1 record a core cycle
+    allocator   1 record every 2 core cycles, 2.72 / 2.0 = 1.36 times the link
+    readout     2 beats a record, at most 1 record every 2 core cycles
+
+The goal of one record every 2.72 core cycles is the link without its framing
+words. The throughput run reaches it by running the lanes 34/32 faster, at
+830.08 MHz (1.2047 ns).
+
+Buffer depth
+~~~~~~~~~~~~
+
+A buffer entry holds two lane words, and a frame takes 17 entries (a header
+and 16 payload entries). The deskew compares the four headers as soon as they
+are published, and then reads each entry as soon as its publish step has
+crossed. The earliest lane then holds::
+
+    skew             48 words = 24 entries
+    earliest lane    17 (frame q) + 24 (skew) + 4 (publish, synchronizer, compare) = 45 of 64
+    left             64 - 45 = 19 entries = 38 lane cycles = 48.6 ns = 52 core cycles
+
+Publishing a frame takes 17 lane cycles. If the deskew waited for the last
+publish step, the earliest lane would hold another 8.5 entries, about 53. A
+lane stores a frame only when 17 entries are free at its marker, so a buffer
+that is not read holds at most 3 x 17 = 51 entries, and at 48 words of skew
+the earliest lane would skip a frame at every marker. This is why the deskew
+must start on the headers.
+
+The same marker rule means that the 19 spare entries are not all available for
+read stalls. When the deskew starts frame q, the earliest lane's next marker is
+about 8 entries (16 lane cycles, 22 core cycles) away, and by then the lane
+must hold no more than 47. The deskew has to free 4 entries (7 core cycles at
+the allocator's pace) and the read pointer has to cross back (about 4 core
+cycles). This leaves about 10 core cycles for a stall at 48 words of skew and
+about 44 at 24 words. The allocator must therefore not hold a waiting record
+for more than 4 core cycles beyond its two-cycle pace. Note also that the
+discard of a buffer with 56 or more published entries (*Lichen interface*,
+section Deskew) cannot be reached while its oldest frame is whole, because of
+the same 51-entry cap. A lane that publishes nothing makes the other lanes skip
+frames as overflows.
+
+Lane clocks up to 300 ppm fast or slow are up to 600 ppm apart. If each lane
+sent a word on every cycle, the skew would grow by 48 words in
+48 / 600e-6 = 80,000 words (2,353 frames, 102 us). The buffers absorb skew,
+not a difference in rate, so the link sends one frame rate on every lane and a
+lane with a faster clock leaves idle cycles (``rxN_valid`` low). Against the
+core, ppm does not matter, because the deskew empties a frame in at most 33
+core cycles (31 ns) while a lane needs 43.5 ns to fill it.
+
+Buffer read to bank write
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without contention a record reaches the banks at most 8 core cycles after the
+deskew reads its quarters. The table is the budget that the RTL must
+meet. The measured figure comes from the core path unit test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - cycle
+     - unit
+     - stage
+   * - 1
+     - ``elastic_buffer``
+     - regfile read, 218 ps clock to output (240 ps with the 10% derate for
+       a typical-only view), wire from the lane tile to the read register
+   * - 2
+     - ``deskew``
+     - read data register to the output register, four quarters joined as
+       one record
+   * - 3
+     - ``allocator``
+     - input register, source range, mask and capture checks
+   * - 4
+     - ``allocator``
+     - context read, class pick and pointer update in one cycle, store
+       write registered
+   * - 5
+     - ``record_store``
+     - write registered beside the bank pair, ahead of any read
+   * - 6
+     - ``bank_ram``
+     - bank write at the clock edge (50 ps setup)
+   * - 7 and 8
+     -
+     - spare, for a wire register on the 256-bit path if placement needs one
+
+Link memory port
+~~~~~~~~~~~~~~~~
+
+Each source context caches its tail's link word and each class caches its
+head's, so ingest touches the link memory little. A take unlinks its segment
+from the middle of an age list by read-modify-write of both neighbours. Ingest
+goes first, and the readout's accesses use the cycles that remain::
+
+    slots at full link       2.89 a record (one access a core cycle)
+    allocation               1 write a segment = 0.5 a record
+    eviction                 1 read a segment  = 0.5 a record
+    take                     up to 5 a segment = 2.5 a record read out
+    readout at half rate     1.0 + 0.5 x 2.5 = 2.25 of 2.89 slots
+    largest readout share    (2.89 - 1.0) / 2.5 = 0.76 of the ingest rate
+
+The readout therefore gets at least half of the ingest record rate at full
+link, as *Lichen interface* states. The time memory sees one write a segment
+from ingest and one read a segment from a take, well within its port.
+
+Floorplan
+---------
+
+The banks stand in two pairs flush with the north edge, so a center column
+stays free from south to north for the link and time memories and the core
+logic. Each pair holds one half of both slots (banks 0 and 2 in the west, 1 and
+3 in the east), so its channel carries 128 bits of write data and 128 bits of
+read data, and lanes 0 and 1 feed the west half as lanes 2 and 3 feed the east.
+Coordinates are in um from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - object
+     - place
+   * - banks 0 and 2
+     - y 47.4 to 131.4. Bank 0 (MY) at x 14.0, channel x 30.7 to 45.7,
+       bank 2 (R0) at x 45.7. Both face the channel.
+   * - banks 1 and 3
+     - y 47.4 to 131.4. Bank 1 (MY) at x 121.6, channel x 138.3 to 153.3,
+       bank 3 (R0) at x 153.3, ending at x 170.0.
+   * - center column
+     - x 62.4 to 121.6, about 59 um wide. From south to north: the link and time
+       memories, then the deskew, the allocator, and the readout and command
+       logic below the north pins. About 7,000 um2 remain for logic.
+   * - link memory
+     - x 62.4, y 0, MY, pins facing into the column
+   * - time memory
+     - x 112.7, y 0, R0, pins facing into the column
+   * - lane tiles 0 to 3
+     - y 0 to 47.4, at x 0, 31.2, 121.6 and 152.8, each 31.2 um wide. Each
+       holds its receiver, its buffer and both synchronizer pairs.
+   * - lane regfiles
+     - at the south edge of each tile, on the side nearer the center column,
+       pins facing the tile's logic (R0 in tiles 0 and 1, MY in tiles 2 and
+       3). The regfiles of tiles 1 and 2 abut the link and time memories.
+   * - feedthrough registers
+     - in the strips x 0 to 14 and 170 to 184 beside the banks, and in the
+       band south of the banks. The bus runs on M4 and M6, on M6 alone over
+       the banks.
+   * - pins
+     - lanes on M5 at the south edge, in the middle of each tile's logic.
+       Command, readout, core and scan on M5 along the north edge. Mesh on M4
+       and M6 at y 20 to 115, ``mesh_in``, ``fabric_clk`` and
+       ``fabric_rst_n`` west, ``mesh_out`` east.
+
+Channels between macros are 14 um or more, or none, so every row keeps its
+taps. Macro halos and soft blockages over the channel mouths keep other logic
+out of the bank row. The 1,495 pins fit easily: 140 on the south edge, 201 on
+the north edge and 578 and 576 on the west and east edges, where the mesh pins
+share 95 um on two layers at about 0.33 um apart.
+
+Clock trees and gating
+----------------------
+
+The requirement allows 350 ps of insertion and 80 ps of skew on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 52
+
+   * - clock
+     - insertion at SS
+     - skew
+     - tree
+   * - ``core_clk``
+     - about 300 ps
+     - about 60 ps
+     - root at the north pin, trunk down the center column, branches to the
+       bank channels and into each lane tile for the regfile read clock and
+       the core-side pointers
+   * - ``rxN_clk``
+     - 100 ps or less
+     - under 80 ps
+     - inside its tile, from the pin at the tile's middle
+   * - ``fabric_clk``
+     - under 350 ps
+     - under 80 ps
+     - from the west pin along the strips and the south band, no gates
+
+The lane inputs are timed at the pin (0.100 to 0.512 ns), so the lane tree's
+insertion adds to the hold requirement of the input registers. At SS, with 5%
+OCV on the clock, 7 ps of hold and 8 ps of uncertainty, as in *Timing, Hazards
+& Metastability*, section "Setup, hold, and what a timing budget actually
+contains"::
+
+    data arrival      100 ps input delay + 32 ps driver   = 132 ps
+    150 ps tree       132 - (1.05 x 150 + 7 + 8)          = -40 ps of hold slack
+    100 ps tree       132 - (1.05 x 100 + 7 + 8)          = +12 ps of hold slack
+
+Setup at the lane inputs has over 700 ps to spare, so the lane trees stay at
+100 ps or less and hold is repaired at both corners. The lane domains have no
+clock gates, because one ICG stage adds 50 to 90 ps.
+
+In the core domain, only a group of 16 or more registers with one enable is
+gated, by an ICG cell (``ICGx*_ASAP7_75t_R``) with SE from
+``scan_en``, placed at a tap of the trunk. Smaller groups use a D-input enable.
+An ICG at a tap takes the place of a tree buffer, and no register sits behind
+two gates, so the core stays within about 300 ps. The first tree build
+measures it, because the gated stage is the largest unknown in the budget.
+Trunks use double width and spacing, and clock wire is estimated on M5. The
+bank and regfile clock pins are taken off the macro tree and hung on the
+register tree. SLVT stays at or under 25% of cells.
+
+Sign-off also holds each clock's port registers close to their mean arrival.
+For the fabric tree this means balancing all 576 registers across the die
+width, not only inside the 80 ps limit.
+
+Scan
+----
+
+There are 16 chains, each in one clock domain and balanced by length within
+it. The scan flops are swapped in and stitched by location in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - clock
+     - flops
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``core_clk``
+     - core logic, ten chains
+   * - ``scan_in[11:10]``, ``scan_out[11:10]``
+     - ``fabric_clk``
+     - the 576 feedthrough registers, two chains
+   * - ``scan_in[12+N]``, ``scan_out[12+N]``
+     - ``rxN_clk``
+     - lane N, one chain
+   * - none
+     -
+     - 196 asynchronously reset flops: 20 in reset synchronizers, 8 in lock
+       synchronizers, 56 in Gray pointers and 112 in pointer synchronizer
+       pairs
+
+The synchronizers are not on any chain, so no chain ends on a synchronizer's
+first stage. Shift runs at 100 MHz on every clock port, with ports timed at 40%
+of the period.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps (with M5 straps over each macro
+to reach its M4 supply pins), and an M8 and M9 mesh. M7 carries signals and
+via stacks only. The M9 straps run north to south and are the block's supply
+pins. Each rail has a strap every 40 um, the two rails 20 um apart, so that
+every strap lies under a column of bumps of its rail. The chip feeds the
+straps at bump sites on a 40 um grid, which gives each rail 12 to 20 feed
+points over the 184 x 131 um core, and the IR run uses those sites.
+
+The static drop is judged at the typical corner (0.70 V), so the 3% limit is
+21 mV on VDD and 21 mV on VSS. At the SS supply of 0.63 V it would be 18.9 mV.
+The macros alone draw::
+
+    power    4 x 6 mW + 6 x 3 mW          = 42 mW
+    current  42 mW / 0.70 V               = 60 mA a rail, about 4 mA a feed point
+    density  42 mW / 0.0242 mm2           = 1.7 W/mm2
+
+The cell power comes from the workload run. Because the density is high, the
+IR run spreads each bump's feed over the strap length under its pad, not on
+one point. Lichen's straps are fed directly from the bumps, so the 3% is the
+whole drop from bump to cell. If the chip adds a grid level between the bumps
+and these straps, the two levels must share the 3%.
+
+Crossings
+---------
+
+Every crossing has a synchronizer and a bound, and each exception names its
+paths by register and carries its reason. The Gray registers, the regfile and
+both synchronizer pairs of a buffer sit in one lane tile, so no Gray bus leaves
+its tile. The lane status travels in the header entry, so no counter crosses a
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 22 24
+
+   * - crossing
+     - scheme
+     - bound
+     - reference
+   * - write pointers, ``rxN_clk`` to ``core_clk`` (4 buses)
+     - 7-bit Gray, stepped one entry a cycle, ``sync_2ff`` per bit
+     - 0.6 ns launch to first stage, 120 ps spread, both corners
+     - CDC, "Why a bus needs a different mechanism entirely"
+   * - read pointers, ``core_clk`` to ``rxN_clk`` (4 buses)
+     - as above
+     - as above
+     - as above
+   * - buffer entries
+     - inside the regfile, read only once the synchronized write pointer
+       covers them
+     - none, the entry is written at least one lane cycle before its publish
+       step
+     - CDC, same section (data held still while the pointer crosses)
+   * - lane lock into the core
+     - level, ``sync_2ff``
+     - 0.6 ns
+     - CDC, "What the second flop does" and "What the second flop does not
+       do"
+   * - ``rxN_rst_n`` and ``core_rst_n`` into each lane's two sides
+     - AND of the two raw resets, ``reset_sync`` on each side
+     - 0.6 ns
+     - Timing, "Hazards and glitches: correct logic with a wrong output"
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - ``reset_sync`` in the domain
+     - 0.6 ns
+     - Timing, "Metastability and the synchroniser"
+   * - ``scan_en``, ``test_mode``
+     - static, held by case analysis
+     - none
+     -
+
+CDC stands for the reference document *Why is one flip-flop not enough to
+bring a signal into another clock domain?* and Timing for *Timing, Hazards &
+Metastability*. A Gray bus is safe only if a sample can mix no more than two
+successive values. Its launch bound and spread together, 0.6 + 0.12 = 0.72 ns,
+stay inside 0.941 ns, the shortest period that steps a pointer. The bounds are
+``set_max_delay 0.6 -ignore_clock_latency`` with ``set_false_path -hold`` on
+the named paths. An AND of two active-low resets can glitch only toward
+release while the other reset is low, and the asynchronous clear overrides
+that at once, so the gate needs no register in front of the synchronizers.
+The kit gives no metastability constants, so the MTBF cannot be computed. Each
+synchronizer pair is placed adjacent and gets most of a destination period to
+resolve (about 870 ps in the core and 1,210 ps in a lane).
+
+Verification
+------------
+
+The specification and a Python reference model of *Lichen interface* come
+before the RTL. Where the interface leaves an order free, the model accepts
+either outcome.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two small Murphi models are checked before the allocator RTL is written, at
+the smallest size at which requests collide. ``make model`` runs them outside
+CI. A model that runs past five minutes is cut down, and this section then
+says what it leaves out. Each counterexample becomes a bench test.
+
+The lane and deskew model covers frames, bad CRCs, lock loss and lane resets on
+the messages between a lane, its buffer and the deskew. A message that a state
+does not expect is an error. It checks that only good frames are released,
+that records leave in frame order with equal sequences on all lanes, and that
+alignment always comes back.
+
+The allocator and readout model follows the pipeline cycle by cycle, with the
+contexts, age lists, free map, link words and their cached copies, and only the
+stalls and bypasses that this plan states (ingest first on the link port, take
+or eviction in one update, writes that also update cached copies). It checks
+ownership (a segment is free, in one chain and one age list, or held by the
+readout), the integrity of every age list, the order of each chain, and that
+every walk ends without deadlock.
+
+Model checking results
+~~~~~~~~~~~~~~~~~~~~~~
+
+The results are added when the models have run.
+
+Bench runs
+~~~~~~~~~~
+
+The self-checking top-level testbench compares the readout stream with the
+reference model. Its runs together take under 40 seconds, and you select one
+with ``test=NAME``. An assertion in ``elastic_buffer`` that every Gray register
+changes at most one bit a cycle is active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it does and checks
+   * - ``workload``
+     - nominal clocks, full store and evicting, readout active, mesh traffic.
+       Reports the readout rate against the ingest rate (at least 0.5) and
+       gives the activity for power.
+   * - ``throughput``
+     - prefills the store with class 0, then offers a record every 2.72 core
+       cycles or faster in rising classes, so that every allocation in a
+       window of at least 1,000 records evicts and none drops. Prints
+       ``FIGURE record_interval_cycles`` (at most 2.72).
+   * - ``skew``
+     - lanes 48 words apart with clocks at +300 and -300 ppm and one frame
+       rate. No overflow and no discard after the first alignment.
+   * - ``crc_lock``
+     - bad CRCs, lost markers and false markers in payload. Counts and
+       ``LANE_STATUS``, including lock loss.
+   * - ``rules``
+     - capture off, masked source, class mismatch, drop with no lower class,
+       eviction order and bad sources, with gap and end records.
+   * - ``readout_evict``
+     - readout against eviction: several sources in one class,
+       ``readout_ready`` held low, a source read while it streams, a source
+       that sends faster than the host drains.
+   * - ``command``
+     - every opcode, cut packets, stray arguments, unknown opcodes, wrong
+       argument counts, responses during a readout, a second ``READOUT``.
+   * - ``reset_core``
+     - core reset in mid-packet, mid-record and mid-readout, once with a lane
+       clock stopped, and an access in the first cycle after it.
+   * - ``reset_lane``
+     - one lane reset in mid-traffic, the first word after release a marker.
+   * - ``reset_fabric``
+     - fabric reset in mid-traffic, a word in the first cycle after it.
+   * - ``retrain``
+     - a lane clock stops, its reset is released before the clock returns,
+       and the healthy lanes show no overflow.
+
+The core path unit test drives the deskew, allocator and record store from
+four buffers and measures the cycles from the read of a record's quarters
+to its bank write. It fails above 8.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+The sign-off command covers timing, layout, power and the rest. The project's
+own scripts cover the targets that it does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - checks
+   * - Gray spread and delay
+     - every bit of the eight Gray buses, launch to first stage at most
+       0.6 ns and spread at most 120 ps, at SS and FF
+   * - skew and insertion
+     - insertion at most 350 ps and skew at most 80 ps on every clock, lane
+       trees at most 100 ps
+   * - floorplan check (CI)
+     - utilization, outline, keep-outs, pin sides and layers, macro places and
+       orientation, chains, routing layers M1 to M7
+   * - SLVT share
+     - at most 25% of cells
+   * - scan shift
+     - a pattern flushed through every chain of the final netlist
+   * - four-state reset
+     - a short Icarus run in which no control output is unknown after reset
