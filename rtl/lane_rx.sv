@@ -1,0 +1,258 @@
+// Lane receiver
+
+module lane_rx (
+  input  logic        clk,
+  // The reset also clears the lock level asynchronously.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        rx_valid,
+  input  logic [31:0] rx_data,
+  output logic        buffer_write,
+  output logic [5:0]  buffer_write_address,
+  output logic [63:0] buffer_write_data,
+  output logic        publish_step,
+  input  logic [6:0]  read_pointer,
+  output logic        locked
+);
+
+  localparam logic [15:0] MARKER = 16'hA5C3;
+  localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB88320;
+  localparam logic [5:0] CRC_INDEX = 6'd33;
+  localparam logic [6:0] USED_LIMIT = 7'd47;
+  localparam logic [15:0] COUNT_MAX = 16'hFFFF;
+
+  // Advance a reflected CRC register over 32 bits
+  function automatic logic [31:0] crc_shift(input logic [31:0] value);
+    logic [31:0] state;
+    state = value;
+    for (int step = 0; step < 32; step++) begin
+      if (state[0]) begin
+        state = (state >> 1) ^ CRC_POLYNOMIAL;
+      end else begin
+        state = state >> 1;
+      end
+    end
+    return state;
+  endfunction
+
+  // Collect the XOR terms of every CRC output bit, 32 bits per output bit
+  function automatic logic [1023:0] crc_terms();
+    logic [1023:0] terms;
+    logic [31:0] column;
+    terms = '0;
+    for (int input_bit = 0; input_bit < 32; input_bit++) begin
+      column = crc_shift(32'd1 << input_bit);
+      for (int output_bit = 0; output_bit < 32; output_bit++) begin
+        terms[32 * output_bit + input_bit] = column[output_bit];
+      end
+    end
+    return terms;
+  endfunction
+
+  localparam logic [1023:0] CRC_TERMS = crc_terms();
+
+  // Input registers
+  logic        word_valid_q;
+  logic [31:0] word_q;
+
+  // Frame tracking
+  logic        in_frame_q;
+  logic        skipping_q;
+  logic [5:0]  word_index_q;
+  logic [31:0] low_word_q;
+  logic [31:0] crc_q;
+  logic        locked_q;
+
+  // Buffer pointers
+  logic [6:0]  local_pointer_q;
+  logic [6:0]  committed_pointer_q;
+  logic [6:0]  published_pointer_q;
+  logic        publish_step_q;
+
+  // Lane counters
+  logic [15:0] crc_errors_q;
+  logic [15:0] overflows_q;
+  logic [15:0] lock_losses_q;
+
+  // Buffer write port
+  logic        buffer_write_q;
+  logic [5:0]  buffer_write_address_q;
+  logic [63:0] buffer_write_data_q;
+
+  // Decode
+  logic        frame_busy;
+  logic        word_marker;
+  logic [6:0]  used_entries;
+  logic        room;
+  logic        first_word;
+  logic        marker_word;
+  logic        frame_start;
+  logic        frame_overflow;
+  logic        lock_lost;
+  logic        payload_word;
+  logic        entry_done;
+  logic        crc_word;
+  logic        crc_good;
+  logic        frame_good;
+  logic        frame_bad;
+  logic        entry_write;
+  logic [31:0] crc_base;
+  logic [31:0] crc_input;
+  logic [31:0] crc_next;
+  logic [63:0] header;
+
+  // Register the lane inputs
+  always_ff @(posedge clk) begin
+    word_valid_q <= rst_n && rx_valid;
+    word_q <= rx_data;
+  end
+
+  // Classify the word
+  assign frame_busy = in_frame_q | skipping_q;
+  assign word_marker = (word_q[31:16] == MARKER);
+  assign used_entries = local_pointer_q - read_pointer;
+  assign room = (used_entries <= USED_LIMIT);
+  assign first_word = word_valid_q & ~frame_busy;
+  assign marker_word = first_word & word_marker;
+  assign frame_start = marker_word & room;
+  assign frame_overflow = marker_word & ~room;
+  assign lock_lost = first_word & ~word_marker & locked_q;
+  assign payload_word = word_valid_q & in_frame_q & (word_index_q != CRC_INDEX);
+  assign entry_done = payload_word & ~word_index_q[0];
+  assign crc_word = word_valid_q & in_frame_q & (word_index_q == CRC_INDEX);
+  assign crc_good = (word_q == ~crc_q);
+  assign frame_good = crc_word & crc_good;
+  assign frame_bad = crc_word & ~crc_good;
+  assign entry_write = frame_start | entry_done;
+
+  // Step the CRC over one word. It starts on every marker, since the CRC of
+  // a skipped frame is never checked, which keeps the space check off this path.
+  assign crc_base = marker_word ? 32'hFFFFFFFF : crc_q;
+  assign crc_input = crc_base ^ word_q;
+
+  always_comb begin
+    for (int output_bit = 0; output_bit < 32; output_bit++) begin
+      crc_next[output_bit] = ^(crc_input & CRC_TERMS[32 * output_bit +: 32]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_word || payload_word) begin
+      crc_q <= crc_next;
+    end
+  end
+
+  // Track the position in the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame_q <= 1'b0;
+      skipping_q <= 1'b0;
+      word_index_q <= '0;
+    end else if (word_valid_q) begin
+      if (frame_busy) begin
+        if (word_index_q == CRC_INDEX) begin
+          in_frame_q <= 1'b0;
+          skipping_q <= 1'b0;
+          word_index_q <= '0;
+        end else begin
+          word_index_q <= word_index_q + 6'd1;
+        end
+      end else if (word_marker) begin
+        in_frame_q <= room;
+        skipping_q <= ~room;
+        word_index_q <= 6'd1;
+      end
+    end
+  end
+
+  // Hold the first word of each pair
+  always_ff @(posedge clk) begin
+    if (payload_word && word_index_q[0]) begin
+      low_word_q <= word_q;
+    end
+  end
+
+  // Move the local and committed pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_pointer_q <= '0;
+      committed_pointer_q <= '0;
+    end else if (entry_write) begin
+      local_pointer_q <= local_pointer_q + 7'd1;
+    end else if (frame_good) begin
+      committed_pointer_q <= local_pointer_q;
+    end else if (frame_bad) begin
+      local_pointer_q <= committed_pointer_q;
+    end
+  end
+
+  // Publish one entry per cycle up to the committed pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      published_pointer_q <= '0;
+      publish_step_q <= 1'b0;
+    end else if (published_pointer_q != committed_pointer_q) begin
+      published_pointer_q <= published_pointer_q + 7'd1;
+      publish_step_q <= 1'b1;
+    end else begin
+      publish_step_q <= 1'b0;
+    end
+  end
+
+  // The lock level is also cleared asynchronously, because the core samples
+  // it while the lane clock may be stopped in reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_q <= 1'b0;
+    end else if (frame_good) begin
+      locked_q <= 1'b1;
+    end else if (lock_lost) begin
+      locked_q <= 1'b0;
+    end
+  end
+
+  // Count lane events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_errors_q <= '0;
+      overflows_q <= '0;
+      lock_losses_q <= '0;
+    end else begin
+      if (frame_bad && locked_q && crc_errors_q != COUNT_MAX) begin
+        crc_errors_q <= crc_errors_q + 16'd1;
+      end
+      if (frame_overflow && overflows_q != COUNT_MAX) begin
+        overflows_q <= overflows_q + 16'd1;
+      end
+      if (lock_lost && lock_losses_q != COUNT_MAX) begin
+        lock_losses_q <= lock_losses_q + 16'd1;
+      end
+    end
+  end
+
+  // Write the header at the marker and every payload pair
+  assign header = {lock_losses_q, overflows_q, crc_errors_q, word_q[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_write_q <= 1'b0;
+    end else begin
+      buffer_write_q <= entry_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_write) begin
+      buffer_write_address_q <= local_pointer_q[5:0];
+      buffer_write_data_q <= frame_start ? header : {word_q, low_word_q};
+    end
+  end
+
+  assign buffer_write = buffer_write_q;
+  assign buffer_write_address = buffer_write_address_q;
+  assign buffer_write_data = buffer_write_data_q;
+  assign publish_step = publish_step_q;
+  assign locked = locked_q;
+
+endmodule
