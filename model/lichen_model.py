@@ -10,7 +10,7 @@ RECORDS_PER_FRAME = 16
 LANES = 4
 BUFFER_ENTRIES = 64
 FRAME_ENTRIES = 17
-DESKEW_DROP_ENTRIES = 56
+DESKEW_DROP_ENTRIES = 51
 SEQUENCE_MODULUS = 1 << 16
 SEGMENTS = 256
 CLASSES = 4
@@ -236,8 +236,7 @@ class Deskew:
                             self.discard(lane)
                 return
 
-            # Discard from a buffer that waits too long. Whole frames of 17 entries never reach 56 in
-            # a 64-entry buffer, so this acts only if those sizes change.
+            # Discard from a buffer that holds three whole frames while another holds none
             empty = [lane for lane in range(LANES) if not self.buffers[lane].frames]
             if empty:
                 for lane in range(LANES):

@@ -21,7 +21,7 @@ module deskew (
 );
 
   localparam logic [6:0] BUFFER_ENTRIES = 7'd64;
-  localparam logic [6:0] CROWDED_ENTRIES = 7'd56;
+  localparam logic [6:0] CROWDED_ENTRIES = 7'd51;
   localparam logic [4:0] FRAME_RECORDS = 5'd16;
   localparam logic [4:0] LAST_STEP = 5'd16;
   localparam logic [1:0] LAST_SLOT = 2'd2;
