@@ -127,9 +127,13 @@ top-level testbench, described in *Lichen plan*, section Verification.
      - From the 45-entry operating point the healthy buffers overflow in about
        52 core cycles, long before a 512-cycle timeout drops alignment.
      - minor
-     - Alignment drops when a lane is down, or when a buffer fills while
-       another holds no whole frame.
-     - ``test=retrain`` shows no overflow on the healthy lanes.
+     - Alignment drops when a lane is down, or when a buffer holds three
+       whole frames (51 entries) while another holds no published header. The
+       plan's 56 entries can never be reached with 17-entry frames. A lane
+       that stops publishing while it stays locked still costs the healthy
+       lanes counted overflows until it publishes again or is reset.
+     - ``test=retrain`` shows no overflow on the healthy lanes. Lane Murphi
+       model (no refused frame while a lane is down).
    * - R14
      - A throughput run in which every record evicts is impossible, because
        each eviction raises a segment's class, so at most 768 evictions

@@ -675,7 +675,115 @@ every walk ends without deadlock.
 Model checking results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The results are added when the models have run.
+``make model`` runs ``model/run_murphi.sh``, which translates each
+configuration with rumur, compiles it with ``-O2 -mcx16`` and runs it with a
+300 s limit. Every rule that the models depend on is also switched off once,
+and each of those runs must fail with its expected message. The script needs
+the Debian package ``rumur``. The figures below are from one run of the script
+(8 min 50 s for 19 configurations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - states
+     - time
+     - result
+   * - ``lane_deskew``
+     - 2 lanes, 3-entry frames, 11-entry buffers, 8 words of skew, one fault
+     - 2,049,080
+     - 54 s
+     - pass
+   * - ``lane_deskew_progress``
+     - as above at 6 words of skew, with the no-deadlock check
+     - 643,234
+     - 97 s
+     - pass
+   * - ``allocator``
+     - 2 sources, 2 classes, 4 segments, with the no-deadlock check
+     - 681,196
+     - 75 s
+     - pass
+
+The lane model checks that no record joins quarters of different frames, that
+records leave in sequence order, that a buffer side in reset shows no entry
+(R7), that the published pointer moves one entry a lane cycle (R8), that a
+locked lane refuses no frame while another lane is down (R13), and that records
+can always be released again. The allocator model checks that every segment is
+exactly one of free, in one chain and its class's age list, or taken; that the
+head, tail and count registers, every cached link word and every memory word
+agree with the abstract lists; that a take takes the oldest segment and a
+record is never torn or sent twice (R2); that a taken segment receives no
+record (R3); that a walk reads only segments held at the command and ends (R4);
+and that the readout can always return to idle. R1 to R4, R7, R8 and R13 are
+each restored once by a switch and caught.
+
+The models found these faults in the plan as first written. Each fix is in the
+design, and each trace is a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - no.
+     - fault
+     - fix
+   * - 1
+     - A lane reset applied and released while the lane clock is stopped
+       leaves the lock level at 1, so the deskew waits on an empty lane and
+       the healthy lanes overflow (R7 against R13).
+     - The lock register takes the lane reset asynchronously, like the Gray
+       pointers. It is a non-scan flop.
+   * - 2
+     - A buffer never holds more than 51 published entries, so a discard rule
+       at 56 never fires. A lane that stops publishing while it stays locked
+       makes the healthy lanes refuse frames.
+     - The rule acts at three whole frames (51 entries). R13 holds for lanes
+       that are down. A lane that stops publishing while locked costs the
+       other lanes counted overflows until it publishes again or is reset.
+   * - 3
+     - A tail's link word is never in memory, so a take of a one-segment chain
+       reads a word that was never written.
+     - A link read returns the newest copy: a source's cached tail word, a
+       class's cached head word, the pending old-tail write or a pending
+       neighbour patch.
+   * - 4
+     - The word that a take holds between its read and its update is changed
+       by a same-class append in the caches only.
+     - Held words count as cached copies and every write updates them.
+   * - 5
+     - Cached neighbour words still name a taken segment until the
+       read-modify-writes get the port, so an eviction can hit it (R2).
+     - The take's update patches the neighbours' cached words in the same
+       cycle, and reads forward the pending memory patch.
+   * - 6
+     - After a take of a class head, an eviction can use a head word that is
+       not loaded yet.
+     - The allocator takes no record while a class head word is loaded (one
+       cycle).
+   * - 7
+     - A late neighbour patch can overwrite a segment that was evicted and
+       reused.
+     - An eviction drops a waiting patch of its segment.
+
+The modeller had to decide what the plan left open. The lane model's deskew
+starts a frame only when every buffer holds it whole, which is stricter than
+the design's start at the published headers; the design's start is needed for
+48 words of skew (see Deskew in *Lichen interface*) and is covered by the skew
+run. A lane that goes down during a release ends it. An allocation changes the
+old tail's next-in-chain in every register copy in its update cycle and writes
+memory a cycle later, a take whose segment is evicted between its read and its
+update starts again, and the next take waits for the previous one's accesses.
+
+The lane model leaves out four lanes, full frame and buffer sizes, two faults at
+once, a core reset, the lane counters and the 16-bit sequence wrap, and its
+lane clocks are never slower than the core. The allocator model leaves out
+eviction and drop counts, drop-before marks, gap, end and response records,
+timestamps, capture enable, the mask and the time memory, because they multiply
+the states by more than ten and bear on no ownership or order rule. It shows
+that a path back to idle exists, but does not bound how long a take waits
+behind ingest.
 
 Bench runs
 ~~~~~~~~~~
