@@ -110,6 +110,8 @@ module allocator #(
   logic       tail_close;
   logic       do_close;
   logic       source_drop_pending;
+  logic [15:0] source_dropped;
+  logic [15:0] dropped_increment;
   logic [7:0] source_next_age;
   logic [7:0] source_previous_age;
 
@@ -150,7 +152,10 @@ module allocator #(
   logic [SOURCES-1:0] walk_select;
   logic [8:0]         walk_count;
   logic [SOURCES-1:0] start_select;
-  logic [8:0]         start_count;
+  logic               query_turn;
+  logic               walk_turn;
+  logic [SOURCES-1:0] read_select;
+  logic [8:0]         walk_segments;
   logic               start_evicted;
   logic               walk_evicted_head;
   logic [7:0]         walk_head;
@@ -186,6 +191,8 @@ module allocator #(
   logic [PATCHES-1:0] older_slot;
   logic [PATCHES-1:0] newer_slot;
   logic               patch_room;
+  logic               older_room;
+  logic               newer_room;
   logic               take_fire;
   logic               end_fire;
 
@@ -351,8 +358,10 @@ module allocator #(
     source_drop_pending = 1'b0;
     source_next_age = 8'd0;
     source_previous_age = 8'd0;
+    source_dropped = 16'd0;
     for (int source = 0; source < SOURCES; source++) begin
       if (ingest_select[source]) begin
+        source_dropped = source_dropped | context_dropped[source];
         source_chain = source_chain | context_chain[source];
         source_tail = source_tail | context_tail[source];
         source_class = source_class | context_class[source];
@@ -365,6 +374,9 @@ module allocator #(
   end
 
   assign source_enabled = |(ingest_select & source_enable);
+
+  // Count a drop once, for the ingest source, after any clear in the same cycle
+  assign dropped_increment = saturating_add(counter_clear ? 16'd0 : source_dropped, 2'd1);
 
   // Pick the lowest non-empty class below the record's
   always_comb begin
@@ -417,7 +429,14 @@ module allocator #(
   assign owner_select = decode_source(target_owner);
   assign old_tail_next_age = (!target_empty && target_owner == ingest_source) ? new_segment : source_next_age;
 
-  // Read the walk source context
+  // Share one context read between the walk, its start and the status query.
+  // A query takes it for one cycle, in which the walk neither takes nor prefetches.
+  assign start_select = decode_source(walk_source);
+  assign query_select = decode_source(query_source);
+  assign query_turn = query_valid && !query_done && !walk_start;
+  assign walk_turn = !query_turn && !walk_start;
+  assign read_select = walk_start ? start_select : (query_turn ? query_select : walk_select);
+
   always_comb begin
     walk_head = 8'd0;
     walk_tail = 8'd0;
@@ -428,8 +447,10 @@ module allocator #(
     walk_previous_age = 8'd0;
     walk_evicted = 16'd0;
     walk_dropped = 16'd0;
+    walk_segments = 9'd0;
     for (int source = 0; source < SOURCES; source++) begin
-      if (walk_select[source]) begin
+      if (read_select[source]) begin
+        walk_segments = walk_segments | context_count[source];
         walk_head = walk_head | context_head[source];
         walk_tail = walk_tail | context_tail[source];
         walk_chain = walk_chain | context_chain[source];
@@ -444,17 +465,6 @@ module allocator #(
   end
 
   // Snapshot the segment count at the start of a walk
-  assign start_select = decode_source(walk_source);
-
-  always_comb begin
-    start_count = 9'd0;
-    for (int source = 0; source < SOURCES; source++) begin
-      if (start_select[source]) begin
-        start_count = start_count | context_count[source];
-      end
-    end
-  end
-
   assign start_evicted = do_evict && |(victim_select & start_select);
   assign walk_evicted_head = do_evict && |(victim_select & walk_select) && walk_count != 9'd0;
 
@@ -477,7 +487,7 @@ module allocator #(
 
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      walk_count <= start_count - {8'd0, start_evicted};
+      walk_count <= walk_segments - {8'd0, start_evicted};
     end else if (take_fire || (walk_active && walk_evicted_head)) begin
       walk_count <= walk_count - 9'd1;
     end
@@ -524,14 +534,20 @@ module allocator #(
       newer_slot = (patch_valid[0] || older_slot[0]) ? 2'b10 : 2'b01;
       newer_slot = newer_slot & ~patch_valid & ~older_slot;
     end
-    patch_room = (!older_patch || |older_hit || |older_slot) && (!newer_patch || |newer_hit || |newer_slot);
   end
+
+  // Count room as if both neighbours need memory patches, which keeps the
+  // compare against every tail off the take's enable path
+  assign older_room = take_middle && !(|older_hit);
+  assign newer_room = take_middle && !(|newer_hit);
+  assign patch_room = (!older_room && !newer_room) || (!patch_valid[0] && !patch_valid[1]) ||
+                      ((!older_room || !newer_room) && !(patch_valid[0] && patch_valid[1]));
 
   // Take or end the walk in a cycle without an ingest update
   assign walk_end = !walk_in_range || walk_count == 9'd0 || !walk_chain;
   assign prefetch_ready = prefetch_segment == walk_head && prefetch_time_ok && (take_alone || prefetch_link_ok);
-  assign take_fire = take_valid && walk_active && !ingest_valid && !walk_end && prefetch_ready && patch_room;
-  assign end_fire = take_valid && walk_active && !ingest_valid && walk_end;
+  assign take_fire = take_valid && walk_active && walk_turn && !ingest_valid && !walk_end && prefetch_ready && patch_room;
+  assign end_fire = take_valid && walk_active && walk_turn && !ingest_valid && walk_end;
   assign take_ready = take_fire || end_fire;
 
   // Per-source strobes
@@ -621,11 +637,7 @@ module allocator #(
         evicted_next = 16'd0;
       end
       dropped_load = counter_clear || (source_hits[source] && record_drop) || end_hits[source];
-      dropped_next = saturating_add(counter_clear ? 16'd0 : context_dropped[source],
-                                    {1'b0, source_hits[source] && record_drop});
-      if (end_hits[source]) begin
-        dropped_next = 16'd0;
-      end
+      dropped_next = (source_hits[source] && record_drop) ? dropped_increment : 16'd0;
     end
 
     always_ff @(posedge clk) begin
@@ -1064,10 +1076,10 @@ module allocator #(
 
   // Prefetch the link and time words of the walk head
   assign prefetch_target = walk_active && walk_in_range && walk_chain;
-  assign prefetch_restart = !prefetch_target || prefetch_segment != walk_head || take_fire;
-  assign prefetch_link_request = prefetch_target && prefetch_segment == walk_head && !take_alone &&
+  assign prefetch_restart = walk_turn && (!prefetch_target || prefetch_segment != walk_head || take_fire);
+  assign prefetch_link_request = walk_turn && prefetch_target && prefetch_segment == walk_head && !take_alone &&
                                  !prefetch_link_ok && !prefetch_link_wait;
-  assign prefetch_time_request = prefetch_target && prefetch_segment == walk_head &&
+  assign prefetch_time_request = walk_turn && prefetch_target && prefetch_segment == walk_head &&
                                  !prefetch_time_ok && !prefetch_time_wait;
 
   always_ff @(posedge clk) begin
@@ -1265,33 +1277,23 @@ module allocator #(
     end
   end
 
-  // Answer a source status query in the next cycle
-  assign query_select = decode_source(query_source);
-
+  // Answer a source status query in the cycle after its turn on the shared read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       query_done <= 1'b0;
     end else begin
-      query_done <= query_valid && !query_done;
+      query_done <= query_turn;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (query_valid && !query_done) begin
+    if (query_turn) begin
       query_enabled <= |(query_select & source_enable);
-      query_nonempty <= |(query_select & context_chain);
-      query_class <= 2'd0;
-      query_evicted <= 16'd0;
-      query_dropped <= 16'd0;
-      query_segments <= 9'd0;
-      for (int source = 0; source < SOURCES; source++) begin
-        if (query_select[source]) begin
-          query_class <= context_class[source];
-          query_evicted <= context_evicted[source];
-          query_dropped <= context_dropped[source];
-          query_segments <= context_count[source];
-        end
-      end
+      query_nonempty <= walk_chain;
+      query_class <= walk_class;
+      query_evicted <= walk_evicted;
+      query_dropped <= walk_dropped;
+      query_segments <= walk_segments;
     end
   end
 
