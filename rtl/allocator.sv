@@ -151,7 +151,9 @@ module allocator #(
   logic               walk_in_range;
   logic [SOURCES-1:0] walk_select;
   logic [8:0]         walk_count;
+  logic               start_turn;
   logic [SOURCES-1:0] start_select;
+  logic               start_in_range;
   logic               query_turn;
   logic               walk_turn;
   logic [SOURCES-1:0] read_select;
@@ -173,6 +175,8 @@ module allocator #(
   logic [7:0]         take_next_chain;
   logic [7:0]         take_next_age;
   logic [7:0]         take_previous_age;
+  logic [CLASSES-1:0] head_match;
+  logic [CLASSES-1:0] tail_match;
   logic               take_class_head;
   logic               take_class_tail;
   logic               take_middle;
@@ -430,12 +434,40 @@ module allocator #(
   assign old_tail_next_age = (!target_empty && target_owner == ingest_source) ? new_segment : source_next_age;
 
   // Share one context read between the walk, its start and the status query.
-  // A query takes it for one cycle, in which the walk neither takes nor prefetches.
-  assign start_select = decode_source(walk_source);
-  assign query_select = decode_source(query_source);
-  assign query_turn = query_valid && !query_done && !walk_start;
-  assign walk_turn = !query_turn && !walk_start;
-  assign read_select = walk_start ? start_select : (query_turn ? query_select : walk_select);
+  // A start or a query takes it for one cycle, in which the walk neither takes
+  // nor prefetches. Both are registered first, to keep the ports off the take's path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_turn <= 1'b0;
+      query_turn <= 1'b0;
+    end else begin
+      start_turn <= walk_start;
+      query_turn <= query_valid && !query_turn && !query_done && !walk_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      start_select <= decode_source(walk_source);
+      start_in_range <= walk_source < 6'(SOURCES);
+    end
+    if (query_valid) begin
+      query_select <= decode_source(query_source);
+    end
+  end
+
+  assign walk_turn = !query_turn && !start_turn;
+
+  // Choose the next cycle's read a cycle ahead
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      read_select <= decode_source(walk_source);
+    end else if (query_valid && !query_turn && !query_done) begin
+      read_select <= decode_source(query_source);
+    end else begin
+      read_select <= start_turn ? start_select : walk_select;
+    end
+  end
 
   always_comb begin
     walk_head = 8'd0;
@@ -471,7 +503,7 @@ module allocator #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
-    end else if (walk_start) begin
+    end else if (start_turn) begin
       walk_active <= 1'b1;
     end else if (end_fire) begin
       walk_active <= 1'b0;
@@ -479,14 +511,14 @@ module allocator #(
   end
 
   always_ff @(posedge clk) begin
-    if (walk_start) begin
+    if (start_turn) begin
       walk_select <= start_select;
-      walk_in_range <= walk_source < 6'(SOURCES);
+      walk_in_range <= start_in_range;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_start) begin
+    if (start_turn) begin
       walk_count <= walk_segments - {8'd0, start_evicted};
     end else if (take_fire || (walk_active && walk_evicted_head)) begin
       walk_count <= walk_count - 9'd1;
@@ -498,8 +530,15 @@ module allocator #(
   assign take_next_chain = prefetch_next_chain;
   assign take_next_age = take_alone ? walk_next_age : prefetch_next_age;
   assign take_previous_age = take_alone ? walk_previous_age : prefetch_previous_age;
-  assign take_class_head = class_head[walk_class] == walk_head;
-  assign take_class_tail = class_tail[walk_class] == walk_head;
+  always_comb begin
+    for (int level = 0; level < CLASSES; level++) begin
+      head_match[level] = class_head[level] == walk_head;
+      tail_match[level] = class_tail[level] == walk_head;
+    end
+  end
+
+  assign take_class_head = head_match[walk_class];
+  assign take_class_tail = tail_match[walk_class];
   assign take_middle = !take_class_head && !take_class_tail;
 
   // Find the age-list neighbours that are tails of some source
@@ -518,10 +557,13 @@ module allocator #(
   assign older_patch = take_middle && !older_cached;
   assign newer_patch = take_middle && !newer_cached;
 
+  // Compare with both sources of the neighbours at once, then choose
   always_comb begin
     for (int entry = 0; entry < PATCHES; entry++) begin
-      older_hit[entry] = patch_valid[entry] && patch_segment[entry] == take_previous_age;
-      newer_hit[entry] = patch_valid[entry] && patch_segment[entry] == take_next_age;
+      older_hit[entry] = patch_valid[entry] &&
+                         (take_alone ? patch_segment[entry] == walk_previous_age : patch_segment[entry] == prefetch_previous_age);
+      newer_hit[entry] = patch_valid[entry] &&
+                         (take_alone ? patch_segment[entry] == walk_next_age : patch_segment[entry] == prefetch_next_age);
       taken_hit[entry] = patch_valid[entry] && patch_segment[entry] == walk_head;
     end
     older_slot = '0;

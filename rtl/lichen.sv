@@ -1,7 +1,7 @@
 // Lichen trace buffer
 
 module lichen #(
-  parameter int SOURCES = 32
+  parameter int SOURCES = 36
 ) (
   input  logic          rx0_clk,
   input  logic          rx1_clk,

@@ -1,0 +1,141 @@
+# Lichen build
+
+FLOW_HOME ?= /opt/orfs/flow
+SOURCES ?= 36
+BUILD := build/lichen
+
+# Runs repeat exactly only at a fixed thread count
+THREADS := 4
+
+export FLOW_HOME BUILD THREADS
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
+FLOW_COMMON := flow/setup.tcl flow/procs.tcl
+SDC := constraints/func.sdc constraints/shift.sdc
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+ODB_PYTHON := openroad -python -exit -no_splash
+
+.PHONY: synth floorplan pdn global place check-floorplan ci-flow early congestion record image clean-flow FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/place.odb
+
+# Keep a hash of each stage's inputs, rewritten only when it changes, so that a
+# stage reruns on new content and not on new dates
+define inputs_hash
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one tool step into its log, and show the log's end if it fails
+define run_logged
+	@echo "make: $(2)"
+	@$(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; echo "make: $(2) failed, see $(BUILD)/$(2).log"; exit 1; }
+endef
+
+$(BUILD)/synth.inputs: $(RTL_FILES) design.json flow/synth.tcl flow/synth_report.py FORCE
+	$(call inputs_hash,SOURCES=$(SOURCES))
+
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(call run_logged,RTL_FILES="$(RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=941 yosys -c flow/synth.tcl,synth)
+	@python3 flow/synth_report.py $@ | tee $(BUILD)/synth_cells.txt
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call run_logged,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
+	$(call run_logged,$(OPENROAD) flow/pdn.tcl,pdn)
+
+$(BUILD)/global.inputs: $(BUILD)/pdn.odb $(FLOW_COMMON) $(SDC) flow/global_place.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/global.odb: $(BUILD)/global.inputs
+	$(call run_logged,$(OPENROAD) flow/global_place.tcl,global)
+	@grep "^scan:" $(BUILD)/global.log
+
+$(BUILD)/place.inputs: $(BUILD)/global.odb $(FLOW_COMMON) $(SDC) flow/place.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call run_logged,$(OPENROAD) flow/place.tcl,place)
+	@grep "^figure:" $(BUILD)/place.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place.odb
+	$(ODB_PYTHON) tests/check_floorplan.py $(BUILD)/place.odb
+
+# Flow through global placement, with the constraints read as sign-off reads them
+ci-flow: $(BUILD)/global.odb
+	@for mode in func shift; do \
+		echo "make: check-flow $$mode"; \
+		MODE=$$mode $(OPENROAD) flow/check_flow.tcl > $(BUILD)/check_flow_$$mode.log 2>&1 \
+			|| { grep -v "STA-1[12]" $(BUILD)/check_flow_$$mode.log | tail -30; exit 1; }; \
+		grep "^check:" $(BUILD)/check_flow_$$mode.log; \
+	done
+	$(ODB_PYTHON) tests/check_floorplan.py $(BUILD)/global.odb
+
+# Sign-off's constraint and tap checks on the placed database (CI may name global.odb)
+EARLY_ODB ?= $(BUILD)/place.odb
+early: $(EARLY_ODB)
+	signoff run signoff/lichen.toml --early $(EARLY_ODB)
+
+# Small picture of the placed layout
+image: $(BUILD)/place.odb
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def -rd image_file=runs/lichen_place.png -rd width=760 -rd height=560
+
+# Global route of the placed design, for its congestion only
+congestion: $(BUILD)/place.odb
+	$(call run_logged,$(OPENROAD) flow/congestion.tcl,congestion)
+	@grep -E "GRT-0096|Total " $(BUILD)/congestion.log | tail -3
+
+# Add a row for the placed design to runs/runs.csv, as make record RUN=name
+record: $(BUILD)/place.odb
+	python3 flow/run_record.py $(RUN) place $(BUILD)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Verification
+.PHONY: test-model check-vectors core-path function model ci
+
+# Reference model against hand-worked cases
+test-model:
+	/usr/bin/python3 -m pytest -q tests/test_model.py
+
+# The committed vectors are the generator's output
+check-vectors:
+	@mkdir -p build/vectors
+	python3 model/gen_vectors.py --out build/vectors
+	diff -r -q tb/vectors build/vectors
+
+# Buffer read to bank write, at most 8 core cycles without contention
+core-path:
+	@mkdir -p build/core_path
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module core_path_tb -Mdir build/core_path/obj \
+		tests/core_path/core_path_tb.sv $(RTL_FILES) macros/*.sv -j $(THREADS) > build/core_path/build.log 2>&1 \
+		|| { tail -20 build/core_path/build.log; exit 1; }
+	build/core_path/obj/Vcore_path_tb | tee build/core_path/run.log
+	grep -q "^CORE PATH PASS" build/core_path/run.log
+
+# Sign-off's lock, design, bench and mutant checks
+function:
+	signoff run signoff/lichen.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+# Murphi models, outside CI
+model:
+	model/run_murphi.sh
+
+# The test command of CI
+ci:
+	tests/run_ci.sh

@@ -1,0 +1,205 @@
+# Lichen global placement and scan
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/procs.tcl
+
+read_db $build/pdn.odb
+prepare_design
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+
+# Leave scan_en free in the flow so that shift paths get hold repair; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
+
+# Swap every plain flop for its scan twin of the same drive and flavor, keeping its name.
+# Asynchronously reset flops (synchronizers, Gray pointers) have no scan twin and stay.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $name -> drive flavor]} {
+        continue
+    }
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set old_name [$inst getName]
+    set scan_inst [odb::dbInst_create $block $scan_master "${old_name}__scan"]
+    foreach pin {D CLK QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$scan_inst findITerm $pin] connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    $scan_inst rename $old_name
+    incr swapped
+}
+puts "scan: swapped $swapped flops"
+
+# Place
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+global_placement -timing_driven -density 0.60
+
+# Find the clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set inputs {}
+            foreach candidate [$inst getITerms] {
+                if {[$candidate isInputSignal]} {
+                    lappend inputs $candidate
+                }
+            }
+            if {[llength $inputs] != 1} {
+                return ""
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    return ""
+}
+
+# Sort the scan flops of each domain
+set chains_of {rx0_clk {0} rx1_clk {1} rx2_clk {2} rx3_clk {3} fabric_clk {4 5} core_clk {6 7 8 9 10 11 12 13 14 15}}
+set flops_of [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set port [clock_port [$inst findITerm CLK]]
+    if {![dict exists $chains_of $port]} {
+        error "scan: [$inst getName] is clocked from '$port', which has no chain"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops_of $port [list $x $y $inst]
+}
+
+# Net of a port or of an output pin, made where there is none
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch by location: each domain is cut into vertical strips of equal count, one per chain,
+# and each strip is walked in bands of 4 um from north to south, alternating direction
+set band [dbu 4.0]
+file mkdir $build/reports
+set chain_file [open $build/reports/scan_chains.txt w]
+dict for {port chains} $chains_of {
+    if {![dict exists $flops_of $port]} {
+        error "scan: no scan flops on $port"
+    }
+    set flops [lsort -integer -index 0 [dict get $flops_of $port]]
+    set count [llength $flops]
+    set chain_count [llength $chains]
+
+    # Match strips to the scan ports west to east
+    set ports {}
+    foreach chain $chains {
+        set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+        lappend ports [list [$pin_box xMin] $chain]
+    }
+    set ports [lsort -integer -index 0 $ports]
+
+    for {set strip 0} {$strip < $chain_count} {incr strip} {
+        set first [expr {($strip * $count) / $chain_count}]
+        set last [expr {(($strip + 1) * $count) / $chain_count - 1}]
+        set members {}
+        foreach flop [lrange $flops $first $last] {
+            lassign $flop x y inst
+            set row [expr {-($y / $band)}]
+            set along [expr {$row % 2 ? -$x : $x}]
+            lappend members [list $row $along $inst]
+        }
+        set members [lsort -integer -index 1 $members]
+        set members [lsort -integer -index 0 $members]
+
+        set chain [lindex $ports $strip 1]
+        set previous [port_net scan_in\[$chain\]]
+        foreach member $members {
+            set inst [lindex $member 2]
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+            puts $chain_file "$chain $port [$inst getName]"
+        }
+
+        # Drive scan_out from the chain end, in place of the RTL's tie
+        set bterm [$block findBTerm scan_out\[$chain\]]
+        if {[$bterm getNet] ne "NULL"} {
+            $bterm disconnect
+        }
+        $bterm connect $previous
+        puts "scan: chain $chain on $port has [llength $members] flops"
+    }
+}
+close $chain_file
+
+# Connect every scan enable, clock gates included, to scan_en
+set scan_en [port_net scan_en]
+set gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match ICG* $master]} {
+        set iterm [$inst findITerm SE]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $scan_en
+        if {[string match ICG* $master]} {
+            incr gates
+        }
+    }
+}
+puts "scan: scan_en reaches $gates clock gates"
+
+# Remove tie cells that drive nothing now
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        puts "scan: removed idle [$inst getName]"
+        odb::dbInst_destroy $inst
+    }
+}
+
+# Connect the supplies of the cells added here
+global_connect
+
+write_stage global

@@ -1,0 +1,49 @@
+# Lichen layout picture
+
+import os
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lefs = [os.path.join(platform, "lef", name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeregfile_64x64.lef",
+    "fakeram7_256x32.lef",
+    "fakeram7_256x34.lef",
+)]
+
+# Read the DEF with the kit's LEFs
+options = pya.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# Show cells, macros and pins
+colors = {
+    "OUTLINE": 0x2f6fc4,
+    "M4.OBS": 0x8a8a8a,
+    "M4.PIN": 0xc0392b,
+    "M5.PIN": 0xc0392b,
+    "M6.PIN": 0xc0392b,
+}
+for layer in view.each_layer():
+    color = colors.get(layer.source.split(" ")[0])
+    layer.visible = color is not None
+    if color is not None:
+        layer.fill_color = color
+        layer.frame_color = color
+        layer.dither_pattern = 1 if layer.source.startswith("OUTLINE") else 0
+view.zoom_fit()
+view.save_image(image_file, int(width), int(height))
+print(f"image: wrote {image_file}")

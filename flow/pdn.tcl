@@ -1,0 +1,62 @@
+# Lichen power grid
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/procs.tcl
+
+read_db $build/floorplan.odb
+prepare_design
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Give a strap's center in die coordinates as pdngen's offset from the core corner
+proc strap_offset {center} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [expr {$center - [um [$core xMin]]}]
+}
+
+# Standard-cell grid: M1 and M2 rails, M5 and M6 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Join M6 to the mesh through sparse M7 straps, since M6 and M8 run the same way
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 20.0 -offset [strap_offset 2.5]
+
+# Mesh: M8 and M9 every 10 um, ground at 7.5 um past each multiple of 10 and power 5 um on,
+# so that a 16 um bump on the 40 um grid at multiples of 20 covers two straps of its net
+set mesh_width 1.6
+set mesh_pitch 10.0
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [strap_offset 7.5] -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [strap_offset 7.5] -starts_with GROUND
+
+# Connect the layers; the cut pitches keep the upper vias apart as the deck requires
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macros: their M4 supply pins meet the M5 straps that cross them
+define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macro_upright -layers {M4 M5}
+define_pdn_grid -name macro_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
+add_pdn_connect -grid macro_turned -layers {M4 M5}
+
+pdngen
+
+# Check that both nets reach every instance
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_stage pdn

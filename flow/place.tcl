@@ -1,0 +1,40 @@
+# Lichen placement repair and legalization
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/procs.tcl
+
+read_db $build/global.odb
+prepare_design
+read_constraints constraints/func.sdc
+
+# Leave scan_en free in the flow so that shift paths get hold repair; sign-off holds it by mode
+unset_case_analysis [get_ports scan_en]
+
+# Give every tied input its own tie cell next to it
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+# Buffer long and heavy nets (scan_en, the mesh), then legalize
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup with ideal clocks, then legalize again
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing by clock and class
+report_stage place
+
+# Connect the supplies of the cells added here, and check that every cell reaches the grid
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Write the database, and a DEF for the layout picture
+write_stage place
+write_def $build/place.def

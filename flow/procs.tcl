@@ -1,0 +1,160 @@
+# Lichen flow procedures
+
+# Convert between database units and microns
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+    return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Instances of one master, sorted by name
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    set sorted {}
+    foreach pair [lsort -dictionary -index 0 $found] {
+        lappend sorted [lindex $pair 1]
+    }
+    return $sorted
+}
+
+# Read an SDC and stop on any warning, such as a name that matches nothing
+proc read_constraints {args} {
+    foreach sdc $args {
+        tee -variable ::sdc_output [list read_sdc $sdc]
+        set output $::sdc_output
+        set warnings [regexp -all -inline -line {^.*WARNING.*$} $output]
+        if {[llength $warnings]} {
+            error "$sdc: [llength $warnings] warnings while reading:\n[join $warnings \n]"
+        }
+    }
+}
+
+# Write a stage's database
+proc write_stage {stage} {
+    write_db $::build/$stage.odb
+    puts "wrote $::build/$stage.odb"
+}
+
+# Classify a path end point as a port, a macro pin or a register pin
+proc pin_kind {pin} {
+    if {[get_property $pin is_port]} {
+        return port
+    }
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        return macro
+    }
+    return reg
+}
+
+# Write the stage's timing figures and the worst paths by clock and by class
+proc report_stage {stage} {
+    set reports $::build/reports
+    file mkdir $reports
+    set figures [dict create]
+
+    # Worst setup slack per clock at the slow corner, worst hold at both corners
+    foreach pathend [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes ss] {
+        set clock [get_property $pathend endpoint_clock]
+        set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+        set slack [get_property $pathend slack]
+        if {![dict exists $figures wns_$name] || $slack < [dict get $figures wns_$name]} {
+            dict set figures wns_$name $slack
+        }
+    }
+    foreach scene {ss ff} {
+        set worst 1e9
+        foreach pathend [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack -scenes $scene] {
+            set worst [expr {min($worst, [get_property $pathend slack])}]
+        }
+        dict set figures hold_$scene $worst
+    }
+
+    # Every endpoint's worst setup path at the slow corner, by clock and class
+    set total 0.0
+    set classes [dict create]
+    foreach pathend [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -scenes ss] {
+        set clock [get_property $pathend endpoint_clock]
+        set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+        set class "$name [pin_kind [get_property $pathend startpoint]]-[pin_kind [get_property $pathend endpoint]]"
+        set slack [get_property $pathend slack]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+        if {![dict exists $classes $class] || $slack < [lindex [dict get $classes $class] 0]} {
+            set failing [expr {[dict exists $classes $class] ? [lindex [dict get $classes $class] 1] : 0}]
+            dict set classes $class [list $slack $failing [get_full_name [get_property $pathend startpoint]] [get_full_name [get_property $pathend endpoint]]]
+        }
+        if {$slack < 0} {
+            dict set classes $class [lreplace [dict get $classes $class] 1 1 [expr {[lindex [dict get $classes $class] 1] + 1}]]
+        }
+    }
+    dict set figures tns_ss $total
+    set file [open $reports/${stage}_classes.txt w]
+    puts $file [format "%-28s %10s %8s  %s" class worst_ps failing "worst path"]
+    foreach class [lsort [dict keys $classes]] {
+        lassign [dict get $classes $class] slack failing from to
+        puts $file [format "%-28s %10.1f %8d  %s -> %s" $class $slack $failing $from $to]
+    }
+    close $file
+
+    report_checks -path_delay max -scenes ss -group_path_count 3 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_setup.txt
+    report_checks -path_delay min -scenes ff -group_path_count 3 -format full_clock_expanded \
+        -fields {fanout capacitance slew} -digits 1 > $reports/${stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
+
+    # Count cells and area, leaving out taps
+    set cells 0
+    set area 0.0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    dict set figures cells $cells
+    dict set figures cell_area_um2 $area
+
+    set file [open $::build/$stage.figures w]
+    dict for {key value} $figures {
+        puts $file "$key $value"
+        puts "figure: $stage $key $value"
+    }
+    close $file
+}
+
+# Stop on an unconstrained endpoint, a missing output delay, a loop or an unclocked register;
+# endpoints that match one of the exempt patterns are left out
+proc check_timing_setup {{exempt {}}} {
+    tee -variable ::setup_output {check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -multiple_clock -loops -generated_clocks}
+    set faults {}
+    foreach line [split $::setup_output \n] {
+        set item [string trim $line]
+        if {$item eq "" || [string match Warning* $item]} {
+            continue
+        }
+        set skip 0
+        foreach pattern $exempt {
+            if {[string match $pattern $item]} {
+                set skip 1
+            }
+        }
+        if {!$skip} {
+            lappend faults $item
+        }
+    }
+    if {[llength $faults]} {
+        error "check_setup is not clean, [llength $faults] items:\n[join [lrange $faults 0 49] \n]"
+    }
+    puts "check_setup: clean"
+}

@@ -1,0 +1,88 @@
+include = "signoff/lichen.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/lichen/synth.v"
+odb = "build/lichen/final.odb"
+gds = "build/lichen/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Elastic buffer pointers, lane lock and resets. Flattening names each write
+# pointer register after the synchronizer input that it drives.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer*.u_write_pointer_sync.d[*"]
+reason = "Gray write pointer, one bit per step, into the core through a two-flop synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer*.read_gray[*"]
+reason = "Gray read pointer, one bit per step, into the lane clock through a two-flop synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.locked*"]
+reason = "lane lock level into the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+reason = "reset ports, asserted asynchronously and released through a reset synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "fabric_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, so that scan controls the resets directly"
+
+# Macros: the kit's views with our own simulation models
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["macros/fakeram7_256x34.sv"]
+
+# Scan flops, chains and clock gate test enables are added in placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement, and scan_out is then driven by the chain ends"
+
+# Bumps on a 40 um grid at x 20 to 180 and y 12 to 132, power and ground alternating;
+# each feeds the two M9 straps of its net under its 16 um pad
+[power]
+sources.VDD = [
+    ["M9", 12.5, 12.0], ["M9", 22.5, 12.0], ["M9", 92.5, 12.0], ["M9", 102.5, 12.0],
+    ["M9", 172.5, 12.0], ["M9", 182.5, 12.0], ["M9", 52.5, 52.0], ["M9", 62.5, 52.0],
+    ["M9", 132.5, 52.0], ["M9", 142.5, 52.0], ["M9", 12.5, 92.0], ["M9", 22.5, 92.0],
+    ["M9", 92.5, 92.0], ["M9", 102.5, 92.0], ["M9", 172.5, 92.0], ["M9", 182.5, 92.0],
+    ["M9", 52.5, 132.0], ["M9", 62.5, 132.0], ["M9", 132.5, 132.0], ["M9", 142.5, 132.0],
+]
+sources.VSS = [
+    ["M9", 57.5, 12.0], ["M9", 67.5, 12.0], ["M9", 137.5, 12.0], ["M9", 147.5, 12.0],
+    ["M9", 17.5, 52.0], ["M9", 27.5, 52.0], ["M9", 97.5, 52.0], ["M9", 107.5, 52.0],
+    ["M9", 177.5, 52.0], ["M9", 187.5, 52.0], ["M9", 57.5, 92.0], ["M9", 67.5, 92.0],
+    ["M9", 137.5, 92.0], ["M9", 147.5, 92.0], ["M9", 17.5, 132.0], ["M9", 27.5, 132.0],
+    ["M9", 97.5, 132.0], ["M9", 107.5, 132.0], ["M9", 177.5, 132.0], ["M9", 187.5, 132.0],
+]

@@ -1,0 +1,100 @@
+# Lichen
+
+Lichen is the post-silicon trace buffer of a server I/O die. It takes trace
+records from four recovered-clock lanes (781.25 MHz), closes them into a
+1.0625 GHz core clock, keeps up to 512 records in 16 KB of SRAM as one chain per
+source, and returns a requested chain on a 128-bit readout stream. A 576-bit
+mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
+`lichen`, with 10 SRAM macros and about 48,000 cells in ASAP7, placed flat.
+
+![Placed layout](runs/lichen_place.png)
+
+The picture is the placed design of run PLACE_RUN (commit PLACE_COMMIT).
+
+## Status
+
+The design is not signed off. The full RTL with all ten macros synthesizes,
+the bench passes on the RTL with mutants in CI, and the design is placed on the
+designed floorplan. The clock tree, routing and everything after it are not
+built yet, and the core clock misses its placement target (see below).
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| cells (synthesis) | about 48,000, at most 96,000 | CELLS | SYNTH_RUN |
+| `SOURCES` | 24 to 40, nearest 48,000 cells | SOURCES_VALUE | SYNTH_RUN |
+| record interval (bench) | at most 2.72 core cycles | 2.71 | `test=throughput`, FUNCTION_COMMIT |
+| buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, FUNCTION_COMMIT |
+| bench runs on RTL | all pass | 11 of 11 | signoff `bench`, FUNCTION_COMMIT |
+| mutants | 26 of 30, 14 of 20 | MUTANTS | signoff `mutants`, FUNCTION_COMMIT |
+| placed WNS core_clk at SS | -47 ps (5% of 941) | WNS_CORE | PLACE_RUN |
+| placed WNS fabric_clk at SS | -40 ps | WNS_FABRIC | PLACE_RUN |
+| placed WNS rx0_clk to rx3_clk at SS | -64 ps | WNS_LANES | PLACE_RUN |
+| SLVT share | at most 25% | SLVT | PLACE_RUN |
+| utilization at floorplan | 52% | UTIL | PLACE_RUN |
+
+Placed timing is at SS with ideal clocks, scan flops and clock gates in, 5% OCV
+on cells and nets, 10% on the typical-only SRAM views and 28 ps of setup
+uncertainty. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
+
+## Open
+
+- Core timing after placement misses its target in the allocator's one-cycle
+  context read, class pick and pointer update (runs/ has the worst paths).
+- Clock tree, routing, ECO, power and IR drop, DRC and LVS, gate-level
+  simulation, equivalence and the hand-off views are not run yet. Every check
+  of `signoff run` beyond lock, design, bench and mutants is open, and is listed
+  in `signoff/pending`.
+- The scan shift simulation through every chain and the four-state reset
+  simulation are not written yet.
+- The remaining mutant survivors are listed in runs/function.rst with their
+  reasons.
+
+## Tools
+
+The project needs these installed tools: `signoff` (the sign-off command, which
+alone decides what is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
+KLayout, Python 3 with pytest, and, for `make model` only, rumur (Debian
+package `rumur`). The ASAP7 platform is read in place from `$FLOW_HOME`.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the reference model's tests, checks that the committed vectors equal
+the generated ones, measures the core path latency, runs
+`signoff run signoff/lichen.toml --only lock,design,bench,mutants`, builds the
+flow through global placement with its constraint, macro, supply and floorplan
+checks, and runs `signoff run --early` on the placed database. It prints
+`N passed, N failed` at the end.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make synth`, `floorplan`, `pdn`, `global`, `place` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make early` | `signoff run --early` on the placed database |
+| `make function` | signoff's lock, design, bench and mutant checks |
+| `make core-path` | buffer-read-to-bank-write latency test |
+| `make model` | the two Murphi models (outside CI, about 9 minutes) |
+| `make image` | the layout picture in runs/ |
+
+`build/` is a working folder and is not kept in the repository.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | the plan (specification, floorplan, clocking), the interface, integration notes and the design review table |
+| `rtl/` | the SystemVerilog of every unit |
+| `macros/` | simulation models of the four SRAM macro types |
+| `model/` | Python reference model, vector generator and Murphi models |
+| `tb/` | the top-level testbench and its vectors |
+| `tests/` | the core path test, the floorplan check and CI steps |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `runs/` | the run table, run records and the layout picture |
