@@ -64,9 +64,11 @@ readout stream.
      - ``fabric_clk``
      - one register stage on the 576-bit mesh bus
 
-SRAMs, clock gates and synchronizers sit behind wrapper modules
-(``lane_regfile``, ``bank_ram``, ``link_ram``, ``time_ram``, ``sync_2ff`` and
-``reset_sync``). The number of source contexts is the parameter ``SOURCES``,
+SRAMs and synchronizers sit behind wrapper modules (``lane_regfile``,
+``bank_ram``, ``link_ram``, ``time_ram``, ``sync_2ff`` and ``reset_sync``).
+Clock gates are not written in the RTL. Synthesis puts one on every group of
+16 or more registers that share an enable, so a register's enable condition is
+its gate. The number of source contexts is the parameter ``SOURCES``,
 32 as planned and 24 to 40 as accepted. It is set after the first synthesis to
 bring the cell count nearest 48,000.
 
@@ -507,12 +509,14 @@ contains"::
     100 ps tree       132 - (1.05 x 100 + 7 + 8)          = +12 ps of hold slack
 
 Setup at the lane inputs has over 700 ps to spare, so the lane trees stay at
-100 ps or less and hold is repaired at both corners. The lane domains have no
-clock gates, because one ICG stage adds 50 to 90 ps.
+100 ps or less and hold is repaired at both corners. The lane input registers
+capture every cycle and are never gated, so no ICG stage adds to their
+insertion.
 
-In the core domain, only a group of 16 or more registers with one enable is
-gated, by an ICG cell (``ICGx*_ASAP7_75t_R``) with SE from
-``scan_en``, placed at a tap of the trunk. Smaller groups use a D-input enable.
+In every domain, only a group of 16 or more registers with one enable is
+gated, by an ICG cell (``ICGx1_ASAP7_75t_R``) with SE from ``scan_en``,
+placed at a tap of the trunk. Smaller groups use a D-input enable. The first
+synthesis at ``SOURCES`` 32 gave 37 gates.
 An ICG at a tap takes the place of a tree buffer, and no register sits behind
 two gates, so the core stays within about 300 ps. The first tree build
 measures it, because the gated stage is the largest unknown in the budget.
@@ -548,9 +552,11 @@ it. The scan flops are swapped in and stitched by location in the flow.
      - lane N, one chain
    * - none
      -
-     - 196 asynchronously reset flops: 20 in reset synchronizers, 8 in lock
-       synchronizers, 56 in Gray pointers and 112 in pointer synchronizer
-       pairs
+     - 200 asynchronously reset flops: 20 in reset synchronizers, 8 in lock
+       synchronizers, 4 lane lock levels, 56 in Gray pointers and 112 in
+       pointer synchronizer pairs. The lock level takes the lane reset
+       asynchronously so that a lane reset with its clock stopped shows the
+       lane down (finding 1 of the model checks).
 
 The synchronizers are not on any chain, so no chain ends on a synchronizer's
 first stage. Shift runs at 100 MHz on every clock port, with ports timed at 40%
