@@ -9,7 +9,7 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 
 ![Placed layout](runs/lichen_place.png)
 
-The picture is the placed design of run PLACE_RUN (commit PLACE_COMMIT).
+The picture is the placed design of run sources-36 (commit dbefebe).
 
 ## Status
 
@@ -20,17 +20,17 @@ built yet, and the core clock misses its placement target (see below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (synthesis) | about 48,000, at most 96,000 | CELLS | SYNTH_RUN |
-| `SOURCES` | 24 to 40, nearest 48,000 cells | SOURCES_VALUE | SYNTH_RUN |
-| record interval (bench) | at most 2.72 core cycles | 2.71 | `test=throughput`, FUNCTION_COMMIT |
-| buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, FUNCTION_COMMIT |
-| bench runs on RTL | all pass | 11 of 11 | signoff `bench`, FUNCTION_COMMIT |
-| mutants | 26 of 30, 14 of 20 | MUTANTS | signoff `mutants`, FUNCTION_COMMIT |
-| placed WNS core_clk at SS | -47 ps (5% of 941) | WNS_CORE | PLACE_RUN |
-| placed WNS fabric_clk at SS | -40 ps | WNS_FABRIC | PLACE_RUN |
-| placed WNS rx0_clk to rx3_clk at SS | -64 ps | WNS_LANES | PLACE_RUN |
-| SLVT share | at most 25% | SLVT | PLACE_RUN |
-| utilization at floorplan | 52% | UTIL | PLACE_RUN |
+| cells (synthesis) | about 48,000, at most 96,000 | 48,493 | sources-36, dbefebe |
+| `SOURCES` | 24 to 40, nearest 48,000 cells | 36 | sources-36, dbefebe |
+| record interval (bench) | at most 2.72 core cycles | 2.71 | `test=throughput`, dbefebe |
+| buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, dbefebe |
+| bench runs on RTL | all pass | 11 of 11 | signoff `bench`, dbefebe |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff `mutants`, dbefebe |
+| placed WNS core_clk at SS | -47 ps (5% of 941) | -98.1 ps (missed; -14.9 ps at SOURCES 32, run allocator-rework) | sources-36 |
+| placed WNS fabric_clk at SS | -40 ps | -39.3 ps | sources-36 |
+| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +382.8 ps or more | sources-36 |
+| 22.7% (synthesis) share | at most 25% | 22.7% (synthesis) | sources-36 |
+| utilization at floorplan | 52% | 52.2% | sources-36 |
 
 Placed timing is at SS with ideal clocks, scan flops and clock gates in, 5% OCV
 on cells and nets, 10% on the typical-only SRAM views and 28 ps of setup
@@ -39,8 +39,22 @@ estimates.
 
 ## Open
 
-- Core timing after placement misses its target in the allocator's one-cycle
-  context read, class pick and pointer update (runs/ has the worst paths).
+- Core timing after placement misses its target at `SOURCES` 36 by 51 ps, in
+  the allocator's path from the decoded read select to the age-list patch
+  entries (runs/sources-36.rst). At 32 it met the target.
+- `readout_ready` drives the readout's output register enable directly, so
+  that one beat a cycle is possible, and `rxN_valid` passes an AND with the
+  lane reset before its boundary flop; both depart from registering every
+  port right at the boundary.
+- The allocator Murphi model does not model the RTL's two merging patch
+  entries, which let a take start before the previous take's patches are
+  written. Under back-to-back ingest at one record every 2 cycles, takes can
+  wait without bound; at the specified 2.72 cycles the readout got 0.78 to
+  0.92 of the ingest rate.
+- A lane that stops publishing while it stays locked makes the healthy lanes
+  drop frames as counted overflows until it publishes again or is reset.
+- After a lane reset, `LANE_STATUS` shows the old counts until the next header
+  is read.
 - Clock tree, routing, ECO, power and IR drop, DRC and LVS, gate-level
   simulation, equivalence and the hand-off views are not run yet. Every check
   of `signoff run` beyond lock, design, bench and mutants is open, and is listed
