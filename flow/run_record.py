@@ -49,7 +49,7 @@ def main():
     table = Path("runs/runs.csv")
     new = not table.exists()
     with table.open("a", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=COLUMNS)
+        writer = csv.DictWriter(handle, fieldnames=COLUMNS, lineterminator="\n")
         if new:
             writer.writeheader()
         writer.writerow(row)
