@@ -53,6 +53,9 @@ estimates.
   0.92 of the ingest rate.
 - A lane that stops publishing while it stays locked makes the healthy lanes
   drop frames as counted overflows until it publishes again or is reset.
+- A global route of the SOURCES 36 placement leaves 585 overflowing edges
+  (30 rounds), mostly on M6 where the west bank pair and lane 1's regfile block
+  M1 to M4 (runs/congestion-sources-36.rst). Detailed routing was not tried.
 - After a lane reset, `LANE_STATUS` shows the old counts until the next header
   is read.
 - Clock tree, routing, ECO, power and IR drop, DRC and LVS, gate-level
