@@ -158,6 +158,8 @@ module allocator #(
   logic               walk_turn;
   logic [SOURCES-1:0] read_select;
   logic [8:0]         walk_segments;
+  logic [SOURCES-1:0] context_single;
+  logic               walk_single;
   logic               start_evicted;
   logic               walk_evicted_head;
   logic [7:0]         walk_head;
@@ -190,6 +192,10 @@ module allocator #(
   logic               older_patch;
   logic               newer_patch;
   logic [PATCHES-1:0] older_hit;
+  logic [PATCHES-1:0] older_walk_hit;
+  logic [PATCHES-1:0] older_prefetch_hit;
+  logic [PATCHES-1:0] newer_walk_hit;
+  logic [PATCHES-1:0] newer_prefetch_hit;
   logic [PATCHES-1:0] newer_hit;
   logic [PATCHES-1:0] taken_hit;
   logic [PATCHES-1:0] older_slot;
@@ -469,7 +475,16 @@ module allocator #(
     end
   end
 
+  // Flag one-segment chains ahead of the walk read, to keep the head-to-tail
+  // compare off the take's enable path
   always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      context_single[source] = context_count[source] == 9'd1;
+    end
+  end
+
+  always_comb begin
+    walk_single = |(read_select & context_single);
     walk_head = 8'd0;
     walk_tail = 8'd0;
     walk_chain = 1'b0;
@@ -525,8 +540,9 @@ module allocator #(
     end
   end
 
-  // Link word of the head to take, from the tail cache when it is the tail
-  assign take_alone = walk_head == walk_tail;
+  // Link word of the head to take, from the tail cache when it is the tail.
+  // A chain of one segment is the only one whose head is its tail.
+  assign take_alone = walk_single;
   assign take_next_chain = prefetch_next_chain;
   assign take_next_age = take_alone ? walk_next_age : prefetch_next_age;
   assign take_previous_age = take_alone ? walk_previous_age : prefetch_previous_age;
@@ -560,10 +576,12 @@ module allocator #(
   // Compare with both sources of the neighbours at once, then choose
   always_comb begin
     for (int entry = 0; entry < PATCHES; entry++) begin
-      older_hit[entry] = patch_valid[entry] &&
-                         (take_alone ? patch_segment[entry] == walk_previous_age : patch_segment[entry] == prefetch_previous_age);
-      newer_hit[entry] = patch_valid[entry] &&
-                         (take_alone ? patch_segment[entry] == walk_next_age : patch_segment[entry] == prefetch_next_age);
+      older_walk_hit[entry] = patch_segment[entry] == walk_previous_age;
+      older_prefetch_hit[entry] = patch_segment[entry] == prefetch_previous_age;
+      newer_walk_hit[entry] = patch_segment[entry] == walk_next_age;
+      newer_prefetch_hit[entry] = patch_segment[entry] == prefetch_next_age;
+      older_hit[entry] = patch_valid[entry] && (take_alone ? older_walk_hit[entry] : older_prefetch_hit[entry]);
+      newer_hit[entry] = patch_valid[entry] && (take_alone ? newer_walk_hit[entry] : newer_prefetch_hit[entry]);
       taken_hit[entry] = patch_valid[entry] && patch_segment[entry] == walk_head;
     end
     older_slot = '0;
@@ -1349,6 +1367,10 @@ module allocator #(
       if (do_evict) begin
         assert (!free_map[victim_segment] && |(victim_select & context_chain))
           else $error("evicted segment is free or has no owner");
+      end
+      if (walk_active && walk_chain) begin
+        assert (walk_single == (walk_head == walk_tail))
+          else $error("one-segment flag disagrees with the chain's head and tail");
       end
       if (take_fire) begin
         assert (!free_map[walk_head])
