@@ -15,7 +15,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 
-.PHONY: synth floorplan pdn global place check-floorplan ci-flow early congestion record image clean-flow FORCE
+.PHONY: synth floorplan pdn global place cts groute route final gds signoff check-floorplan ci-flow early congestion record image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -23,6 +23,11 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # Keep a hash of each stage's inputs, rewritten only when it changes, so that a
 # stage reruns on new content and not on new dates
@@ -70,6 +75,56 @@ $(BUILD)/place.inputs: $(BUILD)/global.odb $(FLOW_COMMON) $(SDC) flow/place.tcl 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_logged,$(OPENROAD) flow/place.tcl,place)
 	@grep "^figure:" $(BUILD)/place.log
+
+$(BUILD)/cts.inputs: $(BUILD)/place.odb $(FLOW_COMMON) $(SDC) flow/cts.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run_logged,$(OPENROAD) flow/cts.tcl,cts)
+	@grep -E "^(figure|clock):" $(BUILD)/cts.log
+
+$(BUILD)/groute.inputs: $(BUILD)/cts.odb $(FLOW_COMMON) $(SDC) flow/global_route.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/groute.odb: $(BUILD)/groute.inputs
+	$(call run_logged,$(OPENROAD) flow/global_route.tcl,groute)
+	@grep -E "^(figure|clock):" $(BUILD)/groute.log
+
+$(BUILD)/route.inputs: $(BUILD)/groute.odb $(FLOW_COMMON) $(SDC) flow/detail_route.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call run_logged,$(OPENROAD) flow/detail_route.tcl,route)
+	@grep -E "^(figure|clock):" $(BUILD)/route.log
+
+$(BUILD)/final.inputs: $(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(call run_logged,$(OPENROAD) flow/final.tcl,final)
+
+# Stream the GDS from the final DEF with the kit's cell layouts. The technology file
+# names its LEFs relative to the DEF's folder, or the vias are lost. The kit ships no
+# layout for the fakeram and fakeregfile macros, so their cells stay empty.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_256x34,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/gds.inputs: $(BUILD)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(call inputs_hash,)
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	$(call run_logged,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lichen -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,gds)
+
+# Build everything to the GDS, then run the whole sign-off
+signoff: $(BUILD)/final.gds
+	signoff run signoff/lichen.toml
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.odb
@@ -128,9 +183,9 @@ core-path:
 	build/core_path/obj/Vcore_path_tb | tee build/core_path/run.log
 	grep -q "^CORE PATH PASS" build/core_path/run.log
 
-# Sign-off's lock, design, bench and mutant checks
+# Sign-off's lock, design, bench, coverage and mutant checks
 function:
-	signoff run signoff/lichen.toml --only lock,design,bench,mutants --out build/signoff/function -j 8
+	signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
 
 # Murphi models, outside CI
 model:
