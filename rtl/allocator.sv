@@ -100,6 +100,8 @@ module allocator #(
   logic [5:0]         ingest_source;
   logic [1:0]         ingest_class;
   logic [31:0]        ingest_timestamp;
+  logic [1:0]         record_chain_class;
+  logic [1:0]         chain_class;
 
   // Context of the ingest source
   logic       source_enabled;
@@ -119,7 +121,6 @@ module allocator #(
   logic               lower_found;
   logic [1:0]         victim_class;
   logic               configuration_drop;
-  logic               class_mismatch;
   logic               storable;
   logic               second_record;
   logic               free_allocate;
@@ -140,10 +141,12 @@ module allocator #(
   logic               victim_full;
   logic               victim_alone;
   logic [SOURCES-1:0] victim_select;
+  logic [1:0]         target_class;
   logic               target_empty;
   logic [7:0]         target_tail;
   logic [5:0]         target_owner;
   logic [SOURCES-1:0] owner_select;
+  logic               tail_linked;
   logic [7:0]         old_tail_next_age;
 
   // Walk of the readout source
@@ -345,12 +348,25 @@ module allocator #(
     end
   end
 
+  // Look up the chain's class as the record is taken. It stays valid until the
+  // update, because only an allocation for the source changes it and no ingest
+  // update falls in this cycle.
+  always_comb begin
+    record_chain_class = 2'd0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (record_select[source]) begin
+        record_chain_class = record_chain_class | context_class[source];
+      end
+    end
+  end
+
   // The record stays here through the store write in the cycle after its update.
   always_ff @(posedge clk) begin
     if (record_valid && ready_q) begin
       ingest_record <= record_data;
       ingest_select <= record_select;
       ingest_bad <= record_data[255:250] >= 6'(SOURCES);
+      chain_class <= record_chain_class;
     end
   end
 
@@ -402,16 +418,33 @@ module allocator #(
 
   // Decide the record's fate
   assign configuration_drop = !capture_enable || !source_enabled;
-  assign class_mismatch = source_chain && source_class != ingest_class;
-  assign storable = !ingest_bad && !configuration_drop && !class_mismatch;
+  assign storable = !ingest_bad && !configuration_drop;
   assign second_record = storable && source_chain && source_open;
   assign free_allocate = storable && !second_record && free_found;
   assign victim_allocate = storable && !second_record && !free_found && lower_found;
   assign record_drop = !ingest_bad && !second_record && !free_allocate && !victim_allocate;
   assign allocating = free_allocate || victim_allocate;
 
+  // Read the victim's head word. The top class is never below a record's, so
+  // its head word is neither read nor refilled.
+  always_comb begin
+    victim_ready = 1'b0;
+    victim_next_chain = 8'd0;
+    victim_next_age = 8'd0;
+    victim_source = 6'd0;
+    victim_full = 1'b0;
+    for (int level = 0; level < CLASSES - 1; level++) begin
+      if (victim_class == 2'(level)) begin
+        victim_ready = class_link_valid[level] && class_time_valid[level];
+        victim_next_chain = class_head_next_chain[level];
+        victim_next_age = class_head_next_age[level];
+        victim_source = class_head_source[level];
+        victim_full = class_head_full[level];
+      end
+    end
+  end
+
   // Wait while the victim class head is being refilled
-  assign victim_ready = class_link_valid[victim_class] && class_time_valid[victim_class];
   assign ingest_fire = ingest_valid && !(victim_allocate && !victim_ready);
   assign do_allocate = ingest_fire && allocating;
   assign do_evict = ingest_fire && victim_allocate;
@@ -424,20 +457,24 @@ module allocator #(
 
   // Victim and new segment
   assign victim_segment = class_head[victim_class];
-  assign victim_next_chain = class_head_next_chain[victim_class];
-  assign victim_next_age = class_head_next_age[victim_class];
-  assign victim_source = class_head_source[victim_class];
-  assign victim_full = class_head_full[victim_class];
   assign victim_alone = class_head[victim_class] == class_tail[victim_class];
   assign victim_select = decode_source(victim_source);
   assign new_segment = victim_allocate ? victim_segment : free_segment;
 
-  // Age list of the record's class
-  assign target_empty = !class_nonempty[ingest_class];
-  assign target_tail = class_tail[ingest_class];
-  assign target_owner = class_tail_source[ingest_class];
-  assign owner_select = decode_source(target_owner);
+  // A new segment joins the age list of its chain's class, or of the record's
+  // class when the chain is empty. Both lists are looked up from registers and
+  // chosen by the chain flag, which keeps the context read one mux from the list.
+  // The list of a chain's class is never empty.
+  assign target_class = source_chain ? chain_class : ingest_class;
+  assign target_empty = !source_chain && !class_nonempty[ingest_class];
+  assign target_tail = source_chain ? class_tail[chain_class] : class_tail[ingest_class];
+  assign target_owner = source_chain ? class_tail_source[chain_class] : class_tail_source[ingest_class];
+  assign owner_select = source_chain ? decode_source(class_tail_source[chain_class]) :
+                                       decode_source(class_tail_source[ingest_class]);
   assign old_tail_next_age = (!target_empty && target_owner == ingest_source) ? new_segment : source_next_age;
+
+  // A self eviction of a chain's only segment leaves no old tail to link
+  assign tail_linked = source_chain && !(victim_allocate && victim_segment == source_tail);
 
   // Share one context read between the walk, its start and the status query.
   // A start or a query takes it for one cycle, in which the walk neither takes
@@ -666,8 +703,9 @@ module allocator #(
       end
     end
 
+    // A self eviction takes the head and adds a tail, which leaves the count
     always_comb begin
-      count_load = alloc_hit || victim_hits[source] || take_hits[source];
+      count_load = (alloc_hit != victim_hits[source]) || take_hits[source];
       count_next = alloc_hit ? context_count[source] + 9'd1 : context_count[source] - 9'd1;
     end
 
@@ -689,10 +727,15 @@ module allocator #(
       previous_age_next = alloc_hit ? (target_empty ? 8'd0 : target_tail) : take_previous_age;
     end
 
-    // Clear the counts first, so that this cycle's losses count after a clear
+    // Clear the counts first, so that this cycle's losses count after a clear.
+    // The end of a walk hands the eviction count over like a take, but is
+    // merged ahead of the take's select to keep the take path as it was.
     always_comb begin
-      evicted_load = counter_clear || victim_hits[source] || take_hits[source];
+      evicted_load = take_hits[source] || (counter_clear || victim_hits[source] || end_hits[source]);
       evicted_next = saturating_add(counter_clear ? 16'd0 : context_evicted[source], victim_records);
+      if (end_hits[source]) begin
+        evicted_next = 16'd0;
+      end
       if (take_hits[source]) begin
         evicted_next = 16'd0;
       end
@@ -706,6 +749,8 @@ module allocator #(
       end
       if (alloc_hit) begin
         context_tail[source] <= new_segment;
+      end
+      if (alloc_hit && !context_chain[source]) begin
         context_class[source] <= ingest_class;
       end
       if (next_age_load) begin
@@ -812,14 +857,14 @@ module allocator #(
     if (!rst_n) begin
       link_write_pending <= 1'b0;
     end else begin
-      link_write_pending <= do_allocate && source_chain;
+      link_write_pending <= do_allocate && tail_linked;
     end
   end
 
   always_ff @(posedge clk) begin
     if (do_allocate) begin
       link_write_address <= source_tail;
-      link_write_data <= {new_segment, old_tail_next_age, source_previous_age, ingest_source, ingest_class};
+      link_write_data <= {new_segment, old_tail_next_age, source_previous_age, ingest_source, source_class};
     end
   end
 
@@ -982,10 +1027,14 @@ module allocator #(
     logic       time_valid_next;
     logic       link_need_next;
     logic       time_need_next;
-    logic       ingest_here;
+    logic       append_here;
+    logic       evict_here;
     logic       take_here;
 
-    assign ingest_here = ingest_class == 2'(level);
+    localparam logic EVICTABLE = level < CLASSES - 1;
+
+    assign append_here = do_allocate && target_class == 2'(level);
+    assign evict_here = do_evict && victim_class == 2'(level);
     assign take_here = take_fire && walk_class == 2'(level);
 
     always_comb begin
@@ -1021,33 +1070,8 @@ module allocator #(
         time_need_next = 1'b0;
       end
 
-      // Append a new segment
-      if (do_allocate && ingest_here) begin
-        tail_next = new_segment;
-        tail_source_next = ingest_source;
-        if (target_empty) begin
-          nonempty_next = 1'b1;
-          head_next = new_segment;
-          source_next = ingest_source;
-          full_next = 1'b1;
-          link_valid_next = 1'b1;
-          time_valid_next = 1'b1;
-        end else begin
-          if (class_head[level] == class_tail[level]) begin
-            next_age_next = new_segment;
-          end
-          if (source_chain && class_head[level] == source_tail) begin
-            next_chain_next = new_segment;
-            next_age_next = old_tail_next_age;
-          end
-        end
-      end
-      if (do_close && source_class == 2'(level) && class_head[level] == source_tail) begin
-        full_next = 1'b0;
-      end
-
       // Evict the head
-      if (do_evict && victim_class == 2'(level)) begin
+      if (evict_here) begin
         if (victim_alone) begin
           nonempty_next = 1'b0;
         end else begin
@@ -1055,6 +1079,33 @@ module allocator #(
           link_valid_next = 1'b0;
           time_valid_next = 1'b0;
         end
+      end
+
+      // Append a new segment. The same list can lose its head in this cycle,
+      // and if that was its only segment the new one starts it again. The
+      // words of a head that leaves are refilled, so only a kept head is patched.
+      if (append_here) begin
+        tail_next = new_segment;
+        tail_source_next = ingest_source;
+        if (target_empty || (evict_here && victim_alone)) begin
+          nonempty_next = 1'b1;
+          head_next = new_segment;
+          source_next = ingest_source;
+          full_next = 1'b1;
+          link_valid_next = 1'b1;
+          time_valid_next = 1'b1;
+        end else if (!evict_here) begin
+          if (class_head[level] == class_tail[level]) begin
+            next_age_next = new_segment;
+          end
+          if (tail_linked && class_head[level] == source_tail) begin
+            next_chain_next = new_segment;
+            next_age_next = old_tail_next_age;
+          end
+        end
+      end
+      if (do_close && source_class == 2'(level) && class_head[level] == source_tail) begin
+        full_next = 1'b0;
       end
 
       // Unlink a taken segment
@@ -1065,8 +1116,8 @@ module allocator #(
           head_next = take_next_age;
           link_valid_next = 1'b0;
           time_valid_next = 1'b0;
-          link_need_next = 1'b1;
-          time_need_next = 1'b1;
+          link_need_next = EVICTABLE;
+          time_need_next = EVICTABLE;
         end else if (take_class_tail) begin
           tail_next = take_previous_age;
           tail_source_next = older_owner;
@@ -1162,7 +1213,7 @@ module allocator #(
         prefetch_link_wait <= 1'b0;
       end
       if ((link_write && link_address == prefetch_segment) ||
-          (do_allocate && source_chain && source_tail == prefetch_segment)) begin
+          (do_allocate && tail_linked && source_tail == prefetch_segment)) begin
         prefetch_link_ok <= 1'b1;
       end
       if (time_take_grant && time_request_kind == LAND_PREFETCH) begin
@@ -1183,7 +1234,7 @@ module allocator #(
 
   // Keep the prefetched words current with every later write
   always_ff @(posedge clk) begin
-    if (do_allocate && source_chain && source_tail == prefetch_segment) begin
+    if (do_allocate && tail_linked && source_tail == prefetch_segment) begin
       prefetch_next_chain <= new_segment;
       prefetch_next_age <= old_tail_next_age;
       prefetch_previous_age <= source_previous_age;
@@ -1350,7 +1401,7 @@ module allocator #(
     if (query_turn) begin
       query_enabled <= |(query_select & source_enable);
       query_nonempty <= walk_chain;
-      query_class <= walk_class;
+      query_class <= walk_chain ? walk_class : 2'd0;
       query_evicted <= walk_evicted;
       query_dropped <= walk_dropped;
       query_segments <= walk_segments;
@@ -1391,6 +1442,71 @@ module allocator #(
       if (ingest_link_read) begin
         assert (!link_write_pending)
           else $error("two ingest updates in adjacent cycles");
+      end
+      if (ingest_valid && source_chain) begin
+        assert (chain_class == source_class)
+          else $error("class looked up at acceptance differs from the chain's");
+      end
+      if (do_evict && victim_source == ingest_source) begin
+        assert (target_class == victim_class)
+          else $error("self eviction appends to another age list");
+      end
+      if (do_evict && do_allocate && target_class == victim_class && victim_alone) begin
+        assert (victim_source == ingest_source)
+          else $error("lone head of the target list belongs to another source");
+      end
+    end
+  end
+
+  // Count the segments that chains hold, and the free ones
+  function automatic logic [9:0] chain_segments(input logic [SOURCES-1:0][8:0] counts);
+    logic [9:0] total;
+    total = 10'd0;
+    for (int source = 0; source < SOURCES; source++) begin
+      total = total + {1'b0, counts[source]};
+    end
+    return total;
+  endfunction
+
+  function automatic logic [9:0] free_segments(input logic [255:0] map);
+    logic [9:0] total;
+    total = 10'd0;
+    for (int segment = 0; segment < 256; segment++) begin
+      total = total + {9'd0, map[segment]};
+    end
+    return total;
+  endfunction
+
+  // Check the chains against the age lists. The readout holds at most two
+  // taken segments, one being sent and one waiting.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (chain_segments(context_count) + free_segments(free_map) <= 10'd256 &&
+              chain_segments(context_count) + free_segments(free_map) + 10'd2 >= 10'd256)
+        else $error("segments in chains and free map do not add up");
+      for (int source = 0; source < SOURCES; source++) begin
+        if (context_chain[source]) begin
+          assert (class_nonempty[context_class[source]])
+            else $error("chain's class has an empty age list");
+          assert (!free_map[context_head[source]] && !free_map[context_tail[source]])
+            else $error("segment is both free and in a chain");
+        end
+        assert (context_chain[source] == (context_count[source] != 9'd0))
+          else $error("chain flag disagrees with the segment count");
+      end
+      for (int level = 0; level < CLASSES; level++) begin
+        if (class_nonempty[level]) begin
+          assert (context_chain[class_tail_source[level]] && context_tail[class_tail_source[level]] == class_tail[level] &&
+                  context_class[class_tail_source[level]] == 2'(level))
+            else $error("class tail is not the tail of a chain of that class");
+          assert (!free_map[class_head[level]] && !free_map[class_tail[level]])
+            else $error("segment is both free and on an age list");
+        end
+        if (class_nonempty[level] && class_link_valid[level]) begin
+          assert (context_chain[class_head_source[level]] && context_head[class_head_source[level]] == class_head[level] &&
+                  context_class[class_head_source[level]] == 2'(level))
+            else $error("class head is not the head of a chain of that class");
+        end
       end
     end
   end

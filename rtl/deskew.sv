@@ -118,8 +118,10 @@ module deskew (
   end
 
   // A read pointer that is not where this round's own steps put it means
-  // that the buffer has been reset. The check is registered, and the step
-  // issued meanwhile is harmless because the buffer reset lasts two cycles.
+  // that a lane reset has cleared the buffer. The lane is seen down a cycle
+  // before the clear, and the check is registered, so steps may still reach
+  // the buffer in the first three cycles of the clear. The clear lasts longer
+  // than that and ignores them.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       misplaced[lane] = (pending_pointer[lane] != base_q[lane] + {2'b00, step_count_q});

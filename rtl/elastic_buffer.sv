@@ -10,6 +10,7 @@ module elastic_buffer (
   output logic [6:0]  read_pointer_synced,
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        read_clear,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -93,8 +94,13 @@ module elastic_buffer (
   assign read_gray_next = read_binary_next ^ (read_binary_next >> 1);
   assign read_gray_change = read_gray_next ^ read_gray;
 
+  // The core reset clears the read side at once. A lane reset reaches it as
+  // the synchronous clear, so running core logic never sees it change mid-cycle.
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_step) begin
@@ -117,8 +123,14 @@ module elastic_buffer (
     .q     (write_gray_synced)
   );
 
+  // Hold the synchronized pointer at zero while the lane is in reset, because
+  // the write pointer's asynchronous clear can be sampled as a mix of two values.
   always_ff @(posedge read_clk) begin
-    write_pointer_synced <= gray_to_binary(write_gray_synced);
+    if (read_clear) begin
+      write_pointer_synced <= '0;
+    end else begin
+      write_pointer_synced <= gray_to_binary(write_gray_synced);
+    end
   end
 
 endmodule

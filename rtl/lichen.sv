@@ -44,11 +44,17 @@ module lichen #(
 );
 
   // Resets
+  // The core reset clears the synchronizers and the buffers' read sides
+  // asynchronously and every other core register synchronously.
+  /* verilator lint_off SYNCASYNCNET */
   logic             core_reset_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic             fabric_reset_n;
   logic [3:0]       lane_raw_reset_n;
   logic [3:0]       lane_reset_n;
   logic [3:0]       lane_core_reset_n;
+  logic [3:0]       lane_released;
+  logic [3:0]       lane_clear;
 
   // Lanes
   logic [3:0]       lane_locked;
@@ -185,7 +191,7 @@ module lichen #(
     .rst_n     (lane_reset_n[3])
   );
 
-  // Synchronize lane resets on the core side
+  // Stretch lane resets on the core side, so that a short pulse is still seen
   reset_sync u_lane_core_reset0 (
     .clk       (core_clk),
     .raw_rst_n (lane_raw_reset_n[0]),
@@ -213,6 +219,39 @@ module lichen #(
     .test_mode (test_mode),
     .rst_n     (lane_core_reset_n[3])
   );
+
+  // Bring each lane reset into the core as a level. The core side of the lane
+  // is cleared synchronously from it, so running core logic sees the lane go
+  // down a cycle before its pointers change.
+  sync_2ff #(.WIDTH(1)) u_lane_release_sync0 (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (lane_core_reset_n[0]),
+    .q     (lane_released[0])
+  );
+
+  sync_2ff #(.WIDTH(1)) u_lane_release_sync1 (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (lane_core_reset_n[1]),
+    .q     (lane_released[1])
+  );
+
+  sync_2ff #(.WIDTH(1)) u_lane_release_sync2 (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (lane_core_reset_n[2]),
+    .q     (lane_released[2])
+  );
+
+  sync_2ff #(.WIDTH(1)) u_lane_release_sync3 (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (lane_core_reset_n[3]),
+    .q     (lane_released[3])
+  );
+
+  assign lane_clear = ~lane_released;
 
   // Lane receivers
   lane_rx u_lane_rx0 (
@@ -277,7 +316,8 @@ module lichen #(
     .publish_step         (publish_step[0]),
     .read_pointer_synced  (lane_read_pointer[0]),
     .read_clk             (core_clk),
-    .read_rst_n           (lane_core_reset_n[0]),
+    .read_rst_n           (core_reset_n),
+    .read_clear           (lane_clear[0]),
     .read_enable          (read_enable[0]),
     .read_address         (read_address[0]),
     .read_data            (read_data[0]),
@@ -295,7 +335,8 @@ module lichen #(
     .publish_step         (publish_step[1]),
     .read_pointer_synced  (lane_read_pointer[1]),
     .read_clk             (core_clk),
-    .read_rst_n           (lane_core_reset_n[1]),
+    .read_rst_n           (core_reset_n),
+    .read_clear           (lane_clear[1]),
     .read_enable          (read_enable[1]),
     .read_address         (read_address[1]),
     .read_data            (read_data[1]),
@@ -313,7 +354,8 @@ module lichen #(
     .publish_step         (publish_step[2]),
     .read_pointer_synced  (lane_read_pointer[2]),
     .read_clk             (core_clk),
-    .read_rst_n           (lane_core_reset_n[2]),
+    .read_rst_n           (core_reset_n),
+    .read_clear           (lane_clear[2]),
     .read_enable          (read_enable[2]),
     .read_address         (read_address[2]),
     .read_data            (read_data[2]),
@@ -331,7 +373,8 @@ module lichen #(
     .publish_step         (publish_step[3]),
     .read_pointer_synced  (lane_read_pointer[3]),
     .read_clk             (core_clk),
-    .read_rst_n           (lane_core_reset_n[3]),
+    .read_rst_n           (core_reset_n),
+    .read_clear           (lane_clear[3]),
     .read_enable          (read_enable[3]),
     .read_address         (read_address[3]),
     .read_data            (read_data[3]),
@@ -343,33 +386,33 @@ module lichen #(
   // Bring lane lock into the core
   sync_2ff #(.WIDTH(1)) u_lock_sync0 (
     .clk   (core_clk),
-    .rst_n (lane_core_reset_n[0]),
+    .rst_n (core_reset_n),
     .d     (lane_locked[0]),
     .q     (lock_synced[0])
   );
 
   sync_2ff #(.WIDTH(1)) u_lock_sync1 (
     .clk   (core_clk),
-    .rst_n (lane_core_reset_n[1]),
+    .rst_n (core_reset_n),
     .d     (lane_locked[1]),
     .q     (lock_synced[1])
   );
 
   sync_2ff #(.WIDTH(1)) u_lock_sync2 (
     .clk   (core_clk),
-    .rst_n (lane_core_reset_n[2]),
+    .rst_n (core_reset_n),
     .d     (lane_locked[2]),
     .q     (lock_synced[2])
   );
 
   sync_2ff #(.WIDTH(1)) u_lock_sync3 (
     .clk   (core_clk),
-    .rst_n (lane_core_reset_n[3]),
+    .rst_n (core_reset_n),
     .d     (lane_locked[3]),
     .q     (lock_synced[3])
   );
 
-  assign lane_up = lock_synced & lane_core_reset_n;
+  assign lane_up = lock_synced & lane_released;
 
   // Core units
   deskew u_deskew (

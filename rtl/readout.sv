@@ -72,6 +72,7 @@ module readout (
 
   // Segment being sent
   logic [2:0]  step;
+  logic        work_end;
   logic [7:0]  work_segment;
   logic        work_full;
   logic [15:0] work_evicted;
@@ -194,7 +195,8 @@ module readout (
     end
   end
 
-  // Step through the segment: gaps, records, release
+  // Step through the segment: gaps, records, release. The end of the walk
+  // also carries an eviction count, sent as a gap ahead of the end record.
   assign read_grant = read_valid && read_ready;
 
   always_ff @(posedge clk) begin
@@ -206,10 +208,10 @@ module readout (
       case (step)
         STEP_LOAD: begin
           if (buffer_valid) begin
-            if (buffer_end) begin
-              step <= STEP_END;
-            end else if (buffer_evicted != 16'd0) begin
+            if (buffer_evicted != 16'd0) begin
               step <= STEP_EVICTION_GAP;
+            end else if (buffer_end) begin
+              step <= STEP_END;
             end else if (buffer_drop_before) begin
               step <= STEP_DROP_GAP;
             end else begin
@@ -219,7 +221,13 @@ module readout (
         end
         STEP_EVICTION_GAP: begin
           if (control_write) begin
-            step <= work_drop_before ? STEP_DROP_GAP : STEP_FIRST;
+            if (work_end) begin
+              step <= STEP_END;
+            end else if (work_drop_before) begin
+              step <= STEP_DROP_GAP;
+            end else begin
+              step <= STEP_FIRST;
+            end
           end
         end
         STEP_DROP_GAP: begin
@@ -250,6 +258,7 @@ module readout (
 
   always_ff @(posedge clk) begin
     if (step == STEP_LOAD && buffer_valid) begin
+      work_end <= buffer_end;
       work_segment <= buffer_segment;
       work_full <= buffer_full;
       work_evicted <= buffer_evicted;
@@ -283,7 +292,7 @@ module readout (
   // Build gap and end records
   always_comb begin
     control_kind = KIND_EVICTION_GAP;
-    control_timestamp = work_timestamp;
+    control_timestamp = work_end ? 32'd0 : work_timestamp;
     control_count = work_evicted;
     control_sent = 16'd0;
     if (step == STEP_DROP_GAP) begin
