@@ -108,7 +108,8 @@
       "+test=reset_core",
       "+test=reset_lane",
       "+test=reset_fabric",
-      "+test=retrain"
+      "+test=retrain",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -32,6 +32,7 @@ FIRST_SEQUENCE = 0xFFF6
 FIRST_TIMESTAMP = 0x80000000
 TIMESTAMP_STEP = 0x40
 MASKED_SOURCE = 7
+ONLY_SOURCE = 16
 LANE_SKEW = [22, 23, 48, 22]
 BAD_CRC_LANE = 1
 BAD_CRC_WORD = 9
@@ -40,7 +41,7 @@ STARTUP_MARGIN = 8
 PUBLISH_WORDS = 17
 MAX_RECORDS = 2000
 
-READOUT_SOURCES = [0, 12, 63, 4, 7, 11, 8, 3, 20, 6, 13, 14, 1, 2, 9, 10, 15, 21, 23, 0]
+READOUT_SOURCES = [0, 12, 63, 4, 7, 11, 8, 3, 20, 16, 6, 13, 14, 1, 2, 9, 10, 15, 21, 23, 0]
 STATUS_SOURCES = [5, 3]
 
 
@@ -105,7 +106,7 @@ def workload():
             plan.add(MASKED_SOURCE, 1)
     plan.add(next(bad_sources), 0)
 
-    # Fill class 1 with one class mismatch
+    # Fill class 1, with a class 2 record that joins a class 1 chain
     plan.round_robin([8, 9, 10], 1, 10)
     plan.add(4, 1, 2)
     plan.add(4, 2)
@@ -117,7 +118,8 @@ def workload():
     plan.add(13, 3, 20)
     plan.add(14, 3, 10)
 
-    # Fill class 2 with one class mismatch
+    # Fill class 2, with a class 3 record that joins a class 2 chain, and a one-segment chain at the list's head
+    plan.add(ONLY_SOURCE, 2, 2)
     for round_index in range(97):
         plan.round_robin([5, 11, 12, 6], 2, 1)
         if round_index == 14:
@@ -128,6 +130,9 @@ def workload():
     plan.add(11, 2, 2)
     plan.add(12, 2, 2)
     plan.mark("full")
+
+    # Evict the head of source 3's own class 0 chain with a class 1 record
+    plan.add(3, 1, 2)
 
     # Evict class 0 with class 1 and 2
     plan.add(8, 1, 10)
@@ -153,6 +158,9 @@ def workload():
         if round_index % 9 == 4:
             plan.add(next(bad_sources), 3)
     plan.mark("class1_empty")
+
+    # Evict the only segment of a class 2 chain with its own class 3 record, which keeps the class
+    plan.add(ONLY_SOURCE, 3, 2)
 
     # Evict class 2 with class 3, then mix drops into the full store
     plan.round_robin([13, 14], 3, 10)
@@ -318,11 +326,17 @@ def main():
     # Report what the workload covered
     stored = stats["stored_second"] + stats["stored_free"] + stats["stored_evict"]
     kinds = [model.record_kind(record) for record in output if model.record_source(record) == model.CONTROL_SOURCE]
+    closing_gaps = sum(1 for record, following in zip(output, output[1:])
+                       if model.record_source(record) == model.CONTROL_SOURCE
+                       and model.record_kind(record) == model.KIND_EVICTION_GAP
+                       and model.record_kind(following) == model.KIND_END)
     print(f"allocator: {stored} stored ({stats['stored_free']} free, {stats['stored_second']} second, "
           f"{stats['stored_evict']} after eviction), {stats['bad_source']} bad source")
     print(f"evictions: class 0 {stats['evicted_class0']}, class 1 {stats['evicted_class1']}, "
           f"class 2 {stats['evicted_class2']}, {stats['evicted_records']} records")
-    print(f"drops: masked {stats['drop_masked']}, class mismatch {stats['drop_mismatch']}, "
+    print(f"classes: {stats['stored_other_class']} records stored under another chain class, "
+          f"{stats['self_evicted']} self evictions, {stats['self_evicted_only']} of an only segment")
+    print(f"drops: masked {stats['drop_masked']}, "
           f"no lower class {stats['drop_no_lower']}, capture {stats['drop_capture']}")
     print(f"readout: {len(output)} records, {kinds.count(model.KIND_EVICTION_GAP)} eviction gaps, "
           f"{kinds.count(model.KIND_DROP_GAP)} drop gaps, {kinds.count(model.KIND_END)} end records, "
@@ -332,7 +346,10 @@ def main():
         "eviction of class 1": stats["evicted_class1"],
         "eviction of class 2": stats["evicted_class2"],
         "masked drop": stats["drop_masked"],
-        "class mismatch drop": stats["drop_mismatch"],
+        "record under another chain class": stats["stored_other_class"],
+        "self eviction": stats["self_evicted"],
+        "self eviction of an only segment": stats["self_evicted_only"],
+        "eviction gap before an end record": closing_gaps,
         "no lower class drop": stats["drop_no_lower"],
         "eviction gap": kinds.count(model.KIND_EVICTION_GAP),
         "drop gap": kinds.count(model.KIND_DROP_GAP),

@@ -332,15 +332,21 @@ class Allocator:
             return self.count("bad_source")
         context = self.contexts[source]
 
-        # Steps 1 and 2
+        # Drop when capture is off or the source is masked
         if not self.capture:
             return self.drop(context, "drop_capture")
         if not self.enabled[source]:
             return self.drop(context, "drop_masked")
-        if context.chain and context.klass != klass:
-            return self.drop(context, "drop_mismatch")
 
-        # Step 3
+        # Place the record under its chain's class, which only an empty chain takes from the record
+        chain_class = context.klass if context.chain else klass
+        outcome = self.place(context, source, klass, chain_class, record)
+        if chain_class != klass and outcome.startswith("stored"):
+            self.stats["stored_other_class"] += 1
+        return outcome
+
+    def place(self, context, source, klass, chain_class, record):
+        # Fill the open tail
         if context.chain:
             newest = self.segments[context.chain[-1]]
             if newest.open and len(newest.records) == 1:
@@ -348,20 +354,24 @@ class Allocator:
                 newest.open = False
                 return self.count("stored_second")
 
-        # Step 4
+        # Use a free segment
         if any(self.free):
-            self.append(self.free.index(True), source, klass, record)
+            self.append(self.free.index(True), source, chain_class, record)
             return self.count("stored_free")
 
-        # Step 5
+        # Evict below the record's own class, possibly this chain's head
         for lower in range(klass):
             if self.age[lower]:
                 victim = next(iter(self.age[lower]))
+                if self.segments[victim].source == source:
+                    self.count("self_evicted")
+                    if len(context.chain) == 1:
+                        self.count("self_evicted_only")
                 self.evict(victim)
-                self.append(victim, source, klass, record)
+                self.append(victim, source, chain_class, record)
                 return self.count("stored_evict")
 
-        # Step 6
+        # Drop with no lower class
         return self.drop(context, "drop_no_lower")
 
     def count(self, outcome):
@@ -426,14 +436,18 @@ class Allocator:
         self.free[index] = True
 
     def end_walk(self):
+        # Read and clear both counts in one update
         source = self.walk_source
         self.walk_source = None
         self.walk_count = 0
         if source >= self.sources:
-            return 0
-        dropped = self.contexts[source].dropped
-        self.contexts[source].dropped = 0
-        return dropped
+            return 0, 0
+        context = self.contexts[source]
+        evicted = context.evicted
+        dropped = context.dropped
+        context.evicted = 0
+        context.dropped = 0
+        return evicted, dropped
 
     def source_status(self, source):
         if source >= self.sources:
@@ -466,11 +480,15 @@ class Readout:
             self.sending = None
         taken = self.allocator.take()
 
-        # End the walk
+        # End the walk, reporting evictions that no take has reported
         if taken is None:
             self.active = False
-            dropped = self.allocator.end_walk()
-            return [end_record(self.source, dropped, self.last_timestamp, self.sent)]
+            evicted, dropped = self.allocator.end_walk()
+            output = []
+            if evicted:
+                output.append(gap_record(KIND_EVICTION_GAP, 0, self.source, evicted, self.last_timestamp))
+            output.append(end_record(self.source, dropped, self.last_timestamp, self.sent))
+            return output
 
         # Send the gaps, then the records
         output = []

@@ -188,15 +188,63 @@ def test_capture_disabled_and_masked_source_drop():
     assert allocator.free_segments() == 256
 
 
-def test_class_mismatch_drop_closes_and_marks():
+def test_record_of_another_class_joins_the_chain():
+    # One class 0 record sets the chain's class, and class 3 records follow it with 255 segments free
     allocator = allocator_with()
-    assert allocator.offer(record(1, 1)) == "stored_free"
-    assert allocator.offer(record(1, 2)) == "drop_mismatch"
-    assert allocator.offer(record(1, 1)) == "stored_free"
-    first, second = allocator.contexts[1].chain
-    assert len(allocator.segments[first].records) == 1
-    assert not allocator.segments[first].drop_before
-    assert allocator.segments[second].drop_before
+    assert allocator.offer(record(5, 0, 1)) == "stored_free"
+    assert allocator.offer(record(5, 3, 2)) == "stored_second"
+    assert allocator.offer(record(5, 3, 3)) == "stored_free"
+    context = allocator.contexts[5]
+    assert context.dropped == 0
+    assert not context.drop_pending
+    assert list(allocator.age[0]) == list(context.chain)
+    assert not allocator.age[3]
+    assert allocator.segments[context.chain[1]].records == [record(5, 3, 3)]
+    assert allocator.source_status(5) == (True, True, 0, 0, 0, 2)
+    assert model.Readout(allocator).run(5) == [record(5, 0, 1), record(5, 3, 2), record(5, 3, 3), model.end_record(5, 0, 3, 3)]
+
+
+def test_record_class_chooses_the_victim():
+    allocator = allocator_with()
+    fill(allocator, 1, 0, 2)
+    fill(allocator, 2, 2, 2 * 255)
+    assert allocator.free_segments() == 0
+
+    # A class 1 record of a class 2 chain evicts class 0 and lands on the class 2 list
+    assert allocator.offer(record(2, 1, 0x50)) == "stored_evict"
+    assert allocator.contexts[1].evicted == 2
+    assert allocator.class_segments(2) == 256
+    assert allocator.offer(record(2, 1, 0x51)) == "stored_second"
+
+    # Nothing lies below class 1 now, although the chain's own class 2 holds segments
+    assert allocator.offer(record(2, 1, 0x52)) == "drop_no_lower"
+    assert allocator.offer(record(2, 0, 0x53)) == "drop_no_lower"
+    assert allocator.contexts[2].dropped == 2
+
+    # A class 3 record evicts the chain's own head
+    assert allocator.offer(record(2, 3, 0x54)) == "stored_evict"
+    assert allocator.contexts[2].evicted == 2
+    assert allocator.stats["self_evicted"] == 1
+    assert len(allocator.contexts[2].chain) == 256
+    assert allocator.segments[allocator.contexts[2].chain[-1]].drop_before
+
+
+def test_self_eviction_of_the_only_segment_keeps_the_class():
+    allocator = allocator_with()
+    readout = model.Readout(allocator)
+    fill(allocator, 1, 0, 2, 0x10)
+    fill(allocator, 2, 1, 2 * 255)
+    assert allocator.offer(record(1, 1, 0x12)) == "stored_evict"
+    assert allocator.stats["self_evicted_only"] == 1
+    assert allocator.source_status(1) == (True, True, 0, 2, 0, 1)
+    assert list(allocator.age[0]) == list(allocator.contexts[1].chain)
+
+    # The new segment is on the class 0 list, so a class 2 record evicts it before any class 1 segment
+    assert allocator.offer(record(3, 2, 0x20)) == "stored_evict"
+    assert allocator.contexts[1].evicted == 3
+    assert not allocator.contexts[1].chain
+    assert allocator.contexts[2].evicted == 0
+    assert readout.run(1) == [model.gap_record(model.KIND_EVICTION_GAP, 0, 1, 3, 0), model.end_record(1, 0, 0, 0)]
 
 
 def test_second_record_fills_open_segment():
@@ -298,7 +346,9 @@ def test_readout_sends_gaps_records_and_end():
     allocator = allocator_with()
     readout = model.Readout(allocator)
     fill(allocator, 1, 1, 4, 0x100)
-    assert allocator.offer(record(1, 0, 0x300)) == "drop_mismatch"
+    allocator.enabled[1] = False
+    assert allocator.offer(record(1, 1, 0x300)) == "drop_masked"
+    allocator.enabled[1] = True
     allocator.offer(record(1, 1, 0x104))
     fill(allocator, 2, 2, 2 * 253)
     assert allocator.offer(record(3, 2, 0x200)) == "stored_evict"
@@ -359,9 +409,44 @@ def test_take_before_eviction_moves_it_to_next_oldest():
     assert allocator.offer(record(4, 1, 0x40)) == "stored_evict"
     assert allocator.contexts[1].evicted == 2
     assert first == [record(1, 0, 0x10), record(1, 0, 0x11)]
-    assert readout.step() == [model.end_record(1, 0, 0x11, 2)]
+    gap = model.gap_record(model.KIND_EVICTION_GAP, 0, 1, 2, 0x11)
+    assert readout.step() == [gap, model.end_record(1, 0, 0x11, 2)]
+    assert allocator.contexts[1].evicted == 0
     assert allocator.offer(record(4, 1, 0x41)) == "stored_second"
     assert allocator.offer(record(4, 1, 0x42)) == "stored_free"
+
+
+def test_evictions_after_the_last_take_come_before_the_end_record():
+    # Source 5 holds the four oldest segments, and class 1 evicts three of them during the walk
+    allocator = allocator_with()
+    readout = model.Readout(allocator)
+    allocator.enabled[5] = False
+    allocator.offer(record(5, 0))
+    allocator.enabled[5] = True
+    fill(allocator, 5, 0, 8, 0x50)
+    fill(allocator, 2, 0, 2 * 252)
+    readout.start(5)
+    gap = model.gap_record(model.KIND_DROP_GAP, 0x50, 5, 0, 0)
+    assert readout.step() == [gap, record(5, 0, 0x50), record(5, 0, 0x51)]
+    fill(allocator, 3, 1, 6, 0x30)
+    assert allocator.contexts[5].evicted == 6
+    assert not allocator.contexts[5].chain
+    gap = model.gap_record(model.KIND_EVICTION_GAP, 0, 5, 6, 0x51)
+    assert readout.step() == [gap, model.end_record(5, 1, 0x51, 2)]
+    assert allocator.source_status(5) == (True, False, 0, 0, 0, 0)
+
+
+def test_readout_of_a_chain_evicted_before_the_request():
+    allocator = allocator_with()
+    readout = model.Readout(allocator)
+    fill(allocator, 1, 0, 4, 0x10)
+    fill(allocator, 2, 1, 2 * 254)
+    fill(allocator, 3, 2, 4)
+    assert allocator.source_status(1) == (True, False, 0, 4, 0, 0)
+    gap = model.gap_record(model.KIND_EVICTION_GAP, 0, 1, 4, 0)
+    assert readout.run(1) == [gap, model.end_record(1, 0, 0, 0)]
+    assert readout.run(1) == [model.end_record(1, 0, 0, 0)]
+    assert readout.run(63) == [model.end_record(63, 0, 0, 0)]
 
 
 def test_readout_ignores_segments_made_after_start():
