@@ -4,6 +4,7 @@ const
   SOURCES : 2;
   CLASSES : 2;
   SEGMENTS : 4;
+  PATCHES : 2;
 
   -- Set to false to check the specification as first written.
   READ_NEWEST_COPY : true;
@@ -17,6 +18,12 @@ const
   TAKE_CLOSES_TAIL : true;
   TAKE_UNLINKS_AGE : true;
   WALK_COUNTS_EVICTIONS : true;
+  PATCH_MERGED_INTO_READS : true;
+  PATCH_WRITE_WAITS_FOR_TAKE : true;
+  PATCH_WRITE_PASSES_WAITING_TAKE : true;
+  CHAIN_CLASS_GOVERNS : true;
+  SELF_EVICTION_IN_ONE_UPDATE : true;
+  END_REPORTS_EVICTIONS : true;
 
 type
   Source : scalarset(SOURCES);
@@ -24,26 +31,37 @@ type
   Segment : scalarset(SEGMENTS);
   Count : 0..SEGMENTS;
   Slot : 0..1;
+  Fill : 1..2;
+  Entry : 0..PATCHES-1;
+  EntryFlags : array [Entry] of boolean;
 
   -- Fields that nothing may use are left undefined.
   Word : record
     next_chain : Segment;
     next_age : Segment;
-    prev_age : Segment;
+    previous_age : Segment;
     source : Source;
-    class : Class;
   end;
 
-  TakeStep : enum {
-    TAKE_IDLE, TAKE_READ, TAKE_UPDATE,
-    PREVIOUS_READ, PREVIOUS_WRITE, NEXT_READ, NEXT_WRITE, HEAD_READ
-  };
+  Land : enum { LAND_NONE, LAND_REFILL, LAND_PREFETCH, LAND_PATCH };
 
-  ReadoutState : enum { OUT_IDLE, OUT_TAKE, OUT_SEND, OUT_RELEASE, OUT_END };
+  PatchState : enum { PATCH_READ, PATCH_WAIT, PATCH_WRITE };
 
-  Field : enum { NEXT_CHAIN, NEXT_AGE, PREVIOUS_AGE };
+  Patch : record
+    state : PatchState;
+    segment : Segment;
+    set_next : boolean;
+    next_age : Segment;
+    set_previous : boolean;
+    previous_age : Segment;
+    word : Word;
+  end;
 
   Placing : enum { PLACE_DROP, PLACE_FILL, PLACE_FREE, PLACE_EVICT };
+
+  OutState : enum { OUT_IDLE, OUT_RUN };
+
+  Step : enum { STEP_FIRST, STEP_SECOND, STEP_RELEASE };
 
   List : array [0..SEGMENTS-1] of Segment;
 
@@ -54,49 +72,79 @@ var
   tail : array [Source] of Segment;
   open : array [Source] of boolean;
   chain_class : array [Source] of Class;
-  tail_word : array [Source] of Word;
+  tail_next_age : array [Source] of Segment;
+  tail_previous_age : array [Source] of Segment;
+  evicted : array [Source] of boolean;
 
-  -- class age lists
+  -- class age lists and cached head words
   age_head : array [Class] of Segment;
   age_tail : array [Class] of Segment;
-  age_count : array [Class] of Count;
   head_word : array [Class] of Word;
-  head_word_loaded : array [Class] of boolean;
+  link_valid : array [Class] of boolean;
+  time_valid : array [Class] of boolean;
+  refill_link : array [Class] of boolean;
+  refill_time : array [Class] of boolean;
 
-  -- free map, link memory, time memory fields, record store
+  -- free map, link memory, record store
   free : array [Segment] of boolean;
   link : array [Segment] of Word;
-  slot1_valid : array [Segment] of boolean;
   store : array [Segment] of array [Slot] of Source;
 
-  -- ingest pipeline
+  -- ingest stage
   ingest_second : boolean;
+  stalled : boolean;
+  stalled_source : Source;
+  stalled_class : Class;
+
+  -- link port
   write_pending : boolean;
   write_address : Segment;
   write_word : Word;
+  land_kind : Land;
+  land_address : Segment;
+  land_class : Class;
+  land_entry : Entry;
 
-  -- take engine
-  take_step : TakeStep;
-  take_segment : Segment;
-  take_word : Word;
-  take_class : Class;
-  patch_previous : Segment;
-  patch_next : Segment;
-  patch_word : Word;
-  previous_patched : boolean;
+  -- time port, occupancy only
+  time_write_pending : boolean;
+  time_land_kind : Land;
+  time_land_address : Segment;
+  time_land_class : Class;
 
-  -- readout
-  out_state : ReadoutState;
+  -- prefetch of the walk head
+  prefetch_segment : Segment;
+  prefetch_link_ok : boolean;
+  prefetch_link_wait : boolean;
+  prefetch_time_ok : boolean;
+  prefetch_time_wait : boolean;
+  prefetch_word : Word;
+
+  -- age-list patch entries
+  patch_valid : EntryFlags;
+  patch : array [Entry] of Patch;
+
+  -- walk and readout
+  out_state : OutState;
   walk_source : Source;
   walk_count : Count;
-  taken : Segment;
-  taken_fill : 1..2;
-  send_slot : Slot;
-  send_half : Slot;
+  walk_active : boolean;
+  end_received : boolean;
+  handed : Segment;
+  handed_fill : Fill;
+  buffered : Segment;
+  buffer_fill : Fill;
+  work : Segment;
+  work_fill : Fill;
+  work_step : Step;
+  early_segment : Segment;
+  early_fill : Fill;
+  early_step : Step;
 
   -- abstract lists, oldest first
   chain : array [Source] of List;
+  chain_length : array [Source] of Count;
   age : array [Class] of List;
+  age_count : array [Class] of Count;
   in_walk : array [Segment] of boolean;
 
 ------------------------------------------------------------------------------
@@ -105,7 +153,7 @@ var
 function ChainIndex(s : Source; g : Segment) : 0..SEGMENTS;
 begin
   for i : 0..SEGMENTS-1 do
-    if i < count[s] then
+    if i < chain_length[s] then
       if chain[s][i] = g then
         return i;
       endif;
@@ -132,11 +180,12 @@ begin
   at := ChainIndex(s, g);
   assert at < SEGMENTS "segment removed from a chain that does not hold it";
   for i : 0..SEGMENTS-2 do
-    if i >= at & i + 1 < count[s] then
+    if i >= at & i + 1 < chain_length[s] then
       chain[s][i] := chain[s][i + 1];
     endif;
   endfor;
-  undefine chain[s][count[s] - 1];
+  undefine chain[s][chain_length[s] - 1];
+  chain_length[s] := chain_length[s] - 1;
 end;
 
 procedure RemoveFromAge(c : Class; g : Segment);
@@ -154,7 +203,17 @@ begin
 end;
 
 ------------------------------------------------------------------------------
--- Link word copies
+-- Registers and words
+
+-- Copy a segment number that may be undefined
+procedure Copy(var target : Segment; value : Segment);
+begin
+  if isundefined(value) then
+    undefine target;
+  else
+    target := value;
+  endif;
+end;
 
 function IsTail(g : Segment) : boolean;
 begin
@@ -166,281 +225,96 @@ begin
   return exists c : Class do age_count[c] > 0 & age_head[c] = g endexists;
 end;
 
-function Patching() : boolean;
-begin
-  return take_step = PREVIOUS_READ | take_step = PREVIOUS_WRITE
-       | take_step = NEXT_READ | take_step = NEXT_WRITE;
-end;
-
--- Segment handed to the readout by a take
 function Owned(g : Segment) : boolean;
 begin
-  return (out_state = OUT_SEND | out_state = OUT_RELEASE)
-       & taken = g
-       & take_step != TAKE_UPDATE;
+  return (!isundefined(handed) & handed = g)
+       | (!isundefined(buffered) & buffered = g)
+       | (!isundefined(work) & work = g);
 end;
 
--- Newest copy of a word: source cache, class cache, pending write, memory
-function NewestWord(g : Segment) : Word;
+function Walking() : boolean;
+begin
+  return out_state = OUT_RUN & walk_active;
+end;
+
+-- Word with the set fields of any patch entry of its segment
+function Patched(g : Segment; w : Word) : Word;
+var r : Word;
+begin
+  r := w;
+  for e : Entry do
+    if patch_valid[e] & patch[e].segment = g then
+      if patch[e].set_next then
+        Copy(r.next_age, patch[e].next_age);
+      endif;
+      if patch[e].set_previous then
+        Copy(r.previous_age, patch[e].previous_age);
+      endif;
+    endif;
+  endfor;
+  return r;
+end;
+
+-- Word that a patch entry writes
+function PatchWriteWord(e : Entry) : Word;
+var r : Word;
+begin
+  r := patch[e].word;
+  if patch[e].set_next then
+    Copy(r.next_age, patch[e].next_age);
+  endif;
+  if patch[e].set_previous then
+    Copy(r.previous_age, patch[e].previous_age);
+  endif;
+  return r;
+end;
+
+-- Returning link read. A write in the return cycle wins, then the tail
+-- cache, then the pending patches.
+function Landed(writing : boolean; address : Segment; written : Word) : Word;
 var w : Word;
 begin
-  w := link[g];
-  if write_pending & write_address = g then
-    w := write_word;
+  w := link[land_address];
+  if READ_NEWEST_COPY then
+    if writing & address = land_address then
+      w := written;
+    else
+      for t : Source do
+        if count[t] > 0 & tail[t] = land_address then
+          Copy(w.next_age, tail_next_age[t]);
+          Copy(w.previous_age, tail_previous_age[t]);
+          w.source := t;
+        endif;
+      endfor;
+    endif;
   endif;
-  for c : Class do
-    if age_count[c] > 0 & age_head[c] = g & head_word_loaded[c] then
-      w := head_word[c];
-    endif;
-  endfor;
-  for s : Source do
-    if count[s] > 0 & tail[s] = g then
-      w := tail_word[s];
-    endif;
-  endfor;
-  if PATCH_CACHED_AT_TAKE & Patching() then
-    if g = patch_previous & !previous_patched then
-      w.next_age := patch_next;
-    endif;
-    if g = patch_next then
-      w.prev_age := patch_previous;
-    endif;
+  if PATCH_MERGED_INTO_READS then
+    for e : Entry do
+      if patch_valid[e] & patch[e].segment = land_address then
+        cover "returning read takes a pending patch" land_kind = LAND_REFILL;
+      endif;
+    endfor;
+    w := Patched(land_address, w);
   endif;
   return w;
 end;
 
--- Link memory read through the single port
-function ReadLink(g : Segment) : Word;
+-- Lowest non-empty class below c
+function LowestBelow(c : Class) : Class;
 begin
-  if READ_NEWEST_COPY then
-    return NewestWord(g);
-  endif;
-  return link[g];
-end;
-
--- Link memory write, which also refreshes every cached copy
-procedure WriteLink(g : Segment; w : Word);
-begin
-  link[g] := w;
-  for s : Source do
-    if count[s] > 0 & tail[s] = g then
-      tail_word[s] := w;
+  for k : Class do
+    if k < c & age_count[k] > 0 then
+      return k;
     endif;
   endfor;
-  for c : Class do
-    if age_count[c] > 0 & age_head[c] = g then
-      head_word[c] := w;
-    endif;
-  endfor;
-  if HELD_WORDS_KEPT_CURRENT then
-    if take_step = TAKE_UPDATE & take_segment = g then
-      take_word := w;
-    endif;
-    if take_step = PREVIOUS_WRITE & patch_previous = g then
-      patch_word := w;
-    endif;
-    if take_step = NEXT_WRITE & patch_next = g then
-      patch_word := w;
-    endif;
-  endif;
-end;
-
-procedure SetField(var w : Word; f : Field; n : Segment; defined : boolean);
-begin
-  if !defined then
-    switch f
-    case NEXT_CHAIN: undefine w.next_chain;
-    case NEXT_AGE: undefine w.next_age;
-    else undefine w.prev_age;
-    endswitch;
-  else
-    switch f
-    case NEXT_CHAIN: w.next_chain := n;
-    case NEXT_AGE: w.next_age := n;
-    else w.prev_age := n;
-    endswitch;
-  endif;
-end;
-
--- Change one field in every register copy of a word
-procedure SetInCopies(g : Segment; f : Field; n : Segment; defined : boolean);
-begin
-  for s : Source do
-    if count[s] > 0 & tail[s] = g then
-      SetField(tail_word[s], f, n, defined);
-    endif;
-  endfor;
-  for c : Class do
-    if age_count[c] > 0 & age_head[c] = g & head_word_loaded[c] then
-      SetField(head_word[c], f, n, defined);
-    endif;
-  endfor;
-  if write_pending & write_address = g then
-    SetField(write_word, f, n, defined);
-  endif;
-  if HELD_WORDS_KEPT_CURRENT then
-    if take_step = TAKE_UPDATE & take_segment = g then
-      SetField(take_word, f, n, defined);
-    endif;
-    if (take_step = PREVIOUS_WRITE & patch_previous = g)
-       | (take_step = NEXT_WRITE & patch_next = g) then
-      SetField(patch_word, f, n, defined);
-    endif;
-  endif;
-end;
-
--- A class head's previous-in-age field is never used, so the model drops it
-procedure ForgetPrevious(g : Segment);
-begin
-  SetInCopies(g, PREVIOUS_AGE, g, false);
-  if !isundefined(link[g].source) then
-    undefine link[g].prev_age;
-  endif;
-end;
-
-------------------------------------------------------------------------------
--- Ingest update, one record every two cycles
-
-procedure Drop(s : Source);
-begin
-  open[s] := false;
-end;
-
-procedure Evict(c : Class);
-var
-  g : Segment;
-  v : Source;
-  w : Word;
-begin
-  g := age_head[c];
-  w := head_word[c];
-  assert head_word_loaded[c] "eviction used a class head word that was not loaded";
-  assert !isundefined(w.source) "class head word names no source";
-  v := w.source;
-  assert ChainIndex(v, g) = 0 "evicted segment is not the oldest of its source";
-
-  -- age list loses its head
-  RemoveFromAge(c, g);
-  if age_count[c] > 0 then
-    assert !isundefined(w.next_age) & w.next_age = age[c][0]
-      "class head word names the wrong next segment in age";
-    age_head[c] := w.next_age;
-  else
-    undefine age_head[c];
-    undefine age_tail[c];
-    undefine head_word[c];
-  endif;
-
-  -- chain loses its head
-  RemoveFromChain(v, g);
-  count[v] := count[v] - 1;
-  if count[v] > 0 then
-    assert !isundefined(w.next_chain) & w.next_chain = chain[v][0]
-      "class head word names the wrong next segment in chain";
-    head[v] := w.next_chain;
-  else
-    undefine head[v];
-    undefine tail[v];
-    undefine tail_word[v];
-    undefine chain_class[v];
-    open[v] := false;
-  endif;
-
-  -- walk count
-  if out_state != OUT_IDLE & walk_source = v & walk_count > 0 & WALK_COUNTS_EVICTIONS then
-    walk_count := walk_count - 1;
-  endif;
-  in_walk[g] := false;
-  undefine store[g];
-
-  -- a neighbour patch still waiting for the port is dropped with its segment
-  if PATCH_DROPPED_ON_EVICTION & Patching() then
-    if g = patch_previous & !previous_patched then
-      cover "eviction drops a waiting neighbour patch" true;
-      previous_patched := true;
-      undefine patch_word;
-      take_step := NEXT_READ;
-    elsif g = patch_next then
-      undefine patch_word;
-      undefine patch_previous;
-      undefine patch_next;
-      undefine previous_patched;
-      take_step := TAKE_IDLE;
-    endif;
-  endif;
-
-  -- read the new class head through the port
-  if age_count[c] > 0 then
-    head_word_loaded[c] := false;
-    head_word[c] := ReadLink(age_head[c]);
-    head_word_loaded[c] := true;
-    ForgetPrevious(age_head[c]);
-  endif;
-end;
-
-procedure Allocate(s : Source; c : Class; g : Segment);
-var w : Word;
-begin
-  assert !Owned(g) "record written into a segment the readout owns";
-  free[g] := false;
-  undefine link[g];
-
-  -- new word lives in the source cache
-  undefine w;
-  w.source := s;
-  w.class := c;
-  if age_count[c] > 0 then
-    w.prev_age := age_tail[c];
-  endif;
-
-  -- old tail word goes to memory next cycle
-  if count[s] > 0 then
-    SetInCopies(tail[s], NEXT_CHAIN, g, true);
-    write_pending := true;
-    write_address := tail[s];
-    write_word := tail_word[s];
-  endif;
-
-  -- class tail is some source's tail, so only cached words change
-  if age_count[c] > 0 then
-    assert IsTail(age_tail[c]) "class tail is no source's tail";
-    SetInCopies(age_tail[c], NEXT_AGE, g, true);
-    age_tail[c] := g;
-  else
-    age_head[c] := g;
-    age_tail[c] := g;
-    head_word[c] := w;
-    head_word_loaded[c] := true;
-  endif;
-  age[c][age_count[c]] := g;
-  age_count[c] := age_count[c] + 1;
-
-  if count[s] = 0 then
-    head[s] := g;
-    chain_class[s] := c;
-  endif;
-  chain[s][count[s]] := g;
-  count[s] := count[s] + 1;
-  tail[s] := g;
-  tail_word[s] := w;
-  open[s] := true;
-
-  -- record and time word
-  store[g][0] := s;
-  undefine store[g][1];
-  slot1_valid[g] := false;
+  error "no lower class holds a segment";
 end;
 
 -- How a record of source s and class c is stored
 function Placement(s : Source; c : Class) : Placing;
 begin
-  if count[s] > 0 then
-    if chain_class[s] != c then
-      return PLACE_DROP;
-    endif;
-    if open[s] then
-      return PLACE_FILL;
-    endif;
+  if count[s] > 0 & open[s] then
+    return PLACE_FILL;
   endif;
   if exists g : Segment do free[g] endexists then
     return PLACE_FREE;
@@ -453,90 +327,244 @@ begin
   return PLACE_DROP;
 end;
 
+------------------------------------------------------------------------------
+-- Ingest update
+
+procedure Evict(k : Class; s : Source);
+var
+  g : Segment;
+  w : Word;
+  v : Source;
+begin
+  g := age_head[k];
+  assert link_valid[k] "eviction used a class head word that was not loaded";
+  w := head_word[k];
+  assert !isundefined(w.source) "class head word names no source";
+  v := w.source;
+  assert ChainIndex(v, g) = 0 "evicted segment is not the oldest of its source";
+  cover "a record evicts its own source's oldest segment" v = s;
+
+  -- age list loses its head
+  RemoveFromAge(k, g);
+  if age_count[k] > 0 then
+    assert !isundefined(w.next_age) & w.next_age = age[k][0]
+      "class head word names the wrong next segment in age";
+    age_head[k] := w.next_age;
+    link_valid[k] := false;
+    time_valid[k] := false;
+    undefine head_word[k];
+  else
+    undefine age_head[k];
+    undefine age_tail[k];
+    undefine head_word[k];
+  endif;
+
+  -- chain loses its head
+  RemoveFromChain(v, g);
+  if v = s & !SELF_EVICTION_IN_ONE_UPDATE then
+    -- context keeps its head and count, and the append adds one
+  else
+    count[v] := count[v] - 1;
+    if count[v] > 0 then
+      assert !isundefined(w.next_chain) & w.next_chain = chain[v][0]
+        "class head word names the wrong next segment in chain";
+      head[v] := w.next_chain;
+    else
+      undefine head[v];
+      undefine tail[v];
+      undefine tail_next_age[v];
+      undefine tail_previous_age[v];
+      open[v] := false;
+      -- a chain that loses its only segment to its own record keeps its class
+      cover "a chain loses its only segment to its own record" v = s;
+      if v != s then
+        undefine chain_class[v];
+      endif;
+    endif;
+    evicted[v] := true;
+  endif;
+
+  -- walk count
+  if Walking() & walk_source = v & walk_count > 0 & WALK_COUNTS_EVICTIONS then
+    walk_count := walk_count - 1;
+  endif;
+  in_walk[g] := false;
+  undefine store[g];
+  undefine link[g];
+
+  -- a patch entry of the evicted segment is dropped
+  for e : Entry do
+    if PATCH_DROPPED_ON_EVICTION & patch_valid[e] & patch[e].segment = g then
+      cover "eviction drops a patch entry" true;
+      patch_valid[e] := false;
+      undefine patch[e];
+    endif;
+  endfor;
+end;
+
+procedure Allocate(s : Source; k : Class; g : Segment; var old_tail : boolean);
+var
+  w : Word;
+  t : Segment;
+begin
+  assert !Owned(g) "record written into a segment the readout owns";
+  free[g] := false;
+  undefine link[g];
+
+  -- old tail word goes to memory next cycle
+  old_tail := count[s] > 0;
+  if old_tail then
+    t := tail[s];
+    undefine write_word;
+    write_word.next_chain := g;
+    if age_count[k] > 0 & age_tail[k] = t then
+      write_word.next_age := g;
+    else
+      Copy(write_word.next_age, tail_next_age[s]);
+    endif;
+    Copy(write_word.previous_age, tail_previous_age[s]);
+    write_word.source := s;
+    write_pending := true;
+    write_address := t;
+  endif;
+
+  -- new word lives in the source context
+  undefine w;
+  w.source := s;
+  if age_count[k] > 0 then
+    w.previous_age := age_tail[k];
+
+    -- class tail is some source's tail
+    assert IsTail(age_tail[k]) "class tail is no source's tail";
+    for o : Source do
+      if count[o] > 0 & tail[o] = age_tail[k] then
+        tail_next_age[o] := g;
+      endif;
+    endfor;
+
+    -- cached head word of the class
+    if link_valid[k] then
+      if age_head[k] = age_tail[k] then
+        head_word[k].next_age := g;
+      endif;
+      if old_tail then
+        if age_head[k] = t then
+          head_word[k].next_chain := g;
+          Copy(head_word[k].next_age, write_word.next_age);
+        endif;
+      endif;
+    endif;
+    age_tail[k] := g;
+  else
+    age_head[k] := g;
+    age_tail[k] := g;
+    head_word[k] := w;
+    link_valid[k] := true;
+    time_valid[k] := true;
+  endif;
+  age[k][age_count[k]] := g;
+  age_count[k] := age_count[k] + 1;
+
+  -- chain
+  if count[s] = 0 then
+    head[s] := g;
+  endif;
+  chain_class[s] := k;
+  chain[s][chain_length[s]] := g;
+  chain_length[s] := chain_length[s] + 1;
+  count[s] := count[s] + 1;
+  tail[s] := g;
+  undefine tail_next_age[s];
+  Copy(tail_previous_age[s], w.previous_age);
+  open[s] := true;
+
+  -- record
+  store[g][0] := s;
+  undefine store[g][1];
+end;
+
 -- Ingest update. pick is the free segment used, when one is needed.
-procedure Ingest(s : Source; c : Class; pick : Segment; var evicting : boolean; var slot : 0..2);
+procedure Ingest(s : Source; c : Class; pick : Segment; var old_tail : boolean);
 var
   g : Segment;
   lower : Class;
+  target : Class;
 begin
-  ingest_second := true;
-  evicting := false;
-  slot := 2;
-
+  old_tail := false;
   switch Placement(s, c)
   case PLACE_DROP:
     cover "record dropped" true;
-    Drop(s);
+    open[s] := false;
 
   case PLACE_FILL:
     assert !Owned(tail[s]) "record written into a segment the readout owns";
     store[tail[s]][1] := s;
-    slot1_valid[tail[s]] := true;
     open[s] := false;
-    slot := 1;
 
   case PLACE_FREE:
-    Allocate(s, c, pick);
-    slot := 0;
+    if count[s] > 0 & CHAIN_CLASS_GOVERNS then
+      target := chain_class[s];
+    else
+      target := c;
+    endif;
+    cover "record of another class joins its chain" count[s] > 0 & target != c;
+    Allocate(s, target, pick, old_tail);
 
   case PLACE_EVICT:
-    -- oldest segment of the lowest class below
-    lower := c;
-    for k : Class do
-      if k < lower & age_count[k] > 0 then
-        lower := k;
-      endif;
-    endfor;
+    if count[s] > 0 & CHAIN_CLASS_GOVERNS then
+      target := chain_class[s];
+    else
+      target := c;
+    endif;
+    lower := LowestBelow(c);
     g := age_head[lower];
     cover "record evicts the oldest segment of a lower class" true;
-    Evict(lower);
-    evicting := true;
-    Allocate(s, c, g);
-    slot := 0;
+    cover "eviction and append on one age list" lower = target;
+    Evict(lower, s);
+    Allocate(s, target, g, old_tail);
   endswitch;
 end;
 
 ------------------------------------------------------------------------------
--- Take engine
+-- Take
 
-procedure EndWalk();
-begin
-  cover "walk ends with records left in the chain" count[walk_source] > 0;
-  for g : Segment do
-    if in_walk[g] then
-      error "walk ended before it read every segment the chain held at the command";
-    endif;
-  endfor;
-  take_step := TAKE_IDLE;
-  out_state := OUT_END;
-end;
-
--- Detach the walk source's head in one allocator cycle
-procedure TakeUpdate();
+procedure TakeUpdate(w : Word; older_patch : boolean; newer_patch : boolean;
+                     older_hit : EntryFlags; newer_hit : EntryFlags;
+                     older_slot : EntryFlags; newer_slot : EntryFlags);
 var
-  w : Word;
-  g : Segment;
   s : Source;
+  g : Segment;
   c : Class;
   last : boolean;
   at : 0..SEGMENTS;
+  before : Segment;
+  after : Segment;
 begin
   s := walk_source;
-  g := take_segment;
-  w := take_word;
+  g := head[s];
   c := chain_class[s];
   last := count[s] = 1;
   assert in_walk[g] "take of a segment stored after the command";
-  assert !isundefined(w.source) & w.source = s "take word names the wrong source";
+  assert ChainIndex(s, g) = 0 "take of a segment that is not the oldest of its source";
 
-  -- fill handed over with the segment
-  if last then
-    taken_fill := (open[s] | !slot1_valid[g]) ? 1 : 2;
-  else
-    taken_fill := slot1_valid[g] ? 2 : 1;
+  -- words used
+  at := AgeIndex(c, g);
+  if !last then
+    assert !isundefined(w.next_chain) & w.next_chain = chain[s][1]
+      "take word names the wrong next segment in chain";
+  endif;
+  if at + 1 < age_count[c] then
+    assert !isundefined(w.next_age) & w.next_age = age[c][at + 1]
+      "take word names the wrong next segment in age";
+    after := w.next_age;
+  endif;
+  if at > 0 then
+    assert !isundefined(w.previous_age) & w.previous_age = age[c][at - 1]
+      "take word names the wrong previous segment in age";
+    before := w.previous_age;
   endif;
 
-  -- chain
+  -- chain, and the eviction count read and cleared
   if last & !TAKE_CLOSES_TAIL then
     -- segment stays the open tail
   else
@@ -545,227 +573,737 @@ begin
     if last then
       undefine head[s];
       undefine tail[s];
-      undefine tail_word[s];
+      undefine tail_next_age[s];
+      undefine tail_previous_age[s];
       undefine chain_class[s];
       open[s] := false;
     else
-      assert !isundefined(w.next_chain) & w.next_chain = chain[s][0]
-        "take word names the wrong next segment in chain";
       head[s] := w.next_chain;
     endif;
   endif;
+  evicted[s] := false;
   walk_count := walk_count - 1;
   in_walk[g] := false;
 
+  -- patch entries of the taken segment are dropped
+  for e : Entry do
+    if patch_valid[e] & patch[e].segment = g then
+      cover "take drops a patch entry" true;
+      patch_valid[e] := false;
+      undefine patch[e];
+    endif;
+  endfor;
+
   -- age list
-  take_step := TAKE_IDLE;
-  at := AgeIndex(c, g);
   if last & !TAKE_CLOSES_TAIL then
     -- segment stays in its age list too
+  elsif age_count[c] = 1 then
+    RemoveFromAge(c, g);
+    undefine age_head[c];
+    undefine age_tail[c];
+    undefine head_word[c];
+  elsif at = 0 then
+    RemoveFromAge(c, g);
+    age_head[c] := after;
+    link_valid[c] := false;
+    time_valid[c] := false;
+    refill_link[c] := true;
+    refill_time[c] := true;
+    undefine head_word[c];
+  elsif at + 1 = age_count[c] then
+    RemoveFromAge(c, g);
+    age_tail[c] := before;
+    assert IsTail(before) "new class tail is no source tail";
   elsif !TAKE_UNLINKS_AGE then
     -- registers move on while the neighbours' words still name the segment
     RemoveFromAge(c, g);
-    if age_count[c] = 0 then
-      undefine age_head[c];
-      undefine age_tail[c];
-      undefine head_word[c];
-    elsif age_head[c] = g then
-      age_head[c] := age[c][0];
-      head_word[c] := link[age[c][0]];
-    elsif age_tail[c] = g then
-      age_tail[c] := age[c][age_count[c] - 1];
-    endif;
-  elsif age_head[c] = g then
-    RemoveFromAge(c, g);
-    if age_count[c] = 0 then
-      undefine age_head[c];
-      undefine age_tail[c];
-      undefine head_word[c];
-    else
-      assert !isundefined(w.next_age) & w.next_age = age[c][0]
-        "take word names the wrong next segment in age";
-      age_head[c] := w.next_age;
-      head_word_loaded[c] := false;
-      undefine head_word[c];
-      take_class := c;
-      take_step := HEAD_READ;
-    endif;
-  elsif age_tail[c] = g then
-    assert !isundefined(w.prev_age) & w.prev_age = age[c][at - 1]
-      "take word names the wrong previous segment in age";
-    RemoveFromAge(c, g);
-    age_tail[c] := w.prev_age;
-    SetInCopies(w.prev_age, NEXT_AGE, w.prev_age, false);
   else
-    assert !isundefined(w.prev_age) & w.prev_age = age[c][at - 1]
-      "take word names the wrong previous segment in age";
-    assert !isundefined(w.next_age) & w.next_age = age[c][at + 1]
-      "take word names the wrong next segment in age";
     cover "take from the middle of an age list" true;
     RemoveFromAge(c, g);
-    patch_previous := w.prev_age;
-    patch_next := w.next_age;
-    previous_patched := false;
-    take_step := PREVIOUS_READ;
-    if PATCH_CACHED_AT_TAKE then
-      SetInCopies(w.prev_age, NEXT_AGE, w.next_age, true);
-      SetInCopies(w.next_age, PREVIOUS_AGE, w.prev_age, true);
+
+    -- cached neighbours
+    for t : Source do
+      if count[t] > 0 & tail[t] = before then
+        tail_next_age[t] := after;
+      endif;
+      if count[t] > 0 & tail[t] = after then
+        tail_previous_age[t] := before;
+      endif;
+    endfor;
+    if PATCH_CACHED_AT_TAKE & age_head[c] = before & link_valid[c] then
+      head_word[c].next_age := after;
     endif;
+
+    -- neighbours in memory, merged into a pending entry or in a new one
+    for e : Entry do
+      if older_slot[e] then
+        undefine patch[e];
+        patch_valid[e] := true;
+        patch[e].state := PATCH_READ;
+        patch[e].segment := before;
+        patch[e].set_next := true;
+        patch[e].next_age := after;
+        patch[e].set_previous := false;
+      elsif newer_slot[e] then
+        undefine patch[e];
+        patch_valid[e] := true;
+        patch[e].state := PATCH_READ;
+        patch[e].segment := after;
+        patch[e].set_next := false;
+        patch[e].set_previous := true;
+        patch[e].previous_age := before;
+      elsif patch_valid[e] then
+        if older_patch & older_hit[e] then
+          cover "two takes patch one segment" true;
+          patch[e].set_next := true;
+          patch[e].next_age := after;
+        endif;
+        if newer_patch & newer_hit[e] then
+          patch[e].set_previous := true;
+          patch[e].previous_age := before;
+        endif;
+      endif;
+    endfor;
   endif;
-  undefine take_word;
-  undefine take_segment;
 
   -- hand the segment to the readout
-  taken := g;
   if TAKE_BEFORE_READ then
-    send_slot := 0;
-    send_half := 0;
-    out_state := OUT_SEND;
-  else
-    out_state := OUT_RELEASE;
+    handed := g;
+    handed_fill := isundefined(store[g][1]) ? 1 : 2;
   endif;
 end;
 
--- One take engine step. Port accesses wait for a cycle without ingest access
--- and writes also wait for a cycle without an ingest update.
-procedure TakeStepCycle(port_free : boolean; update_free : boolean);
+procedure EndWalk();
+var s : Source;
 begin
-  switch take_step
-  case TAKE_IDLE:
-    if out_state = OUT_TAKE then
-      take_step := TAKE_READ;
+  s := walk_source;
+  cover "walk ends with records left in the chain" count[s] > 0;
+  cover "readout ends with an eviction gap" evicted[s];
+  for g : Segment do
+    if in_walk[g] then
+      error "walk ended before it read every segment the chain held at the command";
     endif;
-
-  case TAKE_READ:
-    if count[walk_source] = 0 | walk_count = 0 then
-      EndWalk();
-    elsif port_free then
-      take_segment := head[walk_source];
-      take_word := ReadLink(take_segment);
-      take_step := TAKE_UPDATE;
-      if !TAKE_BEFORE_READ then
-        -- records are read while the segment is still in the lists
-        taken := take_segment;
-        taken_fill := (tail[walk_source] = taken & (open[walk_source] | !slot1_valid[taken]))
-                      | (tail[walk_source] != taken & !slot1_valid[taken]) ? 1 : 2;
-        send_slot := 0;
-        send_half := 0;
-        out_state := OUT_SEND;
-      endif;
-    endif;
-
-  case TAKE_UPDATE:
-    if update_free & (TAKE_BEFORE_READ | out_state = OUT_RELEASE) then
-      if count[walk_source] = 0 | walk_count = 0 then
-        undefine take_segment;
-        undefine take_word;
-        EndWalk();
-      elsif head[walk_source] != take_segment then
-        -- head was evicted after the read
-        cover "take starts again after its segment was evicted" true;
-        undefine take_segment;
-        undefine take_word;
-        if TAKE_BEFORE_READ then
-          take_step := TAKE_READ;
-        else
-          EndWalk();
-        endif;
-      else
-        TakeUpdate();
-      endif;
-    endif;
-
-  case PREVIOUS_READ:
-    if port_free then
-      patch_word := ReadLink(patch_previous);
-      take_step := PREVIOUS_WRITE;
-    endif;
-
-  case PREVIOUS_WRITE:
-    if port_free & update_free then
-      patch_word.next_age := patch_next;
-      previous_patched := true;
-      WriteLink(patch_previous, patch_word);
-      undefine patch_word;
-      take_step := NEXT_READ;
-    endif;
-
-  case NEXT_READ:
-    if port_free then
-      patch_word := ReadLink(patch_next);
-      take_step := NEXT_WRITE;
-    endif;
-
-  case NEXT_WRITE:
-    if port_free & update_free then
-      patch_word.prev_age := patch_previous;
-      WriteLink(patch_next, patch_word);
-      undefine patch_word;
-      undefine patch_previous;
-      undefine patch_next;
-      undefine previous_patched;
-      take_step := TAKE_IDLE;
-    endif;
-
-  case HEAD_READ:
-    if port_free then
-      if age_count[take_class] > 0 then
-        head_word[take_class] := ReadLink(age_head[take_class]);
-        head_word_loaded[take_class] := true;
-        ForgetPrevious(age_head[take_class]);
-      endif;
-      head_word_loaded[take_class] := true;
-      undefine take_class;
-      take_step := TAKE_IDLE;
-    endif;
-  endswitch;
+  endfor;
+  if END_REPORTS_EVICTIONS then
+    evicted[s] := false;
+  endif;
+  assert !evicted[s] "readout ended with evicted records not reported";
+  walk_active := false;
+  end_received := true;
 end;
 
 ------------------------------------------------------------------------------
 -- Readout
 
--- Send one beat from the record store
-procedure SendBeat(bank_busy : boolean);
+procedure ReadSlot(g : Segment; slot : Slot);
 begin
-  if bank_busy then
-    cover "ingest write delays a readout beat" true;
-    return;
-  endif;
-  if isundefined(store[taken][send_slot]) then
+  if isundefined(store[g][slot]) then
     error "readout read a record slot that holds no record";
   endif;
-  if store[taken][send_slot] != walk_source then
+  if store[g][slot] != walk_source then
     error "readout sent a record of another source";
   endif;
-  if send_half = 0 then
-    send_half := 1;
-  else
-    send_half := 0;
-    if send_slot + 1 < taken_fill then
-      send_slot := 1;
-    else
-      out_state := OUT_RELEASE;
+end;
+
+procedure ReleaseSegment(g : Segment);
+begin
+  free[g] := true;
+  undefine link[g];
+  undefine store[g];
+end;
+
+-- Records read before the take, as the plan had it before R2
+procedure EarlyRead(ready : boolean);
+var s : Source;
+begin
+  if !Walking() | end_received then
+    return;
+  endif;
+  s := walk_source;
+  if isundefined(early_segment) then
+    if count[s] > 0 & walk_count > 0 & ready then
+      early_segment := head[s];
+      early_fill := isundefined(store[early_segment][1]) ? 1 : 2;
+      ReadSlot(early_segment, 0);
+      early_step := early_fill = 2 ? STEP_SECOND : STEP_RELEASE;
     endif;
+  elsif early_step = STEP_SECOND & ready then
+    ReadSlot(early_segment, 1);
+    early_step := STEP_RELEASE;
   endif;
 end;
 
 ------------------------------------------------------------------------------
--- Start and cycle
+-- Cycle
+
+-- Drop stale fields that nothing may use, so that equal states compare equal
+procedure Canonical();
+var g : Segment;
+begin
+  for k : Class do
+    if age_count[k] > 0 then
+      g := age_head[k];
+      undefine link[g].previous_age;
+      for t : Source do
+        if count[t] > 0 & tail[t] = g then
+          undefine tail_previous_age[t];
+        endif;
+      endfor;
+      if write_pending & write_address = g then
+        undefine write_word.previous_age;
+      endif;
+      if !isundefined(prefetch_segment) then
+        if prefetch_segment = g then
+          undefine prefetch_word.previous_age;
+        endif;
+      endif;
+      for e : Entry do
+        if patch_valid[e] & patch[e].segment = g then
+          patch[e].set_previous := false;
+          undefine patch[e].previous_age;
+          undefine patch[e].word.previous_age;
+        endif;
+      endfor;
+      g := age_tail[k];
+      for t : Source do
+        if count[t] > 0 & tail[t] = g then
+          undefine tail_next_age[t];
+        endif;
+      endfor;
+    endif;
+  endfor;
+  for s : Source do
+    if count[s] > 0 then
+      undefine link[tail[s]];
+    endif;
+  endfor;
+end;
+
+procedure Cycle(arrive : boolean; s : Source; c : Class; pick : Segment; ready : boolean);
+var
+  fire : boolean;
+  placing : Placing;
+  lower : Class;
+  victim_alone : boolean;
+  closing : boolean;
+  new_head : Segment;
+  old_tail : boolean;
+  old_tail_segment : Segment;
+
+  ws : Source;
+  walking : boolean;
+  walk_end : boolean;
+  take_alone : boolean;
+  walk_head : Segment;
+  take_valid : boolean;
+  prefetch_ready : boolean;
+  take_fire : boolean;
+  take_waiting : boolean;
+  end_fire : boolean;
+  w : Word;
+  tc : Class;
+  at_head : boolean;
+  at_tail : boolean;
+  middle : boolean;
+  older_patch : boolean;
+  newer_patch : boolean;
+  older_room : boolean;
+  newer_room : boolean;
+  older_hit : EntryFlags;
+  newer_hit : EntryFlags;
+  older_slot : EntryFlags;
+  newer_slot : EntryFlags;
+  room : boolean;
+
+  prefetch_target : boolean;
+  restart : boolean;
+  same : boolean;
+  prefetch_link_request : boolean;
+  prefetch_time_request : boolean;
+
+  ingest_read : boolean;
+  request : Land;
+  request_write : boolean;
+  request_address : Segment;
+  request_class : Class;
+  request_entry : Entry;
+  grant : boolean;
+  writing : boolean;
+  written_address : Segment;
+  written : Word;
+  landed : Word;
+  raw : Word;
+
+  time_read : boolean;
+  time_request : Land;
+  time_request_class : Class;
+  time_request_address : Segment;
+  time_grant : boolean;
+
+  release : boolean;
+  released : Segment;
+  head_before : Segment;
+begin
+  undefine lower;
+  undefine new_head;
+  undefine old_tail_segment;
+  undefine ws;
+  undefine walk_head;
+  undefine w;
+  undefine tc;
+  undefine request_address;
+  undefine request_class;
+  undefine request_entry;
+  undefine written_address;
+  undefine written;
+  undefine landed;
+  undefine raw;
+  undefine time_request_class;
+  undefine time_request_address;
+  undefine released;
+  undefine head_before;
+  if Walking() then
+    if count[walk_source] > 0 then
+      head_before := head[walk_source];
+    endif;
+  endif;
+
+  -- ingest decision
+  fire := false;
+  closing := false;
+  victim_alone := false;
+  placing := PLACE_DROP;
+  if arrive then
+    placing := Placement(s, c);
+    fire := true;
+    if placing = PLACE_EVICT then
+      lower := LowestBelow(c);
+      victim_alone := age_count[lower] = 1;
+      if EVICTION_WAITS_FOR_HEAD_WORD & !(link_valid[lower] & time_valid[lower]) then
+        cover "record waits for a class head word" true;
+        fire := false;
+      endif;
+    endif;
+    closing := placing = PLACE_DROP & count[s] > 0 & open[s];
+  endif;
+
+  -- take decision, in a cycle without a record in the ingest stage
+  take_fire := false;
+  take_waiting := false;
+  end_fire := false;
+  walking := Walking();
+  take_alone := false;
+  if walking then
+    ws := walk_source;
+    take_valid := !end_received
+                & (TAKE_BEFORE_READ ? (isundefined(handed) & isundefined(buffered))
+                                    : (isundefined(early_segment) | early_step = STEP_RELEASE));
+    walk_end := walk_count = 0 | count[ws] = 0;
+    if walk_end then
+      end_fire := take_valid & !arrive;
+    else
+      walk_head := head[ws];
+      take_alone := count[ws] = 1;
+      prefetch_ready := !isundefined(prefetch_segment);
+      if prefetch_ready then
+        prefetch_ready := prefetch_segment = walk_head & prefetch_time_ok
+                        & (take_alone | prefetch_link_ok);
+      endif;
+      if !TAKE_BEFORE_READ then
+        take_valid := take_valid & !isundefined(early_segment);
+      endif;
+      if take_valid & !arrive & prefetch_ready then
+        -- word of the head, from the tail cache when it is the tail
+        undefine w;
+        if take_alone then
+          Copy(w.next_age, tail_next_age[ws]);
+          Copy(w.previous_age, tail_previous_age[ws]);
+        else
+          w := prefetch_word;
+        endif;
+        tc := chain_class[ws];
+        at_head := age_head[tc] = walk_head;
+        at_tail := age_tail[tc] = walk_head;
+        middle := !at_head & !at_tail;
+        older_patch := false;
+        newer_patch := false;
+        for e : Entry do
+          older_hit[e] := false;
+          newer_hit[e] := false;
+          older_slot[e] := false;
+          newer_slot[e] := false;
+        endfor;
+        if middle then
+          assert !isundefined(w.previous_age) & !isundefined(w.next_age)
+            "take word names no neighbour in age";
+          older_patch := TAKE_UNLINKS_AGE & !IsTail(w.previous_age);
+          newer_patch := TAKE_UNLINKS_AGE & !IsTail(w.next_age);
+          for e : Entry do
+            older_hit[e] := patch_valid[e] & patch[e].segment = w.previous_age;
+            newer_hit[e] := patch_valid[e] & patch[e].segment = w.next_age;
+          endfor;
+        endif;
+
+        -- claim free entries, lowest first
+        if older_patch & !older_hit[0] & !older_hit[1] then
+          if !patch_valid[0] then
+            older_slot[0] := true;
+          elsif !patch_valid[1] then
+            older_slot[1] := true;
+          endif;
+        endif;
+        if newer_patch & !newer_hit[0] & !newer_hit[1] then
+          if !patch_valid[0] & !older_slot[0] then
+            newer_slot[0] := true;
+          elsif !patch_valid[1] & !older_slot[1] then
+            newer_slot[1] := true;
+          endif;
+        endif;
+
+        -- room counted as if both neighbours needed memory patches
+        older_room := middle & !older_hit[0] & !older_hit[1];
+        newer_room := middle & !newer_hit[0] & !newer_hit[1];
+        room := (!older_room & !newer_room)
+              | (!patch_valid[0] & !patch_valid[1])
+              | ((!older_room | !newer_room) & !(patch_valid[0] & patch_valid[1]));
+        cover "take waits for a patch entry" !room;
+        take_fire := room;
+        take_waiting := true;
+      endif;
+    endif;
+  endif;
+
+  -- prefetch requests
+  prefetch_target := walking;
+  if walking then
+    prefetch_target := count[ws] > 0;
+  endif;
+  same := prefetch_target & !isundefined(prefetch_segment);
+  if same then
+    same := prefetch_segment = head[ws];
+  endif;
+  restart := !same | take_fire;
+  prefetch_link_request := same & !take_alone & !prefetch_link_ok & !prefetch_link_wait;
+  prefetch_time_request := same & !prefetch_time_ok & !prefetch_time_wait;
+  if same then
+    prefetch_link_request := prefetch_link_request & count[ws] != 1;
+  endif;
+
+  -- link port: old tail write, eviction read, then refill, prefetch,
+  -- patch write and patch read
+  ingest_read := fire & placing = PLACE_EVICT & !victim_alone;
+  request := LAND_NONE;
+  request_write := false;
+  if exists k : Class do refill_link[k] endexists then
+    request := LAND_REFILL;
+    for k : Class do
+      if refill_link[k] & request = LAND_REFILL & isundefined(request_class) then
+        request_class := k;
+      endif;
+    endfor;
+    if age_count[request_class] > 0 then
+      request_address := age_head[request_class];
+    endif;
+  elsif prefetch_link_request then
+    request := LAND_PREFETCH;
+    request_address := prefetch_segment;
+  elsif exists e : Entry do patch_valid[e] & patch[e].state = PATCH_WRITE endexists then
+    request := LAND_PATCH;
+    request_write := true;
+    request_entry := (patch_valid[0] & patch[0].state = PATCH_WRITE) ? 0 : 1;
+    request_address := patch[request_entry].segment;
+  elsif exists e : Entry do patch_valid[e] & patch[e].state = PATCH_READ endexists then
+    request := LAND_PATCH;
+    request_entry := (patch_valid[0] & patch[0].state = PATCH_READ) ? 0 : 1;
+    request_address := patch[request_entry].segment;
+  endif;
+  if request_write then
+    grant := !write_pending & !arrive & (!take_fire | !PATCH_WRITE_WAITS_FOR_TAKE)
+           & (PATCH_WRITE_PASSES_WAITING_TAKE | !take_waiting);
+    cover "patch write waits for the link port" !grant;
+  else
+    grant := request != LAND_NONE & !write_pending & !ingest_read;
+  endif;
+
+  writing := write_pending | (grant & request_write);
+  if write_pending then
+    written_address := write_address;
+    written := write_word;
+  elsif writing then
+    written_address := request_address;
+    written := PatchWriteWord(request_entry);
+  endif;
+
+  -- returning link read
+  if land_kind != LAND_NONE then
+    raw := link[land_address];
+    landed := Landed(writing, written_address, written);
+  endif;
+
+  -- time port: ingest reads, then refill and prefetch
+  time_read := fire & ((placing = PLACE_EVICT & !victim_alone) | closing);
+  time_request := LAND_NONE;
+  if exists k : Class do refill_time[k] endexists then
+    time_request := LAND_REFILL;
+    for k : Class do
+      if refill_time[k] & isundefined(time_request_class) then
+        time_request_class := k;
+      endif;
+    endfor;
+    if age_count[time_request_class] > 0 then
+      time_request_address := age_head[time_request_class];
+    endif;
+  elsif prefetch_time_request then
+    time_request := LAND_PREFETCH;
+  endif;
+  time_grant := time_request != LAND_NONE & !time_write_pending & !time_read;
+
+  -- link write
+  if writing then
+    link[written_address] := written;
+  endif;
+  if grant & request_write then
+    patch_valid[request_entry] := false;
+    undefine patch[request_entry];
+  endif;
+  write_pending := false;
+  undefine write_address;
+  undefine write_word;
+
+  -- land the reads issued last cycle
+  switch land_kind
+  case LAND_REFILL:
+    if !isundefined(land_address) & age_count[land_class] > 0 then
+      if age_head[land_class] = land_address then
+        head_word[land_class] := landed;
+        undefine head_word[land_class].previous_age;
+        link_valid[land_class] := true;
+      endif;
+    endif;
+  case LAND_PATCH:
+    if patch_valid[land_entry] then
+      if patch[land_entry].state = PATCH_WAIT then
+        patch[land_entry].state := PATCH_WRITE;
+        patch[land_entry].word := raw;
+      endif;
+    endif;
+  else
+  endswitch;
+  if time_land_kind = LAND_REFILL & !isundefined(time_land_address) then
+    if age_count[time_land_class] > 0 then
+      if age_head[time_land_class] = time_land_address then
+        time_valid[time_land_class] := true;
+      endif;
+    endif;
+  endif;
+
+  -- granted refills and patch reads
+  if grant & request = LAND_REFILL then
+    refill_link[request_class] := false;
+  endif;
+  if time_grant & time_request = LAND_REFILL then
+    refill_time[time_request_class] := false;
+  endif;
+  if grant & request = LAND_PATCH & !request_write then
+    patch[request_entry].state := PATCH_WAIT;
+  endif;
+
+  -- readout, on the state before this cycle's take
+  release := false;
+  if !TAKE_BEFORE_READ then
+    EarlyRead(ready);
+  endif;
+  if !isundefined(work) then
+    switch work_step
+    case STEP_FIRST:
+      if ready then
+        ReadSlot(work, 0);
+        work_step := work_fill = 2 ? STEP_SECOND : STEP_RELEASE;
+      endif;
+    case STEP_SECOND:
+      if ready then
+        ReadSlot(work, 1);
+        work_step := STEP_RELEASE;
+      endif;
+    case STEP_RELEASE:
+      release := true;
+      released := work;
+      undefine work;
+      undefine work_fill;
+      undefine work_step;
+    endswitch;
+  elsif !isundefined(buffered) then
+    work := buffered;
+    work_fill := buffer_fill;
+    work_step := STEP_FIRST;
+    undefine buffered;
+    undefine buffer_fill;
+  elsif out_state = OUT_RUN & end_received & isundefined(handed) & ready then
+    out_state := OUT_IDLE;
+    end_received := false;
+    undefine walk_source;
+    undefine walk_count;
+  endif;
+  if !isundefined(handed) then
+    buffered := handed;
+    buffer_fill := handed_fill;
+    undefine handed;
+    undefine handed_fill;
+  endif;
+
+  -- ingest update
+  old_tail := false;
+  if fire then
+    if placing = PLACE_EVICT then
+      if !victim_alone then
+        Copy(new_head, head_word[lower].next_age);
+      endif;
+    endif;
+    if count[s] > 0 then
+      old_tail_segment := tail[s];
+    endif;
+    Ingest(s, c, pick, old_tail);
+  endif;
+
+  -- take or end
+  if take_fire then
+    TakeUpdate(w, older_patch, newer_patch, older_hit, newer_hit, older_slot, newer_slot);
+    if !TAKE_BEFORE_READ then
+      -- records were read already
+      release := true;
+      released := walk_head;
+      undefine early_segment;
+      undefine early_fill;
+      undefine early_step;
+    endif;
+  elsif end_fire then
+    EndWalk();
+    undefine early_segment;
+    undefine early_fill;
+    undefine early_step;
+  endif;
+
+  -- prefetch of the walk head
+  if restart then
+    prefetch_link_ok := false;
+    prefetch_link_wait := false;
+    prefetch_time_ok := false;
+    prefetch_time_wait := false;
+    undefine prefetch_word;
+    if prefetch_target & !take_fire then
+      prefetch_segment := head_before;
+    else
+      undefine prefetch_segment;
+    endif;
+  else
+    if land_kind = LAND_PREFETCH & prefetch_link_wait then
+      prefetch_link_ok := true;
+      prefetch_link_wait := false;
+    endif;
+    if grant & request = LAND_PREFETCH then
+      prefetch_link_wait := true;
+    endif;
+    if time_land_kind = LAND_PREFETCH & prefetch_time_wait then
+      prefetch_time_ok := true;
+      prefetch_time_wait := false;
+    endif;
+    if time_grant & time_request = LAND_PREFETCH then
+      prefetch_time_wait := true;
+    endif;
+
+    -- keep the prefetched word current with every later write
+    if old_tail & old_tail_segment = prefetch_segment then
+      prefetch_link_ok := true;
+      if HELD_WORDS_KEPT_CURRENT then
+        prefetch_word := write_word;
+      endif;
+    elsif writing & written_address = prefetch_segment then
+      prefetch_link_ok := true;
+      if HELD_WORDS_KEPT_CURRENT then
+        prefetch_word := written;
+      endif;
+    elsif land_kind = LAND_PREFETCH & land_address = prefetch_segment then
+      prefetch_word := landed;
+    endif;
+    undefine prefetch_word.source;
+  endif;
+
+  -- reads that return next cycle
+  undefine land_address;
+  undefine land_class;
+  undefine land_entry;
+  land_kind := LAND_NONE;
+  if ingest_read then
+    land_kind := LAND_REFILL;
+    land_class := lower;
+    Copy(land_address, new_head);
+  elsif grant & !request_write then
+    land_kind := request;
+    Copy(land_address, request_address);
+    if request = LAND_REFILL then
+      land_class := request_class;
+    endif;
+    if request = LAND_PATCH then
+      land_entry := request_entry;
+    endif;
+  endif;
+  undefine time_land_address;
+  undefine time_land_class;
+  time_land_kind := LAND_NONE;
+  if time_grant then
+    time_land_kind := time_request;
+    if time_request = LAND_REFILL then
+      time_land_class := time_request_class;
+      Copy(time_land_address, time_request_address);
+    endif;
+  elsif fire & placing = PLACE_EVICT & !victim_alone then
+    time_land_kind := LAND_REFILL;
+    time_land_class := lower;
+    Copy(time_land_address, new_head);
+  endif;
+  time_write_pending := fire & (placing = PLACE_FREE | placing = PLACE_EVICT | closing);
+
+  -- release a segment whose records are sent
+  if release then
+    ReleaseSegment(released);
+  endif;
+
+  -- ingest stage
+  ingest_second := fire;
+  stalled := arrive & !fire;
+  if stalled then
+    stalled_source := s;
+    stalled_class := c;
+  else
+    undefine stalled_source;
+    undefine stalled_class;
+  endif;
+
+  Canonical();
+end;
+
+------------------------------------------------------------------------------
+-- Start and rules
 
 startstate "store empty"
 begin
-  undefine count;
   for s : Source do
     count[s] := 0;
     open[s] := false;
+    evicted[s] := false;
+    chain_length[s] := 0;
   endfor;
   undefine head;
   undefine tail;
   undefine chain_class;
-  undefine tail_word;
+  undefine tail_next_age;
+  undefine tail_previous_age;
   for c : Class do
     age_count[c] := 0;
-    head_word_loaded[c] := true;
+    link_valid[c] := true;
+    time_valid[c] := true;
+    refill_link[c] := false;
+    refill_time[c] := false;
   endfor;
   undefine age_head;
   undefine age_tail;
@@ -775,112 +1313,74 @@ begin
     in_walk[g] := false;
   endfor;
   undefine link;
-  undefine slot1_valid;
   undefine store;
   ingest_second := false;
+  stalled := false;
+  undefine stalled_source;
+  undefine stalled_class;
   write_pending := false;
   undefine write_address;
   undefine write_word;
-  take_step := TAKE_IDLE;
-  undefine take_segment;
-  undefine take_word;
-  undefine take_class;
-  undefine patch_previous;
-  undefine patch_next;
-  undefine patch_word;
-  undefine previous_patched;
+  land_kind := LAND_NONE;
+  undefine land_address;
+  undefine land_class;
+  undefine land_entry;
+  time_write_pending := false;
+  time_land_kind := LAND_NONE;
+  undefine time_land_address;
+  undefine time_land_class;
+  undefine prefetch_segment;
+  prefetch_link_ok := false;
+  prefetch_link_wait := false;
+  prefetch_time_ok := false;
+  prefetch_time_wait := false;
+  undefine prefetch_word;
+  for e : Entry do
+    patch_valid[e] := false;
+  endfor;
+  undefine patch;
   out_state := OUT_IDLE;
   undefine walk_source;
   undefine walk_count;
-  undefine taken;
-  undefine taken_fill;
-  undefine send_slot;
-  undefine send_half;
+  walk_active := false;
+  end_received := false;
+  undefine handed;
+  undefine handed_fill;
+  undefine buffered;
+  undefine buffer_fill;
+  undefine work;
+  undefine work_fill;
+  undefine work_step;
+  undefine early_segment;
+  undefine early_fill;
+  undefine early_step;
   undefine chain;
   undefine age;
 end;
 
--- One core cycle, with a record offered to the allocator or none
-procedure Cycle(arrival : boolean; s : Source; c : Class; pick : Segment; ready : boolean);
-var
-  port_free : boolean;
-  update_free : boolean;
-  bank_busy : boolean;
-  evicting : boolean;
-  slot : 0..2;
-begin
-  -- old tail write owns the port
-  port_free := !write_pending;
-  if write_pending then
-    WriteLink(write_address, write_word);
-    write_pending := false;
-    undefine write_address;
-    undefine write_word;
-  endif;
-
-  -- ingest update
-  update_free := !arrival;
-  bank_busy := false;
-  if !arrival then
-    ingest_second := false;
-  else
-    Ingest(s, c, pick, evicting, slot);
-    if evicting then
-      port_free := false;
-    endif;
-    if out_state = OUT_SEND & slot < 2 then
-      bank_busy := slot = send_slot;
-    endif;
-  endif;
-
-  -- readout
-  switch out_state
-  case OUT_IDLE:
-  case OUT_TAKE:
-  case OUT_SEND:
-    if ready then
-      SendBeat(bank_busy);
-    endif;
-  case OUT_RELEASE:
-    if update_free & take_step != TAKE_UPDATE then
-      free[taken] := true;
-      undefine link[taken];
-      undefine store[taken];
-      undefine slot1_valid[taken];
-      undefine taken;
-      undefine taken_fill;
-      undefine send_slot;
-      undefine send_half;
-      out_state := OUT_TAKE;
-    endif;
-  case OUT_END:
-    if ready then
-      out_state := OUT_IDLE;
-      undefine walk_source;
-      undefine walk_count;
-    endif;
-  endswitch;
-
-  -- take engine
-  TakeStepCycle(port_free, update_free);
-
-end;
-
-function ArrivalAllowed() : boolean;
-begin
-  return !ingest_second
-       & (!EVICTION_WAITS_FOR_HEAD_WORD
-          | forall c : Class do head_word_loaded[c] endforall);
-end;
-
 function ReadyUsed() : boolean;
 begin
-  return out_state = OUT_SEND | out_state = OUT_END;
+  if !TAKE_BEFORE_READ & Walking() & !end_received then
+    if isundefined(early_segment) | early_step = STEP_SECOND then
+      return true;
+    endif;
+  endif;
+  return (!isundefined(work) & work_step != STEP_RELEASE)
+       | (out_state = OUT_RUN & end_received & isundefined(work) & isundefined(buffered)
+          & isundefined(handed));
+end;
+
+function RecordAllowed(s : Source; c : Class) : boolean;
+begin
+  if stalled then
+    return s = stalled_source & c = stalled_class;
+  endif;
+  return !ingest_second;
 end;
 
 ruleset ready : boolean do
   rule "cycle without a record"
-    ready | ReadyUsed()
+    !stalled & (ready | ReadyUsed())
   ==>
   var s : Source; pick : Segment;
   begin
@@ -892,7 +1392,7 @@ endruleset;
 
 ruleset s : Source; c : Class; ready : boolean do
   rule "cycle with a record"
-    ArrivalAllowed() & Placement(s, c) != PLACE_FREE & (ready | ReadyUsed())
+    RecordAllowed(s, c) & Placement(s, c) != PLACE_FREE & (ready | ReadyUsed())
   ==>
   var pick : Segment;
   begin
@@ -903,7 +1403,7 @@ endruleset;
 
 ruleset s : Source; c : Class; pick : Segment; ready : boolean do
   rule "cycle with a record into a free segment"
-    ArrivalAllowed() & Placement(s, c) = PLACE_FREE & free[pick] & (ready | ReadyUsed())
+    RecordAllowed(s, c) & Placement(s, c) = PLACE_FREE & free[pick] & (ready | ReadyUsed())
   ==>
   begin
     Cycle(true, s, c, pick, ready);
@@ -921,36 +1421,46 @@ ruleset s : Source do
     for g : Segment do
       in_walk[g] := ChainIndex(s, g) < SEGMENTS;
     endfor;
-    out_state := OUT_TAKE;
+    out_state := OUT_RUN;
+    walk_active := true;
+    end_received := false;
   end;
 endruleset;
 
 ------------------------------------------------------------------------------
 -- Properties
 
-function WordMatches(g : Segment; w : Word) : boolean;
+function OwnerOf(g : Segment) : Source;
+var o : Source;
+begin
+  undefine o;
+  for x : Source do
+    if ChainIndex(x, g) < SEGMENTS then
+      o := x;
+    endif;
+  endfor;
+  return o;
+end;
+
+-- A word agrees with the lists in every field that may be used
+function WordMatches(g : Segment; w : Word; with_chain : boolean) : boolean;
 var
   s : Source;
   c : Class;
   i : 0..SEGMENTS;
   j : 0..SEGMENTS;
 begin
-  undefine s;
-  for x : Source do
-    if ChainIndex(x, g) < SEGMENTS then
-      s := x;
-    endif;
-  endfor;
+  s := OwnerOf(g);
   c := chain_class[s];
   i := ChainIndex(s, g);
   j := AgeIndex(c, g);
-  if isundefined(w.source) | isundefined(w.class) then
+  if isundefined(w.source) then
     return false;
   endif;
-  if w.source != s | w.class != c then
+  if w.source != s then
     return false;
   endif;
-  if i + 1 < count[s] then
+  if with_chain & i + 1 < chain_length[s] then
     if isundefined(w.next_chain) then return false; endif;
     if w.next_chain != chain[s][i + 1] then return false; endif;
   endif;
@@ -958,18 +1468,40 @@ begin
     if isundefined(w.next_age) then return false; endif;
     if w.next_age != age[c][j + 1] then return false; endif;
   endif;
-  if j > 0 then
-    if isundefined(w.prev_age) then return false; endif;
-    if w.prev_age != age[c][j - 1] then return false; endif;
+  if j > 0 & j < SEGMENTS then
+    if isundefined(w.previous_age) then return false; endif;
+    if w.previous_age != age[c][j - 1] then return false; endif;
   endif;
   return true;
 end;
 
-function HeadWordWaiting(g : Segment) : boolean;
+function TailWordMatches(s : Source) : boolean;
+var w : Word;
 begin
-  return exists c : Class do
-    age_count[c] > 0 & age_head[c] = g & !head_word_loaded[c]
-  endexists;
+  undefine w;
+  Copy(w.next_age, tail_next_age[s]);
+  Copy(w.previous_age, tail_previous_age[s]);
+  w.source := s;
+  return WordMatches(tail[s], w, false);
+end;
+
+function HeadWordMatches(c : Class) : boolean;
+var w : Word;
+begin
+  w := head_word[c];
+  return WordMatches(age_head[c], w, true);
+end;
+
+-- Memory word with the pending writes applied
+function MemoryMatches(g : Segment) : boolean;
+var w : Word;
+begin
+  w := link[g];
+  if write_pending & write_address = g then
+    w := write_word;
+  endif;
+  w := Patched(g, w);
+  return WordMatches(g, w, true);
 end;
 
 function Chains(g : Segment) : 0..SOURCES;
@@ -989,7 +1521,6 @@ begin
   return exists s : Source do ChainIndex(s, g) < SEGMENTS endexists;
 end;
 
-
 invariant "segment free, stored or taken, exactly one"
   forall g : Segment do
     (free[g] ? 1 : 0)
@@ -997,7 +1528,7 @@ invariant "segment free, stored or taken, exactly one"
     + Chains(g) = 1
   endforall;
 
-invariant "stored segment in the age list of its class"
+invariant "stored segment in the age list of its chain's class"
   forall g : Segment do
     forall s : Source do
       ChainIndex(s, g) < SEGMENTS
@@ -1007,9 +1538,20 @@ invariant "stored segment in the age list of its class"
     & (!InSomeChain(g) -> forall c : Class do AgeIndex(c, g) = SEGMENTS endforall)
   endforall;
 
+invariant "stored segment holds records of its source"
+  forall s : Source do
+    forall i : 0..SEGMENTS-1 do
+      i < chain_length[s]
+      -> (!isundefined(store[chain[s][i]][0])
+          & store[chain[s][i]][0] = s
+          & (isundefined(store[chain[s][i]][1]) | store[chain[s][i]][1] = s))
+    endforall
+  endforall;
+
 invariant "context registers match the chains"
   forall s : Source do
-    count[s] > 0 -> (head[s] = chain[s][0] & tail[s] = chain[s][count[s] - 1])
+    count[s] = chain_length[s]
+    & (count[s] > 0 -> (head[s] = chain[s][0] & tail[s] = chain[s][count[s] - 1]))
   endforall;
 
 invariant "age registers match the age lists"
@@ -1019,21 +1561,15 @@ invariant "age registers match the age lists"
 
 invariant "cached words match the lists"
   forall s : Source do
-    count[s] > 0 -> WordMatches(tail[s], tail_word[s])
+    count[s] > 0 -> TailWordMatches(s)
   endforall
   & forall c : Class do
-    (age_count[c] > 0 & head_word_loaded[c]) -> WordMatches(age_head[c], head_word[c])
+    (age_count[c] > 0 & link_valid[c]) -> HeadWordMatches(c)
   endforall;
 
 invariant "memory words match the lists"
   forall g : Segment do
-    (InSomeChain(g)
-     & !IsTail(g)
-     & !(IsClassHead(g) & !HeadWordWaiting(g))
-     & !(write_pending & write_address = g)
-     & !(Patching()
-         & ((g = patch_previous & !previous_patched) | g = patch_next)))
-    -> WordMatches(g, link[g])
+    (InSomeChain(g) & !IsTail(g)) -> MemoryMatches(g)
   endforall;
 
 liveness "readout finishes" out_state = OUT_IDLE;

@@ -87,8 +87,10 @@ drop_liveness='s/^liveness .*//'
 check lane_deskew lane_deskew pass "$drop_liveness"
 check lane_deskew_progress lane_deskew pass 's/SKEW : 8;/SKEW : 6;/'
 
-# allocator and readout pipeline
+# allocator and readout pipeline, and once with a fifth segment so that both
+# age-list neighbours of a take can need memory patches
 check allocator allocator pass
+check allocator_five allocator pass 's/SEGMENTS : 4;/SEGMENTS : 5;/'
 
 # lane and deskew protocol as first written, and each fault
 check lane_lock_kept lane_deskew "healthy buffer overflowed" \
@@ -107,15 +109,15 @@ check lane_repeat lane_deskew "out of sequence order" \
   's/STREAM_NEVER_REPEATS : true/STREAM_NEVER_REPEATS : false/' "$drop_liveness"
 
 # allocator as first written, and each fault of the design review
-check allocator_memory_read allocator "take word names the wrong source" \
+check allocator_memory_read allocator "cached words match the lists" \
   's/READ_NEWEST_COPY : true/READ_NEWEST_COPY : false/' "$drop_liveness"
-check allocator_held_word allocator "take word names the wrong next segment in age" \
+check allocator_held_word allocator "take word names the wrong next segment in chain" \
   's/HELD_WORDS_KEPT_CURRENT : true/HELD_WORDS_KEPT_CURRENT : false/' "$drop_liveness"
 check allocator_late_patch allocator "cached words match the lists" \
   's/PATCH_CACHED_AT_TAKE : true/PATCH_CACHED_AT_TAKE : false/' "$drop_liveness"
 check allocator_head_word allocator "class head word that was not loaded" \
   's/EVICTION_WAITS_FOR_HEAD_WORD : true/EVICTION_WAITS_FOR_HEAD_WORD : false/' "$drop_liveness"
-check allocator_patch_reused allocator "cached words match the lists" \
+check allocator_patch_reused allocator "memory words match the lists" \
   's/PATCH_DROPPED_ON_EVICTION : true/PATCH_DROPPED_ON_EVICTION : false/' "$drop_liveness"
 check allocator_r1 allocator "cached words match the lists" \
   's/TAKE_UNLINKS_AGE : true/TAKE_UNLINKS_AGE : false/' "$drop_liveness"
@@ -125,6 +127,22 @@ check allocator_r3 allocator "exactly one" \
   's/TAKE_CLOSES_TAIL : true/TAKE_CLOSES_TAIL : false/' "$drop_liveness"
 check allocator_r4 allocator "stored after the command" \
   's/WALK_COUNTS_EVICTIONS : true/WALK_COUNTS_EVICTIONS : false/' "$drop_liveness"
+
+# age-list patch entries, class rule and end of readout
+check allocator_patch_unmerged allocator "cached words match the lists" \
+  's/PATCH_MERGED_INTO_READS : true/PATCH_MERGED_INTO_READS : false/' "$drop_liveness"
+check allocator_patch_write_in_take allocator "memory words match the lists" \
+  's/PATCH_WRITE_WAITS_FOR_TAKE : true/PATCH_WRITE_WAITS_FOR_TAKE : false/' "$drop_liveness"
+check allocator_record_class allocator "age list of its chain's class" \
+  's/CHAIN_CLASS_GOVERNS : true/CHAIN_CLASS_GOVERNS : false/' "$drop_liveness"
+check allocator_self_eviction allocator "context registers match the chains" \
+  's/SELF_EVICTION_IN_ONE_UPDATE : true/SELF_EVICTION_IN_ONE_UPDATE : false/' "$drop_liveness"
+check allocator_end_gap allocator "evicted records not reported" \
+  's/END_REPORTS_EVICTIONS : true/END_REPORTS_EVICTIONS : false/' "$drop_liveness"
+
+# progress: a patch write that yields to a take waiting for a patch entry
+check allocator_patch_deadlock allocator 'property "readout finishes" violated' \
+  's/PATCH_WRITE_PASSES_WAITING_TAKE : true/PATCH_WRITE_PASSES_WAITING_TAKE : false/'
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL: $failures model runs"
