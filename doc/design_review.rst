@@ -149,3 +149,86 @@ top-level testbench, described in *Lichen plan*, section Verification.
      - minor
      - Lane lock crosses to the core as a synchronized level.
      - ``test=crc_lock`` reads ``LANE_STATUS`` during the loss.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases,
+S1 to S6. Each held for the plan as it then stood. Each has a directed part
+of ``test=review``, which can run alone with ``+part=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - Source 5 stores one class-0 record and then sends class-3 records.
+       With 255 segments free, every one is dropped as a class mismatch,
+       although the requirements drop a record only when nothing is free and
+       no lower class can be evicted.
+     - serious
+     - Fixed. A record joins its chain under the chain's class, and its own
+       class only picks the victim, which can be the source's own oldest
+       segment. Eviction and append of one source or one age list are one
+       update.
+     - ``test=review`` part ``classes``, ``test=rules``. Allocator Murphi
+       model (chain class, self eviction).
+   * - S2
+     - The readout takes B from the middle of a full class-0 list. Ingest
+       fills the link port, Z and A are evicted before A is patched, and
+       A's old word makes B the class head, so B is evicted while it is
+       being sent.
+     - serious
+     - Already handled. Pending patches sit in two registers and are merged
+       into every returning link read and cached head word until written,
+       and an entry whose segment is evicted is dropped.
+     - ``test=review`` part ``take_burst`` (12 trials of the case, shown
+       failing with the merge removed). Allocator Murphi model (patch
+       entries).
+   * - S3
+     - ``rx2_rst_n`` falls just before a core edge while the deskew reads a
+       frame. The core side of the buffer clears asynchronously, and the
+       deskew, not in reset, samples pointers and the lane-down level while
+       they change.
+     - serious
+     - Fixed. The lane reset reaches the core through a two-flop
+       synchronizer, and the buffer's read side is cleared synchronously
+       from its output. Only the core reset clears core registers
+       asynchronously.
+     - ``test=review`` part ``lane_resets`` (16 phases). The hazard is one
+       of timing, which zero-delay simulation cannot show: sign-off's
+       crossings check covers the synchronizer.
+   * - S4
+     - Lane 3's clock stops without a reset after a frame set is released.
+       A 56-entry rule never fires, the other lanes keep old frames, and
+       lane 3 can return with numbers that compare as older.
+     - serious
+     - Already handled. A buffer that holds three whole frames while another
+       holds no header loses its oldest frame, so the running lanes keep
+       only their newest frames and realign when lane 3 publishes again.
+     - ``test=review`` part ``stopped_clock`` (shown failing with the rule
+       removed). Lane Murphi model.
+   * - S5
+     - A readout takes one segment of source 5, and the rest of its chain is
+       evicted while ``readout_ready`` is low. The walk ends with a plain end
+       record, so six lost records go unreported.
+     - serious
+     - Fixed. The end of a walk reads and clears the eviction count, and an
+       eviction gap record precedes the end record when it is not zero, also
+       for an empty chain.
+     - ``test=review`` parts ``end_gaps`` and ``walk_evicted``, an eviction
+       count check after every drain. Allocator Murphi model (end of walk).
+   * - S6
+     - Gap, end and response records share the stream with trace records,
+       and no source code is reserved, so a record of source 63 could read
+       as an end record.
+     - serious
+     - Already handled. Source 63 marks control records, with the kind and
+       the real source in the payload. A record of source ``SOURCES`` or
+       above is not stored and is counted.
+     - ``test=review`` part ``bad_sources`` (sources 63, 36 and 37).

@@ -272,7 +272,8 @@ kind. Bits not listed are 0.
      - end (kind 3)
      - response (kind 4)
    * - 247:216
-     - timestamp of the first record after the gap
+     - timestamp of the first record after the gap, or 0 before the end
+       record
      - timestamp of the first record after the gap
      - 0
      - 0
@@ -303,25 +304,30 @@ Storage
 Records are stored two to a 64-byte segment, in 256 segments (512 records).
 Every segment belongs to one source and one class. A source's segments form its
 chain, oldest first, and every class keeps an age list of its segments, oldest
-first. A source's segments all have one class: the first record stored into an
-empty chain sets it.
+first. A chain has one class, which the first record stored into the empty
+chain sets, and all its segments are on the age list of that class. A later
+record of another class is stored in the chain all the same, unchanged. Its own
+class decides only which segments it can evict.
 
 A record of source ``s`` and class ``c`` arriving from the deskew is handled in
 this order.
 
 #. Capture is disabled or source ``s`` is masked: the record is dropped.
-#. The chain of ``s`` holds segments of another class: the record is dropped
-   (class mismatch).
 #. The newest segment of ``s`` holds one record and is open: the record becomes
    its second record.
 #. A segment is free: it is appended to the chain of ``s`` and to the age list
-   of ``c``, and the record becomes its first record. Which free segment is used
-   is not visible outside.
+   of the chain's class (``c`` if the chain is empty), and the record becomes
+   its first record. Which free segment is used is not visible outside.
 #. Some class below ``c`` holds segments: the oldest segment of the lowest such
    class is evicted. It is the oldest segment of its source ``v``, so that
    chain loses it, and the records that it held are added to the eviction count
-   of ``v``. The segment is then used as in step 4.
+   of ``v``. The segment is then used as in step 3.
 #. Otherwise the record is dropped (no lower class).
+
+The source ``v`` in step 4 can be ``s`` itself. The chain of ``s`` then loses
+its oldest segment and gains the same segment as its newest, with the record in
+it, in one update. If that segment was the chain's only one, the chain keeps
+its class.
 
 A drop adds one to the drop count of ``s`` and closes the newest segment of
 ``s``, so the next stored record of ``s`` starts a new segment. That segment
@@ -333,10 +339,9 @@ the source's next new segment takes it, across readouts and ``CLEAR``. Mask bits
 of sources at or above ``SOURCES`` are ignored.
 
 Class 0 records never evict. A source that has lost all its segments to eviction
-has an empty chain, and its next record may have any class. Its eviction count
-is kept until the next take of one of its segments, which reports it in an
-eviction gap record, or until ``CLEAR``. A readout of an empty chain does not
-report or clear it, and ``SOURCE_STATUS`` shows it.
+or to readouts has an empty chain, and its next stored record sets the class
+again. Its eviction count is kept, and shown by ``SOURCE_STATUS``, until a
+readout of the source reports it in an eviction gap record or until ``CLEAR``.
 
 Readout
 -------
@@ -361,12 +366,17 @@ evicted and never receives another record, and becomes free after its records
 are sent. The newest segment of a source, if taken while it holds one record,
 is closed, so the next record of the source starts a new segment.
 
-The end record gives the records dropped for the source since its last end
-record or counter clear, and clears that count. "Records sent" counts trace
-records only, and "the last record sent before the gap" is the last trace
-record, so a drop gap that follows an eviction gap carries the same value. A readout of a source with an
-empty chain sends only the end record. A readout of a source number of
-``SOURCES`` or more sends an end record with zero counts.
+When the walk ends, the source's eviction count is read and cleared once more,
+in the same update as its drop count. If it is not zero, an eviction gap record
+is sent before the end record. This reports evictions after the last take, and
+those of a chain that was emptied before the command. The end record gives the
+records dropped for the source since its last end record or counter clear, and
+clears that count. A readout of a source number of ``SOURCES`` or more sends an
+end record with zero counts.
+
+"Records sent" counts trace records only, and "the last record sent before the
+gap" is the last trace record, so a drop gap that follows an eviction gap
+carries the same value.
 
 Only one readout runs at a time.
 
@@ -509,9 +519,9 @@ Where requests meet on one resource, the outcome is as follows.
        half of the ingest record rate at full link.
    * - take of a source's oldest segment against its eviction
      - The allocator does one of them in a cycle and the order is free. If the
-       eviction goes first, its records are lost and reported by the next
-       take's eviction gap. If the take goes first, the eviction takes the next
-       oldest segment of that class.
+       eviction goes first, its records are lost and reported by the
+       readout's next eviction gap record. If the take goes first, the
+       eviction takes the next oldest segment of that class.
    * - command during a readout
      - Configuration commands act at once, responses go out at the next record
        boundary, and a second ``READOUT`` waits for the end record.
@@ -554,6 +564,14 @@ in its own domain. ``test_mode`` at 1 bypasses the synchronizers.
      - Clears the mesh stage.
      - ``mesh_out`` is 0 from the first ``fabric_clk`` edge in reset.
      - ``mesh_in`` is taken and appears on ``mesh_out`` after the next edge.
+
+The core takes a lane reset through a synchronizer, for its assertion as well
+as its release, so core logic never sees a pointer change in mid-cycle. Lane N
+is seen down from the second or third ``core_clk`` edge after ``rxN_rst_n``
+falls, and the core side of its buffer is cleared from the next edge on, for as
+long as the core sees the reset. Hold ``rxN_rst_n`` low for at least four
+``core_clk`` cycles, so that the core side has cleared before the lane side
+leaves reset.
 
 Mesh feedthrough
 ----------------

@@ -95,7 +95,8 @@ and hands it over with its fill, its eviction count (read and cleared), its
 drop-before mark and its first timestamp. From then on the segment belongs to
 the readout, which reads its records and releases it to the free map once they
 are sent. When the count runs out or the chain is empty, the take returns the
-end of the walk with the source's drop count, read and cleared.
+end of the walk with the source's eviction and drop counts, both read and
+cleared in that update.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,7 @@ end of the walk with the source's drop count, read and cleared.
      - ``readout`` and ``allocator``
      - start pulse, take, taken
      - source, taken segment with fill, eviction count, drop-before mark and
-       timestamp, or the end with the drop count
+       timestamp, or the end with the eviction and drop counts
    * - release
      - ``readout`` to ``allocator``
      - valid and ready
@@ -188,16 +189,35 @@ active-low reset port, asserted asynchronously and released through a
 ``reset_sync`` in its domain, two rising edges after the port rises. Registers
 use synchronous resets because no ASAP7 scan flop has an asynchronous one. The
 only asynchronously reset flops are the reset synchronizers, the buffers' Gray
-pointers with their synchronizer pairs, and the lock synchronizers.
+pointers with their synchronizer pairs, the lane lock levels, and the lock and
+lane reset synchronizers.
 
-A lane and both sides of its buffer are held in reset while either
-``rxN_rst_n`` or ``core_rst_n`` is low, so both pointers restart together. The
-Gray pointers and synchronizer pairs clear at once, even with ``rxN_clk``
-stopped. The rest of the lane clears at the first lane edge, because its
-synchronizer holds the reset for two more edges after the clock returns. The
-core side of each lane has its own synchronizer from the same two resets, and
-the deskew sees the lane down until that side is out of reset and the lane's
-lock, synchronized into the core, is high.
+The lane side of a lane (its receiver and the write side of its buffer) is held
+in reset while either ``rxN_rst_n`` or ``core_rst_n`` is low. Its Gray pointer
+and synchronizer pair clear at once, even with ``rxN_clk`` stopped. The rest of
+the lane clears at the first lane edge, because its synchronizer holds the
+reset for two more edges after the clock returns.
+
+The core side of the buffer is reset asynchronously by ``core_rst_n`` alone,
+together with every other core register. A lane reset reaches it
+synchronously, so that the deskew never samples a pointer in the middle of a
+clear. A ``reset_sync`` on ``core_clk`` stretches the AND of the two resets, so
+that a short pulse is still seen, and a ``sync_2ff`` after it gives the level
+``lane_released``. While that level is low, the read pointer, its Gray copy and
+the synchronized write pointer are held at zero by a synchronous clear, and
+read steps are ignored. The level falls on the second or third ``core_clk``
+edge after ``rxN_rst_n`` falls, so the deskew sees the lane down one cycle
+before the pointers change. It rises four or five edges after ``rxN_rst_n``
+rises, and the deskew sees the lane up once the lane's lock, synchronized into
+the core, is also high.
+
+The lane side must not sample the read pointer before the core side has
+cleared it. The clear is done at most four core edges (3.8 ns) after
+``rxN_rst_n`` falls, and the lane side takes its first sample three lane edges
+after ``rxN_rst_n`` rises. With the four-cycle minimum pulse of *Lichen
+interface*, section Resets, that sample comes at least 3.8 + 2 x 1.2 = 6.2 ns
+after the fall, even with the throughput run's faster lanes. This leaves
+1.8 ns beside the 0.6 ns bound of the Gray bus.
 
 *Lichen interface*, section Resets, gives what each reset clears. The table
 below adds the state of every port. "After release" is the first cycle of the
@@ -417,6 +437,56 @@ The readout therefore gets at least half of the ingest record rate at full
 link, as *Lichen interface* states. The time memory sees one write a segment
 from ingest and one read a segment from a take, well within its port.
 
+Eviction and append in one update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new segment joins the age list of its chain's class, while the record's own
+class chooses the victim. The victim's list and the new segment's list are
+therefore the same whenever the chain's class is the lowest non-empty class
+below the record's, and the victim is the record's own chain head when that
+chain holds the oldest segment of the list. The allocator's single update then
+applies both changes as follows (``s`` is the record's source and ``v`` the
+victim's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - state
+     - same list, ``v`` is not ``s``
+     - ``v`` is ``s``, two or more segments
+     - ``v`` is ``s``, its only segment
+   * - chain of ``s``
+     - tail is the segment, count plus one
+     - head advances, tail is the segment, count kept
+     - head and tail stay, count stays one, class kept
+   * - chain of ``v``
+     - head advances, count minus one
+     - the chain of ``s``
+     - the chain of ``s``
+   * - eviction count
+     - of ``v``
+     - of ``s``
+     - of ``s``
+   * - age list
+     - head advances and its cached word is refilled, tail is the segment
+     - as for another source
+     - holds the segment alone, with its cached head word set from the
+       record and no refill
+   * - old tail's link word
+     - written in the next cycle
+     - written in the next cycle
+     - not written, because the chain has no older segment
+
+When the list's new head is the old tail that the append changes, the refill
+read and the old tail's write meet in the same cycle, and the refill takes the
+written word. The chain's class is looked up when the record is taken, a cycle
+before its update, because no update can change it in between. Both candidate
+age lists are then read from registers, and the chain flag from the context
+read only chooses between them, one multiplexer level. Class 3 is never below a
+record's class, so its head word is never read, and a take of its head issues
+no refill.
+
 Floorplan
 ---------
 
@@ -552,11 +622,11 @@ it. The scan flops are swapped in and stitched by location in the flow.
      - lane N, one chain
    * - none
      -
-     - 200 asynchronously reset flops: 20 in reset synchronizers, 8 in lock
-       synchronizers, 4 lane lock levels, 56 in Gray pointers and 112 in
-       pointer synchronizer pairs. The lock level takes the lane reset
-       asynchronously so that a lane reset with its clock stopped shows the
-       lane down (finding 1 of the model checks).
+     - 208 asynchronously reset flops: 20 in reset synchronizers, 8 in lock
+       synchronizers, 8 in lane reset synchronizers, 4 lane lock levels, 56 in
+       Gray pointers and 112 in pointer synchronizer pairs. The lock level
+       takes the lane reset asynchronously so that a lane reset with its
+       clock stopped shows the lane down (finding 1 of the model checks).
 
 The synchronizers are not on any chain, so no chain ends on a synchronizer's
 first stage. Shift runs at 100 MHz on every clock port, with ports timed at 40%
@@ -627,6 +697,11 @@ domain.
      - AND of the two raw resets, ``reset_sync`` on each side
      - 0.6 ns
      - Timing, "Hazards and glitches: correct logic with a wrong output"
+   * - lane reset into the core side of its buffer
+     - level from the core side's ``reset_sync``, ``sync_2ff``, synchronous
+       clear
+     - release timed as a ``core_clk`` path
+     - CDC, "What the second flop does"
    * - ``core_rst_n``, ``fabric_rst_n``
      - ``reset_sync`` in the domain
      - 0.6 ns
@@ -686,7 +761,7 @@ configuration with rumur, compiles it with ``-O2 -mcx16`` and runs it with a
 300 s limit. Every rule that the models depend on is also switched off once,
 and each of those runs must fail with its expected message. The script needs
 the Debian package ``rumur``. The figures below are from one run of the script
-(8 min 50 s for 19 configurations).
+(10 min 53 s for 26 configurations).
 
 .. list-table::
    :header-rows: 1
@@ -699,18 +774,44 @@ the Debian package ``rumur``. The figures below are from one run of the script
    * - ``lane_deskew``
      - 2 lanes, 3-entry frames, 11-entry buffers, 8 words of skew, one fault
      - 2,049,080
-     - 54 s
+     - 49 s
      - pass
    * - ``lane_deskew_progress``
      - as above at 6 words of skew, with the no-deadlock check
      - 643,234
-     - 97 s
+     - 98 s
      - pass
    * - ``allocator``
-     - 2 sources, 2 classes, 4 segments, with the no-deadlock check
-     - 681,196
-     - 75 s
+     - 2 sources, 2 classes, 4 segments, 2 patch entries, with the
+       no-deadlock check
+     - 112,012
+     - 15 s
      - pass
+   * - ``allocator_five``
+     - as above with 5 segments
+     - 579,496
+     - 96 s
+     - pass
+
+The allocator model follows the ``allocator`` pipeline on the link port cycle
+by cycle. It has the old-tail write in the cycle after an allocation, the
+eviction's read of the new class head, the refill of a class head word after a
+take, the prefetch of the walk head and the two age-list patch entries with
+their read and write. A returning read takes a write in the same cycle, then
+the tail cache, then every pending patch of its segment. Ingest goes first on
+the port, a patch write also waits for a cycle without a record in the ingest
+stage and without a take, and an entry is dropped when its segment is evicted
+or taken. The time memory is a second port whose reads gate a take and an
+eviction, without its data. A record is stored under its chain's class and
+evicts by its own class, its own source's oldest segment included, and the
+update that ends a walk reads and clears the eviction count. The model reaches
+case S2 of the second review (see *Lichen design review*) at 4 segments: a
+full class-0 age list, a take from its middle, then class-1 records from both
+sources every second cycle. The run at 5 segments also covers takes whose two
+neighbours both need memory patches. With one of these rules switched off, the
+class head word names the taken segment, a take's merge is lost, a self
+eviction leaves the count one high, a chain spans two age lists, a walk ends
+with evicted records unreported, or the readout deadlocks.
 
 The lane model checks that no record joins quarters of different frames, that
 records leave in sequence order, that a buffer side in reset shows no entry
@@ -785,11 +886,16 @@ update starts again, and the next take waits for the previous one's accesses.
 The lane model leaves out four lanes, full frame and buffer sizes, two faults at
 once, a core reset, the lane counters and the 16-bit sequence wrap, and its
 lane clocks are never slower than the core. The allocator model leaves out
-eviction and drop counts, drop-before marks, gap, end and response records,
-timestamps, capture enable, the mask and the time memory, because they multiply
-the states by more than ten and bear on no ownership or order rule. It shows
-that a path back to idle exists, but does not bound how long a take waits
-behind ingest.
+the time memory's data (slot-1-valid, drop-before marks and timestamps), counts
+as numbers (the eviction count is only zero or not), gap, end and response
+record contents, capture enable, the mask, bad sources, the start and query
+turns of the context read, the free finder's order and the readout's record
+queue, because they multiply the states and bear on no ownership or order
+rule. With two sources, one of the sources of case S2 is the walk source, and
+with two classes only class 0 is evicted. A second take that merges the
+previous-in-age field into a pending entry is never reached at 4 or 5
+segments. The model shows that a path back to idle exists, but does not bound
+how long a take waits behind ingest.
 
 Bench runs
 ~~~~~~~~~~
@@ -821,7 +927,8 @@ changes at most one bit a cycle is active in every run.
      - bad CRCs, lost markers and false markers in payload. Counts and
        ``LANE_STATUS``, including lock loss.
    * - ``rules``
-     - capture off, masked source, class mismatch, drop with no lower class,
+     - capture off, masked source, records of another class than their
+       chain's, self eviction, drop with no lower class,
        eviction order and bad sources, with gap and end records.
    * - ``readout_evict``
      - readout against eviction: several sources in one class,

@@ -4,3 +4,4 @@ placement-at-52,2026-12-22,uncommitted,place,-136.3,-30.1,360.0,360.3,381.2,372.
 allocator-before-rework,2026-12-22,uncommitted,place,-116.9,-20.9,355.4,398.4,385.8,402.3,-166498,-7.0,-12.8,,,7110,47873
 allocator-rework,2026-12-22,uncommitted,place,-14.9,-8.5,338.9,349.8,418.3,441.0,-908,-6.8,-12.0,,,7163,48497
 sources-36,2026-12-22,dbefebe,place,-98.1,-39.3,395.7,382.8,411.4,385.5,-116856,-7.0,-12.1,1628,,7763,53470
+take-flag,2026-12-22,f5e0d13,place,-1.7,10.2,407.1,407.8,454.8,397.8,-2,-7.0,-12.2,,,7499,51215
