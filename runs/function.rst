@@ -2,15 +2,21 @@ Function checks
 ===============
 
 ``make function`` runs ``signoff run signoff/lichen.toml --only
-lock,design,bench,mutants``. The last run, on the RTL at ``SOURCES`` 36,
-gave::
+lock,design,bench,coverage,mutants``. The last run, on the RTL of commit
+d8b1b18 at ``SOURCES`` 36 with the twelve bench runs, gave::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 1 s
-    PASS  bench        19 of 19 items passed, 44 s
-    PASS  mutants      2 of 2 items passed, 271 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  coverage     3 of 3 items passed, 76 s
+    PASS  bench        20 of 20 items passed, 80 s
+    PASS  mutants      2 of 2 items passed, 325 s
     figures: bench_record_interval_cycles=2.71
-    SIGNOFF PARTIAL lichen (not signed off): 4 passed
+    SIGNOFF PARTIAL lichen (not signed off): 5 passed
+
+Coverage is 99.0% of lines (1,224 of 1,236) and 98.4% of branches (635 of
+645), against 90%. What is not reached lies in the allocator's refill and
+patch corners, listed by the check in ``coverage/uncovered.txt``. No
+exclusion is set. The twelve runs take 9.1 s in all.
 
 Mutants
 -------
@@ -27,6 +33,9 @@ Mutants
    * - bench that finds ``SOURCES`` at the ports and checks an exact storage model
      - 28
      - 19
+   * - the same with ``test=review``, on the RTL with the second review's fixes
+     - 26
+     - 20
 
 The first bench used sources 0 to 23 only, because ``SOURCES`` (24 to 40) is
 not known to it, so mutants in contexts 24 and up survived. The bench now asks
@@ -43,10 +52,14 @@ them:
   The allocator uses link read data only in the cycle after a read, so no
   output can change, but the proof did not finish on a design of this size.
 - ``allocator.sv`` ``start_turn`` in the walk's turn logic.
-- ``allocator.sv`` ``patch_valid[1]`` in the age-list patch merge (control
-  draw). It matters only when a new take merges into the second patch entry
-  while that entry still waits to be written, which the ports cannot bring
-  about within the specified ingest rate.
+- ``allocator.sv``, the value loaded into ``patch_valid`` when a take claims
+  an entry. The entry it sets is one whose patch is merged into every read
+  until it is written, so the bench sees no difference unless a second take
+  merges into that entry while it waits, which the ports did not bring about
+  at the specified ingest rate.
+
+The draw moved with the new allocator code, so the four survivors fall in the
+general draw now, and the control draw catches all 20.
 
 Core path
 ---------

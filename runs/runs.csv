@@ -5,3 +5,4 @@ allocator-before-rework,2026-12-22,uncommitted,place,-116.9,-20.9,355.4,398.4,38
 allocator-rework,2026-12-22,uncommitted,place,-14.9,-8.5,338.9,349.8,418.3,441.0,-908,-6.8,-12.0,,,7163,48497
 sources-36,2026-12-22,dbefebe,place,-98.1,-39.3,395.7,382.8,411.4,385.5,-116856,-7.0,-12.1,1628,,7763,53470
 take-flag,2026-12-22,f5e0d13,place,-1.7,10.2,407.1,407.8,454.8,397.8,-2,-7.0,-12.2,,,7499,51215
+review-fixes,2026-12-22,d8b1b18,place,-6.3,1.0,346.2,355.5,403.4,371.5,-22,-7.0,-12.3,,,7710,53203

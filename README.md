@@ -9,63 +9,66 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 
 ![Placed layout](runs/lichen_place.png)
 
-The picture is the placed design of run sources-36 (commit dbefebe).
+The picture is the placed design of run review-fixes (commit d8b1b18).
 
 ## Status
 
 The design is not signed off. The full RTL with all ten macros synthesizes,
-the bench passes on the RTL with mutants in CI, and the design is placed on the
-designed floorplan. The clock tree, routing and everything after it are not
-built yet, and the core clock misses its placement target (see below).
+the bench passes on the RTL with coverage and mutants in CI, and the design is
+placed on the designed floorplan with every clock within its placement
+target. The clock tree, routing and everything after them are not built in a
+recorded run yet.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (synthesis) | about 48,000, at most 96,000 | 48,493 | sources-36, dbefebe |
+| cells (synthesis) | about 48,000, at most 96,000 | 48,936 | review-fixes, d8b1b18 |
 | `SOURCES` | 24 to 40, nearest 48,000 cells | 36 | sources-36, dbefebe |
-| record interval (bench) | at most 2.72 core cycles | 2.71 | `test=throughput`, dbefebe |
+| record interval (bench) | at most 2.72 core cycles | 2.71 | `test=throughput`, d8b1b18 |
 | buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, dbefebe |
-| bench runs on RTL | all pass | 11 of 11 | signoff `bench`, dbefebe |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff `mutants`, dbefebe |
-| placed WNS core_clk at SS | -47 ps (5% of 941) | -98.1 ps (missed; -14.9 ps at SOURCES 32, run allocator-rework) | sources-36 |
-| placed WNS fabric_clk at SS | -40 ps | -39.3 ps | sources-36 |
-| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +382.8 ps or more | sources-36 |
-| 22.7% (synthesis) share | at most 25% | 22.7% (synthesis) | sources-36 |
-| utilization at floorplan | 52% | 52.2% | sources-36 |
+| bench runs on RTL | all pass | 12 of 12 | signoff `bench`, d8b1b18 |
+| coverage, lines and branches | 90% each | 99.0%, 98.4% | signoff `coverage`, d8b1b18 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff `mutants`, d8b1b18 |
+| placed WNS core_clk at SS | -47 ps (5% of 941) | -6.3 ps | review-fixes, d8b1b18 |
+| placed WNS fabric_clk at SS | -40 ps | +1.0 ps | review-fixes, d8b1b18 |
+| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +346.2 ps or more | review-fixes, d8b1b18 |
+| SLVT share | at most 25% | 21.2% (synthesis) | review-fixes, d8b1b18 |
+| utilization at floorplan | 52% | 51.2% | review-fixes, d8b1b18 |
 
 Placed timing is at SS with ideal clocks, scan flops and clock gates in, 5% OCV
 on cells and nets, 10% on the typical-only SRAM views and 28 ps of setup
 uncertainty. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+estimates. The runs are listed in `runs/runs.csv`, with a record of each in
+`runs/`.
 
 ## Open
 
-- Core timing after placement misses its target at `SOURCES` 36 by 51 ps, in
-  the allocator's path from the decoded read select to the age-list patch
-  entries (runs/sources-36.rst). At 32 it met the target.
 - `readout_ready` drives the readout's output register enable directly, so
   that one beat a cycle is possible, and `rxN_valid` passes an AND with the
   lane reset before its boundary flop; both depart from registering every
   port right at the boundary.
-- The allocator Murphi model does not model the RTL's two merging patch
-  entries, which let a take start before the previous take's patches are
-  written. Under back-to-back ingest at one record every 2 cycles, takes can
-  wait without bound; at the specified 2.72 cycles the readout got 0.78 to
-  0.92 of the ingest rate.
+- Under back-to-back ingest at one record every 2 cycles, takes can wait
+  without bound; at the specified 2.72 cycles the readout got 0.78 to 0.92 of
+  the ingest rate. The allocator Murphi model shows that a path back to idle
+  exists, but bounds no wait.
 - A lane that stops publishing while it stays locked makes the healthy lanes
-  drop frames as counted overflows until it publishes again or is reset.
-- A global route of the SOURCES 36 placement leaves 585 overflowing edges
-  (30 rounds), mostly on M6 where the west bank pair and lane 1's regfile block
-  M1 to M4 (runs/congestion-sources-36.rst). Detailed routing was not tried.
+  drop frames as counted discards until it publishes again or is reset.
+- The lane reset's asynchronous hazard in the core (second review, S3) cannot
+  be shown in zero-delay simulation. The part of `test=review` that sweeps its
+  phase passes on the old RTL too; the synchronizer is left to sign-off's
+  crossings check, which needs a final netlist.
+- A global route of the SOURCES 36 placement of run sources-36 left 585
+  overflowing edges (30 rounds), mostly on M6 where the west bank pair and
+  lane 1's regfile block M1 to M4 (runs/congestion-sources-36.rst).
 - After a lane reset, `LANE_STATUS` shows the old counts until the next header
   is read.
 - Clock tree, routing, ECO, power and IR drop, DRC and LVS, gate-level
-  simulation, equivalence and the hand-off views are not run yet. Every check
-  of `signoff run` beyond lock, design, bench and mutants is open, and is listed
-  in `signoff/pending`.
+  simulation, equivalence and the hand-off views are not in a recorded run
+  yet. Every check of `signoff run` beyond lock, design, bench, coverage and
+  mutants is open, and is listed in `signoff/pending`.
 - The scan shift simulation through every chain and the four-state reset
-  simulation are not written yet.
-- The remaining mutant survivors are listed in runs/function.rst with their
-  reasons.
+  simulation are not in CI yet.
+- Four mutants survive, listed in runs/function.rst with their reasons.
+- `rtl/lichen.sv` repeats its per-lane instances instead of a generate loop.
 
 ## Tools
 
@@ -82,7 +85,7 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, checks that the committed vectors equal
 the generated ones, measures the core path latency, runs
-`signoff run signoff/lichen.toml --only lock,design,bench,mutants`, builds the
+`signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`, builds the
 flow through global placement with its constraint, macro, supply and floorplan
 checks, and runs `signoff run --early` on the placed database. It prints
 `N passed, N failed` at the end.
@@ -94,9 +97,9 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `global`, `place` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | signoff's lock, design, bench and mutant checks |
+| `make function` | signoff's lock, design, bench, coverage and mutant checks |
 | `make core-path` | buffer-read-to-bank-write latency test |
-| `make model` | the two Murphi models (outside CI, about 9 minutes) |
+| `make model` | the two Murphi models (outside CI, about 11 minutes) |
 | `make image` | the layout picture in runs/ |
 
 `build/` is a working folder and is not kept in the repository.
