@@ -5,7 +5,7 @@ SOURCES ?= 36
 BUILD := build/lichen
 
 # Runs repeat exactly only at a fixed thread count
-THREADS := 4
+THREADS := 8
 
 export FLOW_HOME BUILD THREADS
 
@@ -160,6 +160,35 @@ record: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Project checks beyond sign-off
+.PHONY: scan-shift reset-sim clock-report gray-report design-report
+CHECKS := build/checks
+
+# Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
+SCAN_DESIGN ?= $(BUILD)/global.odb
+scan-shift:
+	python3 tests/scan/scan_shift.py $(SCAN_DESIGN)
+
+# No control output unknown after reset, in Icarus
+reset-sim:
+	python3 tests/reset_sim/run_reset_sim.py
+
+# Clock trees, then Gray buses, one corner a session; REPORT_SPEF names extracted parasitics
+REPORT_ODB ?= $(BUILD)/cts.odb
+REPORT_SPEF ?=
+clock-report gray-report: %-report:
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in ss ff; do \
+		DATABASE=$(REPORT_ODB) SPEF=$(REPORT_SPEF) CORNER=$$corner $(OPENROAD) flow/$*_report.tcl \
+			> $(CHECKS)/$*_$$corner.log 2>&1 || status=1; \
+		grep -iE "^($*|error)" $(CHECKS)/$*_$$corner.log; \
+	done; exit $$status
+
+# Utilization and SLVT share
+DESIGN_ODB ?= $(BUILD)/place.odb
+design-report:
+	$(ODB_PYTHON) flow/design_report.py $(DESIGN_ODB)
 
 # Verification
 .PHONY: test-model check-vectors core-path function model ci

@@ -178,8 +178,8 @@ Lichen has 16 scan chains, each in one clock domain: ten on ``core_clk``, two on
 *Lichen plan*, section Scan. For shift, hold ``scan_en`` and ``test_mode`` at
 1 and run every clock port at 100 MHz. ``test_mode`` bypasses the reset
 synchronizers, so hold the reset ports high while shifting. In functional mode
-hold ``scan_en`` and ``test_mode`` at 0. The 196 synchronizer and Gray pointer
-flops are not on any chain.
+hold ``scan_en`` and ``test_mode`` at 0. The 256 asynchronously reset
+synchronizer and pointer flops are not on any chain.
 
 Hand-off views
 --------------

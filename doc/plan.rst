@@ -241,9 +241,9 @@ domain's clock after its synchronizer releases.
      - unaffected
      - unaffected
    * - ``readout_last``, ``readout_data``
-     - ``readout_last`` is 0 from the first ``core_clk`` edge.
-       ``readout_data`` is not reset and means nothing while
-       ``readout_valid`` is 0.
+     - ``readout_last`` is 0 from the second ``core_clk`` edge in reset.
+       It and ``readout_data`` mean nothing while ``readout_valid`` is 0,
+       and ``readout_data`` is not reset.
      - unaffected
      - unaffected
    * - ``command_valid``, ``command_data``, ``readout_ready``
@@ -587,6 +587,14 @@ In every domain, only a group of 16 or more registers with one enable is
 gated, by an ICG cell (``ICGx1_ASAP7_75t_R``) with SE from ``scan_en``,
 placed at a tap of the trunk. Smaller groups use a D-input enable. The first
 synthesis at ``SOURCES`` 32 gave 37 gates.
+
+An ICG's enable must settle before the gate's own clock edge, which comes a
+gated branch's insertion ahead of the registers' edge. The first tree build
+left the enable of the take's hand-over registers 291 ps short and those of
+the prefetched link words and the deskew's read cursor 134 and 26 ps short,
+since all three come from the allocator's or the deskew's decision late in the
+cycle. Synthesis gives these three groups D-input enables, which leaves 35
+gates at ``SOURCES`` 36.
 An ICG at a tap takes the place of a tree buffer, and no register sits behind
 two gates, so the core stays within about 300 ps. The first tree build
 measures it, because the gated stage is the largest unknown in the budget.
@@ -611,20 +619,21 @@ it. The scan flops are swapped in and stitched by location in the flow.
    * - ports
      - clock
      - flops
-   * - ``scan_in[9:0]``, ``scan_out[9:0]``
-     - ``core_clk``
-     - core logic, ten chains
-   * - ``scan_in[11:10]``, ``scan_out[11:10]``
-     - ``fabric_clk``
-     - the 576 feedthrough registers, two chains
-   * - ``scan_in[12+N]``, ``scan_out[12+N]``
+   * - ``scan_in[N]``, ``scan_out[N]``
      - ``rxN_clk``
      - lane N, one chain
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - ``fabric_clk``
+     - the 576 feedthrough registers, two chains
+   * - ``scan_in[15:6]``, ``scan_out[15:6]``
+     - ``core_clk``
+     - core logic, ten chains
    * - none
      -
-     - 208 asynchronously reset flops: 20 in reset synchronizers, 8 in lock
-       synchronizers, 8 in lane reset synchronizers, 4 lane lock levels, 56 in
-       Gray pointers and 112 in pointer synchronizer pairs. The lock level
+     - 256 asynchronously reset flops: 20 in reset synchronizers, 8 in lane
+       release synchronizers, 8 in lock synchronizers, 4 lane lock levels, 56
+       in Gray pointers, 48 in binary pointers and 112 in pointer synchronizer
+       pairs. The lock level
        takes the lane reset asynchronously so that a lane reset with its
        clock stopped shows the lane down (finding 1 of the model checks).
 

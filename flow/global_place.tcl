@@ -153,10 +153,23 @@ dict for {port chains} $chains_of {
             puts $chain_file "$chain $port [$inst getName]"
         }
 
-        # Drive scan_out from the chain end, in place of the RTL's tie
+        # Drive scan_out from the chain end, in place of the RTL's tie. Remove the tie's
+        # buffer with its net, which keeps the port's name and would give it a second driver.
         set bterm [$block findBTerm scan_out\[$chain\]]
-        if {[$bterm getNet] ne "NULL"} {
+        set old_net [$bterm getNet]
+        if {$old_net ne "NULL"} {
             $bterm disconnect
+            if {[llength [$old_net getBTerms]] == 0} {
+                foreach iterm [$old_net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                        odb::dbInst_destroy $inst
+                    }
+                }
+                if {[llength [$old_net getITerms]] == 0} {
+                    odb::dbNet_destroy $old_net
+                }
+            }
         }
         $bterm connect $previous
         puts "scan: chain $chain on $port has [llength $members] flops"
@@ -196,6 +209,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
         puts "scan: removed idle [$inst getName]"
         odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
     }
 }
 

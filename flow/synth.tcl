@@ -58,6 +58,12 @@ synth -top $top -noabc -run fine:check
 splitnets
 yosys rename -wire t:*DFF*
 
+# Keep D-input enables on the take's hand-over, the prefetched link words and the
+# deskew's read cursor. Their enables settle late in the cycle, and behind a clock
+# gate they would have to settle a gated branch's insertion earlier still.
+select -set late_enables c:taken_* c:u_allocator.prefetch_next_* c:u_allocator.prefetch_previous_* c:u_buffer*.read_address* c:u_deskew.cursor_*
+dffunmap -ce-only @late_enables
+
 # Gate groups of 16 or more flops that share an enable
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 16
 

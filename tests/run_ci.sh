@@ -28,6 +28,8 @@ step vectors make check-vectors
 step core-path make core-path
 step function make function
 step flow make ci-flow
+step scan-shift make scan-shift
+step reset-sim make reset-sim
 step early make early EARLY_ODB=build/lichen/global.odb
 
 if [ $failed -ne 0 ]; then

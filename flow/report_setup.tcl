@@ -1,0 +1,53 @@
+# Lichen report setup: one corner of a database, as sign-off reads it
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Stop the report with a failure line
+proc report_fail {tag message} {
+    puts "$tag: FAIL $message"
+    exit 1
+}
+
+# Read the database with the cells and macros of one corner, and the functional constraints
+proc read_corner_design {tag} {
+    if {![info exists ::env(DATABASE)] || ![info exists ::env(CORNER)] || $::env(CORNER) ni {ss ff}} {
+        report_fail $tag "give DATABASE and CORNER (ss or ff)"
+    }
+    set ::database $::env(DATABASE)
+    set ::corner $::env(CORNER)
+    if {![file exists $::database]} {
+        report_fail $tag "missing $::database"
+    }
+    read_db $::database
+    set kit [dict get {ss SS ff FF} $::corner]
+    suppress_message STA 1111
+    suppress_message STA 1212
+    suppress_message STA 1140
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz
+        read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+    }
+    foreach master {fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_256x34} {
+        read_liberty $::platform/lib/NLDM/$master.lib
+    }
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    read_sdc constraints/func.sdc
+}
+
+# Read parasitics when given, extract them from a routed design, else estimate them from placement
+proc read_parasitics {} {
+    if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+        read_spef $::env(SPEF)
+        return "read from $::env(SPEF)"
+    } elseif {[design_is_routed]} {
+        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        return "extracted from the routing"
+    }
+    estimate_parasitics -placement
+    return "estimated from placement, clock wires on M5"
+}
