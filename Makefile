@@ -83,12 +83,13 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_logged,$(OPENROAD) flow/cts.tcl,cts)
 	@grep -E "^(figure|clock):" $(BUILD)/cts.log
 
-$(BUILD)/groute.inputs: $(BUILD)/cts.odb $(FLOW_COMMON) $(SDC) flow/global_route.tcl FORCE
+$(BUILD)/groute.inputs: $(BUILD)/cts.odb $(FLOW_COMMON) $(SDC) flow/global_route.tcl flow/stage_report.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 	$(call run_logged,$(OPENROAD) flow/global_route.tcl,groute)
-	@grep -E "^(figure|clock):" $(BUILD)/groute.log
+	$(call run_logged,env STAGE=groute $(OPENROAD) flow/stage_report.tcl,groute_report)
+	@grep -E "^(figure|clock):" $(BUILD)/groute_report.log
 
 $(BUILD)/route.inputs: $(BUILD)/groute.odb $(FLOW_COMMON) $(SDC) flow/detail_route.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
@@ -122,9 +123,15 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,gds)
 
-# Build everything to the GDS, then run the whole sign-off
+# Build the level to GDS, run sign-off whole, then the project's own checks on the final design
 signoff: $(BUILD)/final.gds
-	signoff run signoff/lichen.toml
+	signoff run signoff/lichen.toml; status=$$?; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) clock-report gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) core-path || status=1; \
+	exit $$status
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place.odb

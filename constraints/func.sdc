@@ -11,6 +11,11 @@ foreach lane {0 1 2 3} {
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Propagate the clocks once the tree is built; the flow reads this file again after the tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # Hold scan shift off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 # Keep the reset synchronizers in the reset path in functional mode

@@ -312,17 +312,17 @@ The macro sizes come from the kit's LEF.
      -
      - 7,280.4
 
-The cell area is about 5,300 um2, to be replaced by the first synthesis
-figure. The core follows from 52% starting utilization at 1.4:1, long side west
-to east::
+Synthesis of commit 655c55d at ``SOURCES`` 36 gives 6,351 um2 of cells. The
+core follows from 52% starting utilization at 1.4:1, long side west to east,
+with the height rounded to eight rows (2.16 um) and the width to the M4 pitch::
 
-    area    (7,280 + 5,300) / 0.52  = 24,190 um2
-    width   sqrt(1.4 x 24,190)      = 184.0 um
-    height  184.0 / 1.4             = 131.4 um
-    free    24,190 - 7,280          = 16,910 um2, of which cells fill 31%
+    area    (7,280 + 6,351) / 0.52  = 26,213 um2
+    height  sqrt(26,213 / 1.4)      = 136.8, rounded to 63 x 2.16 = 136.08 um
+    width   1.4 x 136.08            = 190.5 um
+    die     core + 2.16 um a side   = 194.83 x 140.40 um = 27,354 um2
+    free    25,925 - 7,280          = 18,645 um2, of which cells fill 34%
 
-When you have the synthesis figure, repeat the same arithmetic. The banks are
-84 um tall, so 47.4 um of core lies below them.
+The banks are 84 um tall, so 52.1 um of core lies below them.
 
 Throughput
 ~~~~~~~~~~
@@ -504,28 +504,31 @@ Coordinates are in um from the core's south-west corner.
    * - object
      - place
    * - banks 0 and 2
-     - y 47.4 to 131.4. Bank 0 (MY) at x 14.0, channel x 30.7 to 45.7,
-       bank 2 (R0) at x 45.7. Both face the channel.
+     - y 52.1 to 136.1. Bank 0 (MY) at x 14.0, channel x 30.8 to 45.8,
+       bank 2 (R0) at x 45.8. Both face the channel.
    * - banks 1 and 3
-     - y 47.4 to 131.4. Bank 1 (MY) at x 121.6, channel x 138.3 to 153.3,
-       bank 3 (R0) at x 153.3, ending at x 170.0.
+     - y 52.1 to 136.1. Bank 1 (MY) at x 128.0, channel x 144.7 to 159.7,
+       bank 3 (R0) at x 159.7, ending at x 176.4.
    * - center column
-     - x 62.4 to 121.6, about 59 um wide. From south to north: the link and time
-       memories, then the deskew, the allocator, and the readout and command
-       logic below the north pins. About 7,000 um2 remain for logic.
+     - x 62.5 to 128.0, about 65 um wide. From south to north: the lane side
+       of the core (pointers and synchronizers of lanes 1 and 2), the deskew,
+       the allocator between the link and time memories, and the readout and
+       command logic below the north pins.
    * - link memory
-     - x 62.4, y 0, MY, pins facing into the column
+     - x 62.5, y 52.1, MY, against bank 2 at the foot of the bank row, pins
+       facing into the column
    * - time memory
-     - x 112.7, y 0, R0, pins facing into the column
+     - x 119.1, y 52.1, R0, against bank 1 at the foot of the bank row, pins
+       facing into the column
    * - lane tiles 0 to 3
-     - y 0 to 47.4, at x 0, 31.2, 121.6 and 152.8, each 31.2 um wide. Each
-       holds its receiver, its buffer and both synchronizer pairs.
+     - y 0 to 52.1, below the banks, each holding its receiver, its buffer and
+       both synchronizer pairs
    * - lane regfiles
-     - at the south edge of each tile, on the side nearer the center column,
-       pins facing the tile's logic (R0 in tiles 0 and 1, MY in tiles 2 and
-       3). The regfiles of tiles 1 and 2 abut the link and time memories.
+     - at the south edge, at x 14.0 (MY), 54.1 (R0), 128.0 (MY) and 168.1
+       (R0), pins facing the tile's logic. The regfiles of tiles 1 and 2
+       stand at the column's edges.
    * - feedthrough registers
-     - in the strips x 0 to 14 and 170 to 184 beside the banks, and in the
+     - in the strips x 0 to 14 and 176.4 to 190.5 beside the banks, and in the
        band south of the banks. The bus runs on M4 and M6, on M6 alone over
        the banks.
    * - pins
@@ -533,6 +536,14 @@ Coordinates are in um from the core's south-west corner.
        Command, readout, core and scan on M5 along the north edge. Mesh on M4
        and M6 at y 20 to 115, ``mesh_in``, ``fabric_clk`` and
        ``fabric_rst_n`` west, ``mesh_out`` east.
+
+The link and time memories first stood at the south edge beside the inner
+regfiles. Together they closed M1 to M4 between the lane tiles and the column,
+so every wire from the west half into the column crossed on M6, and a global
+route of run sources-36 left 585 overflowing edges there
+(runs/congestion-sources-36.rst). In the bank row they block nothing that the
+banks do not block already, and the M6 straps stand at twice the M5 pitch, so
+the route has no overflow.
 
 Channels between macros are 14 um or more, or none, so every row keeps its
 taps. Macro halos and soft blockages over the channel mouths keep other logic
@@ -646,11 +657,13 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps (with M5 straps over each macro
 to reach its M4 supply pins), and an M8 and M9 mesh. M7 carries signals and
-via stacks only. The M9 straps run north to south and are the block's supply
+sparse straps every 20 um that join M6 to the mesh. The M5 straps stand 5.4 um
+apart and the M6 straps 10.8 um, because M6 is the only horizontal signal layer
+over the macros. The M9 straps run north to south and are the block's supply
 pins. Each rail has a strap every 40 um, the two rails 20 um apart, so that
-every strap lies under a column of bumps of its rail. The chip feeds the
-straps at bump sites on a 40 um grid, which gives each rail 12 to 20 feed
-points over the 184 x 131 um core, and the IR run uses those sites.
+every strap lies under a column of bumps of its rail. The chip feeds the straps
+at bump sites on a 40 um grid, which gives each rail 12 to 20 feed points over
+the 190.5 x 136.1 um core, and the IR run uses those sites.
 
 The static drop is judged at the typical corner (0.70 V), so the 3% limit is
 21 mV on VDD and 21 mV on VSS. At the SS supply of 0.63 V it would be 18.9 mV.

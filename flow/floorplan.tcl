@@ -85,7 +85,9 @@ place_macro_at $bank2 [expr {$west_pair + $bank_width + $bank_channel}] $bank_y 
 place_macro_at $bank1 $east_pair $bank_y MY
 place_macro_at $bank3 [expr {$east_pair + $bank_width + $bank_channel}] $bank_y R0
 
-# Center column: link and time memories at the south edge, pins facing into the column
+# Center column: link and time memories against the inner banks at the foot of the bank row,
+# pins facing into the column. At the south edge they would stand beside the inner regfiles
+# and close M1 to M4 between the lane tiles and the column, which only M6 then crosses.
 set column_west [expr {$west_pair + $pair_width}]
 set column_east $east_pair
 set links [instances_of $link_master]
@@ -93,11 +95,11 @@ set times [instances_of $time_master]
 if {[llength $links] != 1 || [llength $times] != 1} {
     error "floorplan: expected one $link_master and one $time_master"
 }
-place_macro_at [lindex $links 0] $column_west 0 MY
-place_macro_at [lindex $times 0] [expr {$column_east - [macro_width $time_master]}] 0 R0
+place_macro_at [lindex $links 0] $column_west $bank_y MY
+place_macro_at [lindex $times 0] [expr {$column_east - [macro_width $time_master]}] $bank_y R0
 
 # Lane tiles: regfiles at the south edge with pins facing the lane logic.
-# The outer two keep the edge strip free, the inner two abut the column memories.
+# The outer two keep the edge strip free, the inner two stand at the column's edges.
 set lane_width [macro_width $lane_master]
 set lanes [instances_of $lane_master]
 if {[llength $lanes] != 4} {

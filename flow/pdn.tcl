@@ -23,7 +23,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M6 is the only horizontal signal layer over the macros and carries the mesh bus there,
+# so its straps stand at twice the M5 pitch; they only join the M5 straps to M7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Join M6 to the mesh through sparse M7 straps, since M6 and M8 run the same way
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 20.0 -offset [strap_offset 2.5]

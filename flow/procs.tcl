@@ -158,3 +158,48 @@ proc check_timing_setup {{exempt {}}} {
     }
     puts "check_setup: clean"
 }
+
+# Write each clock's insertion and skew at its register clock pins, per corner, as sign-off
+# measures them (the latency of the active edge, midway between early and late)
+proc report_clock_trees {stage} {
+    set reports $::build/reports
+    file mkdir $reports
+    set file [open $reports/${stage}_clocks.txt w]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set times [dict create]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend times $corner [expr {$time * 1e12}]
+            }
+        }
+        dict for {corner values} $times {
+            set values [lsort -real $values]
+            set low [lindex $values 0]
+            set high [lindex $values end]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set line [format "%-10s %-3s %5d registers, insertion %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps" \
+                $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+            puts $file $line
+            puts "clock: $stage $line"
+        }
+    }
+    close $file
+    report_clock_skew -setup -digits 1 >> $reports/${stage}_clocks.txt
+    report_clock_latency -digits 1 >> $reports/${stage}_clocks.txt
+}
+
+# Read the functional constraints for timing repair after the clock tree. The port
+# budgets of the command, readout, mesh and scan ports then refer to the ideal clock
+# edge instead of a register at the mean clock arrival, and those ports are left out
+# of repair: with a reference pin, every repair move retimes the whole design. The
+# lane ports are timed at the pin in either case and stay in.
+proc read_repair_constraints {} {
+    set ::clock_tree_built 0
+    read_constraints constraints/func.sdc
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set mean_ports [get_ports {command_valid command_data[*] readout_ready mesh_in[*] scan_in[*]}]
+    set mean_outputs [get_ports {command_ready readout_valid readout_data[*] readout_last mesh_out[*] scan_out[*]}]
+    set_false_path -from $mean_ports
+    set_false_path -to $mean_outputs
+}

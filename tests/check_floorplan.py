@@ -117,10 +117,12 @@ def check_macros(layout):
     check(width - boxes[3][0][2] >= EDGE_STRIP - 1e-3, f"east bank pair leaves {width - boxes[3][0][2]:.2f} um at the edge")
     column = (boxes[1][0][2], boxes[2][0][0])
 
-    # Link and time memories at the south edge of the center column, pins facing in
-    for inst, orient in ((links[0], "MY"), (times[0], "R0")):
+    # Link and time memories against the inner banks at the foot of the bank row, pins facing into the column
+    bank_foot = boxes[0][0][1]
+    for inst, orient, side in ((links[0], "MY", 0), (times[0], "R0", 1)):
         x0, y0, x1, y1 = layout.core_box(inst.getBBox())
-        check(abs(y0) < 1e-3 and x0 >= column[0] - 1e-3 and x1 <= column[1] + 1e-3, f"{inst.getName()} is not at the south of the center column")
+        against = abs((x0, x1)[side] - column[side]) < 1e-3
+        check(abs(y0 - bank_foot) < 1e-3 and against, f"{inst.getName()} is not against the inner bank at the foot of the bank row")
         check(inst.getOrient() == orient, f"{inst.getName()} is {inst.getOrient()}, not {orient}")
 
     # Lane regfiles at the south edge, two on each side of the column, pins facing their lane logic

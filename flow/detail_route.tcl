@@ -1,0 +1,43 @@
+# Lichen detailed route
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/procs.tcl
+
+read_db $build/groute.odb
+prepare_design
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+if {![grt::have_routes]} {
+    error "route: $build/groute.odb holds no global routes"
+}
+
+# Fill the rows with decap, and filler cells where no decap fits, before routing: decap
+# added to a routed layout can break spacing to the wires. Each gap takes the flavor of
+# its neighbours, so every flavor is offered.
+set fill_masters {}
+foreach flavor {L R SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill_masters DECAPx${size}_ASAP7_75t_$flavor
+    }
+    lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement -prefix FILL_ $fill_masters
+global_connect
+
+# Route
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+if {![design_is_routed -verbose]} {
+    error "route: some nets are not routed"
+}
+check_antennas -report_file $build/reports/route_antennas.txt
+
+# Write the database before extraction, which drops the router's patches
+write_stage route
+
+# Report timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage route
+report_clock_trees route

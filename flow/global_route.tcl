@@ -1,0 +1,45 @@
+# Lichen global route
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/procs.tcl
+
+read_db $build/cts.odb
+prepare_design
+
+# Read the constraints for repair, with the clocks propagated through the tree
+read_repair_constraints
+
+# Reserve less of M6 and M7, which hold no cell pins and carry long straight wires,
+# among them the mesh bus over the banks where M6 is the only horizontal layer
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
+
+# Route; any overflow left stops the stage here
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+
+# Repair slew and capacitance on the routed estimates, then legalize and reroute what moved
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
+
+# Repair setup, then hold at both corners with a margin for sign-off's extraction, and
+# reroute what moved
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt
+check_placement -verbose
+
+# The kit's LEF has no antenna rules, so this only confirms that there is nothing to repair
+check_antennas -report_file $build/reports/groute_antennas.txt
+
+# Connect the supplies of the cells added here
+global_connect
+
+write_stage groute
