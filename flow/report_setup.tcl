@@ -39,14 +39,19 @@ proc read_corner_design {tag} {
     read_sdc constraints/func.sdc
 }
 
-# Read parasitics when given, extract them from a routed design, else estimate them from placement
+# Read parasitics when given, extract them from a routed design, else estimate them from
+# the global routes or the placement
 proc read_parasitics {} {
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         read_spef $::env(SPEF)
         return "read from $::env(SPEF)"
     } elseif {[design_is_routed]} {
+        define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
         return "extracted from the routing"
+    } elseif {[grt::have_routes]} {
+        estimate_parasitics -global_routing
+        return "estimated from the global routes"
     }
     estimate_parasitics -placement
     return "estimated from placement, clock wires on M5"

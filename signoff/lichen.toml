@@ -1,6 +1,9 @@
 include = "signoff/lichen.limits.toml"
 design = "design.json"
 
+# Give every tool twice its default time-out, for a flat design of 50,000 cells
+patience = 2
+
 [files]
 synth = "build/lichen/synth.v"
 odb = "build/lichen/final.odb"

@@ -85,16 +85,22 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests, checks that the committed vectors equal
 the generated ones, measures the core path latency, runs
-`signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`, builds the
-flow through global placement with its constraint, macro, supply and floorplan
-checks, and runs `signoff run --early` on the placed database. It prints
-`N passed, N failed` at the end.
+`signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`,
+builds the flow through global placement with its constraint, macro, supply
+and floorplan checks, flushes every scan chain of that database, runs the
+four-state reset simulation, and runs `signoff run --early` on the placed
+database. It prints `N passed, N failed` at the end.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes |
+| `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole and then the project's own checks on the final design |
+| `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
+| `make reset-sim` | four-state reset simulation in Icarus |
+| `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
+| `make design-report` | utilization and SLVT share (`DESIGN_ODB`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks |
@@ -113,7 +119,7 @@ Other targets:
 | `macros/` | simulation models of the four SRAM macro types |
 | `model/` | Python reference model, vector generator and Murphi models |
 | `tb/` | the top-level testbench and its vectors |
-| `tests/` | the core path test, the floorplan check and CI steps |
+| `tests/` | the core path test, scan shift and reset simulations, the floorplan check, bad inputs for the checks and CI steps |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
