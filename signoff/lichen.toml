@@ -46,6 +46,12 @@ modes = ["shift"]
 from = ["core_rst_n", "fabric_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
 reason = "test_mode bypasses the reset synchronizers, so that scan controls the resets directly"
 
+# Command word bits that no command reads
+[[allow]]
+what = "unread_input"
+names = ["command_data[16]", "command_data[17]", "command_data[18]", "command_data[19]"]
+reason = "bits 19:16 of a header's immediate are defined by no command, and argument words carry their values in bits 15:0"
+
 # Macros: the kit's views with our own simulation models
 [[macro]]
 name = "fakeregfile_64x64"
