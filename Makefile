@@ -128,7 +128,8 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/lichen.toml; status=$$?; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	$(MAKE) clock-report gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clock-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) core-path || status=1; \
 	exit $$status

@@ -62,6 +62,11 @@ nearest leaf net of the register tree, up to 50 um from its buffer. The lane
 trees are 127 to 178 ps at SS, above the plan's 100 ps, because the tree
 builder pads the register tree to match the clock gates' branches.
 
+``make gray-report`` on the same database passes at FF and misses at SS on
+the lane 1 read pointer: 129.0 ps of bit-to-bit spread against 120, with
+213.7 ps of delay against 600. The next worst spread is lane 3's read
+pointer at 72.2 ps.
+
 Timing before repair
 --------------------
 

@@ -42,6 +42,7 @@ layout checks that need no routing pass on the global-route database.
 | clock skew, core_clk at SS | 80 ps | 60.5 ps over registers, 98.8 ps with SRAM clock pins (missed) | `make clock-report`, first-route |
 | clock insertion, core_clk at SS | 350 ps | 337.0 ps to registers, 375.2 ps to bank clocks (missed) | `make clock-report`, first-route |
 | lane tree insertion at SS | 100 ps (plan) | 131.6 to 177.9 ps (missed) | `make clock-report`, first-route |
+| Gray bus spread and delay | 120 ps, 600 ps | lane 1 read pointer 129.0 ps spread at SS (missed), 213.7 ps delay; FF passes | `make gray-report`, first-route |
 | SLVT share | at most 25% | 14.6% of cells | `make design-report`, first-route |
 | utilization at floorplan | 52% | 52.6% (cells and macros over the core, after rounding to the row grid) | bank-row-memories, 75878a7 |
 | die outline | from 52% at 1.4:1 | 194.83 x 140.40 um, 27,354 um2 (core 190.51 x 136.08 um) | bank-row-memories, 75878a7 |
@@ -71,6 +72,8 @@ need RTL work.
   up to 38 ps after the latest register, which breaks the 80 ps skew and 350 ps
   insertion of core_clk; the lane trees are padded to their clock gates'
   branches and miss the plan's 100 ps.
+- The lane 1 read pointer's bits reach their first synchronizer stage 129.0 ps
+  apart at SS on the global-route database, against 120 ps.
 - `readout_ready` drives the readout's output register enable directly, so
   that one beat a cycle is possible, and `rxN_valid` passes an AND with the
   lane reset before its boundary flop; both depart from registering every
@@ -88,7 +91,9 @@ need RTL work.
 - After a lane reset, `LANE_STATUS` shows the old counts until the next header
   is read.
 - Four mutants survive, listed in runs/function.rst with their reasons.
-- `rtl/lichen.sv` repeats its per-lane instances instead of a generate loop.
+- `rtl/lichen.sv` repeats its per-lane instances instead of a generate loop,
+  and the top-level bench, the core path test and the reset simulation each
+  instantiate `lichen` with all its ports.
 
 ## Tools
 
