@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/repair.tcl
 
 read_db $build/place.odb
 prepare_design
@@ -40,13 +41,16 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $macro_clock_pins] macro clock pins off the clock ports"
 
-# Build the trees from BUFx12 buffers; the trunk rule is applied after timing repair
+# Build the trees from BUFx12 buffers; the trunk rule is applied after timing repair.
+# Leaf clusters are at most 25 um across: at 40 um some leaf nets carried 38 fF against
+# 13 fF on others, and the core registers spread over 137 ps (run first-route); at 25 um,
+# on the same placement, worst setup after the tree went from -52.8 to -30.8 ps.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_max_diameter 25 \
     -obstruction_aware \
     -apply_ndr none \
     -repair_clock_nets
@@ -103,7 +107,20 @@ proc tree_nets {clock_ports} {
 }
 lassign [tree_nets $clock_ports] leaves trunks
 
-# Hang each macro clock pin on the nearest leaf net of its own clock
+# Give each macro clock pin a buffer of its own beside the pin, driven from the net that
+# feeds the nearest leaf buffer of its clock. The macro is then clocked one buffer below
+# that net, as the registers are. Hung straight on a leaf net 31 to 48 um away, the bank
+# clocks arrived 375 ps after the edge, 53 ps after the latest register.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "cts: no driver on [$net getName]"
+}
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
 foreach pin $macro_clock_pins {
     lassign $pin inst mterm port
     if {![dict exists $leaves $port]} {
@@ -120,37 +137,55 @@ foreach pin $macro_clock_pins {
             set nearest $net
         }
     }
-    [$inst findITerm $mterm] connect $nearest
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [$inst getName] $mterm [$nearest getName] [um $best]]
+    set parent [[[driver_of $nearest] findITerm A] getNet]
+
+    # Put the buffer just outside the macro edge that holds the pin; legalization moves it
+    # to the nearest free site
+    set box [$inst getBBox]
+    set gap [dbu 1.5]
+    set edges [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$clock_buffer getWidth]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$clock_buffer getHeight]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
+
+    set name [format "clkbuf_macro_%d_%s" $index $port]
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block [format "clknet_macro_%d_%s" $index $port]]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $mterm] connect $net
+    puts [format "cts: %s/%s on %s, driven from %s" [$inst getName] $mterm $name [$parent getName]]
+    incr index
 }
 
 # Legalize the tree buffers
 detailed_placement
-
-# Read the constraints again with the tree built, so that the port budgets count from the
-# mean clock arrival at the registers
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-report_clock_trees cts_built
-
-# Timing is not repaired here. Once the port budgets refer to the tree's registers, every
-# move of repair_timing retimes the whole design: setup repair made no progress in half an
-# hour, and hold repair of 4,581 endpoints no more than setup.
 check_placement -verbose
 
-# Report timing and the trees
-report_stage cts
-report_clock_trees cts
+# Repair setup, then hold at both corners, on the placement estimates and with the port
+# budgets as numbers from the measured mean arrival (flow/repair.tcl). The global route
+# stage repairs again on its routes.
+read_repair_constraints
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -verbose
+detailed_placement
+check_placement -verbose
 
-# Give the trunks double width and spacing on the clock layers
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Give the trunks double spacing on the clock layers. A double width is not used: where a
+# double-width wire meets a via, the shape is not a rectangle, which breaks the kit's
+# rectangle-only rule on M4 and M5 (180 of 190 violations left in one detailed route).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 lassign [tree_nets $clock_ports] leaves trunks
 foreach net $trunks {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "cts: [llength $trunks] trunk nets at double width and spacing"
+puts "cts: [llength $trunks] trunk nets at double spacing"
 
 # Connect the supplies of the cells added here
 global_connect

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/repair.tcl
 
 read_db $build/cts.odb
 prepare_design

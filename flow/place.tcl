@@ -20,8 +20,11 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup with ideal clocks, then legalize again
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 70
+# Repair setup with ideal clocks and a margin for what the tree and the routes take, then
+# legalize again. Without the margin, placed core_clk slack of -0.3 ps became -52.8 ps
+# once the tree was built and -106.9 ps at global route (run first-route), and repair
+# after the tree, with propagated clocks, takes several seconds a move.
+repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

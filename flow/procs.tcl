@@ -187,19 +187,3 @@ proc report_clock_trees {stage} {
     report_clock_skew -setup -digits 1 >> $reports/${stage}_clocks.txt
     report_clock_latency -digits 1 >> $reports/${stage}_clocks.txt
 }
-
-# Read the functional constraints for timing repair after the clock tree. The port
-# budgets of the command, readout, mesh and scan ports then refer to the ideal clock
-# edge instead of a register at the mean clock arrival, and those ports are left out
-# of repair: with a reference pin, every repair move retimes the whole design. The
-# lane ports are timed at the pin in either case and stay in.
-proc read_repair_constraints {} {
-    set ::clock_tree_built 0
-    read_constraints constraints/func.sdc
-    set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
-    set mean_ports [get_ports {command_valid command_data[*] readout_ready mesh_in[*] scan_in[*]}]
-    set mean_outputs [get_ports {command_ready readout_valid readout_data[*] readout_last mesh_out[*] scan_out[*]}]
-    set_false_path -from $mean_ports
-    set_false_path -to $mean_outputs
-}

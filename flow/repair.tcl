@@ -1,0 +1,116 @@
+# Lichen constraints for timing repair after the clock tree
+#
+# Sign-off times the command, readout, mesh and scan ports from a register at the mean
+# clock arrival (a -reference_pin, see the SDC). With such a reference pin, repair_timing
+# retimes the whole design after every move and made no progress in half an hour. For
+# repair, those budgets are given instead as numbers from the ideal clock edge: the
+# clock's mean register arrival is measured once, as sign-off measures it, and added to
+# each input delay and taken from each output delay. The slow corner's mean serves the
+# -max budgets. The numbers are one for both corners, so a -min budget would be right at
+# one corner only; hold on those ports is therefore left out of repair here and judged by
+# the stage reports, which read the real SDC. The lane ports are timed at the pin in
+# every mode and are read unchanged.
+
+namespace eval ::repair_budget {
+    variable inputs {command_valid command_data[*] readout_ready mesh_in[*] scan_in[*]}
+    variable outputs {command_ready readout_valid readout_data[*] readout_last mesh_out[*] scan_out[*]}
+    variable means {}
+
+    # The slow corner's mean register arrival of a clock, in the SDC's unit
+    proc mean {clock} {
+        variable means
+        if {![dict exists $means $clock]} {
+            set_propagated_clock [all_clocks]
+            lassign [::clock_arrival::measure $clock] name pins corners
+            if {![dict exists $corners ss]} {
+                error "repair_budget: no slow-corner arrival measured for $clock"
+            }
+            dict set means $clock [sta::time_sta_ui [dict get $corners ss]]
+            puts [format "repair_budget: %s mean register arrival %.1f ps at ss" $clock [dict get $means $clock]]
+        }
+        return [dict get $means $clock]
+    }
+
+    # Whether every object is one of the named ports; an error if only some are
+    proc all_named {objects patterns} {
+        set named 0
+        set other 0
+        set ports {}
+        foreach object $objects {
+            if {[string match _*_p_Port $object]} {
+                lappend ports $object
+            } else {
+                lappend ports {*}[get_ports $object]
+            }
+        }
+        foreach object $ports {
+            set hit 0
+            foreach pattern $patterns {
+                if {[string match $pattern [get_full_name $object]]} {
+                    set hit 1
+                }
+            }
+            if {$hit} { incr named } else { incr other }
+        }
+        if {$named && $other} {
+            error "repair_budget: a port delay mixes mean-arrival ports with others"
+        }
+        return [expr {$named > 0}]
+    }
+
+    # set_input_delay or set_output_delay with the mean arrival folded into the value
+    proc delay {command sign patterns args} {
+        set clock ""
+        set side ""
+        set flags {}
+        set positional {}
+        for {set i 0} {$i < [llength $args]} {incr i} {
+            set word [lindex $args $i]
+            switch -- $word {
+                -clock { set clock [lindex $args [incr i]]; lappend flags -clock $clock }
+                -reference_pin { error "repair_budget: a reference pin while reading repair constraints" }
+                -max - -min { set side $word; lappend flags $word }
+                default {
+                    if {[string match -* $word]} { lappend flags $word } else { lappend positional $word }
+                }
+            }
+        }
+        lassign $positional value objects
+        if {$clock ne "" && [all_named $objects $patterns]} {
+            if {$side eq ""} {
+                error "repair_budget: $command on mean-arrival ports without -max or -min"
+            }
+            if {$side eq "-max"} {
+                set value [expr {$value + $sign * [mean $clock]}]
+            }
+        }
+        ::sta::repair_budget_$command {*}$flags $value $objects
+    }
+}
+
+proc read_repair_constraints {} {
+    set ::clock_tree_built 0
+    # The SDC is read inside the sta namespace, so the commands are wrapped there
+    rename ::sta::set_input_delay ::sta::repair_budget_set_input_delay
+    rename ::sta::set_output_delay ::sta::repair_budget_set_output_delay
+    proc ::sta::set_input_delay {args} {
+        ::repair_budget::delay set_input_delay 1 $::repair_budget::inputs {*}$args
+    }
+    proc ::sta::set_output_delay {args} {
+        ::repair_budget::delay set_output_delay -1 $::repair_budget::outputs {*}$args
+    }
+    set failed [catch {read_constraints constraints/func.sdc} message options]
+    rename ::sta::set_input_delay ""
+    rename ::sta::set_output_delay ""
+    rename ::sta::repair_budget_set_input_delay ::sta::set_input_delay
+    rename ::sta::repair_budget_set_output_delay ::sta::set_output_delay
+    if {$failed} {
+        return -options $options $message
+    }
+    set_propagated_clock [all_clocks]
+    # Shift paths get hold repair in the flow; sign-off holds scan_en by mode
+    unset_case_analysis [get_ports scan_en]
+    # Hold on the mean-arrival ports is judged by the stage reports (see above)
+    set_false_path -hold -from [get_ports $::repair_budget::inputs]
+    set_false_path -hold -to [get_ports $::repair_budget::outputs]
+}
