@@ -15,7 +15,7 @@ SDC := constraints/func.sdc constraints/shift.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 
-.PHONY: synth floorplan pdn global place cts groute route final gds signoff check-floorplan ci-flow early congestion record image clean-flow FORCE
+.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion record image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -26,6 +26,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -92,14 +93,23 @@ $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 	$(call run_logged,env STAGE=groute $(OPENROAD) flow/stage_report.tcl,groute_report)
 	@grep -E "^(figure|clock):" $(BUILD)/groute_report.log
 
-$(BUILD)/route.inputs: $(BUILD)/groute.odb $(FLOW_COMMON) $(SDC) flow/detail_route.tcl FORCE
+$(BUILD)/route.inputs: $(BUILD)/groute.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/detail_route.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run_logged,$(OPENROAD) flow/detail_route.tcl,route)
 	@grep -E "^(figure|clock):" $(BUILD)/route.log
 
-$(BUILD)/final.inputs: $(BUILD)/route.odb $(FLOW_COMMON) flow/final.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(FLOW_COMMON) $(SDC) flow/repair.tcl flow/fill.tcl flow/eco.tcl flow/stage_report.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run_logged,$(OPENROAD) flow/eco.tcl,eco)
+	@grep -E "^eco:" $(BUILD)/eco.log
+	$(call run_logged,env STAGE=eco $(OPENROAD) flow/stage_report.tcl,eco_report)
+	@grep -E "^(figure|clock):" $(BUILD)/eco_report.log
+
+$(BUILD)/final.inputs: $(BUILD)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/fill.tcl
 
 read_db $build/groute.odb
 prepare_design
@@ -12,18 +13,8 @@ if {![grt::have_routes]} {
     error "route: $build/groute.odb holds no global routes"
 }
 
-# Fill the rows with decap, and filler cells where no decap fits, before routing: decap
-# added to a routed layout can break spacing to the wires. Each gap takes the flavor of
-# its neighbours, so every flavor is offered.
-set fill_masters {}
-foreach flavor {L R SL} {
-    foreach size {10 6 4 2 1} {
-        lappend fill_masters DECAPx${size}_ASAP7_75t_$flavor
-    }
-    lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement -prefix FILL_ $fill_masters
-global_connect
+# Fill the rows before routing (flow/fill.tcl)
+fill_rows
 
 # Route
 file mkdir $build/reports

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 prepare_design
 
 # The rows were filled before routing; check that the placement is still legal
