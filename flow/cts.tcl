@@ -105,12 +105,12 @@ proc tree_nets {clock_ports} {
     }
     return [list $leaves $trunks]
 }
-lassign [tree_nets $clock_ports] leaves trunks
-
-# Give each macro clock pin a buffer of its own beside the pin, driven from the net that
-# feeds the nearest leaf buffer of its clock. The macro is then clocked one buffer below
-# that net, as the registers are. Hung straight on a leaf net 31 to 48 um away, the bank
-# clocks arrived 375 ps after the edge, 53 ps after the latest register.
+# Balance the clock gates' branches against the ungated registers. The tree builder pads
+# the ungated root with delay buffers up to its latest gated branch, so gates with small
+# branches clock their registers early: on the placement of run bank-row-memories the
+# deskew slots' gate clocked them 85 ps before the ungated registers, and 2,470 scan and
+# data paths missed hold at FF. Each gate whose registers arrive early on average at SS
+# gets a chain of buffers ahead of its clock pin, worth the difference.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -119,6 +119,93 @@ proc driver_of {net} {
     }
     error "cts: no driver on [$net getName]"
 }
+
+# The clock gate that a tree net hangs below, or "" for a net that reaches its port
+# through buffers only
+proc gate_of {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        if {![string match BUF* $master]} {
+            return "other $master"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Mean SS latency in ps of the registers below each gate and of the ungated ones, per clock
+proc branch_latencies {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set sums [dict create]
+    set gate_clock [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set iterm [$block findITerm [get_full_name $pin]]
+            set gate [gate_of [$iterm getNet]]
+            set key [list $clock $gate]
+            dict lappend sums $key [expr {[dict get $corners ss] * 1e12}]
+        }
+    }
+    set means [dict create]
+    dict for {key values} $sums {
+        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $means
+}
+
+set_propagated_clock [all_clocks]
+set means [branch_latencies]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# About one BUFx12f's delay at SS on a short net
+set step_ps 18.0
+set added 0
+dict for {key mean} $means {
+    lassign $key clock gate
+    if {$gate eq "" || [string match "other *" $gate] || ![dict exists $means [list $clock ""]]} {
+        continue
+    }
+    set deficit [expr {[dict get $means [list $clock ""]] - $mean}]
+    set count [expr {int(round($deficit / $step_ps))}]
+    puts [format "cts: gate %s of %s, registers %.1f ps early at SS, %d buffers" $gate $clock $deficit [expr {max($count, 0)}]]
+    if {$count <= 0} {
+        continue
+    }
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set previous [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    $clock_pin disconnect
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block $clock_buffer [format "clkbuf_gate_%d" $added]]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        set net [odb::dbNet_create $block [format "clknet_gate_%d" $added]]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set previous $net
+        incr added
+    }
+    $clock_pin connect $previous
+}
+puts "cts: $added buffers ahead of clock gates"
+detailed_placement
+dict for {key mean} [branch_latencies] {
+    lassign $key clock gate
+    puts [format "cts: balanced %-10s %-12s mean %.1f ps at SS" $clock [expr {$gate eq "" ? "ungated" : $gate}] $mean]
+}
+
+lassign [tree_nets $clock_ports] leaves trunks
+
+# Give each macro clock pin a buffer of its own beside the pin, driven from the net that
+# feeds the nearest leaf buffer of its clock. The macro is then clocked one buffer below
+# that net, as the registers are. Hung straight on a leaf net 31 to 48 um away, the bank
+# clocks arrived 375 ps after the edge, 53 ps after the latest register.
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set index 0
 foreach pin $macro_clock_pins {
