@@ -145,7 +145,10 @@ proc branch_latencies {} {
     set gate_clock [dict create]
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
-            set iterm [$block findITerm [get_full_name $pin]]
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                error "cts: no database pin for [get_full_name $pin]"
+            }
             set gate [gate_of [$iterm getNet]]
             set key [list $clock $gate]
             dict lappend sums $key [expr {[dict get $corners ss] * 1e12}]
