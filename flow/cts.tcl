@@ -259,11 +259,16 @@ check_placement -verbose
 
 # Repair setup, then hold at both corners, on the placement estimates and with the port
 # budgets as numbers from the measured mean arrival (flow/repair.tcl). The global route
-# stage repairs again on its routes.
+# stage repairs again on its routes. Hold repair weighs a buffer against the worst setup
+# slack through the driver, over all its loads, although the buffer goes in front of the
+# failing loads only: a scan input hung on a register whose data paths had 40 ps of
+# setup slack was left at -66 ps of hold. -allow_setup_violations lets it buffer those;
+# a buffer in front of a data input that also ends a long path can cost setup there,
+# which the later repair stages see.
 read_repair_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
-repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose
 
