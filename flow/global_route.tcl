@@ -10,6 +10,16 @@ prepare_design
 # Read the constraints for repair, with the clocks propagated through the tree
 read_repair_constraints
 
+# Put a buffer at every port but the clocks, which sign-off asks for at each port that
+# switches, and which gives hold repair a driver to work on: it inserts nothing at a
+# top-level port, so lane inputs wired straight to their registers stayed at -54 ps of
+# hold at FF through the tree stage's repair. buffer_ports skips a port under case
+# analysis, so test_mode is freed while it runs.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+
 # Reserve less of M6 and M7, which hold no cell pins and carry long straight wires,
 # among them the mesh bus over the banks where M6 is the only horizontal layer
 set_global_routing_layer_adjustment M2-M5 0.25
