@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_utilization 75 -verbose
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5 -allow_setup_violations -max_passes 3 -verbose
 
 # Legalize only the new and resized cells
 set held {}

@@ -44,7 +44,7 @@ global_route -end_incremental -congestion_report_file $build/reports/groute_cong
 # what is left after detailed routing.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_utilization 70 -verbose
-repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -max_passes 3 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt
