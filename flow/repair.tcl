@@ -7,28 +7,32 @@
 # clock's mean register arrival is measured once, as sign-off measures it, and added to
 # each input delay and taken from each output delay. The slow corner's mean serves the
 # -max budgets. The numbers are one for both corners, so a -min budget would be right at
-# one corner only; hold on those ports is therefore left out of repair here and judged by
-# the stage reports, which read the real SDC. The lane ports are timed at the pin in
-# every mode and are read unchanged.
+# one corner only. Hold on the scan ports is repaired against a pessimistic budget (see
+# below); on the other ports it is left out of repair here and judged by the stage
+# reports, which read the real SDC. The lane ports are timed at the pin in every mode and
+# are read unchanged.
 
 namespace eval ::repair_budget {
     variable inputs {command_valid command_data[*] readout_ready mesh_in[*] scan_in[*]}
     variable outputs {command_ready readout_valid readout_data[*] readout_last mesh_out[*] scan_out[*]}
     variable means {}
 
-    # The slow corner's mean register arrival of a clock, in the SDC's unit
-    proc mean {clock} {
+    # A clock's mean register arrival at one corner, in the SDC's unit
+    proc mean {clock corner} {
         variable means
         if {![dict exists $means $clock]} {
             set_propagated_clock [all_clocks]
             lassign [::clock_arrival::measure $clock] name pins corners
-            if {![dict exists $corners ss]} {
-                error "repair_budget: no slow-corner arrival measured for $clock"
+            foreach name {ss ff} {
+                if {![dict exists $corners $name]} {
+                    error "repair_budget: no arrival measured for $clock at $name"
+                }
+                dict set means $clock $name [sta::time_sta_ui [dict get $corners $name]]
             }
-            dict set means $clock [sta::time_sta_ui [dict get $corners ss]]
-            puts [format "repair_budget: %s mean register arrival %.1f ps at ss" $clock [dict get $means $clock]]
+            puts [format "repair_budget: %s mean register arrival %.1f ps at ss, %.1f ps at ff" $clock \
+                [dict get $means $clock ss] [dict get $means $clock ff]]
         }
-        return [dict get $means $clock]
+        return [dict get $means $clock $corner]
     }
 
     # Whether every object is one of the named ports; an error if only some are
@@ -81,7 +85,12 @@ namespace eval ::repair_budget {
                 error "repair_budget: $command on mean-arrival ports without -max or -min"
             }
             if {$side eq "-max"} {
-                set value [expr {$value + $sign * [mean $clock]}]
+                set value [expr {$value + $sign * [mean $clock ss]}]
+            } elseif {[all_named $objects {scan_in* scan_out*}]} {
+                # Scan ports keep a hold budget: the earlier mean arrival for an input and
+                # the later one for an output, which asks for more delay than either corner
+                # needs on paths with most of a period to spare
+                set value [expr {$value + $sign * [mean $clock [expr {$sign > 0 ? "ff" : "ss"}]]}]
             }
         }
         ::sta::repair_budget_$command {*}$flags $value $objects
@@ -110,7 +119,7 @@ proc read_repair_constraints {} {
     set_propagated_clock [all_clocks]
     # Shift paths get hold repair in the flow; sign-off holds scan_en by mode
     unset_case_analysis [get_ports scan_en]
-    # Hold on the mean-arrival ports is judged by the stage reports (see above)
-    set_false_path -hold -from [get_ports $::repair_budget::inputs]
-    set_false_path -hold -to [get_ports $::repair_budget::outputs]
+    # Hold on the other mean-arrival ports is judged by the stage reports (see above)
+    set_false_path -hold -from [get_ports {command_valid command_data[*] readout_ready mesh_in[*]}]
+    set_false_path -hold -to [get_ports {command_ready readout_valid readout_data[*] readout_last mesh_out[*]}]
 }
