@@ -37,13 +37,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
 
-# Repair setup, then hold at both corners, and reroute what moved. The tree stage has
-# repaired hold with a 15 ps margin, so a smaller one serves here. Setup repair with propagated clocks takes several seconds a move,
-# so it takes the worst tenth of the failing endpoints here. Setup is expected to read
-# better on extracted parasitics than on the global routes, and the ECO stage repairs
-# what is left after detailed routing.
+# Repair hold at both corners and reroute what moved. The tree stage has repaired hold
+# with a 15 ps margin, so a smaller one serves here. Setup is left to the ECO stage on
+# extracted parasitics: on the global routes, with propagated clocks, setup repair had
+# made 540 moves in 20 minutes and the last 20 took 6 of them.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_utilization 70 -verbose
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -max_passes 2 -verbose
 global_route -start_incremental
 detailed_placement

@@ -21,8 +21,11 @@ namespace eval ::repair_budget {
     proc mean {clock corner} {
         variable means
         if {![dict exists $means $clock]} {
+            # Measure with the clocks propagated, then make them ideal again so that the
+            # SDC's later at_mean_arrival calls name no reference pin
             set_propagated_clock [all_clocks]
             lassign [::clock_arrival::measure $clock] name pins corners
+            unset_propagated_clock [all_clocks]
             foreach name {ss ff} {
                 if {![dict exists $corners $name]} {
                     error "repair_budget: no arrival measured for $clock at $name"
@@ -37,24 +40,16 @@ namespace eval ::repair_budget {
 
     # Whether every object is one of the named ports; an error if only some are
     proc all_named {objects patterns} {
+        set names [dict create]
+        foreach port [get_ports $patterns] {
+            dict set names [get_full_name $port] 1
+        }
         set named 0
         set other 0
-        set ports {}
         foreach object $objects {
-            if {[string match _*_p_Port $object]} {
-                lappend ports $object
-            } else {
-                lappend ports {*}[get_ports $object]
+            foreach port [expr {[string match _*_p_Port $object] ? [list $object] : [get_ports $object]}] {
+                if {[dict exists $names [get_full_name $port]]} { incr named } else { incr other }
             }
-        }
-        foreach object $ports {
-            set hit 0
-            foreach pattern $patterns {
-                if {[string match $pattern [get_full_name $object]]} {
-                    set hit 1
-                }
-            }
-            if {$hit} { incr named } else { incr other }
         }
         if {$named && $other} {
             error "repair_budget: a port delay mixes mean-arrival ports with others"
@@ -99,22 +94,28 @@ namespace eval ::repair_budget {
 
 proc read_repair_constraints {} {
     set ::clock_tree_built 0
-    # The SDC is read inside the sta namespace, so the commands are wrapped there
-    rename ::sta::set_input_delay ::sta::repair_budget_set_input_delay
-    rename ::sta::set_output_delay ::sta::repair_budget_set_output_delay
-    proc ::sta::set_input_delay {args} {
-        ::repair_budget::delay set_input_delay 1 $::repair_budget::inputs {*}$args
-    }
-    proc ::sta::set_output_delay {args} {
-        ::repair_budget::delay set_output_delay -1 $::repair_budget::outputs {*}$args
+    # The mean arrivals are measured on the placement's estimates, as the tree was built
+    estimate_parasitics -placement
+    # The SDC's commands reach both the sta namespace's commands and their global
+    # imports, so both are wrapped while it is read
+    set wrapped {}
+    foreach {command sign ports} {set_input_delay 1 inputs set_output_delay -1 outputs} {
+        foreach scope {::sta:: ::} {
+            rename $scope$command ${scope}repair_budget_$command
+            proc $scope$command {args} "::repair_budget::delay $command $sign \$::repair_budget::$ports {*}\$args"
+            lappend wrapped $scope $command
+        }
     }
     set failed [catch {read_constraints constraints/func.sdc} message options]
-    rename ::sta::set_input_delay ""
-    rename ::sta::set_output_delay ""
-    rename ::sta::repair_budget_set_input_delay ::sta::set_input_delay
-    rename ::sta::repair_budget_set_output_delay ::sta::set_output_delay
+    foreach {scope command} $wrapped {
+        rename $scope$command ""
+        rename ${scope}repair_budget_$command $scope$command
+    }
     if {$failed} {
         return -options $options $message
+    }
+    if {![dict size $::repair_budget::means]} {
+        error "repair_budget: no port budget was read"
     }
     set_propagated_clock [all_clocks]
     # Shift paths get hold repair in the flow; sign-off holds scan_en by mode
