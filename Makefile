@@ -136,7 +136,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 
 # Build the level to GDS, run sign-off whole, then the project's own checks on the final design
 signoff: $(BUILD)/final.gds
-	signoff run signoff/lichen.toml; status=$$?; \
+	signoff run signoff/lichen.toml -j 8; status=$$?; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report REPORT_ODB=$(BUILD)/final.odb || status=1; \

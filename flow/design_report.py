@@ -44,13 +44,12 @@ if cells == 0:
     print("design: FAIL the database holds no logic cells")
     sys.exit(1)
 
-# Utilization as the floorplan counts it, and the density of the area left by the macros
+# Utilization with and without the physical-only cells
 placed = areas["logic"] + areas["physical"] + areas["macro"]
-free = core_area - areas["macro"]
-print(f"design: logic cells {cells}, {areas['logic']:.0f} um2; taps {areas['physical']:.0f} um2; "
+print(f"design: logic cells {cells}, {areas['logic']:.0f} um2; taps, decap and filler {areas['physical']:.0f} um2; "
       f"macros {areas['macro']:.0f} um2; core {core_area:.0f} um2")
-print(f"design: utilization {100 * placed / core_area:.1f}% of the core, "
-      f"cells fill {100 * (areas['logic'] + areas['physical']) / free:.1f}% of the area beside the macros")
+print(f"design: utilization {100 * placed / core_area:.1f}% of the core with every cell, "
+      f"{100 * (areas['logic'] + areas['macro']) / core_area:.1f}% with logic cells and macros only")
 
 # SLVT share by count, which is the limit, and by area
 share = flavors["SL"] / cells

@@ -7,20 +7,21 @@ source, and returns a requested chain on a 128-bit readout stream. A 576-bit
 mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 `lichen`, with 10 SRAM macros and about 48,000 cells in ASAP7, placed flat.
 
-![Placed layout](runs/lichen_place.png)
-
-The picture is the placed design of run bank-row-memories (commit 75878a7), with the link and time memories at the foot of the bank row.
-
 ## Status
 
-The design is not signed off. The full RTL with all ten macros synthesizes,
-the bench passes on the RTL with coverage and mutants in CI, every scan chain
-shifts, and the design is placed on the designed floorplan with every clock
-within its placement target. The clock trees are built and the design routes
-globally with no overflow, but setup and hold are not yet repaired after the
-tree, and detailed routing had not converged when this was written, so there
-is no GDS and no whole `signoff run` yet. Sign-off's logic, gate-level and
-layout checks that need no routing pass on the global-route database.
+The design is not signed off. In run full-pass the level was built from
+synthesis through clock trees, global and detailed routing to a GDS, and
+`signoff run` ran whole on it (runs/full-pass.rst). Detailed routing finished
+with no violations. Timing is not closed: setup after the tree was left to an
+ECO stage that this run did not reach, so core_clk misses setup by 151 ps at
+SS, and a few port and reset paths miss hold. The bench, coverage, mutants,
+scan shift, equivalence, crossings, DRC, LVS and the other layout checks
+pass; IR drop, clock slew and four slew limits are open.
+
+![Routed layout](runs/lichen_route.png)
+
+The picture shows M2 to M5 of the routed design of run full-pass (commit
+5905b54), with the macros in grey.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -33,17 +34,25 @@ layout checks that need no routing pass on the global-route database.
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff `mutants`, d8b1b18 |
 | scan shift, 16 chains | every chain | 8,247 flops pass | `make scan-shift`, bank-row-memories |
 | control outputs after reset | none unknown | pass | `make reset-sim`, 9173a7f (CI) |
-| placed WNS core_clk at SS | -47 ps (5% of 941) | -0.3 ps | bank-row-memories, 75878a7 |
-| placed WNS fabric_clk at SS | -40 ps | +92.9 ps | bank-row-memories, 75878a7 |
-| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +343.0 ps or more | bank-row-memories, 75878a7 |
-| global route overflow | none | 0 | first-route |
-| WNS core_clk at global route, SS | 0 | -106.9 ps (no repair after the tree) | first-route |
-| worst hold at global route | 0 | -117.5 ps at FF (no repair) | first-route |
-| clock skew, core_clk at SS | 80 ps | 60.5 ps over registers, 98.8 ps with SRAM clock pins (missed) | `make clock-report`, first-route |
-| clock insertion, core_clk at SS | 350 ps | 337.0 ps to registers, 375.2 ps to bank clocks (missed) | `make clock-report`, first-route |
-| lane tree insertion at SS | 100 ps (plan) | 131.6 to 177.9 ps (missed) | `make clock-report`, first-route |
-| Gray bus spread and delay | 120 ps, 600 ps | lane 1 read pointer 129.0 ps spread at SS (missed), 213.7 ps delay; FF passes | `make gray-report`, first-route |
-| SLVT share | at most 25% | 14.6% of cells | `make design-report`, first-route |
+| placed WNS core_clk at SS | -47 ps (5% of 941) | +39.7 ps (repaired with a 50 ps margin) | full-pass, d043944 |
+| placed WNS fabric_clk at SS | -40 ps | +92.9 ps | full-pass, d043944 |
+| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +343.0 ps or more | full-pass, d043944 |
+| global route overflow | none | 0 | full-pass |
+| WNS core_clk at global route, SS | 0 | -112.2 ps, 2,629 endpoints (setup not repaired after the tree) | full-pass |
+| WNS fabric_clk at global route, SS | 0 | -30.3 ps, one mesh input | full-pass |
+| worst hold at global route | 0 | -44.0 ps at SS, -30.7 ps at FF (at FF, command inputs left out of repair) | full-pass |
+| clock skew, core_clk | 80 ps | 96.9 ps at SS, 88.8 ps at FF, inside the ingest record's gated branch (missed) | `make clock-report` on the tree, full-pass |
+| clock insertion, core_clk at SS | 350 ps | 359.6 ps (missed); SRAM clock pins 336.3 to 359.0 ps | `make clock-report` on the tree, full-pass |
+| lane tree insertion at SS | 100 ps (plan) | 153.0 to 169.5 ps (missed) | `make clock-report` on the tree, full-pass |
+| Gray bus spread and delay at SS | 120 ps, 600 ps | 90.6 ps worst spread (lane 1 read pointer), 227.2 ps worst delay | `make gray-report` on the tree, full-pass |
+| detailed route | no violations | 0 after 7 iterations, 59 min 40 s | full-pass |
+| `signoff run`, whole | SIGNOFF PASS | FAIL: open slack, clocks, electrical and IR; every other check passes | full-pass, 5905b54 |
+| setup at SS, sign-off | 0 | -151.3 ps, 2,860 endpoints (no setup repair after the tree, ECO not run) | full-pass |
+| hold, sign-off | 0 | -39.0 ps at SS, -25.0 ps at FF (command inputs); shift-mode lane resets -147.6 ps | full-pass |
+| clock pin slew at TT | 60 ps | 162.7 ps on 35 pins of the ingest record's gated branch | full-pass |
+| static IR drop | 3% | 7.76% VDD, 9.65% VSS | full-pass |
+| scan shift on the final netlist | every chain | 16 chains, 8,247 flops pass | `make scan-shift`, full-pass |
+| SLVT share | at most 25% | 13.6% of cells | `make design-report` on the final database, full-pass |
 | utilization at floorplan | 52% | 52.6% (cells and macros over the core, after rounding to the row grid) | bank-row-memories, 75878a7 |
 | die outline | from 52% at 1.4:1 | 194.83 x 140.40 um, 27,354 um2 (core 190.51 x 136.08 um) | bank-row-memories, 75878a7 |
 
@@ -55,25 +64,32 @@ Liberty are estimates. The runs are listed in `runs/runs.csv`, with a record of
 each in `runs/`; runs/first-route.rst has the tree, route and sign-off
 figures.
 
-The RTL is not ready to freeze: timing after the tree has not been repaired,
-so the allocator's take and ingest paths, which set the core clock, may still
-need RTL work.
+The RTL is not ready to freeze: setup after the tree misses by 151 ps at SS on
+the allocator's walk from its read select into the contexts, 26 cells deep,
+and whether the ECO stage closes that without pipelining the walk is not yet
+known. The die outline at 52% starting utilization is 194.83 x 140.40 um,
+27,354 um2.
 
 ## Open
 
-- Setup and hold repair after the clock tree: `flow/global_route.tcl` now
-  repairs with the port budgets read from the ideal edge, because with the
-  reference pin at the mean clock arrival every repair move retimed the whole
-  design. A whole run of it has not been made (runs/first-route.rst).
-- Detailed routing of run first-route had not converged when this was
-  written, so there is no GDS, and the routing, antenna, DRC, LVS, timing,
-  power and IR checks of sign-off have not run on a routed design.
-- The SRAM clock pins hang on the nearest leaf of the register tree and arrive
-  up to 38 ps after the latest register, which breaks the 80 ps skew and 350 ps
-  insertion of core_clk; the lane trees are padded to their clock gates'
-  branches and miss the plan's 100 ps.
-- The lane 1 read pointer's bits reach their first synchronizer stage 129.0 ps
-  apart at SS on the global-route database, against 120 ps.
+- Setup after the tree is not repaired: the tree stage found no miss on the
+  placement estimates, the global routes read -112.2 ps, and sign-off reads
+  -151.3 ps. The ECO stage (`flow/eco.tcl`) is written but has not run.
+  Setup repair with propagated clocks takes seconds a move.
+- Hold: the command inputs (-39.0 ps at SS) are left out of repair, because a
+  single numeric budget is right at one corner only; the shift-mode SDC checks
+  the lane resets' lane-clock budget at core-domain synchronizers.
+- The ingest record's gated branch has leaves 97 ps apart and 162.7 ps of
+  clock slew at TT, which sets the core skew (96.9 ps at SS against 80) and
+  insertion (359.6 ps against 350). The lane trees are 153 to 170 ps at SS
+  against the plan's 100 ps.
+- Static IR drop is 7.76% on VDD and 9.65% on VSS at lane 3's register file.
+- The route stage's own report reads extracted timing about 290 ps better than
+  sign-off: it extracts once in a session with two corners.
+- Run full-pass kept a tree database built with an earlier `flow/repair.tcl`
+  whose budget wrapper did not take effect, and made its final database
+  without the ECO stage (runs/full-pass.rst), so `make` from a clean checkout
+  does not repeat it exactly.
 - `readout_ready` drives the readout's output register enable directly, so
   that one beat a cycle is possible, and `rxN_valid` passes an AND with the
   lane reset before its boundary flop; both depart from registering every
@@ -120,7 +136,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs the timing left after detailed routing) |
 | `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole and then the project's own checks on the final design |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
