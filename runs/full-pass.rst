@@ -209,7 +209,8 @@ The route stage's own report, on ``extract_parasitics`` in a session with
 both corners, read core_clk at +141.4 ps and the core registers at 156.6 to
 247.2 ps at SS. Sign-off's extraction reads -151.3 ps on the same database,
 so that report is not usable as it stands; it presumably annotated only part
-of the corners, and is to read per-corner SPEF instead.
+of the corners, and is to read per-corner SPEF instead. The route row of
+runs/runs.csv holds that report's figures and is wrong in the same way.
 
 Sign-off
 --------

@@ -7,3 +7,6 @@ sources-36,2026-12-22,dbefebe,place,-98.1,-39.3,395.7,382.8,411.4,385.5,-116856,
 take-flag,2026-12-22,f5e0d13,place,-1.7,10.2,407.1,407.8,454.8,397.8,-2,-7.0,-12.2,,,7499,51215
 review-fixes,2026-12-22,d8b1b18,place,-6.3,1.0,346.2,355.5,403.4,371.5,-22,-7.0,-12.3,,,7710,53203
 bank-row-memories,2026-12-23,75878a7,place,-0.3,92.9,343.0,443.1,369.9,390.1,-1,-6.9,-12.4,,,7517,50680
+full-pass,2026-12-23,d043944,place,39.7,92.9,343.0,443.1,369.9,390.1,0,-6.9,-12.4,,,7536,50793
+full-pass,2026-12-23,5905b54,groute,-112.2,-30.3,326.7,385.6,313.8,317.9,-92264,-44.0,-30.7,,,8496,61612
+full-pass,2026-12-23,5905b54,route,141.4,190.0,532.3,540.5,486.3,513.5,0,-48.3,-58.8,,,17314,133218
