@@ -28,7 +28,6 @@ check_antennas -report_file $build/reports/route_antennas.txt
 write_stage route
 
 # Report timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/route.spef {ss ff}
 report_stage route
 report_clock_trees route

@@ -19,8 +19,7 @@ if {![design_is_routed]} {
 
 # Port budgets as numbers from the measured mean arrival, as in the other repair stages
 read_repair_constraints
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $build/route.spef {ss ff}
 
 proc worst {side} {
     set worst 1e9

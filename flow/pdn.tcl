@@ -49,6 +49,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# Lane register files: a core M5 strap of each net crosses one at most, which carried its
+# whole current and gave the worst static drop in run full-pass (7.8% on VDD, 9.7% on VSS).
+# Give them M5 straps of their own, joined to the M6 straps above.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $lane_master -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+
 # Macros: their M4 supply pins meet the M5 straps that cross them
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macro_upright -layers {M4 M5}

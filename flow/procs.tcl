@@ -36,6 +36,26 @@ proc read_constraints {args} {
     }
 }
 
+# Extract a routed design into the file spef and read it at each named timing corner, or
+# once where none is named. Read in one step while two corners were loaded, the extraction
+# left the slow corner optimistic by about 290 ps against sign-off in run full-pass. The
+# cuts take the platform's resistances, which the technology LEF leaves out.
+proc extract_routed {spef corners} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    if {![llength $corners]} {
+        read_spef $spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Write a stage's database
 proc write_stage {stage} {
     write_db $::build/$stage.odb

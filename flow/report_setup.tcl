@@ -1,6 +1,7 @@
 # Lichen report setup: one corner of a database, as sign-off reads it
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/procs.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Stop the report with a failure line
@@ -46,9 +47,9 @@ proc read_parasitics {} {
         read_spef $::env(SPEF)
         return "read from $::env(SPEF)"
     } elseif {[design_is_routed]} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-        return "extracted from the routing"
+        set spef [file rootname $::database]_$::corner.spef
+        extract_routed $spef {}
+        return "extracted from the routing into $spef"
     } elseif {[grt::have_routes]} {
         estimate_parasitics -global_routing
         return "estimated from the global routes"

@@ -15,8 +15,7 @@ unset_case_analysis [get_ports scan_en]
 
 # Extract a routed design, else estimate from the global routes or the placement
 if {[design_is_routed]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_routed $build/$stage.spef {ss ff}
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {

@@ -78,20 +78,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement, and scan_out is then driven by the chain ends"
 
-# Bumps on a 40 um grid at x 20 to 180 and y 12 to 132, power and ground alternating;
-# each feeds the two M9 straps of its net under its 16 um pad
+# Bumps on a 40 um grid at x 20 to 180 and y 12 to 132, power and ground alternating.
+# Each feeds the two M9 straps of its net under its 16 um pad, given as points every
+# 3.2 um along each strap across the pad, and at the straps' end for the top row; one line
+# is one bump.
 [power]
 sources.VDD = [
-    ["M9", 12.5, 12.0], ["M9", 22.5, 12.0], ["M9", 92.5, 12.0], ["M9", 102.5, 12.0],
-    ["M9", 172.5, 12.0], ["M9", 182.5, 12.0], ["M9", 52.5, 52.0], ["M9", 62.5, 52.0],
-    ["M9", 132.5, 52.0], ["M9", 142.5, 52.0], ["M9", 12.5, 92.0], ["M9", 22.5, 92.0],
-    ["M9", 92.5, 92.0], ["M9", 102.5, 92.0], ["M9", 172.5, 92.0], ["M9", 182.5, 92.0],
-    ["M9", 52.5, 132.0], ["M9", 62.5, 132.0], ["M9", 132.5, 132.0], ["M9", 142.5, 132.0],
+    ["M9", 12.5, 5.6], ["M9", 12.5, 8.8], ["M9", 12.5, 12.0], ["M9", 12.5, 15.2], ["M9", 12.5, 18.4], ["M9", 22.5, 5.6], ["M9", 22.5, 8.8], ["M9", 22.5, 12.0], ["M9", 22.5, 15.2], ["M9", 22.5, 18.4],
+    ["M9", 92.5, 5.6], ["M9", 92.5, 8.8], ["M9", 92.5, 12.0], ["M9", 92.5, 15.2], ["M9", 92.5, 18.4], ["M9", 102.5, 5.6], ["M9", 102.5, 8.8], ["M9", 102.5, 12.0], ["M9", 102.5, 15.2], ["M9", 102.5, 18.4],
+    ["M9", 172.5, 5.6], ["M9", 172.5, 8.8], ["M9", 172.5, 12.0], ["M9", 172.5, 15.2], ["M9", 172.5, 18.4], ["M9", 182.5, 5.6], ["M9", 182.5, 8.8], ["M9", 182.5, 12.0], ["M9", 182.5, 15.2], ["M9", 182.5, 18.4],
+    ["M9", 52.5, 45.6], ["M9", 52.5, 48.8], ["M9", 52.5, 52.0], ["M9", 52.5, 55.2], ["M9", 52.5, 58.4], ["M9", 62.5, 45.6], ["M9", 62.5, 48.8], ["M9", 62.5, 52.0], ["M9", 62.5, 55.2], ["M9", 62.5, 58.4],
+    ["M9", 132.5, 45.6], ["M9", 132.5, 48.8], ["M9", 132.5, 52.0], ["M9", 132.5, 55.2], ["M9", 132.5, 58.4], ["M9", 142.5, 45.6], ["M9", 142.5, 48.8], ["M9", 142.5, 52.0], ["M9", 142.5, 55.2], ["M9", 142.5, 58.4],
+    ["M9", 12.5, 85.6], ["M9", 12.5, 88.8], ["M9", 12.5, 92.0], ["M9", 12.5, 95.2], ["M9", 12.5, 98.4], ["M9", 22.5, 85.6], ["M9", 22.5, 88.8], ["M9", 22.5, 92.0], ["M9", 22.5, 95.2], ["M9", 22.5, 98.4],
+    ["M9", 92.5, 85.6], ["M9", 92.5, 88.8], ["M9", 92.5, 92.0], ["M9", 92.5, 95.2], ["M9", 92.5, 98.4], ["M9", 102.5, 85.6], ["M9", 102.5, 88.8], ["M9", 102.5, 92.0], ["M9", 102.5, 95.2], ["M9", 102.5, 98.4],
+    ["M9", 172.5, 85.6], ["M9", 172.5, 88.8], ["M9", 172.5, 92.0], ["M9", 172.5, 95.2], ["M9", 172.5, 98.4], ["M9", 182.5, 85.6], ["M9", 182.5, 88.8], ["M9", 182.5, 92.0], ["M9", 182.5, 95.2], ["M9", 182.5, 98.4],
+    ["M9", 52.5, 125.6], ["M9", 52.5, 128.8], ["M9", 52.5, 132.0], ["M9", 52.5, 135.2], ["M9", 52.5, 137.4], ["M9", 62.5, 125.6], ["M9", 62.5, 128.8], ["M9", 62.5, 132.0], ["M9", 62.5, 135.2], ["M9", 62.5, 137.4],
+    ["M9", 132.5, 125.6], ["M9", 132.5, 128.8], ["M9", 132.5, 132.0], ["M9", 132.5, 135.2], ["M9", 132.5, 137.4], ["M9", 142.5, 125.6], ["M9", 142.5, 128.8], ["M9", 142.5, 132.0], ["M9", 142.5, 135.2], ["M9", 142.5, 137.4],
 ]
 sources.VSS = [
-    ["M9", 57.5, 12.0], ["M9", 67.5, 12.0], ["M9", 137.5, 12.0], ["M9", 147.5, 12.0],
-    ["M9", 17.5, 52.0], ["M9", 27.5, 52.0], ["M9", 97.5, 52.0], ["M9", 107.5, 52.0],
-    ["M9", 177.5, 52.0], ["M9", 187.5, 52.0], ["M9", 57.5, 92.0], ["M9", 67.5, 92.0],
-    ["M9", 137.5, 92.0], ["M9", 147.5, 92.0], ["M9", 17.5, 132.0], ["M9", 27.5, 132.0],
-    ["M9", 97.5, 132.0], ["M9", 107.5, 132.0], ["M9", 177.5, 132.0], ["M9", 187.5, 132.0],
+    ["M9", 57.5, 5.6], ["M9", 57.5, 8.8], ["M9", 57.5, 12.0], ["M9", 57.5, 15.2], ["M9", 57.5, 18.4], ["M9", 67.5, 5.6], ["M9", 67.5, 8.8], ["M9", 67.5, 12.0], ["M9", 67.5, 15.2], ["M9", 67.5, 18.4],
+    ["M9", 137.5, 5.6], ["M9", 137.5, 8.8], ["M9", 137.5, 12.0], ["M9", 137.5, 15.2], ["M9", 137.5, 18.4], ["M9", 147.5, 5.6], ["M9", 147.5, 8.8], ["M9", 147.5, 12.0], ["M9", 147.5, 15.2], ["M9", 147.5, 18.4],
+    ["M9", 17.5, 45.6], ["M9", 17.5, 48.8], ["M9", 17.5, 52.0], ["M9", 17.5, 55.2], ["M9", 17.5, 58.4], ["M9", 27.5, 45.6], ["M9", 27.5, 48.8], ["M9", 27.5, 52.0], ["M9", 27.5, 55.2], ["M9", 27.5, 58.4],
+    ["M9", 97.5, 45.6], ["M9", 97.5, 48.8], ["M9", 97.5, 52.0], ["M9", 97.5, 55.2], ["M9", 97.5, 58.4], ["M9", 107.5, 45.6], ["M9", 107.5, 48.8], ["M9", 107.5, 52.0], ["M9", 107.5, 55.2], ["M9", 107.5, 58.4],
+    ["M9", 177.5, 45.6], ["M9", 177.5, 48.8], ["M9", 177.5, 52.0], ["M9", 177.5, 55.2], ["M9", 177.5, 58.4], ["M9", 187.5, 45.6], ["M9", 187.5, 48.8], ["M9", 187.5, 52.0], ["M9", 187.5, 55.2], ["M9", 187.5, 58.4],
+    ["M9", 57.5, 85.6], ["M9", 57.5, 88.8], ["M9", 57.5, 92.0], ["M9", 57.5, 95.2], ["M9", 57.5, 98.4], ["M9", 67.5, 85.6], ["M9", 67.5, 88.8], ["M9", 67.5, 92.0], ["M9", 67.5, 95.2], ["M9", 67.5, 98.4],
+    ["M9", 137.5, 85.6], ["M9", 137.5, 88.8], ["M9", 137.5, 92.0], ["M9", 137.5, 95.2], ["M9", 137.5, 98.4], ["M9", 147.5, 85.6], ["M9", 147.5, 88.8], ["M9", 147.5, 92.0], ["M9", 147.5, 95.2], ["M9", 147.5, 98.4],
+    ["M9", 17.5, 125.6], ["M9", 17.5, 128.8], ["M9", 17.5, 132.0], ["M9", 17.5, 135.2], ["M9", 17.5, 137.4], ["M9", 27.5, 125.6], ["M9", 27.5, 128.8], ["M9", 27.5, 132.0], ["M9", 27.5, 135.2], ["M9", 27.5, 137.4],
+    ["M9", 97.5, 125.6], ["M9", 97.5, 128.8], ["M9", 97.5, 132.0], ["M9", 97.5, 135.2], ["M9", 97.5, 137.4], ["M9", 107.5, 125.6], ["M9", 107.5, 128.8], ["M9", 107.5, 132.0], ["M9", 107.5, 135.2], ["M9", 107.5, 137.4],
+    ["M9", 177.5, 125.6], ["M9", 177.5, 128.8], ["M9", 177.5, 132.0], ["M9", 177.5, 135.2], ["M9", 177.5, 137.4], ["M9", 187.5, 125.6], ["M9", 187.5, 128.8], ["M9", 187.5, 132.0], ["M9", 187.5, 135.2], ["M9", 187.5, 137.4],
 ]
