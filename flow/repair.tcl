@@ -95,6 +95,11 @@ namespace eval ::repair_budget {
 
 proc read_repair_constraints {} {
     set ::clock_tree_built 0
+    # Make the clocks ideal first: a clock created again by the SDC keeps its propagation,
+    # and the SDC would then name reference pins
+    if {[llength [all_clocks]]} {
+        unset_propagated_clock [all_clocks]
+    }
     # The mean arrivals are measured on the placement's estimates, as the tree was built
     estimate_parasitics -placement
     # The SDC's commands reach both the sta namespace's commands and their global
