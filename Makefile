@@ -77,11 +77,12 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_logged,$(OPENROAD) flow/place.tcl,place)
 	@grep "^figure:" $(BUILD)/place.log
 
-$(BUILD)/cts.inputs: $(BUILD)/place.odb $(FLOW_COMMON) $(SDC) flow/repair.tcl flow/cts.tcl flow/stage_report.tcl FORCE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb $(FLOW_COMMON) $(SDC) flow/repair.tcl flow/cts.tcl flow/cts_repair.tcl flow/stage_report.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_logged,$(OPENROAD) flow/cts.tcl,cts)
+	$(call run_logged,$(OPENROAD) flow/cts_repair.tcl,cts_repair)
 	$(call run_logged,env STAGE=cts $(OPENROAD) flow/stage_report.tcl,cts_report)
 	@grep -E "^(figure|clock):" $(BUILD)/cts_report.log
 

@@ -41,16 +41,131 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $macro_clock_pins] macro clock pins off the clock ports"
 
+# Split a group of sinks at the median of its longer side until each part spans at most
+# span database units
+proc split_sinks {sinks span} {
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {max($width, $height) <= $span || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [split_sinks [lrange $sorted $half end] $span]]
+}
+
+# Center of a group of sinks
+proc group_center {group} {
+    set count [llength $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double($count)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double($count)}]
+    return [list $x $y]
+}
+
+# Move each group smaller than size into the group whose center is nearest
+proc merge_small {groups size} {
+    while {[llength $groups] > 1} {
+        set smallest 0
+        for {set i 1} {$i < [llength $groups]} {incr i} {
+            if {[llength [lindex $groups $i]] < [llength [lindex $groups $smallest]]} {
+                set smallest $i
+            }
+        }
+        set group [lindex $groups $smallest]
+        if {[llength $group] >= $size} {
+            break
+        }
+        lassign [group_center $group] x y
+        set groups [lreplace $groups $smallest $smallest]
+        set nearest 0
+        set best 1e18
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [group_center [lindex $groups $i]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        lset groups $nearest [concat [lindex $groups $nearest] $group]
+    }
+    return $groups
+}
+
+# Copy every clock gate whose registers spread over more than 30 um, so that each copy
+# drives one local group of at least 12 registers. The tree builder gives a gate's
+# registers one subtree that it does not balance: the ingest record's gate clocked 295
+# registers across 126 um, and its leaves arrived from 263 to 360 ps at SS with clock
+# pin slews up to 196 ps. The root delay buffers then padded the ungated registers up to
+# that latest leaf.
+set gate_span [dbu 30]
+set copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set groups [merge_small [split_sinks $sinks $gate_span] 12]
+    if {[llength $groups] < 2} {
+        continue
+    }
+
+    # Keep the first group on the gate itself and move each other group to a copy
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $master [format "%s_split_%d" [$inst getName] $index]]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [format "%s_split_%d" [$gated getName] $index]]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        lassign [group_center $group] x y
+        $gate setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+    puts "cts: split clock gate [$inst getName] into groups of [join [lmap group $groups {llength $group}] /] registers"
+}
+puts "cts: $copies clock gate copies added"
+
 # Build the trees from BUFx12 buffers; the trunk rule is applied after timing repair.
 # Leaf clusters are at most 25 um across: at 40 um some leaf nets carried 38 fF against
 # 13 fF on others, and the core registers spread over 137 ps (run first-route); at 25 um,
 # on the same placement, worst setup after the tree went from -52.8 to -30.8 ps.
+# The clock gates are the tree builder's macro sinks, grouped here by 8 within 40 um
+# instead of its default of 4 within 168 um: on the placement of run full-pass, with the
+# gates split, skew at SS fell from 59.2 to 48.5 ps.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 25 \
+    -macro_clustering_size 8 \
+    -macro_clustering_max_diameter 40 \
     -obstruction_aware \
     -apply_ndr none \
     -repair_clock_nets
@@ -257,21 +372,6 @@ foreach pin $macro_clock_pins {
 detailed_placement
 check_placement -verbose
 
-# Repair setup, then hold at both corners, on the placement estimates and with the port
-# budgets as numbers from the measured mean arrival (flow/repair.tcl). The global route
-# stage repairs again on its routes. Hold repair weighs a buffer against the worst setup
-# slack through the driver, over all its loads, although the buffer goes in front of the
-# failing loads only: a scan input hung on a register whose data paths had 40 ps of
-# setup slack was left at -66 ps of hold. -allow_setup_violations lets it buffer those;
-# a buffer in front of a data input that also ends a long path can cost setup there,
-# which the later repair stages see.
-read_repair_constraints
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
-repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
-detailed_placement
-check_placement -verbose
-
 # Give the trunks double spacing on the clock layers. A double width is not used: where a
 # double-width wire meets a via, the shape is not a rectangle, which breaks the kit's
 # rectangle-only rule on M4 and M5 (180 of 190 violations left in one detailed route).
@@ -285,4 +385,4 @@ puts "cts: [llength $trunks] trunk nets at double spacing"
 # Connect the supplies of the cells added here
 global_connect
 
-write_stage cts
+write_stage cts_tree

@@ -1,0 +1,34 @@
+# Lichen repair after the clock trees
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/repair.tcl
+
+read_db $build/cts_tree.odb
+prepare_design
+
+# Measure the port budgets' mean arrival in a session of its own. In the session that
+# built the trees, the clock nets took the M5 clock wire estimate and the core registers'
+# mean read 217.6 ps at SS, against 321.5 ps here and 317.4 ps on the extracted routes
+# of run full-pass.
+read_repair_constraints
+
+# Repair slew and load, such as on the enable nets of the clock gate copies, then setup,
+# then hold at both corners, on the placement estimates. The global route stage repairs
+# again on its routes. Hold repair weighs a buffer against the worst setup slack through
+# the driver, over all its loads, although the buffer goes in front of the failing loads
+# only: a scan input hung on a register whose data paths had 40 ps of setup slack was
+# left at -66 ps of hold. -allow_setup_violations lets it buffer those; a buffer in front
+# of a data input that also ends a long path can cost setup there, which the later repair
+# stages see.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
+repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
+detailed_placement
+check_placement -verbose
+
+# Connect the supplies of the cells added here
+global_connect
+
+write_stage cts
