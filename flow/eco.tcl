@@ -1,9 +1,8 @@
 # Lichen timing ECO on the routed database
 #
-# Repairs the setup and hold misses left after detailed routing, on extracted parasitics:
-# new and resized cells are legalized with every other cell held in place, the nets whose
-# pins were added, removed or moved lose their wires, and the router routes those again.
-# Where nothing misses, the routed database passes through unchanged.
+# Repairs the slew, setup and hold misses left after detailed routing: new and resized
+# cells are legalized with every other cell held in place, the nets whose pins were added,
+# removed or moved lose their wires, and the router routes those again.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
@@ -19,7 +18,16 @@ if {![design_is_routed]} {
 
 # Port budgets as numbers from the measured mean arrival, as in the other repair stages
 read_repair_constraints
+
+# Time on the extracted routes, with the global routes loaded for the nets that the
+# resizer changes. Two orders stop the resizer with EST-0104: fill taken out before it
+# runs, and an incremental route open around it.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
 extract_routed $build/route.spef {ss ff}
+est::set_parasitics_src detailed_routing
 
 proc worst {side} {
     set worst 1e9
@@ -33,12 +41,6 @@ proc worst {side} {
 set setup_before [worst max]
 set hold_before [worst min]
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
-
-if {$setup_before >= 0 && $hold_before >= 0} {
-    puts "eco: nothing to repair"
-    write_stage eco
-    return
-}
 
 # Each net's pins and their cells' places, to find the nets that the repair touched
 proc net_signature {net} {
@@ -61,13 +63,16 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair with the fill taken out, so that new and larger cells find room
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -max_utilization 75 -verbose
+# Repair slew, setup and hold. Setup repair on extracted parasitics takes about 17 s a
+# move here: on the routed database of run full-pass, 70 moves took the worst setup from
+# -151.3 to -44.2 ps in 20 minutes, so the moves are capped to keep the stage near an hour.
+set max_iterations 150
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5 -max_iterations $max_iterations -max_utilization 75 -verbose
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5 -allow_setup_violations -max_passes 3 -verbose
 
-# Legalize only the new and resized cells
+# Legalize only the new and resized cells, with the fill taken out
+remove_fillers
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -77,6 +82,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+global_route -start_incremental
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
