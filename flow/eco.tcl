@@ -64,11 +64,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold. Setup repair on extracted parasitics takes about 17 s a
-# move here: on the routed database of run full-pass, 70 moves took the worst setup from
-# -151.3 to -44.2 ps in 20 minutes, so the moves are capped to keep the stage near an hour.
-set max_iterations 150
+# move here: on the routed database of run full-pass, 60 moves took the worst setup from
+# -151.3 to about -50 ps in 17 minutes. The moves are capped and the resizer's last-gasp
+# phase, which -max_iterations does not bound, is left out, to keep the stage within an hour.
+set max_iterations 60
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -max_iterations $max_iterations -max_utilization 75 -verbose
+repair_timing -setup -setup_margin 5 -max_iterations $max_iterations -skip_last_gasp -max_utilization 75 -verbose
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5 -allow_setup_violations -max_passes 3 -verbose
 
 # Legalize only the new and resized cells, with the fill taken out
