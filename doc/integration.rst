@@ -152,18 +152,18 @@ Supply
 
 Lichen has one supply, ``VDD`` and ``VSS``, at 0.70 V typical (0.63 V at SS
 and 0.77 V at FF). Its supply pins are the M9 straps, which run north to south
-with a strap of each rail every 40 um and the two rails 20 um apart. Feed each
-strap at the bump sites of its rail on the chip's 40 um bump grid, directly
-through the pad layer. Place Lichen so that its straps lie under the bump
-columns of their rails. The abstract obstructs M1 to M8 over the whole block,
+with a strap of each rail every 10 um and the two rails 5 um apart. Feed the
+straps at the bump sites of their rail on the chip's 40 um bump grid, directly
+through the pad layer, so that each 16 um pad covers two straps of its rail. The abstract obstructs M1 to M8 over the whole block,
 so nothing of yours crosses it below M9.
 
 The static drop limit is 3% on each rail, 21 mV at the typical corner, from
 the bump to the cell. It is Lichen's whole share, because its straps are fed
 from the bumps. If you add a grid level between the bumps and the straps, its
-drop comes out of the same 3%. Lichen's own IR check counts 6 mW for each of
+drop comes out of the same 3%. Lichen's IR check counts 6 mW for each of
 the four 256x128 record banks and 3 mW for each of the six other macros
-(42 mW, 60 mA a rail), plus the cell power of its workload run.
+(42 mW, 60 mA a rail), added to the macros' Liberty power and the cell power
+of its workload run.
 
 The 576 feedthrough registers switch together on one ``fabric_clk`` edge, and
 their current step returns through the bumps over the west and east strips.

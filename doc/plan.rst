@@ -606,6 +606,14 @@ the prefetched link words and the deskew's read cursor 134 and 26 ps short,
 since all three come from the allocator's or the deskew's decision late in the
 cycle. Synthesis gives these three groups D-input enables, which leaves 35
 gates at ``SOURCES`` 36.
+
+The tree builder gives a gate's registers one subtree, which it does not
+balance. The ingest record's gate clocked 295 registers spread over 126 um,
+from 263 to 360 ps at SS with clock pin slews up to 196 ps, and the builder then
+padded the ungated registers with six delay buffers up to that branch. Before
+the tree is built, each gate whose registers spread over more than 30 um is
+therefore copied, so that each copy clocks one group of at least 12 registers
+within 30 um (56 copies of 14 gates on the placement of run full-pass).
 An ICG at a tap takes the place of a tree buffer, and no register sits behind
 two gates, so the core stays within about 300 ps. The first tree build
 measures it, because the gated stage is the largest unknown in the budget.
@@ -659,11 +667,14 @@ The grid has M1 and M2 rails, M5 and M6 straps (with M5 straps over each macro
 to reach its M4 supply pins), and an M8 and M9 mesh. M7 carries signals and
 sparse straps every 20 um that join M6 to the mesh. The M5 straps stand 5.4 um
 apart and the M6 straps 10.8 um, because M6 is the only horizontal signal layer
-over the macros. The M9 straps run north to south and are the block's supply
-pins. Each rail has a strap every 40 um, the two rails 20 um apart, so that
-every strap lies under a column of bumps of its rail. The chip feeds the straps
-at bump sites on a 40 um grid, which gives each rail 12 to 20 feed points over
-the 190.5 x 136.1 um core, and the IR run uses those sites.
+over the macros. A lane register file is 8.4 um wide, so at that pitch one M5
+strap of each rail crossed it and carried its whole current; each register file
+has M5 straps of its own every 2.16 um, joined to its M4 pins and to M6. The M8
+and M9 straps are 1.6 um wide, with a strap of each rail every 10 um and the
+two rails 5 um apart. The M9 straps run north to south and are the block's
+supply pins. The chip feeds them at bump sites on a 40 um grid, 20 sites a rail
+over the 190.5 x 136.1 um core, and each 16 um pad covers two straps of its
+rail. The IR run uses those sites.
 
 The static drop is judged at the typical corner (0.70 V), so the 3% limit is
 21 mV on VDD and 21 mV on VSS. At the SS supply of 0.63 V it would be 18.9 mV.
@@ -673,9 +684,12 @@ The macros alone draw::
     current  42 mW / 0.70 V               = 60 mA a rail, about 4 mA a feed point
     density  42 mW / 0.0242 mm2           = 1.7 W/mm2
 
-The cell power comes from the workload run. Because the density is high, the
-IR run spreads each bump's feed over the strap length under its pad, not on
-one point. Lichen's straps are fed directly from the bumps, so the 3% is the
+The cell power comes from the workload run. Sign-off's IR run adds the figures
+above to each macro's own Liberty power on the workload, so that it draws 8.1 mW
+for a register file, 9.0 mW for a bank and 6.0 mW for a link or time memory,
+80.6 of the 103 mW in run full-pass. Because the density is high, the IR run
+spreads each bump's feed over the strap length under its pad, five points on
+each of its two straps, not on one point. Lichen's straps are fed directly from the bumps, so the 3% is the
 whole drop from bump to cell. If the chip adds a grid level between the bumps
 and these straps, the two levels must share the 3%.
 
