@@ -11,7 +11,8 @@ export FLOW_HOME BUILD THREADS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
 FLOW_COMMON := flow/setup.tcl flow/procs.tcl
-SDC := constraints/func.sdc constraints/shift.sdc
+# The flow stages read the functional constraints only; shift mode is sign-off's
+SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 

@@ -91,23 +91,19 @@ foreach lane {0 1 2 3} {
     reset_delay rx${lane}_rst_n [list rx${lane}_clk core_clk] $budget
 }
 # A reset port carries one budget for each clock that it reaches, and each register that it
-# reaches is to be timed against its own clock's budget only. With -add_delay the timer also
-# pairs one clock's budget with another clock's registers, a path that the port's driver,
-# which meets each budget on its own, does not make; those pairs are cut, and every other
-# path from the port stays timed.
-proc cut_other_clocks {port clocks} {
+# reaches is to be held against its own clock's budget. With -add_delay the timer also checks
+# a lane clock's budget, which comes about 150 ps before the core clock's, for hold and removal
+# at core-domain registers, a pairing that the port's driver, holding each budget on its own,
+# does not make. Hold is cut for those pairs only; setup stays timed and bounds the crossing.
+proc cut_hold_into_core {port clocks} {
     foreach launch $clocks {
-        foreach capture $clocks {
-            if {$launch ne $capture} {
-                # One clock's budget at another clock's registers: no path of the port's driver
-                set_false_path -from [get_clocks $launch] -through [get_ports $port] -to [get_clocks $capture]
-            }
-        }
+        # A lane clock's budget at core-domain registers: no hold path of the port's driver
+        set_false_path -hold -from [get_clocks $launch] -through [get_ports $port] -to [get_clocks core_clk]
     }
 }
-cut_other_clocks core_rst_n {core_clk rx0_clk rx1_clk rx2_clk rx3_clk}
+cut_hold_into_core core_rst_n {rx0_clk rx1_clk rx2_clk rx3_clk}
 foreach lane {0 1 2 3} {
-    cut_other_clocks rx${lane}_rst_n [list rx${lane}_clk core_clk]
+    cut_hold_into_core rx${lane}_rst_n rx${lane}_clk
 }
 
 # Elastic buffer crossings, as in functional mode
