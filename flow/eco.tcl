@@ -1,6 +1,6 @@
 # Lichen timing ECO on the routed database
 #
-# Repairs the slew, setup and hold misses left after detailed routing: new and resized
+# Repairs the slew and hold misses left after detailed routing: new and resized
 # cells are legalized with every other cell held in place, the nets whose pins were added,
 # removed or moved lose their wires, and the router routes those again.
 
@@ -42,6 +42,17 @@ set setup_before [worst max]
 set hold_before [worst min]
 puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 
+# Setup is not repaired here. On the routed database of run gate-copies, setup repair on the
+# extracted routes took the worst setup from -104.0 to -53.8 ps in about 50 moves, but then
+# went on for 734 iterations and 25 minutes without ending, -max_iterations and
+# -skip_last_gasp notwithstanding, and was stopped by hand. With no hold miss the routed
+# database passes through unchanged.
+if {$hold_before >= 0} {
+    puts "eco: no hold miss, the routed database passes through"
+    write_stage eco
+    return
+}
+
 # Each net's pins and their cells' places, to find the nets that the repair touched
 proc net_signature {net} {
     set pins {}
@@ -63,13 +74,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, setup and hold. Setup repair on extracted parasitics takes about 17 s a
-# move here: on the routed database of run full-pass, 60 moves took the worst setup from
-# -151.3 to about -50 ps in 17 minutes. The moves are capped and the resizer's last-gasp
-# phase, which -max_iterations does not bound, is left out, to keep the stage within an hour.
-set max_iterations 60
+# Repair slew and hold
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -max_iterations $max_iterations -skip_last_gasp -max_utilization 75 -verbose
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5 -allow_setup_violations -max_passes 3 -verbose
 
 # Legalize only the new and resized cells, with the fill taken out
