@@ -10,3 +10,6 @@ bank-row-memories,2026-12-23,75878a7,place,-0.3,92.9,343.0,443.1,369.9,390.1,-1,
 full-pass,2026-12-23,d043944,place,39.7,92.9,343.0,443.1,369.9,390.1,0,-6.9,-12.4,,,7536,50793
 full-pass,2026-12-23,5905b54,groute,-112.2,-30.3,326.7,385.6,313.8,317.9,-92264,-44.0,-30.7,,,8496,61612
 full-pass,2026-12-23,5905b54,route,141.4,190.0,532.3,540.5,486.3,513.5,0,-48.3,-58.8,,,17314,133218
+gate-copies,2026-12-23,c3db16d,cts,-15.6,51.5,340.9,407.3,351.6,362.6,-77,15.5,14.2,,,8405,59820
+gate-copies,2026-12-23,c3db16d,groute,-80.8,13.1,326.1,369.0,309.3,323.7,-47806,6.7,5.7,,,8463,60578
+gate-copies,2026-12-23,c3db16d,route,-104.0,3.2,321.8,391.2,322.7,353.8,-88179,10.9,2.0,,,17314,132170
