@@ -131,8 +131,44 @@ Sign-off
 --------
 
 ``signoff run signoff/lichen.toml -j 6 --record`` ran whole on this run's final
-database and GDS, with the constraints and pending list of commit bea7948.
-SIGNOFF_RESULT
+database and GDS, with the constraints and pending list of commit 91c168e, in
+46 minutes (runs/signoff.csv). Its last line::
+
+    SIGNOFF FAIL lichen (not signed off): 22 passed; failed: electrical; open:
+    ir, slack, clocks, exceptions; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+Electrical failed only because its pending row from run full-pass had nothing
+left to cover ("nothing fails under the pending row"), and the row is removed.
+Lock was not applicable because the run was made from a second working tree
+beside which the locked files do not lie; CI runs it on every checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst item
+   * - slack
+     - setup/func/SS -104.0 ps, 2,632 of 17,781 endpoints
+       (``context_count[190]`` to ``context_previous_age[126]``);
+       removal/shift -38.3 ps at SS, -32.0 ps at TT, -27.3 ps at FF
+       (``rx1_rst_n`` against its core-clock budget into
+       ``u_lane_core_reset1``)
+   * - clocks
+     - clock pin slew at TT 89.7 ps against 60 ps on 13 of 8,503 pins
+       (``u_readout.queue_data[321]``)
+   * - ir
+     - 5.35% on VDD at the lane 2 register file, 5.56% on VSS at the lane 3
+       register file
+   * - exceptions
+     - the shift-mode hold cut on the lane resets reads as matching no path
+       (a 'tool:' row: the audit times no recovery or removal path)
+
+Functional hold passes at every corner. Sign-off's shift-mode removal
+failures of run full-pass from a lane clock's budget (-210.8 ps) are gone. The
+DRC deck, LVS by tracing, routing, power (104.0 mW at TT, 80.4 mW of it in
+the macros), bench, coverage, mutants, gate simulation, equivalence and
+crossings pass. The kit has no antenna rules.
 
 Own checks on the final design
 ------------------------------

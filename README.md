@@ -9,87 +9,96 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 
 ## Status
 
-The design is not signed off. In run full-pass the level was built from
-synthesis through clock trees, global and detailed routing to a GDS, and
-`signoff run` ran whole on it (runs/full-pass.rst). Detailed routing finished
-with no violations. Timing is not closed: setup after the tree was left to an
-ECO stage that this run did not reach, so core_clk misses setup by 151 ps at
-SS, and a few port and reset paths miss hold. The bench, coverage, mutants,
-scan shift, equivalence, crossings, DRC, LVS and the other layout checks
-pass; IR drop, clock slew and four slew limits are open.
+The design is not signed off. In run gate-copies the level was built with
+`make gds` in a clean build folder, from synthesis through clock trees, global
+and detailed routing to a GDS, and `signoff run` ran whole on it
+(runs/gate-copies.rst). Detailed routing finished with no violations. Timing
+is not closed: core_clk misses setup by 104.0 ps at SS on the allocator's take,
+and in shift mode the lane resets miss removal by 38.3 ps. Clock slew at TT
+(13 pins) and IR drop are open. Every other check of sign-off passes.
 
 ![Routed layout](runs/lichen_route.png)
 
-The picture shows M2 to M5 of the routed design of run full-pass (commit
-5905b54), with the macros in grey.
+The picture shows M2 to M5 of the routed design of run gate-copies (flow of
+commit c3db16d), with the macros in grey.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| cells (synthesis) | about 48,000, at most 96,000 | 47,417 (43,068 without ties and buffers) | bank-row-memories, 75878a7 |
+| cells (synthesis) | about 48,000, at most 96,000 | 47,417 (43,068 without ties and buffers) | gate-copies, c3db16d |
 | `SOURCES` | 24 to 40, nearest 48,000 cells | 36 | sources-36, dbefebe |
-| record interval (bench) | at most 2.72 core cycles | 2.71 | `test=throughput`, d8b1b18 |
+| record interval (bench) | at most 2.72 core cycles | 2.71 | sign-off `bench`, gate-copies |
 | buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, 9173a7f (CI) |
-| bench runs on RTL | all pass | 12 of 12 | signoff `bench`, d8b1b18 |
-| coverage, lines and branches | 90% each | 99.0%, 98.4% | signoff `coverage`, d8b1b18 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff `mutants`, d8b1b18 |
-| scan shift, 16 chains | every chain | 8,247 flops pass | `make scan-shift`, bank-row-memories |
-| control outputs after reset | none unknown | pass | `make reset-sim`, 9173a7f (CI) |
-| placed WNS core_clk at SS | -47 ps (5% of 941) | +39.7 ps (repaired with a 50 ps margin) | full-pass, d043944 |
-| placed WNS fabric_clk at SS | -40 ps | +92.9 ps | full-pass, d043944 |
-| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +343.0 ps or more | full-pass, d043944 |
-| global route overflow | none | 0 | full-pass |
-| WNS core_clk at global route, SS | 0 | -112.2 ps, 2,629 endpoints (setup not repaired after the tree) | full-pass |
-| WNS fabric_clk at global route, SS | 0 | -30.3 ps, one mesh input | full-pass |
-| worst hold at global route | 0 | -44.0 ps at SS, -30.7 ps at FF (at FF, command inputs left out of repair) | full-pass |
-| clock skew, core_clk | 80 ps | 96.9 ps at SS, 88.8 ps at FF, inside the ingest record's gated branch (missed) | `make clock-report` on the tree, full-pass |
-| clock insertion, core_clk at SS | 350 ps | 359.6 ps (missed); SRAM clock pins 336.3 to 359.0 ps | `make clock-report` on the tree, full-pass |
-| lane tree insertion at SS | 100 ps (plan) | 153.0 to 169.5 ps (missed) | `make clock-report` on the tree, full-pass |
-| Gray bus spread and delay at SS | 120 ps, 600 ps | 90.6 ps worst spread (lane 1 read pointer), 227.2 ps worst delay | `make gray-report` on the tree, full-pass |
-| detailed route | no violations | 0 after 7 iterations, 59 min 40 s | full-pass |
-| `signoff run`, whole | SIGNOFF PASS | FAIL: open slack, clocks, electrical and IR; every other check passes | full-pass, 5905b54 |
-| setup at SS, sign-off | 0 | -151.3 ps, 2,860 endpoints (no setup repair after the tree, ECO not run) | full-pass |
-| hold, sign-off | 0 | -39.0 ps at SS, -25.0 ps at FF (command inputs); shift-mode lane resets -147.6 ps | full-pass |
-| clock pin slew at TT | 60 ps | 162.7 ps on 35 pins of the ingest record's gated branch | full-pass |
-| static IR drop | 3% | 7.76% VDD, 9.65% VSS | full-pass |
-| scan shift on the final netlist | every chain | 16 chains, 8,247 flops pass | `make scan-shift`, full-pass |
-| SLVT share | at most 25% | 13.6% of cells | `make design-report` on the final database, full-pass |
+| bench runs on RTL | all pass | 12 of 12 runs | sign-off `bench`, gate-copies |
+| coverage, lines and branches | 90% each | 99.0%, 98.4% | sign-off `coverage`, gate-copies |
+| mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 20 of 20 | sign-off `mutants`, gate-copies |
+| control outputs after reset | none unknown | pass | `make reset-sim`, gate-copies |
+| placed WNS core_clk at SS | -47 ps (5% of 941) | +39.7 ps (repaired with a 50 ps margin) | gate-copies, 5e919b4 |
+| placed WNS fabric_clk at SS | -40 ps | +92.9 ps | gate-copies, 5e919b4 |
+| placed WNS rx0_clk to rx3_clk at SS | -64 ps | +343.0 ps or more | gate-copies, 5e919b4 |
+| WNS core_clk after the tree, SS | 0 | -15.6 ps | gate-copies, c3db16d |
+| worst hold after the tree | 0 | +15.5 ps at SS, +14.2 ps at FF | gate-copies |
+| global route overflow | none | 0 (30.1% usage) | gate-copies |
+| WNS core_clk at global route, SS | 0 | -80.8 ps | gate-copies |
+| WNS fabric_clk at global route, SS | 0 | +13.1 ps | gate-copies |
+| worst hold at global route | 0 | +6.7 ps at SS, +5.7 ps at FF | gate-copies |
+| detailed route | no violations | 0 after 7 iterations, 49 min 43 s | gate-copies |
+| clock skew, core_clk | 80 ps | 47.8 ps at SS, 45.4 ps at FF | `make clock-report` on the final database, gate-copies |
+| clock insertion, core_clk at SS | 350 ps | 321.2 ps | `make clock-report` on the final database, gate-copies |
+| lane tree insertion at SS | 100 ps (plan) | 146.6 to 163.5 ps (missed) | `make clock-report` on the final database, gate-copies |
+| Gray bus spread and delay | 120 ps, 600 ps | 97.1 ps worst spread (lane 1 read pointer, SS), 244.7 ps worst delay | `make gray-report` on the final database, gate-copies |
+| `signoff run`, whole | SIGNOFF PASS | FAIL: open slack, clocks, IR and exceptions; electrical failed only on its stale pending row | gate-copies, 91c168e |
+| setup at SS, sign-off | 0 | -104.0 ps, 2,632 endpoints | gate-copies |
+| hold, sign-off | 0 | functional mode passes; shift-mode removal -38.3 ps at SS (lane resets) | gate-copies |
+| clock pin slew at TT | 60 ps | 89.7 ps on 13 of 8,503 pins | gate-copies |
+| static IR drop | 3% | 5.35% VDD, 5.56% VSS, with macros at Liberty power plus the limits' figure | gate-copies |
+| power at TT | none | 104.0 mW, 80.4 mW of it in the macros | sign-off `power`, gate-copies |
+| scan shift on the final netlist | every chain | 16 chains, 8,247 flops pass | `make scan-shift`, gate-copies |
+| SLVT share | at most 25% | 14.0% of cells | `make design-report` on the final database, gate-copies |
 | utilization at floorplan | 52% | 52.6% (cells and macros over the core, after rounding to the row grid) | bank-row-memories, 75878a7 |
 | die outline | from 52% at 1.4:1 | 194.83 x 140.40 um, 27,354 um2 (core 190.51 x 136.08 um) | bank-row-memories, 75878a7 |
 
 Placed timing is at SS with ideal clocks, scan flops and clock gates in, 5% OCV
 on cells and nets, 10% on the typical-only SRAM views and 28 ps of setup
-uncertainty; from the tree on, clocks are propagated and port budgets count
-from the mean clock arrival. Figures that rest on the SRAMs' typical-only
-Liberty are estimates. The runs are listed in `runs/runs.csv`, with a record of
-each in `runs/`; runs/first-route.rst has the tree, route and sign-off
-figures.
+uncertainty. From the tree on, clocks are propagated and port budgets count
+from the mean clock arrival. Routed figures come from extraction read at each
+corner, which agrees with sign-off's on the same database. Figures that rest on
+the SRAMs' typical-only Liberty are estimates. The runs are listed in
+`runs/runs.csv`, with a record of each in `runs/`. The flow scripts of run
+gate-copies are those of the current commit, except that the ECO stage's setup
+repair was tried and removed (runs/gate-copies.rst), so its final database is
+the routed one, which the current ECO stage passes through.
 
-The RTL is not ready to freeze: setup after the tree misses by 151 ps at SS on
-the allocator's walk from its read select into the contexts, 26 cells deep,
-and whether the ECO stage closes that without pipelining the walk is not yet
-known. The die outline at 52% starting utilization is 194.83 x 140.40 um,
-27,354 um2.
+The RTL is not ready to freeze. Setup misses by 104.0 ps at SS on the
+allocator's take, which reads the walk source's context, compares it with all
+36 tails and decides in one cycle. Registering the walk read cut about 200 ps
+from that path on the allocator alone, but it changes the plan's one-cycle
+take, and it has not been integrated or run through sign-off. The die outline
+at 52% starting utilization is 194.83 x 140.40 um, 27,354 um2.
 
 ## Open
 
-- Setup after the tree is not repaired: the tree stage found no miss on the
-  placement estimates, the global routes read -112.2 ps, and sign-off reads
-  -151.3 ps. The ECO stage (`flow/eco.tcl`) is written but has not run.
-  Setup repair with propagated clocks takes seconds a move.
-- Hold: the command inputs (-39.0 ps at SS) are left out of repair, because a
-  single numeric budget is right at one corner only; the shift-mode SDC checks
-  the lane resets' lane-clock budget at core-domain synchronizers.
-- The ingest record's gated branch has leaves 97 ps apart and 162.7 ps of
-  clock slew at TT, which sets the core skew (96.9 ps at SS against 80) and
-  insertion (359.6 ps against 350). The lane trees are 153 to 170 ps at SS
-  against the plan's 100 ps.
-- Static IR drop is 7.76% on VDD and 9.65% on VSS at lane 3's register file.
-- The route stage's own report reads extracted timing about 290 ps better than
-  sign-off: it extracts once in a session with two corners.
-- Run full-pass kept a tree database built with an earlier `flow/repair.tcl`
-  whose budget wrapper did not take effect, and made its final database
-  without the ECO stage (runs/full-pass.rst), so `make` from a clean checkout
-  does not repeat it exactly.
+- Setup at SS is -104.0 ps on core_clk (2,632 endpoints), set by the
+  allocator's take. On the routed database, setup repair on extracted
+  parasitics reached -53.8 ps but did not stop at its move cap, so the ECO
+  stage repairs slew and hold only.
+- In shift mode the lane reset ports miss removal by up to 38.3 ps at the core's
+  lane reset synchronizers against their core-clock budget, because the flow
+  repairs hold in functional mode only.
+- Clock pin slew at TT is 89.7 ps against 60 ps on 13 pins of the readout's
+  queue registers. The lane trees are 147 to 164 ps at SS against the plan's
+  100 ps.
+- Static IR drop is 5.35% on VDD and 5.56% on VSS at the lane register files.
+  A grid with M7 straps every 10 um, wider M8 and M9 straps and M7 straps over
+  the register files was estimated at about 2.7% on the database of run
+  full-pass, but not routed. Sign-off counts each macro at its Liberty power
+  plus the figure of the specification's limits (8.1 mW for a register file),
+  where the requirements state 3 mW and 6 mW.
+- Sign-off's exception audit times no recovery or removal path, so the
+  shift-mode hold cut on a lane clock's reset budget into the core reads as
+  matching no path. It stands as a 'tool:' row in `signoff/pending`. Sign-off's
+  shift-mode removal report of run full-pass showed the paths it cuts
+  (rx1_rst_n into u_lane_core_reset1, -210.8 ps), and that failure is gone in
+  run gate-copies.
 - `readout_ready` drives the readout's output register enable directly, so
   that one beat a cycle is possible, and `rxN_valid` passes an AND with the
   lane reset before its boundary flop; both depart from registering every
@@ -103,7 +112,7 @@ known. The die outline at 52% starting utilization is 194.83 x 140.40 um,
 - The lane reset's asynchronous hazard in the core (second review, S3) cannot
   be shown in zero-delay simulation, and the part of `test=review` that sweeps
   its phase passes on the old RTL too. Sign-off's crossings check, which
-  passes on the global-route netlist, covers the synchronizer's structure.
+  passes on the final netlist, covers the synchronizer's structure.
 - After a lane reset, `LANE_STATUS` shows the old counts until the next header
   is read.
 - Four mutants survive, listed in runs/function.rst with their reasons.
@@ -136,7 +145,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs the timing left after detailed routing) |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs slew and hold left after detailed routing) |
 | `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole and then the project's own checks on the final design |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
