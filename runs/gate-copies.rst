@@ -140,6 +140,8 @@ database and GDS, with the constraints and pending list of commit 91c168e, in
 
 Electrical failed only because its pending row from run full-pass had nothing
 left to cover ("nothing fails under the pending row"), and the row is removed.
+``signoff run --only electrical`` with the new pending list then passed (13 of
+13 items).
 Lock was not applicable because the run was made from a second working tree
 beside which the locked files do not lie; CI runs it on every checkout.
 
