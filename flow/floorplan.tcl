@@ -7,7 +7,12 @@ read_verilog $build/synth.v
 link_design lichen
 set block [ord::get_db_block]
 
-# Size the core from the synthesized cell area at 52% utilization and 1.4:1
+# The outline is fixed from RTL freeze on: the core of run bank-row-memories,
+# sized then from its synthesis at 52% starting utilization and 1.4:1, is
+# 190.512 x 136.08 um (441 site pairs of 0.432 um by 63 x 2.16 um, so that
+# macros flush with the north edge sit on the M4 track grid), and the die
+# adds a 2.16 um margin on each side: 194.832 x 140.40 um, 27,354 um2, within
+# the specification's 27,360 um2.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,18 +24,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set aspect 1.4
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Keep the height a multiple of 2.16 um (eight rows and 45 M4 tracks), so that
-# macros flush with the north edge sit on the M4 track grid
-set grid_y 2.16
-set grid_x 0.432
-set height [expr {round(sqrt($core_area / $aspect) / $grid_y) * $grid_y}]
-set width [expr {round($height * $aspect / $grid_x) * $grid_x}]
+set width 190.512
+set height 136.08
 set margin 2.16
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" $cell_area $macro_area $width $height [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \

@@ -9,6 +9,10 @@ from pathlib import Path
 import odb
 
 ASPECT = 1.4
+# The outline fixed at RTL freeze, and the specification's bound on the die area
+DIE_WIDTH = 194.832
+DIE_HEIGHT = 140.40
+DIE_AREA_MAX = 27360.0
 UTILIZATION_MAX = 0.70
 EDGE_STRIP = 14.0
 BANK_CHANNEL = 15.0
@@ -68,13 +72,17 @@ def check_core(layout):
     width = layout.um(layout.core.dx())
     height = layout.um(layout.core.dy())
     check(abs(width / height - ASPECT) < 0.02, f"core is {width:.1f} x {height:.1f} um, not {ASPECT}:1")
+    die_width, die_height = layout.um(layout.die.dx()), layout.um(layout.die.dy())
+    check(abs(die_width - DIE_WIDTH) < 1e-3 and abs(die_height - DIE_HEIGHT) < 1e-3,
+          f"die is {die_width:.3f} x {die_height:.3f} um, not the fixed {DIE_WIDTH} x {DIE_HEIGHT} um")
+    check(die_width * die_height <= DIE_AREA_MAX, f"die area {die_width * die_height:.0f} um2 is over {DIE_AREA_MAX:.0f} um2")
     area = 0.0
     for inst in layout.block.getInsts():
         master = inst.getMaster()
         area += layout.um(master.getWidth()) * layout.um(master.getHeight())
     utilization = area / (width * height)
     check(utilization <= UTILIZATION_MAX, f"utilization {100 * utilization:.1f}% is over {100 * UTILIZATION_MAX:.0f}%")
-    report(start, f"core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}%")
+    report(start, f"die {die_width:.2f} x {die_height:.2f} um, core {width:.2f} x {height:.2f} um, utilization {100 * utilization:.1f}%")
 
 
 def check_macros(layout):
