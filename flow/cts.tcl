@@ -65,8 +65,17 @@ proc group_center {group} {
     return [list $x $y]
 }
 
-# Move each group smaller than size into the group whose center is nearest
-proc merge_small {groups size} {
+# Span of a group of sinks, its longer side
+proc group_span {group} {
+    set xs [lsort -integer [lmap sink $group {lindex $sink 0}]]
+    set ys [lsort -integer [lmap sink $group {lindex $sink 1}]]
+    return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
+
+# Move each group smaller than size into the group whose center is nearest, unless the
+# merged group would span more than span; such a group keeps a copy of its own
+proc merge_small {groups size span} {
+    set kept {}
     while {[llength $groups] > 1} {
         set smallest 0
         for {set i 1} {$i < [llength $groups]} {incr i} {
@@ -80,19 +89,23 @@ proc merge_small {groups size} {
         }
         lassign [group_center $group] x y
         set groups [lreplace $groups $smallest $smallest]
-        set nearest 0
+        set nearest -1
         set best 1e18
         for {set i 0} {$i < [llength $groups]} {incr i} {
             lassign [group_center [lindex $groups $i]] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-            if {$distance < $best} {
+            if {$distance < $best && [group_span [concat [lindex $groups $i] $group]] <= $span} {
                 set best $distance
                 set nearest $i
             }
         }
-        lset groups $nearest [concat [lindex $groups $nearest] $group]
+        if {$nearest < 0} {
+            lappend kept $group
+        } else {
+            lset groups $nearest [concat [lindex $groups $nearest] $group]
+        }
     }
-    return $groups
+    return [concat $groups $kept]
 }
 
 # Copy every clock gate whose registers spread over more than 30 um, so that each copy
@@ -102,6 +115,7 @@ proc merge_small {groups size} {
 # pin slews up to 196 ps. The root delay buffers then padded the ungated registers up to
 # that latest leaf.
 set gate_span [dbu 30]
+set merge_span [dbu 40]
 set copies 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -117,7 +131,7 @@ foreach inst [$block getInsts] {
         set box [[$iterm getInst] getBBox]
         lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
-    set groups [merge_small [split_sinks $sinks $gate_span] 12]
+    set groups [merge_small [split_sinks $sinks $gate_span] 12 $merge_span]
     if {[llength $groups] < 2} {
         continue
     }
