@@ -183,7 +183,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim clock-report gray-report design-report
+.PHONY: scan-shift reset-sim clock-report gray-report design-report hold-census
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
@@ -205,6 +205,15 @@ clock-report gray-report: %-report:
 			> $(CHECKS)/$*_$$corner.log 2>&1 || status=1; \
 		grep -iE "^($*|error)" $(CHECKS)/$*_$$corner.log; \
 	done; exit $$status
+
+# Endpoints under a hold margin, by clocks and pin, as the tree stage's repair times them
+CENSUS_DB ?= $(BUILD)/cts_tree.odb
+CENSUS_MARGIN ?= 15
+hold-census:
+	@mkdir -p $(CHECKS)
+	CENSUS_DB=$(CENSUS_DB) CENSUS_MARGIN=$(CENSUS_MARGIN) $(OPENROAD) flow/hold_census.tcl > $(CHECKS)/hold_census.log 2>&1 \
+		|| { tail -20 $(CHECKS)/hold_census.log; exit 1; }
+	@grep "^hold-census:" $(CHECKS)/hold_census.log
 
 # Utilization and SLVT share
 DESIGN_ODB ?= $(BUILD)/place.odb
@@ -234,8 +243,9 @@ core-path:
 	grep -q "^CORE PATH PASS" build/core_path/run.log
 
 # Sign-off's lock, design, bench, coverage and mutant checks
+FUNCTION_JOBS ?= 8
 function:
-	signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j 8
+	signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(FUNCTION_JOBS)
 
 # Murphi models, outside CI
 model:

@@ -15,16 +15,18 @@ read_repair_constraints
 
 # Repair slew and load, such as on the enable nets of the clock gate copies, then setup,
 # then hold at both corners, on the placement estimates. The global route stage repairs
-# again on its routes. Hold repair weighs a buffer against the worst setup slack through
-# the driver, over all its loads, although the buffer goes in front of the failing loads
-# only: a scan input hung on a register whose data paths had 40 ps of setup slack was
-# left at -66 ps of hold. -allow_setup_violations lets it buffer those; a buffer in front
-# of a data input that also ends a long path can cost setup there, which the later repair
-# stages see.
+# hold again on its routes with a 5 ps margin, so the same margin serves here. With 15 ps,
+# 4,482 endpoints fell under the margin at FF on the tree of run gate-copies, 2,605 of them
+# scan inputs, and the repair inserted 7,648 hold buffers in 71 minutes. Hold repair weighs
+# a buffer against the worst setup slack through the driver, over all its loads, although
+# the buffer goes in front of the failing loads only: a scan input hung on a register whose
+# data paths had 40 ps of setup slack was left at -66 ps of hold. -allow_setup_violations
+# lets it buffer those; a buffer in front of a data input that also ends a long path can
+# cost setup there, which the later repair stages see.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
-repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose
 
