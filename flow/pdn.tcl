@@ -28,12 +28,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # so its straps stand at twice the M5 pitch; they only join the M5 straps to M7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
-# Join M6 to the mesh through sparse M7 straps, since M6 and M8 run the same way
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 20.0 -offset [strap_offset 2.5]
+# Join M6 to the mesh through M7 straps every 10 um. At 20 um, most of the drop left in run
+# gate-copies was in the sideways run of M6 to the M7 straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset [strap_offset 2.5]
 
 # Mesh: M8 and M9 every 10 um, ground at 7.5 um past each multiple of 10 and power 5 um on,
-# so that a 16 um bump on the 40 um grid at multiples of 20 covers two straps of its net
-set mesh_width 1.6
+# so that a 16 um bump on the 40 um grid at multiples of 20 covers two straps of its net.
+# M9 is 0.4 ohm a square, so the mesh straps are 2 um wide.
+set mesh_width 2.0
 set mesh_pitch 10.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -56,6 +58,13 @@ define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $lane_master -
 add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+
+# Add two M7 straps of each net over each register file. The worst drop of run gate-copies
+# was at the register files (5.35% on VDD, 5.56% on VSS), which a 10 um core pitch crosses
+# with one strap of each net at most.
+add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 1.546 -pitch 4.18 -offset 0.5
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 # Macros: their M4 supply pins meet the M5 straps that cross them
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
