@@ -106,6 +106,13 @@ foreach lane {0 1 2 3} {
     cut_hold_into_core rx${lane}_rst_n rx${lane}_clk
 }
 
+# Reset synchronizer stages. Their release is settled by the two stages, as in functional
+# mode, and under the bypass their outputs reach no register, so hold and removal into them
+# are not checked. The flow repairs hold in functional mode only, where the same cut stands.
+set reset_ports [get_ports {core_rst_n fabric_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
+set reset_first [get_cells {u_core_reset.stage* u_fabric_reset.stage* u_lane_reset*.stage* u_lane_core_reset*.stage*}]
+set_false_path -hold -from $reset_ports -to $reset_first
+
 # Elastic buffer crossings, as in functional mode
 # Find the registers that launch into a set of first synchronizer stages
 proc launching_registers {first_stages} {
