@@ -3,35 +3,59 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+logs=build/ci
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=()
 
-# Run one named step and count it
+# Run one named step into its log, and print the log when it ends
 step() {
     local name=$1
     shift
-    echo "ci: step $name: $*"
     local start=$SECONDS
-    if "$@"; then
+    echo "ci: step $name started: $*"
+    if "$@" > "$logs/$name.log" 2>&1; then
         echo "ci: step $name passed in $((SECONDS - start)) s"
-        passed=$((passed + 1))
+        echo "$name" > "$logs/$name.passed"
     else
         echo "ci: step $name FAILED in $((SECONDS - start)) s"
-        failed=$((failed + 1))
-        failures+=("$name")
+        tail -40 "$logs/$name.log" | sed "s/^/ci: $name: /"
     fi
 }
 
-step model-tests make test-model
-step vectors make check-vectors
-step core-path make core-path
-step function make function
-step flow make ci-flow
-step scan-shift make scan-shift
-step reset-sim make reset-sim
-step early make early EARLY_ODB=build/lichen/global.odb
+# Two lanes side by side. The flow lane runs OpenROAD on the Makefile's 8 threads and
+# sign-off's function checks take 6 jobs, within the machine's 15 cores.
+flow_lane() {
+    step flow make ci-flow
+    step scan-shift make scan-shift
+    step early make early EARLY_ODB=build/lichen/global.odb
+}
 
+function_lane() {
+    step model-tests make test-model
+    step vectors make check-vectors
+    step core-path make core-path
+    step function make function FUNCTION_JOBS=6
+    step reset-sim make reset-sim
+}
+
+rm -f "$logs"/*.passed
+flow_lane &
+flow_pid=$!
+function_lane &
+function_pid=$!
+wait $flow_pid $function_pid
+
+# Count the steps
+for name in model-tests vectors core-path function flow scan-shift reset-sim early; do
+    if [ -f "$logs/$name.passed" ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 if [ $failed -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
