@@ -571,7 +571,7 @@ The requirement allows 350 ps of insertion and 80 ps of skew on every clock.
        bank channels and into each lane tile for the regfile read clock and
        the core-side pointers
    * - ``rxN_clk``
-     - 100 ps or less
+     - 170 ps or less
      - under 80 ps
      - inside its tile, from the pin at the tile's middle
    * - ``fabric_clk``
@@ -586,13 +586,20 @@ OCV on the clock, 7 ps of hold and 8 ps of uncertainty, as in *Timing, Hazards
 contains"::
 
     data arrival      100 ps input delay + 32 ps driver   = 132 ps
-    150 ps tree       132 - (1.05 x 150 + 7 + 8)          = -40 ps of hold slack
+    160 ps tree       132 - (1.05 x 160 + 7 + 8)          = -51 ps of hold slack
     100 ps tree       132 - (1.05 x 100 + 7 + 8)          = +12 ps of hold slack
 
-Setup at the lane inputs has over 700 ps to spare, so the lane trees stay at
-100 ps or less and hold is repaired at both corners. The lane input registers
-capture every cycle and are never gated, so no ICG stage adds to their
-insertion.
+A lane tree cannot reach 100 ps. Each tile holds 283 registers and the
+regfile's write clock over about 48 x 60 um, so the builder's clusters of at
+most 20 sinks within 25 um give about 15 leaf buffers under two levels of
+BUFx12f, and the pin sits at the tile's south edge. Three buffer levels with
+their wire take 35 to 45 ps each at SS, and the route from the pin adds the
+rest: the trees of run gate-copies measured 147 to 164 ps at SS and 87 to
+106 ps at FF, so the budget is 170 ps at SS. The hold shortfall at the lane inputs is repaired instead: every
+input port gets a buffer in the global route stage, and hold repair adds delay
+behind it at both corners. Setup at the lane inputs has over 700 ps to spare,
+so the added delay costs nothing. The lane input registers capture every cycle
+and are never gated, so no ICG stage adds to their insertion.
 
 In every domain, only a group of 16 or more registers with one enable is
 gated, by an ICG cell (``ICGx1_ASAP7_75t_R``) with SE from ``scan_en``,
@@ -1004,8 +1011,7 @@ own scripts cover the targets that it does not measure.
      - every bit of the eight Gray buses, launch to first stage at most
        0.6 ns and spread at most 120 ps, at SS and FF
    * - skew and insertion
-     - insertion at most 350 ps and skew at most 80 ps on every clock, lane
-       trees at most 100 ps
+     - insertion at most 350 ps and skew at most 80 ps on every clock
    * - floorplan check (CI)
      - utilization, outline, keep-outs, pin sides and layers, macro places and
        orientation, chains, routing layers M1 to M7

@@ -4,7 +4,7 @@ source [file dirname [info script]]/report_setup.tcl
 
 set skew_limit 80.0
 set insertion_limit 350.0
-set lane_budget 100.0
+set lane_budget 170.0
 set clocks {core_clk rx0_clk rx1_clk rx2_clk rx3_clk fabric_clk}
 
 # Read the database and one corner only, as sign-off does
