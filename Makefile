@@ -137,6 +137,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,gds)
 
 # Build the level to GDS, run sign-off whole, then the project's own checks on the final design
+# and the hand-off views
 signoff: $(BUILD)/final.gds
 	signoff run signoff/lichen.toml -j 8; status=$$?; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v || status=1; \
@@ -145,6 +146,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) core-path || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
@@ -181,6 +183,60 @@ record: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Hand-off views of the final database: GDS, abstract, netlists, and the timing views
+# at each corner, each written in a session with only that corner loaded
+.PHONY: views check-views
+VIEWS := $(BUILD)/views
+VIEWS_ODB ?= $(BUILD)/final.odb
+VIEWS_GDS ?= $(BUILD)/final.gds
+VIEW_CORNERS := ss ff
+VIEW_FILES := $(VIEWS)/lichen.gds $(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_$(corner).sdc \
+		$(VIEWS)/lichen_shift_$(corner).sdc $(VIEWS)/lichen_$(corner).lib)
+VIEWS_OPENROAD := env VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD)
+
+views: $(VIEW_FILES)
+	$(MAKE) check-views
+
+$(BUILD)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
+		flow/views_model.tcl flow/report_setup.tcl flow/procs.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(VIEWS)/lichen.gds: $(BUILD)/views.inputs
+	@mkdir -p $(VIEWS)
+	cp $(VIEWS_GDS) $@
+
+$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(BUILD)/views.inputs
+	@mkdir -p $(VIEWS)
+	$(call run_logged,$(VIEWS_OPENROAD) flow/views.tcl,views)
+
+$(VIEWS)/lichen_%.spef: $(BUILD)/views.inputs
+	@mkdir -p $(VIEWS)
+	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_spef.tcl,views_spef_$*)
+
+$(VIEWS)/lichen_func_%.sdc: $(VIEWS)/lichen_%.spef
+	$(call run_logged,env MODE=func CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_func_$*)
+
+$(VIEWS)/lichen_shift_%.sdc: $(VIEWS)/lichen_%.spef
+	$(call run_logged,env MODE=shift CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_shift_$*)
+
+$(VIEWS)/lichen_%.lib: $(VIEWS)/lichen_func_%.sdc
+	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_model.tcl,views_model_$*)
+
+# Read every view back with the tool that takes it and compare their ports, then check the
+# abstract with one pin taken out, which must fail
+check-views:
+	@mkdir -p $(CHECKS)
+	python3 tests/views/check_views.py $(VIEWS)
+	python3 tests/cases/lef_pin_removed.py $(VIEWS)/lichen.lef $(CHECKS)/lichen_pin_removed.lef
+	@if python3 tests/views/check_views.py $(VIEWS) --lef $(CHECKS)/lichen_pin_removed.lef --logs $(CHECKS)/views_pin_removed > $(CHECKS)/views_pin_removed.log 2>&1; then \
+		echo "check-views: FAIL the check passed an abstract without readout_data[77]"; exit 1; \
+	fi; \
+	grep -q "readout_data\[77\]" $(CHECKS)/views_pin_removed.log \
+		|| { tail -20 $(CHECKS)/views_pin_removed.log; echo "check-views: FAIL the check failed without naming readout_data[77]"; exit 1; }; \
+	grep "^views: FAIL" $(CHECKS)/views_pin_removed.log; \
+	echo "check-views: the abstract without readout_data[77] fails as it must"
 
 # Project checks beyond sign-off
 .PHONY: scan-shift reset-sim clock-report gray-report design-report

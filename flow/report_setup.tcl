@@ -11,7 +11,8 @@ proc report_fail {tag message} {
 }
 
 # Read the database with the cells and macros of one corner, and the functional constraints
-proc read_corner_design {tag} {
+# unless another SDC or none ("") is named
+proc read_corner_design {tag {sdc constraints/func.sdc}} {
     if {![info exists ::env(DATABASE)] || ![info exists ::env(CORNER)] || $::env(CORNER) ni {ss ff}} {
         report_fail $tag "give DATABASE and CORNER (ss or ff)"
     }
@@ -37,7 +38,9 @@ proc read_corner_design {tag} {
     }
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
-    read_sdc constraints/func.sdc
+    if {$sdc ne ""} {
+        read_sdc $sdc
+    }
 }
 
 # Read parasitics when given, extract them from a routed design, else estimate them from

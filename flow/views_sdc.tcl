@@ -1,0 +1,20 @@
+# Lichen constraints view, one mode and corner
+
+source [file dirname [info script]]/report_setup.tcl
+
+set ::env(DATABASE) $::env(VIEWS_ODB)
+read_corner_design views ""
+set mode $::env(MODE)
+read_spef $::env(VIEWS)/lichen_$corner.spef
+
+# Propagate the clocks once the database holds a clock tree; a placed one has ideal clocks
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+
+# Read the mode's SDC as sign-off reads it, with the corner's parasitics already loaded, so
+# that each port budget counts from the mean clock arrival of this corner
+read_constraints constraints/$mode.sdc
+
+# Write it out whole, with every name and reference pin resolved
+set sdc $::env(VIEWS)/lichen_${mode}_$corner.sdc
+write_sdc -no_timestamp -digits 3 $sdc
+puts "views: wrote $sdc"
