@@ -186,7 +186,7 @@ clean-flow:
 
 # Hand-off views of the final database: GDS, abstract, netlists, and the timing views
 # at each corner, each written in a session with only that corner loaded
-.PHONY: views check-views
+.PHONY: views check-views compare-model
 VIEWS := $(BUILD)/views
 VIEWS_ODB ?= $(BUILD)/final.odb
 VIEWS_GDS ?= $(BUILD)/final.gds
@@ -237,6 +237,10 @@ check-views:
 		|| { tail -20 $(CHECKS)/views_pin_removed.log; echo "check-views: FAIL the check failed without naming readout_data[77]"; exit 1; }; \
 	grep "^views: FAIL" $(CHECKS)/views_pin_removed.log; \
 	echo "check-views: the abstract without readout_data[77] fails as it must"
+
+# Port timing of the timing models against flat timing of the final database, by corner
+compare-model: $(VIEW_FILES)
+	python3 flow/compare_model.py $(VIEWS)
 
 # Project checks beyond sign-off
 .PHONY: scan-shift reset-sim clock-report gray-report design-report
