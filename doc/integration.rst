@@ -2,10 +2,9 @@ Lichen integration notes
 ========================
 
 Lichen is one hard block of the I/O die, one for each compute die. You place
-it as a macro of about 184 x 131 um, long side west to east, with its lanes on
+it as a macro of 194.832 x 140.40 um, long side west to east, with its lanes on
 the south edge next to the lane PHYs, its command and readout streams on the
-north edge, and the mesh bus passing through from west to east. The outline is
-the planned one and moves with the first synthesis. The ports, frames, records
+north edge, and the mesh bus passing through from west to east. The ports, frames, records
 and commands are specified in *Lichen interface*, and the floorplan in *Lichen
 plan*, section Floorplan.
 
@@ -67,7 +66,7 @@ whose clock runs faster than the others leaves idle cycles with ``rxN_valid``
 low, because the buffers absorb 48 words of skew but no lasting difference in
 rate. In scan shift every clock port runs at 100 MHz.
 
-The Liberty views give the exact insertion of each clock. The port budgets of
+The Liberty views give the insertion of each clock as clock tree arcs. The port budgets of
 the core and fabric ports count from the mean arrival of the clock at Lichen's
 port registers, so you balance your side of those clocks to that insertion.
 
@@ -184,41 +183,107 @@ synchronizer and pointer flops are not on any chain.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make views`` writes the views into ``build/lichen/views/`` from the final
+database, and ``make signoff`` ends with it. Each timing view is written in an
+OpenROAD session that holds only its own corner, because with both corners
+loaded the fast view took the slow delays. SS is 0.63 V and 100 C, FF 0.77 V
+and 0 C.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 18 30 28 24
 
-   * - view
-     - corner or mode
+   * - file
      - contents
-   * - GDS
-     -
-     - routed layout, with the kit's macro cells referenced by name
-   * - LEF
-     -
-     - abstract with the outline, the signal pins on M4 to M6, the supply
-       straps on M9 and obstructions on M1 to M8
-   * - Liberty
-     - SS (0.63 V, 100 C)
-     - timing model, written in a session with only this corner loaded
-   * - Liberty
-     - FF (0.77 V, 0 C)
-     - timing model, written the same way
-   * - netlist
-     -
-     - final Verilog netlist with scan chains, clock gates and the clock tree
-   * - SPEF
-     -
+     - how it is made
+     - checked with
+   * - ``lichen.gds``
+     - routed layout with the row fill (decap and filler cells), the kit's
+       macro cells referenced by name
+     - copy of ``final.gds``, the layout that sign-off checked
+     - KLayout: one top cell ``lichen``, outline equal to the abstract's size
+   * - ``lichen.lef``
+     - abstract of class BLOCK, 194.832 x 140.40 um, every signal pin on its
+       edge and layer as in the table at the top, ``VDD`` and ``VSS`` as the
+       M9 straps, M1 to M8 obstructed over the whole block
+     - ``write_abstract_lef -bloat_occupied_layers``, with the whole-block M9
+       obstruction taken out again, because it would cover the supply pins
+     - OpenROAD LEF reader: pin edges and layers, obstructions, and every bump
+       point of the sign-off configuration on a strap of its rail
+   * - ``lichen_ss.lib``, ``lichen_ff.lib``
+     - timing model: setup and hold of every input against its clock,
+       clock-to-output of every output, minimum and maximum clock tree arcs of
+       each clock, ``VDD`` and ``VSS`` as supply pins, the outline as area
+     - ``write_timing_model`` with the corner's extracted parasitics, from that
+       corner's ``func`` SDC below without ``set_driving_cell``; the supply pins
+       and the area are set afterwards, since the tool writes ``VDD`` and
+       ``VSS`` as signal inputs and the cell area as the area
+     - OpenSTA: reads the model, finds every arc, and times it against flat
+       timing (``make compare-model``)
+   * - ``lichen.v``
+     - netlist without the physical-only cells, as ``final.v``
+     - ``write_verilog -remove_cells``
+     - OpenSTA: links with the corner's cells and macros
+   * - ``lichen_power.v``
+     - netlist of every cell, taps, decap and filler included, with ``VDD``
+       and ``VSS``, for LVS and power analysis
+     - ``write_verilog -include_pwr_gnd``
+     - OpenROAD: links with the kit's LEF, and every supply pin of every cell is
+       on its rail
+   * - ``lichen_ss.spef``, ``lichen_ff.spef``
      - parasitics extracted from the routed layout
-   * - SDC
-     - ``func``, ``shift``
-     - clocks, port budgets, crossing bounds with their reasons, and case
-       analysis of ``scan_en`` and ``test_mode``
+     - ``extract_parasitics`` with the platform's rules and cut resistances, in
+       each corner's session. ASAP7 has one set of rules, so both files hold
+       the same parasitics
+     - OpenSTA: every net with a load is annotated
+   * - ``lichen_func_ss.sdc``, ``lichen_func_ff.sdc``, ``lichen_shift_ss.sdc``,
+       ``lichen_shift_ff.sdc``
+     - the constraints of each mode as sign-off reads them at each corner
+     - ``write_sdc`` after reading ``constraints/MODE.sdc`` on the final
+       database with the corner's parasitics
+     - OpenSTA: reads it on the netlist without a warning, six clocks at their
+       periods
 
-The kit's SRAM views are typical only (0.70 V, 25 C), so figures near the
-macros in both Liberty views are estimates. Lichen's timing derates those
-macros by 10%. The Liberty views are written from constraints without
+``make check-views`` reads every view back with those tools and fails when a
+view is missing or empty, when a tool cannot read it, or when a port is missing
+or differs in name, direction or bus width between the abstract, the two
+models, the two netlists and the four SDC files. It then takes the pin
+``readout_data[77]`` out of a copy of the abstract and must see the check fail
+on that copy.
+
+The written SDC files stand alone. The project's SDC measures the mean clock
+arrival on the loaded design with a sign-off helper, and counts the core,
+fabric and scan budgets from it. In the written files each budget names the
+register clock pin nearest that corner's mean as its ``-reference_pin``, so
+that the files differ by corner. Loops and procedures are written out, so
+every exception lists its registers by name, and the clocks are propagated by
+``set_propagated_clock``. The comments and the reasons of the exceptions are
+not carried over, and stand in ``constraints/func.sdc`` and
+``constraints/shift.sdc``. The derates appear without ``-cell_delay`` and
+``-net_delay``, which OpenSTA reads as both.
+
+Time the models with propagated clocks. Their arcs hold the insertion inside
+Lichen, and with ideal clocks OpenSTA takes the clock tree arcs out of every
+arc. Note these differences from flat timing, which ``make compare-model``
+prints per interface and corner:
+
+* The models carry no on-chip variation derate, because
+  ``write_timing_model`` leaves ``set_timing_derate`` out. Setup and hold at
+  the inputs therefore read 5% of the data path and the insertion better than
+  flat timing, about 20 ps on the core inputs at SS. Your own 5% cell derate
+  scales the clock-to-output arcs, which then come within 10 ps of flat
+  timing.
+* A model has one clock-to-output arc for each output, from its latest path.
+  ``command_ready`` and ``readout_valid`` are also driven low through the core
+  reset synchronizer, on a path more than 100 ps longer than the one from
+  their own registers, so their earliest change is not in the model. Time hold
+  at their receivers with the netlist and SPEF.
+* Where an output register sits far from its pin, as some scan chain ends do,
+  the model leaves out part of the wire between them and reads up to 25 ps early.
+
+The kit's SRAM views are typical only (0.70 V, 25 C), so every figure near
+the macros, including the clock tree arcs of ``core_clk`` and the lane clocks,
+whose trees reach macro clock pins, is an estimate. Lichen's timing derates
+those macros by 10%. The models are written from constraints without
 ``set_driving_cell``, so that your own driver is not counted twice on the
 clock ports.

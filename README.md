@@ -146,7 +146,10 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs slew and hold left after detailed routing) |
-| `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole and then the project's own checks on the final design |
+| `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole, then the project's own checks on the final design and `make views` |
+| `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) in `build/lichen/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
+| `make check-views` | reads every view back and compares their ports, then checks an abstract with one pin taken out, which must fail |
+| `make compare-model` | port timing of the SS and FF models against flat timing of the same views |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
@@ -169,7 +172,7 @@ Other targets:
 | `macros/` | simulation models of the four SRAM macro types |
 | `model/` | Python reference model, vector generator and Murphi models |
 | `tb/` | the top-level testbench and its vectors |
-| `tests/` | the core path test, scan shift and reset simulations, the floorplan check, bad inputs for the checks and CI steps |
+| `tests/` | the core path test, scan shift and reset simulations, the floorplan and hand-off view checks, bad inputs for the checks and CI steps |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
