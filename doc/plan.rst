@@ -957,8 +957,12 @@ changes at most one bit a cycle is active in every run.
        window of at least 1,000 records evicts and none drops. Prints
        ``FIGURE record_interval_cycles`` (at most 2.72).
    * - ``skew``
-     - lanes 48 words apart with clocks at +300 and -300 ppm and one frame
-       rate. No overflow and no discard after the first alignment.
+     - 120 frames at one frame rate in 35-word slots, lanes 48 to 50 words
+       apart, lane clocks at +300, -300, 0 and -300 ppm, readouts running.
+       Every lane off the nominal rate slips at least once, and only its own
+       way. No overflow and no discard after the first alignment, and every
+       record is read, evicted or dropped. Prints ``FIGURE skew_words`` and
+       ``FIGURE skew_slips_least``.
    * - ``crc_lock``
      - bad CRCs, lost markers and false markers in payload. Counts and
        ``LANE_STATUS``, including lock loss.
@@ -983,6 +987,31 @@ changes at most one bit a cycle is active in every run.
    * - ``retrain``
      - a lane clock stops, its reset is released before the clock returns,
        and the healthy lanes show no overflow.
+
+The elastic buffers absorb skew and nothing else. A lane receiver writes no
+entry for an idle word, and the core reads an entry as soon as it is
+published, so a buffer never needs to drop or repeat an entry against
+``core_clk``. A difference in rate between the lanes is taken up by the link,
+which sends one frame rate and now and then leaves one idle word more or less
+in a lane's slot. That is a slip in this design. It moves the lane's frames one
+word against the other lanes, and the deskew absorbs it in the buffer levels
+without realigning. In the ``skew`` run lane 0 is earliest and 300 ppm fast,
+and lane 3 is 49 words later and 300 ppm slow, so the skew sweeps from about
+48 to 50 words. A lane 300 ppm off slips once in about 95 frames of 35 words,
+so 120 frames give lanes 0, 1 and 3 at least one slip each. The bench counts
+slips at the lane ports, as the lane's input register samples them, and fails
+unless every lane off the nominal rate slipped its own way and never the
+other.
+
+The run does not cover jitter or spread-spectrum clocks, a ppm offset that
+changes during the run, a slow lane with no idle word left to drop, or a link
+that sends a different frame rate on each lane, which grows the skew until a
+buffer overflows and the deskew discards. Nor does it cover metastability.
+The simulation has no delays, so no synchronizer ever samples a Gray pointer
+bit while it changes. Sign-off's gate simulation repeats every bench run on
+the synthesized and the final netlist, also without delays. The crossings are
+covered instead by sign-off's crossing check and the Gray spread and delay
+script.
 
 The core path unit test drives the deskew, allocator and record store from
 four buffers and measures the cycles from the read of a record's quarters
