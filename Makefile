@@ -212,7 +212,7 @@ design-report:
 	$(ODB_PYTHON) flow/design_report.py $(DESIGN_ODB)
 
 # Verification
-.PHONY: test-model check-vectors core-path function model ci
+.PHONY: test-model check-vectors core-path take-probe function model ci
 
 # Reference model against hand-worked cases
 test-model:
@@ -232,6 +232,19 @@ core-path:
 		|| { tail -20 build/core_path/build.log; exit 1; }
 	build/core_path/obj/Vcore_path_tb | tee build/core_path/run.log
 	grep -q "^CORE PATH PASS" build/core_path/run.log
+
+# Allocator events that the review run reaches, counted by a probe bound into the allocator; outside CI.
+# TAKE_PROBE_PART=+part=NAME runs one part of the review run.
+TAKE_PROBE_PART ?=
+take-probe:
+	@mkdir -p build/take_probe
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module lichen_tb \
+		-Mdir build/take_probe/obj $(RTL_FILES) macros/*.sv tb/lichen_tb.sv tests/take_probe/take_probe.sv -j $(THREADS) \
+		> build/take_probe/build.log 2>&1 || { tail -20 build/take_probe/build.log; exit 1; }
+	build/take_probe/obj/Vlichen_tb +test=review $(TAKE_PROBE_PART) > build/take_probe/run.log
+	grep -E "^(TAKE PROBE|BENCH)" build/take_probe/run.log
+	grep -q "^BENCH PASS" build/take_probe/run.log
+	grep -q "^TAKE PROBE PASS" build/take_probe/run.log
 
 # Sign-off's lock, design, bench, coverage and mutant checks
 function:

@@ -987,6 +987,15 @@ changes at most one bit a cycle is active in every run.
    * - ``retrain``
      - a lane clock stops, its reset is released before the clock returns,
        and the healthy lanes show no overflow.
+   * - ``review``
+     - corner cases of the design reviews, one part each, which you select
+       with ``part=NAME``. Among them are races against the take
+       (``take_append``, ``take_evict``, ``take_owner``, ``take_patch``,
+       ``take_query``, ``walk_restart``, ``take_stream``, ``take_reset``).
+       A race part moves a ``READOUT`` one cycle at a time against the
+       record or command that races it, and matches what comes back against
+       every order that the storage model allows. ``make take-probe`` counts
+       the allocator events that the parts reach, which the ports cannot show.
 
 The elastic buffers absorb skew and nothing else. A lane receiver writes no
 entry for an idle word, and the core reads an entry as soon as it is

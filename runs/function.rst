@@ -36,6 +36,9 @@ Mutants
    * - the same with ``test=review``, on the RTL with the second review's fixes
      - 26
      - 20
+   * - the same with the race parts of ``test=review`` and the longer skew run
+     - 27
+     - 20
 
 The first bench used sources 0 to 23 only, because ``SOURCES`` (24 to 40) is
 not known to it, so mutants in contexts 24 and up survived. The bench now asks
@@ -60,6 +63,13 @@ them:
 
 The draw moved with the new allocator code, so the four survivors fall in the
 general draw now, and the control draw catches all 20.
+
+With the race parts of ``test=review`` and the 120-frame skew run,
+``signoff run --only coverage,mutants`` on the same RTL gave 27 of 30 and 20
+of 20, in 399 s. The ``patch_valid`` survivor is caught now, because
+``take_patch`` makes takes merge into entries that wait for their write. The
+other three survive as before. Coverage stayed at 99.0% of lines and 98.4% of
+branches, and the twelve runs take 10.1 s in all.
 
 Core path
 ---------

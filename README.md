@@ -155,6 +155,7 @@ Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | signoff's lock, design, bench, coverage and mutant checks |
 | `make core-path` | buffer-read-to-bank-write latency test |
+| `make take-probe` | the bench's `review` run with a probe in the allocator that counts the take races reached (outside CI) |
 | `make model` | the two Murphi models (outside CI, about 11 minutes) |
 | `make image` | the layout picture in runs/ |
 
