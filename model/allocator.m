@@ -6,6 +6,9 @@ const
   SEGMENTS : 4;
   PATCHES : 2;
 
+  -- Status queries that take the context read for a cycle during a walk
+  QUERY_TURNS : false;
+
   -- Set to false to check the specification as first written.
   READ_NEWEST_COPY : true;
   HELD_WORDS_KEPT_CURRENT : true;
@@ -24,6 +27,9 @@ const
   CHAIN_CLASS_GOVERNS : true;
   SELF_EVICTION_IN_ONE_UPDATE : true;
   END_REPORTS_EVICTIONS : true;
+  COPY_STALE_ON_WRITE : true;
+  COPY_STALE_ON_NEIGHBOUR_APPEND : true;
+  TAKE_FIRST_AFTER_STALE_COPY : true;
 
 type
   Source : scalarset(SOURCES);
@@ -122,6 +128,18 @@ var
   -- age-list patch entries
   patch_valid : EntryFlags;
   patch : array [Entry] of Patch;
+
+  -- copy of the walk source's context, read in the cycle before the take
+  copy_fresh : boolean;
+  copy_count : Count;
+  copy_head : Segment;
+  copy_class : Class;
+  copy_tail_next_age : Segment;
+  copy_tail_previous_age : Segment;
+  copy_evicted : boolean;
+  stale_refused : boolean;
+  stale_query : boolean;
+  query_gap : 0..2;
 
   -- walk and readout
   out_state : OutState;
@@ -235,6 +253,39 @@ end;
 function Walking() : boolean;
 begin
   return out_state = OUT_RUN & walk_active;
+end;
+
+-- Fresh walk copy agrees with the context in every field that may be used
+function CopyMatches(s : Source) : boolean;
+begin
+  if copy_count != count[s] | copy_evicted != evicted[s] then
+    return false;
+  endif;
+  if count[s] > 0 then
+    if copy_head != head[s] | copy_class != chain_class[s] then
+      return false;
+    endif;
+    if !isundefined(tail_next_age[s]) then
+      if isundefined(copy_tail_next_age) then return false; endif;
+      if copy_tail_next_age != tail_next_age[s] then return false; endif;
+    endif;
+    if !isundefined(tail_previous_age[s]) then
+      if isundefined(copy_tail_previous_age) then return false; endif;
+      if copy_tail_previous_age != tail_previous_age[s] then return false; endif;
+    endif;
+  endif;
+  return true;
+end;
+
+procedure ClearCopy();
+begin
+  copy_fresh := false;
+  undefine copy_count;
+  undefine copy_head;
+  undefine copy_class;
+  undefine copy_tail_next_age;
+  undefine copy_tail_previous_age;
+  undefine copy_evicted;
 end;
 
 -- Word with the set fields of any patch entry of its segment
@@ -738,8 +789,23 @@ end;
 
 -- Drop stale fields that nothing may use, so that equal states compare equal
 procedure Canonical();
-var g : Segment;
+var
+  g : Segment;
+  s : Source;
 begin
+  if copy_fresh then
+    s := walk_source;
+    if count[s] = 0 then
+      undefine copy_head;
+      undefine copy_class;
+    endif;
+    if isundefined(tail_next_age[s]) then
+      undefine copy_tail_next_age;
+    endif;
+    if isundefined(tail_previous_age[s]) then
+      undefine copy_tail_previous_age;
+    endif;
+  endif;
   for k : Class do
     if age_count[k] > 0 then
       g := age_head[k];
@@ -779,7 +845,7 @@ begin
   endfor;
 end;
 
-procedure Cycle(arrive : boolean; s : Source; c : Class; pick : Segment; ready : boolean);
+procedure Cycle(arrive : boolean; s : Source; c : Class; pick : Segment; ready : boolean; query : boolean);
 var
   fire : boolean;
   placing : Placing;
@@ -842,7 +908,19 @@ var
 
   release : boolean;
   released : Segment;
-  head_before : Segment;
+
+  take_first : boolean;
+  take_turn : boolean;
+  refused : boolean;
+  walk_written : boolean;
+  target : Class;
+  pre_walking : boolean;
+  pre_count : Count;
+  pre_head : Segment;
+  pre_class : Class;
+  pre_next_age : Segment;
+  pre_previous_age : Segment;
+  pre_evicted : boolean;
 begin
   undefine lower;
   undefine new_head;
@@ -861,12 +939,30 @@ begin
   undefine time_request_class;
   undefine time_request_address;
   undefine released;
-  undefine head_before;
-  if Walking() then
-    if count[walk_source] > 0 then
-      head_before := head[walk_source];
+  undefine target;
+  undefine pre_count;
+  undefine pre_head;
+  undefine pre_class;
+  undefine pre_next_age;
+  undefine pre_previous_age;
+  undefine pre_evicted;
+
+  -- context of the walk source as this cycle reads it
+  pre_walking := Walking();
+  if pre_walking then
+    ws := walk_source;
+    pre_count := count[ws];
+    Copy(pre_head, head[ws]);
+    if !isundefined(chain_class[ws]) then
+      pre_class := chain_class[ws];
     endif;
+    Copy(pre_next_age, tail_next_age[ws]);
+    Copy(pre_previous_age, tail_previous_age[ws]);
+    pre_evicted := evicted[ws];
   endif;
+
+  -- a take refused for a stale copy goes ahead of the ingest update
+  take_first := TAKE_FIRST_AFTER_STALE_COPY & stale_refused;
 
   -- ingest decision
   fire := false;
@@ -884,13 +980,19 @@ begin
         fire := false;
       endif;
     endif;
+    if take_first then
+      cover "record waits for a take after a stale copy" true;
+      fire := false;
+    endif;
     closing := placing = PLACE_DROP & count[s] > 0 & open[s];
   endif;
 
-  -- take decision, in a cycle without a record in the ingest stage
+  -- take decision, from the copy of the cycle before, in a cycle without an
+  -- ingest update
   take_fire := false;
   take_waiting := false;
   end_fire := false;
+  refused := false;
   walking := Walking();
   take_alone := false;
   if walking then
@@ -898,12 +1000,24 @@ begin
     take_valid := !end_received
                 & (TAKE_BEFORE_READ ? (isundefined(handed) & isundefined(buffered))
                                     : (isundefined(early_segment) | early_step = STEP_RELEASE));
-    walk_end := walk_count = 0 | count[ws] = 0;
-    if walk_end then
-      end_fire := take_valid & !arrive;
+    take_turn := !arrive | take_first;
+    if stale_refused & !stale_query & take_valid & !(take_turn & copy_fresh) then
+      error "take waited a second cycle for a stale copy";
+    endif;
+    if !copy_fresh then
+      refused := take_valid & take_turn;
+      cover "take waits for a fresh copy" refused;
     else
-      walk_head := head[ws];
-      take_alone := count[ws] = 1;
+      assert CopyMatches(ws) "take used a stale copy of the walk context";
+    endif;
+    walk_end := copy_fresh & (walk_count = 0 | copy_count = 0);
+    if !copy_fresh then
+      -- nothing is decided from a stale copy
+    elsif walk_end then
+      end_fire := take_valid & take_turn;
+    else
+      walk_head := copy_head;
+      take_alone := copy_count = 1;
       prefetch_ready := !isundefined(prefetch_segment);
       if prefetch_ready then
         prefetch_ready := prefetch_segment = walk_head & prefetch_time_ok
@@ -912,16 +1026,16 @@ begin
       if !TAKE_BEFORE_READ then
         take_valid := take_valid & !isundefined(early_segment);
       endif;
-      if take_valid & !arrive & prefetch_ready then
+      if take_valid & take_turn & prefetch_ready then
         -- word of the head, from the tail cache when it is the tail
         undefine w;
         if take_alone then
-          Copy(w.next_age, tail_next_age[ws]);
-          Copy(w.previous_age, tail_previous_age[ws]);
+          Copy(w.next_age, copy_tail_next_age);
+          Copy(w.previous_age, copy_tail_previous_age);
         else
           w := prefetch_word;
         endif;
-        tc := chain_class[ws];
+        tc := copy_class;
         at_head := age_head[tc] = walk_head;
         at_tail := age_tail[tc] = walk_head;
         middle := !at_head & !at_tail;
@@ -973,20 +1087,21 @@ begin
     endif;
   endif;
 
-  -- prefetch requests
-  prefetch_target := walking;
-  if walking then
-    prefetch_target := count[ws] > 0;
+  -- prefetch requests, from a fresh copy. The prefetch holds while the copy
+  -- is stale.
+  prefetch_target := false;
+  if walking & copy_fresh then
+    prefetch_target := copy_count > 0;
   endif;
   same := prefetch_target & !isundefined(prefetch_segment);
   if same then
-    same := prefetch_segment = head[ws];
+    same := prefetch_segment = copy_head;
   endif;
-  restart := !same | take_fire;
-  prefetch_link_request := same & !take_alone & !prefetch_link_ok & !prefetch_link_wait;
+  restart := !walking | (copy_fresh & !same) | take_fire;
+  prefetch_link_request := same & !prefetch_link_ok & !prefetch_link_wait;
   prefetch_time_request := same & !prefetch_time_ok & !prefetch_time_wait;
   if same then
-    prefetch_link_request := prefetch_link_request & count[ws] != 1;
+    prefetch_link_request := prefetch_link_request & copy_count != 1;
   endif;
 
   -- link port: old tail write, eviction read, then refill, prefetch,
@@ -1151,6 +1266,34 @@ begin
     undefine handed_fill;
   endif;
 
+  -- a write to the walk source's context makes the next cycle's copy stale
+  walk_written := take_fire | end_fire;
+  if fire & pre_walking then
+    if s = ws then
+      walk_written := true;
+    endif;
+    if placing = PLACE_EVICT then
+      if !isundefined(head_word[lower].source) then
+        if head_word[lower].source = ws then
+          walk_written := true;
+        endif;
+      endif;
+    endif;
+    if (placing = PLACE_FREE | placing = PLACE_EVICT) & COPY_STALE_ON_NEIGHBOUR_APPEND then
+      if count[s] > 0 & CHAIN_CLASS_GOVERNS then
+        target := chain_class[s];
+      else
+        target := c;
+      endif;
+      if age_count[target] > 0 & count[ws] > 0 then
+        if tail[ws] = age_tail[target] then
+          cover "append behind the walk source's tail makes the copy stale" s != ws;
+          walk_written := true;
+        endif;
+      endif;
+    endif;
+  endif;
+
   -- ingest update
   old_tail := false;
   if fire then
@@ -1191,7 +1334,7 @@ begin
     prefetch_time_wait := false;
     undefine prefetch_word;
     if prefetch_target & !take_fire then
-      prefetch_segment := head_before;
+      prefetch_segment := copy_head;
     else
       undefine prefetch_segment;
     endif;
@@ -1211,8 +1354,11 @@ begin
       prefetch_time_wait := true;
     endif;
 
-    -- keep the prefetched word current with every later write
-    if old_tail & old_tail_segment = prefetch_segment then
+    -- keep the prefetched word current with every later write. After a
+    -- take it names no segment until the copy is fresh again.
+    if isundefined(prefetch_segment) then
+      -- nothing held
+    elsif old_tail & old_tail_segment = prefetch_segment then
       prefetch_link_ok := true;
       if HELD_WORDS_KEPT_CURRENT then
         prefetch_word := write_word;
@@ -1277,6 +1423,32 @@ begin
   else
     undefine stalled_source;
     undefine stalled_class;
+  endif;
+
+  -- copy of this cycle's read for the next cycle's take
+  if pre_walking & !query & !(walk_written & COPY_STALE_ON_WRITE) & !end_fire then
+    copy_fresh := true;
+    copy_count := pre_count;
+    Copy(copy_head, pre_head);
+    if !isundefined(pre_class) then
+      copy_class := pre_class;
+    else
+      undefine copy_class;
+    endif;
+    Copy(copy_tail_next_age, pre_next_age);
+    Copy(copy_tail_previous_age, pre_previous_age);
+    copy_evicted := pre_evicted;
+  else
+    ClearCopy();
+  endif;
+  stale_refused := refused;
+  stale_query := refused & query;
+
+  -- a query turn is followed by its answer, so the next comes two cycles later
+  if query then
+    query_gap := 2;
+  elsif query_gap > 0 then
+    query_gap := query_gap - 1;
   endif;
 
   Canonical();
@@ -1354,6 +1526,10 @@ begin
   undefine early_segment;
   undefine early_fill;
   undefine early_step;
+  ClearCopy();
+  stale_refused := false;
+  stale_query := false;
+  query_gap := 0;
   undefine chain;
   undefine age;
 end;
@@ -1370,6 +1546,11 @@ begin
           & isundefined(handed));
 end;
 
+function QueryAllowed(query : boolean) : boolean;
+begin
+  return !query | (QUERY_TURNS & query_gap = 0 & Walking());
+end;
+
 function RecordAllowed(s : Source; c : Class) : boolean;
 begin
   if stalled then
@@ -1378,35 +1559,35 @@ begin
   return !ingest_second;
 end;
 
-ruleset ready : boolean do
+ruleset ready : boolean; query : boolean do
   rule "cycle without a record"
-    !stalled & (ready | ReadyUsed())
+    !stalled & (ready | ReadyUsed()) & QueryAllowed(query)
   ==>
   var s : Source; pick : Segment;
   begin
     undefine s;
     undefine pick;
-    Cycle(false, s, 0, pick, ready);
+    Cycle(false, s, 0, pick, ready, query);
   end;
 endruleset;
 
-ruleset s : Source; c : Class; ready : boolean do
+ruleset s : Source; c : Class; ready : boolean; query : boolean do
   rule "cycle with a record"
-    RecordAllowed(s, c) & Placement(s, c) != PLACE_FREE & (ready | ReadyUsed())
+    RecordAllowed(s, c) & Placement(s, c) != PLACE_FREE & (ready | ReadyUsed()) & QueryAllowed(query)
   ==>
   var pick : Segment;
   begin
     undefine pick;
-    Cycle(true, s, c, pick, ready);
+    Cycle(true, s, c, pick, ready, query);
   end;
 endruleset;
 
-ruleset s : Source; c : Class; pick : Segment; ready : boolean do
+ruleset s : Source; c : Class; pick : Segment; ready : boolean; query : boolean do
   rule "cycle with a record into a free segment"
-    RecordAllowed(s, c) & Placement(s, c) = PLACE_FREE & free[pick] & (ready | ReadyUsed())
+    RecordAllowed(s, c) & Placement(s, c) = PLACE_FREE & free[pick] & (ready | ReadyUsed()) & QueryAllowed(query)
   ==>
   begin
-    Cycle(true, s, c, pick, ready);
+    Cycle(true, s, c, pick, ready, query);
   end;
 endruleset;
 
@@ -1424,6 +1605,11 @@ ruleset s : Source do
     out_state := OUT_RUN;
     walk_active := true;
     end_received := false;
+
+    -- the start takes the context read for a cycle
+    ClearCopy();
+    stale_refused := false;
+    stale_query := false;
   end;
 endruleset;
 

@@ -88,9 +88,16 @@ check lane_deskew lane_deskew pass "$drop_liveness"
 check lane_deskew_progress lane_deskew pass 's/SKEW : 8;/SKEW : 6;/'
 
 # allocator and readout pipeline, and once with a fifth segment so that both
-# age-list neighbours of a take can need memory patches
-check allocator allocator pass
+# age-list neighbours of a take can need memory patches. At four segments a
+# patch is always written before the next two-cycle take, so two takes that
+# patch one segment are reached, and a patch write in a take cycle is caught,
+# only at five.
+check allocator allocator pass 's/cover "two takes patch one segment" true;//'
 check allocator_five allocator pass 's/SEGMENTS : 4;/SEGMENTS : 5;/'
+
+# status queries that take the context read during a walk, at four segments
+check allocator_query allocator pass 's/QUERY_TURNS : false;/QUERY_TURNS : true;/' \
+  's/cover "two takes patch one segment" true;//'
 
 # lane and deskew protocol as first written, and each fault
 check lane_lock_kept lane_deskew "healthy buffer overflowed" \
@@ -132,7 +139,8 @@ check allocator_r4 allocator "stored after the command" \
 check allocator_patch_unmerged allocator "cached words match the lists" \
   's/PATCH_MERGED_INTO_READS : true/PATCH_MERGED_INTO_READS : false/' "$drop_liveness"
 check allocator_patch_write_in_take allocator "memory words match the lists" \
-  's/PATCH_WRITE_WAITS_FOR_TAKE : true/PATCH_WRITE_WAITS_FOR_TAKE : false/' "$drop_liveness"
+  's/PATCH_WRITE_WAITS_FOR_TAKE : true/PATCH_WRITE_WAITS_FOR_TAKE : false/' 's/SEGMENTS : 4;/SEGMENTS : 5;/' \
+  "$drop_liveness"
 check allocator_record_class allocator "age list of its chain's class" \
   's/CHAIN_CLASS_GOVERNS : true/CHAIN_CLASS_GOVERNS : false/' "$drop_liveness"
 check allocator_self_eviction allocator "context registers match the chains" \
@@ -140,9 +148,19 @@ check allocator_self_eviction allocator "context registers match the chains" \
 check allocator_end_gap allocator "evicted records not reported" \
   's/END_REPORTS_EVICTIONS : true/END_REPORTS_EVICTIONS : false/' "$drop_liveness"
 
-# progress: a patch write that yields to a take waiting for a patch entry
-check allocator_patch_deadlock allocator 'property "readout finishes" violated' \
-  's/PATCH_WRITE_PASSES_WAITING_TAKE : true/PATCH_WRITE_PASSES_WAITING_TAKE : false/'
+# two-cycle take: a copy used after a write to its context, and a take that
+# keeps losing its turn to the ingest
+check allocator_copy_unchecked allocator "take used a stale copy of the walk context" \
+  's/COPY_STALE_ON_WRITE : true/COPY_STALE_ON_WRITE : false/' "$drop_liveness"
+check allocator_copy_neighbour allocator "take used a stale copy of the walk context" \
+  's/COPY_STALE_ON_NEIGHBOUR_APPEND : true/COPY_STALE_ON_NEIGHBOUR_APPEND : false/' "$drop_liveness"
+check allocator_stale_wait allocator "take waited a second cycle for a stale copy" \
+  's/TAKE_FIRST_AFTER_STALE_COPY : true/TAKE_FIRST_AFTER_STALE_COPY : false/' "$drop_liveness"
+
+# A patch write that yields to a take waiting for a patch entry deadlocked the
+# one-cycle take. The two-cycle take leaves the port time to write both patches
+# before the next take, so that switch no longer fails at four or five
+# segments and has no run here.
 
 if [ "$failures" -ne 0 ]; then
   echo "FAIL: $failures model runs"
