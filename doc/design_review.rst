@@ -232,3 +232,170 @@ of ``test=review``, which can run alone with ``+part=NAME``.
        the real source in the payload. A record of source ``SOURCES`` or
        above is not stored and is counted.
      - ``test=review`` part ``bad_sources`` (sources 63, 36 and 37).
+
+Review of the two-cycle take
+----------------------------
+
+The two-cycle take (see *Lichen plan*, section Two-cycle take) changes the
+allocator's architecture, so it was reviewed before its RTL was written. The
+RTL of the one-cycle take, the plan, the interface and the allocator model
+were read, and sixteen cases, T1 to T16, were worked by hand through the
+proposed change, in which the walk source's context is registered in cycle N
+and the take acts on that copy in N+1. Each finding below says whether the
+case holds for the change as proposed and what the RTL does about it. The
+directed part ``take_copy`` of ``test=review`` covers the cases that the
+allocator model found, and an assertion that a fresh copy equals the walk
+source's context is active in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - Source 5 holds segment 20 alone with one record. Its second record
+       fills 20 in N, but the copy still has fill 1, so the take in N+1 hands
+       20 over as one record and the second record is freed unread (R3).
+     - serious
+     - Fixed. A record of the walk source in N, whatever its outcome, makes
+       the copy stale.
+     - ``take_copy``, second record of a one-segment chain against its take
+       (shown failing with the term removed). Allocator model, switch
+       ``COPY_STALE_ON_WRITE``.
+   * - T2
+     - A record of source 5 opens segment 21 in N. The copy still flags one
+       segment, so the take in N+1 leaves the head at 20 and unlinks the
+       wrong neighbours. A count taken from the copy would end one low.
+     - serious
+     - Fixed as T1. The take's read-modify-writes of the count, the open
+       flag and the eviction count use the source's own registers.
+     - ``take_copy``, a source read while it streams at the full link rate.
+       Allocator model.
+   * - T3
+     - With the copy, the take no longer reads the live context, so the
+       ``!ingest_valid`` term of the take looks removable. An allocation and
+       a take of one source in one cycle then leave its count one high and
+       drop the new segment from its age list.
+     - serious
+     - Kept. An ingest update and a take never share a cycle. In the one
+       cycle in which a take goes first (T15), the record waits in the ingest
+       stage and is not updated.
+     - ``take_copy`` and ``test=readout_evict`` (shown failing with the hold
+       of the record removed).
+   * - T4
+     - A class 2 record of source 9 evicts source 5's head 30 in N. The take
+       in N+1 hands over 30 from the copy, which is now source 9's tail (R2),
+       counts source 5 down twice and clears its eviction count unreported.
+     - serious
+     - Fixed. An eviction of the walk source's head in N makes the copy
+       stale, with no condition on the walk count.
+     - ``take_burst``, READOUT swept across the eviction (shown failing with
+       the term removed). Allocator model.
+   * - T5
+     - Source 5's only segment is evicted and reused by its own record in N.
+       The end of the walk in N+1 hands over the copy's eviction count 0 and
+       clears the live one, so two evicted records go unreported.
+     - serious
+     - Fixed by the terms of T1 and T4.
+     - Allocator model (self eviction during a walk).
+   * - T6
+     - Source 7 appends segment 40 behind source 5's only segment 20, the
+       class 0 tail, in N. The take of 20 in N+1 uses the copy's old
+       next-in-age, and 40's word keeps naming 20 after 20 is freed (R1).
+     - serious
+     - Fixed. An append behind the walk source's tail in N makes the copy
+       stale. The allocator model found the same case.
+     - ``take_copy``, READOUT swept across the append (shown failing with the
+       term removed). Allocator model, switch
+       ``COPY_STALE_ON_NEIGHBOUR_APPEND``.
+   * - T7
+     - If the patch hits, the tail compares or the prefetched words were
+       registered in N with the copy, a patch write, an eviction, an
+       allocation or a prefetch landing in N would make them wrong in N+1.
+     - minor
+     - No fault as built. Only the walk source's context is copied. Class
+       registers, tail compares, patch entries and prefetched words are read
+       live in the take cycle.
+     - Allocator model (patch entries and prefetch with the copy).
+   * - T8
+     - A status query takes the shared read in N, so the copy holds source
+       9's fields. An end in N+1 reports source 9's counts as source 5's.
+     - serious
+     - Fixed. A copy is fresh only after a walk turn. An assertion checks that
+       a walk turn reads the walk source.
+     - Allocator model, run ``allocator_query``. ``test=command``, status
+       during readouts.
+   * - T9
+     - A copy kept valid from the previous walk, or across the start turn,
+       ends a new walk with counts already reported or with its segments
+       unread.
+     - serious
+     - Fixed. The copy is made again in every cycle and is fresh for the next
+       cycle only. A start turn, a take and an end make it stale. The walk
+       count's snapshot stays on the live read in the start turn.
+     - Allocator model (a READOUT makes the copy stale). ``test=readout_evict``.
+   * - T10
+     - A fresh flag without a reset lets the first walk after a core reset
+       use a copy from before it.
+     - serious
+     - Fixed. The flag is reset by the core reset. It needs no term for an
+       idle walk, because it is made again every cycle and the start turn
+       clears it.
+     - ``test=reset_core`` in mid-readout. Four-state reset simulation.
+   * - T11
+     - A lane reset listed as a stale cause would bring an unsynchronized
+       lane signal onto a core path, while no allocator register changes.
+     - minor
+     - No lane reset term is used.
+     - Sign-off crossings check.
+   * - T12
+     - An eviction brings the walk count to 0 in N. The end in N+1 hands over
+       the copy's eviction count 0 and clears the live one (S5).
+     - serious
+     - Fixed by the term of T4 for ends as well as takes. The walk count is
+       read live.
+     - ``walk_evicted`` and ``take_burst`` parts. Allocator model.
+   * - T13
+     - A drop of source 5 in N adds to its drop count, and the end in N+1
+       clears it while handing over the copy's older count.
+     - serious
+     - Fixed by the term of T1 (a drop is a record of the walk source). A take
+       or end in N also makes the copy stale.
+     - Allocator model.
+   * - T14
+     - A ``CLEAR`` in N clears the counts while the copy keeps them.
+     - minor
+     - Fixed. ``CLEAR`` makes the copy stale.
+     - Assertion on the fresh copy. No bench run sends a ``CLEAR`` during a
+       walk.
+   * - T15
+     - A source read while it streams, at the allocator's two-cycle pace,
+       makes every copy stale in the cycle that could take it, so the take
+       waits without bound.
+     - serious
+     - Fixed with a bound. After a take is refused for a stale copy, the
+       record in the ingest stage waits for the next cycle and the take goes
+       first, with a copy made in a cycle without an ingest update. A take
+       loses at most two cycles to stale copies (the second only after a
+       status query or a ``CLEAR``). The record is held in the allocator
+       instead of lowering ``record_ready``, which feeds the deskew's release
+       pacing, at the same cost of one ingest cycle. Forwarding every write
+       into the copy was not chosen, because it would put the context update
+       at the end of the ingest path in front of the copy.
+     - Allocator model, switch ``TAKE_FIRST_AFTER_STALE_COPY`` and run
+       ``allocator_query``. ``take_copy`` streaming part. At the link rate the
+       bench does not fail without the rule, because gaps between records
+       end the wait.
+   * - T16
+     - The throughput run has no readout in its window, so it cannot show
+       what the change costs the ingest. A take that goes first costs one
+       ingest cycle.
+     - minor
+     - Measured. With the lanes as in the throughput run and a readout of the
+       streaming source running, the deskew overflows and discards nothing.
+       The bench keeps its twelve runs, so this is a part of ``test=review``.
+     - ``take_copy`` streaming part. ``test=throughput``.

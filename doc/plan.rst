@@ -89,10 +89,11 @@ write on the same bank.
 The readout and the allocator share the store through a take and release
 handshake. At a ``READOUT`` the readout tells the allocator which source it
 walks, and the allocator takes a snapshot of that source's segment count. For
-each segment the readout asks for a take. In its one-cycle update the
-allocator detaches the source's oldest segment from the chain and its age list
-and hands it over with its fill, its eviction count (read and cleared), its
-drop-before mark and its first timestamp. From then on the segment belongs to
+each segment the readout asks for a take. The allocator decides the take from
+a copy of the source's context read in the cycle before (see Two-cycle take).
+In one update it detaches the source's oldest segment from the chain and its
+age list and hands it over with its fill, its eviction count (read and
+cleared), its drop-before mark and its first timestamp. From then on the segment belongs to
 the readout, which reads its records and releases it to the free map once they
 are sent. When the count runs out or the chain is empty, the take returns the
 end of the walk with the source's eviction and drop counts, both read and
@@ -487,6 +488,69 @@ read only chooses between them, one multiplexer level. Class 3 is never below a
 record's class, so its head word is never read, and a take of its head issues
 no refill.
 
+Two-cycle take
+~~~~~~~~~~~~~~
+
+The take was first planned as one cycle: read the walk source's context
+through the 36-way context multiplexer, compare it with the class lists and
+every source's tail, decide and update. In run gate-copies this was the worst
+setup path of the level, -104 ps at SS from ``read_select`` and
+``context_count`` through the multiplexer, the tail compares and the take
+decision into the contexts (2,632 failing endpoints). The take is therefore
+split in two cycles:
+
+#. The read. Every cycle the context that ``read_select`` names is
+   registered into the walk copy (head, chain and one-segment flags, fill,
+   class, the tail's age-list neighbours, eviction and drop counts).
+#. The take. The take or the end of the walk is decided from the copy. The
+   class lists, the tail compares, the patch entries, the prefetched words,
+   the walk count and the free map are read live, and every read-modify-write
+   of a count uses the source's own register.
+
+The copy is fresh when its cycle was a walk turn and no update wrote the walk
+source's context in that cycle, because it then still equals the context. Each
+of these makes it stale:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event in the copy cycle
+     - context fields it writes
+   * - record of the walk source (stored, filled, dropped)
+     - tail, count, class, open, fill, drop mark, drop count, tail neighbours
+   * - eviction of the walk source's head
+     - head, count, open, eviction count
+   * - another chain appended behind the walk source's tail
+     - the tail's next-in-age
+   * - take or end of the walk
+     - head, count, open, counts, the tail's neighbours
+   * - ``CLEAR``
+     - eviction and drop counts
+   * - start or status query on the shared read
+     - none, but the copy is of another source
+
+A take or an end acts only on a fresh copy, and only in a cycle without an
+ingest update, so the two updates never share a cycle. A refused take waits
+one cycle. If a take was refused for a stale copy, the record in the ingest
+stage waits for the next cycle and the take goes first. The copy used then was
+made in a cycle without an ingest update, so it is fresh unless that cycle was
+a status query or a ``CLEAR``. A take therefore loses at most two cycles to
+stale copies, also when its source streams at the full link rate. The
+prefetch of the walk head acts only on a fresh copy and holds while the copy
+is stale.
+
+A take from a fresh copy fires as soon as the readout asks for it, because
+the copy is made in every cycle of the walk. After a take, the copy of the
+next cycle is stale, so the prefetch of the next head starts a cycle later
+than with the one-cycle take. The ingest loses one cycle for each take that
+goes first, at most one in the five or more cycles between takes, so it still
+stores 2 records in 5 cycles at worst, 2.5 cycles a record against the 2.72
+of the link. A held record waits one cycle, inside the deskew's limit of 4
+cycles beyond the allocator's pace (see Buffer depth), and buffer read to bank
+write is unchanged. The ingest update (context read, class pick, pointer
+update) stays one cycle.
+
 Floorplan
 ---------
 
@@ -784,7 +848,9 @@ alignment always comes back.
 The allocator and readout model follows the pipeline cycle by cycle, with the
 contexts, age lists, free map, link words and their cached copies, and only the
 stalls and bypasses that this plan states (ingest first on the link port, take
-or eviction in one update, writes that also update cached copies). It checks
+or eviction in one update, writes that also update cached copies, the take
+from a copy made in the cycle before, and the take that goes first after a
+stale copy). It checks
 ownership (a segment is free, in one chain and one age list, or held by the
 readout), the integrity of every age list, the order of each chain, and that
 every walk ends without deadlock.
@@ -797,7 +863,7 @@ configuration with rumur, compiles it with ``-O2 -mcx16`` and runs it with a
 300 s limit. Every rule that the models depend on is also switched off once,
 and each of those runs must fail with its expected message. The script needs
 the Debian package ``rumur``. The figures below are from one run of the script
-(10 min 53 s for 26 configurations).
+(11 min 20 s for 29 configurations, four threads).
 
 .. list-table::
    :header-rows: 1
@@ -810,23 +876,28 @@ the Debian package ``rumur``. The figures below are from one run of the script
    * - ``lane_deskew``
      - 2 lanes, 3-entry frames, 11-entry buffers, 8 words of skew, one fault
      - 2,049,080
-     - 49 s
+     - 41 s
      - pass
    * - ``lane_deskew_progress``
      - as above at 6 words of skew, with the no-deadlock check
      - 643,234
-     - 98 s
+     - 73 s
      - pass
    * - ``allocator``
-     - 2 sources, 2 classes, 4 segments, 2 patch entries, with the
-       no-deadlock check
-     - 112,012
-     - 15 s
+     - 2 sources, 2 classes, 4 segments, 2 patch entries, two-cycle take,
+       with the no-deadlock check
+     - 198,193
+     - 28 s
      - pass
    * - ``allocator_five``
      - as above with 5 segments
-     - 579,496
-     - 96 s
+     - 910,647
+     - 148 s
+     - pass
+   * - ``allocator_query``
+     - as ``allocator``, with status queries on the context read
+     - 697,175
+     - 105 s
      - pass
 
 The allocator model follows the ``allocator`` pipeline on the link port cycle
@@ -844,10 +915,27 @@ update that ends a walk reads and clears the eviction count. The model reaches
 case S2 of the second review (see *Lichen design review*) at 4 segments: a
 full class-0 age list, a take from its middle, then class-1 records from both
 sources every second cycle. The run at 5 segments also covers takes whose two
-neighbours both need memory patches. With one of these rules switched off, the
-class head word names the taken segment, a take's merge is lost, a self
-eviction leaves the count one high, a chain spans two age lists, a walk ends
-with evicted records unreported, or the readout deadlocks.
+neighbours both need memory patches.
+
+The take acts on a copy of the walk source's context (count, head, class, the
+tail's age-list neighbours and the eviction count) made in the cycle before,
+and the prefetch acts only on a fresh copy. The copy is fresh unless that
+cycle stored, filled or dropped a record of the walk source, evicted its head,
+appended behind its tail, took or ended, or was a start or a status query. A
+``READOUT`` command makes the next copy stale, as the start turn does, and run
+``allocator_query`` adds a status query turn in any walk cycle, with the next
+two cycles free of queries. After a refusal for a stale copy, the record in the
+ingest stage waits one cycle and the take goes first.
+
+With one of these rules switched off, the class head word names the taken
+segment, a take's merge is lost, a self eviction leaves the count one high, a
+chain spans two age lists, a walk ends with evicted records unreported, a
+take uses a stale copy (with no stale check, or without
+the term for an append behind the walk source's tail), or a take is refused a
+second time in a row for a stale copy (without the take going first). A patch
+write that yields to a take waiting for a patch entry deadlocked the one-cycle
+take. With the two-cycle take both patches are written before the next take
+at 4 and 5 segments, so that switch no longer fails and is not run.
 
 The lane model checks that no record joins quarters of different frames, that
 records leave in sequence order, that a buffer side in reset shows no entry
@@ -859,6 +947,9 @@ head, tail and count registers, every cached link word and every memory word
 agree with the abstract lists; that a take takes the oldest segment and a
 record is never torn or sent twice (R2); that a taken segment receives no
 record (R3); that a walk reads only segments held at the command and ends (R4);
+that a fresh copy equals the walk source's context in every field that may be
+used; that a take refused for a stale copy is neither blocked by the ingest nor
+refused as stale in the next cycle, unless the refused cycle was a status query;
 and that the readout can always return to idle. R1 to R4, R7, R8 and R13 are
 each restored once by a switch and caught.
 
@@ -918,20 +1009,27 @@ run. A lane that goes down during a release ends it. An allocation changes the
 old tail's next-in-chain in every register copy in its update cycle and writes
 memory a cycle later, a take whose segment is evicted between its read and its
 update starts again, and the next take waits for the previous one's accesses.
+For the two-cycle take, staleness follows the writes to the walk source's
+context rather than a compare of its fields, the copy's unused fields are
+left undefined, and a take that goes first holds the record in the ingest
+stage rather than refusing the next record.
 
 The lane model leaves out four lanes, full frame and buffer sizes, two faults at
 once, a core reset, the lane counters and the 16-bit sequence wrap, and its
 lane clocks are never slower than the core. The allocator model leaves out
 the time memory's data (slot-1-valid, drop-before marks and timestamps), counts
 as numbers (the eviction count is only zero or not), gap, end and response
-record contents, capture enable, the mask, bad sources, the start and query
-turns of the context read, the free finder's order and the readout's record
-queue, because they multiply the states and bear on no ownership or order
-rule. With two sources, one of the sources of case S2 is the walk source, and
-with two classes only class 0 is evicted. A second take that merges the
-previous-in-age field into a pending entry is never reached at 4 or 5
-segments. The model shows that a path back to idle exists, but does not bound
-how long a take waits behind ingest.
+record contents, capture enable, the mask, bad sources, ``CLEAR``, the
+free finder's order and the readout's record queue, because they multiply the
+states and bear on no ownership or order rule. With two sources, one of the
+sources of case S2 is the walk source, and with two classes only class 0 is
+evicted. A second take that merges the previous-in-age field into a pending
+entry is never reached at 4 or 5 segments. With the two-cycle take, a patch is
+always written before the next take at 4 segments, so two takes that patch one
+segment, and a patch write in a take cycle, are reached only at 5. The model
+bounds the wait for a fresh copy at one cycle, two after a status query, but
+shows for the waits behind the ingest for the prefetch and the patch entries
+only that a path back to idle exists.
 
 Bench runs
 ~~~~~~~~~~

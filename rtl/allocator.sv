@@ -160,13 +160,28 @@ module allocator #(
   logic               query_turn;
   logic               walk_turn;
   logic [SOURCES-1:0] read_select;
-  logic [8:0]         walk_segments;
   logic [SOURCES-1:0] context_single;
-  logic               walk_single;
   logic               start_evicted;
   logic               walk_evicted_head;
+
+  // Context read of the shared port
+  logic [8:0]         read_segments;
+  logic               read_single;
+  logic [7:0]         read_head;
+  logic [7:0]         read_tail;
+  logic               read_chain;
+  logic               read_full;
+  logic [1:0]         read_class;
+  logic [7:0]         read_next_age;
+  logic [7:0]         read_previous_age;
+  logic [15:0]        read_evicted;
+  logic [15:0]        read_dropped;
+
+  // Copy of the walk source's context, read a cycle before the take
+  logic               walk_written;
+  logic               walk_fresh;
+  logic               walk_single;
   logic [7:0]         walk_head;
-  logic [7:0]         walk_tail;
   logic               walk_chain;
   logic               walk_full;
   logic [1:0]         walk_class;
@@ -174,6 +189,8 @@ module allocator #(
   logic [7:0]         walk_previous_age;
   logic [15:0]        walk_evicted;
   logic [15:0]        walk_dropped;
+  logic               take_turn;
+  logic               take_first;
 
   // Take decision
   logic               take_alone;
@@ -444,8 +461,9 @@ module allocator #(
     end
   end
 
-  // Wait while the victim class head is being refilled
-  assign ingest_fire = ingest_valid && !(victim_allocate && !victim_ready);
+  // Wait while the victim class head is being refilled, or for one cycle after
+  // a take was refused for a stale copy, so that the take goes first
+  assign ingest_fire = ingest_valid && !(victim_allocate && !victim_ready) && !take_first;
   assign do_allocate = ingest_fire && allocating;
   assign do_evict = ingest_fire && victim_allocate;
   assign do_second = ingest_fire && second_record;
@@ -477,8 +495,8 @@ module allocator #(
   assign tail_linked = source_chain && !(victim_allocate && victim_segment == source_tail);
 
   // Share one context read between the walk, its start and the status query.
-  // A start or a query takes it for one cycle, in which the walk neither takes
-  // nor prefetches. Both are registered first, to keep the ports off the take's path.
+  // A start or a query takes it for one cycle, and the walk copy made in that
+  // cycle is stale. Both are registered first, to keep the ports off the take's path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_turn <= 1'b0;
@@ -521,31 +539,58 @@ module allocator #(
   end
 
   always_comb begin
-    walk_single = |(read_select & context_single);
-    walk_head = 8'd0;
-    walk_tail = 8'd0;
-    walk_chain = 1'b0;
-    walk_full = 1'b0;
-    walk_class = 2'd0;
-    walk_next_age = 8'd0;
-    walk_previous_age = 8'd0;
-    walk_evicted = 16'd0;
-    walk_dropped = 16'd0;
-    walk_segments = 9'd0;
+    read_single = |(read_select & context_single);
+    read_head = 8'd0;
+    read_tail = 8'd0;
+    read_chain = 1'b0;
+    read_full = 1'b0;
+    read_class = 2'd0;
+    read_next_age = 8'd0;
+    read_previous_age = 8'd0;
+    read_evicted = 16'd0;
+    read_dropped = 16'd0;
+    read_segments = 9'd0;
     for (int source = 0; source < SOURCES; source++) begin
       if (read_select[source]) begin
-        walk_segments = walk_segments | context_count[source];
-        walk_head = walk_head | context_head[source];
-        walk_tail = walk_tail | context_tail[source];
-        walk_chain = walk_chain | context_chain[source];
-        walk_full = walk_full | context_full[source];
-        walk_class = walk_class | context_class[source];
-        walk_next_age = walk_next_age | context_next_age[source];
-        walk_previous_age = walk_previous_age | context_previous_age[source];
-        walk_evicted = walk_evicted | context_evicted[source];
-        walk_dropped = walk_dropped | context_dropped[source];
+        read_segments = read_segments | context_count[source];
+        read_head = read_head | context_head[source];
+        read_tail = read_tail | context_tail[source];
+        read_chain = read_chain | context_chain[source];
+        read_full = read_full | context_full[source];
+        read_class = read_class | context_class[source];
+        read_next_age = read_next_age | context_next_age[source];
+        read_previous_age = read_previous_age | context_previous_age[source];
+        read_evicted = read_evicted | context_evicted[source];
+        read_dropped = read_dropped | context_dropped[source];
       end
     end
+  end
+
+  // Copy the read for the next cycle's take, which keeps the 36-way read off
+  // the take's path. The copy is fresh only when this cycle was the walk's turn
+  // and no update wrote the walk source's context, since it then still equals
+  // that context.
+  assign walk_written = |((source_hits | victim_hits | owner_hits) & walk_select) || take_fire || end_fire ||
+                        counter_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_fresh <= 1'b0;
+    end else begin
+      walk_fresh <= walk_turn && !walk_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_single <= read_single;
+    walk_head <= read_head;
+    walk_chain <= read_chain;
+    walk_full <= read_full;
+    walk_class <= read_class;
+    walk_next_age <= read_next_age;
+    walk_previous_age <= read_previous_age;
+    walk_evicted <= read_evicted;
+    walk_dropped <= read_dropped;
   end
 
   // Snapshot the segment count at the start of a walk
@@ -571,7 +616,7 @@ module allocator #(
 
   always_ff @(posedge clk) begin
     if (start_turn) begin
-      walk_count <= walk_segments - {8'd0, start_evicted};
+      walk_count <= read_segments - {8'd0, start_evicted};
     end else if (take_fire || (walk_active && walk_evicted_head)) begin
       walk_count <= walk_count - 9'd1;
     end
@@ -640,12 +685,24 @@ module allocator #(
   assign patch_room = (!older_room && !newer_room) || (!patch_valid[0] && !patch_valid[1]) ||
                       ((!older_room || !newer_room) && !(patch_valid[0] && patch_valid[1]));
 
-  // Take or end the walk in a cycle without an ingest update
+  // Take or end the walk from a fresh copy, in a cycle without an ingest update
   assign walk_end = !walk_in_range || walk_count == 9'd0 || !walk_chain;
   assign prefetch_ready = prefetch_segment == walk_head && prefetch_time_ok && (take_alone || prefetch_link_ok);
-  assign take_fire = take_valid && walk_active && walk_turn && !ingest_valid && !walk_end && prefetch_ready && patch_room;
-  assign end_fire = take_valid && walk_active && walk_turn && !ingest_valid && walk_end;
+  assign take_turn = !ingest_valid || take_first;
+  assign take_fire = take_valid && walk_active && walk_fresh && take_turn && !walk_end && prefetch_ready && patch_room;
+  assign end_fire = take_valid && walk_active && walk_fresh && take_turn && walk_end;
   assign take_ready = take_fire || end_fire;
+
+  // A take refused for a stale copy goes ahead of the ingest in the next
+  // cycle. Its copy is then made in a cycle without an ingest update, so a
+  // source that streams while it is read cannot hold its take off.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_first <= 1'b0;
+    end else begin
+      take_first <= take_valid && walk_active && take_turn && !walk_fresh;
+    end
+  end
 
   // Per-source strobes
   assign source_hits = ingest_fire ? ingest_select : '0;
@@ -1187,10 +1244,10 @@ module allocator #(
 
   // Prefetch the link and time words of the walk head
   assign prefetch_target = walk_active && walk_in_range && walk_chain;
-  assign prefetch_restart = walk_turn && (!prefetch_target || prefetch_segment != walk_head || take_fire);
-  assign prefetch_link_request = walk_turn && prefetch_target && prefetch_segment == walk_head && !take_alone &&
+  assign prefetch_restart = walk_fresh && (!prefetch_target || prefetch_segment != walk_head || take_fire);
+  assign prefetch_link_request = walk_fresh && prefetch_target && prefetch_segment == walk_head && !take_alone &&
                                  !prefetch_link_ok && !prefetch_link_wait;
-  assign prefetch_time_request = walk_turn && prefetch_target && prefetch_segment == walk_head &&
+  assign prefetch_time_request = walk_fresh && prefetch_target && prefetch_segment == walk_head &&
                                  !prefetch_time_ok && !prefetch_time_wait;
 
   always_ff @(posedge clk) begin
@@ -1400,11 +1457,11 @@ module allocator #(
   always_ff @(posedge clk) begin
     if (query_turn) begin
       query_enabled <= |(query_select & source_enable);
-      query_nonempty <= walk_chain;
-      query_class <= walk_chain ? walk_class : 2'd0;
-      query_evicted <= walk_evicted;
-      query_dropped <= walk_dropped;
-      query_segments <= walk_segments;
+      query_nonempty <= read_chain;
+      query_class <= read_chain ? read_class : 2'd0;
+      query_evicted <= read_evicted;
+      query_dropped <= read_dropped;
+      query_segments <= read_segments;
     end
   end
 
@@ -1419,9 +1476,25 @@ module allocator #(
         assert (!free_map[victim_segment] && |(victim_select & context_chain))
           else $error("evicted segment is free or has no owner");
       end
-      if (walk_active && walk_chain) begin
-        assert (walk_single == (walk_head == walk_tail))
+      if (read_chain) begin
+        assert (read_single == (read_head == read_tail))
           else $error("one-segment flag disagrees with the chain's head and tail");
+      end
+      if (walk_active && walk_turn) begin
+        assert (read_select == walk_select)
+          else $error("walk turn reads another source");
+      end
+      if (walk_active && walk_fresh) begin
+        for (int source = 0; source < SOURCES; source++) begin
+          if (walk_select[source]) begin
+            assert (walk_single == context_single[source] && walk_head == context_head[source] &&
+                    walk_chain == context_chain[source] && walk_full == context_full[source] &&
+                    walk_class == context_class[source] && walk_next_age == context_next_age[source] &&
+                    walk_previous_age == context_previous_age[source] && walk_evicted == context_evicted[source] &&
+                    walk_dropped == context_dropped[source])
+              else $error("fresh walk copy differs from the walk source's context");
+          end
+        end
       end
       if (take_fire) begin
         assert (!free_map[walk_head])
