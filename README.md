@@ -13,8 +13,9 @@ The design is not signed off. In run gate-copies the level was built with
 `make gds` in a clean build folder, from synthesis through clock trees, global
 and detailed routing to a GDS, and `signoff run` ran whole on it
 (runs/gate-copies.rst). Detailed routing finished with no violations. Timing
-is not closed: core_clk misses setup by 104.0 ps at SS on the allocator's take,
-and in shift mode the lane resets miss removal by 38.3 ps. Clock slew at TT
+is not closed: core_clk misses setup by 104.0 ps at SS on the allocator's
+one-cycle take, which the current RTL has replaced by a two-cycle take that has
+not been through the flow yet, and in shift mode the lane resets miss removal by 38.3 ps. Clock slew at TT
 (13 pins) and IR drop are open. Every other check of sign-off passes.
 
 ![Routed layout](runs/lichen_route.png)
@@ -26,12 +27,12 @@ commit c3db16d), with the macros in grey.
 |---|---|---|---|
 | cells (synthesis) | about 48,000, at most 96,000 | 47,417 (43,068 without ties and buffers) | gate-copies, c3db16d |
 | `SOURCES` | 24 to 40, nearest 48,000 cells | 36 | sources-36, dbefebe |
-| record interval (bench) | at most 2.72 core cycles | 2.71 | sign-off `bench`, gate-copies |
-| buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, 9173a7f (CI) |
-| bench runs on RTL | all pass | 12 of 12 runs | sign-off `bench`, gate-copies |
-| coverage, lines and branches | 90% each | 99.0%, 98.4% | sign-off `coverage`, gate-copies |
-| mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 20 of 20 | sign-off `mutants`, gate-copies |
-| control outputs after reset | none unknown | pass | `make reset-sim`, gate-copies |
+| record interval (bench) | at most 2.72 core cycles | 2.71 | sign-off `bench`, take-register |
+| buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, take-register |
+| bench runs on RTL | all pass | 12 of 12 runs | sign-off `bench`, take-register |
+| coverage, lines and branches | 90% each | 99.0%, 98.5% | sign-off `coverage`, take-register |
+| mutants | 85% of all, 70% of control | 27 of 30 (90.0%), 20 of 20 | sign-off `mutants`, take-register |
+| control outputs after reset | none unknown | pass | `make reset-sim`, take-register |
 | placed WNS core_clk at SS | -47 ps (5% of 941) | +39.7 ps (repaired with a 50 ps margin) | gate-copies, 5e919b4 |
 | placed WNS fabric_clk at SS | -40 ps | +92.9 ps | gate-copies, 5e919b4 |
 | placed WNS rx0_clk to rx3_clk at SS | -64 ps | +343.0 ps or more | gate-copies, 5e919b4 |
@@ -68,17 +69,21 @@ gate-copies are those of the current commit, except that the ECO stage's setup
 repair was tried and removed (runs/gate-copies.rst), so its final database is
 the routed one, which the current ECO stage passes through.
 
-The RTL is not ready to freeze. Setup misses by 104.0 ps at SS on the
-allocator's take, which reads the walk source's context, compares it with all
-36 tails and decides in one cycle. Registering the walk read cut about 200 ps
-from that path on the allocator alone, but it changes the plan's one-cycle
-take, and it has not been integrated or run through sign-off. The die outline
-at 52% starting utilization is 194.83 x 140.40 um, 27,354 um2.
+The RTL is not ready to freeze. In run gate-copies setup missed by 104.0 ps
+at SS on the allocator's take, which read the walk source's context, compared
+it with all 36 tails and decided in one cycle. The take now decides from a copy
+of that context registered a cycle earlier (runs/take-register.rst). On the
+allocator alone, synthesized at SS without wires, its worst path went from
++124.0 ps (the take) to +225.6 ps, where the ingest update now sets it. That
+path was about -64 ps after routing in run gate-copies. The level has not been
+synthesized, placed or routed with the two-cycle take. The die outline at 52%
+starting utilization is 194.83 x 140.40 um, 27,354 um2.
 
 ## Open
 
-- Setup at SS is -104.0 ps on core_clk (2,632 endpoints), set by the
-  allocator's take. On the routed database, setup repair on extracted
+- Setup at SS is -104.0 ps on core_clk (2,632 endpoints) in run gate-copies,
+  set by the allocator's one-cycle take. The two-cycle take that replaces it
+  and the ingest update behind it have not been timed on a placed design. On the routed database, setup repair on extracted
   parasitics reached -53.8 ps but did not stop at its move cap, so the ECO
   stage repairs slew and hold only.
 - In shift mode the lane reset ports miss removal by up to 38.3 ps at the core's
@@ -103,10 +108,12 @@ at 52% starting utilization is 194.83 x 140.40 um, 27,354 um2.
   that one beat a cycle is possible, and `rxN_valid` passes an AND with the
   lane reset before its boundary flop; both depart from registering every
   port right at the boundary.
-- Under back-to-back ingest at one record every 2 cycles, takes can wait
-  without bound; at the specified 2.72 cycles the readout got 0.78 to 0.92 of
-  the ingest rate. The allocator Murphi model shows that a path back to idle
-  exists, but bounds no wait.
+- A take waits at most two cycles for a fresh copy of its source's context.
+  Under back-to-back ingest at one record every 2 cycles it can still wait
+  without bound for its prefetch or a patch entry; at the specified 2.72 cycles
+  the readout got 0.78 to 0.92 of the ingest rate with the one-cycle take. The
+  allocator Murphi model bounds the wait for a fresh copy, and for the other
+  waits shows only that a path back to idle exists.
 - A lane that stops publishing while it stays locked makes the healthy lanes
   drop frames as counted discards until it publishes again or is reset.
 - The lane reset's asynchronous hazard in the core (second review, S3) cannot
@@ -115,7 +122,7 @@ at 52% starting utilization is 194.83 x 140.40 um, 27,354 um2.
   passes on the final netlist, covers the synchronizer's structure.
 - After a lane reset, `LANE_STATUS` shows the old counts until the next header
   is read.
-- Four mutants survive, listed in runs/function.rst with their reasons.
+- Three mutants survive, listed in runs/take-register.rst with their reasons.
 - `rtl/lichen.sv` repeats its per-lane instances instead of a generate loop,
   and the top-level bench, the core path test and the reset simulation each
   instantiate `lichen` with all its ports.
