@@ -1,8 +1,9 @@
 // Take race probe
 
 // Bound into the allocator for `make take-probe`, outside the top-level bench, which must not reach inside the
-// design. It counts the cycles in which a take or the end of a walk decides right after an update that the
-// review parts of the bench aim at, since the ports cannot show most of them.
+// design. The take acts in cycle N+1 on the copy of the walk source's context made in cycle N. Most cases are an
+// update in N that makes that copy stale, counted when the take or end in N+1 would otherwise have gone ahead,
+// since the ports cannot show which cycle an update met.
 module take_probe #(
   parameter int SOURCES = 32
 ) (
@@ -12,7 +13,6 @@ module take_probe #(
   input logic               do_allocate,
   input logic               do_evict,
   input logic               ingest_fire,
-  input logic               ingest_valid,
   input logic               record_drop,
   input logic [SOURCES-1:0] ingest_select,
   input logic [SOURCES-1:0] walk_select,
@@ -22,8 +22,10 @@ module take_probe #(
   input logic               take_fire,
   input logic               end_fire,
   input logic               take_valid,
+  input logic               take_turn,
   input logic               walk_active,
   input logic               walk_turn,
+  input logic               walk_fresh,
   input logic               walk_end,
   input logic               walk_single,
   input logic [8:0]         walk_count,
@@ -40,7 +42,8 @@ module take_probe #(
 
   localparam int CASES = 14;
 
-  // Updates of the cycle before
+  // Copy cycle N
+  logic       asked_before;
   logic       second_before;
   logic       allocate_before;
   logic       evict_before;
@@ -48,23 +51,25 @@ module take_probe #(
   logic       owner_before;
   logic       drop_before;
   logic       query_before;
+  logic       start_before;
+  logic       start_after_end;
   logic       patch_before;
-  logic       single_before;
-  logic       active_before;
-  logic       asking_before;
   logic [7:0] patch_segment_before;
   logic [8:0] count_before;
 
   longint count [CASES];
   string  label [CASES];
   int     since_end = 1000;
-  int     since_take = 1000;
   int     waiting = 0;
   int     longest_wait = 0;
 
   wire walk_ingest = |(ingest_select & walk_select);
   wire walk_victim = |(victim_select & walk_select);
-  wire asking = take_valid && walk_active && walk_turn;
+  wire asking = take_valid && walk_active;
+
+  // Take or end that the copy alone can hold off in N+1
+  wire would_take = asking && take_turn && !walk_end && prefetch_ready && patch_room;
+  wire would_end = asking && take_turn && walk_end;
 
   initial begin
     label = '{"second record of a one-segment walk chain", "allocation behind a one-segment walk chain",
@@ -76,49 +81,51 @@ module take_probe #(
     for (int i = 0; i < CASES; i++) count[i] = 0;
   end
 
-  // Count each case in the cycle of the take or end
+  // Count each case in take cycle N+1
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (active_before && (asking_before || since_take <= 2)) count[11]++;
-      active_before <= 1'b0;
-      asking_before <= 1'b0;
+      if (asked_before) count[11]++;
+      asked_before <= 1'b0;
+      since_end = 1000;
     end else begin
-      if (take_fire && second_before && single_before) count[0]++;
-      if (take_fire && allocate_before && single_before) count[1]++;
-      if (take_fire && allocate_before && !single_before) count[2]++;
-      if (asking && !walk_end && prefetch_ready && patch_room && ingest_valid && do_allocate && walk_ingest) count[3]++;
-      if (asking && evict_before) count[4]++;
-      if ((take_fire || end_fire) && self_evict_before && single_before) count[5]++;
-      if (asking && owner_before) count[6]++;
-      if (asking && patch_before && (patch_segment_before == take_previous_age || patch_segment_before == take_next_age))
+      if (would_take && second_before && walk_single) count[0]++;
+      if (would_take && allocate_before && walk_single) count[1]++;
+      if (would_take && allocate_before && !walk_single) count[2]++;
+      if (asking && walk_fresh && !walk_end && prefetch_ready && patch_room && do_allocate && walk_ingest) count[3]++;
+      if (would_take && evict_before) count[4]++;
+      if ((would_take || would_end) && self_evict_before && walk_single) count[5]++;
+      if (would_take && owner_before && walk_single) count[6]++;
+      if (take_fire && patch_before && (patch_segment_before == take_previous_age || patch_segment_before == take_next_age))
         count[7]++;
-      if ((take_fire || end_fire) && query_before) count[8]++;
-      if (start_turn && since_end <= 20) count[9]++;
+      if ((would_take || would_end) && query_before) count[8]++;
+      if (asking && start_before && start_after_end) count[9]++;
       if (start_turn && do_evict && |(victim_select & start_select)) count[10]++;
-      if (end_fire && evict_before && count_before == 9'd1) count[12]++;
-      if (end_fire && drop_before) count[13]++;
-      if (take_valid && walk_active && !(take_fire || end_fire)) begin
+      if (would_end && evict_before && count_before == 9'd1) count[12]++;
+      if (would_end && drop_before) count[13]++;
+
+      // Measure how long a take waits
+      if (asking && !(take_fire || end_fire)) begin
         waiting++;
         if (waiting > longest_wait) longest_wait = waiting;
       end else begin
         waiting = 0;
       end
-      since_end = end_fire ? 0 : since_end + 1;
-      since_take = take_fire ? 0 : since_take + 1;
 
-      second_before <= do_second && walk_ingest && walk_active;
-      allocate_before <= do_allocate && walk_ingest && walk_active;
-      evict_before <= do_evict && walk_victim && !walk_ingest && walk_active;
-      self_evict_before <= do_evict && walk_victim && walk_ingest && walk_active;
-      owner_before <= do_allocate && |(owner_hits & walk_select) && !walk_ingest && walk_active;
-      drop_before <= ingest_fire && record_drop && walk_ingest && walk_active;
-      query_before <= query_turn;
-      patch_before <= link_take_grant && link_request_write;
+      // Note the updates of copy cycle N
+      asked_before <= asking && walk_turn;
+      second_before <= walk_active && walk_turn && do_second && walk_ingest;
+      allocate_before <= walk_active && walk_turn && do_allocate && walk_ingest;
+      evict_before <= walk_active && walk_turn && do_evict && walk_victim && !walk_ingest;
+      self_evict_before <= walk_active && walk_turn && do_evict && walk_victim && walk_ingest;
+      owner_before <= walk_active && walk_turn && |(owner_hits & walk_select) && !walk_ingest;
+      drop_before <= walk_active && walk_turn && ingest_fire && record_drop && walk_ingest;
+      query_before <= walk_active && query_turn;
+      start_before <= start_turn;
+      start_after_end <= since_end <= 20;
+      patch_before <= walk_active && walk_turn && link_take_grant && link_request_write;
       patch_segment_before <= link_address;
-      single_before <= walk_single;
       count_before <= walk_count;
-      active_before <= walk_active;
-      asking_before <= take_valid;
+      since_end = end_fire ? 0 : since_end + 1;
     end
   end
 
