@@ -16,7 +16,7 @@ SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 
-.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion record image clean-flow FORCE
+.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -174,6 +174,11 @@ image: $(BUILD)/place.odb
 congestion: $(BUILD)/place.odb
 	$(call run_logged,$(OPENROAD) flow/congestion.tcl,congestion)
 	@grep -E "GRT-0096|Total " $(BUILD)/congestion.log | tail -3
+
+# Setup of the worst core_clk endpoints split stage by stage, and the placement estimate's
+# wire RC against the latest stage's parasitics, on the databases in build/lichen
+correlate:
+	env THREADS=4 openroad -exit -no_splash -threads 4 flow/correlate.tcl
 
 # Add a row for the placed design to runs/runs.csv, as make record RUN=name
 record: $(BUILD)/place.odb
