@@ -1,122 +1,158 @@
 # Lichen timing ECO on the routed database
-#
-# Repairs the slew and hold misses left after detailed routing: new and resized
-# cells are legalized with every other cell held in place, the nets whose pins were added,
-# removed or moved lose their wires, and the router routes those again.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
-source [file dirname [info script]]/repair.tcl
-source [file dirname [info script]]/fill.tcl
 
 read_db $build/route.odb
 prepare_design
-set block [ord::get_db_block]
 if {![design_is_routed]} {
     error "eco: $build/route.odb is not routed"
 }
 
-# Port budgets as numbers from the measured mean arrival, as in the other repair stages
-read_repair_constraints
-
-# Time on the extracted routes, with the global routes loaded for the nets that the
-# resizer changes. Two orders stop the resizer with EST-0104: fill taken out before it
-# runs, and an incremental route open around it.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
-global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
+# Time the routes as sign-off does, with the port budgets at the mean clock arrival
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
 extract_routed $build/route.spef {ss ff}
-est::set_parasitics_src detailed_routing
 
-proc worst {side} {
+proc worst {side scenes} {
     set worst 1e9
-    foreach scene {ss ff} {
+    foreach scene $scenes {
         foreach pathend [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack -scenes $scene] {
             set worst [expr {min($worst, [get_property $pathend slack])}]
         }
     }
     return $worst
 }
-set setup_before [worst max]
-set hold_before [worst min]
-puts [format "eco: before, worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
 
-# Setup is not repaired here. On the routed database of run gate-copies, setup repair on the
-# extracted routes took the worst setup from -104.0 to -53.8 ps in about 50 moves, but then
-# went on for 734 iterations and 25 minutes without ending, -max_iterations and
-# -skip_last_gasp notwithstanding, and was stopped by hand. With no hold miss the routed
-# database passes through unchanged.
-if {$hold_before >= 0} {
-    puts "eco: no hold miss, the routed database passes through"
-    write_stage eco
-    return
+proc report_eco {step} {
+    puts [format "eco: %s, worst setup %.1f ps at SS, worst hold %.1f ps, SLVT %.1f%% of cells" \
+        $step [worst max ss] [worst min {ss ff}] [expr {100 * [slvt_share]}]]
 }
 
-# Each net's pins and their cells' places, to find the nets that the repair touched
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+# Cells on the worst path to each endpoint that misses by side at the scenes
+proc failing_path_cells {side scenes} {
+    set cells [dict create]
+    foreach scene $scenes {
+        foreach pathend [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+                -slack_max 0 -scenes $scene] {
+            foreach point [get_property $pathend points] {
+                set pin [get_property $point pin]
+                if {![get_property $pin is_port]} {
+                    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+                }
+            }
+        }
     }
-    foreach bterm [$net getBTerms] {
-        lappend pins [list PORT [$bterm getName]]
+    return [dict keys $cells]
+}
+
+# A cell's twin in another threshold voltage, which has the same layout but for its
+# implant layer, or "" for the tree's buffers and gates, macros and cells without one
+proc twin {master flavor} {
+    if {[string match ICG* $master] || [string match BUFx12f* $master]
+        || ![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem own] || $own eq $flavor} {
+        return ""
     }
-    return [lsort $pins]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-    dict set signatures [$net getName] [net_signature $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {![llength [get_lib_cells -quiet */$stem$flavor]]} {
+        return ""
+    }
+    return $stem$flavor
 }
 
-# Repair slew and hold
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 5 -allow_setup_violations -max_passes 3 -verbose
+# Count of logic cells and of SLVT cells among them
+proc slvt_counts {} {
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        incr total
+        if {[string match *_SL $master]} {
+            incr slvt
+        }
+    }
+    return [list $total $slvt]
+}
 
-# Legalize only the new and resized cells, with the fill taken out
-remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+proc slvt_share {} {
+    lassign [slvt_counts] total slvt
+    return [expr {double($slvt) / $total}]
+}
+
+# Give each named cell its twin in flavor, at most limit cells, and remember its master
+proc swap_cells {names flavor originals {limit 1000000}} {
+    upvar $originals kept
+    set count 0
+    foreach name $names {
+        if {$count >= $limit} {
+            break
+        }
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set other [twin $master $flavor]
+        if {$other eq ""} {
+            continue
+        }
+        if {![dict exists $kept $name]} {
+            dict set kept $name $master
+        }
+        replace_cell $cell [lindex [get_lib_cells */$other] 0]
+        incr count
+    }
+    return $count
+}
+
+# Repair by threshold voltage only, so that no cell moves and no wire changes. The resizer
+# is not used: on the routed database of run gate-copies its setup repair ran on past
+# -max_iterations for 25 minutes, on that of run hold-margin its sizing move stopped with a
+# segmentation fault, and the reroute after new or resized cells broke the connectivity of
+# 8,155 nets there and stopped the router.
+report_eco before
+set originals [dict create]
+
+# Setup: cells on paths that miss at SS go to SLVT, worst path first, pass by pass, up to
+# four passes or 24% SLVT against the specification's 25%
+for {set pass 1} {$pass <= 4 && [worst max ss] < 0 && [slvt_share] < 0.24} {incr pass} {
+    lassign [slvt_counts] total slvt
+    set count [swap_cells [failing_path_cells max ss] SL originals [expr {int(0.24 * $total) - $slvt}]]
+    report_eco "setup pass $pass, $count cells to SLVT"
+    if {!$count} {
+        break
     }
 }
-global_route -start_incremental
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+
+# Hold: cells on paths that miss hold go to RVT, the slowest flavor, in two passes; a cell
+# that this puts on a failing setup path gets its own flavor back
+for {set pass 1} {$pass <= 2 && [worst min {ss ff}] < 0} {incr pass} {
+    set held [failing_path_cells min {ss ff}]
+    set count [swap_cells $held R originals]
+    set restored 0
+    foreach name [failing_path_cells max ss] {
+        if {$name in $held && [dict exists $originals $name]} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $originals $name]] 0]
+            incr restored
+        }
+    }
+    report_eco "hold pass $pass, $count cells to RVT, $restored given back for setup"
 }
-check_placement -verbose
 
-# Fill the rows again before routing, as the route stage does
-fill_rows
-
-# Take the wires off every net whose pins changed, and route those again
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+# Slew: the drivers of pins over their limit go to SLVT
+tee -variable slew_report {report_check_types -max_slew -violators}
+set drivers {}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
     }
-    incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-    error "eco: some nets are not routed"
-}
+set count [swap_cells [lsort -unique $drivers] SL originals]
+report_eco "slew, [llength [lsort -unique $drivers]] drivers of pins over their limit, $count to SLVT"
+report_eco after
 
 write_stage eco
