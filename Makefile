@@ -139,7 +139,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 # Build the level to GDS, run sign-off whole, then the project's own checks on the final design
 # and the hand-off views
 signoff: $(BUILD)/final.gds
-	signoff run signoff/lichen.toml -j 8; status=$$?; \
+	signoff run signoff/lichen.toml -j 8 --record; status=$$?; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report REPORT_ODB=$(BUILD)/final.odb || status=1; \

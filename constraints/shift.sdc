@@ -92,18 +92,12 @@ foreach lane {0 1 2 3} {
 }
 # A reset port carries one budget for each clock that it reaches, and each register that it
 # reaches is to be held against its own clock's budget. With -add_delay the timer also checks
-# a lane clock's budget, which comes about 150 ps before the core clock's, for hold and removal
-# at core-domain registers, a pairing that the port's driver, holding each budget on its own,
-# does not make. Hold is cut for those pairs only; setup stays timed and bounds the crossing.
-proc cut_hold_into_core {port clocks} {
-    foreach launch $clocks {
-        # A lane clock's budget at core-domain registers: no hold path of the port's driver
-        set_false_path -hold -from [get_clocks $launch] -through [get_ports $port] -to [get_clocks core_clk]
-    }
-}
-cut_hold_into_core core_rst_n {rx0_clk rx1_clk rx2_clk rx3_clk}
+# a lane clock's budget on core_rst_n, which comes about 150 ps before the core clock's, for
+# hold at core-domain registers, a pairing that the port's driver, holding each budget on its
+# own, does not make. Hold is cut for those pairs only; setup stays timed and bounds the
+# crossing. A lane reset reaches the core only at its synchronizer, cut below.
 foreach lane {0 1 2 3} {
-    cut_hold_into_core rx${lane}_rst_n rx${lane}_clk
+    set_false_path -hold -from [get_clocks rx${lane}_clk] -through [get_ports core_rst_n] -to [get_clocks core_clk]
 }
 
 # Reset synchronizer stages. Their release is settled by the two stages, as in functional
