@@ -13,3 +13,7 @@ full-pass,2026-12-23,5905b54,route,141.4,190.0,532.3,540.5,486.3,513.5,0,-48.3,-
 gate-copies,2026-12-23,c3db16d,cts,-15.6,51.5,340.9,407.3,351.6,362.6,-77,15.5,14.2,,,8405,59820
 gate-copies,2026-12-23,c3db16d,groute,-80.8,13.1,326.1,369.0,309.3,323.7,-47806,6.7,5.7,,,8463,60578
 gate-copies,2026-12-23,c3db16d,route,-104.0,3.2,321.8,391.2,322.7,353.8,-88179,10.9,2.0,,,17314,132170
+hold-margin,2026-12-23,d567f73,place,39.7,92.9,343.0,443.1,369.9,390.1,0,-6.9,-12.4,,,7536,50793
+hold-margin,2026-12-23,d567f73,cts,-11.0,51.5,340.9,407.4,351.6,361.8,-92,4.3,4.5,,,8186,56633
+hold-margin,2026-12-23,d567f73,groute,-73.6,31.6,331.0,368.8,315.9,323.1,-51906,5.3,-0.1,0,,8267,57735
+hold-margin,2026-12-23,d567f73,route,-90.3,21.3,328.7,399.7,334.2,350.6,-71712,8.9,-5.4,,0,17314,129620
