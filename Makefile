@@ -16,7 +16,7 @@ SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 
-.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image clean-flow FORCE
+.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image image-route clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -102,7 +102,9 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run_logged,$(OPENROAD) flow/detail_route.tcl,route)
 	@grep -E "^(figure|clock):" $(BUILD)/route.log
 
-$(BUILD)/eco.inputs: $(BUILD)/route.odb $(FLOW_COMMON) $(SDC) flow/repair.tcl flow/fill.tcl flow/eco.tcl flow/stage_report.tcl FORCE
+$(BUILD)/route.spef: $(BUILD)/route.odb ;
+
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/stage_report.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
@@ -172,6 +174,10 @@ early: $(EARLY_ODB)
 # Small picture of the placed layout
 image: $(BUILD)/place.odb
 	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def -rd image_file=runs/lichen_place.png -rd width=760 -rd height=560
+
+# Small picture of the routed layout, M4 and M5 with the macros
+image-route: $(BUILD)/final.odb
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
 
 # Global route of the placed design, for its congestion only
 congestion: $(BUILD)/place.odb

@@ -106,6 +106,11 @@ foreach lane {0 1 2 3} {
 set reset_ports [get_ports {core_rst_n fabric_rst_n rx0_rst_n rx1_rst_n rx2_rst_n rx3_rst_n}]
 set reset_first [get_cells {u_core_reset.stage* u_fabric_reset.stage* u_lane_reset*.stage* u_lane_core_reset*.stage*}]
 set_false_path -hold -from $reset_ports -to $reset_first
+# Under the bypass a lane reset port is the data of its release synchronizer in the core
+# clock, whose first stage may resolve in either cycle, so hold is not checked there
+foreach lane {0 1 2 3} {
+    set_false_path -hold -from [get_ports rx${lane}_rst_n] -to [get_cells u_lane_release_sync${lane}.stage1_q*]
+}
 
 # Elastic buffer crossings, as in functional mode
 # Find the registers that launch into a set of first synchronizer stages

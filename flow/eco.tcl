@@ -13,7 +13,13 @@ if {![design_is_routed]} {
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-extract_routed $build/route.spef {ss ff}
+
+# Read the route stage's extraction. Extracting here drops the router's patch wires from
+# the database that this stage writes: in run two-cycle-take, 11 M2 wires were then missing
+# from the GDS.
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route.spef
+}
 
 proc worst {side scenes} {
     set worst 1e9

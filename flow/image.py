@@ -37,15 +37,14 @@ colors = {
     "M5.PIN": 0xc0392b,
     "M6.PIN": 0xc0392b,
 }
-# On a routed design show the signal layers M2 to M5 instead of the cell outlines, which
-# the fill makes one solid area; the supply straps fill most of M6 and M7
+# On a routed design show the signal layers M4 and M5 instead of the cell outlines, which
+# the fill makes one solid area. M2 and M3 cover the rows almost solidly and hide the
+# macros, and the supply straps fill most of M6 and M7.
 if globals().get("layers", "placed") == "routed":
     del colors["OUTLINE"]
     colors.update({
-        "M2": 0xd9d9d9,
-        "M3": 0xb8cfe8,
         "M4": 0xf2c6a0,
-        "M5": 0xb9dfb0,
+        "M5": 0x7fbf6f,
     })
 for layer in view.each_layer():
     color = colors.get(layer.source.split(" ")[0])
