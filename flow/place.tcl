@@ -14,9 +14,13 @@ unset_case_analysis [get_ports scan_en]
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
-# Buffer long and heavy nets (scan_en, the mesh), then legalize
+# Buffer long and heavy nets (scan_en, test_mode, the mesh), then legalize. test_mode is
+# freed meanwhile: held at 0 by case analysis, its net was left unbuffered, and sign-off
+# read 465 ps of slew on it across the die in run two-cycle-take.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 

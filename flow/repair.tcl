@@ -7,10 +7,11 @@
 # clock's mean register arrival is measured once, as sign-off measures it, and added to
 # each input delay and taken from each output delay. The slow corner's mean serves the
 # -max budgets. The numbers are one for both corners, so a -min budget would be right at
-# one corner only. Hold on the scan and core-clock inputs is repaired against a pessimistic
-# budget (see below): in run full-pass the command inputs, left out of hold repair, missed
-# hold at sign-off by 39.0 ps at SS. Hold on the mesh inputs and the outputs is left out of
-# repair here and judged by the stage reports, which read the real SDC. The lane ports are
+# one corner only. Hold on the scan, core-clock and mesh inputs is repaired against a
+# pessimistic budget (see below): in run full-pass the command inputs, left out of hold
+# repair, missed hold at sign-off by 39.0 ps at SS, and in run two-cycle-take the mesh
+# inputs missed by 20.9 ps at FF. Hold on the outputs is left out of repair here and judged
+# by the stage reports, which read the real SDC. The lane ports are
 # timed at the pin in every mode and are read unchanged.
 
 namespace eval ::repair_budget {
@@ -82,8 +83,8 @@ namespace eval ::repair_budget {
             }
             if {$side eq "-max"} {
                 set value [expr {$value + $sign * [mean $clock ss]}]
-            } elseif {[all_named $objects {scan_in* scan_out* command_valid command_data* readout_ready}]} {
-                # Scan ports and the core-clock inputs keep a hold budget: the earlier mean
+            } elseif {[all_named $objects {scan_in* scan_out* command_valid command_data* readout_ready mesh_in*}]} {
+                # Scan ports and the core and fabric clock inputs keep a hold budget: the earlier mean
                 # arrival for an input and the later one for an output, which asks for more
                 # delay than either corner needs on paths with most of a period to spare
                 set value [expr {$value + $sign * [mean $clock [expr {$sign > 0 ? "ff" : "ss"}]]}]
@@ -127,6 +128,5 @@ proc read_repair_constraints {} {
     # Shift paths get hold repair in the flow; sign-off holds scan_en by mode
     unset_case_analysis [get_ports scan_en]
     # Hold on the other mean-arrival ports is judged by the stage reports (see above)
-    set_false_path -hold -from [get_ports {mesh_in[*]}]
     set_false_path -hold -to [get_ports {command_ready readout_valid readout_data[*] readout_last mesh_out[*]}]
 }
