@@ -17,3 +17,7 @@ hold-margin,2026-12-23,d567f73,place,39.7,92.9,343.0,443.1,369.9,390.1,0,-6.9,-1
 hold-margin,2026-12-23,d567f73,cts,-11.0,51.5,340.9,407.4,351.6,361.8,-92,4.3,4.5,,,8186,56633
 hold-margin,2026-12-23,d567f73,groute,-73.6,31.6,331.0,368.8,315.9,323.1,-51906,5.3,-0.1,0,,8267,57735
 hold-margin,2026-12-23,d567f73,route,-90.3,21.3,328.7,399.7,334.2,350.6,-71712,8.9,-5.4,,0,17314,129620
+two-cycle-take,2026-12-23,782fd7a,place,50.1,50.3,439.8,398.0,444.1,418.5,0,-7.0,-12.0,,,7393,49196
+two-cycle-take,2026-12-23,782fd7a,cts,0.6,21.2,381.6,368.5,413.4,383.6,0,-41.3,-34.0,,,8071,55332
+two-cycle-take,2026-12-23,782fd7a,groute,-27.6,-15.0,349.6,345.9,386.5,351.5,-794,-18.5,-21.4,0,,8155,56466
+two-cycle-take,2026-12-23,782fd7a,route,-58.6,-27.3,374.0,368.9,415.6,377.3,-12321,-16.3,-20.9,,0,17314,129038

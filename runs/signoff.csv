@@ -1,15 +1,17 @@
 name,figure,value
 lichen,bench_record_interval_cycles,2.71
-lichen,cell_area_um2,8463.11
+lichen,bench_skew_slips_least,1
+lichen,bench_skew_words,49.79
+lichen,cell_area_um2,8154.97
 lichen,core_area_um2,25924.9
 lichen,die_area_um2,27354.4
-lichen,excepted_endpoints,10100
-lichen,exceptions,20
-lichen,hold_slack_ns,-0.038254
+lichen,excepted_endpoints,10132
+lichen,exceptions,21
+lichen,hold_slack_ns,-0.007912
 lichen,max_delays_ns,0.6
 lichen,period_ns,0.941
-lichen,power_mw,103.997
-lichen,setup_slack_ns,-0.103951
-lichen,synth_cells,47417
-lichen,timed_endpoints,37520
-lichen,wire_length_um,589277
+lichen,power_mw,104.914
+lichen,setup_slack_ns,0.002439
+lichen,synth_cells,47320
+lichen,timed_endpoints,37834
+lichen,wire_length_um,546021
