@@ -28,8 +28,9 @@ DRC, LVS, crossings, equivalence, exceptions and the function checks pass.
 Two misses are left. Hold on 30 mesh inputs misses by 7.9 ps at FF, because
 no stage repairs hold there. The `test_mode` net has 465 ps of slew at SS
 against 320 ps, because placement's slew repair skipped it while case analysis
-held it at 0. The flow of commit b98ef1d fixes both at their cause, but has not
-been run. The project's own checks all pass on that run.
+held it at 0. The flow of commit b98ef1d fixes both at their cause. A partial
+run up to global route shows both fixes working, but nothing has been routed or
+signed off with them yet. The project's own checks all pass on that run.
 
 **RTL freeze: commit 782fd7a** (the allocator's two-cycle take, from the
 review of doc/design_review.rst). From there on, a change to `rtl/` needs a
@@ -99,9 +100,12 @@ reroute after resized cells broke the connectivity of 8,155 nets there
   (30 endpoints). The repair constraints cut hold on the mesh inputs, and the
   fabric tree had 39 ps of skew in this run against 22.5 ps in run
   hold-margin. Commit b98ef1d gives them a hold budget, as for the command and
-  scan inputs. Not yet run.
+  scan inputs. In run mesh-hold, which went as far as global route, worst hold
+  there went from -18.5/-21.4 ps to +7.4/+0.4 ps at SS/FF with it
+  (runs/mesh-hold.rst). It has not been routed or signed off.
 - The `test_mode` net has 465 ps of slew at SS. Commit b98ef1d frees it from
-  case analysis while placement repairs slew. Not yet run.
+  case analysis while placement repairs slew, and in run mesh-hold placement
+  buffered it. Its slew at sign-off is not yet measured.
 - core_clk skew is 74.8 ps at SS with the macro clock pins, close to 80 ps.
 - Place-to-route correlation: of the 130 ps lost from placement to routing in
   run hold-margin, about 43 ps came at the tree, 79 ps from the placement
