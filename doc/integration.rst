@@ -48,15 +48,15 @@ Clocks
    * - ``core_clk``
      - 1.0625 GHz
      - I/O die PLL
-     - about 300 ps
+     - 326 ps latest, 288 ps mean (run two-cycle-take)
    * - ``rx0_clk`` to ``rx3_clk``
      - 781.25 MHz
      - recovered clock of the lane's PHY
-     - 100 ps or less
+     - 159 to 164 ps latest (run two-cycle-take), 170 ps budget
    * - ``fabric_clk``
      - 1.25 GHz
      - mesh clock
-     - under 350 ps, measured at the first tree build
+     - 256 ps latest, 230 ps mean (run two-cycle-take)
 
 The six clocks are asynchronous to each other, and Lichen needs no phase
 relation between them. A lane clock may stop while its lane retrains, and its

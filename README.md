@@ -184,7 +184,7 @@ Other targets:
 | `make core-path` | buffer-read-to-bank-write latency test |
 | `make take-probe` | the bench's `review` run with a probe in the allocator that counts the take races reached (outside CI) |
 | `make model` | the two Murphi models (outside CI, about 11 minutes) |
-| `make image` | the layout picture in runs/ |
+| `make image`, `image-route` | the placed and routed layout pictures in runs/ |
 | `make correlate` | splits the setup slack of the worst 100 core_clk endpoints by stage (clock latency, cells, wires, hold buffers, vias, derates) and compares the placement estimate's wire RC with the latest stage's parasitics, into `build/lichen/correlate/` (about 10 minutes on 4 threads) |
 
 `build/` is a working folder and is not kept in the repository.
