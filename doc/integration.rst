@@ -4,35 +4,103 @@ Lichen integration notes
 Lichen is one hard block of the I/O die, one for each compute die. You place
 it as a macro of 194.832 x 140.40 um, long side west to east, with its lanes on
 the south edge next to the lane PHYs, its command and readout streams on the
-north edge, and the mesh bus passing through from west to east. The ports, frames, records
-and commands are specified in *Lichen interface*, and the floorplan in *Lichen
-plan*, section Floorplan.
+north edge, and the mesh bus passing through from west to east. The ports,
+frames, records and commands are specified in *Lichen interface*, and the
+floorplan in *Lichen plan*, section Floorplan.
+
+Lichen is not signed off yet. Each measured figure below names the run that
+made it, and the misses still open are listed under Known limitations.
+
+Pin map
+-------
+
+Coordinates are in um from the block's south-west corner, which is the origin
+of the abstract. The core is inset 2.16 um on every side. The floorplan script
+spreads each group evenly over a fixed span and snaps every pin to its track,
+so the spans are fixed and the spacing alternates between two track multiples.
+Within a group the pins follow the order of the table with bit 0 first, from
+west to east on the north and south edges and from south to north on the west
+and east edges. The positions were read from the floorplan database of run
+hold-budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 42 8 8 22 20
 
-   * - edge
+   * - ports
+     - edge
      - layer
-     - ports
-   * - south
+     - position (um)
+     - spacing (um)
+   * - ``rx0_clk``, ``rx0_rst_n``, ``rx0_valid``, ``rx0_data[31:0]``
+     - south
      - M5
-     - ``rxN_clk``, ``rxN_rst_n``, ``rxN_valid`` and ``rxN_data`` of lane N,
-       grouped over lane N's tile, lanes 0 to 3 from west to east
-   * - north
+     - x 11.964 to 23.628
+     - 0.336 or 0.384
+   * - the same ports of lane 1
+     - south
      - M5
-     - ``core_clk``, ``core_rst_n``, command and readout streams, ``scan_en``,
-       ``test_mode``, ``scan_in`` and ``scan_out``
-   * - west
+     - x 43.212 to 54.876
+     - 0.336 or 0.384
+   * - the same ports of lane 2
+     - south
+     - M5
+     - x 139.932 to 151.596
+     - 0.336 or 0.384
+   * - the same ports of lane 3
+     - south
+     - M5
+     - x 171.180 to 182.844
+     - 0.336 or 0.384
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``,
+       ``core_rst_n``, ``command_valid``, ``command_ready``,
+       ``command_data[31:0]``
+     - north
+     - M5
+     - x 64.860 to 96.156
+     - 0.432 or 0.480
+   * - ``core_clk``
+     - north
+     - M5
+     - x 97.404
+     - 1.1 or more to its neighbours
+   * - ``readout_valid``, ``readout_ready``, ``readout_last``,
+       ``readout_data[127:0]``
+     - north
+     - M5
+     - x 98.508 to 129.996
+     - 0.240 or 0.288
+   * - ``fabric_clk``, ``fabric_rst_n``
+     - west
+     - M4
+     - y 20.556 and 21.276
+     -
+   * - ``mesh_in`` even bits
+     - west
+     - M4
+     - y 22.332 to 116.988
+     - 0.288 or 0.336
+   * - ``mesh_in`` odd bits
+     - west
+     - M6
+     - y 22.480 to 117.136
+     - 0.320 or 0.384
+   * - ``mesh_out`` even and odd bits
+     - east
      - M4, M6
-     - ``fabric_clk``, ``fabric_rst_n`` and ``mesh_in``, between y 20 and
-       115 um
-   * - east
-     - M4, M6
-     - ``mesh_out``, between y 20 and 115 um
-   * - top
+     - as ``mesh_in``
+     - as ``mesh_in``
+   * - ``VDD``, ``VSS``
+     - top
      - M9
-     - ``VDD`` and ``VSS`` straps
+     - straps over the whole block (see Supply)
+     -
+
+Pins on the north and south edges are 0.024 x 0.240 um, and pins on the west
+and east edges 0.240 x 0.032 um. Bit k of ``mesh_in`` and bit k of
+``mesh_out`` are at one height, so the bus can pass straight across. There are
+140 pins on the south edge, 201 on the north edge, 578 on the west edge and
+576 on the east edge.
 
 Clocks
 ------
@@ -66,27 +134,84 @@ whose clock runs faster than the others leaves idle cycles with ``rxN_valid``
 low, because the buffers absorb 48 words of skew but no lasting difference in
 rate. In scan shift every clock port runs at 100 MHz.
 
-The Liberty views give the insertion of each clock as clock tree arcs. The port budgets of
-the core and fabric ports count from the mean arrival of the clock at Lichen's
-port registers, so you balance your side of those clocks to that insertion.
+The Liberty views give the insertion of each clock as clock tree arcs. The port
+budgets of the core and fabric ports count from the mean arrival of the clock
+at Lichen's port registers, so you balance your side of those clocks to that
+insertion.
 
 Resets
 ------
 
-Each domain has its own active-low reset port (``core_rst_n``, ``rx0_rst_n``
-to ``rx3_rst_n`` and ``fabric_rst_n``). A reset is asserted asynchronously and
-released synchronously, two rising edges of the domain's clock after the port
-rises. No clock needs to run while a reset is low. Any pulse that meets the
-minimum pulse width of the synchronizer flops in the Liberty view resets the
-domain.
+Each domain has its own active-low reset port. A reset is asserted
+asynchronously and released two rising edges of the domain's clock after the
+port rises, through a reset synchronizer in the domain. No clock needs to run
+while a reset is low, but a domain leaves reset only on edges of its own clock.
+You may assert and release the resets in any order, together or one at a time.
+The table gives what a reset of one domain alone does, as *Lichen interface*,
+section Resets, specifies it.
 
-You may assert and release the resets in any order. ``core_rst_n`` also holds
-the four lanes in reset and empties the store. A lane reset or a fabric reset
-leaves the stored records and the other domains alone. What each reset does,
-and the state of every port during it and after it, are given in *Lichen
-interface*, section Resets, and *Lichen plan*, section "Clocks, resets and
-modes". With ``test_mode`` at 1 the synchronizers are bypassed and the reset
-ports act directly.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 27 27
+
+   * - reset
+     - effect
+     - ports during the reset
+     - first cycle after release
+   * - ``core_rst_n``
+     - Empties the store and clears the deskew, the allocator, the readout,
+       the command decoder, the configuration (capture on, every source
+       enabled) and the counters. Each lane's reset is the AND of its own
+       port and ``core_rst_n``, so the four lanes restart with the core and
+       hunt for markers again. The feedthrough is not affected.
+     - ``command_ready`` and ``readout_valid`` are 0 from the assertion on,
+       without a clock edge. ``readout_last`` is 0 from the second
+       ``core_clk`` edge, and ``readout_data`` is not reset. Command words,
+       ``readout_ready`` and every lane's words are ignored.
+     - ``command_ready`` may be 1, and a waiting header is accepted.
+       ``readout_valid`` is 0. Each lane leaves reset two edges of its own
+       clock after ``core_rst_n`` rises and examines its first word as a
+       possible marker.
+   * - ``rxN_rst_n``
+     - Clears lane N's receiver, its counters and both sides of its elastic
+       buffer, also with ``rxN_clk`` stopped. The core sees lane N down from
+       the second or third ``core_clk`` edge after the fall. The deskew then
+       discards the other lanes' frames, and counts them, until lane N is
+       locked and aligned again. Stored records, the other lanes and both
+       streams carry on.
+     - Words on lane N are ignored.
+     - The first word on lane N is examined as a possible marker.
+   * - ``fabric_rst_n``
+     - Clears the feedthrough stage and nothing else.
+     - ``mesh_out`` is 0 from the first ``fabric_clk`` edge in reset.
+     - ``mesh_in`` is taken and appears on ``mesh_out`` after the next edge.
+
+Hold ``rxN_rst_n`` low for at least four ``core_clk`` cycles (3.8 ns), so that
+the core side of the lane's buffer has cleared before the lane side leaves
+reset. For ``core_rst_n`` and ``fabric_rst_n`` any pulse that meets the minimum
+pulse width of the synchronizer flops in the Liberty view resets the domain.
+When a lane reset is released with its clock stopped, the lane's pointers and
+lock level are already clear, and the rest of the lane clears at the first
+edge after the clock returns. With ``test_mode`` at 1 the synchronizers are
+bypassed and the reset ports act directly, which is meant for scan only.
+
+The testbench tests each reset alone in mid-traffic. Run ``reset_core``
+asserts the core reset in mid-packet and between the two beats of a readout
+record. It checks that ``command_ready`` and ``readout_valid`` fall at the
+assertion, that a header waiting at the release is accepted within three
+``core_clk`` cycles of it, and that the configuration and counters are back at
+their reset values. Run ``reset_lane`` resets lane 1 in mid-frame and lane 3
+just before a marker, which must be the first word that lane 3 takes and lock
+it, and checks the discards on the other lanes. Run ``reset_fabric`` asserts
+the fabric reset between edges and just after an edge, and the bench checks
+``mesh_out`` at every ``fabric_clk`` edge, in reset and from the first edge
+after it. Run ``retrain`` resets lane 2 with its clock stopped and asserts the
+core reset while lane 1's clock is stopped. Parts ``lane_resets`` and
+``take_reset`` of the review run pulse ``rx2_rst_n`` for 4 to 7 core cycles at
+16 phases of ``core_clk``, and reset the core 3 to 10 cycles after a
+``READOUT``. At start-up the lane and fabric resets are released three core
+cycles before the core reset. Apart from start-up the bench asserts one reset
+at a time.
 
 Port timing
 -----------
@@ -94,7 +219,10 @@ Port timing
 Every port is timed as driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF,
 clocks included. Drive the inputs at least that strongly, and keep the load on
 each output to a short wire and one gate. Every port except the clocks and
-resets, ``scan_en`` and ``test_mode`` has a register at the boundary.
+resets, ``scan_en`` and ``test_mode`` has a register at the boundary. Two
+inputs pass through a gate first. ``readout_ready`` drives the enable of the
+readout's output register, so that one beat a cycle can move, and
+``rxN_valid`` passes an AND with the lane reset.
 
 .. list-table::
    :header-rows: 1
@@ -146,23 +274,59 @@ the rising edge of its recovered clock. Lichen times the lane inputs against
 mesh stops west and east of Lichen. Inside Lichen the bus has 0.332 ns from the
 west pin to its register, and again from the register to the east pin.
 
+In shift the bypass makes the reset ports data, so each is timed at 40% of the
+period against every clock that it reaches.
+
 Supply
 ------
 
 Lichen has one supply, ``VDD`` and ``VSS``, at 0.70 V typical (0.63 V at SS
-and 0.77 V at FF). Its supply pins are the M9 straps, which run north to south
-with a strap of each rail every 10 um and the two rails 5 um apart. Feed the
-straps at the bump sites of their rail on the chip's 40 um bump grid, directly
-through the pad layer, so that each 16 um pad covers two straps of its rail. The abstract obstructs M1 to M8 over the whole block,
-so nothing of yours crosses it below M9.
+and 0.77 V at FF). Its supply pins are the M9 straps, 2.0 um wide, which run
+north to south over the whole block. A strap of each rail repeats every 10 um,
+``VSS`` at x = 7.5 um past each multiple of 10 and ``VDD`` 5 um on, so the two
+rails are 5 um apart. The abstract obstructs M1 to M8 over the whole block, so
+nothing of yours crosses it below M9.
+
+You feed the straps from bumps on the chip's 40 um grid, directly through the
+pad layer. Each 16 um pad lands on two straps of its own rail. Lichen's IR
+check feeds each bump at five points, 3.2 um apart, on each of those two
+straps, at these bump centers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - y (um)
+     - ``VDD`` bumps, x (um)
+     - ``VSS`` bumps, x (um)
+   * - 12
+     - 20, 100, 180
+     - 60, 140
+   * - 52
+     - 60, 140
+     - 20, 100, 180
+   * - 92
+     - 20, 100, 180
+     - 60, 140
+   * - 132
+     - 60, 140
+     - 20, 100, 180
+
+The IR figure below holds for these feed points, so the chip must provide a
+bump of the listed rail at each of them. In run two-cycle-take sign-off put
+the block's power at 104.9 mW at TT, about 150 mA a rail and 15 mA a bump on
+average. Of this, 80.4 mW are the macros, each at its Liberty power plus the
+specification's 6 mW for each of the four 256x128 record banks and 3 mW for
+each of the six other macros. The rest is the cell power of the workload run.
+The IR check uses the same load.
 
 The static drop limit is 3% on each rail, 21 mV at the typical corner, from
 the bump to the cell. It is Lichen's whole share, because its straps are fed
 from the bumps. If you add a grid level between the bumps and the straps, its
-drop comes out of the same 3%. Lichen's IR check counts 6 mW for each of
-the four 256x128 record banks and 3 mW for each of the six other macros
-(42 mW, 60 mA a rail), added to the macros' Liberty power and the cell power
-of its workload run.
+drop comes out of the same 3%. Run two-cycle-take measured 2.64% on ``VDD``
+(at the lane 1 register file) and 2.78% on ``VSS`` (at the lane 0 register
+file), which leaves about 2.5 mV on ``VDD`` and 1.5 mV on ``VSS`` for any
+drop on your side.
 
 The 576 feedthrough registers switch together on one ``fabric_clk`` edge, and
 their current step returns through the bumps over the west and east strips.
@@ -172,13 +336,96 @@ Bounce*, section "Where the voltage comes from", for the mechanism.
 Scan
 ----
 
-Lichen has 16 scan chains, each in one clock domain: ten on ``core_clk``, two on
-``fabric_clk`` and one on each lane clock. The port of each chain is listed in
-*Lichen plan*, section Scan. For shift, hold ``scan_en`` and ``test_mode`` at
-1 and run every clock port at 100 MHz. ``test_mode`` bypasses the reset
-synchronizers, so hold the reset ports high while shifting. In functional mode
-hold ``scan_en`` and ``test_mode`` at 0. The 256 asynchronously reset
-synchronizer and pointer flops are not on any chain.
+Lichen has 16 scan chains, each in one clock domain. The flow stitches each
+domain's scan flops by location, cutting them into one strip per chain from
+west to east and matching the strips to the ``scan_in`` pins in the same order.
+The lengths below come from the stitching of run hold-budget, whose netlist has
+the same 8,310 scan flops as run two-cycle-take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - clock
+     - flops
+     - contents
+   * - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+     - ``rx0_clk`` to ``rx3_clk``
+     - 253 each
+     - lane N's receiver and buffer write side on chain N
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - ``fabric_clk``
+     - 288 each
+     - the 576 feedthrough registers
+   * - ``scan_in[15:6]``, ``scan_out[15:6]``
+     - ``core_clk``
+     - 673 on chains 10 and 15, 672 on the other eight
+     - core logic
+
+A full load takes 673 shift cycles, 6.73 us at 100 MHz. For shift, hold
+``scan_en`` and ``test_mode`` at 1 and run every clock port at 100 MHz.
+``test_mode`` bypasses the reset synchronizers, so hold the reset ports high
+while you shift. In functional mode hold ``scan_en`` and ``test_mode`` at 0.
+The 256 asynchronously reset synchronizer and pointer flops are on no chain.
+``make scan-shift`` flushed a pattern through all 16 chains of the final
+netlist of run two-cycle-take (8,310 flops).
+
+Known limitations
+-----------------
+
+These items are open. Each comes with its reason, and the
+run records in ``runs/`` hold the figures.
+
+* Lichen is not signed off. In run two-cycle-take, hold on 30 ``mesh_in``
+  inputs missed by 7.9 ps at FF and on 15 by 3.6 ps at TT, and the
+  ``test_mode`` net had 465 ps of slew at SS against 320 ps. No stage repaired
+  hold on the mesh inputs, and placement left the ``test_mode`` net alone
+  while case analysis held it at 0. The flow now gives the mesh inputs a hold
+  budget and buffers ``test_mode``. Run mesh-hold, which stopped at global
+  route, showed worst hold on the mesh inputs of +7.4 ps at SS and +0.4 ps at
+  FF with these fixes. Nothing has been routed or signed off with them yet.
+  With the views of run two-cycle-take, ``mesh_in`` must change no earlier
+  than 7.9 ps after the mean ``fabric_clk`` arrival at FF, where the budget
+  allows 0.
+* ``core_clk`` skew was 74.8 ps at SS with the macro clock pins, close to the
+  80 ps limit (run two-cycle-take).
+* The kit's SRAM views are typical only, so every figure near the macros,
+  including the clock tree arcs of ``core_clk`` and the lane clocks, is an
+  estimate. Lichen derates the macros by 10%.
+* The timing models carry no on-chip variation derate and one
+  clock-to-output arc for each output (see Hand-off views). Hold at the
+  receivers of ``command_ready`` and ``readout_valid`` reads up to 196 ps
+  optimistic in the models, so time it with the netlist and SPEF. The models
+  were compared with flat timing on a placed database only.
+* ``readout_ready`` and ``rxN_valid`` pass a gate before their boundary
+  register (see Port timing).
+* After hand-off, an ECO on the routed database can only swap threshold
+  voltages. Adding hold buffers or resizing cells needs a reroute of the
+  changed nets, which broke the connectivity of 8,155 nets in run
+  hold-margin.
+* While the allocator stores a record every 2 core cycles, faster than the
+  link sustains, a readout take can wait for its prefetch or a patch entry
+  with no proven bound. The allocator model shows only that the readout can
+  always return to idle. A take waits at most two cycles for a fresh copy of
+  its source's context.
+* A lane that stops publishing frames while it stays locked makes the healthy
+  lanes drop frames as counted discards until it publishes again. Reset such a
+  lane with ``rxN_rst_n``.
+* After a lane reset, ``LANE_STATUS`` shows the lane's old counts until the
+  next header of that lane is read.
+* The kit gives no metastability constants, so no MTBF is computed. The
+  simulation has no delays, so no synchronizer ever samples a changing input.
+  The lane reset's hazard in the core is covered by sign-off's crossing check
+  of the synchronizer structure only.
+* The static IR check does not cover the current step of the 576 feedthrough
+  registers switching on one edge (see Supply).
+* The bench does not cover jitter, spread-spectrum clocks, a lane clock offset
+  that changes during a run, or lanes that carry different frame rates.
+* Two mutants survive in sign-off's draw of run two-cycle-take, bit 8 of the
+  lane receiver's overflow-count limit and bit 20 of the link memory model's
+  read data. ``make take-probe`` shows that three of the review run's take
+  races are reached only once or twice.
 
 Hand-off views
 --------------
