@@ -313,17 +313,32 @@ The macro sizes come from the kit's LEF.
      -
      - 7,280.4
 
-Synthesis of commit 655c55d at ``SOURCES`` 36 gives 6,351 um2 of cells. The
-core follows from 52% starting utilization at 1.4:1, long side west to east,
-with the height rounded to eight rows (2.16 um) and the width to the M4 pitch::
+The outline was sized in run bank-row-memories (commit 75878a7, whose RTL and
+synthesis script are those of commit 655c55d) from its synthesis at
+``SOURCES`` 36, 6,351 um2 of cells, and is fixed from RTL freeze on. The core
+takes 52% starting utilization at 1.4:1, long side west to east. Its sides are
+then rounded to the grids that the rows and the macros need. A row is 0.27 um
+tall and a site 0.054 um wide. The macros have their pins on M4, whose tracks
+are horizontal and 0.048 um apart, and the vertical M5 tracks are 0.048 um
+apart too. The height is therefore a whole number of 2.16 um steps (8 rows and
+45 M4 tracks), so that a macro flush with the north edge has its pins on
+tracks. The width is a whole number of 0.432 um steps (8 sites and 9 M5
+tracks)::
 
-    area    (7,280 + 6,351) / 0.52  = 26,213 um2
-    height  sqrt(26,213 / 1.4)      = 136.8, rounded to 63 x 2.16 = 136.08 um
-    width   1.4 x 136.08            = 190.5 um
-    die     core + 2.16 um a side   = 194.83 x 140.40 um = 27,354 um2
-    free    25,925 - 7,280          = 18,645 um2, of which cells fill 34%
+    area    (7,280 + 6,351) / 0.52   = 26,213 um2
+    height  sqrt(26,213 / 1.4)       = 136.8 um, nearest step 63 x 2.16 = 136.08 um (504 rows)
+    width   1.4 x 136.08             = 190.512 um = 441 x 0.432 um (3,528 sites)
+    die     core + 2.16 um a side    = 194.832 x 140.40 um = 27,354 um2
+    free    25,925 - 7,280           = 18,645 um2 for cells
 
-The banks are 84 um tall, so 52.1 um of core lies below them.
+Any cell area from about 5,990 to 6,410 um2 rounds to the same 63 steps. The
+die adds one 2.16 um step on each side, which keeps the core on the row and
+track grids of the die. The specification's limits hold the die to 27,360 um2
+from RTL freeze on, and the floorplan check fails a larger one. Run
+hold-budget's floorplan read 6,352 um2 of cells, 52.6% of the core with the
+macros, in 504 rows of 3,528 sites.
+
+The banks are 84 um tall, so 52.08 um of core lies below them.
 
 Throughput
 ~~~~~~~~~~
@@ -559,7 +574,27 @@ stays free from south to north for the link and time memories and the core
 logic. Each pair holds one half of both slots (banks 0 and 2 in the west, 1 and
 3 in the east), so its channel carries 128 bits of write data and 128 bits of
 read data, and lanes 0 and 1 feed the west half as lanes 2 and 3 feed the east.
-Coordinates are in um from the core's south-west corner.
+Records rise from the lane tiles through the deskew and the allocator to the
+banks and leave on the readout stream at the north edge. The mesh bus crosses
+the die from west to east in the band between the lane tiles and the banks.
+
+.. figure:: floorplan.svg
+   :width: 100%
+
+   Floorplan of run hold-budget, drawn from its floorplan database by
+   ``doc/floorplan_figure.py``. Macros are grey with their signal pins on the
+   dark edge, and each pin group is drawn outside its die edge in the color of
+   its layer. The unit names and arrows show the data flow. They mark where
+   placement is meant to put the logic, which no fence holds.
+
+The figure is generated, so it is not edited by hand. After a floorplan change
+you redraw it from the new database with ``openroad -python -exit
+doc/floorplan_figure.py build/lichen/floorplan.odb RUN doc/floorplan.svg``,
+where RUN is the run that the file names.
+
+Coordinates in this table are in um from the core's south-west corner, which
+is 2.16 um in from the die's. The pin coordinates are given in *Lichen
+integration notes*, section Pin map.
 
 .. list-table::
    :header-rows: 1
@@ -568,38 +603,38 @@ Coordinates are in um from the core's south-west corner.
    * - object
      - place
    * - banks 0 and 2
-     - y 52.1 to 136.1. Bank 0 (MY) at x 14.0, channel x 30.8 to 45.8,
-       bank 2 (R0) at x 45.8. Both face the channel.
+     - y 52.08 to 136.08. Bank 0 (MY) at x 14.04, channel x 30.76 to 45.772,
+       bank 2 (R0) at x 45.772, ending at x 62.492. Both face the channel.
    * - banks 1 and 3
-     - y 52.1 to 136.1. Bank 1 (MY) at x 128.0, channel x 144.7 to 159.7,
-       bank 3 (R0) at x 159.7, ending at x 176.4.
+     - y 52.08 to 136.08. Bank 1 (MY) at x 127.98, channel x 144.70 to
+       159.712, bank 3 (R0) at x 159.712, ending at x 176.432.
    * - center column
-     - x 62.5 to 128.0, about 65 um wide. From south to north: the lane side
+     - x 62.492 to 127.98, 65.5 um wide. From south to north: the lane side
        of the core (pointers and synchronizers of lanes 1 and 2), the deskew,
        the allocator between the link and time memories, and the readout and
        command logic below the north pins.
    * - link memory
-     - x 62.5, y 52.1, MY, against bank 2 at the foot of the bank row, pins
+     - x 62.492, y 52.08, MY, against bank 2 at the foot of the bank row, pins
        facing into the column
    * - time memory
-     - x 119.1, y 52.1, R0, against bank 1 at the foot of the bank row, pins
+     - x 119.05, y 52.08, R0, against bank 1 at the foot of the bank row, pins
        facing into the column
    * - lane tiles 0 to 3
-     - y 0 to 52.1, below the banks, each holding its receiver, its buffer and
-       both synchronizer pairs
+     - y 0 to 52.08, below the banks, each holding its receiver, its buffer
+       and both synchronizer pairs
    * - lane regfiles
-     - at the south edge, at x 14.0 (MY), 54.1 (R0), 128.0 (MY) and 168.1
-       (R0), pins facing the tile's logic. The regfiles of tiles 1 and 2
-       stand at the column's edges.
+     - at the south edge, at x 14.04 (MY), 54.132 (R0), 127.98 (MY) and
+       168.112 (R0), pins facing the tile's logic. The regfiles of tiles 1
+       and 2 stand at the column's edges.
    * - feedthrough registers
-     - in the strips x 0 to 14 and 176.4 to 190.5 beside the banks, and in the
-       band south of the banks. The bus runs on M4 and M6, on M6 alone over
-       the banks.
+     - in the strips x 0 to 14.04 and 176.432 to 190.512 beside the banks,
+       and in the band south of the banks. The bus runs on M4 and M6, on M6
+       alone over the banks.
    * - pins
-     - lanes on M5 at the south edge, in the middle of each tile's logic.
-       Command, readout, core and scan on M5 along the north edge. Mesh on M4
-       and M6 at y 20 to 115, ``mesh_in``, ``fabric_clk`` and
-       ``fabric_rst_n`` west, ``mesh_out`` east.
+     - lanes on M5 at the south edge, in the middle of each tile. Command,
+       readout, core and scan on M5 along the north edge over the column.
+       Mesh on M4 and M6 at core y 20 to 115, ``mesh_in``, ``fabric_clk``
+       and ``fabric_rst_n`` west, ``mesh_out`` east.
 
 The link and time memories first stood at the south edge beside the inner
 regfiles. Together they closed M1 to M4 between the lane tiles and the column,
