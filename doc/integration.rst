@@ -336,11 +336,10 @@ Bounce*, section "Where the voltage comes from", for the mechanism.
 Scan
 ----
 
-Lichen has 16 scan chains, each in one clock domain. The flow stitches each
-domain's scan flops by location, cutting them into one strip per chain from
-west to east and matching the strips to the ``scan_in`` pins in the same order.
-The lengths below come from the stitching of run hold-budget, whose netlist has
-the same 8,310 scan flops as run two-cycle-take.
+Lichen has 16 scan chains, each in one clock domain, which the flow stitches
+by location (see *Lichen plan*, section Scan). The lengths below come from the
+stitching of run hold-budget, whose netlist has the same 8,310 scan flops as
+run two-cycle-take.
 
 .. list-table::
    :header-rows: 1

@@ -735,7 +735,12 @@ Scan
 ----
 
 There are 16 chains, each in one clock domain and balanced by length within
-it. The scan flops are swapped in and stitched by location in the flow.
+it. The scan flops are swapped in and stitched by location in the flow. The
+flow sorts each domain's scan flops from west to east, cuts them into strips
+of equal count, one for each chain, and matches the strips to the chains'
+``scan_in`` pins in the same order. It then walks each strip in 4 um bands
+from north to south, in alternate directions. The length of each chain is
+given in *Lichen integration notes*, section Scan.
 
 .. list-table::
    :header-rows: 1
@@ -769,35 +774,165 @@ of the period.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps (with M5 straps over each macro
-to reach its M4 supply pins), and an M8 and M9 mesh. M7 carries signals and
-sparse straps every 20 um that join M6 to the mesh. The M5 straps stand 5.4 um
-apart and the M6 straps 10.8 um, because M6 is the only horizontal signal layer
-over the macros. A lane register file is 8.4 um wide, so at that pitch one M5
-strap of each rail crossed it and carried its whole current; each register file
-has M5 straps of its own every 2.16 um, joined to its M4 pins and to M6. The M8
-and M9 straps are 1.6 um wide, with a strap of each rail every 10 um and the
-two rails 5 um apart. The M9 straps run north to south and are the block's
-supply pins. The chip feeds them at bump sites on a 40 um grid, 20 sites a rail
-over the 190.5 x 136.1 um core, and each 16 um pad covers two straps of its
-rail. The IR run uses those sites.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that join M6 to an
+M8 and M9 mesh, and more M5 and M7 straps over each lane register file. The M9
+straps run north to south and are the block's supply pins. M7 also carries
+signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 14 40
+
+   * - straps
+     - direction
+     - width (um)
+     - pitch of a net (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - joins the rails, and crosses the macros to reach their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - joins M5 to M7, at twice the M5 pitch because M6 is the only
+       horizontal signal layer over the macros
+   * - M7
+     - vertical
+     - 0.544
+     - 10.0
+     - joins M6 to the mesh
+   * - M8
+     - horizontal
+     - 2.0
+     - 10.0
+     - mesh
+   * - M9
+     - vertical
+     - 2.0
+     - 10.0
+     - mesh and supply pins, ``VSS`` at 7.5 um past each multiple of 10 and
+       ``VDD`` 5 um on
+   * - M5 over a lane register file
+     - vertical
+     - 0.216
+     - 2.16
+     - joined to the register file's M4 pins and to M6
+   * - M7 over a lane register file
+     - vertical
+     - 0.544
+     - 4.18
+     - two of each net over each register file
+
+The chip feeds the M9 straps at bump sites on a 40 um grid, ten sites a rail,
+and each 16 um pad lands on two straps of its rail. The sites are listed in
+*Lichen integration notes*, section Supply. Because the current density is
+high, the IR check spreads each bump's feed over the strap length under its
+pad, five points on each of its two straps, rather than one point.
+
+Strap pitch and width
+~~~~~~~~~~~~~~~~~~~~~
 
 The static drop is judged at the typical corner (0.70 V), so the 3% limit is
-21 mV on VDD and 21 mV on VSS. At the SS supply of 0.63 V it would be 18.9 mV.
-The macros alone draw::
+21 mV on ``VDD`` and 21 mV on ``VSS``, from the bump to the cell. Lichen's
+straps are fed directly from the bumps, so the 3% is the whole drop. If the
+chip adds a grid level between the bumps and these straps, the two levels must
+share it. Sign-off's IR check adds the specification's macro power to each
+macro's own Liberty power on the workload::
 
-    power    4 x 6 mW + 6 x 3 mW          = 42 mW
-    current  42 mW / 0.70 V               = 60 mA a rail, about 4 mA a feed point
-    density  42 mW / 0.0242 mm2           = 1.7 W/mm2
+    specification   4 x 6 mW + 6 x 3 mW                = 42 mW, 60 mA a rail
+    macros          4 x 9.0 + 4 x 8.1 + 2 x 6.0 mW     = 80.4 mW
+    whole block     104.9 mW in run two-cycle-take     = 150 mA a rail
+    mean density    150 mA / 25,925 um2                = 5.8 uA/um2
+    register file   8.1 mW / 0.70 V over 8.36 x 28 um  = 11.6 mA, 49 uA/um2, 8.5 times the mean
 
-The cell power comes from the workload run. Sign-off's IR run adds the figures
-above to each macro's own Liberty power on the workload, so that it draws 8.1 mW
-for a register file, 9.0 mW for a bank and 6.0 mW for a link or time memory,
-80.6 of the 103 mW in run full-pass. Because the density is high, the IR run
-spreads each bump's feed over the strap length under its pad, five points on
-each of its two straps, not on one point. Lichen's straps are fed directly from the bumps, so the 3% is the
-whole drop from bump to cell. If the chip adds a grid level between the bumps
-and these straps, the two levels must share the 3%.
+The platform's RC table gives M6 and M7 about 0.4 ohm a square (11.9 and
+12.5 ohm/um at 0.032 um) and has no figure for M8 and M9, for which the flow
+takes the same 0.4 ohm a square. A strap of width w that collects a band of
+width b at density J and is fed at both ends, L apart, drops
+J b Rs L² / (8 w) at its middle. The mesh is taken as a sheet of
+0.4 x 10 / w ohm a square each way, and each bump as the center of a disc of
+its share of the block (2,735 um2, radius 29.5 um) fed over a radius of 8 um.
+At the mean density this gives::
+
+    M6 to M7     band 10.8 um, 0.288 um wide, M7 every 20 um    4.1 mV
+                                              M7 every 10 um    1.0 mV
+    M7 to M8     band 10 um, 0.544 um wide, M8 every 10 um      0.5 mV
+    mesh         M8 and M9 1.6 um wide, 2.5 ohm a square        5.3 mV
+                 M8 and M9 2.0 um wide, 2.0 ohm a square        4.2 mV
+
+At the mean density these levels add up to about 10 mV with M7 every 20 um
+and 1.6 um mesh straps, and to about 6 mV with the present grid, so the mean
+alone would not need the change. The lane register files decide the grid, because every local level scales with their density, 8.5
+times the mean. A register file is 8.36 um wide, so a core M7 pitch of 10 um
+crosses it with one strap of each net at most, often near one side. Over lane
+0's register file (x 16.2 to 24.56) the ``VDD`` strap stands at x 22.5, and
+the M6 straps carry their share of its current up to 6.3 um sideways::
+
+    each M6 strap        11.6 mA / (28 / 10.8) = 4.5 mA over 8.36 um  = 0.53 mA/um
+    one M7 strap         0.53 mA/um x 1.32 ohm/um x 6.3² / 2         = 14 mV
+    two more M7 straps   4.18 um apart, runs of about 2 um from an end
+                         or of 4.18 um fed at both ends               = about 1.5 mV
+
+Hence the two M7 straps of each net over every register file, and its own M5
+straps every 2.16 um in place of the one core M5 strap that crossed it. The
+same estimate with M7 every 20 um puts the M6 run alone near 35 mV at a
+register file's density.
+
+These are estimates on uniform currents. The grid was decided by sign-off's IR
+check, which reports the worst drop on each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - grid
+     - database
+     - ``VDD``
+     - ``VSS``
+   * - M7 every 20 um, M8 and M9 1.6 um, one core M5 strap of each net over a
+       register file, one feed point on each strap under a pad
+     - run full-pass
+     - 7.76%
+     - 9.65%
+   * - as above, with the register files' own M5 straps and five feed points
+       on each strap under a pad
+     - run full-pass
+     - 7.09%
+     - 7.59%
+   * - as above
+     - run gate-copies
+     - 5.35%
+     - 5.56%
+   * - M7 every 10 um, M8 and M9 2.0 um, two M7 straps of each net over each
+       register file
+     - run full-pass (estimate before the change)
+     - 2.64%
+     - 2.77%
+   * - as above
+     - run hold-margin
+     - 2.63% (lane 2 register file)
+     - 2.74% (lane 0 register file)
+   * - as above
+     - run two-cycle-take
+     - 2.64% (lane 1 register file)
+     - 2.78% (lane 0 register file)
+
+A study of the drop by layer on the database of run full-pass found that,
+with the register files' own M5 straps, most of the drop was in the sideways
+run of M6 to the M7 straps, then 20 um apart, and in the mesh at the south
+edge. The M7 pitch was then halved and the mesh straps widened, which the
+estimate in the fourth row checked on that database, and run hold-margin was
+the first built with them. The records hold no other pitch or width. The
+worst figure, 2.78% in run two-cycle-take, is 19.5 mV, 1.5 mV inside the
+limit.
 
 Crossings
 ---------
