@@ -201,8 +201,8 @@ record. It checks that ``command_ready`` and ``readout_valid`` fall at the
 assertion, that a header waiting at the release is accepted within three
 ``core_clk`` cycles of it, and that the configuration and counters are back at
 their reset values. Run ``reset_lane`` resets lane 1 in mid-frame and lane 3
-just before a marker, which must be the first word that lane 3 takes and lock
-it, and checks the discards on the other lanes. Run ``reset_fabric`` asserts
+just before a marker. It checks the discards on the other lanes and that lane
+3 locks on that marker, the first word after its release. Run ``reset_fabric`` asserts
 the fabric reset between edges and just after an edge, and the bench checks
 ``mesh_out`` at every ``fabric_clk`` edge, in reset and from the first edge
 after it. Run ``retrain`` resets lane 2 with its clock stopped and asserts the
@@ -220,9 +220,10 @@ Every port is timed as driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF,
 clocks included. Drive the inputs at least that strongly, and keep the load on
 each output to a short wire and one gate. Every port except the clocks and
 resets, ``scan_en`` and ``test_mode`` has a register at the boundary. Two
-inputs pass through a gate first. ``readout_ready`` drives the enable of the
-readout's output register, so that one beat a cycle can move, and
-``rxN_valid`` passes an AND with the lane reset.
+inputs reach their registers through logic. ``readout_ready`` drives the
+enable of the readout's output register, so that a beat can move in every
+cycle, and ``rxN_valid`` passes an AND with the lane reset before its
+register.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +374,8 @@ netlist of run two-cycle-take (8,310 flops).
 Known limitations
 -----------------
 
-These items are open. Each comes with its reason, and the
-run records in ``runs/`` hold the figures.
+These items are open. Each comes with its reason, and the run records in
+``runs/`` hold the figures.
 
 * Lichen is not signed off. In run two-cycle-take, hold on 30 ``mesh_in``
   inputs missed by 7.9 ps at FF and on 15 by 3.6 ps at TT, and the
@@ -397,8 +398,8 @@ run records in ``runs/`` hold the figures.
   receivers of ``command_ready`` and ``readout_valid`` reads up to 196 ps
   optimistic in the models, so time it with the netlist and SPEF. The models
   were compared with flat timing on a placed database only.
-* ``readout_ready`` and ``rxN_valid`` pass a gate before their boundary
-  register (see Port timing).
+* ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
+  unlike the other inputs (see Port timing).
 * After hand-off, an ECO on the routed database can only swap threshold
   voltages. Adding hold buffers or resizing cells needs a reroute of the
   changed nets, which broke the connectivity of 8,155 nets in run
@@ -421,9 +422,11 @@ run records in ``runs/`` hold the figures.
   registers switching on one edge (see Supply).
 * The bench does not cover jitter, spread-spectrum clocks, a lane clock offset
   that changes during a run, or lanes that carry different frame rates.
-* Two mutants survive in sign-off's draw of run two-cycle-take, bit 8 of the
-  lane receiver's overflow-count limit and bit 20 of the link memory model's
-  read data. ``make take-probe`` shows that three of the review run's take
+* Two mutants survive in sign-off's draw of run two-cycle-take. One changes
+  the lane receiver's overflow-count limit, which only 65,535 overflows
+  reach. The other holds bit 20 of the link memory model's read data at 1 in
+  write cycles, when the allocator does not use it, but no proof of that
+  finished. ``make take-probe`` shows that three of the review run's take
   races are reached only once or twice.
 
 Hand-off views
