@@ -313,17 +313,32 @@ The macro sizes come from the kit's LEF.
      -
      - 7,280.4
 
-Synthesis of commit 655c55d at ``SOURCES`` 36 gives 6,351 um2 of cells. The
-core follows from 52% starting utilization at 1.4:1, long side west to east,
-with the height rounded to eight rows (2.16 um) and the width to the M4 pitch::
+The outline was sized in run bank-row-memories (commit 75878a7, whose RTL and
+synthesis script are those of commit 655c55d) from its synthesis at
+``SOURCES`` 36, 6,351 um2 of cells, and is fixed from RTL freeze on. The core
+takes 52% starting utilization at 1.4:1, long side west to east. Its sides are
+then rounded to the grids that the rows and the macros need. A row is 0.27 um
+tall and a site 0.054 um wide. The macros have their pins on M4, whose tracks
+are horizontal and 0.048 um apart, and the vertical M5 tracks are 0.048 um
+apart too. The height is therefore a whole number of 2.16 um steps (8 rows and
+45 M4 tracks), so that a macro flush with the north edge has its pins on
+tracks. The width is a whole number of 0.432 um steps (8 sites and 9 M5
+tracks)::
 
-    area    (7,280 + 6,351) / 0.52  = 26,213 um2
-    height  sqrt(26,213 / 1.4)      = 136.8, rounded to 63 x 2.16 = 136.08 um
-    width   1.4 x 136.08            = 190.5 um
-    die     core + 2.16 um a side   = 194.83 x 140.40 um = 27,354 um2
-    free    25,925 - 7,280          = 18,645 um2, of which cells fill 34%
+    area    (7,280 + 6,351) / 0.52   = 26,213 um2
+    height  sqrt(26,213 / 1.4)       = 136.8 um, nearest step 63 x 2.16 = 136.08 um (504 rows)
+    width   1.4 x 136.08             = 190.512 um = 441 x 0.432 um (3,528 sites)
+    die     core + 2.16 um a side    = 194.832 x 140.40 um = 27,354 um2
+    free    25,925 - 7,280           = 18,645 um2 for cells
 
-The banks are 84 um tall, so 52.1 um of core lies below them.
+Any cell area from about 5,990 to 6,410 um2 rounds to the same 63 steps. The
+die adds one 2.16 um step on each side, which keeps the core on the row and
+track grids of the die. The specification's limits hold the die to 27,360 um2
+from RTL freeze on, and the floorplan check fails a larger one. Run
+hold-budget's floorplan read 6,352 um2 of cells, 52.6% of the core with the
+macros, in 504 rows of 3,528 sites.
+
+The banks are 84 um tall, so 52.08 um of core lies below them.
 
 Throughput
 ~~~~~~~~~~
@@ -559,7 +574,27 @@ stays free from south to north for the link and time memories and the core
 logic. Each pair holds one half of both slots (banks 0 and 2 in the west, 1 and
 3 in the east), so its channel carries 128 bits of write data and 128 bits of
 read data, and lanes 0 and 1 feed the west half as lanes 2 and 3 feed the east.
-Coordinates are in um from the core's south-west corner.
+Records rise from the lane tiles through the deskew and the allocator to the
+banks and leave on the readout stream at the north edge. The mesh bus crosses
+the die from west to east in the band between the lane tiles and the banks.
+
+.. figure:: floorplan.svg
+   :width: 100%
+
+   Floorplan of run hold-budget, drawn from its floorplan database by
+   ``doc/floorplan_figure.py``. Macros are grey with their signal pins on the
+   dark edge, and each pin group is drawn outside its die edge in the color of
+   its layer. The unit names and arrows show the data flow. They mark where
+   placement is meant to put the logic, which no fence holds.
+
+The figure is generated, so it is not edited by hand. After a floorplan change
+you redraw it from the new database with ``openroad -python -exit
+doc/floorplan_figure.py build/lichen/floorplan.odb RUN doc/floorplan.svg``,
+where RUN is the run that the file names.
+
+Coordinates in this table are in um from the core's south-west corner, which
+is 2.16 um in from the die's. The pin coordinates are given in *Lichen
+integration notes*, section Pin map.
 
 .. list-table::
    :header-rows: 1
@@ -568,38 +603,38 @@ Coordinates are in um from the core's south-west corner.
    * - object
      - place
    * - banks 0 and 2
-     - y 52.1 to 136.1. Bank 0 (MY) at x 14.0, channel x 30.8 to 45.8,
-       bank 2 (R0) at x 45.8. Both face the channel.
+     - y 52.08 to 136.08. Bank 0 (MY) at x 14.04, channel x 30.76 to 45.772,
+       bank 2 (R0) at x 45.772, ending at x 62.492. Both face the channel.
    * - banks 1 and 3
-     - y 52.1 to 136.1. Bank 1 (MY) at x 128.0, channel x 144.7 to 159.7,
-       bank 3 (R0) at x 159.7, ending at x 176.4.
+     - y 52.08 to 136.08. Bank 1 (MY) at x 127.98, channel x 144.70 to
+       159.712, bank 3 (R0) at x 159.712, ending at x 176.432.
    * - center column
-     - x 62.5 to 128.0, about 65 um wide. From south to north: the lane side
+     - x 62.492 to 127.98, 65.5 um wide. From south to north: the lane side
        of the core (pointers and synchronizers of lanes 1 and 2), the deskew,
        the allocator between the link and time memories, and the readout and
        command logic below the north pins.
    * - link memory
-     - x 62.5, y 52.1, MY, against bank 2 at the foot of the bank row, pins
+     - x 62.492, y 52.08, MY, against bank 2 at the foot of the bank row, pins
        facing into the column
    * - time memory
-     - x 119.1, y 52.1, R0, against bank 1 at the foot of the bank row, pins
+     - x 119.05, y 52.08, R0, against bank 1 at the foot of the bank row, pins
        facing into the column
    * - lane tiles 0 to 3
-     - y 0 to 52.1, below the banks, each holding its receiver, its buffer and
-       both synchronizer pairs
+     - y 0 to 52.08, below the banks, each holding its receiver, its buffer
+       and both synchronizer pairs
    * - lane regfiles
-     - at the south edge, at x 14.0 (MY), 54.1 (R0), 128.0 (MY) and 168.1
-       (R0), pins facing the tile's logic. The regfiles of tiles 1 and 2
-       stand at the column's edges.
+     - at the south edge, at x 14.04 (MY), 54.132 (R0), 127.98 (MY) and
+       168.112 (R0), pins facing the tile's logic. The regfiles of tiles 1
+       and 2 stand at the column's edges.
    * - feedthrough registers
-     - in the strips x 0 to 14 and 176.4 to 190.5 beside the banks, and in the
-       band south of the banks. The bus runs on M4 and M6, on M6 alone over
-       the banks.
+     - in the strips x 0 to 14.04 and 176.432 to 190.512 beside the banks,
+       and in the band south of the banks. The bus runs on M4 and M6, on M6
+       alone over the banks.
    * - pins
-     - lanes on M5 at the south edge, in the middle of each tile's logic.
-       Command, readout, core and scan on M5 along the north edge. Mesh on M4
-       and M6 at y 20 to 115, ``mesh_in``, ``fabric_clk`` and
-       ``fabric_rst_n`` west, ``mesh_out`` east.
+     - lanes on M5 at the south edge, in the middle of each tile. Command,
+       readout, core and scan on M5 along the north edge over the column.
+       Mesh on M4 and M6 at core y 20 to 115, ``mesh_in``, ``fabric_clk``
+       and ``fabric_rst_n`` west, ``mesh_out`` east.
 
 The link and time memories first stood at the south edge beside the inner
 regfiles. Together they closed M1 to M4 between the lane tiles and the column,
@@ -700,7 +735,12 @@ Scan
 ----
 
 There are 16 chains, each in one clock domain and balanced by length within
-it. The scan flops are swapped in and stitched by location in the flow.
+it. The scan flops are swapped in and stitched by location in the flow. The
+flow sorts each domain's scan flops from west to east, cuts them into strips
+of equal count, one for each chain, and matches the strips to the chains'
+``scan_in`` pins in the same order. It then walks each strip in 4 um bands
+from north to south, in alternate directions. The length of each chain is
+given in *Lichen integration notes*, section Scan.
 
 .. list-table::
    :header-rows: 1
@@ -734,35 +774,165 @@ of the period.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps (with M5 straps over each macro
-to reach its M4 supply pins), and an M8 and M9 mesh. M7 carries signals and
-sparse straps every 20 um that join M6 to the mesh. The M5 straps stand 5.4 um
-apart and the M6 straps 10.8 um, because M6 is the only horizontal signal layer
-over the macros. A lane register file is 8.4 um wide, so at that pitch one M5
-strap of each rail crossed it and carried its whole current; each register file
-has M5 straps of its own every 2.16 um, joined to its M4 pins and to M6. The M8
-and M9 straps are 1.6 um wide, with a strap of each rail every 10 um and the
-two rails 5 um apart. The M9 straps run north to south and are the block's
-supply pins. The chip feeds them at bump sites on a 40 um grid, 20 sites a rail
-over the 190.5 x 136.1 um core, and each 16 um pad covers two straps of its
-rail. The IR run uses those sites.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps that join M6 to an
+M8 and M9 mesh, and more M5 and M7 straps over each lane register file. The M9
+straps run north to south and are the block's supply pins. M7 also carries
+signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 14 40
+
+   * - straps
+     - direction
+     - width (um)
+     - pitch of a net (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - row rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - joins the rails, and crosses the macros to reach their M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - joins M5 to M7, at twice the M5 pitch because M6 is the only
+       horizontal signal layer over the macros
+   * - M7
+     - vertical
+     - 0.544
+     - 10.0
+     - joins M6 to the mesh
+   * - M8
+     - horizontal
+     - 2.0
+     - 10.0
+     - mesh
+   * - M9
+     - vertical
+     - 2.0
+     - 10.0
+     - mesh and supply pins, ``VSS`` at 7.5 um past each multiple of 10 and
+       ``VDD`` 5 um on
+   * - M5 over a lane register file
+     - vertical
+     - 0.216
+     - 2.16
+     - joined to the register file's M4 pins and to M6
+   * - M7 over a lane register file
+     - vertical
+     - 0.544
+     - 4.18
+     - two of each net over each register file
+
+The chip feeds the M9 straps at bump sites on a 40 um grid, ten sites a rail,
+and each 16 um pad lands on two straps of its rail. The sites are listed in
+*Lichen integration notes*, section Supply. Because the current density is
+high, the IR check spreads each bump's feed over the strap length under its
+pad, five points on each of its two straps, rather than one point.
+
+Strap pitch and width
+~~~~~~~~~~~~~~~~~~~~~
 
 The static drop is judged at the typical corner (0.70 V), so the 3% limit is
-21 mV on VDD and 21 mV on VSS. At the SS supply of 0.63 V it would be 18.9 mV.
-The macros alone draw::
+21 mV on ``VDD`` and 21 mV on ``VSS``, from the bump to the cell. Lichen's
+straps are fed directly from the bumps, so the 3% is the whole drop. If the
+chip adds a grid level between the bumps and these straps, the two levels must
+share it. Sign-off's IR check adds the specification's macro power to each
+macro's own Liberty power on the workload::
 
-    power    4 x 6 mW + 6 x 3 mW          = 42 mW
-    current  42 mW / 0.70 V               = 60 mA a rail, about 4 mA a feed point
-    density  42 mW / 0.0242 mm2           = 1.7 W/mm2
+    specification   4 x 6 mW + 6 x 3 mW                = 42 mW, 60 mA a rail
+    macros          4 x 9.0 + 4 x 8.1 + 2 x 6.0 mW     = 80.4 mW
+    whole block     104.9 mW in run two-cycle-take     = 150 mA a rail
+    mean density    150 mA / 25,925 um2                = 5.8 uA/um2
+    register file   8.1 mW / 0.70 V over 8.36 x 28 um  = 11.6 mA, 49 uA/um2, 8.5 times the mean
 
-The cell power comes from the workload run. Sign-off's IR run adds the figures
-above to each macro's own Liberty power on the workload, so that it draws 8.1 mW
-for a register file, 9.0 mW for a bank and 6.0 mW for a link or time memory,
-80.6 of the 103 mW in run full-pass. Because the density is high, the IR run
-spreads each bump's feed over the strap length under its pad, five points on
-each of its two straps, not on one point. Lichen's straps are fed directly from the bumps, so the 3% is the
-whole drop from bump to cell. If the chip adds a grid level between the bumps
-and these straps, the two levels must share the 3%.
+The platform's RC table gives M6 and M7 about 0.4 ohm a square (11.9 and
+12.5 ohm/um at 0.032 um) and has no figure for M8 and M9, for which the flow
+takes the same 0.4 ohm a square. A strap of width w that collects a band of
+width b at density J and is fed at both ends, L apart, drops
+J b Rs L² / (8 w) at its middle. The mesh is taken as a sheet of
+0.4 x 10 / w ohm a square each way, and each bump as the center of a disc of
+its share of the block (2,735 um2, radius 29.5 um) fed over a radius of 8 um.
+At the mean density this gives::
+
+    M6 to M7     band 10.8 um, 0.288 um wide, M7 every 20 um    4.1 mV
+                                              M7 every 10 um    1.0 mV
+    M7 to M8     band 10 um, 0.544 um wide, M8 every 10 um      0.5 mV
+    mesh         M8 and M9 1.6 um wide, 2.5 ohm a square        5.3 mV
+                 M8 and M9 2.0 um wide, 2.0 ohm a square        4.2 mV
+
+At the mean density these levels add up to about 10 mV with M7 every 20 um
+and 1.6 um mesh straps, and to about 6 mV with the present grid, so the mean
+alone would not need the change. The lane register files decide the grid, because every local level scales with their density, 8.5
+times the mean. A register file is 8.36 um wide, so a core M7 pitch of 10 um
+crosses it with one strap of each net at most, often near one side. Over lane
+0's register file (x 16.2 to 24.56) the ``VDD`` strap stands at x 22.5, and
+the M6 straps carry their share of its current up to 6.3 um sideways::
+
+    each M6 strap        11.6 mA / (28 / 10.8) = 4.5 mA over 8.36 um  = 0.53 mA/um
+    one M7 strap         0.53 mA/um x 1.32 ohm/um x 6.3² / 2         = 14 mV
+    two more M7 straps   4.18 um apart, runs of about 2 um from an end
+                         or of 4.18 um fed at both ends               = about 1.5 mV
+
+Hence the two M7 straps of each net over every register file, and its own M5
+straps every 2.16 um in place of the one core M5 strap that crossed it. The
+same estimate with M7 every 20 um puts the M6 run alone near 35 mV at a
+register file's density.
+
+These are estimates on uniform currents. The grid was decided by sign-off's IR
+check, which reports the worst drop on each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - grid
+     - database
+     - ``VDD``
+     - ``VSS``
+   * - M7 every 20 um, M8 and M9 1.6 um, one core M5 strap of each net over a
+       register file, one feed point on each strap under a pad
+     - run full-pass
+     - 7.76%
+     - 9.65%
+   * - as above, with the register files' own M5 straps and five feed points
+       on each strap under a pad
+     - run full-pass
+     - 7.09%
+     - 7.59%
+   * - as above
+     - run gate-copies
+     - 5.35%
+     - 5.56%
+   * - M7 every 10 um, M8 and M9 2.0 um, two M7 straps of each net over each
+       register file
+     - run full-pass (estimate before the change)
+     - 2.64%
+     - 2.77%
+   * - as above
+     - run hold-margin
+     - 2.63% (lane 2 register file)
+     - 2.74% (lane 0 register file)
+   * - as above
+     - run two-cycle-take
+     - 2.64% (lane 1 register file)
+     - 2.78% (lane 0 register file)
+
+A study of the drop by layer on the database of run full-pass found that,
+with the register files' own M5 straps, most of the drop was in the sideways
+run of M6 to the M7 straps, then 20 um apart, and in the mesh at the south
+edge. The M7 pitch was then halved and the mesh straps widened, which the
+estimate in the fourth row checked on that database, and run hold-margin was
+the first built with them. The records hold no other pitch or width. The
+worst figure, 2.78% in run two-cycle-take, is 19.5 mV, 1.5 mV inside the
+limit.
 
 Crossings
 ---------
