@@ -380,6 +380,25 @@ carries the same value.
 
 Only one readout runs at a time.
 
+Readout under ingest
+~~~~~~~~~~~~~~~~~~~~
+
+A walk shares the allocator and the link memory with ingest, and ingest goes
+first. A take waits at most two core cycles for a fresh copy of its source's
+context. It also needs the prefetched link and time words of the chain head
+and, when its segment has age-list neighbours, room for their patches. These
+use the link memory only in cycles that ingest and the class head refills
+leave free, and the design gives no bound on that wait. Records that reach the
+allocator back to back, one every two core cycles with every allocation
+evicting, can hold a take off for as long as they keep coming, and the walk
+sends nothing meanwhile.
+
+At the full link rate, one record every 2.72 core cycles, a frame's 16
+records keep the allocator busy for 32 of the frame's 43.5 core cycles. With
+``readout_ready`` at 1 a walk must then send at least one record every 5.44
+core cycles on average, half of the ingest record rate, and must never go 87
+core cycles (two frame periods) without a beat.
+
 Commands
 --------
 

@@ -1070,7 +1070,8 @@ changes at most one bit a cycle is active in every run.
        ``FIGURE skew_slips_least``.
    * - ``crc_lock``
      - bad CRCs, lost markers and false markers in payload. Counts and
-       ``LANE_STATUS``, including lock loss.
+       ``LANE_STATUS``, including lock loss. Ends with 65,540 overflows on
+       lane 1, which ``LANE_STATUS`` must show as 65,535.
    * - ``rules``
      - capture off, masked source, records of another class than their
        chain's, self eviction, drop with no lower class,
@@ -1097,10 +1098,28 @@ changes at most one bit a cycle is active in every run.
        with ``part=NAME``. Among them are races against the take
        (``take_append``, ``take_evict``, ``take_owner``, ``take_patch``,
        ``take_query``, ``walk_restart``, ``take_stream``, ``take_reset``).
+       Part ``walk_full_rate`` walks a 64-segment chain with
+       ``readout_ready`` at 1 against records at the full link rate and
+       prints ``FIGURE walk_beat_gap_max_cycles`` and ``FIGURE
+       walk_record_interval_cycles``.
        A race part moves a ``READOUT`` one cycle at a time against the
        record or command that races it, and matches what comes back against
        every order that the storage model allows. ``make take-probe`` counts
        the allocator events that the parts reach, which the ports cannot show.
+
+The overflow burst of ``crc_lock`` is the longest stretch of simulated time in
+the bench. A lane counts an overflow for each marker that finds 17 entries or
+fewer free and then skips the 33 words after it, so 65,540 overflows need
+2,228,360 lane words, 2.85 ms at 781.25 MHz. Lane 1 first stores three frames
+while the other lanes send nothing and loses lock before the deskew sees its
+buffer crowded. As the only lane down it keeps its 51 entries, and every word
+of the burst carries the marker code. The core, fabric and other lane clocks
+are stopped for the burst, so that only lane 1's edges are simulated. No core
+input changes meanwhile and the core is idle, so the stop changes nothing at
+the ports, but it is the one place where the bench stops ``core_clk`` and
+``fabric_clk``, which no specification allows. A reset of lane 0 then makes
+the deskew discard lane 1's frames, and a good frame on lane 1 brings a header
+with the saturated count into the core.
 
 The elastic buffers absorb skew and nothing else. A lane receiver writes no
 entry for an idle word, and the core reads an entry as soon as it is

@@ -47,9 +47,10 @@ There is no release yet. Nothing is signed off, so no commit is tagged.
 | record interval (bench) | at most 2.72 core cycles | 2.71 | sign-off `bench`, two-cycle-take |
 | buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, two-cycle-take |
 | bench runs on RTL and netlists | all pass | 12 of 12 runs, gate simulation 24 of 24 | sign-off `bench`, `gatesim`, two-cycle-take |
+| walk at the full link rate, `readout_ready` high | at most 5.44 core cycles a record, no beat gap over 87 | 3.70, longest gap 14 | `+test=review`, bench-full-rate |
 | lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, lanes at +300 and -300 ppm, at least one slip each way | `+test=skew`, two-cycle-take |
-| coverage, lines and branches | 90% each | 99.0%, 98.5% | sign-off `coverage`, two-cycle-take |
-| mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | sign-off `mutants`, two-cycle-take |
+| coverage, lines and branches | 90% each | 99.0%, 98.5% | sign-off `coverage`, bench-full-rate |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20 | sign-off `mutants`, bench-full-rate |
 | control outputs after reset | none unknown | pass | `make reset-sim`, two-cycle-take |
 | die outline | 27,360 um2 | 194.83 x 140.40 um, 27,354 um2 | `make check-floorplan`, two-cycle-take |
 | utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.5% final | two-cycle-take |
@@ -128,7 +129,11 @@ reroute after resized cells broke the connectivity of 8,155 nets there
   Under back-to-back ingest at one record every 2 cycles it can still wait
   without bound for its prefetch or a patch entry. The allocator Murphi model
   bounds the wait for a fresh copy, and for the other waits shows only that a
-  path back to idle exists.
+  path back to idle exists. At the full link rate, part `walk_full_rate` of
+  the review run walked a 64-segment chain at 3.70 core cycles a record with
+  no beat gap over 14 cycles, and the allocator probe saw no take wait
+  over 15 cycles (run bench-full-rate, runs/bench-full-rate.rst). That is one traffic pattern,
+  not a bound.
 - A lane that stops publishing while it stays locked makes the healthy lanes
   drop frames as counted discards until it publishes again or is reset.
 - The lane reset's asynchronous hazard in the core (second review, S3) cannot
@@ -136,9 +141,11 @@ reroute after resized cells broke the connectivity of 8,155 nets there
   on the final netlist, covers the synchronizer's structure.
 - After a lane reset, `LANE_STATUS` shows the old counts until the next header
   is read.
-- Two mutants survive in sign-off's draw of run two-cycle-take: bit 8 of the
-  lane receiver's overflow-count limit, and bit 20 of the link memory model's
-  read data (their reasons are in runs/take-register.rst). `make take-probe`
+- One mutant survives in sign-off's draw of run bench-full-rate: bit 20 of the
+  link memory model's held read data (its reason is in runs/function.rst).
+  The overflow-count limit's mutant is caught by the saturation phase of
+  `+test=crc_lock`, which makes that run take 16 s of the bench's 30.6 s on
+  RTL. Its time in gate simulation has not been measured. `make take-probe`
   reaches three of its review cases only once or twice.
 - `rtl/lichen.sv` repeats its per-lane instances instead of a generate loop,
   and the top-level bench, the core path test and the reset simulation each
