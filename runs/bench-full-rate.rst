@@ -68,10 +68,10 @@ without ingest. The bench printed::
 Run with ``+walk_gap_bound=10`` the part fails (``ERROR the walk stalls: no
 readout beat for 11 core cycles with readout_ready high``), which shows the
 check failing on a bad bound. The walk ended after 10 frames of the 40-frame
-stream, so the walk met the stream's evictions of class 0 and of class 1 only
-in part. The part covers one traffic pattern and shows no bound. Back-to-back
-ingest at one record every two cycles, which can starve a take, arises only
-from a backlog in the lane buffers and was not driven.
+stream, so it met only class 1 records evicting class 0, and none of the
+class 2 records that follow. The part covers one traffic pattern and shows no
+bound. Records back to back at one every two core cycles for longer than a
+frame, the traffic that can starve a take, were not driven.
 
 Overflow count saturation
 -------------------------
@@ -95,14 +95,15 @@ locks on a good frame, and the deskew reads its header::
     crc_lock: lane 1 shows 65535 overflows after 65540
 
 The core, fabric and other lane clocks are stopped for the burst, since
-simulating them would add about three edges for every edge of lane 1. The
+simulating them would add about six edges for every edge of lane 1. The
 core is idle and none of its inputs changes during the burst. Stopping
 ``core_clk`` and ``fabric_clk`` is not allowed by any specification, and only
 the burst does it.
 
 Most of the simulation time goes to the simulator's own work per time step
-for the bench's many waiting processes, not to the design: a bench of the
-same RTL that only toggles lane 1 ran 1,000,000 lane cycles in 0.46 s, against
+for the bench's many waiting processes, not to the design: a throwaway bench
+of the same RTL (not kept) that only toggles lane 1 ran 1,000,000 lane cycles
+in 0.46 s, against
 about 16 s for the 2,228,360 cycles of the burst in the full bench. The
 ``crc_lock`` run went from about 0.4 s to 16.1 s.
 
