@@ -2,16 +2,16 @@ name,figure,value
 lichen,bench_record_interval_cycles,2.71
 lichen,bench_skew_slips_least,1
 lichen,bench_skew_words,49.79
-lichen,cell_area_um2,8154.97
+lichen,cell_area_um2,8167.54
 lichen,core_area_um2,25924.9
 lichen,die_area_um2,27354.4
 lichen,excepted_endpoints,10132
 lichen,exceptions,21
-lichen,hold_slack_ns,-0.007912
+lichen,hold_slack_ns,0.000484
 lichen,max_delays_ns,0.6
 lichen,period_ns,0.941
-lichen,power_mw,104.914
-lichen,setup_slack_ns,0.002439
+lichen,power_mw,104.864
+lichen,setup_slack_ns,0.000759
 lichen,synth_cells,47320
 lichen,timed_endpoints,37834
-lichen,wire_length_um,546021
+lichen,wire_length_um,545742

@@ -10,146 +10,66 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed design of run
-two-cycle-take (commit 8a237ee), with the macros in grey: the record banks in
-two pairs along the north edge, the link and time memories at the foot of the
+hold-budget (commit 9b4e301), with the macros in grey: the record banks in two
+pairs along the north edge, the link and time memories at the foot of the
 center column, and the lane register files on the south edge.
+
+## Results
+
+Every figure is from run hold-budget, one `make signoff` from a clean clone of
+commit 9b4e301 (runs/hold-budget.rst), unless the row names another run.
+
+| target | limit | measured |
+|---|---|---|
+| `signoff run`, whole | SIGNOFF PASS | PASS, 27 passed |
+| setup at SS, TT, FF | 0 | +0.8, +98.4, +145.2 ps |
+| hold at SS, TT, FF | 0 | +2.4, +4.7, +0.5 ps |
+| slew, capacitance | 320 ps, Liberty | 305.2 ps worst at SS, none over |
+| clock skew and insertion, core_clk at SS | 80 ps, 350 ps | 71.1 ps, 322.5 ps (macro clock pins included) |
+| clock skew and insertion, fabric_clk at SS | 80 ps, 350 ps | 23.0 ps, 236.0 ps |
+| lane tree insertion at SS | 170 ps (plan) | 147.1 to 163.6 ps |
+| clock pin slew at TT | 60 ps | 54.7 ps |
+| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 59.7 ps worst spread (lane 1 read pointer, SS), 151.1 ps worst delay |
+| static IR drop | 3% | 2.64% VDD, 2.78% VSS |
+| DRC, LVS | clean | 0 violations, LVS passes |
+| SLVT share | at most 25% | 14.8% of cells |
+| cells (synthesis) | about 48,000, at most 96,000 | 47,320 (43,381 without ties and buffers) |
+| die outline | 27,360 um2, about 1.4:1 | 194.83 x 140.40 um, 27,354 um2 |
+| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final |
+| record interval (bench) | at most 2.72 core cycles | 2.71 |
+| buffer read to bank write | at most 8 core cycles | 4 |
+| lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, at least one slip each way |
+| bench runs on RTL and netlists | all pass | 12 of 12, gate simulation 24 of 24 |
+| coverage, lines and branches | 90% each | 99.0%, 98.5% |
+| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 |
+| scan shift, final netlist | every chain | 16 chains, 8,310 flops |
+| control outputs after reset | none unknown | pass |
+| power at TT | none | 104.9 mW, 80.4 mW of it in the macros |
+
+How each stage times and repairs the design is in doc/closure.rst, and every
+run is listed in `runs/runs.csv` with a record in `runs/`.
 
 ## Status
 
-The design is not signed off. In run two-cycle-take the level was built from
-the frozen RTL to a GDS, and `make signoff` ran sign-off whole and the
-project's own checks on it (runs/two-cycle-take.rst):
+**Signed off: commit 9b4e301** (run hold-budget). **RTL freeze: commit
+782fd7a.** From the freeze on, a change to `rtl/` needs a reason from a report,
+a review finding or a failing test, named in its commit message.
 
-    SIGNOFF FAIL lichen (not signed off): 26 passed; failed: electrical; open:
-    slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Setup is met in both modes at every corner, and the power grid, clock trees,
-DRC, LVS, crossings, equivalence, exceptions and the function checks pass.
-Two misses are left. Hold on 30 mesh inputs misses by 7.9 ps at FF, because
-no stage repairs hold there. The `test_mode` net has 465 ps of slew at SS
-against 320 ps, because placement's slew repair skipped it while case analysis
-held it at 0. The flow of commit b98ef1d fixes both at their cause. A partial
-run up to global route shows both fixes working, but nothing has been routed or
-signed off with them yet. The project's own checks all pass on that run.
-
-**RTL freeze: commit 782fd7a** (the allocator's two-cycle take, from the
-review of doc/design_review.rst). From there on, a change to `rtl/` needs a
-reason from a report, a review finding or a failing test, named in its commit
-message. The die outline is fixed at 194.832 x 140.40 um (27,354 um2) in
-`flow/floorplan.tcl` and checked by `make check-floorplan`.
-
-There is no release yet. Nothing is signed off, so no commit is tagged.
-
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| cells (synthesis) | about 48,000, at most 96,000 | 47,320 (43,381 without ties and buffers) | two-cycle-take, 782fd7a |
-| `SOURCES` | 24 to 40, nearest 48,000 cells | 36 | sources-36, dbefebe |
-| record interval (bench) | at most 2.72 core cycles | 2.71 | sign-off `bench`, two-cycle-take |
-| buffer read to bank write | at most 8 core cycles | 4 | `make core-path`, two-cycle-take |
-| bench runs on RTL and netlists | all pass | 12 of 12 runs, gate simulation 24 of 24 | sign-off `bench`, `gatesim`, two-cycle-take |
-| walk at the full link rate, `readout_ready` high | at most 5.44 core cycles a record, no beat gap over 87 | 3.70, longest gap 14 | `+test=review`, bench-full-rate |
-| lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, lanes at +300 and -300 ppm, at least one slip each way | `+test=skew`, two-cycle-take |
-| coverage, lines and branches | 90% each | 99.0%, 98.5% | sign-off `coverage`, bench-full-rate |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 20 of 20 | sign-off `mutants`, bench-full-rate |
-| control outputs after reset | none unknown | pass | `make reset-sim`, two-cycle-take |
-| die outline | 27,360 um2 | 194.83 x 140.40 um, 27,354 um2 | `make check-floorplan`, two-cycle-take |
-| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.5% final | two-cycle-take |
-| placed WNS core_clk at SS | -47 ps (5% of 941) | +50.1 ps (repaired with a 50 ps margin) | two-cycle-take, 782fd7a |
-| WNS core_clk after the tree, SS | 0 | +0.6 ps | two-cycle-take, 782fd7a |
-| WNS core_clk at global route, SS | 0 | -27.6 ps | two-cycle-take, 782fd7a |
-| WNS core_clk routed, SS | 0 | -58.6 ps | two-cycle-take, 782fd7a |
-| global route overflow | none | 0 (28.2% usage) | two-cycle-take |
-| detailed route | no violations | 0, 27 min 4 s on 8 threads | two-cycle-take |
-| hold buffers | as few as hold needs | 4,638 after the tree, 368 at global route (7,648 and more in run gate-copies) | two-cycle-take |
-| setup, sign-off | 0 at every corner | +2.4 ps SS, +96.7 ps TT, +130.8 ps FF | two-cycle-take, 8a237ee |
-| hold, sign-off | 0 at every corner | +1.6 ps SS; -3.6 ps TT, -7.9 ps FF on the mesh inputs (missed) | two-cycle-take, 8a237ee |
-| slew | 320 ps | 465 ps at SS on 7 pins of the `test_mode` net (missed) | two-cycle-take, 8a237ee |
-| clock pin slew at TT | 60 ps | 51.9 ps | sign-off `clocks`, two-cycle-take |
-| clock skew and insertion, core_clk at SS | 80 ps, 350 ps | 74.8 ps, 326.2 ps (macro clock pins included) | `make clock-report`, two-cycle-take |
-| lane tree insertion at SS | 170 ps (plan) | 158.7 to 163.6 ps | `make clock-report`, two-cycle-take |
-| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 61.3 ps worst spread (lane 1 read pointer, SS), 163.2 ps worst delay | `make gray-report`, two-cycle-take |
-| static IR drop | 3% | 2.64% VDD, 2.78% VSS | sign-off `ir`, two-cycle-take |
-| DRC, LVS | clean | 0 violations, LVS passes | sign-off, two-cycle-take |
-| power at TT | none | 104.9 mW, 80.4 mW of it in the macros | sign-off `power`, two-cycle-take |
-| scan shift on the final netlist | every chain | 16 chains, 8,310 flops pass | `make scan-shift`, two-cycle-take |
-| SLVT share | at most 25% | 16.5% of cells | `make design-report`, two-cycle-take |
-| `signoff run`, whole | SIGNOFF PASS | FAIL: electrical failed, slack open | two-cycle-take, 8a237ee |
-
-Placed timing is at SS with ideal clocks, scan flops and clock gates in, 5% OCV
-on cells and nets, 10% on the typical-only SRAM views and 28 ps of setup
-uncertainty. From the tree on, clocks are propagated and port budgets count
-from the mean clock arrival. Routed figures come from extraction read at each
-corner, which agrees with sign-off's on the same database. Figures that rest on
-the SRAMs' typical-only Liberty are estimates. The runs are listed in
-`runs/runs.csv`, with a record of each in `runs/`.
-
-Run two-cycle-take was routed at commit 782fd7a in a clean clone, and
-`make signoff` then ran at commit 8a237ee, whose changes reach no stage before
-the ECO stage (make found every earlier stage's inputs unchanged). Later
-commits change placement and repair for the next run.
-
-The ECO stage repairs by threshold voltage only: cells on failing setup paths
-go to SLVT worst first, cells on failing hold paths to RVT, so that no cell
-moves and no wire changes. The resizer's setup repair on the routed database
-ran past its cap in run gate-copies and crashed in run hold-margin, and the
-reroute after resized cells broke the connectivity of 8,155 nets there
-(runs/hold-margin.rst).
+There is no release yet, and no commit is tagged.
 
 ## Open
 
-- Hold on the mesh inputs misses by 7.9 ps at FF and 3.6 ps at TT
-  (30 endpoints). The repair constraints cut hold on the mesh inputs, and the
-  fabric tree had 39 ps of skew in this run against 22.5 ps in run
-  hold-margin. Commit b98ef1d gives them a hold budget, as for the command and
-  scan inputs. In run mesh-hold, which went as far as global route, worst hold
-  there went from -18.5/-21.4 ps to +7.4/+0.4 ps at SS/FF with it
-  (runs/mesh-hold.rst). It has not been routed or signed off.
-- The `test_mode` net has 465 ps of slew at SS. Commit b98ef1d frees it from
-  case analysis while placement repairs slew, and in run mesh-hold placement
-  buffered it. Its slew at sign-off is not yet measured.
-- core_clk skew is 74.8 ps at SS with the macro clock pins, close to 80 ps.
-- Place-to-route correlation: of the 130 ps lost from placement to routing in
-  run hold-margin, about 43 ps came at the tree, 79 ps from the placement
-  estimate to the global routes and 15 ps at extraction. A calibrated
-  placement estimate (`set_wire_rc -signal -resistance 4.2283e-02
-  -capacitance 2.3348e-01`) put the tree stage within 13 ps of routed timing
-  when timed, but it has not been run through the flow.
-- The ECO stage can only swap threshold voltages. It cannot add hold buffers
-  or resize a cell, because the reroute of changed nets failed.
-- The timing models in the hand-off views leave out OCV and keep only the
-  latest clock-to-output arc, so hold at the receivers of `command_ready` and
-  `readout_valid` reads up to 196 ps optimistic (doc/integration.rst). The
-  views of the final database have been built by `make views`, but the
-  comparison with flat timing was made on the placed database only.
-- `readout_ready` drives the readout's output register enable directly, so
-  that one beat a cycle is possible, and `rxN_valid` passes an AND with the
-  lane reset before its boundary flop; both depart from registering every
-  port right at the boundary.
-- A take waits at most two cycles for a fresh copy of its source's context.
-  Under back-to-back ingest at one record every 2 cycles it can still wait
-  without bound for its prefetch or a patch entry. The allocator Murphi model
-  bounds the wait for a fresh copy, and for the other waits shows only that a
-  path back to idle exists. At the full link rate, part `walk_full_rate` of
-  the review run walked a 64-segment chain at 3.70 core cycles a record with
-  no beat gap over 14 cycles, and the allocator probe saw no take wait
-  over 15 cycles (run bench-full-rate, runs/bench-full-rate.rst). That is one traffic pattern,
-  not a bound.
-- A lane that stops publishing while it stays locked makes the healthy lanes
-  drop frames as counted discards until it publishes again or is reset.
-- The lane reset's asynchronous hazard in the core (second review, S3) cannot
-  be shown in zero-delay simulation. Sign-off's crossings check, which passes
-  on the final netlist, covers the synchronizer's structure.
-- After a lane reset, `LANE_STATUS` shows the old counts until the next header
-  is read.
-- One mutant survives in sign-off's draw of run bench-full-rate: bit 20 of the
-  link memory model's held read data (its reason is in runs/function.rst).
-  The overflow-count limit's mutant is caught by the saturation phase of
-  `+test=crc_lock`, which makes that run take 16 s of the bench's 30.6 s on
-  RTL. Its time in gate simulation has not been measured. `make take-probe`
-  reaches three of its review cases only once or twice.
-- `rtl/lichen.sv` repeats its per-lane instances instead of a generate loop,
-  and the top-level bench, the core path test and the reset simulation each
-  instantiate `lichen` with all its ports.
+- Setup at SS passes by 0.8 ps and hold at FF by 0.5 ps, so the design has no
+  timing margin (doc/closure.rst).
+- core_clk skew is 71.1 ps at SS with the macro clock pins, against 80 ps
+  (runs/hold-budget.rst).
+- The ECO stage can only swap threshold voltages. Its reroute after new or
+  resized cells has not been made to work (runs/hold-margin.rst).
+- The timing models leave out OCV and keep one clock-to-output arc an output
+  (doc/integration.rst, Hand-off views).
+- A take can wait without bound under back-to-back ingest at one record every
+  two cycles (doc/interface.rst, Readout under ingest).
+- Known limitations for integration are listed in doc/integration.rst.
 
 ## Tools
 
