@@ -255,7 +255,7 @@ compare-model: $(VIEW_FILES)
 	python3 flow/compare_model.py $(VIEWS)
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim clock-report gray-report design-report hold-census
+.PHONY: scan-shift reset-sim clock-report gray-report clock-paths design-report hold-census
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
@@ -277,6 +277,13 @@ clock-report gray-report: %-report:
 			> $(CHECKS)/$*_$$corner.log 2>&1 || status=1; \
 		grep -iE "^($*|error)" $(CHECKS)/$*_$$corner.log; \
 	done; exit $$status
+
+# Each clock's branches at SS, and the cells on its latest and earliest clock paths
+clock-paths:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(REPORT_ODB) SPEF=$(REPORT_SPEF) CORNER=ss $(OPENROAD) flow/clock_paths.tcl > $(CHECKS)/clock_paths.log 2>&1 \
+		|| { tail -20 $(CHECKS)/clock_paths.log; exit 1; }
+	@grep -E "^paths: ( ? ?[a-z])" $(CHECKS)/clock_paths.log
 
 # Endpoints under a hold margin, by clocks and pin, as the tree stage's repair times them
 CENSUS_DB ?= $(BUILD)/cts_tree.odb

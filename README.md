@@ -177,6 +177,7 @@ Other targets:
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
+| `make clock-paths` | each clock's branches at SS and the cells on its latest and earliest clock paths (`REPORT_ODB`) |
 | `make design-report` | utilization and SLVT share (`DESIGN_ODB`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
