@@ -690,7 +690,18 @@ two gates, so the core stays within about 300 ps. The first tree build
 measures it, because the gated stage is the largest unknown in the budget.
 Trunks use double width and spacing, and clock wire is estimated on M5. The
 bank and regfile clock pins are taken off the macro tree and hung on the
-register tree. SLVT stays at or under 25% of cells.
+register tree, each on a buffer of its own. SLVT stays at or under 25% of cells.
+
+The builder's own latency balancing works from its estimates and leaves gated
+branches and macro clock pins either side of the ungated registers. Once the
+tree is built, each gate copy and each macro clock buffer is therefore
+balanced against the mean SS arrival of its clock's ungated registers. A branch
+that is early by half a BUFx12f delay (18 ps) or more gets a chain of BUFx12f
+ahead of it, one per 18 ps. A buffer that feeds only branches late by 13.5 ps
+or more is taken out, and a late macro clock buffer is hung one level higher.
+The arrivals are measured again after each pass, for up to four passes. Late
+gates are not moved up the tree one by one, because the net above is often long
+and shared.
 
 Sign-off also holds each clock's port registers close to their mean arrival.
 For the fabric tree this means balancing all 576 registers across the die

@@ -234,12 +234,8 @@ proc tree_nets {clock_ports} {
     }
     return [list $leaves $trunks]
 }
-# Balance the clock gates' branches against the ungated registers. The tree builder pads
-# the ungated root with delay buffers up to its latest gated branch, so gates with small
-# branches clock their registers early: on the placement of run bank-row-memories the
-# deskew slots' gate clocked them 85 ps before the ungated registers, and 2,470 scan and
-# data paths missed hold at FF. Each gate whose registers arrive early on average at SS
-# gets a chain of buffers ahead of its clock pin, worth the difference.
+
+# Driver of a net
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -264,72 +260,6 @@ proc gate_of {net} {
         set net [[$driver findITerm A] getNet]
     }
     return ""
-}
-
-# Mean SS latency in ps of the registers below each gate and of the ungated ones, per clock
-proc branch_latencies {} {
-    set block [ord::get_db_block]
-    estimate_parasitics -placement
-    set sums [dict create]
-    set gate_clock [dict create]
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-            if {$iterm eq "NULL" || $iterm eq ""} {
-                error "cts: no database pin for [get_full_name $pin]"
-            }
-            set gate [gate_of [$iterm getNet]]
-            set key [list $clock $gate]
-            dict lappend sums $key [expr {[dict get $corners ss] * 1e12}]
-        }
-    }
-    set means [dict create]
-    dict for {key values} $sums {
-        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    return $means
-}
-
-set_propagated_clock [all_clocks]
-set means [branch_latencies]
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-# About one BUFx12f's delay at SS on a short net
-set step_ps 18.0
-set added 0
-dict for {key mean} $means {
-    lassign $key clock gate
-    if {$gate eq "" || [string match "other *" $gate] || ![dict exists $means [list $clock ""]]} {
-        continue
-    }
-    set deficit [expr {[dict get $means [list $clock ""]] - $mean}]
-    set count [expr {int(round($deficit / $step_ps))}]
-    puts [format "cts: gate %s of %s, registers %.1f ps early at SS, %d buffers" $gate $clock $deficit [expr {max($count, 0)}]]
-    if {$count <= 0} {
-        continue
-    }
-    set inst [$block findInst $gate]
-    set clock_pin [$inst findITerm CLK]
-    set previous [$clock_pin getNet]
-    lassign [$inst getLocation] x y
-    $clock_pin disconnect
-    for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block $clock_buffer [format "clkbuf_gate_%d" $added]]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $previous
-        set net [odb::dbNet_create $block [format "clknet_gate_%d" $added]]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        set previous $net
-        incr added
-    }
-    $clock_pin connect $previous
-}
-puts "cts: $added buffers ahead of clock gates"
-detailed_placement
-dict for {key mean} [branch_latencies] {
-    lassign $key clock gate
-    puts [format "cts: balanced %-10s %-12s mean %.1f ps at SS" $clock [expr {$gate eq "" ? "ungated" : $gate}] $mean]
 }
 
 lassign [tree_nets $clock_ports] leaves trunks
@@ -380,6 +310,229 @@ foreach pin $macro_clock_pins {
     [$inst findITerm $mterm] connect $net
     puts [format "cts: %s/%s on %s, driven from %s" [$inst getName] $mterm $name [$parent getName]]
     incr index
+}
+
+# The pin at the head of a sink's branch: its clock gate's clock pin, or for a macro clock
+# pin the input of its own buffer; "" for an ungated register
+proc head_of {iterm} {
+    set net [$iterm getNet]
+    set gate [gate_of $net]
+    if {[string match "other *" $gate]} {
+        return ""
+    }
+    if {$gate ne ""} {
+        return [list $gate CLK]
+    }
+    set driver [driver_of $net]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isOutputSignal] && ![$master isBlock]} {
+            return ""
+        }
+    }
+    return [list [$driver getName] A]
+}
+
+# Mean SS latency in ps of each clock's ungated registers, and of the sinks behind each
+# head, macro clock pins included
+proc head_latencies {} {
+    estimate_parasitics -placement
+    set ungated [dict create]
+    set sums [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                error "cts: no database pin for [get_full_name $pin]"
+            }
+            set time [expr {[dict get $corners ss] * 1e12}]
+            if {[gate_of [$iterm getNet]] eq ""} {
+                dict lappend ungated $clock $time
+            }
+            set head [head_of $iterm]
+            if {$head ne ""} {
+                dict lappend sums [list $clock $head] $time
+            }
+        }
+    }
+    foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+            set head [head_of [lindex [sta::sta_to_db_pin $pin] 0]]
+            if {$head eq ""} {
+                continue
+            }
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict lappend sums [list $clock $head] [expr {[dict get $corners ss] * 1e12}]
+            }
+        }
+    }
+    set targets [dict create]
+    dict for {clock values} $ungated {
+        dict set targets $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set means [dict create]
+    dict for {key values} $sums {
+        dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return [list $targets $means]
+}
+
+# Balance every branch against its clock's ungated registers, from both sides. The tree
+# builder balances gated against ungated branches coarsely, and only by its own estimate:
+# on the placement of run bank-row-memories the deskew slots' gate clocked them 85 ps before
+# the ungated registers, and 2,470 scan and data paths missed hold at FF. On the placement
+# of run two-cycle-take its delay buffers left gate copies up to 32 ps after the ungated
+# mean, and the time memory's clock, hung one level short, 36 ps before it. An early head
+# gets a chain of buffers worth the difference. A buffer whose loads are all late heads is
+# removed, its loads taken onto its input net, and a late macro clock buffer is moved up one
+# level. Late gates are not moved up: the net above is often a long one, and moving each
+# late gate up a level, one a net in each pass, left gate copies up to 64 ps late and
+# 104.0 ps of skew on the same placement.
+set_propagated_clock [all_clocks]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# About one BUFx12f's delay at SS on a short net
+set step_ps 18.0
+set added 0
+set removed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    lassign [head_latencies] measured means
+    if {$pass == 1} {
+        set targets $measured
+    }
+    set early {}
+    set late [dict create]
+    dict for {key mean} $means {
+        lassign $key clock head
+        if {![dict exists $targets $clock]} {
+            continue
+        }
+        set deficit [expr {[dict get $targets $clock] - $mean}]
+        if {$deficit >= $step_ps / 2} {
+            lappend early [list $clock $head $deficit]
+        } elseif {$deficit <= -0.75 * $step_ps} {
+            dict set late [join $head /] [expr {-$deficit}]
+        }
+    }
+
+    # Remove each buffer that drives late heads only
+    set drivers [dict create]
+    dict for {pin lateness} $late {
+        lassign [split $pin /] name mterm
+        set net [[[$block findInst $name] findITerm $mterm] getNet]
+        dict set drivers [[driver_of $net] getName] $net
+    }
+    set changed 0
+    dict for {name net} $drivers {
+        set driver [$block findInst $name]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        if {[llength [$upper getBTerms]]} {
+            continue
+        }
+        set loads {}
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend loads $load
+            }
+        }
+        set all_late 1
+        foreach load $loads {
+            if {![dict exists $late "[[$load getInst] getName]/[[$load getMTerm] getName]"]} {
+                set all_late 0
+            }
+        }
+        if {!$all_late} {
+            continue
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $upper
+            dict unset late "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        puts [format "cts: pass %d, removed %s ahead of %d late heads" $pass $name [llength $loads]]
+        incr removed
+        incr changed
+    }
+
+    # Move each late macro clock buffer still on its net up one level. A macro pin is a
+    # single load, so the net above takes one more load only.
+    dict for {pin lateness} $late {
+        lassign [split $pin /] name mterm
+        if {![string match clkbuf_macro_* $name]} {
+            continue
+        }
+        set iterm [[$block findInst $name] findITerm $mterm]
+        set driver [driver_of [$iterm getNet]]
+        set upper [[$driver findITerm A] getNet]
+        if {![string match BUF* [[$driver getMaster] getName]] || [llength [$upper getBTerms]]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $upper
+        puts [format "cts: pass %d, %s %.1f ps late at SS, moved onto %s" $pass $pin $lateness [$upper getName]]
+        incr changed
+    }
+
+    # Delay each early head by a chain of buffers beside it
+    foreach entry $early {
+        lassign $entry clock head deficit
+        lassign $head name pin
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm $pin]
+        set count [expr {int(round($deficit / $step_ps))}]
+        set previous [$iterm getNet]
+        lassign [$inst getLocation] x y
+        $iterm disconnect
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer [odb::dbInst_create $block $clock_buffer [format "clkbuf_balance_%d" $added]]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $previous
+            set net [odb::dbNet_create $block [format "clknet_balance_%d" $added]]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            set previous $net
+            incr added
+        }
+        $iterm connect $previous
+        puts [format "cts: pass %d, %s %s/%s %.1f ps early at SS, %d buffers" $pass $clock $name $pin $deficit $count]
+        incr changed
+    }
+    if {!$changed} {
+        break
+    }
+    detailed_placement
+}
+puts "cts: $added balancing buffers added, $removed buffers removed"
+
+# Report each clock's spread of branch means after balancing, and the heads left late
+lassign [head_latencies] measured means
+dict for {clock target} $targets {
+    set values {}
+    dict for {key mean} $means {
+        lassign $key branch_clock head
+        if {$branch_clock ne $clock} {
+            continue
+        }
+        lappend values $mean
+        if {$mean - $target >= 0.75 * $step_ps} {
+            puts [format "cts: %s %s left %.1f ps late at SS" $clock [join $head /] [expr {$mean - $target}]]
+        }
+    }
+    if {![llength $values]} {
+        puts [format "cts: balanced %-10s no gated branches or macro clock pins, ungated mean %.1f ps at SS" $clock $target]
+        continue
+    }
+    set values [lsort -real $values]
+    puts [format "cts: balanced %-10s %4d branches, means %.1f to %.1f ps at SS against %.1f" \
+        $clock [llength $values] [lindex $values 0] [lindex $values end] $target]
 }
 
 # Legalize the tree buffers
