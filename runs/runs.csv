@@ -24,3 +24,4 @@ two-cycle-take,2026-12-23,782fd7a,route,-58.6,-27.3,374.0,368.9,415.6,377.3,-123
 mesh-hold,2026-12-23,886bb35,place,50.1,50.3,439.8,398.0,444.1,418.5,0,-7.0,-12.0,,,7394,49199
 mesh-hold,2026-12-23,886bb35,cts,0.6,21.2,381.6,368.5,413.4,383.6,0,5.0,4.4,,,8082,55465
 mesh-hold,2026-12-23,886bb35,groute,-21.8,-15.9,349.6,346.2,386.0,351.2,-831,7.4,0.4,0,,8168,56631
+clock-skew,2026-12-23,b43c3af,cts,1.5,21.2,381.7,368.5,413.4,384.8,0,5.0,1.2,,,8049,54990
