@@ -145,10 +145,21 @@ against the mean SS arrival of its clock's ungated registers, from both
 sides, in up to four passes on fresh arrivals. An early head still gets a
 chain of BUFx12f (one per 18 ps). A buffer that feeds only heads late by
 13.5 ps or more is removed, and a late macro clock buffer is hung one level
-higher. Two other ways were tried on the same placement and dropped: moving
-late leaf buffers and gates up one level diverged (branch means 234 to 336 ps),
-and moving late gates up one a net in each pass gave 104.0 ps of skew, since
-the net above is often long and shared.
+higher. Three other ways were tried on the same placement and dropped, since
+the net above a late gate is often long and shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - core_clk at SS after the tree
+   * - late leaf buffers and gates moved up one level
+     - diverged, branch means 234 to 336 ps
+   * - late gates moved up one level, one a net in each pass
+     - 104.0 ps of skew, gate copies up to 64 ps late
+   * - a buffer removed once half its loads are late heads
+     - 71.5 ps of skew, 350.9 ps insertion, 8 gate copies taken onto one net
+       and up to 46.8 ps late
 
 The fix was tried on a copy of run hold-budget's ``place.odb`` through the
 tree stage only (``flow/cts.tcl``, ``flow/cts_repair.tcl`` and the stage
