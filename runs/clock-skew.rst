@@ -133,7 +133,7 @@ gates were split into 15 groups, three of them of 4 to 9 registers), and
 2.9 ps is the earliest register. For fabric_clk, 30 feedthrough registers
 were placed at the west edge, where none were before, so the tree's root moved
 from x = 148.8 um to the die's middle (98.8 um) and its level-2 nets now cross
-the east bank to the strip. The run's own routing of the same fabric tree
+the east banks to the strip. The run's own routing of the same fabric tree
 reads 22.8 ps (stage report), not the 39.0 ps of run two-cycle-take, whose
 database is gone, so the routed part of that figure is not explained here.
 
@@ -163,7 +163,7 @@ the net above a late gate is often long and shared:
 
 The fix was tried on a copy of run hold-budget's ``place.odb`` through the
 tree stage only (``flow/cts.tcl``, ``flow/cts_repair.tcl`` and the stage
-report, each at 2 threads). Before is the run's own tree stage::
+report, each at 2 threads). Its balancing wrote::
 
     cts: pass 1, removed delaybuf_16_core_clk ahead of 5 late heads
     cts: pass 1, removed delaybuf_4_core_clk ahead of 3 late heads
@@ -176,6 +176,8 @@ report, each at 2 threads). Before is the run's own tree stage::
     cts: pass 1, clkbuf_macro_13_core_clk/A 35.5 ps late at SS, moved onto clknet_4_14_0_core_clk_regs
     cts: 90 balancing buffers added, 3 buffers removed
     cts: balanced core_clk    120 branches, means 281.6 to 317.8 ps at SS against 290.3
+
+In the table, before is the run's own tree stage on the same placement.
 
 .. list-table::
    :header-rows: 1
