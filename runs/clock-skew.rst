@@ -140,8 +140,8 @@ database is gone, so the routed part of that figure is not explained here.
 Fix
 ---
 
-``flow/cts.tcl`` now balances every gate copy and every macro clock buffer
-against the mean SS arrival of its clock's ungated registers, from both
+The fix, commit b43c3af, made ``flow/cts.tcl`` balance every gate copy and
+every macro clock buffer against the mean SS arrival of its clock's ungated registers, from both
 sides, in up to four passes on fresh arrivals. An early head still gets a
 chain of BUFx12f (one per 18 ps). A buffer that feeds only heads late by
 13.5 ps or more is removed, and a late macro clock buffer is hung one level
