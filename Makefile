@@ -255,7 +255,7 @@ compare-model: $(VIEW_FILES)
 	python3 flow/compare_model.py $(VIEWS)
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim clock-report gray-report design-report hold-census
+.PHONY: scan-shift reset-sim reset-gate clock-report gray-report design-report hold-census
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
@@ -266,6 +266,25 @@ scan-shift:
 # No control output unknown after reset, in Icarus
 reset-sim:
 	python3 tests/reset_sim/run_reset_sim.py
+
+# Proof that readout_valid's register is 0 in the cycle the core reset releases, which lets
+# the timing models leave out the synchronizer's arc to that port; then the proof must fail on
+# a readout without that clear and on a synchronizer whose second stage is a plain flop
+reset-gate:
+	@mkdir -p $(CHECKS)
+	python3 tests/reset_gate/run_reset_gate.py
+	python3 tests/cases/readout_no_valid_clear.py $(CHECKS)/readout_no_valid_clear.sv
+	python3 tests/cases/reset_sync_no_stage2_clear.py $(CHECKS)/reset_sync_no_stage2_clear.sv
+	@for case in "readout_no_valid_clear rtl/readout.sv readout_valid_q" "reset_sync_no_stage2_clear rtl/reset_sync.sv core_rst_n"; do \
+		set -- $$case; \
+		if python3 tests/reset_gate/run_reset_gate.py --replace $$2=$(CHECKS)/$$1.sv --out $(CHECKS)/reset_gate_$$1 > $(CHECKS)/reset_gate_$$1.log 2>&1; then \
+			echo "reset-gate: FAIL the proof passed $$1"; exit 1; \
+		fi; \
+		grep -q "^reset-gate: proof failed assertion .*assert (!$$3)" $(CHECKS)/reset_gate_$$1.log \
+			|| { tail -20 $(CHECKS)/reset_gate_$$1.log; echo "reset-gate: FAIL the proof of $$1 failed without a counterexample on $$3"; exit 1; }; \
+		grep "^reset-gate: proof failed" $(CHECKS)/reset_gate_$$1.log; \
+		echo "reset-gate: $$1 fails as it must"; \
+	done
 
 # Clock trees, then Gray buses, one corner a session; REPORT_SPEF names extracted parasitics
 REPORT_ODB ?= $(BUILD)/cts.odb

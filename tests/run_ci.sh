@@ -38,6 +38,7 @@ function_lane() {
     step core-path make core-path
     step function make function FUNCTION_JOBS=6
     step reset-sim make reset-sim
+    step reset-gate make reset-gate
 }
 
 rm -f "$logs"/*.passed
@@ -48,7 +49,7 @@ function_pid=$!
 wait $flow_pid $function_pid
 
 # Count the steps
-for name in model-tests vectors core-path function flow scan-shift reset-sim early; do
+for name in model-tests vectors core-path function flow scan-shift reset-sim reset-gate early; do
     if [ -f "$logs/$name.passed" ]; then
         passed=$((passed + 1))
     else

@@ -147,8 +147,8 @@ reroute after resized cells broke the connectivity of 8,155 nets there
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command, which
-alone decides what is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-KLayout, Python 3 with pytest, and, for `make model` only, rumur (Debian
+alone decides what is signed off), Yosys with `read_slang`, SymbiYosys with
+Yices, OpenROAD, Verilator, KLayout, Python 3 with pytest, and, for `make model` only, rumur (Debian
 package `rumur`). The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 ## Use
@@ -162,7 +162,8 @@ the generated ones, measures the core path latency, runs
 `signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`,
 builds the flow through global placement with its constraint, macro, supply
 and floorplan checks, flushes every scan chain of that database, runs the
-four-state reset simulation, and runs `signoff run --early` on the placed
+four-state reset simulation, proves the core reset gate of `readout_valid`,
+and runs `signoff run --early` on the placed
 database. It prints `N passed, N failed` at the end.
 
 Other targets:
@@ -176,6 +177,7 @@ Other targets:
 | `make compare-model` | port timing of the SS and FF models against flat timing of the same views |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
+| `make reset-gate` | SymbiYosys proof that `readout_valid`'s register is 0 in the cycle the core reset releases, and that the synchronized core reset falls only with `core_rst_n` low, then the same proof on two broken copies of the RTL, which must fail |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
 | `make design-report` | utilization and SLVT share (`DESIGN_ODB`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
