@@ -250,9 +250,21 @@ check-views:
 	grep "^views: FAIL" $(CHECKS)/views_pin_removed.log; \
 	echo "check-views: the abstract without readout_data[77] fails as it must"
 
-# Port timing of the timing models against flat timing of the final database, by corner
+# Port timing of the timing models against flat timing of the final database, by corner, held
+# to the margins that the integration notes state; then the same figures against notes with
+# command_ready's hold margin at 0, which must fail
 compare-model: $(VIEW_FILES)
+	@mkdir -p $(CHECKS)
 	python3 flow/compare_model.py $(VIEWS)
+	python3 tests/cases/margin_lowered.py doc/integration.rst $(CHECKS)/integration_margin_lowered.rst
+	@if python3 flow/compare_model.py $(VIEWS) --rows $(CHECKS)/compare_model.csv --margins $(CHECKS)/integration_margin_lowered.rst \
+			> $(CHECKS)/compare_margin_lowered.log 2>&1; then \
+		echo "compare-model: FAIL the figures passed with command_ready's hold margin at 0"; exit 1; \
+	fi; \
+	grep -q "^compare: FAIL ss command_ready clock_to_output_min" $(CHECKS)/compare_margin_lowered.log \
+		|| { tail -20 $(CHECKS)/compare_margin_lowered.log; echo "compare-model: FAIL the check failed without naming command_ready"; exit 1; }; \
+	grep "^compare: FAIL ss command_ready" $(CHECKS)/compare_margin_lowered.log; \
+	echo "compare-model: command_ready's hold margin at 0 fails as it must"
 
 # Project checks beyond sign-off
 .PHONY: scan-shift reset-sim reset-gate clock-report gray-report design-report hold-census

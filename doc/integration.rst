@@ -215,11 +215,13 @@ and 0 C.
        clock-to-output of every output, minimum and maximum clock tree arcs of
        each clock, ``VDD`` and ``VSS`` as supply pins, the outline as area
      - ``write_timing_model`` with the corner's extracted parasitics, from that
-       corner's ``func`` SDC below without ``set_driving_cell``; the supply pins
-       and the area are set afterwards, since the tool writes ``VDD`` and
-       ``VSS`` as signal inputs and the cell area as the area
-     - OpenSTA: reads the model, finds every arc, and times it against flat
-       timing (``make compare-model``)
+       corner's ``func`` SDC below without ``set_driving_cell``, ``set_load``,
+       port delays and uncertainty. The setup and hold values of the inputs
+       are then replaced with derated flat timing, and the supply pins and the
+       area are set, since the tool writes ``VDD`` and ``VSS`` as signal inputs
+       and the cell area as the area
+     - OpenSTA: reads the model, finds every arc, and times every port against
+       flat timing (``make compare-model``)
    * - ``lichen.v``
      - netlist without the physical-only cells, as ``final.v``
      - ``write_verilog -remove_cells``
@@ -264,22 +266,87 @@ not carried over, and stand in ``constraints/func.sdc`` and
 
 Time the models with propagated clocks. Their arcs hold the insertion inside
 Lichen, and with ideal clocks OpenSTA takes the clock tree arcs out of every
-arc. Note these differences from flat timing, which ``make compare-model``
-prints per interface and corner:
+arc. Apply your own 5% cell derate to the model, as to the rest of the chip:
+the clock-to-output and clock tree arcs are written without a derate and take
+yours, while the setup and hold values of the inputs already carry Lichen's.
 
-* The models carry no on-chip variation derate, because
-  ``write_timing_model`` leaves ``set_timing_derate`` out. Setup and hold at
-  the inputs therefore read 5% of the data path and the insertion better than
-  flat timing, about 20 ps on the core inputs at SS. Your own 5% cell derate
-  scales the clock-to-output arcs, which then come within 10 ps of flat
-  timing.
-* A model has one clock-to-output arc for each output, from its latest path.
-  ``command_ready`` and ``readout_valid`` are also driven low through the core
-  reset synchronizer, on a path more than 100 ps longer than the one from
-  their own registers, so their earliest change is not in the model. Time hold
-  at their receivers with the netlist and SPEF.
-* Where an output register sits far from its pin, as some scan chain ends do,
-  the model leaves out part of the wire between them and reads up to 25 ps early.
+A model does not read exactly as flat timing, for these reasons:
+
+* ``write_timing_model`` leaves ``set_timing_derate`` out. The script that
+  writes the model therefore times every input check again in the same
+  session, from the port with no delay. It first checks that its figures
+  without the derates equal the tool's (all 3,016 values of each corner agree
+  within 0.05 ps in run hold-budget), then writes the derated figures in their
+  place. This adds up to 23.9 ps at SS and 13.3 ps at FF.
+* A model has one clock-to-output arc for each output, from its latest path,
+  and OpenSTA reads it for the earliest change too. The earliest change of an
+  output therefore comes sooner than the model says, by up to 30 ps at SS on
+  the scan outputs. ``command_ready`` is also raised through the core reset
+  synchronizer when the reset is released, on a path that is longer than the
+  one from its own register. Its arc is that longer path, so hold at its
+  receivers reads 158.5 ps better than flat timing at SS (run hold-budget).
+* ``readout_valid`` is driven low through the same synchronizer, but its
+  register is cleared in the cycle that the reset is released, so the release
+  never reaches the port (proven by ``make reset-gate``). The synchronizer's
+  arc to that port is disabled while the model is written, and its arc is the
+  register's, 177.5 ps shorter at SS. Sign-off still times the longer path.
+* The tool writes the reset ports' recovery against each clock without the
+  derate, because flat timing has no check there to take it from. Flat timing
+  bounds these ports by their 600 ps delay to the synchronizers instead.
+  ``command_data[16]`` to ``command_data[19]`` are not read and have no arcs.
+
+Add the margins below to the model's figures so that no check reads better
+than flat timing. Add a setup or hold margin to the check at the input, and a
+clock-to-output margin to the latest output change for setup at your receiver,
+or take it from the earliest change for hold there. A port row takes the place
+of its interface's row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - ports
+     - quantity
+     - margin at SS (ps)
+     - margin at FF (ps)
+   * - command, readout, mesh, lanes, scan
+     - setup
+     - 1
+     - 1
+   * - command, readout, mesh, lanes, scan
+     - hold
+     - 1
+     - 1
+   * - command, readout, mesh, scan
+     - clock-to-output max
+     - 2
+     - 2
+   * - readout
+     - clock-to-output min
+     - 25
+     - 12
+   * - mesh
+     - clock-to-output min
+     - 20
+     - 12
+   * - scan
+     - clock-to-output min
+     - 32
+     - 15
+   * - ``command_ready``
+     - clock-to-output min
+     - 165
+     - 80
+
+``make compare-model`` times every port with a boundary register through the
+model and in flat timing, at SS and FF, and fails when a figure exceeds its
+margin or has no counterpart. Flat timing there is the netlist and SPEF views
+with the ``func`` SDC without its boundary drivers, port delays and
+uncertainty, and without the synchronizer's arc to ``readout_valid``. The
+margins are those of run hold-budget rounded up, so the closest figure
+(``readout_valid``'s latest change at FF, 1.7 ps) has 0.3 ps to spare, and a
+new layout needs the comparison again. The figures are in the run record
+*Model against flat timing*.
 
 The kit's SRAM views are typical only (0.70 V, 25 C), so every figure near
 the macros, including the clock tree arcs of ``core_clk`` and the lane clocks,

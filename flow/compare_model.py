@@ -1,5 +1,7 @@
 """Lichen timing models against flat timing at each corner."""
 
+import argparse
+import csv
 import os
 import re
 import subprocess
@@ -9,6 +11,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 CORNERS = ["ss", "ff"]
 MACRO_CLOCKS = {"core_clk", "rx0_clk", "rx1_clk", "rx2_clk", "rx3_clk"}
+QUANTITIES = {"setup": "setup", "hold": "hold", "clock-to-output max": "clock_to_output_max",
+              "clock-to-output min": "clock_to_output_min"}
+FIELDS = ["corner", "interface", "port", "clock", "quantity", "flat", "model", "estimate"]
 
 
 def run(side, corner, views, log, clocks=""):
@@ -21,6 +26,9 @@ def run(side, corner, views, log, clocks=""):
     if result.returncode != 0 or re.search(r"^Error", result.stdout, re.MULTILINE):
         print(result.stdout[-3000:])
         sys.exit(f"compare: FAIL the {side} side at {corner} did not finish, see {log}")
+    for line in result.stdout.splitlines():
+        if line.startswith("skipped: "):
+            print(f"compare: {side} {corner} ports not compared, having no boundary register: {line.split(None, 3)[3]}")
     return [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("compare: ")]
 
 
@@ -33,20 +41,89 @@ def insertion(lib):
     return arcs
 
 
+def margins(document):
+    """The stated margins: {(name, quantity): {corner: ps}}, name an interface or a port."""
+    text = document.read_text()
+    tables = re.findall(r"\.\. list-table::[^\n]*\n(?:   :[^\n]*\n)*\n((?:   \* -[^\n]*\n(?:     -[^\n]*\n)+)+)", text)
+    for table in tables:
+        rows = [re.findall(r"(?:\* -|  -) ?([^\n]*)", row) for row in re.split(r"\n(?=   \* -)", table.strip("\n"))]
+        rows = [[cell.strip() for cell in row] for row in rows]
+        if rows[0] != ["ports", "quantity", "margin at SS (ps)", "margin at FF (ps)"]:
+            continue
+        found = {}
+        for row in rows[1:]:
+            if len(row) != 4 or row[1] not in QUANTITIES:
+                sys.exit(f"compare: FAIL cannot read the margin row {row} in {document}")
+            for name in row[0].split(","):
+                name = name.strip().strip("`")
+                found[(name, QUANTITIES[row[1]])] = {"ss": float(row[2]), "ff": float(row[3])}
+        return found
+    sys.exit(f"compare: FAIL {document} has no table of model margins")
+
+
+def judge(rows, document):
+    """Hold each figure to its stated margin; return the number of misses."""
+    stated = margins(document)
+    worst = {}
+    misses = 0
+    for row in rows:
+        corner, interface, port, clock, kind, value, other = row[:7]
+        if kind not in QUANTITIES.values() or "none" in (value, other):
+            continue
+        # Optimism: the model reading earlier data, a later clock or a later hold change than flat timing
+        difference = float(other) - float(value)
+        optimism = difference if kind == "clock_to_output_min" else -difference
+        margin = stated.get((port, kind), stated.get((interface, kind), {})).get(corner)
+        if margin is None:
+            print(f"compare: FAIL no stated margin for {port} {kind} at {corner}")
+            misses += 1
+            continue
+        if optimism > margin:
+            print(f"compare: FAIL {corner} {port} {kind} reads {optimism:.1f} ps better than flat timing, margin {margin:g} ps")
+            misses += 1
+        key = (corner, interface if (port, kind) not in stated else port, kind)
+        if key not in worst or optimism > worst[key][0]:
+            worst[key] = (optimism, port, margin)
+    print("compare: worst optimism of the model against its margin, ps")
+    for (corner, name, kind), (optimism, port, margin) in worst.items():
+        print(f"compare: {corner:<4} {name:<14} {kind:<20} {optimism:+7.1f} at {port:<18} margin {margin:g}")
+    return misses
+
+
 def main():
-    views = Path(sys.argv[1]).resolve()
+    parser = argparse.ArgumentParser(description="Compare the timing models with flat timing")
+    parser.add_argument("views", help="folder of the views")
+    parser.add_argument("--rows", help="judge the figures saved by an earlier comparison instead of timing again")
+    parser.add_argument("--margins", default=str(ROOT / "doc/integration.rst"), help="document that states the margins")
+    args = parser.parse_args()
+    views = Path(args.views).resolve()
     logs = ROOT / "build/checks"
     logs.mkdir(parents=True, exist_ok=True)
+    saved = logs / "compare_model.csv"
+
+    if args.rows:
+        with open(args.rows) as file:
+            rows = [[row[name] for name in FIELDS] for row in csv.DictReader(file)]
+        misses = judge(rows, Path(args.margins))
+        if misses:
+            sys.exit(f"compare: FAIL {misses} figures exceed their margins")
+        print("compare: PASS every figure within its margin")
+        return
+
     rows = []
     for corner in CORNERS:
         flat = run("flat", corner, views, logs / f"compare_flat_{corner}.log")
         clocks = " ".join(f"{fields[1]} {fields[2]}" for fields in flat if fields[0] == "clock")
         model = run("model", corner, views, logs / f"compare_model_{corner}.log", clocks)
         model_values = {tuple(fields[2:6]): fields[6] for fields in model}
+        flat_keys = {tuple(fields[2:6]) for fields in flat if fields[0] != "clock"}
+        for key in sorted(set(model_values) - flat_keys):
+            print(f"compare: model {corner} {' '.join(key)} has no flat figure")
+            rows.append([corner, *key, "none", model_values[key], False])
         for fields in flat:
             if fields[0] == "clock":
                 continue
-            interface, port, clock, kind, value, macro = fields[2:8]
+            interface, port, clock, kind, value, macro = (fields[2:8] + ["0"])[:6]
             if interface == "insertion":
                 other = insertion(views / f"lichen_{corner}.lib").get((clock, kind))
                 other = "none" if other is None else f"{other:.1f}"
@@ -54,33 +131,41 @@ def main():
             else:
                 other = model_values.get((interface, port, clock, kind), "none")
                 estimate = macro == "1"
-            rows.append((corner, interface, port, clock, kind, value, other, estimate))
+            rows.append([corner, interface, port, clock, kind, value, other, estimate])
+    with open(saved, "w", newline="") as file:
+        writer = csv.writer(file)
+        writer.writerow(FIELDS)
+        writer.writerows(rows)
+    print(f"compare: {len(rows)} figures in {saved}")
 
-    # Print the table; figures that rest on the macros' typical-only Liberty are estimates
-    header = ("corner", "interface", "port", "clock", "quantity", "flat ps", "model ps", "model - flat")
-    print("compare: " + "  ".join(f"{item:<18}" if index == 2 else f"{item:<11}" for index, item in enumerate(header)))
+    # Print the clock insertion, then the span of model - flat by corner, interface and quantity;
+    # figures that rest on the macros' typical-only Liberty are estimates
     missing = 0
-    for corner, interface, port, clock, kind, value, other, estimate in rows:
-        if "none" in (value, other):
-            difference = "missing"
-            missing += 1
-        else:
-            difference = f"{float(other) - float(value):+.1f}" + (" (estimate)" if estimate else "")
-        print("compare: " + "  ".join(f"{item:<18}" if index == 2 else f"{item:<11}" for index, item in
-                                      enumerate((corner, interface, port, clock, kind, value, other, difference))))
-    # Summarize the differences by corner, interface and quantity
     spans = {}
     for corner, interface, port, clock, kind, value, other, estimate in rows:
-        if "none" not in (value, other):
-            key = (corner, interface, kind)
-            difference = float(other) - float(value)
-            low, high, marked = spans.get(key, (difference, difference, False))
-            spans[key] = (min(low, difference), max(high, difference), marked or estimate)
-    print("compare: summary, model - flat in ps")
-    for (corner, interface, kind), (low, high, marked) in spans.items():
-        print(f"compare: {corner:<4} {interface:<10} {kind:<20} {low:+7.1f} to {high:+7.1f}" + (" (estimate)" if marked else ""))
-    if missing:
-        sys.exit(f"compare: FAIL {missing} figures have no counterpart")
+        if value == other == "none":
+            print(f"compare: {corner} {port} {kind} has no path in the model nor in flat timing, not compared")
+            continue
+        if "none" in (value, other):
+            print(f"compare: FAIL {corner} {port} {kind} missing: flat {value}, model {other}")
+            missing += 1
+            continue
+        difference = float(other) - float(value)
+        if interface == "insertion":
+            print(f"compare: {corner:<4} insertion {clock:<11} {kind:<20} flat {float(value):7.1f} model {float(other):7.1f} "
+                  f"{difference:+6.1f}" + (" (estimate)" if estimate else ""))
+            continue
+        key = (corner, interface, kind)
+        low, high, count, marked = spans.get(key, (difference, difference, 0, False))
+        spans[key] = (min(low, difference), max(high, difference), count + 1, marked or estimate)
+    print("compare: model - flat in ps, by corner, interface and quantity")
+    for (corner, interface, kind), (low, high, count, marked) in spans.items():
+        print(f"compare: {corner:<4} {interface:<10} {kind:<20} {count:4d} ports {low:+7.1f} to {high:+7.1f}"
+              + (" (estimate)" if marked else ""))
+    misses = judge(rows, Path(args.margins))
+    if missing or misses:
+        sys.exit(f"compare: FAIL {missing} figures have no counterpart, {misses} exceed their margins")
+    print("compare: PASS every figure within its margin")
 
 
 if __name__ == "__main__":

@@ -7,36 +7,6 @@ set side $::env(SIDE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_256x34}
 
-# Sample ports of each interface with the clock that times them
-set samples {
-    command  command_valid      core_clk
-    command  command_data[0]    core_clk
-    command  command_data[31]   core_clk
-    command  command_ready      core_clk
-    readout  readout_ready      core_clk
-    readout  readout_valid      core_clk
-    readout  readout_last       core_clk
-    readout  readout_data[0]    core_clk
-    readout  readout_data[127]  core_clk
-    mesh     mesh_in[0]         fabric_clk
-    mesh     mesh_in[287]       fabric_clk
-    mesh     mesh_in[575]       fabric_clk
-    mesh     mesh_out[0]        fabric_clk
-    mesh     mesh_out[287]      fabric_clk
-    mesh     mesh_out[575]      fabric_clk
-    lanes    rx0_valid          rx0_clk
-    lanes    rx0_data[0]        rx0_clk
-    lanes    rx1_data[31]       rx1_clk
-    lanes    rx2_data[15]       rx2_clk
-    lanes    rx3_valid          rx3_clk
-    scan     scan_in[0]         rx0_clk
-    scan     scan_in[4]         fabric_clk
-    scan     scan_in[15]        core_clk
-    scan     scan_out[0]        rx0_clk
-    scan     scan_out[4]        fabric_clk
-    scan     scan_out[15]       core_clk
-}
-
 if {$side eq "flat"} {
     # Read the netlist with the cells of the corner and the extracted parasitics
     set kit [dict get {ss SS ff FF} $corner]
@@ -73,6 +43,11 @@ if {$side eq "flat"} {
     foreach clock [all_clocks] {
         puts "compare: clock [get_name $clock] [get_property $clock period]"
     }
+
+    # Leave out the core reset synchronizer's arc to readout_valid, as the model does. The
+    # release cannot change the port, because readout_valid's register is held at 0 in that
+    # cycle (make reset-gate), and sign-off still times the arc.
+    set_false_path -from [get_pins u_core_reset.stage2*/CLK] -to [get_ports readout_valid]
 } else {
     # Place the model in a wrapper with the same ports
     read_liberty $views/lichen_$corner.lib
@@ -104,24 +79,58 @@ if {$side eq "flat"} {
     set_propagated_clock [all_clocks]
 
     # Derate by 5% on cells and nets, as the chip does and the project's constraints do. The
-    # model carries no derate, since write_timing_model leaves set_timing_derate out.
+    # model's clock-to-output and clock tree arcs take this derate; its setup and hold values
+    # already hold Lichen's own.
     set_timing_derate -early 0.95 -cell_delay
     set_timing_derate -late 1.05 -cell_delay
     set_timing_derate -early 0.95 -net_delay
     set_timing_derate -late 1.05 -net_delay
 }
 
-# Time each sample from its clock's edge at the clock port. With zero port delays, setup is
+# Give every port of an interface its clock, with no port delay
+proc port_clock {name} {
+    if {[regexp {^(command|readout)_} $name -> interface]} {
+        return [list $interface core_clk]
+    }
+    if {[regexp {^mesh_} $name]} {
+        return {mesh fabric_clk}
+    }
+    if {[regexp {^rx([0-3])_(valid|data)} $name -> lane]} {
+        return [list lanes rx${lane}_clk]
+    }
+    if {[regexp {^scan_(in|out)\[([0-9]+)\]} $name -> direction chain]} {
+        return [list scan [expr {$chain < 4 ? "rx${chain}_clk" : $chain < 6 ? "fabric_clk" : "core_clk"}]]
+    }
+    return {}
+}
+set compared {}
+set skipped {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set found [port_clock $name]
+    if {![llength $found]} {
+        lappend skipped $name
+        continue
+    }
+    lassign $found interface clock
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay 0 -clock $clock $port
+    } else {
+        set_output_delay 0 -clock $clock $port
+    }
+    lappend compared [list $interface $name $clock]
+}
+puts "skipped: $side $corner [lsort $skipped]"
+
+# Time each port from its clock's edge at the clock port. With zero port delays, setup is
 # the period less the setup slack, hold the negated hold slack, and clock-to-output the period
 # less the setup slack at most and the hold slack at least.
-foreach {interface port clock} $samples {
+foreach entry $compared {
+    lassign $entry interface port clock
     set period [get_property [get_clocks $clock] period]
-    set direction [get_property [get_ports $port] direction]
-    if {$direction eq "input"} {
-        set_input_delay 0 -clock $clock [get_ports $port]
+    if {[get_property [get_ports $port] direction] eq "input"} {
         set paths [list max -from setup min -from hold]
     } else {
-        set_output_delay 0 -clock $clock [get_ports $port]
         set paths [list max -to clock_to_output_max min -to clock_to_output_min]
     }
     foreach {delay option kind} $paths {
