@@ -115,11 +115,12 @@ reroute after resized cells broke the connectivity of 8,155 nets there
   when timed, but it has not been run through the flow.
 - The ECO stage can only swap threshold voltages. It cannot add hold buffers
   or resize a cell, because the reroute of changed nets failed.
-- The timing models in the hand-off views leave out OCV and keep only the
-  latest clock-to-output arc, so hold at the receivers of `command_ready` and
-  `readout_valid` reads up to 196 ps optimistic (doc/integration.rst). The
-  views of the final database have been built by `make views`, but the
-  comparison with flat timing was made on the placed database only.
+- The timing models keep only the latest clock-to-output arc of each output,
+  so the earliest output change reads later than in flat timing: by up to
+  29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
+  which the core reset's release raises through the synchronizer. The
+  integration notes state a margin for each, which `make compare-model`
+  holds every port to (run hold-budget, runs/model-compare.rst).
 - `readout_ready` drives the readout's output register enable directly, so
   that one beat a cycle is possible, and `rxN_valid` passes an AND with the
   lane reset before its boundary flop; both depart from registering every
@@ -148,8 +149,8 @@ reroute after resized cells broke the connectivity of 8,155 nets there
 
 The project needs these installed tools: `signoff` (the sign-off command, which
 alone decides what is signed off), Yosys with `read_slang`, SymbiYosys with
-Yices, OpenROAD, Verilator, KLayout, Python 3 with pytest, and, for `make model` only, rumur (Debian
-package `rumur`). The ASAP7 platform is read in place from `$FLOW_HOME`.
+Yices, OpenROAD, Verilator, KLayout, Python 3 with pytest, and, for `make
+model` only, rumur (Debian package `rumur`). The ASAP7 platform is read in place from `$FLOW_HOME`.
 
 ## Use
 
@@ -174,7 +175,7 @@ Other targets:
 | `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole, then the project's own checks on the final design and `make views` |
 | `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) in `build/lichen/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
 | `make check-views` | reads every view back and compares their ports, then checks an abstract with one pin taken out, which must fail |
-| `make compare-model` | port timing of the SS and FF models against flat timing of the same views |
+| `make compare-model` | timing of every registered port through the SS and FF models against flat timing of the same views, held to the margins in doc/integration.rst, then the same figures against notes with `command_ready`'s hold margin at 0, which must fail |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make reset-gate` | SymbiYosys proof that `readout_valid`'s register is 0 in the cycle the core reset releases, and that the synchronized core reset falls only with `core_rst_n` low, then the same proof on two broken copies of the RTL, which must fail |
