@@ -250,12 +250,24 @@ check-views:
 	grep "^views: FAIL" $(CHECKS)/views_pin_removed.log; \
 	echo "check-views: the abstract without readout_data[77] fails as it must"
 
-# Port timing of the timing models against flat timing of the final database, by corner
+# Port timing of the timing models against flat timing of the final database, by corner, held
+# to the margins that the integration notes state; then the same figures against notes with
+# command_ready's hold margin at 0, which must fail
 compare-model: $(VIEW_FILES)
+	@mkdir -p $(CHECKS)
 	python3 flow/compare_model.py $(VIEWS)
+	python3 tests/cases/margin_lowered.py doc/integration.rst $(CHECKS)/integration_margin_lowered.rst
+	@if python3 flow/compare_model.py $(VIEWS) --rows $(CHECKS)/compare_model.csv --margins $(CHECKS)/integration_margin_lowered.rst \
+			> $(CHECKS)/compare_margin_lowered.log 2>&1; then \
+		echo "compare-model: FAIL the figures passed with command_ready's hold margin at 0"; exit 1; \
+	fi; \
+	grep -q "^compare: FAIL ss command_ready clock_to_output_min" $(CHECKS)/compare_margin_lowered.log \
+		|| { tail -20 $(CHECKS)/compare_margin_lowered.log; echo "compare-model: FAIL the check failed without naming command_ready"; exit 1; }; \
+	grep "^compare: FAIL ss command_ready" $(CHECKS)/compare_margin_lowered.log; \
+	echo "compare-model: command_ready's hold margin at 0 fails as it must"
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim clock-report gray-report clock-paths design-report hold-census
+.PHONY: scan-shift reset-sim reset-gate clock-report gray-report clock-paths design-report hold-census
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
@@ -266,6 +278,25 @@ scan-shift:
 # No control output unknown after reset, in Icarus
 reset-sim:
 	python3 tests/reset_sim/run_reset_sim.py
+
+# Proof that readout_valid's register is 0 in the cycle the core reset releases, which lets
+# the timing models leave out the synchronizer's arc to that port; then the proof must fail on
+# a readout without that clear and on a synchronizer whose second stage is a plain flop
+reset-gate:
+	@mkdir -p $(CHECKS)
+	python3 tests/reset_gate/run_reset_gate.py
+	python3 tests/cases/readout_no_valid_clear.py $(CHECKS)/readout_no_valid_clear.sv
+	python3 tests/cases/reset_sync_no_stage2_clear.py $(CHECKS)/reset_sync_no_stage2_clear.sv
+	@for case in "readout_no_valid_clear rtl/readout.sv readout_valid_q" "reset_sync_no_stage2_clear rtl/reset_sync.sv core_rst_n"; do \
+		set -- $$case; \
+		if python3 tests/reset_gate/run_reset_gate.py --replace $$2=$(CHECKS)/$$1.sv --out $(CHECKS)/reset_gate_$$1 > $(CHECKS)/reset_gate_$$1.log 2>&1; then \
+			echo "reset-gate: FAIL the proof passed $$1"; exit 1; \
+		fi; \
+		grep -q "^reset-gate: proof failed assertion .*assert (!$$3)" $(CHECKS)/reset_gate_$$1.log \
+			|| { tail -20 $(CHECKS)/reset_gate_$$1.log; echo "reset-gate: FAIL the proof of $$1 failed without a counterexample on $$3"; exit 1; }; \
+		grep "^reset-gate: proof failed" $(CHECKS)/reset_gate_$$1.log; \
+		echo "reset-gate: $$1 fails as it must"; \
+	done
 
 # Clock trees, then Gray buses, one corner a session; REPORT_SPEF names extracted parasitics
 REPORT_ODB ?= $(BUILD)/cts.odb

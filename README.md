@@ -65,8 +65,12 @@ There is no release yet, and no commit is tagged.
   (runs/hold-budget.rst).
 - The ECO stage can only swap threshold voltages. Its reroute after new or
   resized cells has not been made to work (runs/hold-margin.rst).
-- The timing models leave out OCV and keep one clock-to-output arc an output
-  (doc/integration.rst, Hand-off views).
+- The timing models keep only the latest clock-to-output arc of each output,
+  so the earliest output change reads later than in flat timing: by up to
+  29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
+  which the core reset's release raises through the synchronizer. The
+  integration notes state a margin for each, which `make compare-model`
+  holds every port to (runs/model-compare.rst).
 - A take can wait without bound under back-to-back ingest at one record every
   two cycles (doc/interface.rst, Readout under ingest).
 - Known limitations for integration are listed in doc/integration.rst.
@@ -74,9 +78,10 @@ There is no release yet, and no commit is tagged.
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command, which
-alone decides what is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-KLayout, Python 3 with pytest, and, for `make model` only, rumur (Debian
-package `rumur`). The ASAP7 platform is read in place from `$FLOW_HOME`.
+alone decides what is signed off), Yosys with `read_slang`, SymbiYosys with
+Yices, OpenROAD, Verilator, KLayout, Python 3 with pytest, and, for `make
+model` only, rumur (Debian package `rumur`). The ASAP7 platform is read in
+place from `$FLOW_HOME`.
 
 ## Use
 
@@ -89,8 +94,8 @@ the generated ones, measures the core path latency, runs
 `signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`,
 builds the flow through global placement with its constraint, macro, supply
 and floorplan checks, flushes every scan chain of that database, runs the
-four-state reset simulation, and runs `signoff run --early` on the placed
-database. It prints `N passed, N failed` at the end.
+four-state reset simulation, proves the core reset gate of `readout_valid`,
+and runs `signoff run --early` on the placed database. It prints `N passed, N failed` at the end.
 
 Other targets:
 
@@ -100,9 +105,10 @@ Other targets:
 | `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole, then the project's own checks on the final design and `make views` |
 | `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) in `build/lichen/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
 | `make check-views` | reads every view back and compares their ports, then checks an abstract with one pin taken out, which must fail |
-| `make compare-model` | port timing of the SS and FF models against flat timing of the same views |
+| `make compare-model` | timing of every registered port through the SS and FF models against flat timing of the same views, held to the margins in doc/integration.rst, then the same figures against notes with `command_ready`'s hold margin at 0, which must fail |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
+| `make reset-gate` | SymbiYosys proof that `readout_valid`'s register is 0 in the cycle the core reset releases, and that the synchronized core reset falls only with `core_rst_n` low, then the same proof on two broken copies of the RTL, which must fail |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
 | `make clock-paths` | each clock's branches at SS and the cells on its latest and earliest clock paths (`REPORT_ODB`) |
 | `make design-report` | utilization and SLVT share (`DESIGN_ODB`) |
