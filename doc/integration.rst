@@ -8,8 +8,8 @@ north edge, and the mesh bus passing through from west to east. The ports,
 frames, records and commands are specified in *Lichen interface*, and the
 floorplan in *Lichen plan*, section Floorplan.
 
-Lichen is not signed off yet. Each measured figure below names the run that
-made it, and the misses still open are listed under Known limitations.
+Lichen is signed off at commit 9b4e301 (run hold-budget, ``SIGNOFF PASS``).
+Each measured figure below names the run that made it.
 
 Pin map
 -------
@@ -116,15 +116,15 @@ Clocks
    * - ``core_clk``
      - 1.0625 GHz
      - I/O die PLL
-     - 326 ps latest, 288 ps mean (run two-cycle-take)
+     - 322.5 ps latest, 287.6 ps mean (run hold-budget)
    * - ``rx0_clk`` to ``rx3_clk``
      - 781.25 MHz
      - recovered clock of the lane's PHY
-     - 159 to 164 ps latest (run two-cycle-take), 170 ps budget
+     - 147.1 to 163.6 ps latest (run hold-budget), 170 ps budget
    * - ``fabric_clk``
      - 1.25 GHz
      - mesh clock
-     - 256 ps latest, 230 ps mean (run two-cycle-take)
+     - 236.0 ps latest, 223.3 ps mean (run hold-budget)
 
 The six clocks are asynchronous to each other, and Lichen needs no phase
 relation between them. A lane clock may stop while its lane retrains, and its
@@ -314,7 +314,7 @@ straps, at these bump centers.
      - 20, 100, 180
 
 The IR figure below holds for these feed points, so the chip must provide a
-bump of the listed rail at each of them. In run two-cycle-take sign-off put
+bump of the listed rail at each of them. In run hold-budget sign-off put
 the block's power at 104.9 mW at TT, about 150 mA a rail and 15 mA a bump on
 average. Of this, 80.4 mW are the macros, each at its Liberty power plus the
 specification's 6 mW for each of the four 256x128 record banks and 3 mW for
@@ -324,7 +324,7 @@ The IR check uses the same load.
 The static drop limit is 3% on each rail, 21 mV at the typical corner, from
 the bump to the cell. It is Lichen's whole share, because its straps are fed
 from the bumps. If you add a grid level between the bumps and the straps, its
-drop comes out of the same 3%. Run two-cycle-take measured 2.64% on ``VDD``
+drop comes out of the same 3%. Run hold-budget measured 2.64% on ``VDD``
 (at the lane 1 register file) and 2.78% on ``VSS`` (at the lane 0 register
 file), which leaves about 2.5 mV on ``VDD`` and 1.5 mV on ``VSS`` for any
 drop on your side.
@@ -339,8 +339,7 @@ Scan
 
 Lichen has 16 scan chains, each in one clock domain, which the flow stitches
 by location (see *Lichen plan*, section Scan). The lengths below come from the
-stitching of run hold-budget, whose netlist has the same 8,310 scan flops as
-run two-cycle-take.
+stitching of run hold-budget.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +368,7 @@ A full load takes 673 shift cycles, 6.73 us at 100 MHz. For shift, hold
 while you shift. In functional mode hold ``scan_en`` and ``test_mode`` at 0.
 The 256 asynchronously reset synchronizer and pointer flops are on no chain.
 ``make scan-shift`` flushed a pattern through all 16 chains of the final
-netlist of run two-cycle-take (8,310 flops).
+netlist of run hold-budget (8,310 flops).
 
 Known limitations
 -----------------
@@ -377,27 +376,18 @@ Known limitations
 These items are open. Each comes with its reason, and the run records in
 ``runs/`` hold the figures.
 
-* Lichen is not signed off. In run two-cycle-take, hold on 30 ``mesh_in``
-  inputs missed by 7.9 ps at FF and on 15 by 3.6 ps at TT, and the
-  ``test_mode`` net had 465 ps of slew at SS against 320 ps. No stage repaired
-  hold on the mesh inputs, and placement left the ``test_mode`` net alone
-  while case analysis held it at 0. The flow now gives the mesh inputs a hold
-  budget and buffers ``test_mode``. Run mesh-hold, which stopped at global
-  route, showed worst hold on the mesh inputs of +7.4 ps at SS and +0.4 ps at
-  FF with these fixes. Nothing has been routed or signed off with them yet.
-  With the views of run two-cycle-take, ``mesh_in`` must change no earlier
-  than 7.9 ps after the mean ``fabric_clk`` arrival at FF, where the budget
-  allows 0.
-* ``core_clk`` skew was 74.8 ps at SS with the macro clock pins, close to the
-  80 ps limit (run two-cycle-take).
+* Setup passes by 0.8 ps at SS and hold by 0.5 ps at FF (run hold-budget), so
+  the block has no timing margin of its own. Hold the port budgets as stated.
+* ``core_clk`` skew is 71.1 ps at SS with the macro clock pins, close to the
+  80 ps limit (run hold-budget).
 * The kit's SRAM views are typical only, so every figure near the macros,
   including the clock tree arcs of ``core_clk`` and the lane clocks, is an
   estimate. Lichen derates the macros by 10%.
-* The timing models carry no on-chip variation derate and one
-  clock-to-output arc for each output (see Hand-off views). Hold at the
-  receivers of ``command_ready`` and ``readout_valid`` reads up to 196 ps
-  optimistic in the models, so time it with the netlist and SPEF. The models
-  were compared with flat timing on a placed database only.
+* The timing models have one clock-to-output arc for each output, from its
+  latest path, so an output's earliest change reads later in the model than
+  in flat timing, by up to 158.5 ps on ``command_ready`` at SS. Add the
+  margins of Hand-off views when you time hold at the receivers from the
+  models (run hold-budget).
 * ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
   unlike the other inputs (see Port timing).
 * After hand-off, an ECO on the routed database can only swap threshold
@@ -422,10 +412,8 @@ These items are open. Each comes with its reason, and the run records in
   registers switching on one edge (see Supply).
 * The bench does not cover jitter, spread-spectrum clocks, a lane clock offset
   that changes during a run, or lanes that carry different frame rates.
-* Two mutants survive in sign-off's draw of run two-cycle-take. One changes
-  the lane receiver's overflow-count limit, which only 65,535 overflows
-  reach. The other holds bit 20 of the link memory model's read data at 1 in
-  write cycles, when the allocator does not use it, but no proof of that
+* One mutant survives in sign-off's draw of run bench-full-rate. It holds
+  bit 20 of the link memory model's read data at 1 in write cycles, when the allocator does not use it, but no proof of that
   finished. ``make take-probe`` shows that three of the review run's take
   races are reached only once or twice.
 
