@@ -104,7 +104,7 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 
 $(BUILD)/route.spef: $(BUILD)/route.odb ;
 
-$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/stage_report.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco.tcl flow/stage_report.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/fill.tcl
 
 read_db $build/route.odb
 prepare_design
@@ -159,6 +160,119 @@ foreach line [split $slew_report \n] {
 }
 set count [swap_cells [lsort -unique $drivers] SL originals]
 report_eco "slew, [llength [lsort -unique $drivers]] drivers of pins over their limit, $count to SLVT"
+
+# Register data pins under the hold margin at either corner, with their worst slack
+proc hold_endpoints {margin} {
+    set pins [dict create]
+    foreach scene {ss ff} {
+        foreach pathend [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+                -slack_max $margin -scenes $scene] {
+            set pin [get_property $pathend endpoint]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set slack [get_property $pathend slack]
+            if {![dict exists $pins $name] || $slack < [dict get $pins $name]} {
+                dict set pins $name $slack
+            }
+        }
+    }
+    return $pins
+}
+
+# Hold buffers: a delay cell in front of each register pin that the swaps left short of
+# hold, placed in a gap cleared of fill next to its register while every other cell is
+# locked, so that only the new cells and the two nets of each are routed again. Without
+# the lock, the resized cells of run hold-margin moved their neighbours, and the reroute
+# found 8,155 nets whose wires no longer met their pins.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+set endpoints [hold_endpoints $hold_margin]
+if {[dict size $endpoints]} {
+    set block [ord::get_db_block]
+    set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    unset_dont_use [lmap cell $delay_cells {get_lib_cells */$cell}]
+    global_route -start_incremental
+
+    # Clear the fill in the rows above and below each register. In a gap in the register's own
+    # row, a delay cell next to it took the access to its scan input, and the router stopped
+    # with DRT-1231 in a trial on run hold-budget's routes.
+    set cleared 0
+    dict for {name slack} $endpoints {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+        lassign [$inst getLocation] x y
+        foreach fill [$block getInsts] {
+            if {![string match FILL_* [$fill getName]]} {
+                continue
+            }
+            set box [$fill getBBox]
+            if {abs([$box yMin] - $y) <= [dbu 0.3] && [$box xMax] > $x - [dbu 2.0] && [$box xMin] < $x + [dbu 3.0]} {
+                odb::dbInst_destroy $fill
+                incr cleared
+            }
+        }
+    }
+
+    # Lock every placed cell
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+
+    # Insert the delay cells, the larger for the larger shortfall
+    set touched {}
+    set index 0
+    dict for {name slack} $endpoints {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 30.0} {
+            puts [format "eco: %s misses hold by %.1f ps with too little setup slack for a delay cell" $name [expr {-$slack}]]
+            continue
+        }
+        lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set cell [lindex $delay_cells [expr {min(3, int(($hold_margin - $slack) / 8.0))}]]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        lset location 1 [expr {[lindex $location 1] + [dbu 0.27]}]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
+            -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        incr index
+    }
+    # Keep a site free on either side of each new cell
+    if {$index} {
+        set_placement_padding -instances [get_cells eco_hold_*] -left 1 -right 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Fill the gaps with filler cells alone: a decap's M1 in a new gap took the pin access of
+    # a scan input beside it, and the router stopped with DRT-1231 in a trial on run
+    # hold-budget's routes
+    filler_placement -prefix FILL_ECO_ [concat {*}[lmap flavor {L R SL} {list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor}]]
+    global_connect
+
+    # Take the old wires off the nets that lost a pin
+    set rerouted 0
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+    puts [format "eco: hold buffers, %d cells in front of register pins, %d fill cells cleared, %d nets to route again" \
+        $index $cleared $rerouted]
+
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    if {![design_is_routed -verbose]} {
+        error "eco: some nets are not routed after the hold buffers"
+    }
+}
 report_eco after
 
 write_stage eco
