@@ -8,8 +8,9 @@ north edge, and the mesh bus passing through from west to east. The ports,
 frames, records and commands are specified in *Lichen interface*, and the
 floorplan in *Lichen plan*, section Floorplan.
 
-Lichen is signed off at commit 9b4e301 (run hold-budget, ``SIGNOFF PASS``).
-Each measured figure below names the run that made it.
+Release 1.0 is commit 46bb182, tag ``v1.0`` (run release-1.0, ``SIGNOFF
+PASS`` and the release bars passed). Its layout is that of the signed-off run
+hold-budget, so the figures below name either run.
 
 Pin map
 -------
@@ -527,6 +528,11 @@ A model does not read exactly as flat timing, for these reasons:
   never reaches the port (proven by ``make reset-gate``). The synchronizer's
   arc to that port is disabled while the model is written, and its arc is the
   register's, 177.5 ps shorter at SS. Sign-off still times the longer path.
+* Both ports are their register ANDed with the synchronized core reset, so
+  that each falls as soon as the reset is asserted, with no clock edge. An
+  asynchronous clear on the registers would do the same with one arc, but no
+  ASAP7 scan flop has one, and the two registers would leave the scan chains.
+  The gates therefore stay, and the margins below cover their second arc.
 * The tool writes the reset ports' recovery against each clock without the
   derate, because flat timing has no check there to take it from. Flat timing
   bounds these ports by their 600 ps delay to the synchronizers instead.

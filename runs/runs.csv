@@ -33,3 +33,8 @@ clock-skew,2026-12-23,b43c3af,cts,1.5,21.2,381.7,368.5,413.4,384.8,0,5.0,1.2,,,8
 clock-skew,2026-12-24,b43c3af,groute,-51.1,-31.5,349.3,346.5,386.1,357.0,-4955,5.9,-2.5,,,8142,56254
 wire-rc,2026-12-23,uncommitted,groute,12.1,36.4,370.7,410.0,406.0,347.0,0,6.8,2.0,,,8386,58385
 wire-rc-after-tree,2026-12-24,uncommitted,groute,-22.5,28.6,350.6,344.8,379.6,357.9,-79,5.0,-1.2,,,8214,56893
+release-1.0,2026-12-24,46bb182,place,50.1,50.3,439.8,398.0,444.1,418.5,0,-7.0,-12.0,,,7394,49199
+release-1.0,2026-12-24,46bb182,cts,0.6,21.2,381.6,368.5,413.4,383.6,0,5.0,4.4,,,8082,55465
+release-1.0,2026-12-24,46bb182,groute,-21.8,-15.9,349.6,346.2,386.0,351.2,-831,7.4,0.4,0,,8168,56631
+release-1.0,2026-12-24,46bb182,route,-55.0,-17.4,393.2,367.9,408.7,383.9,-5782,11.6,-10.2,,0,17314,129231
+release-1.0,2026-12-24,46bb182,eco,0.8,0.4,393.2,367.9,408.7,383.9,0,2.4,0.5,,,17314,129231

@@ -10,18 +10,21 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed design of run
-hold-budget (commit 9b4e301), with the macros in grey: the record banks in two
-pairs along the north edge, the link and time memories at the foot of the
-center column, and the lane register files on the south edge.
+hold-budget (commit 9b4e301), whose layout run release-1.0 repeated exactly,
+with the macros in grey: the record banks in two pairs along the north edge,
+the link and time memories at the foot of the center column, and the lane
+register files on the south edge.
 
 ## Results
 
-Every figure is from run hold-budget, one `make signoff` from a clean clone of
-commit 9b4e301 (runs/hold-budget.rst), unless the row names another run.
+Every figure is from run release-1.0, one `make signoff` from a clean clone of
+the release commit 46bb182 (runs/release-1.0.rst). Its layout and timing equal
+those of run hold-budget at the signed-off commit 9b4e301
+(runs/hold-budget.rst).
 
 | target | limit | measured |
 |---|---|---|
-| `signoff run`, whole | SIGNOFF PASS | PASS, 27 passed |
+| `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed, lock compared |
 | setup at SS, TT, FF | 0 | +0.8, +98.4, +145.2 ps |
 | hold at SS, TT, FF | 0 | +2.4, +4.7, +0.5 ps |
 | slew, capacitance | 320 ps, Liberty | 305.2 ps worst at SS, none over |
@@ -29,7 +32,7 @@ commit 9b4e301 (runs/hold-budget.rst), unless the row names another run.
 | clock skew and insertion, fabric_clk at SS | 80 ps, 350 ps | 23.0 ps, 236.0 ps |
 | lane tree insertion at SS | 170 ps (plan) | 147.1 to 163.6 ps |
 | clock pin slew at TT | 60 ps | 54.7 ps |
-| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 59.7 ps worst spread (lane 1 read pointer, SS), 151.1 ps worst delay |
+| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 59.7 ps worst spread, 151.1 ps worst delay (table below) |
 | static IR drop | 3% | 2.64% VDD, 2.78% VSS |
 | DRC, LVS | clean | 0 violations, LVS passes |
 | SLVT share | at most 25% | 14.8% of cells |
@@ -37,34 +40,54 @@ commit 9b4e301 (runs/hold-budget.rst), unless the row names another run.
 | die outline | 27,360 um2, about 1.4:1 | 194.83 x 140.40 um, 27,354 um2 |
 | utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final |
 | record interval (bench) | at most 2.72 core cycles | 2.71 |
+| readout walk at the full link rate | 5.44 core cycles a record, no beat gap over 87 | 3.70, longest gap 14 |
 | buffer read to bank write | at most 8 core cycles | 4 |
-| lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, at least one slip each way |
+| lane skew and clock offset | 48 words, 300 ppm each way | 48.21 to 49.79 words, lanes at +300, -300, 0, -300 ppm, at least one slip each way |
 | bench runs on RTL and netlists | all pass | 12 of 12, gate simulation 24 of 24 |
 | coverage, lines and branches | 90% each | 99.0%, 98.5% |
-| mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 |
+| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 |
 | scan shift, final netlist | every chain | 16 chains, 8,310 flops |
 | control outputs after reset | none unknown | pass |
 | power at TT | none | 104.9 mW, 80.4 mW of it in the macros |
+
+The Gray buses, from `make gray-report` on the final database:
+
+| bus | spread SS | delay SS | spread FF | delay FF |
+|---|---|---|---|---|
+| lane 0 write pointer | 22.4 ps | 104.1 ps | 12.5 ps | 51.9 ps |
+| lane 0 read pointer | 42.7 ps | 126.8 ps | 27.1 ps | 62.4 ps |
+| lane 1 write pointer | 19.8 ps | 102.7 ps | 10.2 ps | 51.2 ps |
+| lane 1 read pointer | 59.7 ps | 144.0 ps | 29.9 ps | 69.4 ps |
+| lane 2 write pointer | 19.4 ps | 103.9 ps | 10.1 ps | 52.2 ps |
+| lane 2 read pointer | 20.2 ps | 124.2 ps | 11.0 ps | 61.1 ps |
+| lane 3 write pointer | 23.8 ps | 103.2 ps | 12.7 ps | 51.9 ps |
+| lane 3 read pointer | 41.3 ps | 151.1 ps | 21.4 ps | 74.8 ps |
 
 How each stage times and repairs the design is in doc/closure.rst, and every
 run is listed in `runs/runs.csv` with a record in `runs/`.
 
 ## Status
 
-**Signed off: commit 9b4e301** (run hold-budget). **RTL freeze: commit
-782fd7a.** From the freeze on, a change to `rtl/` needs a reason from a report,
-a review finding or a failing test, named in its commit message.
+**Release 1.0: commit 46bb182, tag `v1.0`** (run release-1.0). **Signed off
+first at commit 9b4e301** (run hold-budget). **RTL freeze: commit 782fd7a.**
+From the freeze on, a change to `rtl/` needs a reason from a report, a review
+finding or a failing test, named in its commit message.
 
-There is no release yet, and no commit is tagged.
+`signoff run signoff/lichen.toml --release` on run release-1.0's build gave:
+
+    SIGNOFF PASS lichen: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
 
 ## Open
 
 - Setup at SS passes by 0.8 ps and hold at FF by 0.5 ps, so the design has no
   timing margin (doc/closure.rst).
-- core_clk skew is 71.1 ps at SS with the macro clock pins, against 80 ps
-  (runs/hold-budget.rst).
-- The ECO stage can only swap threshold voltages. Its reroute after new or
-  resized cells has not been made to work (runs/hold-margin.rst).
+- core_clk skew is 71.1 ps at SS with the macro clock pins, against 80 ps. A
+  balancing fix in the tree stage cut it but lost 29 ps of setup at global
+  route, and is not in the flow (runs/clock-skew.rst).
+- The ECO stage can only swap threshold voltages. A hold-buffer pass that
+  moves no other cell stopped in the router with DRT-1231 in every variant
+  tried (runs/eco-buffers.rst).
 - The timing models keep only the latest clock-to-output arc of each output,
   so the earliest output change reads later than in flat timing: by up to
   29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
