@@ -150,7 +150,7 @@ Other targets:
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface, integration notes and the design review table |
+| `doc/` | the plan (specification, floorplan, clocking), the interface, integration notes, timing closure and the design review table |
 | `rtl/` | the SystemVerilog of every unit |
 | `macros/` | simulation models of the four SRAM macro types |
 | `model/` | Python reference model, vector generator and Murphi models |
@@ -158,5 +158,5 @@ Other targets:
 | `tests/` | the core path test, scan shift and reset simulations, the floorplan and hand-off view checks, bad inputs for the checks and CI steps |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's limits (no item is pending) |
 | `runs/` | the run table, run records and the layout picture |
