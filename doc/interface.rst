@@ -198,7 +198,28 @@ Lane counters
 Each lane counts CRC errors, overflows and lock losses in 16-bit counters that
 saturate at ``16'hFFFF``. They are cleared only by a reset of the lane or of the
 core. They reach the core in each frame's header entry, so ``LANE_STATUS``
-shows the values carried by the last header that the core read.
+shows the values carried by the last header of that lane that the core read
+since the lane's last reset.
+
+The core keeps a copy of the three counts of each lane, and ``LANE_STATUS``
+returns that copy as it stands when the command is executed:
+
+- A lane reset clears the lane's copy to 0 from the edge after the core sees
+  the lane reset (see Resets), and holds it at 0 for as long as the core sees
+  the reset. From then until the core reads the lane's next header,
+  ``LANE_STATUS`` returns 0 in the three counts. That header carries the
+  lane's counts since its reset, and the copy takes them.
+- Where a lane reset, as the core sees it, and a read of one of that lane's
+  headers fall in the same core cycle, the reset wins: the copy is cleared and
+  the header's counts are not kept. Such a header was written before the
+  reset.
+- A core reset clears the copies of all four lanes.
+- A lane whose ``rxN_clk`` is stopped while ``rxN_rst_n`` is held low has its
+  copy cleared all the same, since the core takes the lane reset on
+  ``core_clk`` alone. The copy stays 0 until the lane has a clock, leaves
+  reset, locks and publishes a frame whose header the core reads.
+- The other lanes' copies, the lock flag (bit 191) and the core's discard
+  counts are not touched by a lane reset.
 
 Deskew
 ------
@@ -573,10 +594,10 @@ in its own domain. ``test_mode`` at 1 bypasses the synchronizers.
      - ``command_ready`` may be 1 and a command header is accepted.
        ``readout_valid`` is 0.
    * - ``rxN_rst_n``
-     - Clears lane N's receiver and counters and its elastic buffer on both
-       sides, so the deskew sees the lane down and discards the other lanes'
-       frames until lane N is locked and aligned again. Stored records and
-       other lanes are kept.
+     - Clears lane N's receiver and counters, its elastic buffer on both
+       sides and the core's copy of its counts, so the deskew sees the lane
+       down and discards the other lanes' frames until lane N is locked and
+       aligned again. Stored records and other lanes are kept.
      - Words on lane N are ignored. This works with ``rxN_clk`` stopped.
      - The first word is examined as a possible marker.
    * - ``fabric_rst_n``
@@ -587,8 +608,8 @@ in its own domain. ``test_mode`` at 1 bypasses the synchronizers.
 The core takes a lane reset through a synchronizer, for its assertion as well
 as its release, so core logic never sees a pointer change in mid-cycle. Lane N
 is seen down from the second or third ``core_clk`` edge after ``rxN_rst_n``
-falls, and the core side of its buffer is cleared from the next edge on, for as
-long as the core sees the reset. Hold ``rxN_rst_n`` low for at least four
+falls, and the core side of its buffer and the core's copy of its counts are
+cleared from the next edge on, for as long as the core sees the reset. Hold ``rxN_rst_n`` low for at least four
 ``core_clk`` cycles, so that the core side has cleared before the lane side
 leaves reset.
 
