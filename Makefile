@@ -34,15 +34,17 @@ gds: $(BUILD)/final.gds
 # Keep a hash of each stage's inputs, rewritten only when it changes, so that a
 # stage reruns on new content and not on new dates
 define inputs_hash
-	@mkdir -p $(BUILD)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE base,$^); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
 endef
 
-# Run one tool step into its log, and show the log's end if it fails
+# Run one tool step into its log in the build folder (or the folder named third), and show
+# the log's end if it fails
 define run_logged
 	@echo "make: $(2)"
-	@$(1) > $(BUILD)/$(2).log 2>&1 || { tail -40 $(BUILD)/$(2).log; echo "make: $(2) failed, see $(BUILD)/$(2).log"; exit 1; }
+	@$(1) > $(or $(3),$(BUILD))/$(2).log 2>&1 \
+		|| { tail -40 $(or $(3),$(BUILD))/$(2).log; echo "make: $(2) failed, see $(or $(3),$(BUILD))/$(2).log"; exit 1; }
 endef
 
 $(BUILD)/synth.inputs: $(RTL_FILES) design.json flow/synth.tcl flow/synth_report.py FORCE
@@ -128,33 +130,110 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_256x34,$(PLATFORM)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Stream a folder's final DEF into its GDS
+define stream_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1)
+	@echo "make: gds of $(1)"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lichen -rd in_def=$(1)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+		|| { tail -40 $(1)/gds.log; echo "make: gds failed, see $(1)/gds.log"; exit 1; }
+endef
+
 $(BUILD)/gds.inputs: $(BUILD)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
 	$(call inputs_hash,)
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-		--output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
-	$(call run_logged,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lichen -rd in_def=$(BUILD)/final.def \
-		-rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,gds)
+	$(call stream_gds,$(BUILD))
 
-# Build the level to GDS, run sign-off whole, then the project's own checks on the final design
-# and the hand-off views
-signoff: $(BUILD)/final.gds
-	signoff run signoff/lichen.toml -j 8 --record; status=$$?; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v || status=1; \
+# Release 1.1 is release 1.0's final database with a functional ECO on it. The base is
+# rebuilt by release 1.0's own Makefile from the files of its commit, which make takes from
+# the repository's history, and its figures are checked against run release-1.0's.
+BASE_COMMIT := 46bb1821335adb9c8aa757b64095f8826e2e0574
+BASE := build/base
+BASE_BUILD := $(BASE)/build/lichen
+RELEASE := build/release
+RELEASE_OPENROAD := env BUILD=$(RELEASE) $(OPENROAD)
+
+.PHONY: base release
+base:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "make: commit $(BASE_COMMIT) of release 1.0 is not in this clone's history"; exit 1; }
+	@if [ "$$(cat $(BASE)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+		echo "make: base files from commit $(BASE_COMMIT)"; \
+		rm -rf $(BASE) && mkdir -p $(BASE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE) && echo $(BASE_COMMIT) > $(BASE)/commit; \
+	fi
+	$(MAKE) -C $(BASE) gds
+	python3 flow/check_base.py $(BASE_BUILD)/eco.figures runs/runs.csv release-1.0
+
+$(BASE_BUILD)/final.odb: base ;
+
+$(RELEASE)/patch.inputs: base $(BASE_BUILD)/final.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco_lane_status.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+# Where the detailed router stops with DRT-1231 on a pin without access, list the pin, whose
+# net then loses its wires as well, and patch again from the base
+$(RELEASE)/patch.odb: $(RELEASE)/patch.inputs
+	@echo "make: patch"
+	@: > $(RELEASE)/access_pins.txt
+	@for try in 1 2 3; do \
+		env BASE_ODB=$(BASE_BUILD)/final.odb ECO_ACCESS_PINS=$(RELEASE)/access_pins.txt $(RELEASE_OPENROAD) \
+			flow/eco_lane_status.tcl > $(RELEASE)/patch.log 2>&1 && break; \
+		cp $(RELEASE)/patch.log $(RELEASE)/patch_try$$try.log; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(RELEASE)/patch.log); \
+		if [ -z "$$pins" ] || [ $$try = 3 ]; then \
+			tail -40 $(RELEASE)/patch.log; echo "make: patch failed, see $(RELEASE)/patch.log"; exit 1; \
+		fi; \
+		echo "make: patch try $$try stopped with DRT-1231 on $$pins"; \
+		echo "$$pins" >> $(RELEASE)/access_pins.txt; \
+	done
+	@grep -E "^(eco|figure):" $(RELEASE)/patch.log
+
+$(RELEASE)/eco.inputs: $(RELEASE)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/stage_report.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(RELEASE)/eco.odb: $(RELEASE)/eco.inputs
+	$(call run_logged,env ECO_INPUT=patch $(RELEASE_OPENROAD) flow/eco.tcl,eco,$(RELEASE))
+	@grep -E "^eco:" $(RELEASE)/eco.log
+	$(call run_logged,env STAGE=eco $(RELEASE_OPENROAD) flow/stage_report.tcl,eco_report,$(RELEASE))
+	@grep -E "^(figure|clock):" $(RELEASE)/eco_report.log
+
+$(RELEASE)/final.inputs: $(RELEASE)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS))
+
+$(RELEASE)/final.odb: $(RELEASE)/final.inputs
+	$(call run_logged,$(RELEASE_OPENROAD) flow/final.tcl,final,$(RELEASE))
+
+$(RELEASE)/gds.inputs: $(RELEASE)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(call inputs_hash,)
+
+$(RELEASE)/final.gds: $(RELEASE)/gds.inputs
+	$(call stream_gds,$(RELEASE))
+
+release: $(RELEASE)/final.gds
+
+# Build release 1.1 and the new RTL's synthesis, run sign-off whole, then the project's own
+# checks on the release's final database and the hand-off views. Sign-off compares its figures
+# with runs/signoff.csv; RECORD=1 writes them there instead.
+RECORD ?=
+signoff: $(RELEASE)/final.gds $(BUILD)/synth.v
+	signoff run signoff/lichen.toml -j 8 $(if $(RECORD),--record); status=$$?; \
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(RELEASE)/final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(RELEASE)/final.v || status=1; \
 	$(MAKE) reset-sim || status=1; \
-	$(MAKE) clock-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clock-report REPORT_ODB=$(RELEASE)/final.odb || status=1; \
+	$(MAKE) gray-report REPORT_ODB=$(RELEASE)/final.odb || status=1; \
+	$(MAKE) design-report DESIGN_ODB=$(RELEASE)/final.odb || status=1; \
 	$(MAKE) core-path || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) compare-model || status=1; \
 	exit $$status
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/place.odb
-	$(ODB_PYTHON) tests/check_floorplan.py $(BUILD)/place.odb
+FLOORPLAN_ODB ?= $(BUILD)/place.odb
+check-floorplan: $(FLOORPLAN_ODB)
+	$(ODB_PYTHON) tests/check_floorplan.py $(FLOORPLAN_ODB)
 
 # Flow through global placement, with the constraints read as sign-off reads them
 ci-flow: $(BUILD)/global.odb
@@ -175,9 +254,9 @@ early: $(EARLY_ODB)
 image: $(BUILD)/place.odb
 	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def -rd image_file=runs/lichen_place.png -rd width=760 -rd height=560
 
-# Small picture of the routed layout, M4 and M5 with the macros
-image-route: $(BUILD)/final.odb
-	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
+# Small picture of the release's routed layout, M4 and M5 with the macros
+image-route: $(RELEASE)/final.odb
+	klayout -zz -r flow/image.py -rd def_file=$(RELEASE)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
 
 # Global route of the placed design, for its congestion only
 congestion: $(BUILD)/place.odb
@@ -196,12 +275,12 @@ record: $(BUILD)/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# Hand-off views of the final database: GDS, abstract, netlists, and the timing views
-# at each corner, each written in a session with only that corner loaded
+# Hand-off views of the release's final database: GDS, abstract, netlists, and the timing
+# views at each corner, each written in a session with only that corner loaded
 .PHONY: views check-views compare-model
-VIEWS := $(BUILD)/views
-VIEWS_ODB ?= $(BUILD)/final.odb
-VIEWS_GDS ?= $(BUILD)/final.gds
+VIEWS := $(RELEASE)/views
+VIEWS_ODB ?= $(RELEASE)/final.odb
+VIEWS_GDS ?= $(RELEASE)/final.gds
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS)/lichen.gds $(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_$(corner).sdc \
@@ -211,19 +290,19 @@ VIEWS_OPENROAD := env VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD)
 views: $(VIEW_FILES)
 	$(MAKE) check-views
 
-$(BUILD)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
+$(RELEASE)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
 		flow/views_model.tcl flow/report_setup.tcl flow/procs.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
-$(VIEWS)/lichen.gds: $(BUILD)/views.inputs
+$(VIEWS)/lichen.gds: $(RELEASE)/views.inputs
 	@mkdir -p $(VIEWS)
 	cp $(VIEWS_GDS) $@
 
-$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(BUILD)/views.inputs
+$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(RELEASE)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS_OPENROAD) flow/views.tcl,views)
 
-$(VIEWS)/lichen_%.spef: $(BUILD)/views.inputs
+$(VIEWS)/lichen_%.spef: $(RELEASE)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_spef.tcl,views_spef_$*)
 

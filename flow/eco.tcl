@@ -3,10 +3,12 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
 
-read_db $build/route.odb
+# Start from the routed stage, or from the one that ECO_INPUT names
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+read_db $build/$input.odb
 prepare_design
 if {![design_is_routed]} {
-    error "eco: $build/route.odb is not routed"
+    error "eco: $build/$input.odb is not routed"
 }
 
 # Time the routes as sign-off does, with the port budgets at the mean clock arrival
@@ -18,7 +20,7 @@ unset_case_analysis [get_ports scan_en]
 # the database that this stage writes: in run two-cycle-take, 11 M2 wires were then missing
 # from the GDS.
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/$input.spef
 }
 
 proc worst {side scenes} {

@@ -4,10 +4,16 @@ design = "design.json"
 # Give every tool twice its default time-out, for a flat design of 50,000 cells
 patience = 2
 
+# Release 1.1: the lane status ECO on release 1.0's final database, which make rebuilds in
+# build/base. synth is the new RTL's synthesis, which equiv compares with the final netlist.
 [files]
 synth = "build/lichen/synth.v"
-odb = "build/lichen/final.odb"
-gds = "build/lichen/final.gds"
+odb = "build/release/final.odb"
+gds = "build/release/final.gds"
+
+[frozen]
+start = "build/base/build/lichen/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[mode]]
 name = "func"

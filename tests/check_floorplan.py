@@ -76,9 +76,12 @@ def check_core(layout):
     check(abs(die_width - DIE_WIDTH) < 1e-3 and abs(die_height - DIE_HEIGHT) < 1e-3,
           f"die is {die_width:.3f} x {die_height:.3f} um, not the fixed {DIE_WIDTH} x {DIE_HEIGHT} um")
     check(die_width * die_height <= DIE_AREA_MAX, f"die area {die_width * die_height:.0f} um2 is over {DIE_AREA_MAX:.0f} um2")
+    # Leave out fill and decap, so that a filled layout reads as the placement did
     area = 0.0
     for inst in layout.block.getInsts():
         master = inst.getMaster()
+        if master.getName().startswith(("DECAP", "FILLER")):
+            continue
         area += layout.um(master.getWidth()) * layout.um(master.getHeight())
     utilization = area / (width * height)
     check(utilization <= UTILIZATION_MAX, f"utilization {100 * utilization:.1f}% is over {100 * UTILIZATION_MAX:.0f}%")
