@@ -149,7 +149,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 
 # Release 1.1 is release 1.0's final database with a functional ECO on it. The base is
 # rebuilt by release 1.0's own Makefile from the files of its commit, which make takes from
-# the repository's history, and its figures are checked against run release-1.0's.
+# the repository's history, and its figures are checked against run release-1.0's. The base
+# make gets none of this one's settings, so that it runs on its own 8 threads as release 1.0 did.
 BASE_COMMIT := 46bb1821335adb9c8aa757b64095f8826e2e0574
 BASE := build/base
 BASE_BUILD := $(BASE)/build/lichen
@@ -164,7 +165,7 @@ base:
 		echo "make: base files from commit $(BASE_COMMIT)"; \
 		rm -rf $(BASE) && mkdir -p $(BASE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE) && echo $(BASE_COMMIT) > $(BASE)/commit; \
 	fi
-	$(MAKE) -C $(BASE) gds
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(BASE) gds
 	python3 flow/check_base.py $(BASE_BUILD)/eco.figures runs/runs.csv release-1.0
 
 $(BASE_BUILD)/final.odb: base ;
