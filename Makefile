@@ -221,7 +221,7 @@ RECORD ?=
 signoff: $(RELEASE)/final.gds $(BUILD)/synth.v
 	signoff run signoff/lichen.toml -j 8 $(if $(RECORD),--record); status=$$?; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(RELEASE)/final.odb || status=1; \
-	$(MAKE) scan-shift SCAN_DESIGN=$(RELEASE)/final.v || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(RELEASE)/final.v SCAN_CHAINS=$(BASE_BUILD)/reports/scan_chains.txt || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report REPORT_ODB=$(RELEASE)/final.odb || status=1; \
 	$(MAKE) gray-report REPORT_ODB=$(RELEASE)/final.odb || status=1; \
@@ -350,10 +350,11 @@ compare-model: $(VIEW_FILES)
 .PHONY: scan-shift reset-sim reset-gate clock-report gray-report clock-paths design-report hold-census
 CHECKS := build/checks
 
-# Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
+# Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v,
+# and SCAN_CHAINS the chain list, which is otherwise read beside it
 SCAN_DESIGN ?= $(BUILD)/global.odb
 scan-shift:
-	python3 tests/scan/scan_shift.py $(SCAN_DESIGN)
+	python3 tests/scan/scan_shift.py $(SCAN_DESIGN) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
 # No control output unknown after reset, in Icarus
 reset-sim:
