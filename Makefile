@@ -104,11 +104,24 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 
 $(BUILD)/route.spef: $(BUILD)/route.odb ;
 
-$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/stage_report.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+# ECO_HOLD_MARGIN (ps), when set, adds hold buffers to the ECO stage
+$(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
+	$(call inputs_hash,THREADS=$(THREADS)$(if $(ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+
+# Run an ECO script again, up to four sessions in all, while it exits with 3: the detailed
+# router stopped with DRT-1231, and the script listed that pin's net to be routed afresh
+define run_eco
+	@echo "make: $(2)"
+	@rm -f $(BUILD)/$(2).log; for attempt in 1 2 3 4; do \
+		ECO_REROUTE_ATTEMPT=$$attempt $(OPENROAD) $(1) >> $(BUILD)/$(2).log 2>&1; status=$$?; \
+		[ $$status -eq 3 ] || break; \
+		echo "make: $(2) session $$attempt stopped with DRT-1231, running it again"; \
+	done; \
+	[ $$status -eq 0 ] || { tail -40 $(BUILD)/$(2).log; echo "make: $(2) failed, see $(BUILD)/$(2).log"; exit 1; }
+endef
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
-	$(call run_logged,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run_eco,flow/eco.tcl,eco)
 	@grep -E "^eco:" $(BUILD)/eco.log
 	$(call run_logged,env STAGE=eco $(OPENROAD) flow/stage_report.tcl,eco_report)
 	@grep -E "^(figure|clock):" $(BUILD)/eco_report.log
@@ -267,7 +280,7 @@ compare-model: $(VIEW_FILES)
 	echo "compare-model: command_ready's hold margin at 0 fails as it must"
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim reset-gate clock-report gray-report clock-paths design-report hold-census
+.PHONY: scan-shift reset-sim reset-gate clock-report gray-report clock-paths design-report hold-census eco-procs
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v
@@ -324,6 +337,10 @@ hold-census:
 	CENSUS_DB=$(CENSUS_DB) CENSUS_MARGIN=$(CENSUS_MARGIN) $(OPENROAD) flow/hold_census.tcl > $(CHECKS)/hold_census.log 2>&1 \
 		|| { tail -20 $(CHECKS)/hold_census.log; exit 1; }
 	@grep "^hold-census:" $(CHECKS)/hold_census.log
+
+# ECO procedures on a router log that names a pin without access, and on moved cells
+eco-procs:
+	tclsh tests/eco/eco_procs_test.tcl
 
 # Utilization and SLVT share
 DESIGN_ODB ?= $(BUILD)/place.odb

@@ -47,6 +47,9 @@ Repair by stage
        failing setup paths to SLVT, worst first, up to 24% of cells; cells on
        failing hold paths to RVT unless that fails setup; drivers of pins
        over the slew limit to SLVT. No cell moves and no wire changes.
+       With ``ECO_HOLD_MARGIN`` set (ps), a delay cell also goes in front of
+       each register pin under that hold margin, and only the changed nets
+       are routed again (runs/eco-buffers.rst). It is off by default.
 
 The ECO stage swaps threshold voltages only because the resizer failed on the
 routed database: its setup repair ran past its cap in run gate-copies and

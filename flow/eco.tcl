@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 read_db $build/route.odb
 prepare_design
@@ -159,6 +160,81 @@ foreach line [split $slew_report \n] {
 }
 set count [swap_cells [lsort -unique $drivers] SL originals]
 report_eco "slew, [llength [lsort -unique $drivers]] drivers of pins over their limit, $count to SLVT"
-report_eco after
 
-write_stage eco
+# Register data pins under the hold margin at either corner, with their worst slack
+proc hold_endpoints {margin} {
+    set pins [dict create]
+    foreach scene {ss ff} {
+        foreach pathend [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+                -slack_max $margin -scenes $scene] {
+            set pin [get_property $pathend endpoint]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set slack [get_property $pathend slack]
+            if {![dict exists $pins $name] || $slack < [dict get $pins $name]} {
+                dict set pins $name $slack
+            }
+        }
+    }
+    return $pins
+}
+
+# Hold buffers, only when ECO_HOLD_MARGIN is set: a delay cell in front of each register pin
+# under the margin (in ps), legalized while every other cell is locked, and only the changed
+# nets routed again. Without the lock, the resized cells of run hold-margin moved their
+# neighbours, and the reroute found 8,155 nets whose wires no longer met their pins.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ""}]
+if {$hold_margin ne ""} {
+    set block [ord::get_db_block]
+    set endpoints [hold_endpoints $hold_margin]
+    set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    unset_dont_use [lmap cell $delay_cells {get_lib_cells */$cell}]
+    global_route -start_incremental
+
+    # Insert the delay cells in the row above their register, the larger for the larger shortfall
+    set cells {}
+    set nets {}
+    set index 0
+    dict for {name slack} $endpoints {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 30.0} {
+            puts [format "eco: %s misses hold by %.1f ps with too little setup slack for a delay cell" $name [expr {-$slack}]]
+            continue
+        }
+        lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set cell [lindex $delay_cells [expr {min(3, int(($hold_margin - $slack) / 8.0))}]]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
+            -location [list [um $x] [um [expr {$y + [dbu 0.27]}]]] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+
+        # Take the new cell and net from the pin, since the tool may append a number to their names
+        set net [get_nets -of_objects $pin]
+        lappend nets [sta::sta_to_db_net $net]
+        lappend cells [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+        incr index
+    }
+
+    if {$index} {
+        set cleared [place_eco_cells $cells 2.0 1 1]
+        puts "eco: hold buffers, $index cells in front of register pins, $cleared fill cells cleared"
+        reroute_nets $nets $build/reports/eco_drc.rpt $build/eco_reroute_nets.txt
+        set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+        if {$antennas} {
+            error "eco: $antennas antenna violations after the hold buffers"
+        }
+    }
+}
+
+# Time new routes on their own extraction, written after the database, which extraction
+# drops the router's patches from
+if {$hold_margin ne "" && $index} {
+    write_stage eco
+    extract_routed $build/eco.spef {ss ff}
+    report_eco "after, extracted"
+} else {
+    report_eco after
+    write_stage eco
+}

@@ -10,6 +10,12 @@ only the nets that change, and ran it on a copy of run hold-budget's routed
 database on 4 threads (commit efeda2a, last variant). It did not route clean, so it
 is not in the flow.
 
+A later run on release 1.0's routed database (below) routed clean once the net
+that the router names is routed afresh too, in a second session. The pass is
+now in the ECO stage as an option, ``ECO_HOLD_MARGIN``, and is off by default.
+It cost 112.6 ps of setup at SS on the link memory's data inputs, so it is not
+yet usable.
+
 The pass runs after the swaps. It takes every register pin still under a hold
 margin at SS or FF, and puts a delay cell (HB1xp67 to HB4xp67, larger for a
 larger shortfall) in front of it when the pin has at least 30 ps of setup
@@ -61,3 +67,145 @@ route that pin's net again by destroying its wire too, or to read the pin
 access of that instance before and after the edits. Until then, a hold miss
 that the swaps cannot close after routing has no scripted repair, and the
 ECO stage stays as in run hold-budget.
+
+Reroute of the named net
+------------------------
+
+This run applied the pass of commit efeda2a, last variant, to a copy of run
+hold-budget's ``route.odb`` and ``route.spef``, whose layout equals release
+1.0's. It ran ``flow/eco.tcl`` with ``ECO_HOLD_MARGIN=4`` on 4 threads, with the
+placement and reroute steps moved into ``flow/eco_procs.tcl``. The swaps gave
+the same figures as the release (1,638 cells to SLVT, 31 to RVT, 2 slew
+drivers). The pass selected the same 56 pins and inserted one HB1xp67 each::
+
+    eco: hold buffers, 56 cells in front of register pins, 535 fill cells cleared
+    eco: attempt 1, 108 nets to route again and 0 named by DRT-1231 before
+    [ERROR DRT-1231] Pin u_allocator.context_next_age\[143\]$_DFFE_PP_/SI does not have access point
+
+The router stopped 11.5 min in, as in every earlier trial. Calling
+``detailed_route`` again in the same session, after the wire of that pin's net
+(``_03010_``) was destroyed, did not work. The router kept the stopped run's
+190 violations through 14 iterations and left all 56 new nets unrouted
+(``ODB-0232``). A new session started from the stopped one ran out of memory,
+since the stopped router still held 13 GB. The stage now writes the named net to
+``build/lichen/eco_reroute_nets.txt`` and exits with status 3, and ``make eco``
+runs it again, up to four sessions. The next session repeats the swaps and the
+placement exactly and destroys that net's wire beside the 108 changed nets.
+It routed clean::
+
+    eco: attempt 2, 108 nets to route again and 1 named by DRT-1231 before
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed route done on attempt 2 in 24.7 min, 108 nets and 1 named by DRT-1231
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+``design_is_routed`` passed. The second session was started by hand with
+``ECO_REROUTE_ATTEMPT=2`` and the list that the first session wrote, because
+the earlier retry inside the first session had just run out of memory. The
+loop in the Makefile has not run from its first session to its end.
+
+Cause of DRT-1231
+-----------------
+
+The failing pin is not near any edit. No cell, fill cell or wire within 8.6 um
+of it changed before routing, and the nearest net that lost a pin
+(``net11054``) ran 8.6 um away. The scan flop stands at (87.210, 68.040) um,
+R0, with fill on both sides unchanged. Its SI pin has an M2 shape from x =
+87.677 to 87.800 um on the track at y = 68.157 um, and its only preferred
+access point in the route stage's database is at x = 87.705 um. The route
+stage's wire of ``_03010_`` enters that shape from the east on M2 at x = 87.777
+um and climbs to M3 at x = 87.849 um::
+
+    _03010_  M2 ( 87777 68157 0 ) ( 87780 * )
+             M2 ( 87780 68157 0 ) ( 87849 * )
+             M2 ( 87849 68157 ) VIA23
+
+The GCell grid steps by 570 nm, so x = 87.780 um is a GCell edge and, at seven
+GCells, an edge of the router's first-iteration windows. The wire is split
+there, and the pin's access point lies in the west window while the wire
+reaches the pin in the east one. Judging by the strings beside it in the
+binary, the router prints the message while it sets up a net's pins in one
+window. The likely cause is that the east
+window had to route ``_03010_`` again and found no access point of SI inside
+itself. This was not proven. The same split is common (about 5,800 pins straddle a
+window edge with their wire on a side without an access point, by a count from
+the route stage's DEF), so it does not
+say why this net alone is routed again. The unchanged routed database was not
+routed again on its own to show that the stop needs no edit at all. Since the
+edits are far away, moving the new cells cannot help, and no fix in their
+placement was tried.
+
+Timing and routes
+-----------------
+
+Timing is from extraction of each database, read at each corner, with the
+functional constraints and ``scan_en`` free, as in the stage reports. Before
+is release 1.0's ECO stage output (swaps only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - hold buffers
+   * - worst setup at SS
+     - +0.45 ps
+     - -112.56 ps (5 endpoints, TNS -297.7 ps)
+   * - worst setup at FF
+     - +140.23 ps
+     - +140.27 ps
+   * - worst hold at SS
+     - +2.41 ps
+     - +5.80 ps
+   * - worst hold at FF
+     - +0.48 ps
+     - +3.97 ps
+   * - detailed route
+     - none
+     - 11.5 min stopped, then 24.7 min, 0 violations
+   * - placed cells moved
+     - none
+     - 0 of 133,846 that stayed
+   * - fill cells
+     - none
+     - 535 removed, 1,788 fillers placed
+   * - nets with new wires
+     - none
+     - 56 new, 52 that lost a pin, ``_03010_``, and 24 more
+   * - nets that lost only the TAPER flag
+     - none
+     - 236, of which 198 clock nets
+
+The cell and net counts come from the DEF of each database against the route
+stage's. Every cell kept its location, except the 535 fill cells that were
+cleared. The router rerouted 24 nets that the ECO did not touch, which is the
+router's own repair of violations beside the new routes. 236 nets kept the
+same coordinates but lost ``TAPER`` on their segments at pins. These include
+198 clock nets with a non-default rule, whose spacing rule then applies to
+those segments too. This was not checked further.
+
+All five setup misses are data inputs of the link memory (``wd_in[24]``,
+``[28]``, ``[30]``, ``[1]``, ``[6]``). The delay cell is inserted at the
+location of the pin's instance, which for a macro is its corner, so the
+legalizer put these cells 28 to 31 um from the memory. The HB1xp67 then drives
+17.3 fF with 402.7 ps of slew::
+
+     1   17.3  402.7  233.2 1267.5 ^ eco_hold_814810/Y (HB1xp67_ASAP7_75t_R)
+               304.5   22.1 1289.5 ^ u_allocator.u_link_ram.u_memory/wd_in[24] (fakeram7_256x32)
+                            -112.6   slack (VIOLATED)
+
+Delay cells for macro pins must be placed at the pin, on the macro's west
+edge. That change has not been made or run.
+
+What failed or went unchecked
+-----------------------------
+
+* Setup at SS misses by 112.6 ps, so the option must not be used as is.
+* Sign-off was not run on the result.
+* The full ``make eco`` loop has not run from its first session to its end.
+* The cause of DRT-1231 is inferred, not proven (above).
+* The effect of the lost ``TAPER`` flags on the clock nets was not measured
+  apart from the timing above.
+* Each session repeats the swaps and the placement (about 4 min) and the
+  router's pin access (about 6 min), so a retry costs about 35 min at 4
+  threads.

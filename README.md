@@ -85,9 +85,11 @@ finding or a failing test, named in its commit message.
 - core_clk skew is 71.1 ps at SS with the macro clock pins, against 80 ps. A
   balancing fix in the tree stage cut it but lost 29 ps of setup at global
   route, and is not in the flow (runs/clock-skew.rst).
-- The ECO stage can only swap threshold voltages. A hold-buffer pass that
-  moves no other cell stopped in the router with DRT-1231 in every variant
-  tried (runs/eco-buffers.rst).
+- The ECO stage's hold-buffer pass (`make eco ECO_HOLD_MARGIN=4`) moves no
+  other cell and routes clean once the net that DRT-1231 names is routed
+  afresh in a second session, but its delay cells for the link memory's data
+  inputs land 28 to 31 um away and cost 112.6 ps of setup at SS. It is off by
+  default (runs/eco-buffers.rst).
 - The timing models keep only the latest clock-to-output arc of each output,
   so the earliest output change reads later than in flat timing: by up to
   29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
@@ -118,6 +120,7 @@ the generated ones, measures the core path latency, runs
 builds the flow through global placement with its constraint, macro, supply
 and floorplan checks, flushes every scan chain of that database, runs the
 four-state reset simulation, proves the core reset gate of `readout_valid`,
+checks the ECO procedures on a router log and on moved cells,
 and runs `signoff run --early` on the placed database. It prints `N passed, N failed` at the end.
 
 Other targets:
@@ -132,6 +135,7 @@ Other targets:
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make reset-gate` | SymbiYosys proof that `readout_valid`'s register is 0 in the cycle the core reset releases, and that the synchronized core reset falls only with `core_rst_n` low, then the same proof on two broken copies of the RTL, which must fail |
+| `make eco-procs` | the ECO procedures' reading of a router log that names a pin without access point, and their count of moved cells (`tclsh`) |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
 | `make clock-paths` | each clock's branches at SS and the cells on its latest and earliest clock paths (`REPORT_ODB`) |
 | `make design-report` | utilization and SLVT share (`DESIGN_ODB`) |
