@@ -130,8 +130,10 @@ window had to route ``_03010_`` again and found no access point of SI inside
 itself. This was not proven. The same split is common (about 5,800 pins straddle a
 window edge with their wire on a side without an access point, by a count from
 the route stage's DEF), so it does not
-say why this net alone is routed again. The unchanged routed database was not
-routed again on its own to show that the stop needs no edit at all. Since the
+say why this net alone is routed again. After the reroute, ``_03010_`` reaches SI by a
+via from M3 at the access point itself, (87.705, 68.157) um, west of the
+window edge. The unchanged routed database was not routed again on its own to
+show that the stop needs no edit at all. Since the
 edits are far away, moving the new cells cannot help, and no fix in their
 placement was tried.
 
@@ -196,6 +198,10 @@ legalizer put these cells 28 to 31 um from the memory. The HB1xp67 then drives
 
 Delay cells for macro pins must be placed at the pin, on the macro's west
 edge. That change has not been made or run.
+
+With ``ECO_HOLD_MARGIN`` unset, ``flow/eco.tcl`` on the same copy (4 threads)
+wrote a database whose DEF equals that of release 1.0's ECO stage (8 threads)
+in every cell, master and wire, so the default flow is unchanged.
 
 What failed or went unchecked
 -----------------------------
