@@ -204,7 +204,7 @@ $(RELEASE)/patch.odb: $(RELEASE)/patch.inputs
 	done
 	@grep -E "^(eco|figure):" $(RELEASE)/patch.log
 
-$(RELEASE)/eco.inputs: $(RELEASE)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/stage_report.tcl FORCE
+$(RELEASE)/eco.inputs: $(RELEASE)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 $(RELEASE)/eco.odb: $(RELEASE)/eco.inputs

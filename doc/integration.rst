@@ -8,9 +8,80 @@ north edge, and the mesh bus passing through from west to east. The ports,
 frames, records and commands are specified in *Lichen interface*, and the
 floorplan in *Lichen plan*, section Floorplan.
 
-Release 1.0 is commit 46bb182, tag ``v1.0`` (run release-1.0, ``SIGNOFF
-PASS`` and the release bars passed). Its layout is that of the signed-off run
-hold-budget, so the figures below name either run.
+Release 1.1 is release 1.0's layout with one functional ECO, which clears a
+lane's counts in ``LANE_STATUS`` when the lane is reset (see Release 1.1). The
+README lists each release with its commit and run. Ports, pins, outline,
+placement and clock tree are those of release 1.0, whose layout is that of the
+signed-off run hold-budget, so figures of the layout name either run.
+
+Release 1.1
+-----------
+
+After a lane reset, ``LANE_STATUS`` returns 0 in the lane's CRC error, overflow
+and lock-loss counts until the core reads the lane's next header (*Lichen
+interface*, section Lane counters). In release 1.0 it returned the counts from
+before the reset until then.
+
+The change was made on release 1.0's routed database. ``make signoff`` rebuilds
+that database in ``build/base/`` from the files of commit 46bb182, with that
+commit's own Makefile, and checks its figures against run release-1.0's. It then
+applies ``flow/eco_lane_status.tcl`` and runs the ECO, final and GDS stages in
+``build/release/``. Each status register keeps its value under an AND term of
+the core reset on its data gate. The ECO gives each lane an inverter of its
+synchronized lane reset and three AND gates of that and the core reset, each
+driving the term of 16 of the lane's 48 registers. The new cells stand in fill
+next to their loads, and no other cell moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - cell
+     - type
+     - connections
+   * - ``laneN_release_inverter``
+     - ``INVx2_ASAP7_75t_R``
+     - ``lane_clear[N]`` in, ``laneN_released`` out
+   * - ``laneN_status_reset_gate0`` to ``gate2``
+     - ``AND2x2_ASAP7_75t_R``
+     - ``laneN_released`` and the core reset in, ``laneN_status_reset_nG``
+       out to 16 status registers
+
+Sign-off's frozen check of run release-1.1 compared the final database with
+release 1.0's and kept ports, pins, pin order, outline, placement and clock
+tree. Its figures, and the timing of the two releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - cells added, removed, resized, moved
+     -
+     - 16, 0, 0, 0
+   * - nets with changed wires
+     -
+     - 199
+   * - setup at SS, TT, FF
+     - +0.8, +98.4, +145.2 ps
+     - +0.7, +98.2, +145.2 ps
+   * - hold at SS, TT, FF
+     - +2.4, +4.7, +0.5 ps
+     - +2.4, +4.7, +0.6 ps
+   * - ``core_clk`` skew and insertion at SS
+     - 71.1 ps, 322.5 ps
+     - 71.2 ps, 322.5 ps
+
+The 199 nets are the 37 changed and new ones and neighbours that the detailed
+router rewired while it cleared its own violations.
+
+Nothing else changes for you. The ports, the abstract's pins and obstructions,
+the outline, the scan chains and the clock trees are those of release 1.0, and
+sign-off's frozen check holds them so. Take the views of release 1.1 all the
+same, since the netlists, parasitics and timing models come from the new
+database.
 
 Pin map
 -------
@@ -377,10 +448,10 @@ Known limitations
 These items are open. Each comes with its reason, and the run records in
 ``runs/`` hold the figures.
 
-* Setup passes by 0.8 ps at SS and hold by 0.5 ps at FF (run hold-budget), so
+* Setup passes by 0.7 ps at SS and hold by 0.6 ps at FF (run release-1.1), so
   the block has no timing margin of its own. Hold the port budgets as stated.
-* ``core_clk`` skew is 71.1 ps at SS with the macro clock pins, close to the
-  80 ps limit (run hold-budget).
+* ``core_clk`` skew is 71.2 ps at SS with the macro clock pins, close to the
+  80 ps limit (run release-1.1).
 * The kit's SRAM views are typical only, so every figure near the macros,
   including the clock tree arcs of ``core_clk`` and the lane clocks, is an
   estimate. Lichen derates the macros by 10%.
@@ -391,10 +462,12 @@ These items are open. Each comes with its reason, and the run records in
   models (run hold-budget).
 * ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
   unlike the other inputs (see Port timing).
-* After hand-off, an ECO on the routed database can only swap threshold
-  voltages. Adding hold buffers or resizing cells needs a reroute of the
-  changed nets, which broke the connectivity of 8,155 nets in run
-  hold-margin.
+* An ECO on the routed database places its new cells with every other cell
+  locked and reroutes only the changed nets, as release 1.1 was made. Its
+  first routing session stops with DRT-1231 on a scan input far from the
+  edits, and the second routes clean. The ECO stage's hold buffers are an
+  option, off by default, and in their last trial left a hold miss of 0.7 ps
+  at FF on a rerouted neighbour net (runs/eco-buffers.rst).
 * While the allocator stores a record every 2 core cycles, faster than the
   link sustains, a readout take can wait for its prefetch or a patch entry
   with no proven bound. The allocator model shows only that the readout can
@@ -403,8 +476,6 @@ These items are open. Each comes with its reason, and the run records in
 * A lane that stops publishing frames while it stays locked makes the healthy
   lanes drop frames as counted discards until it publishes again. Reset such a
   lane with ``rxN_rst_n``.
-* After a lane reset, ``LANE_STATUS`` shows the lane's old counts until the
-  next header of that lane is read.
 * The kit gives no metastability constants, so no MTBF is computed. The
   simulation has no delays, so no synchronizer ever samples a changing input.
   The lane reset's hazard in the core is covered by sign-off's crossing check
@@ -421,7 +492,7 @@ These items are open. Each comes with its reason, and the run records in
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/lichen/views/`` from the final
+``make views`` writes the views into ``build/release/views/`` from the final
 database, and ``make signoff`` ends with it. Each timing view is written in an
 OpenROAD session that holds only its own corner, because with both corners
 loaded the fast view took the slow delays. SS is 0.63 V and 100 C, FF 0.77 V

@@ -194,8 +194,12 @@ if {$hold_margin ne ""} {
     set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     unset_dont_use [lmap cell $delay_cells {get_lib_cells */$cell}]
     global_route -start_incremental
+    set row_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-    # Insert the delay cells in the row above their register, the larger for the larger shortfall
+    # Insert each delay cell in the row above its register pin, the larger for the larger
+    # shortfall. At the cell's origin instead, the cells for the link memory's inputs were
+    # legalized 28 to 31 um from its pins and missed setup by 112.6 ps.
     set cells {}
     set nets {}
     set index 0
@@ -207,9 +211,27 @@ if {$hold_margin ne ""} {
         }
         lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
         set cell [lindex $delay_cells [expr {min(3, int(($hold_margin - $slack) / 8.0))}]]
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Start a macro pin's cell just outside the macro's edge nearest the pin
+        set owner [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$owner getMaster] isBlock]} {
+            set edge [$owner getBBox]
+            set gaps [list [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}] [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}]]
+            switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+                0 { set x [expr {[$edge xMin] - [dbu 1.0]}] }
+                1 { set x [expr {[$edge xMax] + [dbu 1.0]}] }
+                2 { set y [expr {[$edge yMin] - [dbu 1.0]}] }
+                3 { set y [expr {[$edge yMax] + [dbu 1.0]}] }
+            }
+        }
+
+        # Snap to the row above, where the fill is cleared by rows
+        set y [expr {$row_y + (($y - $row_y) / $row_height + 1) * $row_height}]
         insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
-            -location [list [um $x] [um [expr {$y + [dbu 0.27]}]]] \
+            -location [list [um $x] [um $y]] \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
 
         # Take the new cell and net from the pin, since the tool may append a number to their names
@@ -220,6 +242,7 @@ if {$hold_margin ne ""} {
     }
 
     if {$index} {
+        file mkdir $build/reports
         set cleared [place_eco_cells $cells 2.0 1 1]
         puts "eco: hold buffers, $index cells in front of register pins, $cleared fill cells cleared"
         reroute_nets $nets $build/reports/eco_drc.rpt $build/eco_reroute_nets.txt

@@ -196,8 +196,41 @@ legalizer put these cells 28 to 31 um from the memory. The HB1xp67 then drives
                304.5   22.1 1289.5 ^ u_allocator.u_link_ram.u_memory/wd_in[24] (fakeram7_256x32)
                             -112.6   slack (VIOLATED)
 
-Delay cells for macro pins must be placed at the pin, on the macro's west
-edge. That change has not been made or run.
+Delay cells at their pins
+-------------------------
+
+``flow/eco.tcl`` now starts each delay cell at its pin, snapped to the row
+above, and a macro pin's cell 1 um outside the macro's nearest edge. A first
+try without the snap failed legalization for all 56 cells (DPL-0036), since
+the fill is cleared by rows and none matched. With the snap, a trial on the
+same copy (4 threads, the first session's net list given, so one session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cells at the instance
+     - cells at the pin
+   * - fill cells cleared
+     - 535
+     - 687
+   * - detailed route
+     - 24.7 min, 0 violations
+     - 25.6 min, 0 violations
+   * - worst setup at SS
+     - -112.56 ps
+     - +0.5 ps
+   * - worst hold, SS and FF
+     - +3.97 ps
+     - -0.73 ps
+
+The hold miss is not on one of the 56 pins::
+
+    hold: ff -0.73 store_data[122]$_DFFE_PP_/QN -> u_record_store.g_bank[2].u_bank.u_memory/wd_in[122]
+
+The net is not among the 108 that the ECO rerouted, so the router rewired it
+while it cleared its own violations. Its hold before the ECO was not read. The
+option has no second round for such a net, and stays off by default.
 
 With ``ECO_HOLD_MARGIN`` unset, ``flow/eco.tcl`` on the same copy (4 threads)
 wrote a database whose DEF equals that of release 1.0's ECO stage (8 threads)
@@ -206,7 +239,9 @@ in every cell, master and wire, so the default flow is unchanged.
 What failed or went unchecked
 -----------------------------
 
-* Setup at SS misses by 112.6 ps, so the option must not be used as is.
+* With the cells at the instance, setup at SS missed by 112.6 ps. With the
+  cells at the pin, setup passes and a neighbour net misses hold by 0.7 ps at
+  FF, so the option must not be used as is.
 * Sign-off was not run on the result.
 * The full ``make eco`` loop has not run from its first session to its end.
 * The cause of DRT-1231 is inferred, not proven (above).

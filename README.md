@@ -10,25 +10,26 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed design of run
-hold-budget (commit 9b4e301), whose layout run release-1.0 repeated exactly,
-with the macros in grey: the record banks in two pairs along the north edge,
-the link and time memories at the foot of the center column, and the lane
-register files on the south edge.
+release-1.1 (commit 67cc20b), with the macros in grey: the record banks in two
+pairs along the north edge, the link and time memories at the foot of the
+center column, and the lane register files on the south edge.
 
 ## Results
 
-Every figure is from run release-1.0, one `make signoff` from a clean clone of
-the release commit 46bb182 (runs/release-1.0.rst). Its layout and timing equal
-those of run hold-budget at the signed-off commit 9b4e301
-(runs/hold-budget.rst).
+Every figure is from run release-1.1 (runs/release-1.1.rst): `make signoff`
+from a clean clone beside the specification's lock, which rebuilt release
+1.0's final database, applied the lane status ECO and ran sign-off whole, the
+project's own checks and the views. The layout is release 1.0's (run
+release-1.0, runs/release-1.0.rst) with 16 cells added and no cell moved.
 
 | target | limit | measured |
 |---|---|---|
-| `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed, lock compared |
-| setup at SS, TT, FF | 0 | +0.8, +98.4, +145.2 ps |
-| hold at SS, TT, FF | 0 | +2.4, +4.7, +0.5 ps |
+| `signoff run`, whole | SIGNOFF PASS | PASS, 29 passed, lock compared, frozen against release 1.0 |
+| ECO, sign-off's frozen check | ports, pins, pin order, outline, placement and clock tree kept | 16 cells added, 0 removed, 0 resized, 0 moved, 199 nets rerouted |
+| setup at SS, TT, FF | 0 | +0.7, +98.2, +145.2 ps |
+| hold at SS, TT, FF | 0 | +2.4, +4.7, +0.6 ps |
 | slew, capacitance | 320 ps, Liberty | 305.2 ps worst at SS, none over |
-| clock skew and insertion, core_clk at SS | 80 ps, 350 ps | 71.1 ps, 322.5 ps (macro clock pins included) |
+| clock skew and insertion, core_clk at SS | 80 ps, 350 ps | 71.2 ps, 322.5 ps (macro clock pins included) |
 | clock skew and insertion, fabric_clk at SS | 80 ps, 350 ps | 23.0 ps, 236.0 ps |
 | lane tree insertion at SS | 170 ps (plan) | 147.1 to 163.6 ps |
 | clock pin slew at TT | 60 ps | 54.7 ps |
@@ -36,9 +37,9 @@ those of run hold-budget at the signed-off commit 9b4e301
 | static IR drop | 3% | 2.64% VDD, 2.78% VSS |
 | DRC, LVS | clean | 0 violations, LVS passes |
 | SLVT share | at most 25% | 14.8% of cells |
-| cells (synthesis) | about 48,000, at most 96,000 | 47,320 (43,381 without ties and buffers) |
+| cells (synthesis) | about 48,000, at most 96,000 | 46,799 in the new RTL's synthesis (42,827 without ties and buffers), which equiv compares with the layout's netlist |
 | die outline | 27,360 um2, about 1.4:1 | 194.83 x 140.40 um, 27,354 um2 |
-| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final |
+| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final (`make design-report`) |
 | record interval (bench) | at most 2.72 core cycles | 2.71 |
 | readout walk at the full link rate | 5.44 core cycles a record, no beat gap over 87 | 3.70, longest gap 14 |
 | buffer read to bank write | at most 8 core cycles | 4 |
@@ -50,17 +51,17 @@ those of run hold-budget at the signed-off commit 9b4e301
 | control outputs after reset | none unknown | pass |
 | power at TT | none | 104.9 mW, 80.4 mW of it in the macros |
 
-The Gray buses, from `make gray-report` on the final database:
+The Gray buses, from `make gray-report` on the final database of run release-1.1:
 
 | bus | spread SS | delay SS | spread FF | delay FF |
 |---|---|---|---|---|
-| lane 0 write pointer | 22.4 ps | 104.1 ps | 12.5 ps | 51.9 ps |
-| lane 0 read pointer | 42.7 ps | 126.8 ps | 27.1 ps | 62.4 ps |
+| lane 0 write pointer | 22.3 ps | 104.1 ps | 12.4 ps | 51.9 ps |
+| lane 0 read pointer | 42.1 ps | 126.4 ps | 26.8 ps | 62.2 ps |
 | lane 1 write pointer | 19.8 ps | 102.7 ps | 10.2 ps | 51.2 ps |
 | lane 1 read pointer | 59.7 ps | 144.0 ps | 29.9 ps | 69.4 ps |
 | lane 2 write pointer | 19.4 ps | 103.9 ps | 10.1 ps | 52.2 ps |
 | lane 2 read pointer | 20.2 ps | 124.2 ps | 11.0 ps | 61.1 ps |
-| lane 3 write pointer | 23.8 ps | 103.2 ps | 12.7 ps | 51.9 ps |
+| lane 3 write pointer | 23.9 ps | 103.2 ps | 12.7 ps | 51.9 ps |
 | lane 3 read pointer | 41.3 ps | 151.1 ps | 21.4 ps | 74.8 ps |
 
 How each stage times and repairs the design is in doc/closure.rst, and every
@@ -68,28 +69,40 @@ run is listed in `runs/runs.csv` with a record in `runs/`.
 
 ## Status
 
-**Release 1.0: commit 46bb182, tag `v1.0`** (run release-1.0). **Signed off
-first at commit 9b4e301** (run hold-budget). **RTL freeze: commit 782fd7a.**
-From the freeze on, a change to `rtl/` needs a reason from a report, a review
-finding or a failing test, named in its commit message.
+**Release 1.1: commit 67cc20b** (run release-1.1). **RTL freeze: commit
+782fd7a.** From the freeze on, a change to `rtl/` needs a reason from a report,
+a review finding or a failing test, named in its commit message.
 
-`signoff run signoff/lichen.toml --release` on run release-1.0's build gave:
+| version | commit | run | change | verdict |
+|---|---|---|---|---|
+| 1.0 | 46bb182 | release-1.0 | first release, signed off first at commit 9b4e301 (run hold-budget) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed |
+| 1.1 | 67cc20b | release-1.1 | lane status cleared by a lane reset, as a functional ECO on release 1.0's routed database | SIGNOFF PASS, 29 passed, frozen against 1.0; `--release` PASS, 30 passed |
 
-    SIGNOFF PASS lichen: 29 passed; not applicable: frozen, antenna, rebuilt,
-    levels, faults
+The repository carries no tags: a release is known by its commit. Run
+release-1.1 built every stage from a clean clone of 37c2b19, and then ran
+sign-off, the own checks and the views again at 67cc20b, which only changes how
+the scan shift finds its chain list (runs/release-1.1.rst).
 
 ## Open
 
-- Setup at SS passes by 0.8 ps and hold at FF by 0.5 ps, so the design has no
+- Setup at SS passes by 0.7 ps and hold at FF by 0.6 ps, so the design has no
   timing margin (doc/closure.rst).
-- core_clk skew is 71.1 ps at SS with the macro clock pins, against 80 ps. A
+- Each ECO session on release 1.0's routes stops once with DRT-1231 on the
+  scan input `u_allocator.context_next_age[143]/SI`, far from every edit, and
+  routes clean when that pin's net is routed afresh in a new session. Make
+  runs the second session on its own, but the cause is only inferred
+  (runs/eco-buffers.rst).
+- The bench does not reach a lane reset and a header read of that lane in the
+  same core cycle, and sees only the CRC and lock-loss counts cleared, not the
+  overflow count (runs/lane-status.rst).
+- core_clk skew is 71.2 ps at SS with the macro clock pins, against 80 ps. A
   balancing fix in the tree stage cut it but lost 29 ps of setup at global
   route, and is not in the flow (runs/clock-skew.rst).
 - The ECO stage's hold-buffer pass (`make eco ECO_HOLD_MARGIN=4`) moves no
-  other cell and routes clean once the net that DRT-1231 names is routed
-  afresh in a second session, but its delay cells for the link memory's data
-  inputs land 28 to 31 um away and cost 112.6 ps of setup at SS. It is off by
-  default (runs/eco-buffers.rst).
+  other cell and routes clean on release 1.0's routes. With each delay cell
+  started at its pin, setup held at +0.5 ps at SS, but a rerouted neighbour
+  net of a record bank then missed hold by 0.7 ps at FF. It is off by default
+  (runs/eco-buffers.rst).
 - The timing models keep only the latest clock-to-output arc of each output,
   so the earliest output change reads later than in flat timing: by up to
   29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
@@ -127,9 +140,11 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs slew and hold left after detailed routing) |
-| `make signoff` | builds the level to GDS, runs `signoff run signoff/lichen.toml` whole, then the project's own checks on the final design and `make views` |
-| `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) in `build/lichen/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each of the whole flow from the current RTL, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs slew and hold left after detailed routing); the release is not built this way |
+| `make signoff` | builds release 1.1 (`make release`) and the new RTL's synthesis, runs `signoff run signoff/lichen.toml` whole, then the project's own checks on the release's final database, `make views` and `make compare-model`; sign-off compares its figures with `runs/signoff.csv`, and `make signoff RECORD=1` records them there instead |
+| `make base` | rebuilds release 1.0's final database in `build/base/` from the files of commit 46bb182, which must be in the clone's history, with that commit's own Makefile on 8 threads (about 75 minutes), then checks its ECO stage figures against run release-1.0's row in `runs/runs.csv` |
+| `make release` | `make base`, then the lane status ECO (`flow/eco_lane_status.tcl`), the ECO, final and GDS stages on it, into `build/release/` |
+| `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) of the release in `build/release/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
 | `make check-views` | reads every view back and compares their ports, then checks an abstract with one pin taken out, which must fail |
 | `make compare-model` | timing of every registered port through the SS and FF models against flat timing of the same views, held to the margins in doc/integration.rst, then the same figures against notes with `command_ready`'s hold margin at 0, which must fail |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
