@@ -360,7 +360,7 @@ compare-model: $(VIEW_FILES)
 	echo "compare-model: command_ready's hold margin at 0 fails as it must"
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim reset-gate clock-report gray-report clock-paths design-report hold-census eco-procs
+.PHONY: scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census eco-procs
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v,
@@ -391,6 +391,23 @@ reset-gate:
 		grep "^reset-gate: proof failed" $(CHECKS)/reset_gate_$$1.log; \
 		echo "reset-gate: $$1 fails as it must"; \
 	done
+
+# Proof on the deskew alone that a lane's copy of its counts is 0 after every cycle of the lane
+# clear, a header load in the same cycle included; then the proof must fail on a deskew whose
+# header load wins over the clear
+lane-clear:
+	@mkdir -p $(CHECKS)
+	python3 tests/lane_clear/run_lane_clear.py
+	python3 tests/cases/deskew_header_first.py $(CHECKS)/deskew_header_first.sv
+	@if python3 tests/lane_clear/run_lane_clear.py --deskew $(CHECKS)/deskew_header_first.sv --out $(CHECKS)/lane_clear_deskew_header_first \
+			> $(CHECKS)/lane_clear_deskew_header_first.log 2>&1; then \
+		echo "lane-clear: FAIL the proof passed deskew_header_first"; exit 1; \
+	fi; \
+	grep -q "^lane-clear: proof FAIL$$" $(CHECKS)/lane_clear_deskew_header_first.log \
+		&& grep -q "^lane-clear: proof failed assertion .*assert (copy_zero\[lane\]);" $(CHECKS)/lane_clear_deskew_header_first.log \
+		|| { tail -20 $(CHECKS)/lane_clear_deskew_header_first.log; echo "lane-clear: FAIL the proof of deskew_header_first failed without a counterexample on copy_zero"; exit 1; }; \
+	grep "^lane-clear: proof failed" $(CHECKS)/lane_clear_deskew_header_first.log; \
+	echo "lane-clear: deskew_header_first fails as it must"
 
 # Clock trees, then Gray buses, one corner a session; REPORT_SPEF names extracted parasitics
 REPORT_ODB ?= $(BUILD)/cts.odb
