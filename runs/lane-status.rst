@@ -191,8 +191,8 @@ not run again, since neither the RTL nor their tests changed.
 
 The twelve runs went over the 40 s that they may take together in the bench
 check of this run. The paired timings above show the same figure with and
-without the new check, so the excess comes from the load on the shared
-machine, but the margin under the bound is gone at this load.
+without the new check, so the excess comes from other work on the machine,
+but the margin under the bound is gone at this load.
 
 Not reached and open
 --------------------
