@@ -183,26 +183,18 @@ proc hold_endpoints {margin} {
     return $pins
 }
 
-# Hold buffers, only when ECO_HOLD_MARGIN is set: a delay cell in front of each register pin
-# under the margin (in ps), legalized while every other cell is locked, and only the changed
-# nets routed again. Without the lock, the resized cells of run hold-margin moved their
-# neighbours, and the reroute found 8,155 nets whose wires no longer met their pins.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ""}]
-if {$hold_margin ne ""} {
+# Put a delay cell in front of each register pin of endpoints in the row above it, the
+# larger for the larger shortfall, and return the new cells and every net whose pins
+# changed. At the cell's origin instead, the cells for the link memory's inputs were
+# legalized 28 to 31 um from its pins and missed setup by 112.6 ps.
+proc insert_hold_buffers {endpoints margin index} {
     set block [ord::get_db_block]
-    set endpoints [hold_endpoints $hold_margin]
     set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     unset_dont_use [lmap cell $delay_cells {get_lib_cells */$cell}]
-    global_route -start_incremental
     set row_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-    # Insert each delay cell in the row above its register pin, the larger for the larger
-    # shortfall. At the cell's origin instead, the cells for the link memory's inputs were
-    # legalized 28 to 31 um from its pins and missed setup by 112.6 ps.
     set cells {}
     set nets {}
-    set index 0
     dict for {name slack} $endpoints {
         set pin [get_pins $name]
         if {[get_property $pin slack_max] < 30.0} {
@@ -210,7 +202,7 @@ if {$hold_margin ne ""} {
             continue
         }
         lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        set cell [lindex $delay_cells [expr {min(3, int(($hold_margin - $slack) / 8.0))}]]
+        set cell [lindex $delay_cells [expr {min(3, int(($margin - $slack) / 8.0))}]]
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -240,26 +232,48 @@ if {$hold_margin ne ""} {
         lappend cells [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
         incr index
     }
+    return [list $cells $nets]
+}
 
-    if {$index} {
-        file mkdir $build/reports
+# Hold buffers, only when ECO_HOLD_MARGIN is set: delay cells in front of the register pins
+# under the margin (in ps), legalized while every other cell is locked, and only the changed
+# nets routed again. Without the lock, the resized cells of run hold-margin moved their
+# neighbours, and the reroute found 8,155 nets whose wires no longer met their pins.
+# Run a second round on the new extraction, because the router rewires neighbour nets
+# while it clears its own violations: in the trial on release 1.0's routes, one of them
+# then missed hold by 0.7 ps at FF.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : ""}]
+set index 0
+if {$hold_margin ne ""} {
+    file mkdir $build/reports
+    for {set round 1} {$round <= 2} {incr round} {
+        set endpoints [hold_endpoints $hold_margin]
+        if {![dict size $endpoints]} {
+            break
+        }
+        global_route -start_incremental
+        lassign [insert_hold_buffers $endpoints $hold_margin $index] cells nets
+        if {![llength $cells]} {
+            global_route -end_incremental
+            break
+        }
+        incr index [llength $cells]
         set cleared [place_eco_cells $cells 2.0 1 1]
-        puts "eco: hold buffers, $index cells in front of register pins, $cleared fill cells cleared"
+        puts "eco: hold buffers round $round, [llength $cells] cells in front of register pins, $cleared fill cells cleared"
         reroute_nets $nets $build/reports/eco_drc.rpt $build/eco_reroute_nets.txt
         set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
         if {$antennas} {
             error "eco: $antennas antenna violations after the hold buffers"
         }
+
+        # Time the new routes on their own extraction, written after the database, which
+        # extraction drops the router's patches from
+        write_stage eco
+        extract_routed $build/eco.spef {ss ff}
+        report_eco "hold buffers round $round, extracted"
     }
 }
-
-# Time new routes on their own extraction, written after the database, which extraction
-# drops the router's patches from
-if {$hold_margin ne "" && $index} {
-    write_stage eco
-    extract_routed $build/eco.spef {ss ff}
-    report_eco "after, extracted"
-} else {
+if {!$index} {
     report_eco after
     write_stage eco
 }
