@@ -13,8 +13,10 @@ is not in the flow.
 A later run on release 1.0's routed database (below) routed clean once the net
 that the router names is routed afresh too, in a second session. The pass is
 now in the ECO stage as an option, ``ECO_HOLD_MARGIN``, and is off by default.
-It cost 112.6 ps of setup at SS on the link memory's data inputs, so it is not
-yet usable.
+Its first version cost 112.6 ps of setup at SS on the link memory's data
+inputs. With the delay cells started at their pins and a second round on the
+new extraction (the last two sections), it ended at +0.7 ps setup and +4.0 ps
+hold in sign-off's timing checks on release 1.0's routes.
 
 The pass runs after the swaps. It takes every register pin still under a hold
 margin at SS or FF, and puts a delay cell (HB1xp67 to HB4xp67, larger for a
@@ -229,21 +231,86 @@ The hold miss is not on one of the 56 pins::
     hold: ff -0.73 store_data[122]$_DFFE_PP_/QN -> u_record_store.g_bank[2].u_bank.u_memory/wd_in[122]
 
 The net is not among the 108 that the ECO rerouted, so the router rewired it
-while it cleared its own violations. Its hold before the ECO was not read. The
-option has no second round for such a net, and stays off by default.
+while it cleared its own violations. Its hold before the ECO was not read.
 
 With ``ECO_HOLD_MARGIN`` unset, ``flow/eco.tcl`` on the same copy (4 threads)
 wrote a database whose DEF equals that of release 1.0's ECO stage (8 threads)
 in every cell, master and wire, so the default flow is unchanged.
 
+Second round
+------------
+
+Commit fa0b09c runs the pass in up to two rounds. After a round's reroute the
+stage writes its database, extracts it and reads the new parasitics at both
+corners, and the next round takes the register pins that are under the margin
+then. The trial ran ``flow/eco.tcl`` with ``ECO_HOLD_MARGIN=4`` on 4 threads on
+a copy of release 1.0's ``route.odb`` and ``route.spef``, with the net named by
+DRT-1231 given, so that each round routed in one session. Round 1 repeated
+the previous trial's figures exactly. Round 2 found four pins under 4 ps, three
+of them in record banks 1 and 2 (``wd_in[122]`` at -0.7 ps, ``wd_in[85]`` at
++0.04 ps and ``wd_in[78]`` at +0.9 ps at FF)::
+
+    eco: hold buffers round 1, extracted, worst setup 0.5 ps at SS, worst hold -0.7 ps, SLVT 14.8% of cells
+    eco: hold buffers round 2, 4 cells in front of register pins, 42 fill cells cleared
+    eco: detailed route done on attempt 2 in 30.4 min, 8 nets and 1 named by DRT-1231
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    eco: hold buffers round 2, extracted, worst setup 0.5 ps at SS, worst hold 4.0 ps, SLVT 14.8% of cells
+
+The whole session took 70 min. Sign-off's timing checks (``--only timing``, 4
+threads) were run on the stage's database with a configuration that names it
+in place of the release's final database. All eight groups passed::
+
+    SIGNOFF PARTIAL hold-rounds (not signed off): 8 passed
+    figures: period_ns=0.941 setup_slack_ns=0.000739 hold_slack_ns=0.004016
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 ECO stage (swaps only)
+     - round 1
+     - round 2
+   * - delay cells
+     - none
+     - 56
+     - 60
+   * - worst setup at SS, own extraction
+     - +0.45 ps
+     - +0.5 ps
+     - +0.5 ps
+   * - worst hold at SS and FF, own extraction
+     - +0.48 ps
+     - -0.73 ps
+     - +4.0 ps
+   * - sign-off setup, func, SS / TT / FF
+     - +0.8 / +98.4 / +145.2 ps
+     - not run
+     - +0.7 / +105.1 / +145.2 ps
+   * - sign-off hold, func, SS / TT / FF
+     - +2.4 / +4.7 / +0.5 ps
+     - not run
+     - +5.6 / +7.3 / +4.0 ps
+
+The release 1.0 column is run release-1.0's sign-off. With a 4 ps margin the
+pass lifts hold at FF by 3.5 ps for 60 cells. The default flow is not
+changed: with ``ECO_HOLD_MARGIN`` unset, the stage runs the same commands as
+before, which was read in the code but not run again.
+
 What failed or went unchecked
 -----------------------------
 
 * With the cells at the instance, setup at SS missed by 112.6 ps. With the
-  cells at the pin, setup passes and a neighbour net misses hold by 0.7 ps at
-  FF, so the option must not be used as is.
-* Sign-off was not run on the result.
+  cells at the pin and one round, a neighbour net missed hold by 0.7 ps at FF.
+  The second round closed it.
+* Only sign-off's timing checks were run on the two-round result, not the
+  whole sign-off, the final stage or the GDS.
 * The full ``make eco`` loop has not run from its first session to its end.
+  The trials gave the named net, so no session stopped on DRT-1231. A stop in
+  round 2 would make the next session repeat round 1 as well.
+* A third round is not made. If round 2's reroute rewires another neighbour
+  under the margin, the stage reports it in its last line and does not
+  repair it.
 * The cause of DRT-1231 is inferred, not proven (above).
 * The effect of the lost ``TAPER`` flags on the clock nets was not measured
   apart from the timing above.
