@@ -466,8 +466,9 @@ These items are open. Each comes with its reason, and the run records in
   locked and reroutes only the changed nets, as release 1.1 was made. Its
   first routing session stops with DRT-1231 on a scan input far from the
   edits, and the second routes clean. The ECO stage's hold buffers are an
-  option, off by default, and in their last trial left a hold miss of 0.7 ps
-  at FF on a rerouted neighbour net (runs/eco-buffers.rst).
+  option, off by default. Their last trial on release 1.0's routes needed a
+  second round for neighbour nets that the router rewired, and was judged by
+  sign-off's timing checks only (runs/eco-buffers.rst).
 * While the allocator stores a record every 2 core cycles, faster than the
   link sustains, a readout take can wait for its prefetch or a patch entry
   with no proven bound. The allocator model shows only that the readout can

@@ -2,10 +2,11 @@
 
 import argparse
 import json
-import re
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+from sby_job import run_job  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
 PROPERTIES = ROOT / "tests/reset_gate/reset_gate_props.sv"
@@ -55,30 +56,6 @@ cutpoint -blackbox
 prep -top lichen
 """)
 
-print(f"reset-gate: running sby on {len(files)} design files, log {folder / 'sby.log'}", flush=True)
-try:
-    result = subprocess.run(["sby", "-f", job.name], cwd=folder, capture_output=True, text=True, timeout=TIMEOUT)
-except subprocess.TimeoutExpired:
-    sys.exit(f"reset-gate: FAIL sby timed out after {TIMEOUT} s")
-output = result.stdout + result.stderr
-(folder / "sby.log").write_text(output)
-
-# Report each task; anything but a pass, an unknown or a time-out included, fails
-lines = PROPERTIES.read_text().splitlines()
-failed = 0
-for task in ["proof", "cover"]:
-    done = re.search(rf"\[reset_gate_{task}\] DONE \((\w+), rc=\d+\)", output)
-    status = done.group(1) if done else "no result"
-    print(f"reset-gate: {task} {status}")
-    found = re.findall(rf"\[reset_gate_{task}\] summary:\s+(failed assertion|unreached cover statement|reached cover statement) \S+ at \S*reset_gate_props\.sv:(\d+)", output)
-    for kind, line in dict.fromkeys(found):
-        print(f"reset-gate: {task} {kind} at line {line}: {lines[int(line) - 1].strip()}")
-    if status != "PASS":
-        failed += 1
-        print(f"reset-gate: {task} FAIL, see {folder / 'sby.log'}")
-if "successful proof by k-induction" not in output:
-    failed += 1
-    print("reset-gate: FAIL sby reported no proof by k-induction")
-if failed:
+if not run_job("reset-gate", job, PROPERTIES, TIMEOUT):
     sys.exit(1)
 print("reset-gate: PASS readout_valid is 0 after every edge with the core reset low, and the synchronized reset falls only with the port low")

@@ -92,17 +92,17 @@ the scan shift finds its chain list (runs/release-1.1.rst).
   routes clean when that pin's net is routed afresh in a new session. Make
   runs the second session on its own, but the cause is only inferred
   (runs/eco-buffers.rst).
-- The bench does not reach a lane reset and a header read of that lane in the
-  same core cycle, and sees only the CRC and lock-loss counts cleared, not the
-  overflow count (runs/lane-status.rst).
+- A lane reset that meets a header read of that lane in the same core cycle
+  is proven only on the deskew alone (`make lane-clear`). The bench cannot
+  reach it at the ports (runs/lane-status.rst).
 - core_clk skew is 71.2 ps at SS with the macro clock pins, against 80 ps. A
   balancing fix in the tree stage cut it but lost 29 ps of setup at global
   route, and is not in the flow (runs/clock-skew.rst).
-- The ECO stage's hold-buffer pass (`make eco ECO_HOLD_MARGIN=4`) moves no
-  other cell and routes clean on release 1.0's routes. With each delay cell
-  started at its pin, setup held at +0.5 ps at SS, but a rerouted neighbour
-  net of a record bank then missed hold by 0.7 ps at FF. It is off by default
-  (runs/eco-buffers.rst).
+- The ECO stage's hold-buffer pass (`make eco ECO_HOLD_MARGIN=4`) is off by
+  default. On release 1.0's routes it moved no other cell, routed clean in two
+  rounds (60 delay cells) and passed sign-off's timing checks with hold at
+  +4.0 ps at FF, but the whole sign-off and the full `make eco` loop were not
+  run on it (runs/eco-buffers.rst).
 - The timing models keep only the latest clock-to-output arc of each output,
   so the earliest output change reads later than in flat timing: by up to
   29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
@@ -132,7 +132,8 @@ the generated ones, measures the core path latency, runs
 `signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`,
 builds the flow through global placement with its constraint, macro, supply
 and floorplan checks, flushes every scan chain of that database, runs the
-four-state reset simulation, proves the core reset gate of `readout_valid`,
+four-state reset simulation, proves the core reset gate of `readout_valid`
+and the deskew's lane clear,
 checks the ECO procedures on a router log and on moved cells,
 and runs `signoff run --early` on the placed database. It prints `N passed, N failed` at the end.
 
@@ -150,6 +151,7 @@ Other targets:
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make reset-gate` | SymbiYosys proof that `readout_valid`'s register is 0 in the cycle the core reset releases, and that the synchronized core reset falls only with `core_rst_n` low, then the same proof on two broken copies of the RTL, which must fail |
+| `make lane-clear` | SymbiYosys proof on the deskew alone that a lane's copy of its CRC, overflow and lock-loss counts is 0 after each cycle of its lane clear, a header load in the same cycle included, then the same proof on a deskew whose header load wins, which must fail |
 | `make eco-procs` | the ECO procedures' reading of a router log that names a pin without access point, and their count of moved cells (`tclsh`) |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
 | `make clock-paths` | each clock's branches at SS and the cells on its latest and earliest clock paths (`REPORT_ODB`) |
