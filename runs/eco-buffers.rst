@@ -134,10 +134,24 @@ window edge with their wire on a side without an access point, by a count from
 the route stage's DEF), so it does not
 say why this net alone is routed again. After the reroute, ``_03010_`` reaches SI by a
 via from M3 at the access point itself, (87.705, 68.157) um, west of the
-window edge. The unchanged routed database was not routed again on its own to
-show that the stop needs no edit at all. Since the
-edits are far away, moving the new cells cannot help, and no fix in their
-placement was tried.
+window edge. The stop needs no edit at all. A session on 4 threads read release 1.0's
+``route.odb`` unchanged, ran ``global_route -start_incremental`` and
+``-end_incremental`` with nothing between them, and then ``detailed_route``
+(``flow/route_unchanged.tcl``, run as
+``BUILD=<folder> THREADS=4 openroad -exit flow/route_unchanged.tcl``; the
+record's line below is from the first version of that script).
+The router stopped 11.5 min in, in its first iteration over the die, at 30%
+with one violation counted, on the same pin::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 1 violations.
+    [ERROR DRT-1231] Pin u_allocator.context_next_age\[143\]$_DFFE_PP_/SI does not have access point
+    plain: failed=1 after 11.45 min: DRT-1231
+
+So the router's own pass over release 1.0's routes reaches this pin's net
+and finds no access point for it, whatever the ECO changed. Moving the new
+cells cannot help, and no fix in their placement was tried. Why the pin's
+access points are lost once the routes around it are loaded was not found.
 
 Timing and routes
 -----------------
@@ -311,7 +325,8 @@ What failed or went unchecked
 * A third round is not made. If round 2's reroute rewires another neighbour
   under the margin, the stage reports it in its last line and does not
   repair it.
-* The cause of DRT-1231 is inferred, not proven (above).
+* DRT-1231 comes without any edit (above), but why the pin has no access
+  point on the loaded routes was not found.
 * The effect of the lost ``TAPER`` flags on the clock nets was not measured
   apart from the timing above.
 * Each session repeats the swaps and the placement (about 4 min) and the

@@ -90,7 +90,8 @@ the scan shift finds its chain list (runs/release-1.1.rst).
 - Each ECO session on release 1.0's routes stops once with DRT-1231 on the
   scan input `u_allocator.context_next_age[143]/SI`, far from every edit, and
   routes clean when that pin's net is routed afresh in a new session. Make
-  runs the second session on its own, but the cause is only inferred
+  runs the second session on its own. The router stops there on the unchanged
+  routes too, but why the pin has no access point was not found
   (runs/eco-buffers.rst).
 - A lane reset that meets a header read of that lane in the same core cycle
   is proven only on the deskew alone (`make lane-clear`). The bench cannot
