@@ -138,15 +138,14 @@ window edge. The stop needs no edit at all. A session on 4 threads read release 
 ``route.odb`` unchanged, ran ``global_route -start_incremental`` and
 ``-end_incremental`` with nothing between them, and then ``detailed_route``
 (``flow/route_unchanged.tcl``, run as
-``BUILD=<folder> THREADS=4 openroad -exit flow/route_unchanged.tcl``; the
-record's line below is from the first version of that script).
-The router stopped 11.5 min in, in its first iteration over the die, at 30%
+``BUILD=<folder> THREADS=4 openroad -exit flow/route_unchanged.tcl``).
+The router stopped 12 min in, in its first iteration over the die, at 30%
 with one violation counted, on the same pin::
 
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 30% with 1 violations.
     [ERROR DRT-1231] Pin u_allocator.context_next_age\[143\]$_DFFE_PP_/SI does not have access point
-    plain: failed=1 after 11.45 min: DRT-1231
+    route-unchanged: stopped after 12.05 min: DRT-1231
 
 So the router's own pass over release 1.0's routes reaches this pin's net
 and finds no access point for it, whatever the ECO changed. Moving the new
