@@ -19,8 +19,8 @@ build, which the ECO leaves as it is, and changes nothing else. The same clone
 was checked out at 67cc20b and ``make signoff RECORD=1`` ran again. Every
 stage's inputs had the same content, so make rebuilt none, and sign-off, the
 own checks and the views ran whole on the same databases. Release 1.1 is
-commit 67cc20b. A clean clone of 67cc20b was not built from nothing in this
-run.
+commit 67cc20b. A later clean clone of 67cc20b, built from nothing, gave the
+same results (Clean build of 67cc20b, below).
 
 Base
 ----
@@ -162,12 +162,47 @@ must. Sign-off's ``bench``, ``coverage`` and ``mutants`` ran the bench of run
 lane-status, whose ``reset_lane`` run checks the new clear. The RTL bench took
 30.6 s for all twelve runs, against 40 s, with the machine loaded.
 
+Clean build of 67cc20b
+----------------------
+
+``make signoff RECORD=1`` then ran from a new clone of 67cc20b, with an empty
+build folder, on 8 threads, in a folder beside the specification's lock. It
+rebuilt the base from the files of 46bb182, applied the ECO and ran sign-off,
+the own checks, the views, ``check-views`` and ``compare-model``. It took
+2 h 49 min with a peak of 13.3 GB, longer than pass 1 because ECO trials on
+8 more threads shared the machine for most of it. Every step passed::
+
+    base: eco figures equal run release-1.0's (wns_core_ps 0.8, wns_fabric_ps 0.4,
+    hold_ss_ps 2.4, hold_ff_ps 0.5, tns_ps 0, cells 129231, cell_area_um2 17314)
+    make: patch try 1 stopped with DRT-1231 on u_allocator.context_next_age\[143\]$_DFFE_PP_/SI
+    eco: 16 cells added
+    SIGNOFF PASS lichen: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check-floorplan: passed
+    SCAN SHIFT PASS: 16 chains, 8310 flops
+    RESET SIM PASS
+    CLOCK REPORT PASS at ss     (core_clk 71.2 ps skew, 322.5 ps insertion)
+    GRAY REPORT PASS at ss      (worst spread 59.7 ps, worst delay 151.1 ps)
+    DESIGN REPORT PASS          (SLVT 14.8% of cells)
+    CORE PATH PASS              (first latency 4 core cycles)
+    views: PASS every view read back, 1495 ports alike in the abstract, models, netlists and constraints
+    compare: PASS every figure within its margin
+
+The figures that sign-off wrote into ``runs/signoff.csv`` equal those
+recorded from run release-1.1, file for file. ``signoff run signoff/lichen.toml
+--release`` on the same build, alone on the machine, took 31 min and compared
+them::
+
+    SIGNOFF PASS lichen: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Under the extra load, sign-off's bench check measured the twelve RTL runs at
+43 s, over the 40 s that the plan gives them together, and noted it; the
+check itself passed. Pass 2 measured 30.6 s on the same bench.
+
 What was not done
 -----------------
 
-* No clean clone of 67cc20b was built from nothing. Its stages have the same
-  inputs as 37c2b19's, which were.
-* The reset gate proof was not part of ``make signoff``. It passed on the new
-  RTL in run lane-status and runs in CI.
-* The bench does not reach a lane reset and a header read in the same core
-  cycle (runs/lane-status.rst).
+* The reset gate proof and the lane clear proof were not part of ``make
+  signoff``. Both pass on the new RTL and run in CI.
+* A lane reset and a header read in the same core cycle are proven on the
+  deskew alone; the bench does not reach them at the ports
+  (runs/lane-status.rst).

@@ -81,7 +81,10 @@ a review finding or a failing test, named in its commit message.
 The repository carries no tags: a release is known by its commit. Run
 release-1.1 built every stage from a clean clone of 37c2b19, and then ran
 sign-off, the own checks and the views again at 67cc20b, which only changes how
-the scan shift finds its chain list (runs/release-1.1.rst).
+the scan shift finds its chain list. A clean clone of 67cc20b, built from
+nothing by `make signoff RECORD=1`, then gave SIGNOFF PASS with every own check
+passing and the same recorded figures, and `--release` passed on that build
+(runs/release-1.1.rst).
 
 ## Open
 
