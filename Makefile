@@ -11,6 +11,8 @@ export FLOW_HOME BUILD THREADS
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
 FLOW_COMMON := flow/setup.tcl flow/procs.tcl
+# Tests read the design in the checkout, or in the ECO's patched copy where SOURCE names it
+SOURCE ?= .
 # The flow stages read the functional constraints only; shift mode is sign-off's
 SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
@@ -31,11 +33,11 @@ eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# Keep a hash of each stage's inputs, rewritten only when it changes, so that a
-# stage reruns on new content and not on new dates
+# Keep a hash of each stage's inputs, and of the files named second, rewritten only when it
+# changes, so that a stage reruns on new content and not on new dates
 define inputs_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE base,$^); echo "$(1)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE base,$^) $(2); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -160,86 +162,126 @@ $(BUILD)/gds.inputs: $(BUILD)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call stream_gds,$(BUILD))
 
-# Release 1.1 is release 1.0's final database with a functional ECO on it. The base is
-# rebuilt by release 1.0's own Makefile from the files of its commit, which make takes from
-# the repository's history, and its figures are checked against run release-1.0's. The base
-# make gets none of this one's settings, so that it runs on its own 8 threads as release 1.0 did.
-BASE_COMMIT := 46bb1821335adb9c8aa757b64095f8826e2e0574
-BASE := build/base
-BASE_BUILD := $(BASE)/build/lichen
-RELEASE := build/release
-RELEASE_OPENROAD := env BUILD=$(RELEASE) $(OPENROAD)
+# Release 1.0, the frozen design, is the flow above in $(BUILD). Its ECO stage's figures must
+# equal run release-1.0's row in runs/runs.csv.
+.PHONY: base eco-source eco-synth release eco-bench signoff-base signoff-eco eco-checks
+base: $(BUILD)/final.gds
+	python3 flow/check_base.py $(BUILD)/eco.figures runs/runs.csv release-1.0
 
-.PHONY: base release
-base:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
-		|| { echo "make: commit $(BASE_COMMIT) of release 1.0 is not in this clone's history"; exit 1; }
-	@if [ "$$(cat $(BASE)/commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-		echo "make: base files from commit $(BASE_COMMIT)"; \
-		rm -rf $(BASE) && mkdir -p $(BASE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE) && echo $(BASE_COMMIT) > $(BASE)/commit; \
-	fi
-	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(BASE) gds
-	python3 flow/check_base.py $(BASE_BUILD)/eco.figures runs/runs.csv release-1.0
+# The lane status ECO: its patches applied to a copy of the design and its tests in
+# $(ECO_SOURCE), and its script run on release 1.0's final database in $(ECO_BUILD)
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_BUILD := $(ECO)/lichen
+ECO_PATCHES := eco/lane_status_rtl.patch eco/lane_status_model.patch eco/lane_status_bench.patch eco/lane_clear_proof.patch
+ECO_COPIED := design.json $(shell find rtl macros model tb tests doc -type f ! -path '*/__pycache__/*' | sort)
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_OPENROAD := env BUILD=$(ECO_BUILD) $(OPENROAD)
 
-$(BASE_BUILD)/final.odb: base ;
+$(ECO)/source.inputs: $(ECO_COPIED) $(ECO_PATCHES) flow/eco_design.py FORCE
+	$(call inputs_hash,)
 
-$(RELEASE)/patch.inputs: base $(BASE_BUILD)/final.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco_lane_status.tcl FORCE
+# Apply each patch with no fuzz and no offset, so that one written for other lines stops make
+$(ECO)/source.done: $(ECO)/source.inputs
+	@rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
+	@for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SOURCE) -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO)/apply.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] || grep -qiE "offset|fuzz|reversed|failed" $(ECO)/apply.log; then \
+			cat $(ECO)/apply.log; echo "make: $$patch does not apply cleanly to the design"; exit 1; \
+		fi; \
+		echo "make: applied $$patch to $(ECO_SOURCE), $$(grep -c '^patching file' $(ECO)/apply.log) files"; \
+	done
+	python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO)/design.json
+	@touch $@
+
+eco-source: $(ECO)/source.done
+
+# Synthesis of the patched RTL, which equiv compares with the ECO's final netlist
+$(ECO_BUILD)/synth.inputs: $(ECO)/source.done flow/synth.tcl flow/synth_report.py FORCE
+	$(call inputs_hash,SOURCES=$(SOURCES),$(ECO_RTL_FILES))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
+	$(call run_logged,env BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=941 yosys -c flow/synth.tcl,synth,$(ECO_BUILD))
+	@python3 flow/synth_report.py $@ | tee $(ECO_BUILD)/synth_cells.txt
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/patch.inputs: $(BUILD)/final.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco_lane_status.tcl flow/eco_procs.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
 # Where the detailed router stops with DRT-1231 on a pin without access, list the pin, whose
-# net then loses its wires as well, and patch again from the base
-$(RELEASE)/patch.odb: $(RELEASE)/patch.inputs
+# net then loses its wires as well, and patch again from release 1.0's database
+$(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
 	@echo "make: patch"
-	@: > $(RELEASE)/access_pins.txt
+	@: > $(ECO_BUILD)/access_pins.txt
 	@for try in 1 2 3; do \
-		env BASE_ODB=$(BASE_BUILD)/final.odb ECO_ACCESS_PINS=$(RELEASE)/access_pins.txt $(RELEASE_OPENROAD) \
-			flow/eco_lane_status.tcl > $(RELEASE)/patch.log 2>&1 && break; \
-		cp $(RELEASE)/patch.log $(RELEASE)/patch_try$$try.log; \
-		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(RELEASE)/patch.log); \
+		env BASE_ODB=$(BUILD)/final.odb ECO_ACCESS_PINS=$(ECO_BUILD)/access_pins.txt $(ECO_OPENROAD) \
+			flow/eco_lane_status.tcl > $(ECO_BUILD)/patch.log 2>&1 && break; \
+		cp $(ECO_BUILD)/patch.log $(ECO_BUILD)/patch_try$$try.log; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_BUILD)/patch.log); \
 		if [ -z "$$pins" ] || [ $$try = 3 ]; then \
-			tail -40 $(RELEASE)/patch.log; echo "make: patch failed, see $(RELEASE)/patch.log"; exit 1; \
+			tail -40 $(ECO_BUILD)/patch.log; echo "make: patch failed, see $(ECO_BUILD)/patch.log"; exit 1; \
 		fi; \
 		echo "make: patch try $$try stopped with DRT-1231 on $$pins"; \
-		echo "$$pins" >> $(RELEASE)/access_pins.txt; \
+		echo "$$pins" >> $(ECO_BUILD)/access_pins.txt; \
 	done
-	@grep -E "^(eco|figure):" $(RELEASE)/patch.log
+	@grep -E "^(eco|figure):" $(ECO_BUILD)/patch.log
 
-$(RELEASE)/eco.inputs: $(RELEASE)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
+$(ECO_BUILD)/eco.inputs: $(ECO_BUILD)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
-$(RELEASE)/eco.odb: $(RELEASE)/eco.inputs
-	$(call run_logged,env ECO_INPUT=patch $(RELEASE_OPENROAD) flow/eco.tcl,eco,$(RELEASE))
-	@grep -E "^eco:" $(RELEASE)/eco.log
-	$(call run_logged,env STAGE=eco $(RELEASE_OPENROAD) flow/stage_report.tcl,eco_report,$(RELEASE))
-	@grep -E "^(figure|clock):" $(RELEASE)/eco_report.log
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
+	$(call run_logged,env ECO_INPUT=patch $(ECO_OPENROAD) flow/eco.tcl,eco,$(ECO_BUILD))
+	@grep -E "^eco:" $(ECO_BUILD)/eco.log
+	$(call run_logged,env STAGE=eco $(ECO_OPENROAD) flow/stage_report.tcl,eco_report,$(ECO_BUILD))
+	@grep -E "^(figure|clock):" $(ECO_BUILD)/eco_report.log
 
-$(RELEASE)/final.inputs: $(RELEASE)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
+$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
-$(RELEASE)/final.odb: $(RELEASE)/final.inputs
-	$(call run_logged,$(RELEASE_OPENROAD) flow/final.tcl,final,$(RELEASE))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
+	$(call run_logged,$(ECO_OPENROAD) flow/final.tcl,final,$(ECO_BUILD))
 
-$(RELEASE)/gds.inputs: $(RELEASE)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
+$(ECO_BUILD)/gds.inputs: $(ECO_BUILD)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
 	$(call inputs_hash,)
 
-$(RELEASE)/final.gds: $(RELEASE)/gds.inputs
-	$(call stream_gds,$(RELEASE))
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
+	$(call stream_gds,$(ECO_BUILD))
 
-release: $(RELEASE)/final.gds
+release: $(ECO_BUILD)/final.gds
 
-# Build release 1.1 and the new RTL's synthesis, run sign-off whole, then the project's own
-# checks on the release's final database and the hand-off views. Sign-off compares its figures
-# with runs/signoff.csv; RECORD=1 writes them there instead.
+# Sign-off's lock, design and bench checks of the ECO's configuration, on the patched copy
+eco-bench: $(ECO)/source.done
+	signoff run eco/lichen.toml --only lock,design,bench --out build/signoff/eco-bench -j $(FUNCTION_JOBS)
+
+# Release 1.0 and release 1.2 (its ECO) from the checkout alone, each signed off whole on its
+# own configuration; then the project's own checks on the ECO's final database and its
+# patched copy, and the hand-off views of that database, which is the one released. Sign-off
+# compares its figures with runs/signoff.csv; RECORD=1 writes them there instead.
 RECORD ?=
-signoff: $(RELEASE)/final.gds $(BUILD)/synth.v
-	signoff run signoff/lichen.toml -j 8 $(if $(RECORD),--record); status=$$?; \
-	$(MAKE) check-floorplan FLOORPLAN_ODB=$(RELEASE)/final.odb || status=1; \
-	$(MAKE) scan-shift SCAN_DESIGN=$(RELEASE)/final.v SCAN_CHAINS=$(BASE_BUILD)/reports/scan_chains.txt || status=1; \
-	$(MAKE) reset-sim || status=1; \
-	$(MAKE) clock-report REPORT_ODB=$(RELEASE)/final.odb || status=1; \
-	$(MAKE) gray-report REPORT_ODB=$(RELEASE)/final.odb || status=1; \
-	$(MAKE) design-report DESIGN_ODB=$(RELEASE)/final.odb || status=1; \
-	$(MAKE) core-path || status=1; \
+signoff-base: base $(BUILD)/synth.v
+	signoff run signoff/lichen.toml -j 8 $(if $(RECORD),--record)
+
+signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	signoff run eco/lichen.toml -j 8 $(if $(RECORD),--record)
+
+eco-checks: $(ECO_BUILD)/final.gds
+	@status=0; \
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(ECO_BUILD)/final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(ECO_BUILD)/final.v SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt || status=1; \
+	$(MAKE) reset-sim SOURCE=$(ECO_SOURCE) || status=1; \
+	$(MAKE) clock-report REPORT_ODB=$(ECO_BUILD)/final.odb || status=1; \
+	$(MAKE) gray-report REPORT_ODB=$(ECO_BUILD)/final.odb || status=1; \
+	$(MAKE) design-report DESIGN_ODB=$(ECO_BUILD)/final.odb || status=1; \
+	$(MAKE) core-path SOURCE=$(ECO_SOURCE) || status=1; \
+	exit $$status
+
+signoff: base $(ECO_BUILD)/final.gds $(BUILD)/synth.v $(ECO_BUILD)/synth.v
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) compare-model || status=1; \
 	exit $$status
@@ -269,8 +311,8 @@ image: $(BUILD)/place.odb
 	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def -rd image_file=runs/lichen_place.png -rd width=760 -rd height=560
 
 # Small picture of the release's routed layout, M4 and M5 with the macros
-image-route: $(RELEASE)/final.odb
-	klayout -zz -r flow/image.py -rd def_file=$(RELEASE)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
+image-route: $(ECO_BUILD)/final.odb
+	klayout -zz -r flow/image.py -rd def_file=$(ECO_BUILD)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
 
 # Global route of the placed design, for its congestion only
 congestion: $(BUILD)/place.odb
@@ -292,9 +334,9 @@ clean-flow:
 # Hand-off views of the release's final database: GDS, abstract, netlists, and the timing
 # views at each corner, each written in a session with only that corner loaded
 .PHONY: views check-views compare-model
-VIEWS := $(RELEASE)/views
-VIEWS_ODB ?= $(RELEASE)/final.odb
-VIEWS_GDS ?= $(RELEASE)/final.gds
+VIEWS := $(ECO_BUILD)/views
+VIEWS_ODB ?= $(ECO_BUILD)/final.odb
+VIEWS_GDS ?= $(ECO_BUILD)/final.gds
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS)/lichen.gds $(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_$(corner).sdc \
@@ -304,19 +346,19 @@ VIEWS_OPENROAD := env VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD)
 views: $(VIEW_FILES)
 	$(MAKE) check-views
 
-$(RELEASE)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
+$(ECO_BUILD)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
 		flow/views_model.tcl flow/report_setup.tcl flow/procs.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
-$(VIEWS)/lichen.gds: $(RELEASE)/views.inputs
+$(VIEWS)/lichen.gds: $(ECO_BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	cp $(VIEWS_GDS) $@
 
-$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(RELEASE)/views.inputs
+$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(ECO_BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS_OPENROAD) flow/views.tcl,views)
 
-$(VIEWS)/lichen_%.spef: $(RELEASE)/views.inputs
+$(VIEWS)/lichen_%.spef: $(ECO_BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_spef.tcl,views_spef_$*)
 
@@ -369,9 +411,9 @@ SCAN_DESIGN ?= $(BUILD)/global.odb
 scan-shift:
 	python3 tests/scan/scan_shift.py $(SCAN_DESIGN) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
-# No control output unknown after reset, in Icarus
+# No control output unknown after reset, in Icarus; SOURCE may name the ECO's patched copy
 reset-sim:
-	python3 tests/reset_sim/run_reset_sim.py
+	python3 $(SOURCE)/tests/reset_sim/run_reset_sim.py --out $(abspath $(CHECKS))/reset_sim$(if $(filter-out .,$(SOURCE)),_eco)
 
 # Proof that readout_valid's register is 0 in the cycle the core reset releases, which lets
 # the timing models leave out the synchronizer's arc to that port; then the proof must fail on
@@ -392,14 +434,15 @@ reset-gate:
 		echo "reset-gate: $$1 fails as it must"; \
 	done
 
-# Proof on the deskew alone that a lane's copy of its counts is 0 after every cycle of the lane
-# clear, a header load in the same cycle included; then the proof must fail on a deskew whose
-# header load wins over the clear
-lane-clear:
+# Proof on the ECO's patched deskew alone that a lane's copy of its counts is 0 after every
+# cycle of the lane clear, a header load in the same cycle included; then the proof must fail
+# on a deskew whose header load wins over the clear
+LANE_CLEAR := $(abspath $(CHECKS))/lane_clear
+lane-clear: $(ECO)/source.done
 	@mkdir -p $(CHECKS)
-	python3 tests/lane_clear/run_lane_clear.py
-	python3 tests/cases/deskew_header_first.py $(CHECKS)/deskew_header_first.sv
-	@if python3 tests/lane_clear/run_lane_clear.py --deskew $(CHECKS)/deskew_header_first.sv --out $(CHECKS)/lane_clear_deskew_header_first \
+	python3 $(ECO_SOURCE)/tests/lane_clear/run_lane_clear.py --out $(LANE_CLEAR)
+	python3 $(ECO_SOURCE)/tests/cases/deskew_header_first.py $(CHECKS)/deskew_header_first.sv
+	@if python3 $(ECO_SOURCE)/tests/lane_clear/run_lane_clear.py --deskew $(CHECKS)/deskew_header_first.sv --out $(LANE_CLEAR)_deskew_header_first \
 			> $(CHECKS)/lane_clear_deskew_header_first.log 2>&1; then \
 		echo "lane-clear: FAIL the proof passed deskew_header_first"; exit 1; \
 	fi; \
@@ -448,9 +491,9 @@ design-report:
 # Verification
 .PHONY: test-model check-vectors core-path take-probe function model ci
 
-# Reference model against hand-worked cases
+# Reference model against hand-worked cases; SOURCE may name the ECO's patched copy
 test-model:
-	/usr/bin/python3 -m pytest -q tests/test_model.py
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider $(SOURCE)/tests/test_model.py
 
 # The committed vectors are the generator's output
 check-vectors:
@@ -459,13 +502,14 @@ check-vectors:
 	diff -r -q tb/vectors build/vectors
 
 # Buffer read to bank write, at most 8 core cycles without contention
+CORE_PATH := build/core_path$(if $(filter-out .,$(SOURCE)),_eco)
 core-path:
-	@mkdir -p build/core_path
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module core_path_tb -Mdir build/core_path/obj \
-		tests/core_path/core_path_tb.sv $(RTL_FILES) macros/*.sv -j $(THREADS) > build/core_path/build.log 2>&1 \
-		|| { tail -20 build/core_path/build.log; exit 1; }
-	build/core_path/obj/Vcore_path_tb | tee build/core_path/run.log
-	grep -q "^CORE PATH PASS" build/core_path/run.log
+	@mkdir -p $(CORE_PATH)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module core_path_tb -Mdir $(CORE_PATH)/obj \
+		$(SOURCE)/tests/core_path/core_path_tb.sv $(addprefix $(SOURCE)/,$(RTL_FILES)) $(SOURCE)/macros/*.sv -j $(THREADS) > $(CORE_PATH)/build.log 2>&1 \
+		|| { tail -20 $(CORE_PATH)/build.log; exit 1; }
+	$(CORE_PATH)/obj/Vcore_path_tb | tee $(CORE_PATH)/run.log
+	grep -q "^CORE PATH PASS" $(CORE_PATH)/run.log
 
 # Allocator events that the review run reaches, counted by a probe bound into the allocator; outside CI.
 # TAKE_PROBE_PART=+part=NAME runs one part of the review run.
