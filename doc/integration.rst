@@ -9,8 +9,10 @@ frames, records and commands are specified in *Lichen interface*, and the
 floorplan in *Lichen plan*, section Floorplan.
 
 Release 1.1 is release 1.0's layout with one functional ECO, which clears a
-lane's counts in ``LANE_STATUS`` when the lane is reset (see Release 1.1). The
-README lists each release with its commit and run. Ports, pins, outline,
+lane's counts in ``LANE_STATUS`` when the lane is reset (see Release 1.1).
+Release 1.2 has release 1.1's layout, cell for cell and wire for wire, and
+only changes how the repository holds the ECO. The README lists each release
+with its commit and run. Ports, pins, outline,
 placement and clock tree are those of release 1.0, whose layout is that of the
 signed-off run hold-budget, so figures of the layout name either run.
 
@@ -22,11 +24,14 @@ and lock-loss counts until the core reads the lane's next header (*Lichen
 interface*, section Lane counters). In release 1.0 it returned the counts from
 before the reset until then.
 
-The change was made on release 1.0's routed database. ``make signoff`` rebuilds
-that database in ``build/base/`` from the files of commit 46bb182, with that
-commit's own Makefile, and checks its figures against run release-1.0's. It then
-applies ``flow/eco_lane_status.tcl`` and runs the ECO, final and GDS stages in
-``build/release/``. Each status register keeps its value under an AND term of
+The change was made on release 1.0's routed database. The tree holds release
+1.0's design, and ``make signoff`` rebuilds that database in ``build/lichen/``
+and checks its figures against run release-1.0's. The RTL, model and testbench
+changes are patches in ``eco/``, which make applies to a copy of the design in
+``build/eco/source/``. Make then applies ``flow/eco_lane_status.tcl`` to the
+database and runs the ECO, final and GDS stages in ``build/eco/lichen/``. From
+release 1.2 on, the ECO has its own sign-off configuration, ``eco/lichen.toml``.
+Each status register keeps its value under an AND term of
 the core reset on its data gate. The ECO gives each lane an inverter of its
 synchronized lane reset and three AND gates of that and the core reset, each
 driving the term of 16 of the lane's 48 registers. The new cells stand in fill
@@ -493,8 +498,8 @@ These items are open. Each comes with its reason, and the run records in
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/release/views/`` from the final
-database, and ``make signoff`` ends with it. Each timing view is written in an
+``make views`` writes the views into ``build/eco/lichen/views/`` from the final
+database of the ECO, and ``make signoff`` ends with it. Each timing view is written in an
 OpenROAD session that holds only its own corner, because with both corners
 loaded the fast view took the slow delays. SS is 0.63 V and 100 C, FF 0.77 V
 and 0 C.

@@ -377,7 +377,7 @@ def main():
         check_pins(layout, column)
     check_layers(layout, Path(__file__).resolve().parent.parent / "flow" / "setup.tcl")
     check_flavors(layout)
-    check_supplies(layout, Path(__file__).resolve().parent.parent / "signoff" / "lichen.toml")
+    check_supplies(layout, Path(__file__).resolve().parent.parent / "signoff" / "lichen.common.toml")
     check_scan(layout)
     if failures:
         print(f"check-floorplan: {len(failures)} failed")

@@ -168,7 +168,7 @@ def check_lef(abstract, box):
         fail(f"LEF has {misplaced} pins off their edge or layer in all")
 
     # Supply pins on M9, covering every bump point of their net
-    sources = tomllib.loads((ROOT / "signoff/lichen.toml").read_text())["power"]["sources"]
+    sources = tomllib.loads((ROOT / "signoff/lichen.common.toml").read_text())["power"]["sources"]
     for net, use in SUPPLIES.items():
         pins = [pin for pin in abstract["pins"] if pin["name"] == net]
         if not pins:

@@ -136,37 +136,44 @@ the generated ones, measures the core path latency, runs
 `signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants`,
 builds the flow through global placement with its constraint, macro, supply
 and floorplan checks, flushes every scan chain of that database, runs the
-four-state reset simulation, proves the core reset gate of `readout_valid`
-and the deskew's lane clear,
-checks the ECO procedures on a router log and on moved cells,
-and runs `signoff run --early` on the placed database. It prints `N passed, N failed` at the end.
+four-state reset simulation, proves the core reset gate of `readout_valid`,
+checks the ECO procedures on a router log and on moved cells, and runs
+`signoff run --early` on the placed database. For the ECO it applies the
+patches to a copy, runs the patched model's tests and
+`signoff run eco/lichen.toml --only lock,design,bench` on the copy, and proves
+the lane clear on the patched deskew. It prints `N passed, N failed` at the end.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one flow stage each of the whole flow from the current RTL, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs slew and hold left after detailed routing); the release is not built this way |
-| `make signoff` | builds release 1.1 (`make release`) and the new RTL's synthesis, runs `signoff run signoff/lichen.toml` whole, then the project's own checks on the release's final database, `make views` and `make compare-model`; sign-off compares its figures with `runs/signoff.csv`, and `make signoff RECORD=1` records them there instead |
-| `make base` | rebuilds release 1.0's final database in `build/base/` from the files of commit 46bb182, which must be in the clone's history, with that commit's own Makefile on 8 threads (about 75 minutes), then checks its ECO stage figures against run release-1.0's row in `runs/runs.csv` |
-| `make release` | `make base`, then the lane status ECO (`flow/eco_lane_status.tcl`), the ECO, final and GDS stages on it, into `build/release/` |
-| `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) of the release in `build/release/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
+| `make synth`, `floorplan`, `pdn`, `global`, `place`, `cts`, `groute`, `route`, `eco`, `final`, `gds` | one stage each of release 1.0's flow from the RTL in the tree, into `build/lichen/`, rerun when the content of its inputs changes (`eco` repairs slew and hold left after detailed routing) |
+| `make base` | release 1.0's GDS (`make gds`), then checks its ECO stage figures against run release-1.0's row in `runs/runs.csv` |
+| `make eco-source` | copies the design, its tests and documents into `build/eco/source/` and applies the patches in `eco/`; a patch that needs fuzz or an offset stops make |
+| `make release` | the lane status ECO (`flow/eco_lane_status.tcl`) on release 1.0's final database, then the ECO, final and GDS stages on it, into `build/eco/lichen/` |
+| `make eco-synth` | synthesis of the patched RTL into `build/eco/lichen/synth.v`, which sign-off's equivalence check compares with the ECO's final netlist |
+| `make signoff` | builds both releases from the tree, runs `signoff run` whole on `signoff/lichen.toml` (release 1.0) and on `eco/lichen.toml` (release 1.2), then the project's own checks on the ECO's final database and patched copy (`make eco-checks`), `make views` and `make compare-model`; sign-off compares its figures with `runs/signoff.csv`, and `make signoff RECORD=1` records them there instead |
+| `make signoff-base`, `signoff-eco` | one of the two whole sign-off runs |
+| `make eco-checks` | the floorplan check, scan shift, clock and Gray reports and SLVT share on the ECO's final database, and the reset simulation and core path test on the patched copy |
+| `make eco-bench` | sign-off's lock, design and bench checks of the ECO's configuration, on the patched copy |
+| `make views` | the hand-off views (GDS, abstract, SS and FF timing models, netlists, SPEF, SDC of each mode and corner) of release 1.2 in `build/eco/lichen/views/`, then `make check-views` (`VIEWS_ODB` and `VIEWS_GDS` name other sources) |
 | `make check-views` | reads every view back and compares their ports, then checks an abstract with one pin taken out, which must fail |
 | `make compare-model` | timing of every registered port through the SS and FF models against flat timing of the same views, held to the margins in doc/integration.rst, then the same figures against notes with `command_ready`'s hold margin at 0, which must fail |
 | `make scan-shift` | shifts a pattern through all 16 chains (`SCAN_DESIGN` names the database or netlist) |
-| `make reset-sim` | four-state reset simulation in Icarus |
+| `make reset-sim` | four-state reset simulation in Icarus (`SOURCE=build/eco/source` runs it on the patched copy, as do `make core-path` and `make test-model`) |
 | `make reset-gate` | SymbiYosys proof that `readout_valid`'s register is 0 in the cycle the core reset releases, and that the synchronized core reset falls only with `core_rst_n` low, then the same proof on two broken copies of the RTL, which must fail |
-| `make lane-clear` | SymbiYosys proof on the deskew alone that a lane's copy of its CRC, overflow and lock-loss counts is 0 after each cycle of its lane clear, a header load in the same cycle included, then the same proof on a deskew whose header load wins, which must fail |
+| `make lane-clear` | SymbiYosys proof on the patched copy's deskew alone that a lane's copy of its CRC, overflow and lock-loss counts is 0 after each cycle of its lane clear, a header load in the same cycle included, then the same proof on a deskew whose header load wins, which must fail |
 | `make eco-procs` | the ECO procedures' reading of a router log that names a pin without access point, and their count of moved cells (`tclsh`) |
 | `make clock-report`, `gray-report` | skew and insertion of every clock, and the eight Gray buses, at SS and FF (`REPORT_ODB`) |
 | `make clock-paths` | each clock's branches at SS and the cells on its latest and earliest clock paths (`REPORT_ODB`) |
 | `make design-report` | utilization and SLVT share (`DESIGN_ODB`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make function` | signoff's lock, design, bench, coverage and mutant checks |
+| `make function` | signoff's lock, design, bench, coverage and mutant checks of release 1.0's configuration |
 | `make core-path` | buffer-read-to-bank-write latency test |
 | `make take-probe` | the bench's `review` run with a probe in the allocator that counts the take races reached (outside CI) |
 | `make model` | the two Murphi models (outside CI, about 11 minutes) |
-| `make image`, `image-route` | the placed and routed layout pictures in runs/ |
+| `make image`, `image-route` | the placed and routed layout pictures in runs/ (the routed one of release 1.2) |
 | `make correlate` | splits the setup slack of the worst 100 core_clk endpoints by stage (clock latency, cells, wires, hold buffers, vias, derates) and compares the placement estimate's wire RC with the latest stage's parasitics, into `build/lichen/correlate/` (about 10 minutes on 4 threads) |
 
 `build/` is a working folder and is not kept in the repository.
@@ -182,6 +189,7 @@ Other targets:
 | `tb/` | the top-level testbench and its vectors |
 | `tests/` | the core path test, scan shift and reset simulations, the floorplan and hand-off view checks, bad inputs for the checks and CI steps |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration and the specification's limits (no item is pending) |
+| `flow/` | synthesis and OpenROAD scripts, one per stage, the ECO scripts and the DEF comparison |
+| `signoff/` | release 1.0's sign-off configuration, the part that both configurations include, and the specification's limits (no item is pending) |
+| `eco/` | the lane status ECO: its patches to the RTL, model, testbench and proofs, and its sign-off configuration |
 | `runs/` | the run table, run records and the layout picture |
