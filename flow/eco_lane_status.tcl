@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/procs.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 set base $::env(BASE_ODB)
 read_db $base
@@ -259,6 +260,14 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
         puts "eco: rerouting the net of $name, which lost its access before"
     }
     close $file
+}
+
+# Reroute the nets that end inside a pin on a router window edge, only when
+# ECO_REROUTE_EDGE_PINS is set, so that the default keeps release 1.1's layout
+if {[info exists ::env(ECO_REROUTE_EDGE_PINS)] && $::env(ECO_REROUTE_EDGE_PINS)} {
+    set edge_nets [window_edge_pin_nets]
+    lappend touched {*}$edge_nets
+    puts "eco: [llength $edge_nets] nets end inside a pin on a router window edge"
 }
 set touched [lsort -unique $touched]
 foreach net $touched {

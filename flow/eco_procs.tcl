@@ -172,6 +172,13 @@ proc reroute_nets {nets report known {retries 3}} {
         file delete $known
     }
 
+    # Add the nets that end inside a pin on a router window edge, when ECO_REROUTE_EDGE_PINS is set
+    if {[info exists ::env(ECO_REROUTE_EDGE_PINS)] && $::env(ECO_REROUTE_EDGE_PINS)} {
+        set edge_nets [window_edge_pin_nets]
+        set nets [lsort -unique [concat $nets $edge_nets]]
+        puts "eco: [llength $edge_nets] nets end inside a pin on a router window edge"
+    }
+
     # Take the wires off and route the nets globally
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -241,4 +248,131 @@ proc reroute_nets {nets report known {retries 3}} {
     }
     puts [format "eco: detailed route done on attempt %d in %.1f min, %d nets and %d named by DRT-1231" \
         $attempt $minutes [llength $nets] [llength $extra]]
+}
+
+# Point of a cell's own coordinates in the die, for the orientations of a row
+proc cell_point {inst x y} {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    switch [$inst getOrient] {
+        R0 { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]] }
+        MX { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + [$master getHeight] - $y}]] }
+        MY { return [list [expr {[$box xMin] + [$master getWidth] - $x}] [expr {[$box yMin] + $y}]] }
+        R180 {
+            return [list [expr {[$box xMin] + [$master getWidth] - $x}] \
+                [expr {[$box yMin] + [$master getHeight] - $y}]]
+        }
+    }
+    error "eco: [$inst getName] stands in [$inst getOrient], not in a row orientation"
+}
+
+# Segment ends of a wire, as {x y} lists keyed by routing layer
+proc wire_ends {wire} {
+    set ends [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            if {$last ne "" && $point ne $last} {
+                dict lappend ends $layer $last $point
+            }
+            set last $point
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[[$decoder getTechVia] getTopLayer] getName]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            set layer [[[$decoder getVia] getTopLayer] getName]
+        }
+    }
+    return $ends
+}
+
+# Nets whose wire ends inside one of their cell pins on an edge of the detailed router's
+# first-iteration windows (7 GCells from the grid's origin), where a window on that edge
+# holds no access point of the pin. The router splits its wires at the window edges, and
+# when a split falls inside a pin, a later session that loads the wire takes the pin into
+# the window without an access point and stops with DRT-1231. Routing these nets afresh
+# avoids that stop.
+proc window_edge_pin_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "eco: no GCell grid to place the router's windows"
+    }
+    set step_x [expr {7 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
+    set step_y [expr {7 * ([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0])}]
+    set origin_x [lindex [$grid getGridX] 0]
+    set origin_y [lindex [$grid getGridY] 0]
+
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set ends [wire_ends $wire]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isCore]} {
+                continue
+            }
+
+            # Windows that hold an access point of the pin
+            set access [lmap point [$iterm getPrefAccessPoints] {cell_point $inst {*}[$point getPoint]}]
+            set covered {}
+            foreach point $access {
+                lassign $point x y
+                lappend covered [list [expr {($x - $origin_x) / $step_x}] [expr {($y - $origin_y) / $step_y}]]
+                if {($x - $origin_x) % $step_x == 0} {
+                    lappend covered [list [expr {($x - $origin_x) / $step_x - 1}] [expr {($y - $origin_y) / $step_y}]]
+                }
+                if {($y - $origin_y) % $step_y == 0} {
+                    lappend covered [list [expr {($x - $origin_x) / $step_x}] [expr {($y - $origin_y) / $step_y - 1}]]
+                }
+            }
+
+            # Wire ends on a window edge inside the pin's shapes
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || ![dict exists $ends [$layer getName]]} {
+                        continue
+                    }
+                    lassign [cell_point $inst [$box xMin] [$box yMin]] x1 y1
+                    lassign [cell_point $inst [$box xMax] [$box yMax]] x2 y2
+                    foreach point [lsort -unique [dict get $ends [$layer getName]]] {
+                        lassign $point x y
+                        if {$x < min($x1, $x2) || $x > max($x1, $x2) || $y < min($y1, $y2) || $y > max($y1, $y2)
+                                || $point in $access} {
+                            continue
+                        }
+                        set column [expr {($x - $origin_x) / $step_x}]
+                        set row [expr {($y - $origin_y) / $step_y}]
+                        set sides {}
+                        if {($x - $origin_x) % $step_x == 0} {
+                            lappend sides [list $column $row] [list [expr {$column - 1}] $row]
+                        }
+                        if {($y - $origin_y) % $step_y == 0} {
+                            lappend sides [list $column $row] [list $column [expr {$row - 1}]]
+                        }
+                        foreach side $sides {
+                            if {$side ni $covered} {
+                                puts [format "eco: %s ends inside %s/%s at (%.3f, %.3f) um on a router window edge" \
+                                    [$net getName] [$inst getName] [[$iterm getMTerm] getName] [um $x] [um $y]]
+                                lappend found $net
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
 }
