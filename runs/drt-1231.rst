@@ -157,8 +157,44 @@ without moving any other net. Where they lay was not read.
 ECO session
 -----------
 
-The first session of ``flow/eco_lane_status.tcl`` with the option was still
-routing when this record was first written.
+The first session of ``flow/eco_lane_status.tcl`` with the option, on the
+base ``final.odb`` (``ECO_REROUTE_EDGE_PINS=1 THREADS=4``, no list of pins),
+took ``_03010_`` off beside the 20 nets whose pins changed and routed clean
+in one session of 33.5 min::
+
+    eco: 1 nets end inside a pin on a router window edge
+    eco: 21 nets rerouted, 16 new nets
+    [INFO DRT-0199]   Number of violations = 555.
+    [INFO DRT-0199]   Number of violations = 12.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+Its DEF equals that of release 1.1's ``patch.odb`` line for line, and its
+figures are the same (setup +0.69 ps on ``core_clk`` and +0.42 ps on
+``fabric_clk``, hold +2.39 ps at SS and +0.56 ps at FF, 129,334 cells). The
+option therefore does in the first session what the Makefile's second session
+did after the stop. The scan finds no such net in release 1.1's
+``patch.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane status ECO
+     - release 1.1 (8 threads)
+     - with the option (4 threads)
+   * - sessions
+     - 2, the first stopped with DRT-1231
+     - 1
+   * - first iteration
+     - 555 violations (434 at 100%)
+     - 555 violations (434 at 100%)
+   * - detailed route, last session
+     - 0 violations after 4 iterations, 11.9 min
+     - 0 violations after 4 iterations, 23.4 min
+   * - layout
+     - release 1.1
+     - equal DEF
 
 What failed or went unchecked
 -----------------------------

@@ -151,6 +151,9 @@ So the router's own pass over release 1.0's routes reaches this pin's net
 and finds no access point for it, whatever the ECO changed. Moving the new
 cells cannot help, and no fix in their placement was tried. Why the pin's
 access points are lost once the routes around it are loaded was not found.
+Run drt-1231 later found that they are not lost. The stop comes from the
+split of the wire on a window edge inside the pin, and the option
+``ECO_REROUTE_EDGE_PINS`` routes such nets afresh in the first session.
 
 Timing and routes
 -----------------
@@ -324,8 +327,7 @@ What failed or went unchecked
 * A third round is not made. If round 2's reroute rewires another neighbour
   under the margin, the stage reports it in its last line and does not
   repair it.
-* DRT-1231 comes without any edit (above), but why the pin has no access
-  point on the loaded routes was not found.
+* DRT-1231 comes without any edit (above). Its cause is in run drt-1231.
 * The effect of the lost ``TAPER`` flags on the clock nets was not measured
   apart from the timing above.
 * Each session repeats the swaps and the placement (about 4 min) and the
