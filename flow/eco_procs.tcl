@@ -293,6 +293,25 @@ proc wire_ends {wire} {
     return $ends
 }
 
+# Router windows, as {column row}, whose closed boxes hold a point
+proc windows_at {x y origin_x origin_y step} {
+    set columns [list [expr {($x - $origin_x) / $step}]]
+    if {($x - $origin_x) % $step == 0} {
+        lappend columns [expr {($x - $origin_x) / $step - 1}]
+    }
+    set rows [list [expr {($y - $origin_y) / $step}]]
+    if {($y - $origin_y) % $step == 0} {
+        lappend rows [expr {($y - $origin_y) / $step - 1}]
+    }
+    set windows {}
+    foreach column $columns {
+        foreach row $rows {
+            lappend windows [list $column $row]
+        }
+    }
+    return $windows
+}
+
 # Nets whose wire ends inside one of their cell pins on an edge of the detailed router's
 # first-iteration windows (7 GCells from the grid's origin), where a window on that edge
 # holds no access point of the pin. The router splits its wires at the window edges, and
@@ -305,10 +324,12 @@ proc window_edge_pin_nets {} {
     if {$grid eq "NULL"} {
         error "eco: no GCell grid to place the router's windows"
     }
-    set step_x [expr {7 * ([lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0])}]
-    set step_y [expr {7 * ([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0])}]
-    set origin_x [lindex [$grid getGridX] 0]
-    set origin_y [lindex [$grid getGridY] 0]
+    lassign [$grid getGridX] origin_x next_x
+    lassign [$grid getGridY] origin_y next_y
+    if {$next_x - $origin_x != $next_y - $origin_y} {
+        error "eco: GCells of [expr {$next_x - $origin_x}] by [expr {$next_y - $origin_y}], square ones expected"
+    }
+    set step [expr {7 * ($next_x - $origin_x)}]
 
     set found {}
     foreach net [$block getNets] {
@@ -327,17 +348,10 @@ proc window_edge_pin_nets {} {
             set access [lmap point [$iterm getPrefAccessPoints] {cell_point $inst {*}[$point getPoint]}]
             set covered {}
             foreach point $access {
-                lassign $point x y
-                lappend covered [list [expr {($x - $origin_x) / $step_x}] [expr {($y - $origin_y) / $step_y}]]
-                if {($x - $origin_x) % $step_x == 0} {
-                    lappend covered [list [expr {($x - $origin_x) / $step_x - 1}] [expr {($y - $origin_y) / $step_y}]]
-                }
-                if {($y - $origin_y) % $step_y == 0} {
-                    lappend covered [list [expr {($x - $origin_x) / $step_x}] [expr {($y - $origin_y) / $step_y - 1}]]
-                }
+                lappend covered {*}[windows_at {*}$point $origin_x $origin_y $step]
             }
 
-            # Wire ends on a window edge inside the pin's shapes
+            # Wire ends inside the pin's shapes, on a window edge, beside a window without access
             foreach mpin [[$iterm getMTerm] getMPins] {
                 foreach box [$mpin getGeometry] {
                     set layer [$box getTechLayer]
@@ -352,17 +366,12 @@ proc window_edge_pin_nets {} {
                                 || $point in $access} {
                             continue
                         }
-                        set column [expr {($x - $origin_x) / $step_x}]
-                        set row [expr {($y - $origin_y) / $step_y}]
-                        set sides {}
-                        if {($x - $origin_x) % $step_x == 0} {
-                            lappend sides [list $column $row] [list [expr {$column - 1}] $row]
+                        set windows [windows_at $x $y $origin_x $origin_y $step]
+                        if {[llength $windows] == 1} {
+                            continue
                         }
-                        if {($y - $origin_y) % $step_y == 0} {
-                            lappend sides [list $column $row] [list $column [expr {$row - 1}]]
-                        }
-                        foreach side $sides {
-                            if {$side ni $covered} {
+                        foreach window $windows {
+                            if {$window ni $covered} {
                                 puts [format "eco: %s ends inside %s/%s at (%.3f, %.3f) um on a router window edge" \
                                     [$net getName] [$inst getName] [[$iterm getMTerm] getName] [um $x] [um $y]]
                                 lappend found $net

@@ -30,8 +30,8 @@ end at its own edge that lies inside the SI shape, so it takes SI into the
 net's pins there. None of SI's access points is inside that window, and the
 router stops. A debug dump of the first iteration over the pin
 (``detailed_route_debug -dump_dr -iter 0``) wrote one worker,
-``workerx87780_y67830``, the window from (87.780, 67.830) um eastwards, just
-before the stop. Running that worker alone (``detailed_route_run_worker``)
+``workerx87780_y67830``, whose window starts at (87.780, 67.830) um, in the
+session that then stopped. Running that worker alone (``detailed_route_run_worker``)
 failed to read the dump (``input stream error``), so the stop inside that
 worker was not seen directly.
 
@@ -39,8 +39,8 @@ A scan of every wire in ``route.odb`` supports this. It found 330 segment ends
 on M2 that lie inside a pin of their own net, off the pin's access points,
 in a window that holds none of them (183 SE, 109 SI, 32 D and 6 RESETN
 pins). Only one of them lies on a window edge, the end of ``_03010_`` at SI.
-The other 329 cause no stop, and only this net's pin stops the router. Taking
-that net's wires off removes the stop (below).
+The other 329 cause no stop. Taking that net's wires off removes the stop
+(below).
 
 Access points and settings ruled out
 ------------------------------------
@@ -96,9 +96,14 @@ pin's access points. With ``ECO_REROUTE_EDGE_PINS=1``,
 ``flow/eco_lane_status.tcl`` adds those nets to the ones it takes the wires
 off, ``reroute_nets`` (``flow/eco.tcl``) does the same, and
 ``flow/route_unchanged.tcl`` takes their wires off before it routes. The
-scan takes about 35 s. On the base databases it finds one net::
+scan takes 22 to 26 s. It finds one net in the base ``route.odb`` and
+``final.odb``, and none in release 1.1's ``patch.odb``::
 
     eco: _03010_ ends inside u_allocator.context_next_age\[143\]$_DFFE_PP_/SI at (87.780, 68.157) um on a router window edge
+
+The two routing runs below used the first version of the scan (commit
+8725b89). The committed version puts the window arithmetic in one procedure
+and was run as a scan only, with the results above.
 
 Unchanged routes
 ----------------
@@ -151,7 +156,7 @@ on the clock nets' segments at pins. This was not looked into further.
 
 The 555 violations after the ECO's first iteration (434 at 100%) do not come
 from loading the routes, since the unchanged route counted 5 at the same
-point. They come with the 37 new and rerouted nets, and they were cleared
+point, so they come with the 37 new and rerouted nets. They were cleared
 without moving any other net. Where they lay was not read.
 
 ECO session
@@ -174,8 +179,13 @@ Its DEF equals that of release 1.1's ``patch.odb`` line for line, and its
 figures are the same (setup +0.69 ps on ``core_clk`` and +0.42 ps on
 ``fabric_clk``, hold +2.39 ps at SS and +0.56 ps at FF, 129,334 cells). The
 option therefore does in the first session what the Makefile's second session
-did after the stop. The scan finds no such net in release 1.1's
-``patch.odb``.
+did after the stop. Without the option, the same first session on the
+committed scripts stopped as release 1.1's first session did, so the default
+is unchanged::
+
+    eco: 20 nets rerouted, 16 new nets
+        Completing 30% with 193 violations.
+    [ERROR DRT-1231] Pin u_allocator.context_next_age\[143\]$_DFFE_PP_/SI does not have access point
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +215,7 @@ What failed or went unchecked
 * The scan's rule (an end on a window edge) rests on one stopping pin
   against 329 ends inside a window that do not stop. It assumes the router's
   first-iteration windows of 7 GCells from the grid's origin, which the
-  router does not report.
+  router shows only in the name of the dumped worker.
 * ``reroute_nets`` with the option (the hold-buffer pass of ``flow/eco.tcl``)
   was not run.
 * The Makefile's ``patch.inputs`` does not list ``flow/eco_procs.tcl``, which
