@@ -86,6 +86,10 @@ generation, via-in-pin layers and iteration count.
 
 The report step and the constraints do not reach the router's geometry.
 
+The router's own checker (``drt::check_drc``) on the loaded ``route.odb``
+reports 317 markers, 193 of them on its own tile lines, and none within 3 um
+of the pin. They were not followed further.
+
 Fix
 ---
 
@@ -217,7 +221,8 @@ What failed or went unchecked
   first-iteration windows of 7 GCells from the grid's origin, which the
   router shows only in the name of the dumped worker.
 * ``reroute_nets`` with the option (the hold-buffer pass of ``flow/eco.tcl``)
-  was not run.
+  was not run, and the committed scan was not run inside a routing session.
+* The scan reads preferred access points only, and cell pins only.
 * The Makefile's ``patch.inputs`` does not list ``flow/eco_procs.tcl``, which
   ``flow/eco_lane_status.tcl`` now sources, nor the option, so make does not
   redo the patch when either changes.

@@ -42,3 +42,4 @@ eco-hold-buffers,2026-12-24,uncommitted,eco,-112.6,,,,,,-298,5.8,4.0,,0,,
 release-1.1,2026-12-24,37c2b19,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
 release-1.1,2026-12-24,37c2b19,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,17314,129334
 eco-hold-rounds,2026-12-24,fa0b09c,eco,0.7,0.5,393.2,367.9,408.7,383.9,0,5.6,4.0,,0,,
+drt-1231,2026-12-24,8725b89,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
