@@ -210,11 +210,12 @@ eco-synth: $(ECO_BUILD)/synth.v
 $(ECO_BUILD)/patch.inputs: $(BUILD)/final.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco_lane_status.tcl flow/eco_procs.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS))
 
-# Where the detailed router stops with DRT-1231 on a pin without access, list the pin, whose
-# net then loses its wires as well, and patch again from release 1.0's database
+# Where the detailed router still stops with DRT-1231 on a pin without access, list the pin,
+# whose net then loses its wires as well, and patch again from release 1.0's database. The
+# script already routes afresh the nets that end inside a pin on a router window edge.
 $(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
 	@echo "make: patch"
-	@: > $(ECO_BUILD)/access_pins.txt
+	@rm -f $(ECO_BUILD)/patch_try*.log && : > $(ECO_BUILD)/access_pins.txt
 	@for try in 1 2 3; do \
 		env BASE_ODB=$(BUILD)/final.odb ECO_ACCESS_PINS=$(ECO_BUILD)/access_pins.txt $(ECO_OPENROAD) \
 			flow/eco_lane_status.tcl > $(ECO_BUILD)/patch.log 2>&1 && break; \

@@ -31,11 +31,13 @@ figure = "cells_added"
 min = 16
 max = 16
 
-# Allow the 37 nets whose pins change and the neighbours that the detailed router rewires.
-# Its first pass over the loaded routes reports violations away from the edits and rips up
-# nets around them (162 more in run release-1.1, 199 in all), so the bound is set about a
-# quarter above that run. A reroute that lets the placement move touched 8,155 nets in run
-# hold-margin.
+# Bound the nets with new wires. The edits change the pins of 20 nets and add 16, the net
+# that ends inside a pin on a router window edge is routed afresh, and the router rewires
+# one neighbour. Writing the loaded routes back, it also drops the taper of
+# the clock nets' segments at their pins, which a reload with no edit does too: 236 clock
+# nets differ in the DEF only by that, and sign-off counted 199 rerouted nets in all in run
+# release-1.1. The bound is about a quarter above that count. A reroute with the placement
+# free touched 8,155 nets in run hold-margin.
 [[goal]]
 figure = "nets_rerouted"
 max = 250

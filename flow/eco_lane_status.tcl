@@ -262,13 +262,12 @@ if {[info exists ::env(ECO_ACCESS_PINS)] && [file exists $::env(ECO_ACCESS_PINS)
     close $file
 }
 
-# Reroute the nets that end inside a pin on a router window edge, only when
-# ECO_REROUTE_EDGE_PINS is set, so that the default keeps release 1.1's layout
-if {[info exists ::env(ECO_REROUTE_EDGE_PINS)] && $::env(ECO_REROUTE_EDGE_PINS)} {
-    set edge_nets [window_edge_pin_nets]
-    lappend touched {*}$edge_nets
-    puts "eco: [llength $edge_nets] nets end inside a pin on a router window edge"
-}
+# Reroute the nets whose wire ends inside a pin on a router window edge. Loaded again,
+# such a wire stops the router with DRT-1231 (u_allocator.context_next_age[143]/SI on
+# release 1.0's routes).
+set edge_nets [window_edge_pin_nets]
+lappend touched {*}$edge_nets
+puts "eco: [llength $edge_nets] nets end inside a pin on a router window edge"
 set touched [lsort -unique $touched]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {

@@ -7,9 +7,10 @@ detailed router stops in its first iteration with
 access point``, with or without an edit (run eco-buffers, section Cause of
 DRT-1231). This run found the cause in one wire of the route stage and added
 an option, ``ECO_REROUTE_EDGE_PINS``, that routes such nets afresh in the
-first ECO session. It is off by default, so release 1.1's layout stays as it
-is. Every run here used copies of the clean 1.1 build's databases (base
-``route.odb``, ``groute.odb`` and ``final.odb``) on 4 threads.
+first ECO session. The lane status ECO now does so always, and its layout
+stays release 1.1's (Default in the ECO script, below). Every run before that
+section used copies of the clean 1.1 build's databases (base ``route.odb``,
+``groute.odb`` and ``final.odb``) on 4 threads.
 
 Cause
 -----
@@ -210,6 +211,26 @@ is unchanged::
      - release 1.1
      - equal DEF
 
+Default in the ECO script
+-------------------------
+
+``flow/eco_lane_status.tcl`` now always routes afresh the nets that
+``window_edge_pin_nets`` returns, and ``ECO_REROUTE_EDGE_PINS`` remains only
+for ``reroute_nets`` and ``flow/route_unchanged.tcl``. ``make release`` then ran
+the patch stage on release 1.0's database rebuilt from the tree, on the
+Makefile's 8 threads. The first session routed clean with no DRT-1231, so the
+Makefile's retry did not start::
+
+    eco: _03010_ ends inside u_allocator.context_next_age\[143\]$_DFFE_PP_/SI at (87.780, 68.157) um on a router window edge
+    eco: 1 nets end inside a pin on a router window edge
+    eco: 21 nets rerouted, 16 new nets
+    [INFO DRT-0199]   Number of violations = 555.
+    [INFO DRT-0267] cpu time = 01:26:55, elapsed time = 00:12:14, memory = 11986.34 (MB), peak = 13158.64 (MB)
+
+The patch stage took 18 min in all, beside a sign-off run. The final DEF of
+that build equals release 1.1's (``flow/compare_def.py``: no cell, master,
+place, pin, supply wire or net wire differs).
+
 What failed or went unchecked
 -----------------------------
 
@@ -223,8 +244,5 @@ What failed or went unchecked
 * ``reroute_nets`` with the option (the hold-buffer pass of ``flow/eco.tcl``)
   was not run, and the committed scan was not run inside a routing session.
 * The scan reads preferred access points only, and cell pins only.
-* The Makefile's ``patch.inputs`` does not list ``flow/eco_procs.tcl``, which
-  ``flow/eco_lane_status.tcl`` now sources, nor the option, so make does not
-  redo the patch when either changes.
 * The locations of the ECO's first-iteration violations and the loss of
   ``TAPER`` on the clock nets were not examined.

@@ -23,6 +23,12 @@ expect "no cell moved" [moved_cells $before $before] {}
 expect "moved cell" [moved_cells $before [dict create a {100 200} b {354 200} c {500 470}]] b
 expect "removed cell" [moved_cells $before [dict create a {100 200} b {300 200}]] c
 
+# Find the router windows of a point, with the GCell grid of release 1.0 (570 nm, 7 a window)
+set step [expr {7 * 570}]
+expect "point inside a window" [windows_at 87705 68157 0 0 $step] {{21 17}}
+expect "point on a window edge" [windows_at 87780 68157 0 0 $step] {{22 17} {21 17}}
+expect "point on a window corner" [windows_at 87780 67830 0 0 $step] {{22 17} {22 16} {21 17} {21 16}}
+
 if {$failures} {
     puts "eco-procs: $failures checks failed"
     exit 1
