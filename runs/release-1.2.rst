@@ -65,3 +65,186 @@ or fuzz stops make. On a bad input it stopped as it must: with one blank line
 added at the top of ``rtl/deskew.sv`` (``Hunk #1 succeeded at 15 (offset 1
 line)``), and with one reset value changed (``Hunk #2 FAILED at 325``), make
 ended with ``eco/lane_status_rtl.patch does not apply cleanly to the design``.
+
+Pass 1 at 05779aa
+-----------------
+
+Run release-1.2 pass 1 is ``make signoff RECORD=1`` from a shallow clone of
+commit 05779aa (``git clone --depth 1``), beside the specification's lock, with
+an empty build folder, on 8 threads. No git command ran in the build. The
+machine was shared for most of the run with a second build, a CI rehearsal and
+the DRT-1231 trials below.
+
+Release 1.0 was rebuilt from the tree in 1 h 25 min, synthesis to GDS, and its
+ECO stage figures equal run release-1.0's row::
+
+    base: eco figures equal run release-1.0's (wns_core_ps 0.8, wns_fabric_ps 0.4,
+    hold_ss_ps 2.4, hold_ff_ps 0.5, tns_ps 0, cells 129231, cell_area_um2 17314)
+
+``flow/compare_def.py`` compared its ``final.def`` with that of the clean build
+of 67cc20b, whose base came from 46bb182's files with ``git archive`` and that
+commit's own Makefile::
+
+    def: 134381 and 134381 cells
+    def: cells only in the first: 0
+    def: cells with another master: 0
+    def: cells in another place: 0
+    def: pins with other shapes: 0
+    def: supply nets with other shapes: 0
+    def: 57911 and 57911 nets
+    def: nets with other wires: 0
+    def: EQUAL cells, masters, places, pins, supply wiring and wires
+
+The two ``final.odb`` files are equal byte for byte as well (SHA-256
+``9fab6f52...``). The same held earlier on copies of the 46bb182 build's
+stages: every stage's inputs through detailed routing hashed equal in the
+tree, so make rebuilt only the ECO stage, whose ``eco.odb`` came out equal byte
+for byte. The tree's ``flow/eco.tcl`` therefore writes release 1.0's database.
+
+The patch stage stopped once with DRT-1231 and routed clean in its second
+session, as in release 1.1, and the ECO's final DEF equals that of the clean
+build of 67cc20b, which gave run release-1.1's figures::
+
+    make: patch try 1 stopped with DRT-1231 on u_allocator.context_next_age\[143\]$_DFFE_PP_/SI
+    eco: 21 nets rerouted, 16 new nets
+    def: 134484 and 134484 cells
+    def: EQUAL cells, masters, places, pins, supply wiring and wires
+
+Against release 1.0, the same comparison finds the 16 new cells, 22 fill
+cells replaced by 125 smaller ones around them, 16 new nets, 20 nets with other
+connections and 258 nets with other wires. Of those 258, 236 clock nets differ
+only by the taper on their segments at pins (runs/drt-1231.rst), and the
+comparison fails as it must, with exit status 1.
+
+Sign-off
+--------
+
+Both configurations passed whole in pass 1, with the lock compared::
+
+    SIGNOFF PASS lichen: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lichen-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run recorded its figures. Those of
+``lichen-eco`` equal the ones committed from run release-1.1, and those of
+``lichen`` equal release 1.0's, with two bench figures of the readout walk now
+recorded for it as well. An earlier whole run of ``eco/lichen.toml`` on the
+validation build, without recording, compared its figures and passed ``record``
+(``SIGNOFF PASS lichen-eco: 30 passed``, 43 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lichen (release 1.0)
+     - lichen-eco (release 1.2)
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - (no start)
+     - 0 changes each
+   * - frozen: cells added, removed, resized, moved
+     - (no start)
+     - 16, 0, 0, 0
+   * - frozen: nets rerouted
+     - (no start)
+     - 199
+   * - equiv, rtl
+     - pass (tree's RTL)
+     - pass (patched copy's RTL and its synthesis)
+   * - setup, func, SS / TT / FF
+     - +0.8 / +98.4 / +145.2 ps
+     - +0.7 / +98.2 / +145.2 ps
+   * - hold, func, SS / TT / FF
+     - +2.4 / +4.7 / +0.5 ps
+     - +2.4 / +4.7 / +0.6 ps
+   * - static IR drop, VSS
+     - 2.78%
+     - 2.78%
+   * - power at TT
+     - 104.9 mW
+     - 104.9 mW
+   * - synthesis cells
+     - 47,320
+     - 46,799
+   * - mutants, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 99.0%, 98.5%
+     - 99.0%, 98.5%
+
+The ECO's goals all passed::
+
+    cells_moved      0 (at most 0)
+    cells_removed    0 (at most 0)
+    cells_added      16 (at least 16, at most 16)
+    nets_rerouted    199 (at most 250)
+
+The 16 cells are one release inverter and three reset gates for each lane. Of
+the nets that the DEF comparison finds with other wires, 22 carry real changes
+(the 20 nets whose pins changed, ``_03010_`` and one neighbour) and 236 clock
+nets differ only by the taper that the router drops when it writes loaded
+routes back, which it does on a reload with no edit too. Sign-off counts 199
+rerouted nets, and how it counts them was not traced. The bound of 250 sits
+about a quarter above that count.
+
+Own checks and views
+--------------------
+
+On the ECO's final database and patched copy, pass 1 passed the scan shift,
+reset simulation, clock and Gray reports at SS and FF, design report and core
+path::
+
+    SCAN SHIFT PASS: 16 chains, 8310 flops
+    RESET SIM PASS
+    CLOCK REPORT PASS at ss     (core_clk 71.2 ps skew, 322.5 ps insertion)
+    GRAY REPORT PASS at ss      (worst spread 59.7 ps, worst delay 151.1 ps)
+    DESIGN REPORT PASS          (SLVT 14.8% of cells, 59.6% utilization)
+    CORE PATH PASS              (first latency 4 core cycles)
+    compare: PASS every figure within its margin
+
+``check-floorplan`` and ``check-views`` failed, because at 05779aa both still
+read the power sources from ``signoff/lichen.toml``, which the configuration
+split had emptied of them::
+
+    check-floorplan: FAIL power sources name [], not VDD and VSS
+    KeyError: 'power'
+
+Commit 4f50d41 points both at ``signoff/lichen.common.toml``. Run with the
+scripts of 87ca22c on pass 1's databases and views, both passed, and the
+abstract without ``readout_data[77]`` failed as it must::
+
+    check-floorplan: passed
+    views: PASS every view read back, 1495 ports alike in the abstract, models, netlists and constraints
+    check-views: the abstract without readout_data[77] fails as it must
+
+``compare-model`` passed, and with ``command_ready``'s hold margin at 0 it
+failed as it must. Pass 1 took 3 h 23 min with a peak of 13.3 GB, and make
+ended with status 2 for the two checks above.
+
+DRT-1231
+--------
+
+The cause was found in one wire of release 1.0's route stage, and the ECO
+script now routes such nets afresh (runs/drt-1231.rst). On release 1.0's
+database rebuilt from the tree, on 8 threads, the patch stage's first session
+routed clean in 18 min, with no retry, and the final DEF equals release 1.1's.
+Pass 1 at 05779aa predates this, so it stopped once as release 1.1 did.
+
+CI
+--
+
+A CI rehearsal of 05779aa on a clean clone with an empty HOME failed the flow
+step on the same floorplan check. At 4f50d41 it passed, 14 passed and 0
+failed in 13 min 52 s, beside the sign-off runs. The new steps took 0 s
+(patch application), 1 s (patched model tests, 42 passed), 55 s (the ECO's
+lock, design and bench checks on the patched copy) and 4 s (lane clear proof
+and its broken case).
+
+Open
+----
+
+* No build of one commit has yet passed ``make signoff`` from a shallow clone
+  with every step passing. Pass 1 at 05779aa came before the check and
+  DRT-1231 fixes, and a new clean pass at the commit that takes them is the
+  next run.
+* How sign-off counts 199 rerouted nets against the DEF comparison's 22 real
+  changes and 236 taper-only clock nets was not traced.

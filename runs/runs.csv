@@ -43,3 +43,7 @@ release-1.1,2026-12-24,37c2b19,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,
 release-1.1,2026-12-24,37c2b19,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,17314,129334
 eco-hold-rounds,2026-12-24,fa0b09c,eco,0.7,0.5,393.2,367.9,408.7,383.9,0,5.6,4.0,,0,,
 drt-1231,2026-12-24,8725b89,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
+release-1.2,2026-12-24,05779aa,base,0.8,0.4,393.2,367.9,408.7,383.9,0,2.4,0.5,,,17314,129231
+release-1.2,2026-12-24,05779aa,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
+release-1.2,2026-12-24,05779aa,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,17314,129334
+edge-pins,2026-12-24,87ca22c,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334

@@ -2,6 +2,8 @@ name,figure,value
 lichen,bench_record_interval_cycles,2.71
 lichen,bench_skew_slips_least,1
 lichen,bench_skew_words,49.79
+lichen,bench_walk_beat_gap_max_cycles,14
+lichen,bench_walk_record_interval_cycles,3.7
 lichen,cell_area_um2,8167.54
 lichen,core_area_um2,25924.9
 lichen,die_area_um2,27354.4

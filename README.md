@@ -10,21 +10,25 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed design of run
-release-1.1 (commit 67cc20b), with the macros in grey: the record banks in two
-pairs along the north edge, the link and time memories at the foot of the
-center column, and the lane register files on the south edge.
+release-1.1 (commit 67cc20b), whose layout release 1.2 keeps, with the macros
+in grey: the record banks in two pairs along the north edge, the link and time
+memories at the foot of the center column, and the lane register files on the
+south edge.
 
 ## Results
 
-Every figure is from run release-1.1 (runs/release-1.1.rst): `make signoff`
-from a clean clone beside the specification's lock, which rebuilt release
-1.0's final database, applied the lane status ECO and ran sign-off whole, the
-project's own checks and the views. The layout is release 1.0's (run
-release-1.0, runs/release-1.0.rst) with 16 cells added and no cell moved.
+Every figure is from run release-1.2 pass 1 (runs/release-1.2.rst, commit
+05779aa): `make signoff` from a shallow clone beside the specification's lock,
+which rebuilt release 1.0 from the tree, applied the lane status ECO and ran
+sign-off whole on both configurations, the project's own checks and the views.
+The layout is release 1.0's (run release-1.0, runs/release-1.0.rst) with 16
+cells added and no cell moved, and equals release 1.1's. Two own checks failed
+in that pass on reading the split configuration, and passed on its databases
+and views with the scripts of 87ca22c.
 
 | target | limit | measured |
 |---|---|---|
-| `signoff run`, whole | SIGNOFF PASS | PASS, 29 passed, lock compared, frozen against release 1.0 |
+| `signoff run`, whole | SIGNOFF PASS | `eco/lichen.toml` PASS, 29 passed, frozen against release 1.0 and goals met; `signoff/lichen.toml` PASS, 28 passed |
 | ECO, sign-off's frozen check | ports, pins, pin order, outline, placement and clock tree kept | 16 cells added, 0 removed, 0 resized, 0 moved, 199 nets rerouted |
 | setup at SS, TT, FF | 0 | +0.7, +98.2, +145.2 ps |
 | hold at SS, TT, FF | 0 | +2.4, +4.7, +0.6 ps |
@@ -37,7 +41,7 @@ release-1.0, runs/release-1.0.rst) with 16 cells added and no cell moved.
 | static IR drop | 3% | 2.64% VDD, 2.78% VSS |
 | DRC, LVS | clean | 0 violations, LVS passes |
 | SLVT share | at most 25% | 14.8% of cells |
-| cells (synthesis) | about 48,000, at most 96,000 | 46,799 in the new RTL's synthesis (42,827 without ties and buffers), which equiv compares with the layout's netlist |
+| cells (synthesis) | about 48,000, at most 96,000 | 46,799 in the patched copy's synthesis (42,827 without ties and buffers), which equiv compares with the ECO's netlist; 47,320 in release 1.0's |
 | die outline | 27,360 um2, about 1.4:1 | 194.83 x 140.40 um, 27,354 um2 |
 | utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final (`make design-report`) |
 | record interval (bench) | at most 2.72 core cycles | 2.71 |
@@ -51,7 +55,7 @@ release-1.0, runs/release-1.0.rst) with 16 cells added and no cell moved.
 | control outputs after reset | none unknown | pass |
 | power at TT | none | 104.9 mW, 80.4 mW of it in the macros |
 
-The Gray buses, from `make gray-report` on the final database of run release-1.1:
+The Gray buses, from `make gray-report` on the ECO's final database of run release-1.2 pass 1:
 
 | bus | spread SS | delay SS | spread FF | delay FF |
 |---|---|---|---|---|
@@ -86,18 +90,35 @@ nothing by `make signoff RECORD=1`, then gave SIGNOFF PASS with every own check
 passing and the same recorded figures, and `--release` passed on that build
 (runs/release-1.1.rst).
 
+### How the tree holds the releases
+
+The tree holds release 1.0's design as it was signed off: `rtl/`, `model/`,
+`tb/`, `tests/`, `constraints/`, the flow's stage scripts and
+`signoff/lichen.toml`. `make base` rebuilds its final database in
+`build/lichen/` from them, with no git command, and checks its figures against
+run release-1.0's. The lane status change is an ECO on that database. Its RTL,
+model, testbench and proof changes are the patches in `eco/`, which make
+applies to a copy in `build/eco/source/`, and `flow/eco_lane_status.tcl` makes
+the layout change, followed by the ECO, final and GDS stages in
+`build/eco/lichen/`. `eco/lichen.toml` signs the ECO off with a `[frozen]`
+table against release 1.0's database and its own goals (no cell moved or
+removed, 16 added, at most 250 nets rerouted). The layout equals release
+1.1's, cell for cell and wire for wire.
+
 ## Open
 
 - Setup at SS passes by 0.7 ps and hold at FF by 0.6 ps, so the design has no
   timing margin (doc/closure.rst).
-- Each ECO session on release 1.0's routes stops once with DRT-1231 on the
-  scan input `u_allocator.context_next_age[143]/SI`, far from every edit, and
-  routes clean when that pin's net is routed afresh in a new session. Make
-  runs the second session on its own. The router stops there on the unchanged
-  routes too, but why the pin has no access point was not found
-  (runs/eco-buffers.rst).
+- Release 1.2 is not yet named. Run release-1.2 pass 1 rebuilt both releases
+  from a shallow clone of 05779aa and signed off both configurations, but the
+  DRT-1231 fix and two check fixes came after it, and no clean build of one
+  commit has yet passed `make signoff` and `signoff run --release` on the
+  ECO's configuration (runs/release-1.2.rst).
+- The DRT-1231 fix rests on a cause inferred from the wire, the router's
+  window and the removal of the stop; the stop inside that window was not
+  seen in the router (runs/drt-1231.rst).
 - A lane reset that meets a header read of that lane in the same core cycle
-  is proven only on the deskew alone (`make lane-clear`). The bench cannot
+  is proven only on the patched deskew alone (`make lane-clear`). The bench cannot
   reach it at the ports (runs/lane-status.rst).
 - core_clk skew is 71.2 ps at SS with the macro clock pins, against 80 ps. A
   balancing fix in the tree stage cut it but lost 29 ps of setup at global
