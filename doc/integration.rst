@@ -468,9 +468,11 @@ These items are open. Each comes with its reason, and the run records in
 * ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
   unlike the other inputs (see Port timing).
 * An ECO on the routed database places its new cells with every other cell
-  locked and reroutes only the changed nets, as release 1.1 was made. Its
-  first routing session stops with DRT-1231 on a scan input far from the
-  edits, and the second routes clean. The ECO stage's hold buffers are an
+  locked and reroutes only the changed nets, as release 1.1 was made. It
+  also routes afresh any net whose wire ends inside a pin on an edge of the
+  router's first-iteration windows, because such a wire, loaded again, stopped
+  the router with DRT-1231 on a scan input far from the edits
+  (runs/drt-1231.rst). The ECO stage's hold buffers are an
   option, off by default. Their last trial on release 1.0's routes needed a
   second round for neighbour nets that the router rewired, and was judged by
   sign-off's timing checks only (runs/eco-buffers.rst).
