@@ -220,6 +220,12 @@ abstract without ``readout_data[77]`` failed as it must::
 failed as it must. Pass 1 took 3 h 23 min with a peak of 13.3 GB, and make
 ended with status 2 for the two checks above.
 
+``signoff run eco/lichen.toml --release`` on pass 1's build, beside a CI
+rehearsal, took 28 min, compared the recorded figures and passed the
+release bars::
+
+    SIGNOFF PASS lichen-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 DRT-1231
 --------
 
@@ -234,7 +240,8 @@ CI
 
 A CI rehearsal of 05779aa on a clean clone with an empty HOME failed the flow
 step on the same floorplan check. At 4f50d41 it passed, 14 passed and 0
-failed in 13 min 52 s, beside the sign-off runs. The new steps took 0 s
+failed in 13 min 52 s, beside the sign-off runs, and at 6468eb2 again in
+14 min 14 s. The new steps took 0 s
 (patch application), 1 s (patched model tests, 42 passed), 55 s (the ECO's
 lock, design and bench checks on the patched copy) and 4 s (lane clear proof
 and its broken case).

@@ -110,10 +110,10 @@ removed, 16 added, at most 250 nets rerouted). The layout equals release
 - Setup at SS passes by 0.7 ps and hold at FF by 0.6 ps, so the design has no
   timing margin (doc/closure.rst).
 - Release 1.2 is not yet named. Run release-1.2 pass 1 rebuilt both releases
-  from a shallow clone of 05779aa and signed off both configurations, but the
-  DRT-1231 fix and two check fixes came after it, and no clean build of one
-  commit has yet passed `make signoff` and `signoff run --release` on the
-  ECO's configuration (runs/release-1.2.rst).
+  from a shallow clone of 05779aa, signed off both configurations, and passed
+  `signoff run eco/lichen.toml --release` (30 passed), but the DRT-1231 fix
+  and two check fixes came after it. No clean build of one commit has yet
+  passed `make signoff` with every step (runs/release-1.2.rst).
 - The DRT-1231 fix rests on a cause inferred from the wire, the router's
   window and the removal of the stop; the stop inside that window was not
   seen in the router (runs/drt-1231.rst).
