@@ -66,8 +66,117 @@ added at the top of ``rtl/deskew.sv`` (``Hunk #1 succeeded at 15 (offset 1
 line)``), and with one reset value changed (``Hunk #2 FAILED at 325``), make
 ended with ``eco/lane_status_rtl.patch does not apply cleanly to the design``.
 
+Pass 2 at aaf5469: the release run
+----------------------------------
+
+Run release-1.2 pass 2 is ``make signoff RECORD=1`` from a shallow clone of
+commit aaf5469 (``git clone --depth 1``), beside the specification's lock,
+with an empty build folder, on 8 threads, alone on the machine. No git command
+ran in the build. Make ended with status 0 after 3 h 7 min 35 s, with a peak of
+13.6 GB, and every step passed. Release 1.2 is this commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - step
+     - ended at (start 23:59)
+     - result
+   * - release 1.0 from the tree, synthesis to GDS (``build/lichen/``)
+     - 01:11
+     - ECO stage figures equal run release-1.0's
+   * - patch stage (``flow/eco_lane_status.tcl``)
+     - 01:28
+     - first session clean: 555, 12, 1, 0 violations, detailed route 11.9 min
+   * - ECO, final and GDS stages (``build/eco/lichen/``)
+     - 01:36
+     - no repair: 0 drivers over their slew limit, worst setup 0.4 ps
+   * - patches applied, synthesis of the patched copy
+     - 01:38
+     - four patches, no offset or fuzz
+   * - ``signoff run signoff/lichen.toml --record``
+     - 02:11
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run eco/lichen.toml --record``
+     - 02:38
+     - SIGNOFF PASS, 29 passed
+   * - own checks on the ECO's final database
+     - 02:45
+     - all passed
+   * - views, check-views, compare-model
+     - 03:07
+     - all passed
+
+The make output read::
+
+    base: eco figures equal run release-1.0's (wns_core_ps 0.8, wns_fabric_ps 0.4,
+    hold_ss_ps 2.4, hold_ff_ps 0.5, tns_ps 0, cells 129231, cell_area_um2 17314)
+    eco: _03010_ ends inside u_allocator.context_next_age\[143\]$_DFFE_PP_/SI at (87.780, 68.157) um on a router window edge
+    eco: 21 nets rerouted, 16 new nets
+    make: applied eco/lane_status_rtl.patch to build/eco/source, 2 files
+    make: applied eco/lane_status_model.patch to build/eco/source, 2 files
+    make: applied eco/lane_status_bench.patch to build/eco/source, 1 files
+    make: applied eco/lane_clear_proof.patch to build/eco/source, 3 files
+    SIGNOFF PASS lichen: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lichen-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    check-floorplan: passed
+    SCAN SHIFT PASS: 16 chains, 8310 flops
+    RESET SIM PASS
+    CLOCK REPORT PASS at ss
+    CLOCK REPORT PASS at ff
+    GRAY REPORT PASS at ss
+    GRAY REPORT PASS at ff
+    DESIGN REPORT PASS
+    CORE PATH PASS
+    views: PASS every view read back, 1495 ports alike in the abstract, models, netlists and constraints
+    check-views: the abstract without readout_data[77] fails as it must
+    compare-model: command_ready's hold margin at 0 fails as it must
+
+``lichen-eco``'s frozen check passed (0 changes to ports, pins, pin order,
+outline, placement and clock tree) and its goals read 16 cells added, 0
+removed, 0 moved and 199 nets rerouted, as in pass 1. ``equiv`` compared the
+final netlist with the patched copy's synthesis (46,799 cells), and ``rtl``,
+the bench, coverage, mutants and gate simulation ran on the patched copy.
+Both recordings wrote the same 18 figures that ``runs/signoff.csv`` already
+held for each configuration, so the file is unchanged. The Gray and clock
+reports, the SLVT share, the clock pin slew (54.7 ps), IR drop (2.78%) and
+power (104.9 mW) read the same as in pass 1, to the tenth of a picosecond,
+percent or milliwatt. The routed picture made from this build
+(``make image-route``) is byte for byte the committed ``runs/lichen_route.png``.
+
+``flow/compare_def.py`` compared both final DEFs with those of the clean build
+of 67cc20b (run release-1.1's figures), which are kept on this machine::
+
+    base build/lichen/final.def against the 46bb182 base of 67cc20b's build
+    def: 134381 and 134381 cells
+    def: 57911 and 57911 nets
+    def: EQUAL cells, masters, places, pins, supply wiring and wires
+    (final.odb equal byte for byte, SHA-256 9fab6f52...)
+
+    ECO build/eco/lichen/final.def against release 1.1's final.def
+    def: nets added or removed: 0
+    def: nets with other connections: 0
+    def: nets with other wires: 0
+    def: EQUAL cells, masters, places, pins, supply wiring and wires
+
+So the rebuilt release 1.0 equals the database built from 46bb182's files, and
+the ECO's layout equals release 1.1's in every cell, master, place, pin and
+wire, with the patch stage routing clean in its first session.
+
+``signoff run eco/lichen.toml --release -j 8 --out
+build/signoff/lichen-eco-release`` then ran on the same build, alone on the
+machine. It compared the 20 recorded figures with ``runs/signoff.csv`` and
+passed the release bars in 26 min 28 s, with a peak of 8.9 GB::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lichen-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Pass 1 at 05779aa
 -----------------
+
+This section and the next two (Sign-off, Own checks and views) describe pass
+1. Pass 2 repeated its figures, with every step passing.
 
 Run release-1.2 pass 1 is ``make signoff RECORD=1`` from a shallow clone of
 commit 05779aa (``git clone --depth 1``), beside the specification's lock, with
@@ -234,11 +343,14 @@ script now routes such nets afresh (runs/drt-1231.rst). On release 1.0's
 database rebuilt from the tree, on 8 threads, the patch stage's first session
 routed clean in 18 min, with no retry, and the final DEF equals release 1.1's.
 Pass 1 at 05779aa predates this, so it stopped once as release 1.1 did.
+Pass 2 at aaf5469 took the same net off and routed clean in its first
+session, in 17 min.
 
 CI
 --
 
-A CI rehearsal of 05779aa on a clean clone with an empty HOME failed the flow
+CI on the landing of aaf5469 (a clean checkout, an empty HOME, ``.ci/run``)
+passed in 773 s. A CI rehearsal of 05779aa on a clean clone with an empty HOME failed the flow
 step on the same floorplan check. At 4f50d41 it passed, 14 passed and 0
 failed in 13 min 52 s, beside the sign-off runs, and at 6468eb2 again in
 14 min 14 s. The new steps took 0 s
@@ -249,9 +361,8 @@ and its broken case).
 Open
 ----
 
-* No build of one commit has yet passed ``make signoff`` from a shallow clone
-  with every step passing. Pass 1 at 05779aa came before the check and
-  DRT-1231 fixes, and a new clean pass at the commit that takes them is the
-  next run.
 * How sign-off counts 199 rerouted nets against the DEF comparison's 22 real
   changes and 236 taper-only clock nets was not traced.
+* The DRT-1231 cause is inferred from the wire, the router's window and the
+  removal of the stop; the stop inside that window was not seen in the router
+  (runs/drt-1231.rst).

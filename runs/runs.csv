@@ -47,3 +47,6 @@ release-1.2,2026-12-24,05779aa,base,0.8,0.4,393.2,367.9,408.7,383.9,0,2.4,0.5,,,
 release-1.2,2026-12-24,05779aa,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
 release-1.2,2026-12-24,05779aa,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,17314,129334
 edge-pins,2026-12-24,87ca22c,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
+release-1.2,2026-12-25,aaf5469,base,0.8,0.4,393.2,367.9,408.7,383.9,0,2.4,0.5,,,17314,129231
+release-1.2,2026-12-25,aaf5469,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
+release-1.2,2026-12-25,aaf5469,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,17314,129334

@@ -10,21 +10,20 @@ mesh bus passes through it on a 1.25 GHz fabric clock. The block is one level,
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed design of run
-release-1.1 (commit 67cc20b), whose layout release 1.2 keeps, with the macros
-in grey: the record banks in two pairs along the north edge, the link and time
-memories at the foot of the center column, and the lane register files on the
-south edge.
+release-1.2 (commit aaf5469, `make image-route`), whose layout equals release
+1.1's, with the macros in grey: the record banks in two pairs along the north
+edge, the link and time memories at the foot of the center column, and the
+lane register files on the south edge.
 
 ## Results
 
-Every figure is from run release-1.2 pass 1 (runs/release-1.2.rst, commit
-05779aa): `make signoff` from a shallow clone beside the specification's lock,
-which rebuilt release 1.0 from the tree, applied the lane status ECO and ran
-sign-off whole on both configurations, the project's own checks and the views.
-The layout is release 1.0's (run release-1.0, runs/release-1.0.rst) with 16
-cells added and no cell moved, and equals release 1.1's. Two own checks failed
-in that pass on reading the split configuration, and passed on its databases
-and views with the scripts of 87ca22c.
+Every figure is from run release-1.2 pass 2 (runs/release-1.2.rst, commit
+aaf5469): `make signoff RECORD=1` from a shallow clone beside the
+specification's lock, which rebuilt release 1.0 from the tree, applied the
+lane status ECO and ran sign-off whole on both configurations, the project's
+own checks and the views, with every step passing, in 3 h 8 min. The layout is
+release 1.0's (run release-1.0, runs/release-1.0.rst) with 16 cells added and
+no cell moved, and equals release 1.1's.
 
 | target | limit | measured |
 |---|---|---|
@@ -55,7 +54,7 @@ and views with the scripts of 87ca22c.
 | control outputs after reset | none unknown | pass |
 | power at TT | none | 104.9 mW, 80.4 mW of it in the macros |
 
-The Gray buses, from `make gray-report` on the ECO's final database of run release-1.2 pass 1:
+The Gray buses, from `make gray-report` on the ECO's final database of run release-1.2 pass 2:
 
 | bus | spread SS | delay SS | spread FF | delay FF |
 |---|---|---|---|---|
@@ -73,7 +72,7 @@ run is listed in `runs/runs.csv` with a record in `runs/`.
 
 ## Status
 
-**Release 1.1: commit 67cc20b** (run release-1.1). **RTL freeze: commit
+**Release 1.2: commit aaf5469** (run release-1.2). **RTL freeze: commit
 782fd7a.** From the freeze on, a change to `rtl/` needs a reason from a report,
 a review finding or a failing test, named in its commit message.
 
@@ -81,8 +80,17 @@ a review finding or a failing test, named in its commit message.
 |---|---|---|---|---|
 | 1.0 | 46bb182 | release-1.0 | first release, signed off first at commit 9b4e301 (run hold-budget) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed |
 | 1.1 | 67cc20b | release-1.1 | lane status cleared by a lane reset, as a functional ECO on release 1.0's routed database | SIGNOFF PASS, 29 passed, frozen against 1.0; `--release` PASS, 30 passed |
+| 1.2 | aaf5469 | release-1.2 | layout identical to 1.1; ECO as a patch on the frozen design; rebuilds without history | `eco/lichen.toml` SIGNOFF PASS, 29 passed, frozen against 1.0 and goals met; `signoff/lichen.toml` SIGNOFF PASS, 28 passed; `--release` on `eco/lichen.toml` PASS, 30 passed |
 
 The repository carries no tags: a release is known by its commit. Run
+release-1.2 pass 2 is one `make signoff RECORD=1` from a shallow clone of
+aaf5469 (`git clone --depth 1`, no history) with an empty build folder. It
+rebuilt release 1.0 from the tree with figures equal to run release-1.0's and
+a DEF equal to the one built from 46bb182's files, applied the patches and the
+ECO with a DEF equal to release 1.1's, signed off both configurations, and
+passed every own check, the views and compare-model (3 h 8 min). Then
+`signoff run eco/lichen.toml --release` on the same build passed, 30 passed,
+in 26 min (runs/release-1.2.rst). Run
 release-1.1 built every stage from a clean clone of 37c2b19, and then ran
 sign-off, the own checks and the views again at 67cc20b, which only changes how
 the scan shift finds its chain list. A clean clone of 67cc20b, built from
@@ -109,11 +117,9 @@ removed, 16 added, at most 250 nets rerouted). The layout equals release
 
 - Setup at SS passes by 0.7 ps and hold at FF by 0.6 ps, so the design has no
   timing margin (doc/closure.rst).
-- Release 1.2 is not yet named. Run release-1.2 pass 1 rebuilt both releases
-  from a shallow clone of 05779aa, signed off both configurations, and passed
-  `signoff run eco/lichen.toml --release` (30 passed), but the DRT-1231 fix
-  and two check fixes came after it. No clean build of one commit has yet
-  passed `make signoff` with every step (runs/release-1.2.rst).
+- How sign-off counts 199 rerouted nets for the ECO, against the 22 nets that
+  the DEF comparison finds with real changes and 236 clock nets that differ
+  only by taper, was not traced (runs/release-1.2.rst).
 - The DRT-1231 fix rests on a cause inferred from the wire, the router's
   window and the removal of the stop; the stop inside that window was not
   seen in the router (runs/drt-1231.rst).
