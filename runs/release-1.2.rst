@@ -353,7 +353,9 @@ CI on the landing of aaf5469 (a clean checkout, an empty HOME, ``.ci/run``)
 passed in 773 s. A CI rehearsal of 05779aa on a clean clone with an empty HOME failed the flow
 step on the same floorplan check. At 4f50d41 it passed, 14 passed and 0
 failed in 13 min 52 s, beside the sign-off runs, and at 6468eb2 again in
-14 min 14 s. The new steps took 0 s
+14 min 14 s. At e7c01a1, which adds pass 2's record to aaf5469, it passed
+alone on the machine, 14 passed and 0 failed in 10 min 52 s. The new steps
+took 0 s
 (patch application), 1 s (patched model tests, 42 passed), 55 s (the ECO's
 lock, design and bench checks on the patched copy) and 4 s (lane clear proof
 and its broken case).
