@@ -7,7 +7,10 @@ BUILD := build/lichen
 # Runs repeat exactly only at a fixed thread count
 THREADS := 8
 
-export FLOW_HOME BUILD THREADS
+# The flow closes the core clock at the 1.125 GHz grade (ps)
+CORE_PERIOD := 888
+
+export FLOW_HOME BUILD THREADS CORE_PERIOD
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
 FLOW_COMMON := flow/setup.tcl flow/procs.tcl
@@ -50,40 +53,40 @@ define run_logged
 endef
 
 $(BUILD)/synth.inputs: $(RTL_FILES) design.json flow/synth.tcl flow/synth_report.py FORCE
-	$(call inputs_hash,SOURCES=$(SOURCES))
+	$(call inputs_hash,SOURCES=$(SOURCES) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	$(call run_logged,RTL_FILES="$(RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=941 yosys -c flow/synth.tcl,synth)
+	$(call run_logged,RTL_FILES="$(RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=$(CORE_PERIOD) yosys -c flow/synth.tcl,synth)
 	@python3 flow/synth_report.py $@ | tee $(BUILD)/synth_cells.txt
 
 $(BUILD)/floorplan.inputs: $(BUILD)/synth.v $(FLOW_COMMON) flow/floorplan.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run_logged,$(OPENROAD) flow/floorplan.tcl,floorplan)
 
 $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(call run_logged,$(OPENROAD) flow/pdn.tcl,pdn)
 
 $(BUILD)/global.inputs: $(BUILD)/pdn.odb $(FLOW_COMMON) $(SDC) flow/global_place.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/global.odb: $(BUILD)/global.inputs
 	$(call run_logged,$(OPENROAD) flow/global_place.tcl,global)
 	@grep "^scan:" $(BUILD)/global.log
 
 $(BUILD)/place.inputs: $(BUILD)/global.odb $(FLOW_COMMON) $(SDC) flow/place.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run_logged,$(OPENROAD) flow/place.tcl,place)
 	@grep "^figure:" $(BUILD)/place.log
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb $(FLOW_COMMON) $(SDC) flow/repair.tcl flow/cts.tcl flow/cts_repair.tcl flow/stage_report.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_logged,$(OPENROAD) flow/cts.tcl,cts)
@@ -92,7 +95,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	@grep -E "^(figure|clock):" $(BUILD)/cts_report.log
 
 $(BUILD)/groute.inputs: $(BUILD)/cts.odb $(FLOW_COMMON) $(SDC) flow/repair.tcl flow/global_route.tcl flow/stage_report.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 	$(call run_logged,$(OPENROAD) flow/global_route.tcl,groute)
@@ -100,7 +103,7 @@ $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 	@grep -E "^(figure|clock):" $(BUILD)/groute_report.log
 
 $(BUILD)/route.inputs: $(BUILD)/groute.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/detail_route.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call run_logged,$(OPENROAD) flow/detail_route.tcl,route)
@@ -131,7 +134,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@grep -E "^(figure|clock):" $(BUILD)/eco_report.log
 
 $(BUILD)/final.inputs: $(BUILD)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(call run_logged,$(OPENROAD) flow/final.tcl,final)
@@ -202,13 +205,13 @@ $(ECO_BUILD)/synth.inputs: $(ECO)/source.done flow/synth.tcl flow/synth_report.p
 	$(call inputs_hash,SOURCES=$(SOURCES),$(ECO_RTL_FILES))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
-	$(call run_logged,env BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=941 yosys -c flow/synth.tcl,synth,$(ECO_BUILD))
+	$(call run_logged,env BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=$(CORE_PERIOD) yosys -c flow/synth.tcl,synth,$(ECO_BUILD))
 	@python3 flow/synth_report.py $@ | tee $(ECO_BUILD)/synth_cells.txt
 
 eco-synth: $(ECO_BUILD)/synth.v
 
 $(ECO_BUILD)/patch.inputs: $(BUILD)/final.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco_lane_status.tcl flow/eco_procs.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 # Where the detailed router still stops with DRT-1231 on a pin without access, list the pin,
 # whose net then loses its wires as well, and patch again from release 1.0's database. The
@@ -230,7 +233,7 @@ $(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
 	@grep -E "^(eco|figure):" $(ECO_BUILD)/patch.log
 
 $(ECO_BUILD)/eco.inputs: $(ECO_BUILD)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
 	$(call run_logged,env ECO_INPUT=patch $(ECO_OPENROAD) flow/eco.tcl,eco,$(ECO_BUILD))
@@ -239,7 +242,7 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
 	@grep -E "^(figure|clock):" $(ECO_BUILD)/eco_report.log
 
 $(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
 	$(call run_logged,$(ECO_OPENROAD) flow/final.tcl,final,$(ECO_BUILD))
@@ -349,7 +352,7 @@ views: $(VIEW_FILES)
 
 $(ECO_BUILD)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
 		flow/views_model.tcl flow/report_setup.tcl flow/procs.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(call inputs_hash,THREADS=$(THREADS))
+	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(VIEWS)/lichen.gds: $(ECO_BUILD)/views.inputs
 	@mkdir -p $(VIEWS)

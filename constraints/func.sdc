@@ -3,7 +3,12 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The core period is the speed grade's: 941 ps at 1.0625 GHz, 888 ps at 1.125 GHz. Sign-off
+# sets it from its mode's vars, and make from the flow's grade.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "func.sdc: CORE_PERIOD (ps) is not set"
+}
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
 create_clock -name fabric_clk -period 800 [get_ports fabric_clk]
 foreach lane {0 1 2 3} {
     create_clock -name rx${lane}_clk -period 1280 [get_ports rx${lane}_clk]

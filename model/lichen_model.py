@@ -583,6 +583,7 @@ class Lichen:
     def reset_lane(self, lane):
         self.receivers[lane].reset()
         self.buffers[lane].frames.clear()
+        self.deskew.lane_status[lane] = (0, 0, 0)
         self.deskew.set_up(lane, False)
 
     def lane_word(self, lane, data):

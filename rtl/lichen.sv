@@ -429,6 +429,7 @@ module lichen #(
     .record_data    (record_data),
     .record_ready   (record_ready),
     .counter_clear  (counter_clear),
+    .lane_clear     (lane_clear),
     .crc_errors     (crc_errors),
     .overflows      (overflows),
     .lock_losses    (lock_losses),

@@ -3,9 +3,12 @@
 # Give every tool twice its default time-out, for a flat design of 50,000 cells
 patience = 2
 
+# The func mode times the core clock at the grade's period, which each configuration
+# sets in its vars (core_period, in ps)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
