@@ -14,8 +14,6 @@ export FLOW_HOME BUILD THREADS CORE_PERIOD
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
 FLOW_COMMON := flow/setup.tcl flow/procs.tcl
-# Tests read the design in the checkout, or in the ECO's patched copy where SOURCE names it
-SOURCE ?= .
 # The flow stages read the functional constraints only; shift mode is sign-off's
 SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
@@ -40,7 +38,7 @@ gds: $(BUILD)/final.gds
 # changes, so that a stage reruns on new content and not on new dates
 define inputs_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE base,$^) $(2); echo "$(1)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(2); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -165,127 +163,36 @@ $(BUILD)/gds.inputs: $(BUILD)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(call stream_gds,$(BUILD))
 
-# Release 1.0, the frozen design, is the flow above in $(BUILD). Its ECO stage's figures must
-# equal run release-1.0's row in runs/runs.csv.
-.PHONY: base eco-source eco-synth release eco-bench signoff-base signoff-eco eco-checks
-base: $(BUILD)/final.gds
-	python3 flow/check_base.py $(BUILD)/eco.figures runs/runs.csv release-1.0
+# Sign-off configuration of each speed grade. Both judge the one build in $(BUILD).
+.PHONY: signoff-1062 signoff-1125 checks
+CONFIG_1062 := signoff/lichen.toml
+CONFIG_1125 := signoff/lichen-1125.toml
 
-# The lane status ECO: its patches applied to a copy of the design and its tests in
-# $(ECO_SOURCE), and its script run on release 1.0's final database in $(ECO_BUILD)
-ECO := build/eco
-ECO_SOURCE := $(ECO)/source
-ECO_BUILD := $(ECO)/lichen
-ECO_PATCHES := eco/lane_status_rtl.patch eco/lane_status_model.patch eco/lane_status_bench.patch eco/lane_clear_proof.patch
-ECO_COPIED := design.json $(shell find rtl macros model tb tests doc -type f ! -path '*/__pycache__/*' | sort)
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_OPENROAD := env BUILD=$(ECO_BUILD) $(OPENROAD)
-
-$(ECO)/source.inputs: $(ECO_COPIED) $(ECO_PATCHES) flow/eco_design.py FORCE
-	$(call inputs_hash,)
-
-# Apply each patch with no fuzz and no offset, so that one written for other lines stops make
-$(ECO)/source.done: $(ECO)/source.inputs
-	@rm -rf $(ECO_SOURCE) $@ && mkdir -p $(ECO_SOURCE)
-	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE)
-	@for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SOURCE) -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO)/apply.log 2>&1; status=$$?; \
-		if [ $$status -ne 0 ] || grep -qiE "offset|fuzz|reversed|failed" $(ECO)/apply.log; then \
-			cat $(ECO)/apply.log; echo "make: $$patch does not apply cleanly to the design"; exit 1; \
-		fi; \
-		echo "make: applied $$patch to $(ECO_SOURCE), $$(grep -c '^patching file' $(ECO)/apply.log) files"; \
-	done
-	python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO)/design.json
-	@touch $@
-
-eco-source: $(ECO)/source.done
-
-# Synthesis of the patched RTL, which equiv compares with the ECO's final netlist
-$(ECO_BUILD)/synth.inputs: $(ECO)/source.done flow/synth.tcl flow/synth_report.py FORCE
-	$(call inputs_hash,SOURCES=$(SOURCES),$(ECO_RTL_FILES))
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs
-	$(call run_logged,env BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" SOURCES=$(SOURCES) ABC_PERIOD=$(CORE_PERIOD) yosys -c flow/synth.tcl,synth,$(ECO_BUILD))
-	@python3 flow/synth_report.py $@ | tee $(ECO_BUILD)/synth_cells.txt
-
-eco-synth: $(ECO_BUILD)/synth.v
-
-$(ECO_BUILD)/patch.inputs: $(BUILD)/final.odb $(FLOW_COMMON) $(SDC) flow/fill.tcl flow/eco_lane_status.tcl flow/eco_procs.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
-
-# Where the detailed router still stops with DRT-1231 on a pin without access, list the pin,
-# whose net then loses its wires as well, and patch again from release 1.0's database. The
-# script already routes afresh the nets that end inside a pin on a router window edge.
-$(ECO_BUILD)/patch.odb: $(ECO_BUILD)/patch.inputs
-	@echo "make: patch"
-	@rm -f $(ECO_BUILD)/patch_try*.log && : > $(ECO_BUILD)/access_pins.txt
-	@for try in 1 2 3; do \
-		env BASE_ODB=$(BUILD)/final.odb ECO_ACCESS_PINS=$(ECO_BUILD)/access_pins.txt $(ECO_OPENROAD) \
-			flow/eco_lane_status.tcl > $(ECO_BUILD)/patch.log 2>&1 && break; \
-		cp $(ECO_BUILD)/patch.log $(ECO_BUILD)/patch_try$$try.log; \
-		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_BUILD)/patch.log); \
-		if [ -z "$$pins" ] || [ $$try = 3 ]; then \
-			tail -40 $(ECO_BUILD)/patch.log; echo "make: patch failed, see $(ECO_BUILD)/patch.log"; exit 1; \
-		fi; \
-		echo "make: patch try $$try stopped with DRT-1231 on $$pins"; \
-		echo "$$pins" >> $(ECO_BUILD)/access_pins.txt; \
-	done
-	@grep -E "^(eco|figure):" $(ECO_BUILD)/patch.log
-
-$(ECO_BUILD)/eco.inputs: $(ECO_BUILD)/patch.odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
-
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs
-	$(call run_logged,env ECO_INPUT=patch $(ECO_OPENROAD) flow/eco.tcl,eco,$(ECO_BUILD))
-	@grep -E "^eco:" $(ECO_BUILD)/eco.log
-	$(call run_logged,env STAGE=eco $(ECO_OPENROAD) flow/stage_report.tcl,eco_report,$(ECO_BUILD))
-	@grep -E "^(figure|clock):" $(ECO_BUILD)/eco_report.log
-
-$(ECO_BUILD)/final.inputs: $(ECO_BUILD)/eco.odb $(FLOW_COMMON) flow/final.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs
-	$(call run_logged,$(ECO_OPENROAD) flow/final.tcl,final,$(ECO_BUILD))
-
-$(ECO_BUILD)/gds.inputs: $(ECO_BUILD)/final.odb $(GDS_LEFS) $(GDS_CELLS) FORCE
-	$(call inputs_hash,)
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
-	$(call stream_gds,$(ECO_BUILD))
-
-release: $(ECO_BUILD)/final.gds
-
-# Sign-off's lock, design and bench checks of the ECO's configuration, on the patched copy
-eco-bench: $(ECO)/source.done
-	signoff run eco/lichen.toml --only lock,design,bench --out build/signoff/eco-bench -j $(FUNCTION_JOBS)
-
-# Release 1.0 and release 1.2 (its ECO) from the checkout alone, each signed off whole on its
-# own configuration; then the project's own checks on the ECO's final database and its
-# patched copy, and the hand-off views of that database, which is the one released. Sign-off
-# compares its figures with runs/signoff.csv; RECORD=1 writes them there instead.
+# Sign off one grade whole. Sign-off compares its figures with runs/signoff.csv, and
+# RECORD=1 writes them there instead.
 RECORD ?=
-signoff-base: base $(BUILD)/synth.v
-	signoff run signoff/lichen.toml -j 8 $(if $(RECORD),--record)
+signoff-1062 signoff-1125: signoff-%: $(BUILD)/final.gds $(BUILD)/synth.v
+	signoff run $(CONFIG_$*) -j 8 $(if $(RECORD),--record)
 
-signoff-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
-	signoff run eco/lichen.toml -j 8 $(if $(RECORD),--record)
-
-eco-checks: $(ECO_BUILD)/final.gds
+# Project checks on the final database and netlist
+checks: $(BUILD)/final.gds
 	@status=0; \
-	$(MAKE) check-floorplan FLOORPLAN_ODB=$(ECO_BUILD)/final.odb || status=1; \
-	$(MAKE) scan-shift SCAN_DESIGN=$(ECO_BUILD)/final.v SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt || status=1; \
-	$(MAKE) reset-sim SOURCE=$(ECO_SOURCE) || status=1; \
-	$(MAKE) clock-report REPORT_ODB=$(ECO_BUILD)/final.odb || status=1; \
-	$(MAKE) gray-report REPORT_ODB=$(ECO_BUILD)/final.odb || status=1; \
-	$(MAKE) design-report DESIGN_ODB=$(ECO_BUILD)/final.odb || status=1; \
-	$(MAKE) core-path SOURCE=$(ECO_SOURCE) || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt || status=1; \
+	$(MAKE) reset-sim || status=1; \
+	$(MAKE) clock-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) core-path || status=1; \
 	exit $$status
 
-signoff: base $(ECO_BUILD)/final.gds $(BUILD)/synth.v $(ECO_BUILD)/synth.v
+# Build to GDS from the checkout, sign off both grades, then run the project checks, the
+# hand-off views and the model comparison. Every step runs, and any failure fails the target.
+signoff: $(BUILD)/final.gds $(BUILD)/synth.v
 	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) signoff-1062 || status=1; \
+	$(MAKE) signoff-1125 || status=1; \
+	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) compare-model || status=1; \
 	exit $$status
@@ -305,18 +212,21 @@ ci-flow: $(BUILD)/global.odb
 	done
 	$(ODB_PYTHON) tests/check_floorplan.py $(BUILD)/global.odb
 
-# Sign-off's constraint and tap checks on the placed database (CI may name global.odb)
+# Sign-off's constraint and tap checks of each grade on the placed database (CI may name
+# global.odb)
+.PHONY: early-1062 early-1125
 EARLY_ODB ?= $(BUILD)/place.odb
-early: $(EARLY_ODB)
-	signoff run signoff/lichen.toml --early $(EARLY_ODB)
+early: early-1062 early-1125
+early-1062 early-1125: early-%: $(EARLY_ODB)
+	signoff run $(CONFIG_$*) --early $(EARLY_ODB) --out build/signoff/early-$*
 
 # Small picture of the placed layout
 image: $(BUILD)/place.odb
 	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/place.def -rd image_file=runs/lichen_place.png -rd width=760 -rd height=560
 
-# Small picture of the release's routed layout, M4 and M5 with the macros
-image-route: $(ECO_BUILD)/final.odb
-	klayout -zz -r flow/image.py -rd def_file=$(ECO_BUILD)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
+# Small picture of the routed layout, M4 and M5 with the macros
+image-route: $(BUILD)/final.odb
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
 
 # Global route of the placed design, for its congestion only
 congestion: $(BUILD)/place.odb
@@ -335,12 +245,12 @@ record: $(BUILD)/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
-# Hand-off views of the release's final database: GDS, abstract, netlists, and the timing
+# Hand-off views of the final database: GDS, abstract, netlists, and the timing
 # views at each corner, each written in a session with only that corner loaded
 .PHONY: views check-views compare-model
-VIEWS := $(ECO_BUILD)/views
-VIEWS_ODB ?= $(ECO_BUILD)/final.odb
-VIEWS_GDS ?= $(ECO_BUILD)/final.gds
+VIEWS := $(BUILD)/views
+VIEWS_ODB ?= $(BUILD)/final.odb
+VIEWS_GDS ?= $(BUILD)/final.gds
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS)/lichen.gds $(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_$(corner).sdc \
@@ -350,19 +260,19 @@ VIEWS_OPENROAD := env VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD)
 views: $(VIEW_FILES)
 	$(MAKE) check-views
 
-$(ECO_BUILD)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
+$(BUILD)/views.inputs: $(VIEWS_ODB) $(VIEWS_GDS) flow/views.tcl flow/views_spef.tcl flow/views_sdc.tcl \
 		flow/views_model.tcl flow/report_setup.tcl flow/procs.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
-$(VIEWS)/lichen.gds: $(ECO_BUILD)/views.inputs
+$(VIEWS)/lichen.gds: $(BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	cp $(VIEWS_GDS) $@
 
-$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(ECO_BUILD)/views.inputs
+$(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v &: $(BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(VIEWS_OPENROAD) flow/views.tcl,views)
 
-$(VIEWS)/lichen_%.spef: $(ECO_BUILD)/views.inputs
+$(VIEWS)/lichen_%.spef: $(BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_spef.tcl,views_spef_$*)
 
@@ -415,9 +325,9 @@ SCAN_DESIGN ?= $(BUILD)/global.odb
 scan-shift:
 	python3 tests/scan/scan_shift.py $(SCAN_DESIGN) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
-# No control output unknown after reset, in Icarus; SOURCE may name the ECO's patched copy
+# No control output unknown after reset, in Icarus
 reset-sim:
-	python3 $(SOURCE)/tests/reset_sim/run_reset_sim.py --out $(abspath $(CHECKS))/reset_sim$(if $(filter-out .,$(SOURCE)),_eco)
+	python3 tests/reset_sim/run_reset_sim.py --out $(CHECKS)/reset_sim
 
 # Proof that readout_valid's register is 0 in the cycle the core reset releases, which lets
 # the timing models leave out the synchronizer's arc to that port; then the proof must fail on
@@ -438,15 +348,15 @@ reset-gate:
 		echo "reset-gate: $$1 fails as it must"; \
 	done
 
-# Proof on the ECO's patched deskew alone that a lane's copy of its counts is 0 after every
-# cycle of the lane clear, a header load in the same cycle included; then the proof must fail
-# on a deskew whose header load wins over the clear
-LANE_CLEAR := $(abspath $(CHECKS))/lane_clear
-lane-clear: $(ECO)/source.done
+# Proof on the deskew alone that a lane's copy of its counts is 0 after every cycle of the
+# lane clear, a header load in the same cycle included; then the proof must fail on a deskew
+# whose header load wins over the clear
+LANE_CLEAR := $(CHECKS)/lane_clear
+lane-clear:
 	@mkdir -p $(CHECKS)
-	python3 $(ECO_SOURCE)/tests/lane_clear/run_lane_clear.py --out $(LANE_CLEAR)
-	python3 $(ECO_SOURCE)/tests/cases/deskew_header_first.py $(CHECKS)/deskew_header_first.sv
-	@if python3 $(ECO_SOURCE)/tests/lane_clear/run_lane_clear.py --deskew $(CHECKS)/deskew_header_first.sv --out $(LANE_CLEAR)_deskew_header_first \
+	python3 tests/lane_clear/run_lane_clear.py --out $(LANE_CLEAR)
+	python3 tests/cases/deskew_header_first.py $(CHECKS)/deskew_header_first.sv
+	@if python3 tests/lane_clear/run_lane_clear.py --deskew $(CHECKS)/deskew_header_first.sv --out $(LANE_CLEAR)_deskew_header_first \
 			> $(CHECKS)/lane_clear_deskew_header_first.log 2>&1; then \
 		echo "lane-clear: FAIL the proof passed deskew_header_first"; exit 1; \
 	fi; \
@@ -495,9 +405,9 @@ design-report:
 # Verification
 .PHONY: test-model check-vectors core-path take-probe function model ci
 
-# Reference model against hand-worked cases; SOURCE may name the ECO's patched copy
+# Reference model against hand-worked cases
 test-model:
-	/usr/bin/python3 -m pytest -q -p no:cacheprovider $(SOURCE)/tests/test_model.py
+	/usr/bin/python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # The committed vectors are the generator's output
 check-vectors:
@@ -506,11 +416,11 @@ check-vectors:
 	diff -r -q tb/vectors build/vectors
 
 # Buffer read to bank write, at most 8 core cycles without contention
-CORE_PATH := build/core_path$(if $(filter-out .,$(SOURCE)),_eco)
+CORE_PATH := build/core_path
 core-path:
 	@mkdir -p $(CORE_PATH)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module core_path_tb -Mdir $(CORE_PATH)/obj \
-		$(SOURCE)/tests/core_path/core_path_tb.sv $(addprefix $(SOURCE)/,$(RTL_FILES)) $(SOURCE)/macros/*.sv -j $(THREADS) > $(CORE_PATH)/build.log 2>&1 \
+		tests/core_path/core_path_tb.sv $(RTL_FILES) macros/*.sv -j $(THREADS) > $(CORE_PATH)/build.log 2>&1 \
 		|| { tail -20 $(CORE_PATH)/build.log; exit 1; }
 	$(CORE_PATH)/obj/Vcore_path_tb | tee $(CORE_PATH)/run.log
 	grep -q "^CORE PATH PASS" $(CORE_PATH)/run.log

@@ -40,9 +40,6 @@ function_lane() {
     step reset-sim make reset-sim
     step reset-gate make reset-gate
     step eco-procs make eco-procs
-    step eco-source make eco-source
-    step eco-model-tests make test-model SOURCE=build/eco/source
-    step eco-bench make eco-bench FUNCTION_JOBS=6
     step lane-clear make lane-clear
 }
 
@@ -54,7 +51,7 @@ function_pid=$!
 wait $flow_pid $function_pid
 
 # Count the steps
-for name in model-tests vectors core-path function flow scan-shift reset-sim reset-gate eco-procs eco-source eco-model-tests eco-bench lane-clear early; do
+for name in model-tests vectors core-path function flow scan-shift reset-sim reset-gate eco-procs lane-clear early; do
     if [ -f "$logs/$name.passed" ]; then
         passed=$((passed + 1))
     else
