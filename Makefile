@@ -253,8 +253,8 @@ VIEWS_ODB ?= $(BUILD)/final.odb
 VIEWS_GDS ?= $(BUILD)/final.gds
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS)/lichen.gds $(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_$(corner).sdc \
-		$(VIEWS)/lichen_shift_$(corner).sdc $(VIEWS)/lichen_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_1062_$(corner).sdc \
+		$(VIEWS)/lichen_func_1125_$(corner).sdc $(VIEWS)/lichen_shift_$(corner).sdc $(VIEWS)/lichen_$(corner).lib)
 VIEWS_OPENROAD := env VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD)
 
 views: $(VIEW_FILES)
@@ -276,13 +276,20 @@ $(VIEWS)/lichen_%.spef: $(BUILD)/views.inputs
 	@mkdir -p $(VIEWS)
 	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_spef.tcl,views_spef_$*)
 
-$(VIEWS)/lichen_func_%.sdc: $(VIEWS)/lichen_%.spef
-	$(call run_logged,env MODE=func CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_func_$*)
+# The func SDC of each speed grade, at the core period of that grade's configuration
+$(VIEWS)/lichen_func_1062_%.sdc: $(VIEWS)/lichen_%.spef
+	$(call run_logged,env MODE=func GRADE=1062 CORE_PERIOD=941 CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_func_1062_$*)
 
+$(VIEWS)/lichen_func_1125_%.sdc: $(VIEWS)/lichen_%.spef
+	$(call run_logged,env MODE=func GRADE=1125 CORE_PERIOD=888 CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_func_1125_$*)
+
+# Shift mode runs every clock at 10 ns and has no core period, so one SDC a corner serves
+# both grades
 $(VIEWS)/lichen_shift_%.sdc: $(VIEWS)/lichen_%.spef
 	$(call run_logged,env MODE=shift CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_shift_$*)
 
-$(VIEWS)/lichen_%.lib: $(VIEWS)/lichen_func_%.sdc
+# The timing model of each corner, from the 1.125 GHz grade's func SDC
+$(VIEWS)/lichen_%.lib: $(VIEWS)/lichen_func_1125_%.sdc
 	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_model.tcl,views_model_$*)
 
 # Read every view back with the tool that takes it and compare their ports, then check the

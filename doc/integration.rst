@@ -500,8 +500,8 @@ These items are open. Each comes with its reason, and the run records in
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/eco/lichen/views/`` from the final
-database of the ECO, and ``make signoff`` ends with it. Each timing view is written in an
+``make views`` writes the views into ``build/lichen/views/`` from the final
+database, and ``make signoff`` ends with it. Each timing view is written in an
 OpenROAD session that holds only its own corner, because with both corners
 loaded the fast view took the slow delays. SS is 0.63 V and 100 C, FF 0.77 V
 and 0 C.
@@ -532,7 +532,8 @@ and 0 C.
        clock-to-output of every output, minimum and maximum clock tree arcs of
        each clock, ``VDD`` and ``VSS`` as supply pins, the outline as area
      - ``write_timing_model`` with the corner's extracted parasitics, from that
-       corner's ``func`` SDC below without ``set_driving_cell``, ``set_load``,
+       corner's ``func`` SDC of the 1.125 GHz grade below without
+       ``set_driving_cell``, ``set_load``,
        port delays and uncertainty. The setup and hold values of the inputs
        are then replaced with derated flat timing, and the supply pins and the
        area are set, since the tool writes ``VDD`` and ``VSS`` as signal inputs
@@ -555,18 +556,23 @@ and 0 C.
        each corner's session. ASAP7 has one set of rules, so both files hold
        the same parasitics
      - OpenSTA: every net with a load is annotated
-   * - ``lichen_func_ss.sdc``, ``lichen_func_ff.sdc``, ``lichen_shift_ss.sdc``,
-       ``lichen_shift_ff.sdc``
-     - the constraints of each mode as sign-off reads them at each corner
+   * - ``lichen_func_1062_ss.sdc``, ``lichen_func_1062_ff.sdc``,
+       ``lichen_func_1125_ss.sdc``, ``lichen_func_1125_ff.sdc``,
+       ``lichen_shift_ss.sdc``, ``lichen_shift_ff.sdc``
+     - the constraints of each mode as sign-off reads them at each corner. The
+       ``func`` files of the 1.0625 GHz grade (1062) and the 1.125 GHz grade
+       (1125) differ only in the core period, 941 ps and 888 ps. The ``shift``
+       mode has no core period, so one file a corner serves both grades
      - ``write_sdc`` after reading ``constraints/MODE.sdc`` on the final
-       database with the corner's parasitics
+       database with the corner's parasitics, with ``CORE_PERIOD`` set to the
+       grade's period
      - OpenSTA: reads it on the netlist without a warning, six clocks at their
-       periods
+       periods, ``core_clk`` at the grade's
 
 ``make check-views`` reads every view back with those tools and fails when a
 view is missing or empty, when a tool cannot read it, or when a port is missing
 or differs in name, direction or bus width between the abstract, the two
-models, the two netlists and the four SDC files. It then takes the pin
+models, the two netlists and the six SDC files. It then takes the pin
 ``readout_data[77]`` out of a copy of the abstract and must see the check fail
 on that copy.
 
@@ -663,12 +669,12 @@ of its interface's row.
 ``make compare-model`` times every port with a boundary register through the
 model and in flat timing, at SS and FF, and fails when a figure exceeds its
 margin or has no counterpart. Flat timing there is the netlist and SPEF views
-with the ``func`` SDC without its boundary drivers, port delays and
-uncertainty, and without the synchronizer's arc to ``readout_valid``. The
-margins are those of run hold-budget rounded up, so the closest figure
-(``readout_valid``'s latest change at FF, 1.7 ps) has 0.3 ps to spare, and a
-new layout needs the comparison again. The figures are in the run record
-*Model against flat timing*.
+with the 1.125 GHz grade's ``func`` SDC without its boundary drivers, port
+delays and uncertainty, and without the synchronizer's arc to
+``readout_valid``. The margins are those of run hold-budget rounded up, so the
+closest figure (``readout_valid``'s latest change at FF, 1.7 ps) has 0.3 ps to
+spare, and a new layout needs the comparison again. The figures are in the run
+record *Model against flat timing*.
 
 The kit's SRAM views are typical only (0.70 V, 25 C), so every figure near
 the macros, including the clock tree arcs of ``core_clk`` and the lane clocks,

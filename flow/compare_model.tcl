@@ -24,9 +24,9 @@ if {$side eq "flat"} {
     link_design lichen
     read_spef $views/lichen_$corner.spef
 
-    # Read the constraints that the model was written from, without the port delays and the
-    # uncertainty, which the model leaves to the chip
-    set file [open $views/lichen_func_$corner.sdc]
+    # Read the constraints that the model was written from (the 1.125 GHz grade's), without
+    # the port delays and the uncertainty, which the model leaves to the chip
+    set file [open $views/lichen_func_1125_$corner.sdc]
     set text [string map [list "\\\n" ""] [read $file]]
     close $file
     set kept {}

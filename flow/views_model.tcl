@@ -7,12 +7,14 @@ read_corner_design views ""
 set views $::env(VIEWS)
 read_spef $views/lichen_$corner.spef
 
-# Read the functional view without its boundary drivers, since the model would count the
-# clock port's driver into every arc and the chip's own driver then twice. Leave out the
-# output loads as well, which the tool keeps inside the model, so that the chip's load was
-# counted on top of them. The port delays and the uncertainty go too: the tool does not use
-# them, and unset_input_delay on a delay with a reference pin crashes the timer later on.
-set file [open $views/lichen_func_$corner.sdc]
+# Read the functional view of the 1.125 GHz grade, which the flow closes. The grades differ
+# in the core period alone, and the model's arcs are delays and checks that do not depend on
+# it. Leave out the boundary drivers, since the model would count the clock port's driver
+# into every arc and the chip's own driver then twice. Leave out the output loads as well,
+# which the tool keeps inside the model, so that the chip's load was counted on top of them.
+# The port delays and the uncertainty go too: the tool does not use them, and
+# unset_input_delay on a delay with a reference pin crashes the timer later on.
+set file [open $views/lichen_func_1125_$corner.sdc]
 set text [string map [list "\\\n" ""] [read $file]]
 close $file
 set kept {}

@@ -14,7 +14,9 @@ set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 # that each port budget counts from the mean clock arrival of this corner
 read_constraints constraints/$mode.sdc
 
-# Write it out whole, with every name and reference pin resolved
-set sdc $::env(VIEWS)/lichen_${mode}_$corner.sdc
+# Write it out whole, with every name and reference pin resolved. A func file carries its
+# speed grade (GRADE) in its name, since the grades differ in the core period alone.
+set name [expr {$mode eq "func" ? "func_$::env(GRADE)" : $mode}]
+set sdc $::env(VIEWS)/lichen_${name}_$corner.sdc
 write_sdc -no_timestamp -digits 3 $sdc
 puts "views: wrote $sdc"

@@ -28,10 +28,14 @@ LIBERTY = [
     "asap7sc7p5t_SEQ_{vt}_{kit}_nldm_220123.lib",
 ]
 CORNERS = {"ss": "SS", "ff": "FF"}
-MODES = ["func", "shift"]
 CLOCKS = ["core_clk", "fabric_clk", "rx0_clk", "rx1_clk", "rx2_clk", "rx3_clk"]
-PERIODS = {"func": {"core_clk": 941.0, "fabric_clk": 800.0, **{f"rx{lane}_clk": 1280.0 for lane in range(4)}},
-           "shift": {clock: 10000.0 for clock in CLOCKS}}
+FIXED_PERIODS = {"fabric_clk": 800.0, **{f"rx{lane}_clk": 1280.0 for lane in range(4)}}
+
+# Each SDC view by name, with its mode and clock periods: the func mode at the core period of
+# each speed grade, and one shift mode for both
+CONSTRAINTS = {"func_1062": ("func", {"core_clk": 941.0, **FIXED_PERIODS}),
+               "func_1125": ("func", {"core_clk": 888.0, **FIXED_PERIODS}),
+               "shift": ("shift", {clock: 10000.0 for clock in CLOCKS})}
 CHAIN_CLOCKS = {0: "rx0_clk", 1: "rx1_clk", 2: "rx2_clk", 3: "rx3_clk", 4: "fabric_clk", 5: "fabric_clk"}
 CHAIN_CLOCKS.update({chain: "core_clk" for chain in range(6, 16)})
 STATIC_INPUTS = {"scan_en", "test_mode", "core_rst_n", "fabric_rst_n"} | {f"rx{lane}_rst_n" for lane in range(4)}
@@ -117,8 +121,8 @@ def check_files(views, lef):
     for corner in CORNERS:
         paths[f"liberty {corner}"] = views / f"lichen_{corner}.lib"
         paths[f"spef {corner}"] = views / f"lichen_{corner}.spef"
-        for mode in MODES:
-            paths[f"sdc {mode} {corner}"] = views / f"lichen_{mode}_{corner}.sdc"
+        for name in CONSTRAINTS:
+            paths[f"sdc {name} {corner}"] = views / f"lichen_{name}_{corner}.sdc"
     for view, path in paths.items():
         if not path.is_file():
             fail(f"{view} view {path} is missing")
@@ -234,13 +238,14 @@ def check_model(corner, output, text, unread):
     return ports
 
 
-def check_netlist(corner, mode, output):
+def check_netlist(corner, name, output):
     """Warnings, parasitics and clocks of one OpenSTA session; returns the netlist ports and
     the inputs that drive nothing."""
+    mode, periods = CONSTRAINTS[name]
     lines = output.splitlines()
     warnings = [line for line in lines if re.match(r"(Warning|Error)", line)]
     for line in warnings[:PRINT_LIMIT]:
-        fail(f"OpenSTA {mode} {corner}: {line}")
+        fail(f"OpenSTA {name} {corner}: {line}")
     unloaded = [line.split()[1] for line in lines if line.startswith("unannotated ") and line.split()[2] == "0"]
     ports = listed(lines, "port")
     unread = [name for name in unloaded if name in ports]
@@ -248,12 +253,13 @@ def check_netlist(corner, mode, output):
     if loaded:
         fail(f"SPEF {corner} leaves {len(loaded)} loaded drivers without parasitics, first {loaded[0]}")
     if mode == "func":
-        print(f"views: SPEF {corner} annotates every loaded net, {len(unloaded)} drivers without loads", flush=True)
+        print(f"views: SPEF {corner} annotates every loaded net in the {name} session, {len(unloaded)} drivers without loads", flush=True)
     clocks = {fields[1]: float(fields[2]) for fields in (line.split() for line in lines) if fields and fields[0] == "clock"}
-    for clock, period in PERIODS[mode].items():
+    for clock, period in periods.items():
         if clock not in clocks or abs(clocks[clock] - period) > 0.01:
-            fail(f"SDC {mode} {corner} gives {clock} a period of {clocks.get(clock)}, not {period} ps")
-    print(f"views: SDC {mode} {corner} read on the netlist, {len(warnings)} warnings in the session, {len(clocks)} clocks", flush=True)
+            fail(f"SDC {name} {corner} gives {clock} a period of {clocks.get(clock)}, not {period} ps")
+    print(f"views: SDC {name} {corner} read on the netlist, {len(warnings)} warnings in the session, {len(clocks)} clocks, "
+          f"core_clk {clocks.get('core_clk')} ps", flush=True)
     return ports, set(unread)
 
 
@@ -333,9 +339,10 @@ def main():
     for corner in CORNERS:
         jobs[f"model_{corner}"] = (["sta", "-no_splash", "-exit", str(HERE / "read_model.tcl")],
                                    {"MODEL": str(views / f"lichen_{corner}.lib")})
-        for mode in MODES:
-            jobs[f"netlist_{mode}_{corner}"] = (["sta", "-no_splash", "-exit", str(HERE / "read_netlist.tcl")],
-                                                {"LIBERTY_FILES": liberty[corner], "VIEWS": str(views), "CORNER": corner, "MODE": mode})
+        for name, (mode, _) in CONSTRAINTS.items():
+            jobs[f"netlist_{name}_{corner}"] = (["sta", "-no_splash", "-exit", str(HERE / "read_netlist.tcl")],
+                                                {"LIBERTY_FILES": liberty[corner], "VIEWS": str(views), "CORNER": corner,
+                                                 "MODE": mode, "SDC": str(views / f"lichen_{name}_{corner}.sdc")})
     with ThreadPoolExecutor(max_workers=THREADS) as pool:
         futures = {name: pool.submit(run, name, command, args.logs, env) for name, (command, env) in jobs.items()}
         outputs = {name: future.result() for name, future in futures.items()}
@@ -348,11 +355,11 @@ def main():
     compared = {"LEF": check_lef(abstract, box)}
     netlists = {}
     unread = set()
-    for mode in MODES:
+    for name in CONSTRAINTS:
         for corner in CORNERS:
-            netlists[(mode, corner)], unused = check_netlist(corner, mode, outputs[f"netlist_{mode}_{corner}"])
+            netlists[(name, corner)], unused = check_netlist(corner, name, outputs[f"netlist_{name}_{corner}"])
             unread |= unused
-    reference = netlists[("func", "ss")]
+    reference = netlists[("func_1125", "ss")]
     print(f"views: netlist {len(reference)} ports, {len(buses(reference))} buses, unread inputs {' '.join(sorted(unread))}", flush=True)
     for corner in CORNERS:
         compared[f"Liberty {corner}"] = check_model(corner, outputs[f"model_{corner}"], (views / f"lichen_{corner}.lib").read_text(), unread)
@@ -371,16 +378,16 @@ def main():
     compared["power netlist"] = power_ports
 
     # Every port alike in every view
-    for (mode, corner), ports in netlists.items():
+    for (name, corner), ports in netlists.items():
         if ports != reference:
-            fail(f"OpenSTA read different ports from the netlist in the {mode} {corner} session")
+            fail(f"OpenSTA read different ports from the netlist in the {name} {corner} session")
     for corner in CORNERS:
-        for mode in MODES:
-            named = sdc_ports(views / f"lichen_{mode}_{corner}.sdc")
-            conflicting = sorted(name for name, directions in named.items() if len(directions) > 1)
-            for name in conflicting[:PRINT_LIMIT]:
-                fail(f"SDC {mode} {corner} uses {name} as {' and '.join(sorted(named[name]))}")
-            compared[f"SDC {mode} {corner}"] = {name: next(iter(directions), None) for name, directions in named.items()}
+        for name in CONSTRAINTS:
+            named = sdc_ports(views / f"lichen_{name}_{corner}.sdc")
+            conflicting = sorted(port for port, directions in named.items() if len(directions) > 1)
+            for port in conflicting[:PRINT_LIMIT]:
+                fail(f"SDC {name} {corner} uses {port} as {' and '.join(sorted(named[port]))}")
+            compared[f"SDC {name} {corner}"] = {port: next(iter(directions), None) for port, directions in named.items()}
     compare(reference, compared)
 
     if failures:

@@ -44,7 +44,7 @@ if {$mode eq "func"} {
 }
 
 # Read the constraints, where any warning is a fault
-set sdc $views/lichen_${mode}_$corner.sdc
+set sdc $::env(SDC)
 puts "reading $sdc"
 read_sdc $sdc
 puts "read $sdc"
