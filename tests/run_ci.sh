@@ -29,7 +29,8 @@ step() {
 flow_lane() {
     step flow make ci-flow
     step scan-shift make scan-shift
-    step early make early EARLY_ODB=build/lichen/global.odb
+    step early-1062 make early-1062 EARLY_ODB=build/lichen/global.odb
+    step early-1125 make early-1125 EARLY_ODB=build/lichen/global.odb
 }
 
 function_lane() {
@@ -37,6 +38,7 @@ function_lane() {
     step vectors make check-vectors
     step core-path make core-path
     step function make function FUNCTION_JOBS=6
+    step lock-1125 signoff run signoff/lichen-1125.toml --only lock --out build/signoff/lock-1125
     step reset-sim make reset-sim
     step reset-gate make reset-gate
     step eco-procs make eco-procs
@@ -51,7 +53,7 @@ function_pid=$!
 wait $flow_pid $function_pid
 
 # Count the steps
-for name in model-tests vectors core-path function flow scan-shift reset-sim reset-gate eco-procs lane-clear early; do
+for name in model-tests vectors core-path function lock-1125 flow scan-shift reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
     if [ -f "$logs/$name.passed" ]; then
         passed=$((passed + 1))
     else
