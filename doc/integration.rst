@@ -24,18 +24,14 @@ and lock-loss counts until the core reads the lane's next header (*Lichen
 interface*, section Lane counters). In release 1.0 it returned the counts from
 before the reset until then.
 
-The change was made on release 1.0's routed database. The tree holds release
-1.0's design, and ``make signoff`` rebuilds that database in ``build/lichen/``
-and checks its figures against run release-1.0's. The RTL, model and testbench
-changes are patches in ``eco/``, which make applies to a copy of the design in
-``build/eco/source/``. Make then applies ``flow/eco_lane_status.tcl`` to the
-database and runs the ECO, final and GDS stages in ``build/eco/lichen/``. From
-release 1.2 on, the ECO has its own sign-off configuration, ``eco/lichen.toml``.
-Each status register keeps its value under an AND term of
-the core reset on its data gate. The ECO gives each lane an inverter of its
-synchronized lane reset and three AND gates of that and the core reset, each
-driving the term of 16 of the lane's 48 registers. The new cells stand in fill
-next to their loads, and no other cell moved.
+The change was made on release 1.0's routed database, as an ECO that releases
+1.1 and 1.2 carried. From release 2.0 on it is part of the RTL, and the layout
+is built afresh (*Lichen build and checks*, section Releases). Each status
+register keeps its value under an AND term of the core reset on its data gate.
+The ECO gives each lane an inverter of its synchronized lane reset and three
+AND gates of that and the core reset, each driving the term of 16 of the
+lane's 48 registers. The new cells stand in fill next to their loads, and no
+other cell moved.
 
 .. list-table::
    :header-rows: 1
