@@ -292,23 +292,118 @@ proc branch_latencies {} {
 
 set_propagated_clock [all_clocks]
 set means [branch_latencies]
+
+# Clock a gate early where its registers launch the worst paths and receive paths with
+# slack to give. In run baseline-888 the ingest source select, the stored record and the
+# released segment, all behind copies of two gates, started 72 of the worst 100 core_clk
+# paths at global route, and their clocks arrived about 60 ps after the capturing
+# registers'. Each gate is advanced by half the difference between the worst setup slack
+# into its registers and out of them, up to max_advance_ps, and only where that worst
+# slack out is under critical_ps. Placement repairs to a 100 ps margin and the routes
+# took about 50 ps more from the tree on, so gates under 90 ps here lead at global route.
+set max_advance_ps 60.0
+set critical_ps 90.0
+
+# Registers that a data port reaches or that reach an output port. Their clocks stay at the
+# mean arrival, which the port budgets count from and sign-off holds them to.
+proc port_registers {} {
+    set names [dict create]
+    set inputs [get_ports {command_valid command_data[*] readout_ready mesh_in[*] rx*_valid rx*_data[*] scan_in[*]}]
+    foreach cell [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
+        dict set names [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+        dict set names [get_full_name $cell] 1
+    }
+    puts "cts: [dict size $names] registers on port paths keep their gate's clock"
+    return $names
+}
+
+proc gate_advances {max_advance critical} {
+    set block [ord::get_db_block]
+    set port_registers [port_registers]
+    set held [dict create]
+    set slack_in [dict create]
+    set slack_out [dict create]
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![string match *DF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gate [gate_of [$clock_pin getNet]]
+        if {$gate eq "" || [string match "other *" $gate]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[dict exists $port_registers [get_full_name [get_cells $name]]]} {
+            dict set held $gate 1
+        }
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack] || $slack > 1e6} {
+                continue
+            }
+            switch [get_property $pin lib_pin_name] {
+                D { set side slack_in }
+                Q - QN { set side slack_out }
+                default { continue }
+            }
+            if {![dict exists [set $side] $gate] || $slack < [dict get [set $side] $gate]} {
+                dict set $side $gate $slack
+            }
+        }
+    }
+    set advances [dict create]
+    dict for {gate out} $slack_out {
+        if {$out >= $critical || ![dict exists $slack_in $gate] || [dict exists $held $gate]} {
+            continue
+        }
+        set advance [expr {min($max_advance, ([dict get $slack_in $gate] - $out) / 2.0)}]
+        if {$advance > 0} {
+            dict set advances $gate $advance
+            puts [format "cts: gate %s, worst setup in %.1f ps and out %.1f ps, advanced %.1f ps" $gate \
+                [dict get $slack_in $gate] $out $advance]
+        }
+    }
+    return $advances
+}
+set advances [gate_advances $max_advance_ps $critical_ps]
+
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 # About one BUFx12f's delay at SS on a short net
 set step_ps 18.0
 set added 0
+set bypassed 0
 dict for {key mean} $means {
     lassign $key clock gate
     if {$gate eq "" || [string match "other *" $gate] || ![dict exists $means [list $clock ""]]} {
         continue
     }
-    set deficit [expr {[dict get $means [list $clock ""]] - $mean}]
+    set advance [expr {[dict exists $advances $gate] ? [dict get $advances $gate] : 0.0}]
+    set deficit [expr {[dict get $means [list $clock ""]] - $mean - $advance}]
     set count [expr {int(round($deficit / $step_ps))}]
-    puts [format "cts: gate %s of %s, registers %.1f ps early at SS, %d buffers" $gate $clock $deficit [expr {max($count, 0)}]]
+    puts [format "cts: gate %s of %s, registers %.1f ps early at SS, %d buffers" $gate $clock $deficit [expr {$advance > 0 ? $count : max($count, 0)}]]
+    set inst [$block findInst $gate]
+    set clock_pin [$inst findITerm CLK]
+
+    # Take an advanced gate's clock from above the buffers that feed it alone
+    while {$count < 0 && $advance > 0} {
+        set net [$clock_pin getNet]
+        set driver [driver_of $net]
+        if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set upper [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $clock_pin connect $upper
+        incr count
+        incr bypassed
+    }
     if {$count <= 0} {
         continue
     }
-    set inst [$block findInst $gate]
-    set clock_pin [$inst findITerm CLK]
     set previous [$clock_pin getNet]
     lassign [$inst getLocation] x y
     $clock_pin disconnect
@@ -325,7 +420,7 @@ dict for {key mean} $means {
     }
     $clock_pin connect $previous
 }
-puts "cts: $added buffers ahead of clock gates"
+puts "cts: $added buffers ahead of clock gates, $bypassed taken out"
 detailed_placement
 dict for {key mean} [branch_latencies] {
     lassign $key clock gate

@@ -25,27 +25,36 @@ detailed_placement
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.15
 
-# Route; any overflow left stops the stage here
+# Route; any overflow left stops the stage here. The routes are resistance aware: on the
+# placement estimate's units the critical path nets came out 1.75 times as resistive on
+# the global routes as every net was estimated (run baseline-888), and the option lifted
+# worst setup at this stage from -54.1 to -41.1 ps on the same tree.
 file mkdir $build/reports
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
 # Repair slew and capacitance on the routed estimates, then legalize and reroute what moved
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_design.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/groute_congestion_design.rpt
+
+# Repair setup on the routes by sizing and threshold voltage alone, with a margin for what
+# detailed routing takes. Buffering made 540 moves in 20 minutes here (run full-pass). On
+# the tree of run baseline-888 this sequence took worst setup from -54.1 to -9.9 ps in
+# 150 moves and then stalled, so the moves are capped.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20 -max_utilization 70 -sequence "unbuffer,vt_swap,sizeup,swap" -skip_last_gasp \
+    -max_iterations 300 -verbose
 
 # Repair hold at both corners and reroute what moved. The tree stage has repaired hold
-# with a 15 ps margin, so a smaller one serves here. Setup is left to the ECO stage on
-# extracted parasitics: on the global routes, with propagated clocks, setup repair had
-# made 540 moves in 20 minutes and the last 20 took 6 of them.
+# with a 5 ps margin, and the same margin serves here.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -max_passes 2 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_timing.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build/reports/groute_congestion_timing.rpt
 check_placement -verbose
 
 # The kit's LEF has no antenna rules, so this only confirms that there is nothing to repair

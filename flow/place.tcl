@@ -26,9 +26,10 @@ estimate_parasitics -placement
 
 # Repair setup with ideal clocks and a margin for what the tree and the routes take, then
 # legalize again. Without the margin, placed core_clk slack of -0.3 ps became -52.8 ps
-# once the tree was built and -106.9 ps at global route (run first-route), and repair
-# after the tree, with propagated clocks, takes several seconds a move.
-repair_timing -setup -setup_margin 50 -repair_tns 100 -max_utilization 70
+# once the tree was built and -106.9 ps at global route (run first-route). At 888 ps the
+# worst 100 endpoints lost 95 ps on average from placement to global route (run
+# baseline-888), so the margin is 100 ps; the repair stops short of it.
+repair_timing -setup -setup_margin 100 -repair_tns 100 -max_utilization 70
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -50,3 +50,6 @@ edge-pins,2026-12-24,87ca22c,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,
 release-1.2,2026-12-25,aaf5469,base,0.8,0.4,393.2,367.9,408.7,383.9,0,2.4,0.5,,,17314,129231
 release-1.2,2026-12-25,aaf5469,patch,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,0,17314,129334
 release-1.2,2026-12-25,aaf5469,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,17314,129334
+baseline-888,2026-12-25,5069b53,place,50.3,89.5,395.0,485.6,413.9,403.2,0,-7.0,-12.2,,,7405,49231
+baseline-888,2026-12-25,5069b53,cts,-9.8,60.5,360.9,452.9,392.3,377.0,-18,5.2,3.5,,,8129,55752
+baseline-888,2026-12-25,5069b53,groute,-54.1,49.4,332.2,427.3,360.8,341.3,-9262,5.1,-4.7,0,,8216,56944

@@ -1,0 +1,171 @@
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the design with the lane status change in the
+RTL, closed at the 1.125 GHz grade (core period 888 ps) and signed off at both
+grades from one build. This record holds the plan, each attempt at the faster
+grade, the boundary comparison with release 1.2, the verdicts and the time
+taken.
+
+Baseline at 888 ps
+------------------
+
+Run baseline-888 is release 1.2's flow, unchanged, on the folded RTL with the
+core period at 888 ps (commit 5069b53, 8 threads). Synthesis gave 46,799 cells
+(42,827 without ties and buffers), as the patched copy of release 1.2 did at
+941 ps. The run stopped at global route, with no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS at SS
+     - TNS
+     - hold SS / FF
+     - cells
+   * - place
+     - +50.3 ps
+     - 0
+     - -7.0 / -12.2 ps
+     - 49,231
+   * - cts
+     - -9.8 ps
+     - -18 ps
+     - +5.2 / +3.5 ps
+     - 55,752
+   * - groute
+     - -54.1 ps
+     - -9,262 ps
+     - +5.1 / -4.7 ps
+     - 56,944
+
+At 941 ps the same flow went from +50.1 ps placed to -21.8 ps at global route
+(run release-1.0), so the loss grew from 72 to 104 ps at the faster clock.
+
+Where the worst paths start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 400 worst core_clk endpoints at placement, 287 start at the allocator's
+ingest source select (``u_allocator.ingest_select``), 62 at ``take_alone``
+and 36 at the stored record (``store_data``). All end in the allocator's
+contexts, class heads, free map and patch registers. ``read_select`` to
+``context_count``, the leading class of release 1.0's placement, is no longer
+among them. The wall is flat: the worst endpoint had +50.3 ps and the 400th
++67.2 ps.
+
+At global route the worst 100 endpoints start in four register groups, and
+every one of them is clocked late against its capture registers
+(``make correlate``, ``groute.paths``, late launch and early capture latency
+with derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - endpoints
+     - worst slack
+     - launch latency
+     - capture latency
+     - clock gate
+   * - ``u_allocator.ingest_select``
+     - 33
+     - -37.0 ps
+     - 351.0 ps
+     - 292.0 ps
+     - copies of the ingest record's gate
+   * - ``u_allocator.take_alone``
+     - 32
+     - -48.8 ps
+     - 350.2 ps
+     - 286.0 ps
+     - none
+   * - ``store_data``
+     - 31
+     - -45.6 ps
+     - 349.4 ps
+     - 283.9 ps
+     - copies of the ingest record's gate
+   * - ``release_segment``
+     - 4
+     - -54.1 ps
+     - 336.6 ps
+     - 289.9 ps
+     - a copy of the release gate
+
+Their own inputs have slack to spare: the worst setup slack into
+``ingest_select`` was +211 ps, into ``take_alone`` +307 ps, into ``store_data``
++70 ps and into ``release_segment`` +733 ps (placement estimate on the
+global-route database).
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+``make correlate`` on the worst 100 endpoints at global route, mean over the
+endpoints (ps, negative loses slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - component
+     - place to cts
+     - cts to groute
+     - total
+   * - launch and capture clock latency
+     - -26.2
+     - -4.3
+     - -30.4
+   * - derates and CRPR
+     - -22.2
+     - -2.7
+     - -24.9
+   * - cell delay
+     - +4.0
+     - -15.9
+     - -11.9
+   * - wire delay
+     - -2.4
+     - -27.0
+     - -29.4
+   * - hold buffers
+     - -3.0
+     - -0.1
+     - -3.1
+   * - change in slack
+     - -45.0
+     - -49.6
+     - -94.6
+
+The worst endpoint (``release_segment[5]`` to ``free_segment[1]``) lost 76.8 ps
+to two hold buffers that the tree stage's repair put on ``release_segment[5]``'s
+net for the scan input of ``free_map[225]`` and the bank address inputs behind
+the same inverter.
+
+On the global routes the nets of the listed paths are 1.75 times as resistive
+as the placement estimate takes them, and all signal nets 1.39 times. The
+routes use little of the upper layers: M5 17% and M7 3%.
+
+Plan for attempt 1
+~~~~~~~~~~~~~~~~~~
+
+Each fix answers one of the causes above:
+
+- Placement repairs to a 100 ps margin instead of 50 ps, since the worst 100
+  endpoints lose 95 ps on average from placement to global route. A trial
+  from the same global placement reached +78.8 ps placed with 26 um2 more
+  cell area.
+- The tree stage clocks a gate early where its registers launch the worst
+  paths and their own inputs have slack to give: by half the difference
+  between the worst slack in and out, up to 60 ps, never for registers on
+  port paths, whose clocks stay at the mean arrival that the port budgets and
+  sign-off's port skew count from. The padding buffers that feed such a gate
+  alone are taken out.
+- Global routing is resistance aware. On run baseline-888's tree this alone
+  took worst setup at global route from -54.1 to -41.1 ps and TNS from
+  -9,262 to -2,907 ps, with no overflow.
+- The global route stage repairs setup on the routes by sizing and threshold
+  voltage only, to a 20 ps margin for what detailed routing takes. On run
+  baseline-888's global routes this sequence took worst setup from -54.1 to
+  -9.9 ps in 150 moves and then stalled for 800 more, so it is capped at 300
+  moves.
+
+``take_alone`` is not behind a gate and is left as it is in this attempt.
