@@ -25,6 +25,9 @@ typical-only Liberty are estimates.
 Repair by stage
 ---------------
 
+The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
+1.0625 GHz grade keeps the difference, 53 ps, as margin.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -33,15 +36,21 @@ Repair by stage
      - repair
    * - placement
      - Slew and load (``test_mode`` freed from case analysis meanwhile), then
-       setup with a 50 ps margin for what the tree and the routes take.
+       setup with a 100 ps margin for what the tree and the routes take. The
+       repair stops short of the margin (+78.8 ps in run attempt-1).
    * - tree
-     - Slew and load, setup with no margin, then hold at both corners with a
-       5 ps margin and ``-allow_setup_violations`` (a scan input hung on a
+     - A clock gate whose registers launch the worst paths is clocked early,
+       by half the difference between the worst setup slack into its
+       registers and out of them, up to 60 ps, where that slack out is under
+       90 ps. Registers on port paths keep the mean arrival. Then slew and
+       load, setup with no margin, and hold at both corners with a 5 ps
+       margin and ``-allow_setup_violations`` (a scan input hung on a
        register whose data path has little setup slack is otherwise left
        unrepaired).
    * - global route
-     - Port buffers, slew and load on the routes, hold again with a 5 ps
-       margin. Setup is left to the ECO stage.
+     - Resistance-aware routes, port buffers, slew and load on the routes,
+       setup by sizing and threshold voltage alone to a 20 ps margin (at most
+       300 moves), then hold again with a 5 ps margin.
    * - ECO
      - Threshold voltage only, on the route stage's extraction: cells on
        failing setup paths to SLVT, worst first, up to 24% of cells; cells on
@@ -54,19 +63,22 @@ Repair by stage
 The ECO stage swaps threshold voltages only because the resizer failed on the
 routed database: its setup repair ran past its cap in run gate-copies and
 crashed in run hold-margin, and the reroute after resized cells broke the
-connectivity of 8,155 nets there (runs/hold-margin.rst).
+connectivity of 8,155 nets there (runs/hold-margin.rst). Setup is therefore
+sized on the global routes, where the resizer works.
 
 Where the time goes
 -------------------
 
-Run hold-margin split the 130 ps lost from placement to routing on the worst
-100 core_clk endpoints (``make correlate``): about 43 ps at the tree, 79 ps from
-the placement estimate to the global routes and 15 ps from the global routes
-to extraction. Run hold-budget lost 105 ps (+50.1 ps placed, -55.0 ps routed),
-and the ECO stage took it back to +0.8 ps with 1,638 swaps to SLVT.
-
-A calibrated placement estimate, ``set_wire_rc -signal`` at 42.3 ohm/um and
-0.233 fF/um, has been tried to global route only (runs/wire-rc.rst).
+At 888 ps release 1.2's flow lost 104 ps from placement to global route (run
+baseline-888). On the worst 100 core_clk endpoints (``make correlate``) the
+mean loss was 94.6 ps: 30.4 ps from launch clocks later than capture clocks,
+24.9 ps from the 5% derates on the clock network, 29.4 ps of wire and 11.9 ps
+of cell delay, most of it from the placement estimate to the global routes.
+The four register groups that launched those paths were clocked about 60 ps
+after their capture registers, and the nets of those paths were 1.75 times as
+resistive on the global routes as estimated. Run attempt-1 answers both causes
+(runs/release-2.0.rst) and lost 74.8 ps on average from placement to global
+route, with worst setup +19.5 ps there.
 
 Margins at sign-off
 -------------------

@@ -144,8 +144,10 @@ fails when any step failed.
        lock,design,bench,coverage,mutants``
    * - function
      - ``lock-1125``
-     - ``signoff run signoff/lichen-1125.toml --only lock``, into its own
-       folder, since a run empties its folder first
+     - ``signoff run signoff/lichen-1125.toml --only lock,design``, into its
+       own folder, since a run empties its folder first. The design check is
+       in, because where no lock is found beside the checkout the lock check
+       is not applicable, and a run that judges nothing fails
    * - function
      - ``reset-sim``, ``reset-gate``, ``eco-procs``, ``lane-clear``
      - the make targets of the same names

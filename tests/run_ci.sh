@@ -38,7 +38,7 @@ function_lane() {
     step vectors make check-vectors
     step core-path make core-path
     step function make function FUNCTION_JOBS=6
-    step lock-1125 signoff run signoff/lichen-1125.toml --only lock --out build/signoff/lock-1125
+    step lock-1125 signoff run signoff/lichen-1125.toml --only lock,design --out build/signoff/lock-1125
     step reset-sim make reset-sim
     step reset-gate make reset-gate
     step eco-procs make eco-procs
