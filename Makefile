@@ -19,7 +19,7 @@ SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 
-.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image image-route clean-flow FORCE
+.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image image-route compare-boundary clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -219,6 +219,21 @@ EARLY_ODB ?= $(BUILD)/place.odb
 early: early-1062 early-1125
 early-1062 early-1125: early-%: $(EARLY_ODB)
 	signoff run $(CONFIG_$*) --early $(EARLY_ODB) --out build/signoff/early-$*
+
+# Die area and pins of the final layout against a DEF of release 1.2's build (BOUNDARY_DEF),
+# then the same comparison with one pin moved, which must fail
+compare-boundary: $(BUILD)/final.odb
+	@test -n "$(BOUNDARY_DEF)" || { echo "compare-boundary: name release 1.2's DEF as BOUNDARY_DEF"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 flow/compare_def.py --boundary $(BOUNDARY_DEF) $(BUILD)/final.def
+	python3 tests/cases/def_pin_moved.py $(BUILD)/final.def $(CHECKS)/final_pin_moved.def
+	@if python3 flow/compare_def.py --boundary $(BUILD)/final.def $(CHECKS)/final_pin_moved.def > $(CHECKS)/boundary_pin_moved.log 2>&1; then \
+		echo "compare-boundary: FAIL the comparison passed a DEF with command_ready moved"; exit 1; \
+	fi; \
+	grep -q "command_ready" $(CHECKS)/boundary_pin_moved.log \
+		|| { tail -20 $(CHECKS)/boundary_pin_moved.log; echo "compare-boundary: FAIL the comparison failed without naming command_ready"; exit 1; }; \
+	grep "^def: pins with" $(CHECKS)/boundary_pin_moved.log; \
+	echo "compare-boundary: the DEF with command_ready moved fails as it must"
 
 # Small picture of the placed layout
 image: $(BUILD)/place.odb

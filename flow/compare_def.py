@@ -9,7 +9,7 @@ SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
 SHOWN = 5
 
 
-def read_def(path):
+def read_def(path, required=SECTIONS):
     """Return the die area and, for each section, its statements by name."""
     die = None
     sections = {name: {} for name in SECTIONS}
@@ -40,8 +40,8 @@ def read_def(path):
                     sys.exit(f"def: FAIL {path} has {name} twice in {section}")
                 sections[section][name] = statement[2:-1]
                 statement = []
-    if die is None or not all(sections.values()):
-        empty = [name for name in SECTIONS if not sections[name]]
+    if die is None or not all(sections[name] for name in required):
+        empty = [name for name in required if not sections[name]]
         sys.exit(f"def: FAIL {path} has no {'DIEAREA' if die is None else ', '.join(empty)}")
     return die, sections
 
@@ -73,20 +73,34 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the cells, masters, places, pins and wires of two DEF files")
     parser.add_argument("before", type=Path)
     parser.add_argument("after", type=Path)
+    parser.add_argument("--boundary", action="store_true", help="compare the die area and the pins alone")
     args = parser.parse_args()
 
     for path in (args.before, args.after):
         if not path.exists():
             sys.exit(f"def: FAIL no DEF at {path}")
     print(f"def: reading {args.before} and {args.after}", flush=True)
-    die_before, before = read_def(args.before)
-    die_after, after = read_def(args.after)
+    required = ("PINS",) if args.boundary else SECTIONS
+    die_before, before = read_def(args.before, required)
+    die_after, after = read_def(args.after, required)
     differences = 0
 
     # Compare the die
     if die_before != die_after:
         print(f"def: die area differs: {die_before} against {die_after}")
         differences += 1
+
+    # Compare the boundary alone: each pin's net, direction, layers, shapes and place
+    if args.boundary:
+        old, new = before["PINS"], after["PINS"]
+        print(f"def: {len(old)} and {len(new)} pins")
+        differences += report("pins added or removed", old.keys() ^ new.keys())
+        differences += report("pins with another net, layer, shape or place", [name for name in old.keys() & new.keys() if old[name] != new[name]])
+        if differences:
+            print(f"def: DIFFER, {differences} differences in the boundary")
+            sys.exit(1)
+        print("def: EQUAL die area and pins")
+        return
 
     # Compare cells by name, master and place
     cells_before, cells_after = before["COMPONENTS"], after["COMPONENTS"]

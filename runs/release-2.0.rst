@@ -169,3 +169,76 @@ Each fix answers one of the causes above:
   moves.
 
 ``take_alone`` is not behind a gate and is left as it is in this attempt.
+
+Attempt 1
+---------
+
+Run attempt-1 is commit e628a70 from run baseline-888's global placement, on 8
+threads. Placement to GDS took about 1 h 20 min, 44 min of it from detailed
+routing to GDS. The router ended with 0 violations and the global routes with
+no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS at SS
+     - TNS
+     - hold SS / FF
+     - cells
+   * - place
+     - +78.8 ps
+     - 0
+     - -7.0 / -12.2 ps
+     - 49,400
+   * - cts
+     - +5.5 ps
+     - 0
+     - +5.2 / +3.5 ps
+     - 55,924
+   * - groute
+     - +19.5 ps
+     - 0
+     - +5.0 / -8.6 ps
+     - 56,936
+   * - route
+     - -7.3 ps
+     - -13 ps
+     - +7.3 / -15.9 ps
+     - 128,624 with fill
+   * - eco
+     - +0.3 ps
+     - 0
+     - -2.2 ps at FF
+     - 128,624 with fill
+
+The tree stage advanced four gate copies by 60 ps (the release gate's copy
+that clocks ``release_segment`` and three copies of the ingest record's gate)
+and one by 2.6 ps, and kept 893 registers on port paths at their gates' mean.
+The setup repair on the global routes needed only 16 moves to reach its 20 ps
+margin. The ECO stage swapped 16 cells to SLVT for setup and 51 to RVT for
+hold, and SLVT stayed at 12.8% of cells.
+
+On the worst 100 endpoints at global route the mean loss from placement fell
+from 94.6 to 74.8 ps (``make correlate``). Hold buffers still cost the worst
+endpoint 57.0 ps (mean 7.5 ps), and the clock derates 26.2 ps on average.
+
+Hold at FF is the miss. The stored record's bits launch from an advanced gate
+copy into the bank data inputs, whose hold requirement is 50 ps, and the
+general hold repair at the tree and global route stages left them under its
+margin (RSZ-0064)::
+
+    Startpoint: store_data[227]$_DFFE_PP_
+    Endpoint: u_record_store.g_bank[3].u_bank.u_memory
+    Corner: ff
+                                  -2.2   slack (VIOLATED)
+
+Plan for attempt 2
+~~~~~~~~~~~~~~~~~~
+
+The tree stage puts a delay cell in front of each macro input under a 15 ps
+hold margin, each cell driving its pin alone, before the general hold
+repair. This keeps hold buffers off nets shared with setup-critical paths,
+and the larger margin covers the 7 ps that the routes took from these pins
+after global route. Everything else is as in attempt 1, from the same
+placement.

@@ -53,3 +53,8 @@ release-1.2,2026-12-25,aaf5469,eco,0.7,0.4,393.2,367.9,408.7,383.9,0,2.4,0.6,,,1
 baseline-888,2026-12-25,5069b53,place,50.3,89.5,395.0,485.6,413.9,403.2,0,-7.0,-12.2,,,7405,49231
 baseline-888,2026-12-25,5069b53,cts,-9.8,60.5,360.9,452.9,392.3,377.0,-18,5.2,3.5,,,8129,55752
 baseline-888,2026-12-25,5069b53,groute,-54.1,49.4,332.2,427.3,360.8,341.3,-9262,5.1,-4.7,0,,8216,56944
+attempt-1,2026-12-25,e628a70,place,78.8,105.4,395.0,485.6,413.9,403.2,0,-7.0,-12.2,,,7431,49400
+attempt-1,2026-12-25,e628a70,cts,5.5,75.4,360.9,452.9,392.3,377.0,0,5.2,3.5,,,8154,55924
+attempt-1,2026-12-25,e628a70,groute,19.5,75.4,333.7,428.4,362.9,343.9,0,5.0,-8.6,0,,8229,56936
+attempt-1,2026-12-25,e628a70,route,-7.3,51.0,355.5,441.7,394.9,367.9,-13,7.3,-15.9,,0,17314,128624
+attempt-1,2026-12-25,e628a70,eco,0.3,51.0,355.5,441.7,394.9,367.9,0,7.3,-2.2,,,17314,128624

@@ -10,3 +10,8 @@ core_period = "888"
 synth = "build/lichen/synth.v"
 odb = "build/lichen/final.odb"
 gds = "build/lichen/final.gds"
+
+# Power from the workload run at this grade's core period, which the bench reads from
+# +period_ns ahead of the design's own period that sign-off appends
+[power]
+workload = "test=workload +period_ns=0.888"
