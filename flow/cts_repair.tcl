@@ -26,6 +26,35 @@ read_repair_constraints
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
+
+# Put delay cells in front of the macro inputs under a 15 ps hold margin, each driving its
+# pin alone, in up to three rounds. The general repair below buffered such pins at their
+# drivers, on nets shared with setup-critical paths: in run attempt-1 those buffers cost the
+# worst endpoint 57 ps at global route, and the stored record's inputs to the banks still
+# missed hold by 2.2 ps at FF after routing. The larger margin covers what the routes took.
+set macro_hold_margin 15.0
+set index 0
+for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [dict create]
+    dict for {name slack} [hold_endpoints $macro_hold_margin] {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock]} {
+            dict set endpoints $name $slack
+        }
+    }
+    if {![dict size $endpoints]} {
+        break
+    }
+    lassign [insert_hold_buffers $endpoints $macro_hold_margin $index tree_hold] cells nets
+    incr index [llength $cells]
+    puts "cts: macro hold round $round, [dict size $endpoints] pins under the margin, [llength $cells] delay cells"
+    if {![llength $cells]} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+set_dont_use $::dont_use_cells
+
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose

@@ -207,3 +207,75 @@ proc report_clock_trees {stage} {
     report_clock_skew -setup -digits 1 >> $reports/${stage}_clocks.txt
     report_clock_latency -digits 1 >> $reports/${stage}_clocks.txt
 }
+
+# Register data pins under the hold margin at either corner, with their worst slack
+proc hold_endpoints {margin} {
+    set pins [dict create]
+    foreach scene {ss ff} {
+        foreach pathend [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
+                -slack_max $margin -scenes $scene] {
+            set pin [get_property $pathend endpoint]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set slack [get_property $pathend slack]
+            if {![dict exists $pins $name] || $slack < [dict get $pins $name]} {
+                dict set pins $name $slack
+            }
+        }
+    }
+    return $pins
+}
+
+# Put a delay cell in front of each register pin of endpoints in the row above it, the
+# larger for the larger shortfall, and return the new cells and every net whose pins
+# changed. At the cell's origin instead, the cells for the link memory's inputs were
+# legalized 28 to 31 um from its pins and missed setup by 112.6 ps.
+proc insert_hold_buffers {endpoints margin index {prefix eco_hold}} {
+    set block [ord::get_db_block]
+    set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    unset_dont_use [lmap cell $delay_cells {get_lib_cells */$cell}]
+    set row_y [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set cells {}
+    set nets {}
+    dict for {name slack} $endpoints {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 30.0} {
+            puts [format "hold: %s misses hold by %.1f ps with too little setup slack for a delay cell" $name [expr {-$slack}]]
+            continue
+        }
+        lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set cell [lindex $delay_cells [expr {min(3, int(($margin - $slack) / 8.0))}]]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Start a macro pin's cell just outside the macro's edge nearest the pin
+        set owner [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$owner getMaster] isBlock]} {
+            set edge [$owner getBBox]
+            set gaps [list [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}] [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}]]
+            switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+                0 { set x [expr {[$edge xMin] - [dbu 1.0]}] }
+                1 { set x [expr {[$edge xMax] + [dbu 1.0]}] }
+                2 { set y [expr {[$edge yMin] - [dbu 1.0]}] }
+                3 { set y [expr {[$edge yMax] + [dbu 1.0]}] }
+            }
+        }
+
+        # Snap to the row above, where the fill is cleared by rows
+        set y [expr {$row_y + (($y - $row_y) / $row_height + 1) * $row_height}]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
+            -location [list [um $x] [um $y]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+
+        # Take the new cell and net from the pin, since the tool may append a number to their names
+        set net [get_nets -of_objects $pin]
+        lappend nets [sta::sta_to_db_net $net]
+        lappend cells [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+        incr index
+    }
+    return [list $cells $nets]
+}
