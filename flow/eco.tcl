@@ -40,11 +40,11 @@ proc report_eco {step} {
 }
 
 # Cells on the worst path to each endpoint that misses by side at the scenes
-proc failing_path_cells {side scenes} {
+proc failing_path_cells {side scenes {margin 0.0}} {
     set cells [dict create]
     foreach scene $scenes {
         foreach pathend [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack \
-                -slack_max 0 -scenes $scene] {
+                -slack_max $margin -scenes $scene] {
             foreach point [get_property $pathend points] {
                 set pin [get_property $point pin]
                 if {![get_property $pin is_port]} {
@@ -122,24 +122,28 @@ proc swap_cells {names flavor originals {limit 1000000}} {
 report_eco before
 set originals [dict create]
 
-# Setup: cells on paths that miss at SS go to SLVT, worst path first, pass by pass, up to
-# four passes or 24% SLVT against the specification's 25%
-for {set pass 1} {$pass <= 4 && [worst max ss] < 0 && [slvt_share] < 0.24} {incr pass} {
+# Setup: cells on paths under the setup margin at SS go to SLVT, worst path first, pass by
+# pass, up to four passes or 24% SLVT against the specification's 25%. The margins are for
+# the correlation of another timer: in run attempt-2 the swaps stopped at +10.4 ps of setup
+# with 13.0% SLVT, and hold at FF at +0.007 ps.
+set swap_setup_margin 15.0
+set swap_hold_margin 3.0
+for {set pass 1} {$pass <= 4 && [worst max ss] < $swap_setup_margin && [slvt_share] < 0.24} {incr pass} {
     lassign [slvt_counts] total slvt
-    set count [swap_cells [failing_path_cells max ss] SL originals [expr {int(0.24 * $total) - $slvt}]]
+    set count [swap_cells [failing_path_cells max ss $swap_setup_margin] SL originals [expr {int(0.24 * $total) - $slvt}]]
     report_eco "setup pass $pass, $count cells to SLVT"
     if {!$count} {
         break
     }
 }
 
-# Hold: cells on paths that miss hold go to RVT, the slowest flavor, in two passes; a cell
-# that this puts on a failing setup path gets its own flavor back
-for {set pass 1} {$pass <= 2 && [worst min {ss ff}] < 0} {incr pass} {
-    set held [failing_path_cells min {ss ff}]
+# Hold: cells on paths under the hold margin go to RVT, the slowest flavor, in two passes;
+# a cell that this puts on a setup path under the setup margin gets its own flavor back
+for {set pass 1} {$pass <= 2 && [worst min {ss ff}] < $swap_hold_margin} {incr pass} {
+    set held [failing_path_cells min {ss ff} $swap_hold_margin]
     set count [swap_cells $held R originals]
     set restored 0
-    foreach name [failing_path_cells max ss] {
+    foreach name [failing_path_cells max ss $swap_setup_margin] {
         if {$name in $held && [dict exists $originals $name]} {
             replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $originals $name]] 0]
             incr restored
