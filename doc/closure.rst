@@ -43,7 +43,9 @@ The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
        by half the difference between the worst setup slack into its
        registers and out of them, up to 60 ps, where that slack out is under
        90 ps. Registers on port paths keep the mean arrival. Then slew and
-       load, setup with no margin, and hold at both corners with a 5 ps
+       load, setup with no margin, a delay cell in front of each macro
+       input under a 15 ps hold margin (up to three rounds, each cell
+       driving its pin alone), and hold at both corners with a 5 ps
        margin and ``-allow_setup_violations`` (a scan input hung on a
        register whose data path has little setup slack is otherwise left
        unrepaired).
@@ -53,8 +55,9 @@ The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
        300 moves), then hold again with a 5 ps margin.
    * - ECO
      - Threshold voltage only, on the route stage's extraction: cells on
-       failing setup paths to SLVT, worst first, up to 24% of cells; cells on
-       failing hold paths to RVT unless that fails setup; drivers of pins
+       setup paths under 15 ps at SS to SLVT, worst first, up to 24% of
+       cells; cells on hold paths under 3 ps to RVT unless that puts them on
+       a setup path under 15 ps; drivers of pins
        over the slew limit to SLVT. No cell moves and no wire changes.
        With ``ECO_HOLD_MARGIN`` set (ps), a delay cell also goes in front of
        each register pin under that hold margin, and only the changed nets
@@ -83,6 +86,8 @@ route, with worst setup +19.5 ps there.
 Margins at sign-off
 -------------------
 
-In run hold-budget, setup passes by 0.8 ps at SS and hold by 0.5 ps at FF, so
-the design has no margin to give. Any change to the RTL or to a stage before
-the ECO stage must be followed by a whole run.
+The release 2.0 candidate passes setup at SS by 15.1 ps at the 1.125 GHz
+grade and by 54.4 ps at the 1.0625 GHz grade, and hold at FF by 3.0 ps at
+both (runs/release-2.0.rst). These are the ECO stage's margins of 15 ps and
+3 ps, so any change to the RTL or to a stage before the ECO stage must be
+followed by a whole run.

@@ -8,13 +8,60 @@ north edge, and the mesh bus passing through from west to east. The ports,
 frames, records and commands are specified in *Lichen interface*, and the
 floorplan in *Lichen plan*, section Floorplan.
 
-Release 1.1 is release 1.0's layout with one functional ECO, which clears a
-lane's counts in ``LANE_STATUS`` when the lane is reset (see Release 1.1).
-Release 1.2 has release 1.1's layout, cell for cell and wire for wire, and
-only changes how the repository holds the ECO. The README lists each release
-with its commit and run. Ports, pins, outline,
-placement and clock tree are those of release 1.0, whose layout is that of the
-signed-off run hold-budget, so figures of the layout name either run.
+Release 2.0 is a new layout of the design with the lane status change of
+release 1.1 in the RTL. It is closed at the 1.125 GHz speed grade and signed
+off at both grades from one build. Its boundary is release 1.2's, so it drops
+into the same slot of the I/O die. The README lists each release with its
+commit and run.
+
+Speed grades
+------------
+
+The two grades differ in the core clock alone. The lane, fabric and scan
+clocks, the port budgets and every other limit are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - grade
+     - ``core_clk``
+     - period
+     - timing views
+   * - 1.0625 GHz
+     - 1.0625 GHz
+     - 941 ps
+     - ``lichen_func_1062_ss.sdc``, ``lichen_func_1062_ff.sdc``
+   * - 1.125 GHz
+     - 1.125 GHz
+     - 888 ps
+     - ``lichen_func_1125_ss.sdc``, ``lichen_func_1125_ff.sdc``
+
+You can run the block at either grade with the same GDS, abstract, netlist,
+parasitics and timing models. Take the func SDC of your grade. The shift SDC
+and the timing models serve both, because the core period appears in no arc
+of the models. At the 1.0625 GHz grade the core clock keeps 53 ps of the
+1.125 GHz grade's period as setup margin.
+
+What release 2.0 keeps and changes
+----------------------------------
+
+These are release 1.2's, and a comparison of release 2.0's final DEF with a
+build of release 1.2's files found them equal (``make compare-boundary``,
+runs/release-2.0.rst):
+
+- the die outline, 194.832 x 140.40 um,
+- every pin: its name, direction, layer, shape and place, so the pin order
+  along each edge too,
+- the M9 supply straps that the bumps feed, and the bump positions that the
+  IR-drop figures use.
+
+The macro placement and the power grid are also release 1.2's. The rest
+inside the outline is new: the synthesis of the folded RTL, the cell
+placement, the clock trees, the routes and the repair. Take every view of
+release 2.0. None of release 1.2's netlists, parasitics or
+timing models applies to it. The lane status behaviour is release 1.1's
+(see Release 1.1), now in the RTL instead of in an ECO.
 
 Release 1.1
 -----------
@@ -187,17 +234,17 @@ Clocks
      - source
      - insertion inside Lichen at SS
    * - ``core_clk``
-     - 1.0625 GHz
+     - 1.0625 or 1.125 GHz
      - I/O die PLL
-     - 322.5 ps latest, 287.6 ps mean (run hold-budget)
+     - 322.4 ps latest, 294.8 ps mean (release 2.0)
    * - ``rx0_clk`` to ``rx3_clk``
      - 781.25 MHz
      - recovered clock of the lane's PHY
-     - 147.1 to 163.6 ps latest (run hold-budget), 170 ps budget
+     - 149.0 to 167.9 ps latest (release 2.0), 170 ps budget
    * - ``fabric_clk``
      - 1.25 GHz
      - mesh clock
-     - 236.0 ps latest, 223.3 ps mean (run hold-budget)
+     - 199.5 ps latest, 194.6 ps mean (release 2.0)
 
 The six clocks are asynchronous to each other, and Lichen needs no phase
 relation between them. A lane clock may stop while its lane retrains, and its
@@ -449,18 +496,19 @@ Known limitations
 These items are open. Each comes with its reason, and the run records in
 ``runs/`` hold the figures.
 
-* Setup passes by 0.7 ps at SS and hold by 0.6 ps at FF (run release-1.1), so
-  the block has no timing margin of its own. Hold the port budgets as stated.
-* ``core_clk`` skew is 71.2 ps at SS with the macro clock pins, close to the
-  80 ps limit (run release-1.1).
+* At the 1.125 GHz grade setup passes by 15.1 ps at SS, and hold by 3.0 ps at
+  FF at both grades (runs/release-2.0.rst). Hold the port budgets as stated.
+* ``core_clk`` skew is 73.0 ps at SS with the macro clock pins, close to the
+  80 ps limit. Part of it is the useful skew of the gates that the tree stage
+  clocks early (runs/release-2.0.rst).
 * The kit's SRAM views are typical only, so every figure near the macros,
   including the clock tree arcs of ``core_clk`` and the lane clocks, is an
   estimate. Lichen derates the macros by 10%.
 * The timing models have one clock-to-output arc for each output, from its
   latest path, so an output's earliest change reads later in the model than
-  in flat timing, by up to 158.5 ps on ``command_ready`` at SS. Add the
+  in flat timing, by up to 75.8 ps on ``command_ready`` at SS. Add the
   margins of Hand-off views when you time hold at the receivers from the
-  models (run hold-budget).
+  models.
 * ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
   unlike the other inputs (see Port timing).
 * An ECO on the routed database places its new cells with every other cell
@@ -599,16 +647,18 @@ A model does not read exactly as flat timing, for these reasons:
   place. This adds up to 23.9 ps at SS and 13.3 ps at FF.
 * A model has one clock-to-output arc for each output, from its latest path,
   and OpenSTA reads it for the earliest change too. The earliest change of an
-  output therefore comes sooner than the model says, by up to 30 ps at SS on
+  output therefore comes sooner than the model says, by up to 36 ps at SS on
   the scan outputs. ``command_ready`` is also raised through the core reset
   synchronizer when the reset is released, on a path that is longer than the
   one from its own register. Its arc is that longer path, so hold at its
-  receivers reads 158.5 ps better than flat timing at SS (run hold-budget).
+  receivers reads 75.8 ps better than flat timing at SS in release 2.0 (158.5 ps
+  in release 1.2).
 * ``readout_valid`` is driven low through the same synchronizer, but its
   register is cleared in the cycle that the reset is released, so the release
   never reaches the port (proven by ``make reset-gate``). The synchronizer's
   arc to that port is disabled while the model is written, and its arc is the
-  register's, 177.5 ps shorter at SS. Sign-off still times the longer path.
+  register's, shorter at SS (by 177.5 ps in release 1.2). Sign-off still times
+  the longer path.
 * Both ports are their register ANDed with the synchronized core reset, so
   that each falls as soon as the reset is asserted, with no clock edge. An
   asynchronous clear on the registers would do the same with one arc, but no
@@ -641,13 +691,17 @@ of its interface's row.
      - hold
      - 1
      - 1
-   * - command, readout, mesh, scan
+   * - command, mesh, scan
      - clock-to-output max
      - 2
      - 2
    * - readout
+     - clock-to-output max
+     - 6
+     - 5
+   * - readout
      - clock-to-output min
-     - 25
+     - 26
      - 12
    * - mesh
      - clock-to-output min
@@ -655,8 +709,8 @@ of its interface's row.
      - 12
    * - scan
      - clock-to-output min
-     - 32
-     - 15
+     - 37
+     - 17
    * - ``command_ready``
      - clock-to-output min
      - 165
@@ -667,10 +721,12 @@ model and in flat timing, at SS and FF, and fails when a figure exceeds its
 margin or has no counterpart. Flat timing there is the netlist and SPEF views
 with the 1.125 GHz grade's ``func`` SDC without its boundary drivers, port
 delays and uncertainty, and without the synchronizer's arc to
-``readout_valid``. The margins are those of run hold-budget rounded up, so the
-closest figure (``readout_valid``'s latest change at FF, 1.7 ps) has 0.3 ps to
-spare, and a new layout needs the comparison again. The figures are in the run
-record *Model against flat timing*.
+``readout_valid``. The margins are release 2.0's figures rounded up (run
+record *Release 2.0*, section Sign-off of the candidate), so the closest
+figure (``scan_out[8]``'s earliest change at SS, 35.9 ps) has 1.1 ps to
+spare, and a new layout needs the comparison again. Release 1.2's layout read
+up to 1.7 ps on ``readout_valid``'s latest change and 30 ps on the scan
+outputs' earliest (run record *Model against flat timing*).
 
 The kit's SRAM views are typical only (0.70 V, 25 C), so every figure near
 the macros, including the clock tree arcs of ``core_clk`` and the lane clocks,

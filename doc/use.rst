@@ -186,6 +186,10 @@ Targets
        integration notes*, section Hand-off views, then the same figures
        against notes with
        ``command_ready``'s hold margin at 0, which must fail
+   * - ``make compare-boundary``
+     - die area and pins of the final DEF against ``BOUNDARY_DEF``, a DEF of
+       release 1.2's build, then the same comparison with ``command_ready``
+       moved one track, which must fail
    * - ``make test-model``
      - the reference model against hand-worked cases (pytest)
    * - ``make check-vectors``

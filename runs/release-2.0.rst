@@ -242,3 +242,198 @@ repair. This keeps hold buffers off nets shared with setup-critical paths,
 and the larger margin covers the 7 ps that the routes took from these pins
 after global route. Everything else is as in attempt 1, from the same
 placement.
+
+Attempt 2
+---------
+
+Run attempt-2 is commit ce181b8 from the same global placement (every stage
+ran again, because ``flow/procs.tcl`` changed, and placement came out equal
+to attempt 1's). Placement to GDS took 1 h 12 min beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS at SS
+     - TNS
+     - hold SS / FF
+     - cells
+   * - place
+     - +78.8 ps
+     - 0
+     - -7.0 / -12.2 ps
+     - 49,400
+   * - cts
+     - -1.3 ps
+     - -1 ps
+     - +5.2 / +5.0 ps
+     - 55,143
+   * - groute
+     - +20.1 ps
+     - 0
+     - +5.0 / +5.0 ps
+     - 56,032
+   * - route
+     - -4.0 ps
+     - -14 ps
+     - +5.5 / -4.7 ps
+     - 127,734 with fill
+   * - eco
+     - +10.4 ps
+     - 0
+     - +0.0 ps at FF
+     - 127,734 with fill
+
+The tree stage put 1,019 delay cells in front of 878 macro inputs in three
+rounds, and the general repair then found 1,883 endpoints under its margin
+instead of 2,616 and inserted 3,156 hold buffers instead of 4,943. The global
+route stage's hold repair met its margin, and hold at FF at global route rose
+from -8.6 to +5.0 ps. Routing took 9.7 ps of hold from the bank inputs again,
+and the ECO stage's swaps to RVT (12 cells) left the worst at +0.007 ps.
+
+The kit's delay cells are slow at SS. After the tree the worst setup path
+ran into the time memory's address through an ``HB2xp67`` of 104.4 ps and
+missed by 1.3 ps; the global route stage's sizing repaired it::
+
+    core_clk reg-macro  -1.3  u_allocator.ingest_select[34]$_DFFE_PP_/QN -> u_allocator.u_time_ram.u_memory/addr_in[3]
+
+Plan for attempt 3
+~~~~~~~~~~~~~~~~~~
+
+The macro input cells are ``BUFx2`` buffers, put in only where the pin has
+60 ps of setup slack, in place of the delay cells. One buffer already takes
+the pin off its shared net, so the general repair that follows buffers the
+pin alone. Everything else is as in attempt 2.
+
+Attempt 3
+---------
+
+Run attempt-3 is attempt 2's flow with the macro input cells as ``BUFx2``
+buffers under a 60 ps setup floor, from the same placement, stopped after
+the ECO stage. The flow change was not committed, because the layout lost to
+attempt 2's; its figures are in ``runs/runs.csv`` as uncommitted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS at SS
+     - hold SS / FF
+     - cells
+   * - cts
+     - +20.2 ps
+     - +5.2 / +4.1 ps
+     - 56,463
+   * - groute
+     - +21.8 ps
+     - +5.6 / +1.5 ps
+     - 57,366
+   * - route
+     - +4.1 ps
+     - +7.7 / -9.4 ps
+     - 128,761 with fill
+   * - eco
+     - +9.0 ps
+     - +3.0 ps at FF
+     - 128,761 with fill
+
+Three rounds of one buffer each left 540 of the 878 macro inputs under the
+15 ps margin for the general repair, and routing then took the bank inputs
+to -9.4 ps of hold at FF. The ECO stage (with the margins below) gave 7.3 ps
+of setup back to repair that hold, and ended 6.1 ps short of attempt 2.
+
+ECO margins
+-----------
+
+Attempt 2's ECO stage stopped swapping at +10.4 ps of setup and +0.007 ps of
+hold. The stage now swaps to margins of 15 ps of setup and 3 ps of hold
+(commit of the ECO margins). On attempt 2's routes, on 4 threads, it swapped
+161 cells to SLVT and 74 to RVT and ended at +15.1 ps of setup at SS and
++3.0 ps of hold, with SLVT at 13.2% of cells. That database, streamed to GDS,
+is the candidate for release 2.0 that the sign-off below judges.
+
+Sign-off of the candidate
+-------------------------
+
+``signoff run signoff/lichen.toml -j 4 --record`` and ``signoff run
+signoff/lichen-1125.toml -j 4 --record`` ran side by side on the candidate
+(about 35 min each, beside a flow run)::
+
+    SIGNOFF PASS lichen: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lichen-1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lichen`` (941 ps)
+     - ``lichen-1125`` (888 ps)
+   * - setup, func, SS / TT / FF
+     - +54.4 / +116.6 / +146.6 ps
+     - +15.1 / +116.6 / +146.6 ps
+   * - hold, func, SS / TT / FF
+     - +5.5 / +5.1 / +3.0 ps
+     - the same
+   * - static IR drop
+     - 2.77%
+     - 2.83%
+   * - power at TT, workload
+     - 105.0 mW
+     - 107.6 mW (workload at 0.888 ns)
+   * - DRC, LVS, gate simulation, mutants
+     - 0 violations, pass, 24 of 24, 29 of 30 and 20 of 20
+     - the same
+
+The figures went into ``runs/signoff.csv`` with ``--record``, replacing
+release 1.0's rows of ``lichen`` and adding those of ``lichen-1125``. The
+record check was therefore not applicable in these runs; the release run
+compares with them.
+
+The committed flow (commit eca87ef) then rebuilt the candidate from attempt
+2's placement in ``build/a2`` on 8 threads: routing, the ECO stage, final and
+GDS. ``flow/compare_def.py`` found its final DEF equal to the candidate's in
+every cell, master, place, pin, supply wire and wire, so the candidate is the
+committed flow's layout. The GDS files differ only in their header's date.
+
+The project's own checks on the candidate all passed: ``make clock-report``
+(core_clk 73.0 ps of skew and 322.4 ps of insertion at SS with the macro
+clock pins), ``make gray-report`` (28.0 ps worst spread, 128.5 ps worst delay,
+lane 3's read pointer at SS), ``make design-report`` (SLVT 13.2% of cells),
+the floorplan check, the scan shift of all 16 chains (8,310 flops), the reset
+simulation and the core path test (4 cycles). ``make views`` passed, and its
+check failed on the abstract without ``readout_data[77]`` as it must.
+
+``make compare-model`` first failed on five figures against release 1.2's
+margins: ``readout_valid``'s latest change read 4.8 ps better than flat
+timing at SS and 3.4 ps at FF (margin 2 ps), and the scan outputs' earliest
+change 35.9 ps at SS and 16.0 ps at FF (margins 32 and 15 ps). The
+integration notes now carry this layout's figures rounded up, and the check
+passes; with ``command_ready``'s hold margin at 0 it fails as it must.
+
+Boundary against release 1.2
+----------------------------
+
+Release 1.2's files (a worktree of aaf5469) were built to the power grid
+stage (``make pdn``), the last stage of that flow that places pins, and its
+DEF written from ``pdn.odb``. Against the candidate's final DEF::
+
+    def: 1497 and 1497 pins
+    def: pins added or removed: 0
+    def: pins with another net, layer, shape or place: 0
+    def: EQUAL die area and pins
+
+The bump sources in ``signoff/lichen.common.toml`` are unchanged since
+aaf5469. The comparison fails, naming the pin, on a copy of the final DEF
+with ``command_ready`` moved one track (``make compare-boundary``).
+
+What is open
+------------
+
+- The release run: one ``make signoff RECORD=1`` from a shallow clone beside
+  the lock, and ``--release`` on both configurations, was not made in this
+  session, for want of time.
+- Hold margin is 3.0 ps at FF, the ECO stage's margin.
+- ``take_alone`` is not advanced, and the post-route resizer failures were
+  not traced.
+- The 1.125 GHz grade closed in attempt 2, so no third attempt's layout was
+  needed for a release. Attempt 3 was recorded and not kept.

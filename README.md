@@ -10,62 +10,57 @@ and about 48,000 cells in ASAP7, placed flat.
 
 ![Routed layout](runs/lichen_route.png)
 
-The picture shows M4 (orange) and M5 (green) of the routed design of run
-release-1.2 (commit aaf5469, `make image-route`), whose layout equals release
-1.1's, with the macros in grey: the record banks in two pairs along the north
-edge, the link and time memories at the foot of the center column, and the
-lane register files on the south edge.
+The picture shows M4 (orange) and M5 (green) of the routed release 2.0
+candidate of run attempt-2 with the ECO margins (commit eca87ef's flow, `make image-route`), with
+the macros in grey: the record banks in two pairs along the north edge, the
+link and time memories at the foot of the center column, and the lane
+register files on the south edge.
 
 ## Results
 
-These are release 1.2's figures, from run release-1.2 pass 2 (commit aaf5469,
-run record *Release 1.2*). That run was `make signoff RECORD=1` from a shallow
-clone beside the specification's lock of its day. It rebuilt release 1.0 from
-the tree, applied the lane status ECO and ran sign-off whole at the 1.0625 GHz
-grade on both configurations of that release, the project's own checks and
-the views, with every step passing. Release 2.0 has not been signed off, so no
-figure below describes its layout or the 1.125 GHz grade.
+Every figure is from one build, the release 2.0 candidate (runs/release-2.0.rst):
+attempt 2's routes with the ECO stage's margins, signed off at both grades on
+8 threads in all. The committed flow rebuilt it from the same placement with
+a final DEF equal in every cell, place, pin and wire. It has not yet been
+built by one `make signoff` from a clean clone, which the release needs.
 
-| target | limit | measured |
-|---|---|---|
-| `signoff run`, whole | SIGNOFF PASS | `eco/lichen.toml` PASS, 29 passed, frozen against release 1.0 and goals met; `signoff/lichen.toml` PASS, 28 passed |
-| ECO, sign-off's frozen check | ports, pins, pin order, outline, placement and clock tree kept | 16 cells added, 0 removed, 0 resized, 0 moved, 199 nets rerouted |
-| setup at SS, TT, FF | 0 | +0.7, +98.2, +145.2 ps |
-| hold at SS, TT, FF | 0 | +2.4, +4.7, +0.6 ps |
-| slew, capacitance | 320 ps, Liberty | 305.2 ps worst at SS, none over |
-| clock skew and insertion, core_clk at SS | 80 ps, 350 ps | 71.2 ps, 322.5 ps (macro clock pins included) |
-| clock skew and insertion, fabric_clk at SS | 80 ps, 350 ps | 23.0 ps, 236.0 ps |
-| lane tree insertion at SS | 170 ps (plan) | 147.1 to 163.6 ps |
-| clock pin slew at TT | 60 ps | 54.7 ps |
-| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 59.7 ps worst spread, 151.1 ps worst delay |
-| static IR drop | 3% | 2.64% VDD, 2.78% VSS |
-| DRC, LVS | clean | 0 violations, LVS passes |
-| SLVT share | at most 25% | 14.8% of cells |
-| cells (synthesis) | about 48,000, at most 96,000 | 46,799 in the patched copy's synthesis (42,827 without ties and buffers), which equiv compares with the ECO's netlist; 47,320 in release 1.0's |
-| die outline | 27,360 um2, about 1.4:1 | 194.83 x 140.40 um, 27,354 um2 |
-| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final (`make design-report`) |
-| record interval (bench) | at most 2.72 core cycles | 2.71 |
-| readout walk at the full link rate | 5.44 core cycles a record, no beat gap over 87 | 3.70, longest gap 14 |
-| buffer read to bank write | at most 8 core cycles | 4 |
-| lane skew and clock offset | 48 words, 300 ppm each way | 48.21 to 49.79 words, lanes at +300, -300, 0, -300 ppm, at least one slip each way |
-| bench runs on RTL and netlists | all pass | 12 of 12, gate simulation 24 of 24 |
-| coverage, lines and branches | 90% each | 99.0%, 98.5% |
-| mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 |
-| scan shift, final netlist | every chain | 16 chains, 8,310 flops |
-| control outputs after reset | none unknown | pass |
-| power at TT | none | 104.9 mW, 80.4 mW of it in the macros |
+| target | limit | 1.0625 GHz (`lichen`) | 1.125 GHz (`lichen-1125`) |
+|---|---|---|---|
+| `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
+| setup at SS, TT, FF | 0 | +54.4, +116.6, +146.6 ps | +15.1, +116.6, +146.6 ps |
+| hold at SS, TT, FF | 0 | +5.5, +5.1, +3.0 ps | +5.5, +5.1, +3.0 ps |
+| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 73.0 ps, 322.4 ps | the same |
+| fabric_clk skew and insertion at SS | 80 ps, 350 ps | 11.1 ps, 199.5 ps | the same |
+| lane tree insertion at SS | 170 ps (plan) | 149.0 to 167.9 ps | the same |
+| clock pin slew at TT | 60 ps | 48.6 ps | the same |
+| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 28.0 ps worst spread, 128.5 ps worst delay | the same |
+| static IR drop | 3% | 2.77% | 2.83% |
+| power at TT (workload) | none | 105.0 mW | 107.6 mW |
+| DRC, LVS | clean | 0 violations, LVS passes | the same |
+| SLVT share | at most 25% | 13.2% of cells | the same |
+| cells (synthesis) | about 48,000, at most 96,000 | 46,799 (42,827 without ties and buffers) | the same |
+| die outline and pins | release 1.2's | equal to a build of aaf5469's files (`make compare-boundary`) | the same |
+| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final | the same |
+| record interval (bench) | at most 2.72 core cycles | 2.71 | 2.71 (bench at 1.0625 GHz) |
+| readout walk at the full link rate | 5.44 core cycles a record | 3.70, longest gap 14 | the same |
+| buffer read to bank write | at most 8 core cycles | 4 | the same |
+| lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, at least one slip each way | the same |
+| bench runs on RTL and netlists | all pass | 20 of 20, gate simulation 24 of 24 | the same |
+| coverage, mutants | 90%; 85% and 70% | pass; 29 of 30, 20 of 20 | the same |
+| scan shift, final netlist | every chain | 16 chains, 8,310 flops | the same |
+| control outputs after reset | none unknown | pass | the same |
 
-Every Gray bus is listed in *Lichen build and checks*, section Gray bus
-report. How each stage times and repairs the design is given in *Lichen timing
-closure*, and every run is listed in `runs/runs.csv` with a record in `runs/`.
+The Gray buses, the timing of each stage and every run are in *Lichen build
+and checks*, *Lichen timing closure* and `runs/`.
 
 ## Status
 
-HEAD is release 2.0, in progress. It has the lane status change in the RTL and
-a new layout closed at the 1.125 GHz grade, with the same boundary as release
-1.2. One build is signed off at both speed grades, with
-`signoff/lichen.toml` (1.0625 GHz) and `signoff/lichen-1125.toml` (1.125 GHz).
-It has not been signed off yet.
+HEAD holds release 2.0's design and flow: the lane status change in the RTL
+and a new layout closed at the 1.125 GHz grade, with release 1.2's boundary.
+Its candidate build passed sign-off whole at both grades, the project's own
+checks, the views and compare-model (runs/release-2.0.rst). Release 2.0 is
+not yet named: that needs one `make signoff` from a shallow clone of one
+commit, beside the lock, and `signoff run --release` on that build.
 
 **Release 1.2: commit aaf5469** (run release-1.2). **RTL freeze: commit
 782fd7a.** From the freeze on, a change to `rtl/` needs a reason from a report,
@@ -75,8 +70,8 @@ a review finding or a failing test, named in its commit message.
 |---|---|---|---|---|
 | 1.0 | 46bb182 | release-1.0 | first release, signed off first at commit 9b4e301 (run hold-budget) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed |
 | 1.1 | 67cc20b | release-1.1 | lane status cleared by a lane reset, as a functional ECO on release 1.0's routed database | SIGNOFF PASS, 29 passed, frozen against 1.0; `--release` PASS, 30 passed |
-| 1.2 | aaf5469 | release-1.2 | layout identical to 1.1; ECO as a patch on the frozen design; rebuilds without history | `eco/lichen.toml` SIGNOFF PASS, 29 passed, frozen against 1.0 and goals met; `signoff/lichen.toml` SIGNOFF PASS, 28 passed; `--release` on `eco/lichen.toml` PASS, 30 passed |
-| 2.0 | in progress | none yet | new layout closed at 1.125 GHz, lane status change in the RTL, both speed grades | not signed off |
+| 1.2 | aaf5469 | release-1.2 | layout identical to 1.1; ECO as a patch on the frozen design; rebuilds without history | `eco/lichen.toml` SIGNOFF PASS, 29 passed; `signoff/lichen.toml` SIGNOFF PASS, 28 passed; `--release` on `eco/lichen.toml` PASS, 30 passed |
+| 2.0 | not yet | candidate of attempt-2 | new layout closed at 1.125 GHz, lane status change in the RTL, boundary equal to 1.2 | candidate: both grades SIGNOFF PASS, 28 passed; release run not yet made |
 
 Releases 1.0 to 1.2 stay buildable from their own commits. A shallow clone
 (`git clone --depth 1`) of the release's commit, placed beside the
@@ -86,28 +81,33 @@ build and checks*, section Releases.
 
 ## Open
 
-- In release 1.2, setup at SS passes by 0.7 ps and hold at FF by 0.6 ps, so
-  that layout has no timing margin (*Lichen timing closure*).
+- Release 2.0 needs its release run: one `make signoff RECORD=1` from a
+  shallow clone of one commit beside the lock, and `signoff run --release` on
+  that build for each configuration. The candidate's figures are recorded in
+  `runs/signoff.csv` for that run to compare with.
+- Margins are thin on hold: +3.0 ps at FF at both grades, which is the ECO
+  stage's hold margin. Setup at SS is +15.1 ps at 1.125 GHz and +54.4 ps at
+  1.0625 GHz.
+- core_clk skew is 73.0 ps at SS with the macro clock pins, against 80 ps.
+  The tree stage's useful skew clocks four gate copies up to 60 ps early.
+  `take_alone`, which launches many of the worst paths, is behind no gate and
+  is not advanced (runs/release-2.0.rst).
+- The post-route resizer failures of release 1.x (EST-0104, a crash in
+  SizeUpMove, broken routes after resizing; run record *Hold margin*) were not
+  traced further. Setup is sized on the global routes instead, and the ECO
+  stage still swaps threshold voltages only.
 - The DRT-1231 fix rests on a cause inferred from the wire, the router's
   window and the removal of the stop. The stop inside that window was not
   seen in the router (run record *DRT-1231 on reloaded routes*).
 - A lane reset that meets a header read of that lane in the same core cycle
   is proven only on the deskew alone (`make lane-clear`). The bench cannot
   reach it at the ports (run record *Lane status cleared by a lane reset*).
-- In release 1.2, core_clk skew is 71.2 ps at SS with the macro clock pins,
-  against 80 ps. A balancing fix in the tree stage cut it but lost 29 ps of
-  setup at global route, and is not in the flow (run record *Clock skew*).
-- The ECO stage's hold-buffer pass (`make eco ECO_HOLD_MARGIN=4`) is off by
-  default. On release 1.0's routes it moved no other cell, routed clean in two
-  rounds (60 delay cells) and passed sign-off's timing checks with hold at
-  +4.0 ps at FF, but the whole sign-off and the full `make eco` loop were not
-  run on it (run record *ECO hold buffers*).
 - The timing models keep only the latest clock-to-output arc of each output,
   so the earliest output change reads later than in flat timing: by up to
-  29.6 ps at SS on the scan outputs, and by 158.5 ps on `command_ready`,
+  35.9 ps at SS on the scan outputs, and by 75.8 ps on `command_ready`,
   which the core reset's release raises through the synchronizer. The
   integration notes state a margin for each, which `make compare-model`
-  holds every port to (run record *Model against flat timing*).
+  holds every port to.
 - A take can wait without bound under back-to-back ingest at one record every
   two cycles (*Lichen interface*, section Readout under ingest).
 - Known limitations for integration are listed in *Lichen integration notes*,
