@@ -437,3 +437,10 @@ What is open
   not traced.
 - The 1.125 GHz grade closed in attempt 2, so no third attempt's layout was
   needed for a release. Attempt 3 was recorded and not kept.
+
+CI
+--
+
+A rehearsal of CI on a shallow clone of commit 06886d4, with an empty HOME
+and no lock beside it, passed alone on the machine: 13 passed, 0 failed, in
+12 min 19 s.
