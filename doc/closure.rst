@@ -67,7 +67,13 @@ The ECO stage swaps threshold voltages only because the resizer failed on the
 routed database: its setup repair ran past its cap in run gate-copies and
 crashed in run hold-margin, and the reroute after resized cells broke the
 connectivity of 8,155 nets there (runs/hold-margin.rst). Setup is therefore
-sized on the global routes, where the resizer works.
+sized on the global routes, where the resizer works. Run post-route-resizer
+traced the crash to the global router's callback on a resized cell, in a
+session with no global routing state, and ran the resizer inside
+``global_route -start_incremental`` on release 2.0's routes. With the resized
+cells legalized among locked neighbours and their nets routed again, it ended
+3.6 ps better in setup and 2.5 ps worse in hold than the swaps alone, and is
+not in the flow.
 
 Where the time goes
 -------------------
@@ -86,7 +92,7 @@ route, with worst setup +19.5 ps there.
 Margins at sign-off
 -------------------
 
-The release 2.0 candidate passes setup at SS by 15.1 ps at the 1.125 GHz
+Release 2.0 passes setup at SS by 15.1 ps at the 1.125 GHz
 grade and by 54.4 ps at the 1.0625 GHz grade, and hold at FF by 3.0 ps at
 both (runs/release-2.0.rst). These are the ECO stage's margins of 15 ps and
 3 ps, so any change to the RTL or to a stage before the ECO stage must be

@@ -498,6 +498,9 @@ These items are open. Each comes with its reason, and the run records in
 
 * At the 1.125 GHz grade setup passes by 15.1 ps at SS, and hold by 3.0 ps at
   FF at both grades (runs/release-2.0.rst). Hold the port budgets as stated.
+  Hold inside the block has little room for a chip timer's other corners,
+  derates or extraction: time it flat with the SPEF views, as well as through
+  the models.
 * ``core_clk`` skew is 73.0 ps at SS with the macro clock pins, close to the
   80 ps limit. Part of it is the useful skew of the gates that the tree stage
   clocks early (runs/release-2.0.rst).

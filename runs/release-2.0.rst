@@ -426,15 +426,113 @@ The bump sources in ``signoff/lichen.common.toml`` are unchanged since
 aaf5469. The comparison fails, naming the pin, on a copy of the final DEF
 with ``command_ready`` moved one track (``make compare-boundary``).
 
+Release run
+-----------
+
+Run release-2.0 is ``make signoff RECORD=1`` from a shallow clone of commit
+4e2d454 (``git clone --depth 1``), placed beside the specification's lock,
+with an empty build folder, on 8 threads. No git command ran in the build.
+The post-route resizer trials (run record *Post-route resizer*) shared the
+machine for the first two hours, and the two ``--release`` runs below ran
+beside the later steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis to GDS
+     - 1 h 28 min (09:25 to 10:53)
+     - stage figures equal to run attempt-2's to the route stage, and the ECO
+       stage's to the candidate's (``runs/runs.csv``)
+   * - ``signoff run signoff/lichen.toml -j 8 --record``
+     - 32 min
+     - SIGNOFF PASS lichen: 28 passed
+   * - ``signoff run signoff/lichen-1125.toml -j 8 --record``
+     - 35 min
+     - SIGNOFF PASS lichen-1125: 28 passed
+   * - own checks
+     - 6 min
+     - floorplan, scan shift (16 chains, 8,310 flops), reset simulation,
+       clock and Gray reports at SS and FF, design report, core path: pass
+   * - views and check-views
+     - 17 min
+     - pass; the abstract without ``readout_data[77]`` fails as it must
+   * - compare-model
+     - 10 min
+     - pass, every figure within its margin; with ``command_ready``'s hold
+       margin at 0 it fails as it must
+
+``make signoff`` exited 0 after 3 h 08 min (09:25 to 12:33), with a peak of
+13.3 GB in one process. Both recordings wrote figures equal to the candidate's, so
+``runs/signoff.csv`` did not change. ``flow/compare_def.py`` found the final
+DEF equal to the candidate's in every cell, master, place, pin, supply wire
+and wire, and ``runs/lichen_route.png``, drawn again from it, is the same
+file. The commands of ``make compare-boundary``, run by hand on the release
+build against release 1.2's DEF (aaf5469's files built to the power grid
+stage), gave ``EQUAL die area and pins`` over 1,497 pins, and failed on a copy
+with ``command_ready`` moved one track.
+
+The figures of the release build, at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lichen`` (941 ps)
+     - ``lichen-1125`` (888 ps)
+   * - setup, func, SS
+     - +54.4 ps
+     - +15.1 ps
+   * - hold, func, FF
+     - +3.0 ps
+     - +3.0 ps
+   * - static IR drop
+     - 2.77%
+     - 2.83%
+   * - power at TT, workload
+     - 105.0 mW
+     - 107.6 mW
+   * - ``core_clk`` skew and insertion at SS
+     - 73.0 ps, 322.4 ps
+     - the same
+   * - Gray worst spread and delay
+     - 28.0 ps, 128.5 ps (lane 3's read pointer at SS)
+     - the same
+   * - SLVT share
+     - 13.2% of logic cells (11.4% of all 127,734 cells with taps and fill)
+     - the same
+
+``signoff run --release`` then ran on the same build for each configuration,
+each with its own ``--out``, comparing with ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - time
+     - verdict
+   * - ``signoff run signoff/lichen.toml --release -j 6``, beside the
+       1.125 GHz sign-off
+     - 37.5 min
+     - SIGNOFF PASS lichen: 29 passed (record 20 of 20)
+   * - ``signoff run signoff/lichen-1125.toml --release -j 4``, beside the
+       views and the model comparison
+     - 46.7 min
+     - SIGNOFF PASS lichen-1125: 29 passed (record 20 of 20)
+
+Release 2.0 is commit 4e2d454.
+
 What is open
 ------------
 
-- The release run: one ``make signoff RECORD=1`` from a shallow clone beside
-  the lock, and ``--release`` on both configurations, was not made in this
-  session, for want of time.
-- Hold margin is 3.0 ps at FF, the ECO stage's margin.
-- ``take_alone`` is not advanced, and the post-route resizer failures were
-  not traced.
+- Hold margin is 3.0 ps at FF, the ECO stage's margin. Threshold voltages
+  alone did not buy 6 ps without setup at SS, and the resizer on the routed
+  database bought setup but not hold (run record *Post-route resizer*).
+- ``take_alone`` is not advanced.
+- The resizer now runs on the routed database inside an incremental global
+  route, but is not in the flow (run record *Post-route resizer*).
 - The 1.125 GHz grade closed in attempt 2, so no third attempt's layout was
   needed for a release. Attempt 3 was recorded and not kept.
 

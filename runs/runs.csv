@@ -68,3 +68,9 @@ attempt-3,2026-12-25,uncommitted,cts,20.2,75.4,359.9,452.9,392.3,378.3,0,5.2,4.1
 attempt-3,2026-12-25,uncommitted,groute,21.8,60.1,331.1,427.8,363.4,339.6,0,5.6,1.5,0,,8260,57366
 attempt-3,2026-12-25,uncommitted,route,4.1,53.6,351.0,444.7,396.4,363.3,0,7.7,-9.4,,0,17314,128761
 attempt-3,2026-12-25,uncommitted,eco,9.0,53.6,351.0,444.7,396.4,363.3,0,7.7,3.0,,,17314,128761
+post-route-resizer,2026-12-25,uncommitted,eco,18.7,51.0,356.1,439.5,394.2,385.2,0,5.4,0.5,,,17314,128362
+release-2.0,2026-12-25,4e2d454,place,78.8,105.4,395.0,485.6,413.9,403.2,0,-7.0,-12.2,,,7431,49400
+release-2.0,2026-12-25,4e2d454,cts,-1.3,75.4,360.8,452.9,392.3,378.3,-1,5.2,5.0,,,8111,55143
+release-2.0,2026-12-25,4e2d454,groute,20.1,64.3,332.2,428.9,362.9,342.6,0,5.0,5.0,0,,8177,56032
+release-2.0,2026-12-25,4e2d454,route,-4.0,51.0,356.1,439.6,394.2,385.2,-14,5.5,-4.7,,0,17314,127734
+release-2.0,2026-12-25,4e2d454,eco,15.1,51.0,356.1,439.6,394.2,385.2,0,5.5,3.0,,,17314,127734

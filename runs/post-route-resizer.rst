@@ -1,0 +1,104 @@
+Post-route resizer
+==================
+
+The ECO stage swaps threshold voltages only, because in release 1.x the
+resizer failed on the routed database: its setup repair ran past its cap in
+run gate-copies, a sizing move stopped with a segmentation fault in run
+hold-margin, and the reroute after resizing broke the connectivity of 8,155
+nets there. This record traces the crash and runs the resizer's sizing,
+legalization and reroute on release 2.0's routes. The trials ran after the
+release candidate, on copies of attempt 2's ``route.odb`` and ``route.spef``
+(the routes that release 2.0's ECO stage starts from; its release run rebuilt
+them with equal stage figures), on 3 or 4 threads beside the release run. The
+trial scripts were copies of the committed ``flow/eco.tcl`` with a sizing step
+added; they were not committed, and the flow is unchanged.
+
+The crash
+---------
+
+``repair_timing -setup -setup_margin 20 -sequence sizeup -max_iterations 60
+-skip_last_gasp`` on the routed database, read with the route stage's
+extraction at SS and FF, stopped with signal 11 in its first move::
+
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+    6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+The global router's database callback marks the resized cell's nets dirty,
+and the router holds no routing state in a session that read the routed
+database and did not route globally. The ECO stage's own swaps call the same
+``swapMaster`` without a crash; why the repair reaches the callback and the
+swaps do not was not traced. With
+``global_route -start_incremental`` opened before the repair, the same
+command ran to its end in 48 s, with or without the fill taken out first (two
+sessions on 3 threads): 72 cells changed, 27 sized up and 45 swapped in
+threshold voltage, and the worst setup at SS read -4.0 ps before and +19.8 ps
+after, on the old extraction and estimates for the changed nets. The
+EST-0104 stop of run gate-copies was not seen with this OpenROAD (26Q2).
+
+Sizing, legalization and reroute
+--------------------------------
+
+The trial step: snapshot every cell's master, open the incremental global
+route, run the repair above with ``-max_iterations 100``, then legalize the
+cells whose width changed with every other placed cell locked
+(``place_eco_cells``), take the wires off their nets, close the incremental
+route and run ``detailed_route`` (``reroute_nets``), extract and time again.
+The ECO stage's swaps followed unchanged, to 15 ps of setup and 3 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - resizer, 3 threads
+     - 68 cells changed: 23 sized to a wider cell, 37 swapped in place, the
+       rest back to their own master; +19.8 ps estimated, 52 s
+   * - legalization
+     - 23 cells placed, 332 fill cells cleared, no locked cell moved
+   * - reroute, session 1, 3 threads
+     - 65 nets; 1,034 violations after the first pass, 5 after the fourth,
+       then ``DRT-0206 checkConnectivity error`` after 42.9 min on
+       ``mesh_in[350]``, a mesh net that the step did not touch, with one
+       pin not reached
+   * - reroute, session 2, 4 threads
+     - the same 65 nets and ``mesh_in[350]`` named by hand in the file of
+       nets to route afresh; 0 violations after 32.0 min
+   * - extraction
+     - worst setup at SS +10.9 ps, hold -4.7 ps (unchanged)
+   * - ECO swaps
+     - 33 cells to SLVT: setup +18.7 ps; 73 cells to RVT, 6 given back for
+       setup: hold +0.5 ps; SLVT 13.1%
+
+So the resizer can size on the routed database inside an incremental global
+route, and the legalization with locked neighbours holds the routes of every
+other cell. Of the 23.8 ps that the resizer estimated, extraction kept
+14.9 ps. The loss was not split between the legalization's moves and the new
+routes. Against the committed ECO stage on the same routes (+15.1 ps of
+setup, +3.0 ps of hold), the trial gained 3.6 ps of setup and lost 2.5 ps
+of hold, and the hold swaps stopped short of their 3 ps margin. It is not
+kept.
+
+A hold margin of 6 ps
+---------------------
+
+The committed ECO stage with its hold margin at 6 ps instead of 3, on the same
+routes (4 threads, no resizing), swapped 519 and then 13 cells to RVT, gave 9
+back for setup, and ended at +5.1 ps of hold and +8.4 ps of setup at SS. At
+this layout, threshold voltages alone cannot buy hold at FF without setup at
+SS, so the margin stays at 3 ps.
+
+What is open
+------------
+
+- ``reroute_nets`` runs a new session only on DRT-1231. A DRT-0206 stop on a
+  neighbour net needs that net named by hand, as in session 2 above. The
+  router's lines that name the broken net were read from the session's
+  output; whether they reach the router log that ``reroute_nets`` reads was
+  not checked.
+- The resizer's estimate for changed nets read 8.9 ps better than their
+  extraction. A sizing step would need its own margin for that.
+- Hold at FF binds both trials. A layout with more hold margin needs hold
+  repaired earlier, with setup room left on the bank data inputs.

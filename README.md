@@ -10,23 +10,24 @@ and about 48,000 cells in ASAP7, placed flat.
 
 ![Routed layout](runs/lichen_route.png)
 
-The picture shows M4 (orange) and M5 (green) of the routed release 2.0
-candidate of run attempt-2 with the ECO margins (commit eca87ef's flow, `make image-route`), with
-the macros in grey: the record banks in two pairs along the north edge, the
-link and time memories at the foot of the center column, and the lane
-register files on the south edge.
+The picture shows M4 (orange) and M5 (green) of routed release 2.0 (run
+release-2.0, commit 4e2d454, `make image-route`), with the macros in grey:
+the record banks in two pairs along the north edge, the link and time
+memories at the foot of the center column, and the lane register files on
+the south edge.
 
 ## Results
 
-Every figure is from one build, the release 2.0 candidate (runs/release-2.0.rst):
-attempt 2's routes with the ECO stage's margins, signed off at both grades on
-8 threads in all. The committed flow rebuilt it from the same placement with
-a final DEF equal in every cell, place, pin and wire. It has not yet been
-built by one `make signoff` from a clean clone, which the release needs.
+Every figure is from one build, run release-2.0: `make signoff RECORD=1`
+from a shallow clone of commit 4e2d454 beside the specification's lock, on
+8 threads, which built the layout from nothing in 1 h 28 min and signed it
+off at both grades (runs/release-2.0.rst). Its final DEF equals that of the
+candidate signed off before it.
 
 | target | limit | 1.0625 GHz (`lichen`) | 1.125 GHz (`lichen-1125`) |
 |---|---|---|---|
 | `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
+| `signoff run --release`, same build | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
 | setup at SS, TT, FF | 0 | +54.4, +116.6, +146.6 ps | +15.1, +116.6, +146.6 ps |
 | hold at SS, TT, FF | 0 | +5.5, +5.1, +3.0 ps | +5.5, +5.1, +3.0 ps |
 | core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 73.0 ps, 322.4 ps | the same |
@@ -55,23 +56,24 @@ and checks*, *Lichen timing closure* and `runs/`.
 
 ## Status
 
-HEAD holds release 2.0's design and flow: the lane status change in the RTL
-and a new layout closed at the 1.125 GHz grade, with release 1.2's boundary.
-Its candidate build passed sign-off whole at both grades, the project's own
-checks, the views and compare-model (runs/release-2.0.rst). Release 2.0 is
-not yet named: that needs one `make signoff` from a shallow clone of one
-commit, beside the lock, and `signoff run --release` on that build.
+**Release 2.0: commit 4e2d454** (run release-2.0): the lane status change in
+the RTL and a new layout closed at the 1.125 GHz grade, with release 1.2's
+boundary. One `make signoff` from a shallow clone of that commit, beside the
+lock, built it from nothing and passed sign-off whole at both grades, the
+project's own checks, the views and compare-model, and `signoff run
+--release` passed on that build for both configurations. HEAD builds the same
+layout; later commits change records and documents only.
 
-**Release 1.2: commit aaf5469** (run release-1.2). **RTL freeze: commit
-782fd7a.** From the freeze on, a change to `rtl/` needs a reason from a report,
-a review finding or a failing test, named in its commit message.
+**RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
+a reason from a report, a review finding or a failing test, named in its
+commit message.
 
 | version | commit | run | change | verdict |
 |---|---|---|---|---|
 | 1.0 | 46bb182 | release-1.0 | first release, signed off first at commit 9b4e301 (run hold-budget) | SIGNOFF PASS, 28 passed; `--release` PASS, 29 passed |
 | 1.1 | 67cc20b | release-1.1 | lane status cleared by a lane reset, as a functional ECO on release 1.0's routed database | SIGNOFF PASS, 29 passed, frozen against 1.0; `--release` PASS, 30 passed |
 | 1.2 | aaf5469 | release-1.2 | layout identical to 1.1; ECO as a patch on the frozen design; rebuilds without history | `eco/lichen.toml` SIGNOFF PASS, 29 passed; `signoff/lichen.toml` SIGNOFF PASS, 28 passed; `--release` on `eco/lichen.toml` PASS, 30 passed |
-| 2.0 | not yet | candidate of attempt-2 | new layout closed at 1.125 GHz, lane status change in the RTL, boundary equal to 1.2 | candidate: both grades SIGNOFF PASS, 28 passed; release run not yet made |
+| 2.0 | 4e2d454 | release-2.0 | new layout closed at 1.125 GHz, lane status change in the RTL, boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each; `--release` PASS on both, 29 passed each |
 
 Releases 1.0 to 1.2 stay buildable from their own commits. A shallow clone
 (`git clone --depth 1`) of the release's commit, placed beside the
@@ -81,21 +83,21 @@ build and checks*, section Releases.
 
 ## Open
 
-- Release 2.0 needs its release run: one `make signoff RECORD=1` from a
-  shallow clone of one commit beside the lock, and `signoff run --release` on
-  that build for each configuration. The candidate's figures are recorded in
-  `runs/signoff.csv` for that run to compare with.
 - Margins are thin on hold: +3.0 ps at FF at both grades, which is the ECO
   stage's hold margin. Setup at SS is +15.1 ps at 1.125 GHz and +54.4 ps at
-  1.0625 GHz.
+  1.0625 GHz. A 6 ps hold margin by threshold voltages alone left setup at
+  +8.4 ps and hold at +5.1 ps (run record *Post-route resizer*).
 - core_clk skew is 73.0 ps at SS with the macro clock pins, against 80 ps.
   The tree stage's useful skew clocks four gate copies up to 60 ps early.
   `take_alone`, which launches many of the worst paths, is behind no gate and
   is not advanced (runs/release-2.0.rst).
-- The post-route resizer failures of release 1.x (EST-0104, a crash in
-  SizeUpMove, broken routes after resizing; run record *Hold margin*) were not
-  traced further. Setup is sized on the global routes instead, and the ECO
-  stage still swaps threshold voltages only.
+- The ECO stage swaps threshold voltages only. The resizer's crash on the
+  routed database is traced to the global router's callback in a session
+  without global routing state; inside an incremental global route it sized
+  release 2.0's routes, which then routed clean once a neighbour net that
+  the router broke (DRT-0206) was routed afresh by hand. It gained 3.6 ps of
+  setup and lost 2.5 ps of hold against the swaps alone, and is not in the
+  flow (run record *Post-route resizer*).
 - The DRT-1231 fix rests on a cause inferred from the wire, the router's
   window and the removal of the stop. The stop inside that window was not
   seen in the router (run record *DRT-1231 on reloaded routes*).
