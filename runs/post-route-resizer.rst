@@ -90,6 +90,25 @@ back for setup, and ended at +5.1 ps of hold and +8.4 ps of setup at SS. At
 this layout, threshold voltages alone cannot buy hold at FF without setup at
 SS, so the margin stays at 3 ps.
 
+Where hold binds
+----------------
+
+A script read release 2.0's final database with its extraction at SS and FF
+(the release build, ``func`` at 888 ps) and listed every endpoint under 6 ps
+of hold at FF with its setup slack at SS. 232 endpoints are under 6 ps: 215
+register pins and 17 macro inputs (14 bank data inputs, 3 time memory
+address inputs). Their hold ranges from +3.0 to +6.0 ps. Their setup slack at
+SS is at least 66.6 ps (the time memory's address), 85.7 ps on
+``taken_timestamp`` and 269.8 ps or more on all the others; the largest groups
+are the deskew's ``slot_q`` (62 pins), the readout's ``queue_data`` (32) and
+``skid_data`` (21).
+
+So the endpoints that bind hold have setup room, and the setup lost by the
+threshold-voltage trial above came from cells that their hold paths share
+with setup paths. A delay cell in front of each such pin, which the ECO
+stage's ``ECO_HOLD_MARGIN`` option inserts where a pin has 30 ps of setup
+slack, slows that pin alone.
+
 What is open
 ------------
 

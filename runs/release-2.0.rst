@@ -542,3 +542,7 @@ CI
 A rehearsal of CI on a shallow clone of commit 06886d4, with an empty HOME
 and no lock beside it, passed alone on the machine: 13 passed, 0 failed, in
 12 min 19 s.
+
+After the release run, a rehearsal on a shallow clone of commit 207afd3, which
+names release 2.0 in the README, passed the same way beside a timing script
+on 4 threads: 13 passed, 0 failed, in 10 min 41 s.
