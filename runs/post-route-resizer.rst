@@ -6,7 +6,8 @@ resizer failed on the routed database: its setup repair ran past its cap in
 run gate-copies, a sizing move stopped with a segmentation fault in run
 hold-margin, and the reroute after resizing broke the connectivity of 8,155
 nets there. This record traces the crash and runs the resizer's sizing,
-legalization and reroute on release 2.0's routes. The trials ran after the
+legalization and reroute on release 2.0's routes, then tries a 6 ps hold
+margin on the same routes by threshold voltages and by delay cells. The trials ran after the
 release candidate, on copies of attempt 2's ``route.odb`` and ``route.spef``
 (the routes that release 2.0's ECO stage starts from; its release run rebuilt
 them with equal stage figures), on 3 or 4 threads beside the release run. The
@@ -103,11 +104,37 @@ SS is at least 66.6 ps (the time memory's address), 85.7 ps on
 are the deskew's ``slot_q`` (62 pins), the readout's ``queue_data`` (32) and
 ``skid_data`` (21).
 
-So the endpoints that bind hold have setup room, and the setup lost by the
-threshold-voltage trial above came from cells that their hold paths share
-with setup paths. A delay cell in front of each such pin, which the ECO
+So the endpoints that bind hold have setup room of their own. The setup that
+the threshold-voltage trial above lost points to cells that hold paths share
+with setup paths; the trial did not list them. A delay cell in front of each such pin, which the ECO
 stage's ``ECO_HOLD_MARGIN`` option inserts where a pin has 30 ps of setup
 slack, slows that pin alone.
+
+Delay cells at a 6 ps hold margin
+---------------------------------
+
+The committed ECO stage then ran with ``ECO_HOLD_MARGIN=6`` on a copy of
+release 2.0's routes (the release build's ``route.odb`` and ``route.spef``), on
+8 threads. After the swaps (+15.1 ps setup, +3.0 ps hold, as in the release),
+its first round put 233 delay cells in front of pins under 6 ps of hold,
+cleared 2,638 fill cells around them, and routed the 466 changed nets clean in
+14.0 min on the first session. On its own extraction:
+
+- hold at FF +4.9 ps, on a scan input (``u_allocator.context_head[70]`` SI);
+- setup at SS -3.8 ps, on the time memory's ``addr_in[0]``. The pin had
+  66.6 ps of setup slack, above the pass's floor of 30 ps, and its
+  ``HB1xp67`` took 83.4 ps at SS.
+
+The second round chose 3 pins, and legalization failed on one of its cells
+(DPL-0036), which stopped the session. The pass's setup floor is a fixed
+30 ps and not the delay of the cell that it inserts; a floor of the cell's
+delay at SS with the setup margin on top would have skipped ``addr_in[0]``.
+The option stays off, and the flow is unchanged.
+
+``runs/runs.csv`` holds the ECO stage's figures of the sizing trial (run
+post-route-resizer, from the uncommitted trial script) and of this first round
+(run hold-cells-6, from ``stage_report.tcl`` on the database that the round
+wrote).
 
 What is open
 ------------
@@ -119,5 +146,6 @@ What is open
   not checked.
 - The resizer's estimate for changed nets read 8.9 ps better than their
   extraction. A sizing step would need its own margin for that.
-- Hold at FF binds both trials. A layout with more hold margin needs hold
-  repaired earlier, with setup room left on the bank data inputs.
+- The hold-buffer pass needs a setup floor from the inserted cell's own delay,
+  and room for its second round's cells, before a 6 ps hold margin can be
+  tried again on these routes.

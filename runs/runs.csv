@@ -74,3 +74,4 @@ release-2.0,2026-12-25,4e2d454,cts,-1.3,75.4,360.8,452.9,392.3,378.3,-1,5.2,5.0,
 release-2.0,2026-12-25,4e2d454,groute,20.1,64.3,332.2,428.9,362.9,342.6,0,5.0,5.0,0,,8177,56032
 release-2.0,2026-12-25,4e2d454,route,-4.0,51.0,356.1,439.6,394.2,385.2,-14,5.5,-4.7,,0,17314,127734
 release-2.0,2026-12-25,4e2d454,eco,15.1,51.0,356.1,439.6,394.2,385.2,0,5.5,3.0,,,17314,127734
+hold-cells-6,2026-12-25,92c038b,eco,-3.8,50.9,356.1,439.4,394.2,385.2,-4,8.0,4.9,,,17314,134827

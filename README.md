@@ -86,7 +86,9 @@ build and checks*, section Releases.
 - Margins are thin on hold: +3.0 ps at FF at both grades, which is the ECO
   stage's hold margin. Setup at SS is +15.1 ps at 1.125 GHz and +54.4 ps at
   1.0625 GHz. A 6 ps hold margin by threshold voltages alone left setup at
-  +8.4 ps and hold at +5.1 ps (run record *Post-route resizer*).
+  +8.4 ps and hold at +5.1 ps; by delay cells, the ECO stage's option put one
+  on a time memory address with too little setup slack and stopped in its
+  second round (run record *Post-route resizer*).
 - core_clk skew is 73.0 ps at SS with the macro clock pins, against 80 ps.
   The tree stage's useful skew clocks four gate copies up to 60 ps early.
   `take_alone`, which launches many of the worst paths, is behind no gate and
