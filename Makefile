@@ -184,7 +184,28 @@ checks: $(BUILD)/final.gds
 	$(MAKE) gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) core-path || status=1; \
+	$(MAKE) power-groups || status=1; \
 	exit $$status
+
+# Power of each grade's sign-off run by design class, and the clock gates' enable activity
+.PHONY: power-groups power-cases
+power-groups:
+	@mkdir -p $(CHECKS)
+	@status=0; for name in lichen lichen-1125; do \
+		run=build/signoff/$$name; limits=signoff/$$name.limits.toml; \
+		python3 flow/power_groups.py $$run/power/instances.tsv --netlist $(BUILD)/final.v \
+			--activity $$run/activity/activity.tcl --report $$run/report.json --limits $$limits \
+			> $(CHECKS)/power_groups_$$name.txt 2>&1 || status=1; \
+		python3 flow/gating_report.py $(BUILD)/final.v $$run/activity/activity.tcl \
+			--instances $$run/power/instances.tsv > $(CHECKS)/gating_$$name.txt 2>&1 || status=1; \
+		grep -E "^power: (FAIL|PASS|power_mw is)" $(CHECKS)/power_groups_$$name.txt; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "power-groups: FAIL, see $(CHECKS)/power_groups_*.txt"; exit 1; fi; \
+	echo "power-groups: PASS"
+
+# The power grouping's own cases, each broken input failing
+power-cases:
+	bash tests/cases/power_groups/run.sh
 
 # Build to GDS from the checkout, sign off both grades, then run the project checks, the
 # hand-off views and the model comparison. Every step runs, and any failure fails the target.
@@ -338,7 +359,7 @@ compare-model: $(VIEW_FILES)
 	echo "compare-model: command_ready's hold margin at 0 fails as it must"
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census eco-procs
+.PHONY: scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census repair-census eco-procs
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v,
@@ -414,6 +435,15 @@ hold-census:
 	CENSUS_DB=$(CENSUS_DB) CENSUS_MARGIN=$(CENSUS_MARGIN) $(OPENROAD) flow/hold_census.tcl > $(CHECKS)/hold_census.log 2>&1 \
 		|| { tail -20 $(CHECKS)/hold_census.log; exit 1; }
 	@grep "^hold-census:" $(CHECKS)/hold_census.log
+
+# Cells that each stage inserted, resized and swapped, and the endpoint and cause of every
+# hold cell of the final database at FF, from the stage databases of a build
+CENSUS_BUILD ?= $(BUILD)
+repair-census:
+	@mkdir -p $(CHECKS)/census
+	CENSUS_BUILD=$(CENSUS_BUILD) CENSUS_OUT=$(CHECKS)/census $(OPENROAD) flow/repair_census.tcl > $(CHECKS)/census/repair_census.log 2>&1 \
+		|| { tail -20 $(CHECKS)/census/repair_census.log; exit 1; }
+	@grep "^census: [a-z]" $(CHECKS)/census/repair_census.log | grep -v "^census: move " | head -80
 
 # ECO procedures on a router log that names a pin without access, and on moved cells
 eco-procs:

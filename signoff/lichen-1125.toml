@@ -15,3 +15,13 @@ gds = "build/lichen/final.gds"
 # +period_ns ahead of the design's own period that sign-off appends
 [power]
 workload = "test=workload +period_ns=0.888"
+
+# Release 2.1 draws at most 95% of release 2.0's 107.6 mW at TT on the workload, with
+# less standard cell area than release 2.0's 8,176.77 um2
+[[goal]]
+figure = "power_mw"
+max = 102.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8176.7

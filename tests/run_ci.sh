@@ -36,6 +36,7 @@ flow_lane() {
 function_lane() {
     step model-tests make test-model
     step vectors make check-vectors
+    step power-cases make power-cases
     step core-path make core-path
     step function make function FUNCTION_JOBS=6
     step lock-1125 signoff run signoff/lichen-1125.toml --only lock,design --out build/signoff/lock-1125
@@ -53,7 +54,7 @@ function_pid=$!
 wait $flow_pid $function_pid
 
 # Count the steps
-for name in model-tests vectors core-path function lock-1125 flow scan-shift reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
+for name in model-tests vectors power-cases core-path function lock-1125 flow scan-shift reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
     if [ -f "$logs/$name.passed" ]; then
         passed=$((passed + 1))
     else

@@ -1,0 +1,275 @@
+Release 2.1
+===========
+
+Release 2.1 recovers power and area from release 2.0 at both speed grades, with
+the same function and boundary and no margin given away. This record holds the
+baseline read from release 2.0's own build, the plan, each attempt with its
+figures, the boundary comparison, the verdicts and the time taken.
+
+Baseline
+--------
+
+Every figure below is from the build of run release-2.0 (commit 4e2d454),
+read without a change to it.
+
+Power by grade
+~~~~~~~~~~~~~~
+
+``signoff run --only power`` on that build, once for each configuration with
+its own ``--out`` (runs power-base-1062 and power-base-1125, 185 s and 182 s
+on 4 jobs each), gave the release's figures again. Each instance table and
+activity file is equal to the one that the release's whole sign-off wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW, TT, workload)
+     - 1.0625 GHz (``lichen``)
+     - 1.125 GHz (``lichen-1125``)
+   * - ``power_mw``
+     - 105.00
+     - 107.56
+   * - ``macro_power_mw``
+     - 80.44
+     - 82.15
+   * - ``clock_power_mw``
+     - 8.42
+     - 8.82
+   * - ``sequential_power_mw``
+     - 9.12
+     - 9.49
+   * - ``combinational_power_mw``
+     - 7.03
+     - 7.10
+   * - ``internal``, ``switching``, ``leakage_power_mw``
+     - 52.81, 8.77, 1.42
+     - 55.12, 9.02, 1.42
+
+``power_mw`` is the sum of ``power/instances.tsv`` (63.00 and 65.56 mW) and the
+specification's fixed macro power of 42 mW (6 mW for each record bank and 3 mW
+for each other macro), which ``macro_power_mw`` also holds. The fixed part
+cannot change, so a 5% cut of ``power_mw`` is 8.3% of the instance power.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/power_groups.py`` groups the instance table by the design's classes
+(``make power-groups`` on a sign-off run). At 1.0625 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+     - share
+   * - macros: four lane register files
+     - 4
+     - 20.48
+     - 32.5%
+   * - macros: four record banks
+     - 4
+     - 11.97
+     - 19.0%
+   * - macros: link and time memories
+     - 2
+     - 5.99
+     - 9.5%
+   * - clock tree buffers (``clkbuf_*``, ``clkbuf_gate_*``, delay buffers, load inverters)
+     - 1,442
+     - 8.33
+     - 13.2%
+   * - registers, of which ``u_allocator`` 4.64 mW (3,854 flops)
+     - 7,990
+     - 7.60
+     - 12.1%
+   * - mesh stage (576 registers, their reset gates and the bus buffers)
+     - 3,057
+     - 5.99
+     - 9.5%
+   * - other logic
+     - 33,077
+     - 1.47
+     - 2.3%
+   * - repair buffers (placement, rebuffer, slew, wire, port)
+     - 5,490
+     - 0.72
+     - 1.1%
+   * - hold buffers and delay cells
+     - 4,332
+     - 0.37
+     - 0.6%
+   * - clock gates
+     - 122
+     - 0.09
+     - 0.1%
+
+The macros take 38.44 of the 63.00 mW. Their Liberty gives each clock pin an
+energy of 1.345 pJ an edge with no enable condition, and every macro clock
+toggles in every cycle of its clock. The workload enables the record banks in
+9.3 to 9.7% of core cycles (``ce_in``), the link memory in 22.6%, the time
+memory in 12.2%, and the lane register files read in 19.2% and write in 26.4%
+of cycles. A record bank costs 2.69 pJ a core cycle whether it is enabled or
+not. Leakage is 1.42 mW, of which the macros hold 1.29 mW; of the cells, SLVT
+leaks 0.094 mW, LVT 0.038 mW and RVT 0.004 mW.
+
+The mesh stage's 4.22 mW of bus buffers is mostly switching power on the
+bus wires (the workload toggles ``mesh_in`` on half of the fabric cycles).
+The 576 wire buffers at the ``mesh_in`` pins are BUFx12f and BUFx16f.
+
+Clock gating
+~~~~~~~~~~~~
+
+``flow/gating_report.py`` traces each flop's clock. 2,935 of the 8,566 flops
+(34.3%) sit behind one of the 35 clock gates (122 cells with the copies). No
+macro clock does. The allocator gates 291 of its 3,854 flops: its source
+contexts are written a field at a time, and a field of one source is under 16
+flops, so synthesis gives it a D-input enable. The mesh registers capture every
+fabric cycle and are not gated. Two gates are almost always open (the readout
+data's, 0.966, and a command gate's, 0.960), and two never opened in the
+workload (two command status groups).
+
+What the repairs inserted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/repair_census.tcl`` compares the stage databases in order
+(``make repair-census``, 2 min 29 s on 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - inserted
+     - resized
+     - threshold swaps
+   * - global placement and its timing repair
+     - 4,803 ``place*``, 577 ``wire*`` (3,967 synthesis buffers removed)
+     - 47
+     - 0
+   * - placement repair
+     - 385 slew, 175 rebuffer, 90 wire, 17 clones, 522 ties
+     - 205
+     - 875
+   * - tree
+     - 87 gate copies, 903 tree buffers, 154 gate delay buffers, 14 macro
+       clock buffers, 336 load inverters, 34 root delay buffers
+     - 0
+     - 0
+   * - tree repair
+     - 1,019 delay cells (``tree_hold_*``), 3,156 hold buffers, 39 slew and wire
+     - 7
+     - 0
+   * - global route
+     - 166 hold buffers, 728 port buffers (9 delay cells removed)
+     - 1
+     - 7
+   * - ECO
+     - none
+     - 0
+     - 230
+
+The final database holds 4,332 hold cells: 3,322 hold buffers (BUFx2) and
+1,010 delay cells.
+
+Why the hold cells are there
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each hold cell the census walks forward to the pin that it serves and
+times the worst hold path into that pin at FF on the extracted routes. Each
+cell is counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - macro hold
+     - input port
+     - useful skew
+     - scan order
+     - clock arrival
+     - cells
+   * - scan input (SI)
+     - 0
+     - 66
+     - 63
+     - 2,461
+     - 0
+     - 2,590
+   * - register data (D), directly or through a gate
+     - 0
+     - 606
+     - 4
+     - 0
+     - 89
+     - 699
+   * - macro input
+     - 1,015
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1,015
+   * - ``scan_out``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 28
+     - 28
+   * - cells
+     - 1,015
+     - 672
+     - 67
+     - 2,461
+     - 117
+     - 4,332
+
+No cell is there for a short path between equal clocks. The causes are:
+
+- Scan order (2,461 cells, 1,655 endpoints). The chains are stitched by
+  location before the tree. Of 8,294 chain steps, 3,582 stay in one leaf
+  group and take no cell; 2,051 cross to another leaf under the same gate and
+  take 33; the 2,661 that cross between clock gates, or between a gate and the
+  ungated tree, take 2,501. The steps are short (1,652 of those with cells are
+  under 5 um). The cause is the 5% derate on two clock branches that part near
+  the root: late minus early arrival is 27.2 ps on average, with 2.8 ps of
+  nominal skew, against a scan path of about 30 ps.
+- Macro hold (1,015 cells, 890 pins). The macros' 50 ps hold requirement
+  with late capture. A 5 ps hold alone would leave 721 of the 890 pins without
+  a cell. The record banks' write data, launched by ``store_data`` behind the
+  ingest record's gate copies, take 603 cells, and the lane register files'
+  write data and addresses 358.
+- Input ports (672). The lane inputs (417), timed at the pin with a 100 ps
+  minimum input delay against a lane tree of about 140 ps at SS; the command
+  inputs (205) and the scan chain heads (66), behind the repair's pessimistic
+  port budget.
+- Useful skew (67), launched by the gates that the tree stage advances.
+- Clock arrival otherwise (117).
+
+Plan
+----
+
+Targets, from release 2.0's figures: power at most 99.7 mW (1.0625 GHz) and
+102.2 mW (1.125 GHz), hold cells at most 2,166, standard cell area below
+8,176.77 um2, and no loss against setup +15.1 ps at SS, hold +3.0 ps at FF,
+core_clk skew 73.0 ps and insertion 322.4 ps, SLVT 13.2% and static IR drop
+2.83%. The power and area targets stand as goals in both configurations.
+
+Attempt 1 answers the two largest causes of the breakdown:
+
+- Macro clocks (38.44 mW). Each macro clock pin gets its own clock gate
+  (``rtl/clock_gate.sv``, the kit's ICGx8DC in synthesis), enabled by that
+  macro's own enable: ``ce_in`` for the banks and the link and time memories,
+  and the write and read enables of the lane register files. A gated-off
+  macro does nothing at the edge, as with ``ce_in`` low, so the function is
+  unchanged. At the workload's enable rates the macros' own power falls from
+  38.4 to about 8 mW at 1.0625 GHz. The gate takes the place of release 2.0's
+  buffer beside each macro clock pin, clocked from the same tree net. A gate
+  of the smaller sizes is 40 to 50 ps slower than that buffer into a macro
+  clock pin (79 ps for ICGx2 against about 35 ps for ICGx8DC at SS into
+  23 fF), which would break the insertion target.
+- Scan order (2,461 cells). The tree stage restitches the chains after the
+  tree is built, by leaf group: each domain's leaf groups are cut into
+  vertical strips, one chain a strip, and the chain walks every flop of one
+  group before it steps to the next. A chain then crosses between clock
+  branches about once a group instead of once every few flops.
