@@ -12,6 +12,8 @@ CORE_PERIOD := 888
 
 export FLOW_HOME BUILD THREADS CORE_PERIOD
 
+# The kit's clock gate, which the RTL instantiates, modelled for the project's own simulations
+CELL_MODELS := tests/models/icg_cells.sv
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))')
 FLOW_COMMON := flow/setup.tcl flow/procs.tcl
 # The flow stages read the functional constraints only; shift mode is sign-off's
@@ -178,7 +180,7 @@ signoff-1062 signoff-1125: signoff-%: $(BUILD)/final.gds $(BUILD)/synth.v
 checks: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(BUILD)/final.odb || status=1; \
-	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt || status=1; \
+	$(MAKE) scan-shift SCAN_DESIGN=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/reports/scan_chains_tree.txt || status=1; \
 	$(MAKE) reset-sim || status=1; \
 	$(MAKE) clock-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) gray-report REPORT_ODB=$(BUILD)/final.odb || status=1; \
@@ -472,7 +474,7 @@ CORE_PATH := build/core_path
 core-path:
 	@mkdir -p $(CORE_PATH)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module core_path_tb -Mdir $(CORE_PATH)/obj \
-		tests/core_path/core_path_tb.sv $(RTL_FILES) macros/*.sv -j $(THREADS) > $(CORE_PATH)/build.log 2>&1 \
+		tests/core_path/core_path_tb.sv $(RTL_FILES) macros/*.sv $(CELL_MODELS) -j $(THREADS) > $(CORE_PATH)/build.log 2>&1 \
 		|| { tail -20 $(CORE_PATH)/build.log; exit 1; }
 	$(CORE_PATH)/obj/Vcore_path_tb | tee $(CORE_PATH)/run.log
 	grep -q "^CORE PATH PASS" $(CORE_PATH)/run.log
@@ -483,7 +485,7 @@ TAKE_PROBE_PART ?=
 take-probe:
 	@mkdir -p build/take_probe
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module lichen_tb \
-		-Mdir build/take_probe/obj $(RTL_FILES) macros/*.sv tb/lichen_tb.sv tests/take_probe/take_probe.sv -j $(THREADS) \
+		-Mdir build/take_probe/obj $(RTL_FILES) macros/*.sv $(CELL_MODELS) tb/lichen_tb.sv tests/take_probe/take_probe.sv -j $(THREADS) \
 		> build/take_probe/build.log 2>&1 || { tail -20 build/take_probe/build.log; exit 1; }
 	build/take_probe/obj/Vlichen_tb +test=review $(TAKE_PROBE_PART) > build/take_probe/run.log
 	grep -E "^(TAKE PROBE|BENCH)" build/take_probe/run.log

@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/lane_regfile.sv",
     "rtl/bank_ram.sv",
     "rtl/link_ram.sv",

@@ -399,3 +399,55 @@ source's context is active in every bench run.
        streaming source running, the deskew overflows and discards nothing.
        The bench keeps its twelve runs, so this is a part of ``test=review``.
      - ``take_copy`` streaming part. ``test=throughput``.
+
+Review of the macro clock gates
+-------------------------------
+
+Release 2.1 puts a clock gate in front of each macro clock pin and restitches
+the scan chains by leaf group after the clock tree is built (see *Lichen plan*,
+sections Clock trees and gating, and Scan). The change was reviewed
+against the requirements, the plan and the proposed RTL and tree stage. The
+gate itself held in every case worked: an edge that the gate removes is one on
+which the macro does nothing, at reset, at the first access after reset and
+while a lane clock stops; its enable meets the gate's setup with 62 ps or more
+at SS; and the gate is within 3 ps of the tree buffer that it replaces into a
+macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - Each ``scan_out`` port's net keeps the port's name and its placement
+       buffers when the port moves to the new chain end, so the written
+       netlist drives every ``scan_out`` bit twice.
+     - serious
+     - Fixed. The old net is renamed and the buffers that drove only the
+       port are removed.
+     - Sign-off's structure and equivalence checks; ``make scan-shift`` on
+       ``final.v``.
+   * - G2
+     - Chains cut at leaf group boundaries differ by up to 18 flops within a
+       domain, against the floorplan check's limit of one.
+     - serious
+     - Fixed. The walk over a domain's groups is cut into chains of equal
+       length, splitting a group where a cut falls inside it.
+     - ``make check-floorplan`` on the final database.
+   * - G3
+     - The gate's body was chosen by a define that only synthesis set, so the
+       bench and synthesis read different code.
+     - minor
+     - Fixed. ``clock_gate`` instantiates the kit's cell. The project's own
+       simulations and proofs read a model of it in ``tests/models``.
+     - Sign-off's bench, gate simulation and equivalence.
+   * - G4
+     - The plan and the integration notes still described clock gates as
+       absent from the RTL and the chains as stitched by location.
+     - minor
+     - Fixed in both documents.
+     - Not covered by a check.

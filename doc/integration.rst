@@ -458,8 +458,8 @@ Scan
 ----
 
 Lichen has 16 scan chains, each in one clock domain, which the flow stitches
-by location (see *Lichen plan*, section Scan). The lengths below come from the
-stitching of run hold-budget.
+by leaf group once the clock trees are built (see *Lichen plan*, section Scan).
+Chains of one domain differ in length by one flop at most.
 
 .. list-table::
    :header-rows: 1

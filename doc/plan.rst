@@ -64,11 +64,12 @@ readout stream.
      - ``fabric_clk``
      - one register stage on the 576-bit mesh bus
 
-SRAMs and synchronizers sit behind wrapper modules (``lane_regfile``,
-``bank_ram``, ``link_ram``, ``time_ram``, ``sync_2ff`` and ``reset_sync``).
-Clock gates are not written in the RTL. Synthesis puts one on every group of
-16 or more registers that share an enable, so a register's enable condition is
-its gate. The number of source contexts is the parameter ``SOURCES``,
+SRAMs, their clock gates and synchronizers sit behind wrapper modules
+(``lane_regfile``, ``bank_ram``, ``link_ram``, ``time_ram``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``). Each macro clock pin has a ``clock_gate`` of
+its own, which instantiates the kit's ICG cell. The registers' clock gates are
+not written in the RTL. Synthesis puts one on every group of 16 or more
+registers that share an enable, so a register's enable condition is its gate. The number of source contexts is the parameter ``SOURCES``,
 32 as planned and 24 to 40 as accepted. It is set after the first synthesis to
 bring the cell count nearest 48,000.
 
@@ -723,9 +724,14 @@ within 30 um (56 copies of 14 gates on the placement of run full-pass).
 An ICG at a tap takes the place of a tree buffer, and no register sits behind
 two gates, so the core stays within about 300 ps. The first tree build
 measures it, because the gated stage is the largest unknown in the budget.
-Trunks use double width and spacing, and clock wire is estimated on M5. The
-bank and regfile clock pins are taken off the macro tree and hung on the
-register tree. SLVT stays at or under 25% of cells.
+Trunks use double width and spacing, and clock wire is estimated on M5. Each
+macro clock pin has a clock gate of its own, enabled by the macro's own enable
+(``ce_in``, or the register file's ``wen_in`` and ``ren_in``), because the
+macros' clock pin energy does not depend on the enable and the workload
+enables them in 9 to 26% of cycles. These gates are taken off the macro tree,
+placed beside their pins and hung on the register tree, each on the net that
+feeds the nearest leaf buffer. They are ICGx8DC cells, which drive a macro
+clock pin about as fast as a tree buffer. SLVT stays at or under 25% of cells.
 
 Sign-off also holds each clock's port registers close to their mean arrival.
 For the fabric tree this means balancing all 576 registers across the die
@@ -734,13 +740,18 @@ width, not only inside the 80 ps limit.
 Scan
 ----
 
-There are 16 chains, each in one clock domain and balanced by length within
-it. The scan flops are swapped in and stitched by location in the flow. The
-flow sorts each domain's scan flops from west to east, cuts them into strips
-of equal count, one for each chain, and matches the strips to the chains'
-``scan_in`` pins in the same order. It then walks each strip in 4 um bands
-from north to south, in alternate directions. The length of each chain is
-given in *Lichen integration notes*, section Scan.
+There are 16 chains, each in one clock domain and of about equal length
+within it. The scan flops are swapped in and stitched by location after global
+placement, so that the tree is built on real chains, and stitched again by
+leaf group once the tree is built. Where a chain steps between flops whose
+clock paths part near the root, the 5% derate on each branch outweighs the
+scan path, and each such step needs hold buffers; a step inside one leaf group
+needs none. The tree stage therefore sorts each domain's leaf groups from west
+to east by their centers, cuts them into strips of about equal flop count at
+group boundaries, one for each chain, and matches the strips to the chains'
+``scan_in`` pins in the same order. Each chain walks its groups from north to
+south, and the flops of each group in 4 um bands, in alternate directions. The
+length of each chain is given in *Lichen integration notes*, section Scan.
 
 .. list-table::
    :header-rows: 1

@@ -89,7 +89,8 @@ netlist:
        keep-outs, pin sides, macro orientation, chains, routing layers)
    * - ``scan-shift``
      - a pattern flushed through all 16 chains of ``final.v``, with the chain
-       list from ``build/lichen/reports/scan_chains.txt``
+       list from ``build/lichen/reports/scan_chains_tree.txt``, the order in
+       which the tree stage restitched them
    * - ``reset-sim``
      - no control output unknown after reset, in a four-state simulation in
        Icarus

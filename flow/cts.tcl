@@ -12,34 +12,33 @@ set block [ord::get_db_block]
 # Leave scan_en free in the flow so that shift paths get hold repair; sign-off holds it by mode
 unset_case_analysis [get_ports scan_en]
 
-# Take the macro clock pins off their clock ports. The tree builder would give the macros
-# a tree of their own, clocked well before the registers, so they join the register tree
-# once it is built.
+# Take the memory clock gates off their clock ports. The tree builder would give the macros
+# a tree of their own, clocked well before the registers, so each gate joins the register
+# tree beside its macro once that is built.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend clock_ports [get_full_name $source]
     }
 }
-set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-            continue
-        }
-        set port [[lindex [$net getBTerms] 0] getName]
-        if {$port ni $clock_ports} {
-            continue
-        }
-        lappend macro_clock_pins [list $inst [[$iterm getMTerm] getName] $port]
-        $iterm disconnect
+    set sinks [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+    if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        continue
     }
+    set clock_pin [$inst findITerm CLK]
+    set port [[lindex [[$clock_pin getNet] getBTerms] 0] getName]
+    if {$port ni $clock_ports} {
+        error "cts: memory clock gate [$inst getName] is clocked from '$port'"
+    }
+    lappend macro_gates [list $inst [lindex $sinks 0] $port]
+    $clock_pin disconnect
 }
-puts "cts: took [llength $macro_clock_pins] macro clock pins off the clock ports"
+puts "cts: took [llength $macro_gates] memory clock gates off the clock ports"
 
 # Split a group of sinks at the median of its longer side until each part spans at most
 # span database units
@@ -422,25 +421,25 @@ dict for {key mean} $means {
 }
 puts "cts: $added buffers ahead of clock gates, $bypassed taken out"
 detailed_placement
-dict for {key mean} [branch_latencies] {
+set means [branch_latencies]
+dict for {key mean} $means {
     lassign $key clock gate
     puts [format "cts: balanced %-10s %-12s mean %.1f ps at SS" $clock [expr {$gate eq "" ? "ungated" : $gate}] $mean]
 }
 
 lassign [tree_nets $clock_ports] leaves trunks
 
-# Give each macro clock pin a buffer of its own beside the pin, driven from the net that
-# feeds the nearest leaf buffer of its clock. The macro is then clocked one buffer below
+# Put each memory clock gate beside its macro clock pin and clock it from the net that
+# feeds the nearest leaf buffer of its clock, so that the macro is clocked one cell below
 # that net, as the registers are. Hung straight on a leaf net 31 to 48 um away, the bank
 # clocks arrived 375 ps after the edge, 53 ps after the latest register.
-set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set index 0
-foreach pin $macro_clock_pins {
-    lassign $pin inst mterm port
+set placed_gates {}
+foreach gate $macro_gates {
+    lassign $gate inst sink port
     if {![dict exists $leaves $port]} {
-        error "cts: no leaf net of $port for [$inst getName]/$mterm"
+        error "cts: no leaf net of $port for [$inst getName]"
     }
-    lassign [[$inst findITerm $mterm] getAvgXY] found x y
+    lassign [$sink getAvgXY] found x y
     set nearest ""
     set best 1e18
     foreach leaf [dict get $leaves $port] {
@@ -453,29 +452,204 @@ foreach pin $macro_clock_pins {
     }
     set parent [[[driver_of $nearest] findITerm A] getNet]
 
-    # Put the buffer just outside the macro edge that holds the pin; legalization moves it
+    # Put the gate just outside the macro edge that holds the pin; legalization moves it
     # to the nearest free site
-    set box [$inst getBBox]
+    set macro [$sink getInst]
+    set master [$inst getMaster]
+    set box [$macro getBBox]
     set gap [dbu 1.5]
     set edges [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$clock_buffer getWidth]}] $y] \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [$master getWidth]}] $y] \
         [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$clock_buffer getHeight]}]] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
         [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
-
-    set name [format "clkbuf_macro_%d_%s" $index $port]
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    $buffer setLocation $buffer_x $buffer_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block [format "clknet_macro_%d_%s" $index $port]]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm $mterm] connect $net
-    puts [format "cts: %s/%s on %s, driven from %s" [$inst getName] $mterm $name [$parent getName]]
-    incr index
+    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance gate_x gate_y
+    $inst setLocation $gate_x $gate_y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] connect $parent
+    lappend placed_gates [list $inst $sink $parent]
 }
+
+# Clock a macro one tree level earlier where its inputs have setup slack to give. The
+# macros' 50 ps input hold with their late capture took 1,015 hold cells in release 2.0,
+# 961 of them on the banks' and register files' write data, which have over 300 ps of
+# setup slack; the read data comes 218 ps after the macro clock, so the registers that
+# take it keep their hold. The link and time memories, whose addresses and write data
+# end the allocator's longest paths, stay.
+set lead_slack_ps 150.0
+estimate_parasitics -placement
+foreach gate $placed_gates {
+    lassign $gate inst sink parent
+    set macro [$sink getInst]
+    set worst 1e9
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set slack [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set upper ""
+    if {$worst > $lead_slack_ps && ![llength [$parent getBTerms]]} {
+        set upper [[[driver_of $parent] findITerm A] getNet]
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+    }
+    puts [format "cts: %s/%s on gate %s, worst input setup %.1f ps, clocked from %s" [$macro getName] \
+        [[$sink getMTerm] getName] [$inst getName] $worst [expr {$upper eq "" ? [$parent getName] : [$upper getName]}]]
+}
+
+# Restitch the scan chains by leaf group. Stitched by location before the tree, the chains
+# of release 2.0 stepped from one leaf group or clock gate to another 4,712 times, and
+# 1,685 of those steps took hold buffers (2,461 cells): where two flops' clock paths part
+# near the root, the 5% derate on each branch outweighs a scan path of about 30 ps at FF.
+# No step between two flops of one leaf group took a cell. Each domain's leaf groups are
+# cut into vertical strips, west to east, and each strip is walked from group to nearest
+# group, the flops of a group in rows of 4 um. The walk is then cut into chains of equal
+# length, matched to the scan ports west to east.
+set file [open $build/reports/scan_chains.txt]
+set chains_of [dict create]
+set flops_of [dict create]
+foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line " "] chain port name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "cts: no scan flop $name"
+    }
+    if {![dict exists $chains_of $port] || $chain ni [dict get $chains_of $port]} {
+        dict lappend chains_of $port $chain
+    }
+    dict lappend flops_of $port $inst
+}
+close $file
+
+# Remove buffers that drive nothing, from a net back towards its source
+proc remove_idle_buffers {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            set driver [$iterm getInst]
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set upper [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+set band [dbu 4.0]
+set file [open $build/reports/scan_chains_tree.txt w]
+dict for {port chains} $chains_of {
+    # Collect the leaf groups and their centers
+    set groups [dict create]
+    foreach inst [dict get $flops_of $port] {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set centers {}
+    dict for {net members} $groups {
+        set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+        set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+        lappend centers [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $members]
+    }
+    set centers [lsort -real -index 0 $centers]
+
+    # Cut the groups into strips of about equal count
+    set count [llength [dict get $flops_of $port]]
+    set chain_count [llength $chains]
+    set strips {}
+    set strip {}
+    set taken 0
+    foreach center $centers {
+        set size [llength [lindex $center 2]]
+        set share [expr {double(([llength $strips] + 1) * $count) / $chain_count}]
+        if {[llength $strip] && [llength $strips] < $chain_count - 1 && $taken + $size / 2.0 > $share} {
+            lappend strips $strip
+            set strip {}
+        }
+        lappend strip $center
+        incr taken $size
+    }
+    lappend strips $strip
+
+    # Walk each strip from group to nearest group, starting next to where the walk stands,
+    # and each group's flops in rows
+    set walk {}
+    set here [list [lindex $centers 0 0] [lindex $centers 0 1]]
+    foreach strip $strips {
+        while {[llength $strip]} {
+            set nearest 0
+            set best 1e18
+            for {set i 0} {$i < [llength $strip]} {incr i} {
+                lassign [lindex $strip $i] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $i
+                }
+            }
+            set members {}
+            foreach inst [lindex $strip $nearest 2] {
+                lassign [$inst getLocation] x y
+                set row [expr {-($y / $band)}]
+                lappend members [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+            }
+            foreach member [lsort -integer -index 0 [lsort -integer -index 1 $members]] {
+                lappend walk [lindex $member 2]
+            }
+            set here [[lindex $walk end] getLocation]
+            set strip [lreplace $strip $nearest $nearest]
+        }
+    }
+
+    # Match chains to the scan ports west to east
+    set ports {}
+    foreach chain $chains {
+        set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+        lappend ports [list [$pin_box xMin] $chain]
+    }
+    set ports [lsort -integer -index 0 $ports]
+
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set chain [lindex $ports $index 1]
+        set first [expr {($index * $count) / $chain_count}]
+        set last [expr {(($index + 1) * $count) / $chain_count - 1}]
+
+        # Stitch from scan_in
+        set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+        foreach inst [lrange $walk $first $last] {
+            set scan_pin [$inst findITerm SI]
+            $scan_pin disconnect
+            $scan_pin connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            puts $file "$chain $port [$inst getName]"
+        }
+
+        # Move scan_out to the new chain end. The old net keeps the port's name, which
+        # would give the port a second driver in the netlist, so it is renamed, and the
+        # placement's buffers that drove only the port are removed.
+        if {[llength [$previous getBTerms]]} {
+            error "cts: chain $chain would end on a net that already drives a port"
+        }
+        set bterm [$block findBTerm scan_out\[$chain\]]
+        set old [$bterm getNet]
+        $bterm disconnect
+        $old rename "scan_tail_$chain"
+        remove_idle_buffers $old
+        $bterm connect $previous
+        puts "cts: chain $chain on $port restitched, [expr {$last - $first + 1}] flops"
+    }
+}
+close $file
 
 # Legalize the tree buffers
 detailed_placement

@@ -34,6 +34,25 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped $swapped flops"
 
+# Keep the mesh registers on the east edge beside their output pins, where the placements
+# before release 2.1 put them. Their input and output nets pull them west and east alike:
+# in the first placement of release 2.1, 30 of the 576 went to the west edge, 180 um from
+# their outputs, and the fabric clock lost 88 ps at placement.
+set core [$block getCoreArea]
+set mesh_region [odb::dbRegion_create $block mesh_stage]
+$mesh_region setRegionType INCLUSIVE
+odb::dbBox_create $mesh_region [expr {[$core xMax] - [dbu 14.0]}] [dbu 16.0] [$core xMax] [dbu 120.0]
+set mesh_registers 0
+foreach inst [$block getInsts] {
+    if {[string first "mesh_out" [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
+        $mesh_region addInst $inst
+        incr mesh_registers
+    }
+}
+if {$mesh_registers != 576} {
+    error "place: found $mesh_registers mesh registers, not 576"
+}
+
 # Place
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_placement -timing_driven -density 0.60

@@ -240,14 +240,24 @@ proc insert_hold_buffers {endpoints margin index {prefix eco_hold}} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set cells {}
     set nets {}
+    # Take a smaller cell where the pin's setup slack would not cover the cell's delay at SS,
+    # which is about twice that at FF: an HB3 took 136 ps at SS in front of the time
+    # memory's address, which had 107 ps of setup slack.
+    set setup_cost {45.0 70.0 100.0 135.0}
+    set setup_floor 10.0
     dict for {name slack} $endpoints {
         set pin [get_pins $name]
-        if {[get_property $pin slack_max] < 30.0} {
+        set setup [get_property $pin slack_max]
+        set size [expr {min(3, int(($margin - $slack) / 8.0))}]
+        while {$size >= 0 && $setup < [lindex $setup_cost $size] + $setup_floor} {
+            incr size -1
+        }
+        if {$size < 0} {
             puts [format "hold: %s misses hold by %.1f ps with too little setup slack for a delay cell" $name [expr {-$slack}]]
             continue
         }
         lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        set cell [lindex $delay_cells [expr {min(3, int(($margin - $slack) / 8.0))}]]
+        set cell [lindex $delay_cells $size]
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]

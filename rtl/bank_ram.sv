@@ -9,8 +9,17 @@ module bank_ram (
   output logic [127:0] read_data
 );
 
+  logic memory_clk;
+
+  // Clock the memory only when enabled
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (memory_clk)
+  );
+
   fakeram_256x128 u_memory (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -11,9 +11,25 @@ module lane_regfile (
   output logic [63:0] read_data
 );
 
+  logic write_memory_clk;
+  logic read_memory_clk;
+
+  // Clock each port only when enabled
+  clock_gate u_write_gate (
+    .clk       (write_clk),
+    .enable    (write_enable),
+    .gated_clk (write_memory_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (read_clk),
+    .enable    (read_enable),
+    .gated_clk (read_memory_clk)
+  );
+
   fakeregfile_64x64 u_regfile (
-    .wclk      (write_clk),
-    .rclk      (read_clk),
+    .wclk      (write_memory_clk),
+    .rclk      (read_memory_clk),
     .wen_in    (write_enable),
     .ren_in    (read_enable),
     .waddr_in  (write_address),

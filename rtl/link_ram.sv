@@ -9,8 +9,17 @@ module link_ram (
   output logic [31:0] read_data
 );
 
+  logic memory_clk;
+
+  // Clock the memory only when enabled
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (memory_clk)
+  );
+
   fakeram7_256x32 u_memory (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

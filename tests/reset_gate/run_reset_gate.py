@@ -34,7 +34,7 @@ for pair in args.replace:
 folder = ROOT / args.out
 folder.mkdir(parents=True, exist_ok=True)
 cut = " ".join(f"--blackboxed-module {module}" for module in CUT)
-sources = " ".join(str(path) for path in files + [PROPERTIES])
+sources = " ".join(str(path) for path in files + [ROOT / "tests/models/icg_cells.sv", PROPERTIES])
 job = folder / "reset_gate.sby"
 job.write_text(f"""[tasks]
 proof

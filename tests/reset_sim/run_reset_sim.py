@@ -15,8 +15,9 @@ parser.add_argument("--replace", action="append", default=[], metavar="DESIGN_FI
 parser.add_argument("--out", default="build/checks/reset_sim", help="work folder")
 args = parser.parse_args()
 
-# Collect the design files, with any replacements
+# Collect the design files, with any replacements, and the model of the kit's clock gate
 files = [ROOT / name for name in json.load(open(ROOT / "design.json"))["files"]]
+cell_models = [ROOT / "tests/models/icg_cells.sv"]
 for pair in args.replace:
     original, _, replacement = pair.partition("=")
     if ROOT / original not in files or not Path(replacement).exists():
@@ -32,7 +33,7 @@ log = folder / "reset_sim.log"
 # Compile and run
 print(f"reset: compiling {len(files)} design files with iverilog", flush=True)
 command = ["iverilog", "-g2012", "-o", str(image), "-s", "reset_tb",
-           str(ROOT / "tests/reset_sim/reset_tb.sv")] + [str(path) for path in files]
+           str(ROOT / "tests/reset_sim/reset_tb.sv")] + [str(path) for path in files + cell_models]
 result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=TIMEOUT)
 (folder / "compile.log").write_text(result.stdout + result.stderr)
 if result.returncode != 0:
