@@ -53,6 +53,40 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Put a delay cell in front of each register input under the general 5 ps margin whose worst
+# hold path starts at an input port, in up to three rounds. The general repair strings
+# buffers on such paths: in release 2.0 the lane, command and scan inputs' 176 endpoints
+# took 672 hold buffers, almost four each, where one delay cell serves. Their setup slack
+# bounds each cell as at the macros.
+proc port_launched {name} {
+    foreach pathend [find_timing_paths -path_delay min -to [get_pins $name] -scenes {ss ff}] {
+        if {[get_property [get_property $pathend startpoint] is_port]} {
+            return 1
+        }
+    }
+    return 0
+}
+set port_hold_margin 5.0
+for {set round 1} {$round <= 3} {incr round} {
+    set endpoints [dict create]
+    dict for {name slack} [hold_endpoints $port_hold_margin] {
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock] && [port_launched $name]} {
+            dict set endpoints $name $slack
+        }
+    }
+    if {![dict size $endpoints]} {
+        break
+    }
+    lassign [insert_hold_buffers $endpoints $port_hold_margin $index tree_hold] cells nets
+    incr index [llength $cells]
+    puts "cts: port hold round $round, [dict size $endpoints] pins under the margin, [llength $cells] delay cells"
+    if {![llength $cells]} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 set_dont_use $::dont_use_cells
 
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose

@@ -34,28 +34,35 @@ foreach inst [$block getInsts] {
 }
 puts "scan: swapped $swapped flops"
 
-# Keep the mesh registers on the east edge beside their output pins, where the placements
-# before release 2.1 put them. Their input and output nets pull them west and east alike:
-# in the first placement of release 2.1, 30 of the 576 went to the west edge, 180 um from
-# their outputs, and the fabric clock lost 88 ps at placement.
+# Place the mesh registers on the east edge, each at the height of its bit's pins, in four
+# columns so that no two overlap, and hold them there while the rest is placed. Their input
+# and output nets pull them west and east alike: the placements before release 2.1 put all
+# 576 beside their output pins, but the first placement of release 2.1 put 30 on the west
+# edge, 180 um from their outputs, and the fabric clock lost 88 ps at placement.
 set core [$block getCoreArea]
-set mesh_region [odb::dbRegion_create $block mesh_stage]
-$mesh_region setRegionType INCLUSIVE
-odb::dbBox_create $mesh_region [expr {[$core xMax] - [dbu 14.0]}] [dbu 16.0] [$core xMax] [dbu 120.0]
-set mesh_registers 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mesh_registers {}
 foreach inst [$block getInsts] {
     if {[string first "mesh_out" [$inst getName]] == 0 && [string match SDFH* [[$inst getMaster] getName]]} {
-        $mesh_region addInst $inst
-        incr mesh_registers
+        regexp {\[([0-9]+)\\?\]} [$inst getName] -> bit
+        set pin_box [[lindex [[$block findBTerm mesh_out\[$bit\]] getBPins] 0] getBBox]
+        set row [expr {([$pin_box yMin] - [$core yMin]) / $row_height}]
+        set x [expr {[$core xMax] - [dbu 2.0] - ($bit % 4 + 1) * [dbu 1.5]}]
+        $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend mesh_registers $inst
     }
 }
-if {$mesh_registers != 576} {
-    error "place: found $mesh_registers mesh registers, not 576"
+if {[llength $mesh_registers] != 576} {
+    error "place: found [llength $mesh_registers] mesh registers, not 576"
 }
 
 # Place
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
 global_placement -timing_driven -density 0.60
+foreach inst $mesh_registers {
+    $inst setPlacementStatus PLACED
+}
 
 # Find the clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
