@@ -43,6 +43,7 @@ REPAIR_NAMES = (
     (r"input\d+", "input port buffers (input*)"),
     (r"output\d+", "output port buffers (output*)"),
     (r"clone\d+", "gate clones (clone*)"),
+    (r"max_cap\d+", "load buffers (max_cap*)"),
 )
 THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN", "rd_out", "rdata_out"}

@@ -273,3 +273,71 @@ Attempt 1 answers the two largest causes of the breakdown:
   vertical strips, one chain a strip, and the chain walks every flop of one
   group before it steps to the next. A chain then crosses between clock
   branches about once a group instead of once every few flops.
+
+Attempt 1
+---------
+
+Before the recorded run, the changes were tried at the tree stage, each from
+the placement of the RTL with the macro clock gates (trials r21a to r21f,
+8 threads, scripts from the working tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - hold cells at the tree stage
+     - core_clk WNS at SS
+     - fabric_clk WNS at SS
+   * - release 2.0
+     -
+     - 4,175 (1,019 delay cells, 3,156 buffers)
+     - -1.3 ps
+     - +75.4 ps
+   * - r21a
+     - gates, chains restitched by leaf group
+     - 2,296
+     - -29.3 ps
+     - +17.9 ps
+   * - r21b
+     - chains of equal length, delay cells sized to setup slack
+     - 2,365
+     - -8.7 ps
+     - +24.0 ps
+   * - r21c
+     - macros with over 150 ps of input setup slack clocked one tree level
+       earlier
+     - 2,093
+     - -9.4 ps
+     - +24.0 ps
+   * - r21d
+     - delay cells at registers that input ports launch
+     - 1,501
+     - -2.4 ps
+     - +7.8 ps
+
+What each trial showed:
+
+- A gate of the smaller sizes was too slow for a macro clock pin. With
+  ICGx2 in the place of release 2.0's buffer, the macro clocks arrived at 320
+  to 368 ps at SS, 55 ps after release 2.0's. Hung higher in the tree to make
+  up for it, the gates loaded the trunks, and their arrivals moved by up to
+  60 ps from one try to the next. ICGx8DC takes the buffer's place at its
+  speed.
+- In r21a the time memory's address took an HB3 delay cell of 136 ps at SS
+  with 107 ps of setup slack (-29.3 ps). Delay cells are now sized so that
+  their SS delay, about twice their FF delay, stays within the pin's setup
+  slack.
+- From r21a on, the fabric clock lost 50 ps to the mesh registers: global
+  placement put 30 of the 576 on the west edge, 180 um from their outputs
+  (+65.5 ps at placement against +105.4 ps for release 2.0). A placement
+  region did not hold them, and moving them after global placement left
+  their buffer chains behind (-7.7 ps in r21d). The registers are now placed
+  by script beside their pins and held during global placement, which gave
+  +106.3 ps for the fabric clock and +80.6 ps for the core clock at
+  placement (r21f).
+- Clocking the banks and register files one level earlier took 320 delay
+  cells off their inputs (r21c). The link and time memories stay, with 24
+  and 91 ps of input setup slack at the tree stage.
+- One delay cell at each register input that an input port launches took
+  the general repair from 1,219 to 371 buffers (r21d).

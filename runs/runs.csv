@@ -75,3 +75,8 @@ release-2.0,2026-12-25,4e2d454,groute,20.1,64.3,332.2,428.9,362.9,342.6,0,5.0,5.
 release-2.0,2026-12-25,4e2d454,route,-4.0,51.0,356.1,439.6,394.2,385.2,-14,5.5,-4.7,,0,17314,127734
 release-2.0,2026-12-25,4e2d454,eco,15.1,51.0,356.1,439.6,394.2,385.2,0,5.5,3.0,,,17314,127734
 hold-cells-6,2026-12-25,92c038b,eco,-3.8,50.9,356.1,439.4,394.2,385.2,-4,8.0,4.9,,,17314,134827
+trial-r21a,2026-12-25,uncommitted,cts,-29.3,17.9,412.0,426.0,409.5,375.8,-119,4.2,5.0,,,7989,53550
+trial-r21b,2026-12-25,uncommitted,cts,-8.7,24.0,412.0,426.0,409.2,375.8,-10,5.6,5.0,,,7984,53574
+trial-r21c,2026-12-25,uncommitted,cts,-9.4,24.0,409.0,424.2,408.0,371.5,-39,6.3,4.9,,,7954,53300
+trial-r21d,2026-12-25,uncommitted,cts,-2.4,7.8,409.0,424.2,408.1,372.8,-2,5.1,4.8,,,7964,52946
+trial-r21f,2026-12-25,uncommitted,place,80.6,106.3,416.5,483.4,460.0,403.0,0,-7.0,-12.3,,,7465,49867
