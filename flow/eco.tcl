@@ -167,6 +167,63 @@ foreach line [split $slew_report \n] {
 set count [swap_cells [lsort -unique $drivers] SL originals]
 report_eco "slew, [llength [lsort -unique $drivers]] drivers of pins over their limit, $count to SLVT"
 
+# Worst setup slack at SS through a cell's outputs
+proc cell_setup_slack {name} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Recover: SLVT cells whose paths keep over recover_ps of setup slack at SS go to LVT, in
+# two passes of falling threshold; cells of the pass that then lie on a path under the
+# setup margin return to SLVT, and the whole pass goes back if that does not restore the
+# margin. SLVT counts against the share of release 2.0, 13.2% of cells: on attempt 1's
+# routes of release 2.1 the setup passes left 15.0%, since synthesis maps a fifth of the
+# logic to SLVT for speed and the tree stage's hold repair added 2,900 fewer RVT buffers
+# than release 2.0's to share it with. In a trial on those routes the passes over 60 and
+# 40 ps left 4.2% at +16.3 ps, and one over 25 ps fell to +5.7 ps.
+foreach recover_ps {60.0 40.0} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_SL $master] || [twin $master L] eq ""} {
+            continue
+        }
+        set name [$inst getName]
+        if {[cell_setup_slack $name] > $recover_ps} {
+            lappend candidates $name
+        }
+    }
+    set recovered [dict create]
+    swap_cells $candidates L recovered
+    set restored 0
+    for {set round 1} {$round <= 4 && [worst max ss] < $swap_setup_margin} {incr round} {
+        set back {}
+        foreach name [failing_path_cells max ss $swap_setup_margin] {
+            if {[dict exists $recovered $name] && ![string match *_SL [get_property [get_cells $name] ref_name]]} {
+                lappend back $name
+            }
+        }
+        if {![llength $back]} {
+            break
+        }
+        incr restored [swap_cells $back SL originals]
+    }
+    if {[worst max ss] < $swap_setup_margin} {
+        dict for {name master} $recovered {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        }
+        report_eco "recovery over $recover_ps ps undone"
+        break
+    }
+    report_eco "recovery over $recover_ps ps, [llength $candidates] cells to LVT, $restored back to SLVT"
+}
+
 # Hold buffers, only when ECO_HOLD_MARGIN is set: delay cells in front of the register pins
 # under the margin (in ps), legalized while every other cell is locked, and only the changed
 # nets routed again. Without the lock, the resized cells of run hold-margin moved their

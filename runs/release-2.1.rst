@@ -341,3 +341,26 @@ What each trial showed:
   and 91 ps of input setup slack at the tree stage.
 - One delay cell at each register input that an input port launches took
   the general repair from 1,219 to 371 buffers (r21d).
+
+The run
+~~~~~~~
+
+Run attempt-1 is ``make signoff RECORD=1`` from a shallow clone of commit
+bd55b83 beside the lock, on 8 threads. The layout was built from nothing in
+1 h 24 min.
+
+Plan of attempt 2
+-----------------
+
+Attempt 1 leaves SLVT at 15.0% of cells against release 2.0's 13.2%. The ECO
+stage's setup pass took 661 cells to SLVT to bring the routes from -5.4 to
++16.5 ps, and the share rose for a second reason: the tree stage added 2,900
+fewer RVT hold buffers, so the same SLVT cells make a larger share. Synthesis
+maps 19.3% of its cells to SLVT for speed, most of them on paths that end
+with slack. Attempt 2 adds a recovery pass to the ECO stage: SLVT cells whose
+paths keep over 60 ps, then over 40 ps, of setup slack at SS go to LVT, and
+cells of the pass that then lie on a path under the 15 ps margin go back to
+SLVT. Everything before the ECO stage is attempt 1's. In trial r21g, the ECO
+stage with this pass on attempt 1's routes left SLVT at 4.2% with setup at
++16.3 ps and hold at +3.2 ps; a third pass over 25 ps fell to +5.7 ps and is
+not used.
