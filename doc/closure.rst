@@ -42,13 +42,17 @@ The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
      - A clock gate whose registers launch the worst paths is clocked early,
        by half the difference between the worst setup slack into its
        registers and out of them, up to 60 ps, where that slack out is under
-       90 ps. Registers on port paths keep the mean arrival. Then slew and
-       load, setup with no margin, a delay cell in front of each macro
-       input under a 15 ps hold margin (up to three rounds, each cell
-       driving its pin alone), and hold at both corners with a 5 ps
-       margin and ``-allow_setup_violations`` (a scan input hung on a
-       register whose data path has little setup slack is otherwise left
-       unrepaired).
+       90 ps. Registers on port paths keep the mean arrival. Each macro's
+       clock gate hangs on the net that feeds the nearest leaf buffer, or one
+       level up where the macro's inputs have over 150 ps of setup slack.
+       The scan chains are restitched by leaf group. Then slew and load,
+       setup with no margin, a delay cell in front of each macro input under
+       a 15 ps hold margin and in front of each register input that an input
+       port launches under a 5 ps margin (up to three rounds each, each cell
+       driving its pin alone and sized within its pin's setup slack), and
+       hold at both corners with a 5 ps margin and
+       ``-allow_setup_violations`` (a scan input hung on a register whose
+       data path has little setup slack is otherwise left unrepaired).
    * - global route
      - Resistance-aware routes, port buffers, slew and load on the routes,
        setup by sizing and threshold voltage alone to a 20 ps margin (at most
@@ -58,7 +62,10 @@ The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
        setup paths under 15 ps at SS to SLVT, worst first, up to 24% of
        cells; cells on hold paths under 3 ps to RVT unless that puts them on
        a setup path under 15 ps; drivers of pins
-       over the slew limit to SLVT. No cell moves and no wire changes.
+       over the slew limit to SLVT; then SLVT cells whose paths keep over
+       60 ps, and then over 40 ps, of setup slack to LVT, those that this
+       puts on a setup path under 15 ps back to SLVT. No cell moves and no
+       wire changes.
        With ``ECO_HOLD_MARGIN`` set (ps), a delay cell also goes in front of
        each register pin under that hold margin, and only the changed nets
        are routed again (runs/eco-buffers.rst). It is off by default.

@@ -457,9 +457,10 @@ Bounce*, section "Where the voltage comes from", for the mechanism.
 Scan
 ----
 
-Lichen has 16 scan chains, each in one clock domain, which the flow stitches
-by leaf group once the clock trees are built (see *Lichen plan*, section Scan).
-Chains of one domain differ in length by one flop at most.
+Lichen has 16 scan chains, each in one clock domain. Release 2.0's chains are
+stitched by location; from release 2.1 on, the flow stitches them by leaf
+group once the clock trees are built (see *Lichen plan*, section Scan), so the
+flops of a chain differ between the two. The lengths below hold for both.
 
 .. list-table::
    :header-rows: 1

@@ -346,8 +346,116 @@ The run
 ~~~~~~~
 
 Run attempt-1 is ``make signoff RECORD=1`` from a shallow clone of commit
-bd55b83 beside the lock, on 8 threads. The layout was built from nothing in
-1 h 24 min.
+bd55b83 beside the lock, on 8 threads. It built the layout from nothing in
+1 h 08 min, and sign-off passed whole at both grades, with the goals in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk WNS at SS
+     - fabric_clk WNS
+     - hold SS / FF
+     - cells
+     - cell area
+   * - place
+     - +80.6 ps
+     - +106.3 ps
+     - -7.0 / -12.3 ps
+     - 49,867
+     - 7,465 um2
+   * - cts
+     - -4.9 ps
+     - +76.8 ps
+     - +5.2 / +5.1 ps
+     - 52,429
+     - 7,875 um2
+   * - groute
+     - +20.5 ps
+     - +66.4 ps
+     - +6.8 / +3.2 ps
+     - 53,242
+     - 7,935 um2
+   * - route
+     - -5.4 ps
+     - +56.9 ps
+     - +5.3 / -5.7 ps
+     -
+     -
+   * - eco
+     - +16.5 ps
+     - +56.9 ps
+     - +5.3 / +3.2 ps
+     -
+     -
+
+The ECO stage took 661 cells to SLVT for setup and 10 to RVT for hold. Against
+release 2.0's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - attempt 1
+     - target
+   * - power at TT, ``lichen``
+     - 105.0 mW
+     - 73.2 mW
+     - at most 99.7 mW
+   * - power at TT, ``lichen-1125``
+     - 107.6 mW
+     - 74.2 mW
+     - at most 102.2 mW
+   * - hold buffers and delay cells (final database)
+     - 4,332
+     - 1,247
+     - at most 2,166
+   * - ``cell_area_um2``
+     - 8,176.77 um2
+     - 7,934.84 um2
+     - below 8,176.77 um2
+   * - setup at SS, 888 ps (sign-off)
+     - +15.1 ps
+     - +16.5 ps
+     - at least +15.1 ps
+   * - hold at FF (sign-off)
+     - +3.0 ps
+     - +3.2 ps
+     - at least +3.0 ps
+   * - core_clk skew and insertion at SS, macro pins in
+     - 73.0 ps, 322.4 ps
+     - 63.1 ps, 292.6 ps
+     - at most 73.0 ps and 322.4 ps
+   * - SLVT share
+     - 13.2%
+     - 15.0%
+     - at most 13.2%
+   * - static IR drop, ``lichen``
+     - 2.77%
+     - 2.20%
+     - at most 2.83%
+
+Attempt 1 misses the SLVT target, so it is not released. At 1.0625 GHz the
+macros now take 7.94 mW of instance power against 38.44 mW: each macro's clock
+toggles only in the cycles that enable it, from 197 to 479 M/s. The instance
+power is 31.18 mW, of which the clock trees take 7.16 mW, the registers
+7.64 mW and the mesh stage 5.92 mW. The 1,247 hold cells are 732 at macro
+inputs, 214 behind input ports, 205 on scan steps, 88 for clock arrival (48
+of them on the ``scan_out`` ports) and 8 behind advanced gates
+(``make repair-census``). The lane trees now clock the register files' write
+ports early, at 109.7 to 141.8 ps against registers at 136.6 to 160.4 ps at
+SS, so lane skew is up to 44.5 ps against 80 ps.
+
+The whole run took 2 h 22 min. The project's checks passed but for one: the power grouping stopped on six
+repair buffers named ``max_cap*``, a name that its rules did not know, and
+``make signoff`` therefore failed. The rule was added at 71b3e97, after the
+run. The floorplan check, the scan shift of 16 chains (8,310 flops, now in
+chains stitched by leaf group), the reset simulation, the clock and Gray
+reports and the core path passed. The boundary is equal to release 1.2's
+(``flow/compare_def.py --boundary`` against release 1.2's build: 1,497 pins
+and the die area equal, and the copy with ``command_ready`` moved fails). The views passed their
+check, and compare-model passed with its must-fail case failing.
 
 Plan of attempt 2
 -----------------
@@ -364,3 +472,81 @@ SLVT. Everything before the ECO stage is attempt 1's. In trial r21g, the ECO
 stage with this pass on attempt 1's routes left SLVT at 4.2% with setup at
 +16.3 ps and hold at +3.2 ps; a third pass over 25 ps fell to +5.7 ps and is
 not used.
+
+Attempt 2
+---------
+
+Attempt 2 (commit 470bfd3) changes the ECO stage alone, so its layout up to
+the routes is attempt 1's. Its ECO stage ran on a copy of attempt 1's routed
+stage in a clone of the commit (``make gds``, 6 min), and sign-off judged the
+result whole at both grades with ``--record`` in that clone (runs attempt-2,
+4 jobs each, side by side, 39 min each). This is not a build from nothing;
+the release run is.
+
+.. code-block:: text
+
+   eco: after the setup, hold and slew passes, worst setup 16.5 ps at SS, worst hold 3.2 ps, SLVT 15.0% of cells
+   eco: recovery over 60.0 ps, 4964 cells to LVT, 250 back to SLVT, worst setup 16.9 ps at SS, worst hold 3.2 ps, SLVT 6.1% of cells
+   eco: recovery over 40.0 ps, 2131 cells to LVT, 1072 back to SLVT, worst setup 16.3 ps at SS, worst hold 3.2 ps, SLVT 4.2% of cells
+   SIGNOFF PASS lichen: 28 passed
+   SIGNOFF PASS lichen-1125: 28 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - attempt 2
+     - target
+   * - power at TT, ``lichen`` / ``lichen-1125``
+     - 105.0 / 107.6 mW
+     - 73.0 / 74.1 mW
+     - at most 99.7 / 102.2 mW
+   * - hold buffers and delay cells
+     - 4,332
+     - 1,247
+     - at most 2,166
+   * - ``cell_area_um2``
+     - 8,176.77 um2
+     - 7,934.84 um2
+     - below 8,176.77 um2
+   * - setup at SS, 888 ps / 941 ps (sign-off)
+     - +15.1 / +54.4 ps
+     - +16.3 / +34.6 ps
+     - at least +15.1 ps at 888 ps
+   * - hold at FF (sign-off)
+     - +3.0 ps
+     - +3.2 ps
+     - at least +3.0 ps
+   * - core_clk skew and insertion at SS, macro pins in
+     - 73.0 ps, 322.4 ps
+     - 63.1 ps, 292.6 ps
+     - at most 73.0 ps and 322.4 ps
+   * - SLVT share (``make design-report``)
+     - 13.2%
+     - 4.2%
+     - at most 13.2%
+   * - static IR drop, ``lichen`` / ``lichen-1125``
+     - 2.77 / 2.83%
+     - 2.11 / 2.20%
+     - at most 2.83%
+
+Every target is met on this layout. Leakage fell from 1.434 to 1.367 mW, of
+which the cells' share went from 0.145 to 0.078 mW; the macros keep 1.289 mW.
+The setup margin at 941 ps fell from +56.8 to +34.6 ps, since the recovery
+spends slack that the 888 ps closure does not need.
+
+Open
+----
+
+- The release run: one ``make signoff RECORD=1`` from a shallow clone of
+  attempt 2's commit, beside the lock, then ``signoff run --release`` on both
+  configurations of that build. Neither has been run.
+- The lane trees clock the register files' write ports 27 to 45 ps before
+  their registers at SS, because the gates of those ports hang one level up
+  the lane tree, where the lane tree is two levels deep. Lane skew is up to
+  44.5 ps against 80 ps (release 2.0: 17.5 ps).
+- ``flow/cts_repair.tcl`` repeats its delay cell rounds for the macro inputs
+  and the port-launched registers, and ``flow/cts.tcl`` repeats
+  ``flow/global_place.tcl``'s matching of chains to scan ports. They were
+  left as run.

@@ -80,3 +80,9 @@ trial-r21b,2026-12-25,uncommitted,cts,-8.7,24.0,412.0,426.0,409.2,375.8,-10,5.6,
 trial-r21c,2026-12-25,uncommitted,cts,-9.4,24.0,409.0,424.2,408.0,371.5,-39,6.3,4.9,,,7954,53300
 trial-r21d,2026-12-25,uncommitted,cts,-2.4,7.8,409.0,424.2,408.1,372.8,-2,5.1,4.8,,,7964,52946
 trial-r21f,2026-12-25,uncommitted,place,80.6,106.3,416.5,483.4,460.0,403.0,0,-7.0,-12.3,,,7465,49867
+attempt-1,2026-12-25,bd55b83,place,80.6,106.3,416.5,483.4,460.0,403.0,0,-7.0,-12.3,,,7465,49867
+attempt-1,2026-12-25,bd55b83,cts,-4.9,76.8,370.4,449.5,433.4,400.1,-21,5.2,5.1,,,7875,52429
+attempt-1,2026-12-25,bd55b83,groute,20.5,66.4,351.2,413.3,405.5,372.6,0,6.8,3.2,,,7935,53242
+attempt-1,2026-12-25,bd55b83,route,-5.4,56.9,378.4,429.9,426.1,367.1,-6,5.3,-5.7,,,17314,125835
+attempt-1,2026-12-25,bd55b83,eco,16.5,56.9,378.4,429.9,426.1,367.1,0,5.3,3.2,,,17314,125835
+attempt-2,2026-12-25,470bfd3,eco,16.3,34.7,326.5,391.6,351.3,328.3,0,5.3,3.2,,,17314,125835

@@ -39,6 +39,7 @@ candidate signed off before it.
 | power at TT (workload) | none | 105.0 mW | 107.6 mW |
 | DRC, LVS | clean | 0 violations, LVS passes | the same |
 | SLVT share | at most 25% | 13.2% of cells | the same |
+| hold buffers and delay cells | none | 4,332 in the final database | the same |
 | cells (synthesis) | about 48,000, at most 96,000 | 46,799 (42,827 without ties and buffers) | the same |
 | die outline and pins | release 1.2's | equal to a build of aaf5469's files (`make compare-boundary`) | the same |
 | utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final | the same |
@@ -61,8 +62,22 @@ the RTL and a new layout closed at the 1.125 GHz grade, with release 1.2's
 boundary. One `make signoff` from a shallow clone of that commit, beside the
 lock, built it from nothing and passed sign-off whole at both grades, the
 project's own checks, the views and compare-model, and `signoff run
---release` passed on that build for both configurations. HEAD builds the same
-layout; later commits change records and documents only.
+--release` passed on that build for both configurations. HEAD no longer
+builds it: from commit bd55b83 on the flow builds release 2.1's layout, and
+release 2.0 builds from its own commit.
+
+**Release 2.1, in progress** (runs/release-2.1.rst): power and area recovered
+at both grades. Each macro clock pin has a clock gate enabled by the macro's
+own enable, the scan chains are restitched by leaf group after the clock tree,
+and the tree stage puts one delay cell at each macro input and each register
+input that an input port launches. Attempt 1 (commit bd55b83, run attempt-1)
+passed sign-off whole at both grades at 73.2 mW (1.0625 GHz) and 74.2 mW
+(1.125 GHz), with 1,247 hold buffers and delay cells, but left SLVT at 15.0%
+of cells. Attempt 2 (commit 470bfd3) takes SLVT cells with setup slack back
+to LVT in the ECO stage. On attempt 1's routes it left 4.2% SLVT, and sign-off
+passed whole at both grades with every target of the release met (73.0 and
+74.1 mW, setup +16.3 ps at 888 ps, hold +3.2 ps). Its release run, one `make
+signoff` from a shallow clone, has not been run.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
@@ -83,6 +98,11 @@ build and checks*, section Releases.
 
 ## Open
 
+- Release 2.1 is not yet released. Attempt 2's layout has been signed off
+  only as its ECO stage on attempt 1's routes; the build from a clean clone,
+  its views, compare-model and `--release` have not been run
+  (runs/release-2.1.rst). The lane trees now clock the register files' write
+  ports up to 45 ps before their registers.
 - Margins are thin on hold: +3.0 ps at FF at both grades, which is the ECO
   stage's hold margin. Setup at SS is +15.1 ps at 1.125 GHz and +54.4 ps at
   1.0625 GHz. A 6 ps hold margin by threshold voltages alone left setup at
