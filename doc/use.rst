@@ -103,6 +103,10 @@ netlist:
      - utilization and SLVT share
    * - ``core-path``
      - latency from a buffer read to the bank write, at most 8 core cycles
+   * - ``power-groups``
+     - each grade's sign-off power by design class, checked against the
+       report's figures, and the clock gates' enable activity, into
+       ``build/checks/power_groups_*.txt`` and ``gating_*.txt``
 
 Continuous integration
 ----------------------
@@ -223,6 +227,13 @@ Targets
        repair times them (``CENSUS_DB``, ``CENSUS_MARGIN``)
    * - ``make design-report``
      - utilization and SLVT share (``DESIGN_ODB``)
+   * - ``make repair-census``
+     - the cells that each stage inserted, resized and swapped, and the
+       endpoint and cause of every hold cell of the final database at FF
+       (``CENSUS_BUILD``, a build folder with every stage and the final
+       parasitics)
+   * - ``make power-cases``
+     - the power grouping on small tables, each broken one failing
    * - ``make congestion``
      - global route of the placed design, for its congestion only
    * - ``make correlate``
