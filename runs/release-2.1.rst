@@ -536,6 +536,12 @@ which the cells' share went from 0.145 to 0.078 mW; the macros keep 1.289 mW.
 The setup margin at 941 ps fell from +56.8 to +34.6 ps, since the recovery
 spends slack that the 888 ps closure does not need.
 
+CI
+--
+
+A rehearsal of commit adf5484 on a clean clone with an empty HOME (``.ci/run``)
+passed 14 steps, the power grouping's cases among them, in 10 min 17 s.
+
 Open
 ----
 
