@@ -531,7 +531,9 @@ the release run is.
      - 2.11 / 2.20%
      - at most 2.83%
 
-Every target is met on this layout. Leakage fell from 1.434 to 1.367 mW, of
+``signoff run --release`` then passed on the same build for both
+configurations (29 passed each, -j 6 each side by side, 30 min each). Every
+target is met on this layout. Leakage fell from 1.434 to 1.367 mW, of
 which the cells' share went from 0.145 to 0.078 mW; the macros keep 1.289 mW.
 The setup margin at 941 ps fell from +56.8 to +34.6 ps, since the recovery
 spends slack that the 888 ps closure does not need.
@@ -547,7 +549,8 @@ Open
 
 - The release run: one ``make signoff RECORD=1`` from a shallow clone of
   attempt 2's commit, beside the lock, then ``signoff run --release`` on both
-  configurations of that build. Neither has been run.
+  configurations of that build. Neither has been run; ``--release`` passed
+  only on attempt 2's ECO on attempt 1's routes.
 - The lane trees clock the register files' write ports 27 to 45 ps before
   their registers at SS, because the gates of those ports hang one level up
   the lane tree, where the lane tree is two levels deep. Lane skew is up to

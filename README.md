@@ -76,8 +76,9 @@ passed sign-off whole at both grades at 73.2 mW (1.0625 GHz) and 74.2 mW
 of cells. Attempt 2 (commit 470bfd3) takes SLVT cells with setup slack back
 to LVT in the ECO stage. On attempt 1's routes it left 4.2% SLVT, and sign-off
 passed whole at both grades with every target of the release met (73.0 and
-74.1 mW, setup +16.3 ps at 888 ps, hold +3.2 ps). Its release run, one `make
-signoff` from a shallow clone, has not been run.
+74.1 mW, setup +16.3 ps at 888 ps, hold +3.2 ps), and `--release` passed on
+that build for both configurations. Its release run, one `make signoff` from a
+shallow clone, has not been run.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
