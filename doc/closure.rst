@@ -99,8 +99,10 @@ route, with worst setup +19.5 ps there.
 Margins at sign-off
 -------------------
 
-Release 2.0 passes setup at SS by 15.1 ps at the 1.125 GHz
-grade and by 54.4 ps at the 1.0625 GHz grade, and hold at FF by 3.0 ps at
-both (runs/release-2.0.rst). These are the ECO stage's margins of 15 ps and
-3 ps, so any change to the RTL or to a stage before the ECO stage must be
-followed by a whole run.
+Release 2.1 passes setup at SS by 16.3 ps at the 1.125 GHz
+grade and by 34.6 ps at the 1.0625 GHz grade, and hold at FF by 3.2 ps at
+both (runs/release-2.1.rst; release 2.0: 15.1, 54.4 and 3.0 ps). These are
+the ECO stage's margins of 15 ps and 3 ps, so any change to the RTL or to a
+stage before the ECO stage must be followed by a whole run. The margin at
+the 1.0625 GHz grade fell because the ECO stage's SLVT recovery takes cells
+back to LVT wherever their paths keep over 40 ps of setup slack at 888 ps.

@@ -8,11 +8,12 @@ north edge, and the mesh bus passing through from west to east. The ports,
 frames, records and commands are specified in *Lichen interface*, and the
 floorplan in *Lichen plan*, section Floorplan.
 
-Release 2.0 is a new layout of the design with the lane status change of
-release 1.1 in the RTL. It is closed at the 1.125 GHz speed grade and signed
-off at both grades from one build. Its boundary is release 1.2's, so it drops
-into the same slot of the I/O die. The README lists each release with its
-commit and run.
+Release 2.1 is release 2.0's function and boundary with its power and area
+recovered: 73.0 mW at TT at the 1.0625 GHz grade and 74.1 mW at the 1.125 GHz
+grade, against release 2.0's 105.0 and 107.6 mW, on sign-off's workload. It is
+signed off at both grades from one build, and its boundary is release 1.2's, so
+it drops into the same slot of the I/O die as releases 1.2 and 2.0. The README
+lists each release with its commit and run.
 
 Speed grades
 ------------
@@ -42,6 +43,56 @@ parasitics and timing models. Take the func SDC of your grade. The shift SDC
 and the timing models serve both, because the core period appears in no arc
 of the models. At the 1.0625 GHz grade the core clock keeps 53 ps of the
 1.125 GHz grade's period as setup margin.
+
+What release 2.1 keeps and changes
+----------------------------------
+
+Release 2.1 keeps release 2.0's function at every port, its speed grades,
+port budgets, scan ports and chain lengths, its macro placement and power
+grid, and release 1.2's die outline, pins and M9 supply straps. A comparison
+of release 2.1's final DEF with a build of release 1.2's files found the
+boundary equal (``make compare-boundary``, runs/release-2.1.rst).
+
+Inside the outline it changes:
+
+- Each macro clock pin is driven by a clock gate (``ICGx8DC_ASAP7_75t_L``)
+  beside the macro, enabled by the macro's own enable: the chip enable of
+  the record banks and of the link and time memories, and the write and read
+  enables of the lane register files for their write and read clocks. A
+  gated-off macro sees no edge where it would have done nothing at that
+  edge, so the function is the same. The gates' scan enable is ``scan_en``.
+- The scan chains are stitched again once the clock trees are built, by
+  leaf group, so the flops of each chain and their order differ from release
+  2.0's. Each chain keeps its ports, its clock and its length (see Scan).
+- Hold is repaired at its cause: one delay cell at each macro input and at
+  each register input that an input port launches. The final database has
+  1,247 hold buffers and delay cells, against release 2.0's 4,332, and
+  7,934.84 um2 of standard cells against 8,176.77 um2.
+- Cells whose paths keep setup slack at SS are taken from SLVT back to LVT,
+  so SLVT is 4.2% of cells, against 13.2%.
+
+For you this means:
+
+- Power and supply current. Sign-off puts the block at 73.0 mW at TT at
+  1.0625 GHz and 74.1 mW at 1.125 GHz (release 2.0: 105.0 and 107.6 mW). Of
+  this, 42 mW is the specification's fixed macro power, which does not
+  change. The macros' power from their Liberty views, which their clock
+  edges dominate, falls from 38.4 to 7.9 mW, because they are clocked only in
+  the cycles that use them. The static IR drop is 2.11% and
+  2.20% (see Supply).
+- Clock insertion is lower (see Clocks): ``core_clk`` 292.6 ps latest at SS
+  with the macro clock pins, against 322.4 ps. Balance your side of the
+  clocks to release 2.1's Liberty views, not release 2.0's.
+- The lane trees clock the register files' write ports up to 45 ps before
+  their registers at SS, because each write port's gate hangs one level up the
+  lane tree. Lane skew is up to 44.5 ps, within the 80 ps limit (release 2.0:
+  17.5 ps). Sign-off's timing includes it.
+- Setup at the 1.0625 GHz grade keeps +34.6 ps at SS, against +54.4 ps,
+  because the threshold voltage recovery spends slack that the 1.125 GHz
+  closure does not need. At the 1.125 GHz grade setup is +16.3 ps, and hold
+  +3.2 ps at FF at both grades.
+- Take every view of release 2.1. Release 2.0's netlists, parasitics,
+  timing models and scan chain contents do not apply to it.
 
 What release 2.0 keeps and changes
 ----------------------------------
@@ -236,15 +287,15 @@ Clocks
    * - ``core_clk``
      - 1.0625 or 1.125 GHz
      - I/O die PLL
-     - 322.4 ps latest, 294.8 ps mean (release 2.0)
+     - 292.6 ps latest, 268.8 ps mean (release 2.1)
    * - ``rx0_clk`` to ``rx3_clk``
      - 781.25 MHz
      - recovered clock of the lane's PHY
-     - 149.0 to 167.9 ps latest (release 2.0), 170 ps budget
+     - 149.8 to 160.4 ps latest (release 2.1), 170 ps budget
    * - ``fabric_clk``
      - 1.25 GHz
      - mesh clock
-     - 199.5 ps latest, 194.6 ps mean (release 2.0)
+     - 192.8 ps latest, 178.6 ps mean (release 2.1)
 
 The six clocks are asynchronous to each other, and Lichen needs no phase
 relation between them. A lane clock may stop while its lane retrains, and its
@@ -434,20 +485,21 @@ straps, at these bump centers.
      - 20, 100, 180
 
 The IR figure below holds for these feed points, so the chip must provide a
-bump of the listed rail at each of them. In run hold-budget sign-off put
-the block's power at 104.9 mW at TT, about 150 mA a rail and 15 mA a bump on
-average. Of this, 80.4 mW are the macros, each at its Liberty power plus the
-specification's 6 mW for each of the four 256x128 record banks and 3 mW for
-each of the six other macros. The rest is the cell power of the workload run.
-The IR check uses the same load.
+bump of the listed rail at each of them. In run release-2.1 sign-off put
+release 2.1's power at 74.1 mW at TT at the 1.125 GHz grade (73.0 mW at
+1.0625 GHz), about 106 mA a rail and 11 mA a bump on average. Of this,
+50.2 mW are the macros, each at its Liberty power plus the specification's
+6 mW for each of the four 256x128 record banks and 3 mW for each of the six
+other macros. The rest is the cell power of the workload run. The IR check
+uses the same load. Release 2.0 drew 107.6 and 105.0 mW.
 
 The static drop limit is 3% on each rail, 21 mV at the typical corner, from
 the bump to the cell. It is Lichen's whole share, because its straps are fed
 from the bumps. If you add a grid level between the bumps and the straps, its
-drop comes out of the same 3%. Run hold-budget measured 2.64% on ``VDD``
-(at the lane 1 register file) and 2.78% on ``VSS`` (at the lane 0 register
-file), which leaves about 2.5 mV on ``VDD`` and 1.5 mV on ``VSS`` for any
-drop on your side.
+drop comes out of the same 3%. Run release-2.1 measured 2.20% on ``VDD``
+and 1.93% on ``VSS`` at the 1.125 GHz grade, both at a root buffer of the
+core clock tree in the center column, which leaves about 5.6 mV on ``VDD``
+and 7.5 mV on ``VSS`` for any drop on your side.
 
 The 576 feedthrough registers switch together on one ``fabric_clk`` edge, and
 their current step returns through the bumps over the west and east strips.
@@ -489,7 +541,7 @@ A full load takes 673 shift cycles, 6.73 us at 100 MHz. For shift, hold
 while you shift. In functional mode hold ``scan_en`` and ``test_mode`` at 0.
 The 256 asynchronously reset synchronizer and pointer flops are on no chain.
 ``make scan-shift`` flushed a pattern through all 16 chains of the final
-netlist of run hold-budget (8,310 flops).
+netlist of run release-2.1 (8,310 flops).
 
 Known limitations
 -----------------
@@ -497,20 +549,23 @@ Known limitations
 These items are open. Each comes with its reason, and the run records in
 ``runs/`` hold the figures.
 
-* At the 1.125 GHz grade setup passes by 15.1 ps at SS, and hold by 3.0 ps at
-  FF at both grades (runs/release-2.0.rst). Hold the port budgets as stated.
+* At the 1.125 GHz grade setup passes by 16.3 ps at SS, and hold by 3.2 ps at
+  FF at both grades (runs/release-2.1.rst). Hold the port budgets as stated.
   Hold inside the block has little room for a chip timer's other corners,
   derates or extraction: time it flat with the SPEF views, as well as through
   the models.
-* ``core_clk`` skew is 73.0 ps at SS with the macro clock pins, close to the
+* ``core_clk`` skew is 63.1 ps at SS with the macro clock pins, against the
   80 ps limit. Part of it is the useful skew of the gates that the tree stage
-  clocks early (runs/release-2.0.rst).
+  clocks early (runs/release-2.1.rst).
+* The lane trees of lanes 0 to 2 clock their register files' write ports 24
+  to 45 ps before their registers at SS, so lane skew is up to 44.5 ps
+  against 80 ps (runs/release-2.1.rst).
 * The kit's SRAM views are typical only, so every figure near the macros,
   including the clock tree arcs of ``core_clk`` and the lane clocks, is an
   estimate. Lichen derates the macros by 10%.
 * The timing models have one clock-to-output arc for each output, from its
   latest path, so an output's earliest change reads later in the model than
-  in flat timing, by up to 75.8 ps on ``command_ready`` at SS. Add the
+  in flat timing, by up to 69.8 ps on ``command_ready`` at SS. Add the
   margins of Hand-off views when you time hold at the receivers from the
   models.
 * ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
@@ -651,12 +706,12 @@ A model does not read exactly as flat timing, for these reasons:
   place. This adds up to 23.9 ps at SS and 13.3 ps at FF.
 * A model has one clock-to-output arc for each output, from its latest path,
   and OpenSTA reads it for the earliest change too. The earliest change of an
-  output therefore comes sooner than the model says, by up to 36 ps at SS on
-  the scan outputs. ``command_ready`` is also raised through the core reset
+  output therefore comes sooner than the model says, by up to 28.4 ps at SS on
+  the scan outputs in release 2.1 (35.9 ps in release 2.0). ``command_ready`` is also raised through the core reset
   synchronizer when the reset is released, on a path that is longer than the
   one from its own register. Its arc is that longer path, so hold at its
-  receivers reads 75.8 ps better than flat timing at SS in release 2.0 (158.5 ps
-  in release 1.2).
+  receivers reads 69.8 ps better than flat timing at SS in release 2.1 (75.8 ps
+  in release 2.0, 158.5 ps in release 1.2).
 * ``readout_valid`` is driven low through the same synchronizer, but its
   register is cleared in the cycle that the reset is released, so the release
   never reaches the port (proven by ``make reset-gate``). The synchronizer's
@@ -727,8 +782,10 @@ with the 1.125 GHz grade's ``func`` SDC without its boundary drivers, port
 delays and uncertainty, and without the synchronizer's arc to
 ``readout_valid``. The margins are release 2.0's figures rounded up (run
 record *Release 2.0*, section Sign-off of the candidate), so the closest
-figure (``scan_out[8]``'s earliest change at SS, 35.9 ps) has 1.1 ps to
-spare, and a new layout needs the comparison again. Release 1.2's layout read
+figure (``scan_out[8]``'s earliest change at SS, 35.9 ps) had 1.1 ps to
+spare, and a new layout needs the comparison again. Release 2.1's layout
+passed it with the same margins in run release-2.1, where the closest figure
+is ``readout_valid``'s earliest change at FF, 10.3 ps against 12. Release 1.2's layout read
 up to 1.7 ps on ``readout_valid``'s latest change and 30 ps on the scan
 outputs' earliest (run record *Model against flat timing*).
 

@@ -348,10 +348,13 @@ Releases
 --------
 
 A release is known by its commit, and the repository carries no tags. Each
-of releases 1.0 to 1.2 is rebuilt from its own commit. Make a shallow clone
+of releases 1.0 to 2.1 is rebuilt from its own commit. Make a shallow clone
 of that commit (``git clone --depth 1``) and place it beside the
-specification's lock of its day, which held only the 1.0625 GHz limits file.
-Then run ``make signoff`` in the clone.
+specification's lock of its day, which for releases 1.0 to 1.2 held only the
+1.0625 GHz limits file, and for releases 2.0 and 2.1 holds both grades'.
+Then run ``make signoff`` in the clone. Release 2.1 (commit d28a1f1) is
+release 2.0's function and boundary with the power and area recovery of
+*Lichen integration notes*, section What release 2.1 keeps and changes.
 
 Releases 1.1 and 1.2 carried the lane status change as an ECO on release
 1.0's routed database, which added 16 cells and moved none (run record

@@ -538,6 +538,143 @@ which the cells' share went from 0.145 to 0.078 mW; the macros keep 1.289 mW.
 The setup margin at 941 ps fell from +56.8 to +34.6 ps, since the recovery
 spends slack that the 888 ps closure does not need.
 
+Boundary against release 1.2
+----------------------------
+
+Release 1.2's files (a worktree of aaf5469, built to the power grid stage,
+the last stage of that flow that places pins, and its DEF written from
+``pdn.odb``) against the release build's final DEF, with ``make
+compare-boundary BOUNDARY_DEF=...`` in the release clone::
+
+    def: 1497 and 1497 pins
+    def: pins added or removed: 0
+    def: pins with another net, layer, shape or place: 0
+    def: EQUAL die area and pins
+    def: pins with another net, layer, shape or place: 1 (command_ready)
+    compare-boundary: the DEF with command_ready moved fails as it must
+
+The bump sources in ``signoff/lichen.common.toml`` are unchanged since
+aaf5469: the file gained only the func mode's core period variable.
+
+Release run
+-----------
+
+Run release-2.1 is ``make signoff RECORD=1`` from a shallow clone of commit
+d28a1f1 (``git clone --depth 1``), placed beside the specification's lock,
+with an empty build folder, on 8 threads. No git command ran in the build.
+The two ``--release`` runs below ran beside the later steps, started by a
+script once each configuration's recording had passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis to GDS
+     - 1 h 06 min (19:25 to 20:31)
+     - every stage figure and ECO line equal to attempt 1's to the route
+       stage and to attempt 2's at the ECO stage (``runs/runs.csv``)
+   * - ``signoff run signoff/lichen.toml -j 8 --record``
+     - 22 min
+     - SIGNOFF PASS lichen: 28 passed, goals 4 of 4
+   * - ``signoff run signoff/lichen-1125.toml -j 8 --record``
+     - 22 min
+     - SIGNOFF PASS lichen-1125: 28 passed, goals 4 of 4
+   * - own checks
+     - 5 min
+     - floorplan, scan shift (16 chains, 8,310 flops, from the chains of the
+       tree stage's restitching), reset simulation, clock and Gray reports at
+       SS and FF, design report, core path, power grouping at both grades:
+       pass
+   * - views and check-views
+     - 14 min
+     - pass; the abstract without ``readout_data[77]`` fails as it must
+   * - compare-model
+     - 7 min
+     - pass, every figure within its margin; with ``command_ready``'s hold
+       margin at 0 it fails as it must
+
+``make signoff`` exited 0 after 2 h 16 min (19:25 to 21:41). Both recordings
+wrote attempt 2's figures into ``runs/signoff.csv``, which until then held
+release 2.0's. ``flow/compare_def.py`` found the final DEF equal to attempt
+2's in every cell, master, place, pin, supply wire and wire.
+``runs/lichen_route.png`` is drawn from the release build's final DEF with
+``make image-route``'s command.
+
+The figures of the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lichen`` (941 ps)
+     - ``lichen-1125`` (888 ps)
+     - release 2.0, ``lichen`` / ``lichen-1125``
+   * - setup, func, SS
+     - +34.6 ps
+     - +16.3 ps
+     - +54.4 / +15.1 ps
+   * - hold, func, FF
+     - +3.2 ps
+     - +3.2 ps
+     - +3.0 ps
+   * - power at TT, workload
+     - 73.0 mW
+     - 74.1 mW
+     - 105.0 / 107.6 mW
+   * - static IR drop
+     - 2.11%
+     - 2.20%
+     - 2.77 / 2.83%
+   * - ``cell_area_um2``
+     - 7,934.84 um2
+     - the same
+     - 8,176.77 um2
+   * - hold buffers and delay cells (``make repair-census``)
+     - 1,247
+     - the same
+     - 4,332
+   * - ``core_clk`` skew and insertion at SS, macro pins in
+     - 63.1 ps, 292.6 ps
+     - the same
+     - 73.0 ps, 322.4 ps
+   * - lane clock skew at SS, macro pins in
+     - 18.9 to 44.5 ps
+     - the same
+     - up to 17.5 ps
+   * - Gray worst spread and delay
+     - 55.3 ps, 196.3 ps (lane 3's read pointer at SS)
+     - the same
+     - 28.0 ps, 128.5 ps
+   * - SLVT share
+     - 4.2% of logic cells (7.5% of all 125,835 cells with taps and fill)
+     - the same
+     - 13.2%
+
+``signoff run --release`` then ran on the same build for each configuration,
+each with its own ``--out``, comparing with the clone's ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - time
+     - verdict
+   * - ``signoff run signoff/lichen.toml --release -j 6``, beside the
+       1.125 GHz sign-off
+     - 27.9 min
+     - SIGNOFF PASS lichen: 29 passed (record 20 of 20)
+   * - ``signoff run signoff/lichen-1125.toml --release -j 4``, beside the
+       checks, views and model comparison
+     - 39.5 min
+     - SIGNOFF PASS lichen-1125: 29 passed (record 20 of 20)
+
+Release 2.1 is commit d28a1f1. Release 2.0 stays buildable from its commit
+beside today's lock: the lock's limits files and bench equal, file by file
+(``diff -r``), the copies in commit 4e2d454, which run release-2.0 built
+beside the lock.
+
 CI
 --
 
@@ -547,15 +684,15 @@ passed 14 steps, the power grouping's cases among them, in 10 min 17 s.
 Open
 ----
 
-- The release run: one ``make signoff RECORD=1`` from a shallow clone of
-  attempt 2's commit, beside the lock, then ``signoff run --release`` on both
-  configurations of that build. Neither has been run; ``--release`` passed
-  only on attempt 2's ECO on attempt 1's routes.
-- The lane trees clock the register files' write ports 27 to 45 ps before
-  their registers at SS, because the gates of those ports hang one level up
-  the lane tree, where the lane tree is two levels deep. Lane skew is up to
-  44.5 ps against 80 ps (release 2.0: 17.5 ps).
+- The lane trees of lanes 0 to 2 clock their register files' write ports 24
+  to 45 ps before their registers at SS, because the gates of those ports
+  hang one level up the lane tree, where the lane tree is two levels deep.
+  Lane skew is up to 44.5 ps against 80 ps (release 2.0: 17.5 ps).
+- The setup margin at 941 ps fell from release 2.0's +54.4 ps to +34.6 ps,
+  and the Gray buses' worst spread rose from 28.0 to 55.3 ps, within their
+  limits.
 - ``flow/cts_repair.tcl`` repeats its delay cell rounds for the macro inputs
   and the port-launched registers, and ``flow/cts.tcl`` repeats
   ``flow/global_place.tcl``'s matching of chains to scan ports. They were
-  left as run.
+  left as released.
+- The third attempt that the release allowed was not needed and was not run.

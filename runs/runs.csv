@@ -86,3 +86,8 @@ attempt-1,2026-12-25,bd55b83,groute,20.5,66.4,351.2,413.3,405.5,372.6,0,6.8,3.2,
 attempt-1,2026-12-25,bd55b83,route,-5.4,56.9,378.4,429.9,426.1,367.1,-6,5.3,-5.7,,,17314,125835
 attempt-1,2026-12-25,bd55b83,eco,16.5,56.9,378.4,429.9,426.1,367.1,0,5.3,3.2,,,17314,125835
 attempt-2,2026-12-25,470bfd3,eco,16.3,34.7,326.5,391.6,351.3,328.3,0,5.3,3.2,,,17314,125835
+release-2.1,2026-12-25,d28a1f1,place,80.6,106.3,416.5,483.4,460.0,403.0,0,-7.0,-12.3,,,7465,49867
+release-2.1,2026-12-25,d28a1f1,cts,-4.9,76.8,370.4,449.5,433.4,400.1,-21,5.2,5.1,,,7875,52429
+release-2.1,2026-12-25,d28a1f1,groute,20.5,66.4,351.2,413.3,405.5,372.6,0,6.8,3.2,,,7935,53242
+release-2.1,2026-12-25,d28a1f1,route,-5.4,56.9,378.4,429.9,426.1,367.1,-6,5.3,-5.7,,,17314,125835
+release-2.1,2026-12-25,d28a1f1,eco,16.3,34.7,326.5,391.6,351.3,328.3,0,5.3,3.2,,,17314,125835

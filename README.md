@@ -10,39 +10,41 @@ and about 48,000 cells in ASAP7, placed flat.
 
 ![Routed layout](runs/lichen_route.png)
 
-The picture shows M4 (orange) and M5 (green) of routed release 2.0 (run
-release-2.0, commit 4e2d454, `make image-route`), with the macros in grey:
+The picture shows M4 (orange) and M5 (green) of routed release 2.1 (run
+release-2.1, commit d28a1f1, drawn by `make image-route`'s command from that
+build's final DEF), with the macros in grey:
 the record banks in two pairs along the north edge, the link and time
 memories at the foot of the center column, and the lane register files on
 the south edge.
 
 ## Results
 
-Every figure is from one build, run release-2.0: `make signoff RECORD=1`
-from a shallow clone of commit 4e2d454 beside the specification's lock, on
-8 threads, which built the layout from nothing in 1 h 28 min and signed it
-off at both grades (runs/release-2.0.rst). Its final DEF equals that of the
-candidate signed off before it.
+Every figure is from one build, run release-2.1: `make signoff RECORD=1`
+from a shallow clone of commit d28a1f1 beside the specification's lock, on
+8 threads, which built the layout from nothing in 1 h 06 min and signed it
+off at both grades with the power and area goals in (runs/release-2.1.rst).
+Its final DEF equals that of attempt 2, which was signed off before it.
 
 | target | limit | 1.0625 GHz (`lichen`) | 1.125 GHz (`lichen-1125`) |
 |---|---|---|---|
 | `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
 | `signoff run --release`, same build | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
-| setup at SS, TT, FF | 0 | +54.4, +116.6, +146.6 ps | +15.1, +116.6, +146.6 ps |
-| hold at SS, TT, FF | 0 | +5.5, +5.1, +3.0 ps | +5.5, +5.1, +3.0 ps |
-| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 73.0 ps, 322.4 ps | the same |
-| fabric_clk skew and insertion at SS | 80 ps, 350 ps | 11.1 ps, 199.5 ps | the same |
-| lane tree insertion at SS | 170 ps (plan) | 149.0 to 167.9 ps | the same |
-| clock pin slew at TT | 60 ps | 48.6 ps | the same |
-| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 28.0 ps worst spread, 128.5 ps worst delay | the same |
-| static IR drop | 3% | 2.77% | 2.83% |
-| power at TT (workload) | none | 105.0 mW | 107.6 mW |
+| setup at SS, TT, FF | 0 | +34.6, +115.2, +157.2 ps | +16.3, +115.2, +157.2 ps |
+| hold at SS, TT, FF | 0 | +5.3, +4.4, +3.2 ps | +5.3, +4.4, +3.2 ps |
+| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 63.1 ps, 292.6 ps | the same |
+| fabric_clk skew and insertion at SS | 80 ps, 350 ps | 21.0 ps, 192.8 ps | the same |
+| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 18.9 to 44.5 ps; 149.8 to 160.4 ps | the same |
+| clock pin slew at TT | 60 ps | 33.9 ps | the same |
+| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 55.3 ps worst spread, 196.3 ps worst delay | the same |
+| static IR drop | 3% | 2.11% | 2.20% |
+| power at TT (workload) | goal: 99.7 mW and 102.2 mW, 5% under release 2.0 | 73.0 mW (release 2.0: 105.0) | 74.1 mW (release 2.0: 107.6) |
+| standard cell area (`cell_area_um2`) | goal: under release 2.0's 8,176.77 um2 | 7,934.84 um2 | the same |
+| hold buffers and delay cells, final database | release 2.1: at most half of release 2.0's 4,332 | 1,247 | the same |
 | DRC, LVS | clean | 0 violations, LVS passes | the same |
-| SLVT share | at most 25% | 13.2% of cells | the same |
-| hold buffers and delay cells | none | 4,332 in the final database | the same |
-| cells (synthesis) | about 48,000, at most 96,000 | 46,799 (42,827 without ties and buffers) | the same |
+| SLVT share | at most 25% (release 2.1: at most 13.2%) | 4.2% of cells | the same |
+| cells (synthesis) | about 48,000, at most 96,000 | 47,068 (43,073 without ties and buffers) | the same |
 | die outline and pins | release 1.2's | equal to a build of aaf5469's files (`make compare-boundary`) | the same |
-| utilization, logic and macros | 52% at floorplan | 52.6% at floorplan, 59.6% final | the same |
+| utilization, logic and macros | 52% at floorplan | 52.5% at floorplan, 59.3% final | the same |
 | record interval (bench) | at most 2.72 core cycles | 2.71 | 2.71 (bench at 1.0625 GHz) |
 | readout walk at the full link rate | 5.44 core cycles a record | 3.70, longest gap 14 | the same |
 | buffer read to bank write | at most 8 core cycles | 4 | the same |
@@ -57,28 +59,24 @@ and checks*, *Lichen timing closure* and `runs/`.
 
 ## Status
 
-**Release 2.0: commit 4e2d454** (run release-2.0): the lane status change in
-the RTL and a new layout closed at the 1.125 GHz grade, with release 1.2's
-boundary. One `make signoff` from a shallow clone of that commit, beside the
-lock, built it from nothing and passed sign-off whole at both grades, the
-project's own checks, the views and compare-model, and `signoff run
---release` passed on that build for both configurations. HEAD no longer
-builds it: from commit bd55b83 on the flow builds release 2.1's layout, and
-release 2.0 builds from its own commit.
+**Release 2.1: commit d28a1f1** (run release-2.1): release 2.0's function and
+boundary with its power and area recovered at both grades. Each macro clock
+pin has a clock gate enabled by the macro's own enable, the scan chains are
+restitched by leaf group once the clock trees are built, the tree stage puts
+one delay cell at each macro input and each register input that an input port
+launches, and the ECO stage takes SLVT cells with setup slack back to LVT.
+Power at TT on sign-off's workload fell from 105.0 to 73.0 mW at 1.0625 GHz
+and from 107.6 to 74.1 mW at 1.125 GHz, the hold buffers and delay cells from
+4,332 to 1,247, and standard cell area from 8,176.77 to 7,934.84 um2, with
+setup at 888 ps at +16.3 ps against +15.1 and hold at +3.2 ps against +3.0.
+One `make signoff` from a shallow clone of that commit, beside the lock, built
+it from nothing and passed sign-off whole at both grades with the goals in,
+the project's own checks, the views and compare-model, and `signoff run
+--release` passed on that build for both configurations. It took two of the
+three attempts that the release allowed (runs/release-2.1.rst).
 
-**Release 2.1, in progress** (runs/release-2.1.rst): power and area recovered
-at both grades. Each macro clock pin has a clock gate enabled by the macro's
-own enable, the scan chains are restitched by leaf group after the clock tree,
-and the tree stage puts one delay cell at each macro input and each register
-input that an input port launches. Attempt 1 (commit bd55b83, run attempt-1)
-passed sign-off whole at both grades at 73.2 mW (1.0625 GHz) and 74.2 mW
-(1.125 GHz), with 1,247 hold buffers and delay cells, but left SLVT at 15.0%
-of cells. Attempt 2 (commit 470bfd3) takes SLVT cells with setup slack back
-to LVT in the ECO stage. On attempt 1's routes it left 4.2% SLVT, and sign-off
-passed whole at both grades with every target of the release met (73.0 and
-74.1 mW, setup +16.3 ps at 888 ps, hold +3.2 ps), and `--release` passed on
-that build for both configurations. Its release run, one `make signoff` from a
-shallow clone, has not been run.
+HEAD's flow builds release 2.1's layout. Release 2.0 builds from its own
+commit, 4e2d454.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
@@ -90,30 +88,40 @@ commit message.
 | 1.1 | 67cc20b | release-1.1 | lane status cleared by a lane reset, as a functional ECO on release 1.0's routed database | SIGNOFF PASS, 29 passed, frozen against 1.0; `--release` PASS, 30 passed |
 | 1.2 | aaf5469 | release-1.2 | layout identical to 1.1; ECO as a patch on the frozen design; rebuilds without history | `eco/lichen.toml` SIGNOFF PASS, 29 passed; `signoff/lichen.toml` SIGNOFF PASS, 28 passed; `--release` on `eco/lichen.toml` PASS, 30 passed |
 | 2.0 | 4e2d454 | release-2.0 | new layout closed at 1.125 GHz, lane status change in the RTL, boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each; `--release` PASS on both, 29 passed each |
+| 2.1 | d28a1f1 | release-2.1 | power and area recovered: macro clock gates, scan restitched by leaf group, hold repaired at its cause, SLVT recovery; boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` PASS on both, 29 passed each |
 
-Releases 1.0 to 1.2 stay buildable from their own commits. A shallow clone
+Releases 1.0 to 2.0 stay buildable from their own commits. A shallow clone
 (`git clone --depth 1`) of the release's commit, placed beside the
-specification's lock of its day, which held only the 1.0625 GHz limits file,
-runs `make signoff`. How release 1.2 held its ECO is described in *Lichen
+specification's lock of its day, runs `make signoff`. The lock of releases
+1.0 to 1.2 held only the 1.0625 GHz limits file. Release 2.0's lock is
+today's: its limits files and bench equal, file by file, the copies in commit
+4e2d454, which run release-2.0 built beside the lock. How release 1.2 held its ECO is described in *Lichen
 build and checks*, section Releases.
 
 ## Open
 
-- Release 2.1 is not yet released. Attempt 2's layout has been signed off
-  only as its ECO stage on attempt 1's routes; the build from a clean clone,
-  its views, compare-model and `--release` have not been run
-  (runs/release-2.1.rst). The lane trees now clock the register files' write
-  ports up to 45 ps before their registers.
-- Margins are thin on hold: +3.0 ps at FF at both grades, which is the ECO
-  stage's hold margin. Setup at SS is +15.1 ps at 1.125 GHz and +54.4 ps at
-  1.0625 GHz. A 6 ps hold margin by threshold voltages alone left setup at
-  +8.4 ps and hold at +5.1 ps; by delay cells, the ECO stage's option put one
-  on a time memory address with too little setup slack and stopped in its
-  second round (run record *Post-route resizer*).
-- core_clk skew is 73.0 ps at SS with the macro clock pins, against 80 ps.
-  The tree stage's useful skew clocks four gate copies up to 60 ps early.
-  `take_alone`, which launches many of the worst paths, is behind no gate and
-  is not advanced (runs/release-2.0.rst).
+- The lane trees of lanes 0 to 2 clock their register files' write ports 24
+  to 45 ps before their registers at SS (`make clock-report` on the release
+  build), because the gate of each write port hangs one level up the lane
+  tree, which is two levels deep. Lane skew is up to 44.5 ps against 80 ps
+  (release 2.0: 17.5 ps), and sign-off's timing includes it.
+- core_clk skew is 63.1 ps at SS with the macro clock pins, against 80 ps.
+  `take_alone`, which launched many of release 2.0's worst paths, is behind
+  no gate and is not advanced (runs/release-2.0.rst).
+- Margins are thin on hold: +3.2 ps at FF at both grades, against the ECO
+  stage's hold margin of 3 ps. Setup at SS is +16.3 ps at 1.125 GHz and
+  +34.6 ps at 1.0625 GHz; the latter fell from release 2.0's +54.4 ps because
+  the ECO stage's SLVT recovery spends slack that the 888 ps closure does not
+  need. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
+  and hold at +5.1 ps on release 2.0; by delay cells, the ECO stage's option
+  put one on a time memory address with too little setup slack and stopped in
+  its second round (run record *Post-route resizer*).
+- The Gray buses' worst spread rose from 28.0 to 55.3 ps (lane 3's read
+  pointer at SS), against 120 ps.
+- `flow/cts_repair.tcl` repeats its delay cell rounds for the macro inputs
+  and the port-launched registers, and `flow/cts.tcl` repeats
+  `flow/global_place.tcl`'s matching of chains to scan ports. They were left
+  as released.
 - The ECO stage swaps threshold voltages only. The resizer's crash on the
   routed database is traced to the global router's callback in a session
   without global routing state; inside an incremental global route it sized
@@ -129,7 +137,7 @@ build and checks*, section Releases.
   reach it at the ports (run record *Lane status cleared by a lane reset*).
 - The timing models keep only the latest clock-to-output arc of each output,
   so the earliest output change reads later than in flat timing: by up to
-  35.9 ps at SS on the scan outputs, and by 75.8 ps on `command_ready`,
+  28.4 ps at SS on the scan outputs, and by 69.8 ps on `command_ready`,
   which the core reset's release raises through the synchronizer. The
   integration notes state a margin for each, which `make compare-model`
   holds every port to.
