@@ -612,15 +612,10 @@ dict for {port chains} $chains_of {
     }
 
     # Match chains to the scan ports west to east
-    set ports {}
-    foreach chain $chains {
-        set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
-        lappend ports [list [$pin_box xMin] $chain]
-    }
-    set ports [lsort -integer -index 0 $ports]
+    set chain_order [chains_west_to_east $block $chains]
 
     for {set index 0} {$index < $chain_count} {incr index} {
-        set chain [lindex $ports $index 1]
+        set chain [lindex $chain_order $index]
         set first [expr {($index * $count) / $chain_count}]
         set last [expr {(($index + 1) * $count) / $chain_count - 1}]
 

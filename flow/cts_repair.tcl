@@ -27,38 +27,36 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_utilization 70 -verbose
 
-# Put delay cells in front of the macro inputs under a 15 ps hold margin, each driving its
-# pin alone, in up to three rounds. The general repair below buffered such pins at their
-# drivers, on nets shared with setup-critical paths: in run attempt-1 those buffers cost the
-# worst endpoint 57 ps at global route, and the stored record's inputs to the banks still
-# missed hold by 2.2 ps at FF after routing. The larger margin covers what the routes took.
-set macro_hold_margin 15.0
-set index 0
-for {set round 1} {$round <= 3} {incr round} {
-    set endpoints [dict create]
-    dict for {name slack} [hold_endpoints $macro_hold_margin] {
-        if {[[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock]} {
-            dict set endpoints $name $slack
+# Put a delay cell in front of each hold endpoint under the margin that the filter command
+# accepts, each cell driving its pin alone, in up to three rounds. Returns the index that
+# the next cell's name takes.
+proc delay_cell_rounds {kind margin filter index} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set endpoints [dict create]
+        dict for {name slack} [hold_endpoints $margin] {
+            if {[{*}$filter $name]} {
+                dict set endpoints $name $slack
+            }
         }
+        if {![dict size $endpoints]} {
+            break
+        }
+        lassign [insert_hold_buffers $endpoints $margin $index tree_hold] cells nets
+        incr index [llength $cells]
+        puts "cts: $kind hold round $round, [dict size $endpoints] pins under the margin, [llength $cells] delay cells"
+        if {![llength $cells]} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
     }
-    if {![dict size $endpoints]} {
-        break
-    }
-    lassign [insert_hold_buffers $endpoints $macro_hold_margin $index tree_hold] cells nets
-    incr index [llength $cells]
-    puts "cts: macro hold round $round, [dict size $endpoints] pins under the margin, [llength $cells] delay cells"
-    if {![llength $cells]} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
+    return $index
 }
 
-# Put a delay cell in front of each register input under the general 5 ps margin whose worst
-# hold path starts at an input port, in up to three rounds. The general repair strings
-# buffers on such paths: in release 2.0 the lane, command and scan inputs' 176 endpoints
-# took 672 hold buffers, almost four each, where one delay cell serves. Their setup slack
-# bounds each cell as at the macros.
+proc macro_pin {name} {
+    return [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock]
+}
+
 proc port_launched {name} {
     foreach pathend [find_timing_paths -path_delay min -to [get_pins $name] -scenes {ss ff}] {
         if {[get_property [get_property $pathend startpoint] is_port]} {
@@ -67,26 +65,23 @@ proc port_launched {name} {
     }
     return 0
 }
-set port_hold_margin 5.0
-for {set round 1} {$round <= 3} {incr round} {
-    set endpoints [dict create]
-    dict for {name slack} [hold_endpoints $port_hold_margin] {
-        if {![[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] isBlock] && [port_launched $name]} {
-            dict set endpoints $name $slack
-        }
-    }
-    if {![dict size $endpoints]} {
-        break
-    }
-    lassign [insert_hold_buffers $endpoints $port_hold_margin $index tree_hold] cells nets
-    incr index [llength $cells]
-    puts "cts: port hold round $round, [dict size $endpoints] pins under the margin, [llength $cells] delay cells"
-    if {![llength $cells]} {
-        break
-    }
-    detailed_placement
-    estimate_parasitics -placement
+
+proc port_launched_register {name} {
+    return [expr {![macro_pin $name] && [port_launched $name]}]
 }
+
+# The macro inputs under a 15 ps hold margin. The general repair below buffered such pins at
+# their drivers, on nets shared with setup-critical paths: in run attempt-1 those buffers
+# cost the worst endpoint 57 ps at global route, and the stored record's inputs to the banks
+# still missed hold by 2.2 ps at FF after routing. The larger margin covers what the routes
+# took.
+set index [delay_cell_rounds macro 15.0 macro_pin 0]
+
+# The register inputs under the general 5 ps margin whose worst hold path starts at an input
+# port. The general repair strings buffers on such paths: in release 2.0 the lane, command
+# and scan inputs' 176 endpoints took 672 hold buffers, almost four each, where one delay
+# cell serves. Their setup slack bounds each cell as at the macros.
+set index [delay_cell_rounds port 5.0 port_launched_register $index]
 set_dont_use $::dont_use_cells
 
 repair_timing -hold -hold_margin 5 -max_utilization 70 -max_buffer_percent 30 -allow_setup_violations -verbose

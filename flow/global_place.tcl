@@ -150,12 +150,7 @@ dict for {port chains} $chains_of {
     set chain_count [llength $chains]
 
     # Match strips to the scan ports west to east
-    set ports {}
-    foreach chain $chains {
-        set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
-        lappend ports [list [$pin_box xMin] $chain]
-    }
-    set ports [lsort -integer -index 0 $ports]
+    set chain_order [chains_west_to_east $block $chains]
 
     for {set strip 0} {$strip < $chain_count} {incr strip} {
         set first [expr {($strip * $count) / $chain_count}]
@@ -170,7 +165,7 @@ dict for {port chains} $chains_of {
         set members [lsort -integer -index 1 $members]
         set members [lsort -integer -index 0 $members]
 
-        set chain [lindex $ports $strip 1]
+        set chain [lindex $chain_order $strip]
         set previous [port_net scan_in\[$chain\]]
         foreach member $members {
             set inst [lindex $member 2]

@@ -289,3 +289,13 @@ proc insert_hold_buffers {endpoints margin index {prefix eco_hold}} {
     }
     return [list $cells $nets]
 }
+
+# The scan chains of one clock, ordered by their scan_in pins from west to east
+proc chains_west_to_east {block chains} {
+    set ports {}
+    foreach chain $chains {
+        set pin_box [[lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0] getBBox]
+        lappend ports [list [$pin_box xMin] $chain]
+    }
+    return [lmap port [lsort -integer -index 0 $ports] {lindex $port 1}]
+}
