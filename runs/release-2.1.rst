@@ -675,11 +675,28 @@ beside today's lock: the lock's limits files and bench equal, file by file
 (``diff -r``), the copies in commit 4e2d454, which run release-2.0 built
 beside the lock.
 
+After the release
+-----------------
+
+Release 2.1's flow repeated its delay cell rounds for the macro inputs and
+the port-launched registers in ``flow/cts_repair.tcl``, and
+``flow/global_place.tcl``'s matching of chains to scan ports in
+``flow/cts.tcl``. Commit 018caaa's flow takes each from one procedure. Built
+from nothing to GDS in main's checkout on 8 threads (``make gds``, 1 h 05
+min), it wrote every stage figure, the tree repair's delay cell rounds and
+both chain files as the release build did, and ``flow/compare_def.py`` found
+its final DEF equal to release 2.1's in every cell, master, place, pin,
+supply wire and wire. It was not signed off again.
+
 CI
 --
 
 A rehearsal of commit adf5484 on a clean clone with an empty HOME (``.ci/run``)
 passed 14 steps, the power grouping's cases among them, in 10 min 17 s.
+
+After the release run, a rehearsal of commit c29ffb2, which names release 2.1
+in the README, on a clean clone with an empty HOME passed 14 steps, 0 failed,
+in 10 min 47 s, beside a flow build on 8 threads.
 
 Open
 ----
@@ -691,8 +708,4 @@ Open
 - The setup margin at 941 ps fell from release 2.0's +54.4 ps to +34.6 ps,
   and the Gray buses' worst spread rose from 28.0 to 55.3 ps, within their
   limits.
-- ``flow/cts_repair.tcl`` repeats its delay cell rounds for the macro inputs
-  and the port-launched registers, and ``flow/cts.tcl`` repeats
-  ``flow/global_place.tcl``'s matching of chains to scan ports. They were
-  left as released.
 - The third attempt that the release allowed was not needed and was not run.

@@ -118,10 +118,6 @@ build and checks*, section Releases.
   its second round (run record *Post-route resizer*).
 - The Gray buses' worst spread rose from 28.0 to 55.3 ps (lane 3's read
   pointer at SS), against 120 ps.
-- `flow/cts_repair.tcl` repeats its delay cell rounds for the macro inputs
-  and the port-launched registers, and `flow/cts.tcl` repeats
-  `flow/global_place.tcl`'s matching of chains to scan ports. They were left
-  as released.
 - The ECO stage swaps threshold voltages only. The resizer's crash on the
   routed database is traced to the global router's callback in a session
   without global routing state; inside an incremental global route it sized
