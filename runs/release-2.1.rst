@@ -696,7 +696,9 @@ passed 14 steps, the power grouping's cases among them, in 10 min 17 s.
 
 After the release run, a rehearsal of commit c29ffb2, which names release 2.1
 in the README, on a clean clone with an empty HOME passed 14 steps, 0 failed,
-in 10 min 47 s, beside a flow build on 8 threads.
+in 10 min 47 s, beside a flow build on 8 threads. A rehearsal of commit
+9610fb7, with the flow clean-up, passed alone the same way: 14 passed, 0
+failed, in 10 min 50 s.
 
 Open
 ----
