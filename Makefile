@@ -71,7 +71,7 @@ $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(call run_logged,$(OPENROAD) flow/pdn.tcl,pdn)
 
-$(BUILD)/global.inputs: $(BUILD)/pdn.odb $(FLOW_COMMON) $(SDC) flow/global_place.tcl FORCE
+$(BUILD)/global.inputs: $(BUILD)/pdn.odb $(FLOW_COMMON) $(SDC) flow/global_place.tcl flow/spares.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/global.odb: $(BUILD)/global.inputs
@@ -187,6 +187,7 @@ checks: $(BUILD)/final.gds
 	$(MAKE) design-report DESIGN_ODB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) core-path || status=1; \
 	$(MAKE) power-groups || status=1; \
+	$(MAKE) spare-census || status=1; \
 	exit $$status
 
 # Power of each grade's sign-off run by design class, and the clock gates' enable activity
@@ -361,7 +362,7 @@ compare-model: $(VIEW_FILES)
 	echo "compare-model: command_ready's hold margin at 0 fails as it must"
 
 # Project checks beyond sign-off
-.PHONY: scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census repair-census eco-procs
+.PHONY: spare-census scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census repair-census eco-procs
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v,
@@ -450,6 +451,23 @@ repair-census:
 # ECO procedures on a router log that names a pin without access, and on moved cells
 eco-procs:
 	tclsh tests/eco/eco_procs_test.tcl
+
+# Spare pool of a database against what global placement created, and the spare list; then
+# the same census with spare group 5 removed, which must fail
+SPARE_ODB ?= $(BUILD)/final.odb
+SPARE_LIST ?= $(BUILD)/spares.csv
+spare-census:
+	@mkdir -p $(CHECKS)
+	$(ODB_PYTHON) flow/spare_census.py $(SPARE_ODB) --created $(BUILD)/reports/spares_created.txt --list $(SPARE_LIST)
+	$(ODB_PYTHON) tests/cases/spare_group_removed.py $(SPARE_ODB) $(CHECKS)/spare_group_removed.odb
+	@if $(ODB_PYTHON) flow/spare_census.py $(CHECKS)/spare_group_removed.odb --created $(BUILD)/reports/spares_created.txt \
+			> $(CHECKS)/spare_group_removed.log 2>&1; then \
+		echo "spare-census: FAIL the census passed a database without spare group 5"; exit 1; \
+	fi; \
+	grep -q "^spares: FAIL .* created spares are not in the database: spare_g05_" $(CHECKS)/spare_group_removed.log \
+		|| { tail -20 $(CHECKS)/spare_group_removed.log; echo "spare-census: FAIL the census failed without naming spare_g05_"; exit 1; }; \
+	grep "^spares: FAIL" $(CHECKS)/spare_group_removed.log; \
+	echo "spare-census: the database without spare group 5 fails as it must"
 
 # Utilization and SLVT share
 DESIGN_ODB ?= $(BUILD)/place.odb

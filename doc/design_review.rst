@@ -451,3 +451,92 @@ macro clock pin.
      - minor
      - Fixed in both documents.
      - Not covered by a check.
+
+Review of the spare pool
+------------------------
+
+Release 2.2 adds the spare pool of *Lichen plan*, section Spare cells. Before
+the first build, its plan, the script that creates it and the census were read
+against the uses that a metal-only change makes of it, by a reviewer who had
+no part in them. The reviewer ran the pool's script on release 2.1's global
+placement, legalized it once, and measured register moves between release
+2.1's global placement and final database. The tree stage, routing and
+sign-off were not run on a pool for the review. No fault was found that would
+stop a change from taking a flop or a gate. The ties are per group, every kind
+is present (AO22 with an inverter makes the 2:1 mux), the flops are clocked
+from their ungated roots, and a taken flop keeps its place in its chain,
+since only its D tie is replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - The census required each spare flop's scan enable on the ``scan_en``
+       port's own net, but placement repair buffers that net, so the census
+       would fail every spare flop of a correct final database.
+     - serious
+     - Fixed. The census follows the scan enable back through buffers.
+     - ``make spare-census`` on the final database.
+   * - S2
+     - Registers moved by up to 10.3 um from global placement to the final
+       database of release 2.1, so a register at the 20 um coverage edge
+       could end past 30 um, seen only at the end of a build.
+     - minor
+     - The census runs in CI on the globally placed database, and on the
+       placed database before the tree stage when a pool is judged. The
+       coverage stays at 20 um, since 18 um took 1,132 cells, over 2%.
+     - ``make spare-census`` in CI.
+   * - S3
+     - Lane spare flops were placed in groups outside their lane's register
+       area (rx2's at x 91 um, 20 um west of its registers), stretching lane
+       trees that reach 162 ps at SS.
+     - minor
+     - Fixed. A lane's flops go only to groups inside its register area.
+     - Lane insertion in the tree stage's clock report and sign-off.
+   * - S4
+     - At the link memory arbitration, the three groups within 30 um held
+       exactly the NOR-type gates that a 4-bit counter with compare needs, and
+       the census's count over every register of a unit could never fail.
+     - minor
+     - Fixed. Each group has a third NOR2 and a second XOR2, and the census
+       fails unless one register of each unit has a counter's spares within
+       30 um.
+     - ``make spare-census``.
+   * - S5
+     - The pool had no delay cell, so a hold miss on a path that a change
+       adds could not be mended with metal.
+     - minor
+     - Fixed. Each group has one ``HB1xp67``.
+     - ``make spare-census`` counts it.
+   * - S6
+     - The ECO stage's hold pass swaps every cell on a tight path to RVT,
+       launching flops included, so a spare flop could change flavor.
+     - minor
+     - Fixed. The ECO stage skips spares.
+     - ``make spare-census`` fails on a changed master.
+   * - S7
+     - A change on the final database cannot connect a pin of a dont_touch
+       cell or net, and a taken flop keeps its spare name, which equivalence
+       matches by name.
+     - minor
+     - The integration notes tell the change to clear dont_touch on what it
+       takes and to rename a taken flop to its RTL register's name.
+     - Not covered by a check.
+   * - S8
+     - The plan named every spare ``spare_gNN_KIND_I``, but ties and flops
+       have other forms, and it understated the share.
+     - minor
+     - Fixed in the plan.
+     - Not covered by a check.
+   * - S9
+     - CI did not run the census, so a fault in the pool's script would show
+       first in ``make signoff``.
+     - minor
+     - Fixed. CI runs it on the globally placed database.
+     - CI.

@@ -543,6 +543,34 @@ The 256 asynchronously reset synchronizer and pointer flops are on no chain.
 ``make scan-shift`` flushed a pattern through all 16 chains of the final
 netlist of run release-2.1 (8,310 flops).
 
+Spare cells
+-----------
+
+The layout carries a pool of spare cells for changes that must leave the
+base layers as they are. The pool is described in *Lichen plan*, section Spare
+cells. Its groups of 19 cells are spread over the standard-cell area so that
+every ``core_clk`` register has a group and a spare ``core_clk`` flop within
+30 um, and every lane register a spare flop of its own lane clock. The fabric
+stage has none. The spare list of a release (instance, kind, master, location
+in um from the die's origin, clock and group) is written by ``make
+spare-census`` from its final database, and the release record keeps a copy.
+
+A metal-only change uses the pool as follows:
+
+- Take gates and flops from the groups nearest the logic that changes. Every
+  input of a spare is tied to its own group's ``spare_gNN_tielow`` or
+  ``spare_gNN_tiehigh``, and every gate output is open.
+- Clear dont_touch on each spare gate and tie net that the change rewires,
+  since the database refuses to connect a pin of a dont_touch cell or net.
+- Rewire a taken flop's D only. Its clock is already a leaf of its domain's
+  tree, and its scan input, scan enable and output stay in their chain, so
+  scan needs no change. The flop's output is QN, as on every scan flop of the
+  kit.
+- Rename a taken flop to its new RTL register's name, since equivalence
+  matches registers by name.
+- The kit has no 2:1 mux. An ``AO22x1`` with one of the group's inverters
+  makes one, and the group's ``HB1xp67`` can mend a hold miss on a new path.
+
 Known limitations
 -----------------
 

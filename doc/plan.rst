@@ -782,6 +782,111 @@ The synchronizers are not on any chain, so no chain ends on a synchronizer's
 first stage. Shift runs at 100 MHz on every clock port, with ports timed at 40%
 of the period.
 
+Spare cells
+-----------
+
+Once the base layers are made, a fix can change only metal, so the layout
+carries a pool of spare cells that such a change can wire into the logic. The
+pool is sized for a small control change, such as a 4-bit counter with its
+compare beside the allocator's link memory arbitration or in the readout
+engine. It is placed in groups, each a small cluster of the cells below with
+its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - cell
+     - per group
+     - use and connection
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - spare flops on ``core_clk``. D tied low, clock on the ungated root of
+       the domain's tree, in the scan chains of that domain
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2 per lane served
+     - spare flops on ``rxN_clk``, in groups inside that lane's register area
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 3
+     - inputs of NAND2 low, of NOR2 high
+   * - ``INVx1``
+     - 2
+     - input high
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - inputs high and low
+   * - ``AO22x1``
+     - 1
+     - inputs low. With one of the inverters it makes a 2:1 mux, which the
+       kit's library lacks
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2, 1
+     - inputs low and high
+   * - ``BUFx2``, ``HB1xp67``
+     - 1 each
+     - inputs low. The delay cell mends a hold miss on a new path
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's own ties, which hold every spare input of the group
+
+The gates are RVT, as most of the logic is, and the flops are the LVT scan
+flop that every other register uses. A metal-only change cannot swap a
+threshold voltage, so the ECO stage leaves the spares' flavors alone.
+
+Each group's inputs are tied to its own tie cells, so a reused gate's free
+inputs can be tied to either level with metal inside the group. NAND-like
+inputs sit low and NOR-like inputs high, which gives both tie cells loads.
+Gate outputs are left open. The spare ties are the RVT tie cells, which the
+placement stage's tie fanout repair does not split, since it works on the LVT
+ties that synthesis uses.
+
+A metal-only change cannot add a leaf to a clock tree, so every spare flop is
+clocked from its domain's ungated root before the tree is built and becomes
+an ordinary leaf. Its D is tied low and its scan enable joins ``scan_en``. The
+flops are stitched into their domain's chains with the others, so a flop that
+a later change takes stays scanned, and its new D replaces only the tie. The
+fabric stage is a plain pipeline of 576 feedthrough registers with nothing to
+count or decide, so it gets no spare flops and no groups of its own.
+
+The groups are placed after global placement, where the registers' places are
+known. Global placement leaves some registers over macros (83 in release 2.2),
+so each of those is taken at the nearest point in a row, where legalization
+will put it. A lattice is laid over the core with rows 20 um apart and points 40 um
+apart along a row, every other row shifted by 20 um, so every point of the core
+is within 20 um (Manhattan) of a lattice point. A point is kept where it falls
+in a row and a ``core_clk`` or lane register is within 20 um. Points that fall
+on macros are lost, so the ``core_clk`` registers left without a group within
+20 um are then covered greedily: of the placeable points on a 2 um grid, the
+one that reaches the most of them takes a group, until none is left. Each
+lane then gets spare flops in the fewest groups inside its register area that
+reach all its registers within 20 um, and a group is added where none does.
+Lane flops outside the lane's area would stretch a lane tree that already
+reaches 160 ps. Between global placement and the final database of release
+2.1, legalization and repair moved registers by up to 10.3 um, which the 10 um
+between the 20 um used here and the 30 um that a change can afford covers.
+Release 2.2's global placement took 46 groups and 902 cells, about 1.7% of
+the standard cells of a final database. After the placement stage's
+legalization and repair, no ``core_clk`` register was more than 20.2 um from
+a group center or 19.8 um from a spare ``core_clk`` flop.
+
+Gates, ties and tie nets are marked dont_touch once their supplies are
+connected, so that no repair resizes, buffers or removes them. The flops are
+not, because a dont_touch flop stops the tree builder (ODB-0370), and nothing
+in the flow removes a flop. Spare names give the group number: gates are
+``spare_gNN_KIND_I``, ties ``spare_gNN_tielow`` and ``spare_gNN_tiehigh``,
+and flops ``spare_gNN_flop_CLOCK_I``. Global placement writes the list of the
+spares that it created.
+
+``make spare-census`` reads a database and fails when a created spare is
+missing or has changed master, when a group lacks a kind, when a spare is not
+tied, clocked and scanned as above, or when a ``core_clk`` or lane register
+is over 30 um from the nearest group center or spare flop of its clock. It
+also fails when no register of the link memory arbitration, and none of the
+readout engine, has a 4-bit counter's spares within 30 um (4 flops, 4 XOR or
+XNOR, 8 NAND, NOR, AOI21 or OAI21, and 3 inverters). It writes the spare list
+(instance, kind, location and clock) that a metal-only change starts from.
+CI runs it on the globally placed database.
+
 Power grid
 ----------
 

@@ -107,6 +107,12 @@ netlist:
      - each grade's sign-off power by design class, checked against the
        report's figures, and the clock gates' enable activity, into
        ``build/checks/power_groups_*.txt`` and ``gating_*.txt``
+   * - ``spare-census``
+     - the spare pool against what global placement created, by kind, ties,
+       clocks and scan, and the distance from every core and lane register
+       to its nearest group and spare flop. It writes the spare list to
+       ``build/lichen/spares.csv``, then must fail on a copy of the database
+       without spare group 5
 
 Continuous integration
 ----------------------
@@ -131,6 +137,9 @@ fails when any step failed.
    * - flow
      - ``scan-shift``
      - ``make scan-shift`` on ``global.odb``
+   * - flow
+     - ``spare-census``
+     - ``make spare-census`` on ``global.odb``, with its broken case
    * - flow
      - ``early-1062``, ``early-1125``
      - ``signoff run --early`` on ``global.odb`` for each grade

@@ -102,7 +102,9 @@ proc swap_cells {names flavor originals {limit 1000000}} {
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
         set other [twin $master $flavor]
-        if {$other eq ""} {
+
+        # Keep the spares' flavors, which a metal-only change inherits
+        if {$other eq "" || [string match spare_* $name]} {
             continue
         }
         if {![dict exists $kept $name]} {

@@ -64,6 +64,9 @@ foreach inst $mesh_registers {
     $inst setPlacementStatus PLACED
 }
 
+# Add the spare pool; its flops join the chains below
+source [file dirname [info script]]/spares.tcl
+
 # Find the clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
     set net [$iterm getNet]

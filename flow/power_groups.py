@@ -18,6 +18,7 @@ SECTIONS = (
     "hold",
     "repair",
     "logic",
+    "spares",
     "tie cells",
     "fill, decap and tap",
     "macros",
@@ -335,6 +336,8 @@ def classify(name, cell, traced):
     """Return the section and group of one instance, or None."""
     if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
         return "fill, decap and tap", cell.split("_")[0].rstrip("0123456789xp")
+    if name.startswith("spare_"):
+        return "spares", "spare flops" if is_register(cell) else "spare gates and ties"
     if cell.startswith("TIE"):
         return "tie cells", cell.split("_")[0]
     if cell.startswith("fake"):

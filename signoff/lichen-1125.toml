@@ -16,11 +16,11 @@ gds = "build/lichen/final.gds"
 [power]
 workload = "test=workload +period_ns=0.888"
 
-# Release 2.1 draws at most 95% of release 2.0's 107.6 mW at TT on the workload, with
-# less standard cell area than release 2.0's 8,176.77 um2
+# Release 2.2 draws at most 75.0 mW at TT on the workload (release 2.1: 74.1 mW), spares
+# included, with less standard cell area than release 2.0's 8,176.77 um2
 [[goal]]
 figure = "power_mw"
-max = 102.2
+max = 75.0
 
 [[goal]]
 figure = "cell_area_um2"

@@ -10,11 +10,11 @@ synth = "build/lichen/synth.v"
 odb = "build/lichen/final.odb"
 gds = "build/lichen/final.gds"
 
-# Release 2.1 draws at most 95% of release 2.0's 105.0 mW at TT on the workload, with
-# less standard cell area than release 2.0's 8,176.77 um2
+# Release 2.2 draws at most 74.0 mW at TT on the workload (release 2.1: 73.0 mW), spares
+# included, with less standard cell area than release 2.0's 8,176.77 um2
 [[goal]]
 figure = "power_mw"
-max = 99.7
+max = 74.0
 
 [[goal]]
 figure = "cell_area_um2"

@@ -29,6 +29,7 @@ step() {
 flow_lane() {
     step flow make ci-flow
     step scan-shift make scan-shift
+    step spare-census make spare-census SPARE_ODB=build/lichen/global.odb SPARE_LIST=build/lichen/spares_global.csv
     step early-1062 make early-1062 EARLY_ODB=build/lichen/global.odb
     step early-1125 make early-1125 EARLY_ODB=build/lichen/global.odb
 }
@@ -54,7 +55,7 @@ function_pid=$!
 wait $flow_pid $function_pid
 
 # Count the steps
-for name in model-tests vectors power-cases core-path function lock-1125 flow scan-shift reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
+for name in model-tests vectors power-cases core-path function lock-1125 flow scan-shift spare-census reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
     if [ -f "$logs/$name.passed" ]; then
         passed=$((passed + 1))
     else
