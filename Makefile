@@ -21,7 +21,7 @@ SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 ODB_PYTHON := openroad -python -exit -no_splash
 
-.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image image-route compare-boundary clean-flow FORCE
+.PHONY: synth floorplan pdn global place cts groute route eco final gds signoff check-floorplan ci-flow early congestion correlate record image image-route image-spares compare-boundary clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -267,6 +267,11 @@ image: $(BUILD)/place.odb
 image-route: $(BUILD)/final.odb
 	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def -rd image_file=runs/lichen_route.png -rd layers=routed -rd width=760 -rd height=560
 
+# Small picture of the final layout with the spare groups marked, from the spare list
+image-spares: $(BUILD)/final.odb
+	klayout -zz -r flow/image.py -rd def_file=$(BUILD)/final.def -rd image_file=runs/lichen_spares.png -rd layers=spares \
+		-rd spares=$(SPARE_LIST) -rd width=760 -rd height=560
+
 # Global route of the placed design, for its congestion only
 congestion: $(BUILD)/place.odb
 	$(call run_logged,$(OPENROAD) flow/congestion.tcl,congestion)
@@ -293,7 +298,8 @@ VIEWS_GDS ?= $(BUILD)/final.gds
 VIEW_CORNERS := ss ff
 VIEW_FILES := $(VIEWS)/lichen.gds $(VIEWS)/lichen.lef $(VIEWS)/lichen.v $(VIEWS)/lichen_power.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lichen_$(corner).spef $(VIEWS)/lichen_func_1062_$(corner).sdc \
-		$(VIEWS)/lichen_func_1125_$(corner).sdc $(VIEWS)/lichen_shift_$(corner).sdc $(VIEWS)/lichen_$(corner).lib)
+		$(VIEWS)/lichen_func_1125_$(corner).sdc $(VIEWS)/lichen_shift_$(corner).sdc $(VIEWS)/lichen_$(corner).lib \
+		$(VIEWS)/lichen_$(corner)_early.lib)
 VIEWS_OPENROAD := env VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD)
 
 views: $(VIEW_FILES)
@@ -327,15 +333,16 @@ $(VIEWS)/lichen_func_1125_%.sdc: $(VIEWS)/lichen_%.spef
 $(VIEWS)/lichen_shift_%.sdc: $(VIEWS)/lichen_%.spef
 	$(call run_logged,env MODE=shift CORNER=$* $(VIEWS_OPENROAD) flow/views_sdc.tcl,views_shift_$*)
 
-# The timing model of each corner, from the 1.125 GHz grade's func SDC
-$(VIEWS)/lichen_%.lib: $(VIEWS)/lichen_func_1125_%.sdc
+# The late and early timing models of each corner, from the 1.125 GHz grade's func SDC, in
+# one session
+$(VIEWS)/lichen_%.lib $(VIEWS)/lichen_%_early.lib: $(VIEWS)/lichen_func_1125_%.sdc
 	$(call run_logged,env CORNER=$* $(VIEWS_OPENROAD) flow/views_model.tcl,views_model_$*)
 
 # Read every view back with the tool that takes it and compare their ports, then check the
 # abstract with one pin taken out, which must fail
 check-views:
 	@mkdir -p $(CHECKS)
-	python3 tests/views/check_views.py $(VIEWS)
+	python3 tests/views/check_views.py $(VIEWS) --logs $(CHECKS)/views
 	python3 tests/cases/lef_pin_removed.py $(VIEWS)/lichen.lef $(CHECKS)/lichen_pin_removed.lef
 	@if python3 tests/views/check_views.py $(VIEWS) --lef $(CHECKS)/lichen_pin_removed.lef --logs $(CHECKS)/views_pin_removed > $(CHECKS)/views_pin_removed.log 2>&1; then \
 		echo "check-views: FAIL the check passed an abstract without readout_data[77]"; exit 1; \
@@ -345,21 +352,21 @@ check-views:
 	grep "^views: FAIL" $(CHECKS)/views_pin_removed.log; \
 	echo "check-views: the abstract without readout_data[77] fails as it must"
 
-# Port timing of the timing models against flat timing of the final database, by corner, held
-# to the margins that the integration notes state; then the same figures against notes with
-# command_ready's hold margin at 0, which must fail
+# Port timing of the late and early models against flat timing of the final database, by
+# corner, held to the margins that the integration notes state; then the same flat figures
+# against an SS early model whose command_ready arc is the late one, which must fail
 compare-model: $(VIEW_FILES)
 	@mkdir -p $(CHECKS)
-	python3 flow/compare_model.py $(VIEWS)
-	python3 tests/cases/margin_lowered.py doc/integration.rst $(CHECKS)/integration_margin_lowered.rst
-	@if python3 flow/compare_model.py $(VIEWS) --rows $(CHECKS)/compare_model.csv --margins $(CHECKS)/integration_margin_lowered.rst \
-			> $(CHECKS)/compare_margin_lowered.log 2>&1; then \
-		echo "compare-model: FAIL the figures passed with command_ready's hold margin at 0"; exit 1; \
+	python3 flow/compare_model.py $(VIEWS) --checks $(CHECKS)
+	python3 tests/cases/early_arc_altered.py $(VIEWS)/lichen_ss.lib $(VIEWS)/lichen_ss_early.lib $(CHECKS)/lichen_ss_early_altered.lib
+	@if python3 flow/compare_model.py $(VIEWS) --checks $(CHECKS)/compare_early_altered --flat-from $(CHECKS) --corner ss \
+			--early $(CHECKS)/lichen_ss_early_altered.lib > $(CHECKS)/compare_early_altered.log 2>&1; then \
+		echo "compare-model: FAIL the figures passed with command_ready's late arc in the early model"; exit 1; \
 	fi; \
-	grep -q "^compare: FAIL ss command_ready clock_to_output_min" $(CHECKS)/compare_margin_lowered.log \
-		|| { tail -20 $(CHECKS)/compare_margin_lowered.log; echo "compare-model: FAIL the check failed without naming command_ready"; exit 1; }; \
-	grep "^compare: FAIL ss command_ready" $(CHECKS)/compare_margin_lowered.log; \
-	echo "compare-model: command_ready's hold margin at 0 fails as it must"
+	grep -q "^compare: FAIL ss command_ready clock_to_output_min" $(CHECKS)/compare_early_altered.log \
+		|| { tail -20 $(CHECKS)/compare_early_altered.log; echo "compare-model: FAIL the check failed without naming command_ready"; exit 1; }; \
+	grep "^compare: FAIL ss command_ready" $(CHECKS)/compare_early_altered.log; \
+	echo "compare-model: the early model with command_ready's late arc fails as it must"
 
 # Project checks beyond sign-off
 .PHONY: spare-census scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census repair-census eco-procs

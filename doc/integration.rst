@@ -591,11 +591,9 @@ These items are open. Each comes with its reason, and the run records in
 * The kit's SRAM views are typical only, so every figure near the macros,
   including the clock tree arcs of ``core_clk`` and the lane clocks, is an
   estimate. Lichen derates the macros by 10%.
-* The timing models have one clock-to-output arc for each output, from its
-  latest path, so an output's earliest change reads later in the model than
-  in flat timing, by up to 69.8 ps on ``command_ready`` at SS. Add the
-  margins of Hand-off views when you time hold at the receivers from the
-  models.
+* Read the early and late timing models of a corner as a pair (see Timing
+  models). The late model alone reads an output's earliest change later than
+  flat timing, by up to 69.8 ps on ``command_ready`` at SS.
 * ``readout_ready`` and ``rxN_valid`` reach their registers through logic,
   unlike the other inputs (see Port timing).
 * An ECO on the routed database places its new cells with every other cell
@@ -634,8 +632,8 @@ Hand-off views
 ``make views`` writes the views into ``build/lichen/views/`` from the final
 database, and ``make signoff`` ends with it. Each timing view is written in an
 OpenROAD session that holds only its own corner, because with both corners
-loaded the fast view took the slow delays. SS is 0.63 V and 100 C, FF 0.77 V
-and 0 C.
+loaded the fast view took the slow delays. The late and early models of a
+corner come from one such session. SS is 0.63 V and 100 C, FF 0.77 V and 0 C.
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +657,10 @@ and 0 C.
      - OpenROAD LEF reader: pin edges and layers, obstructions, and every bump
        point of the sign-off configuration on a strap of its rail
    * - ``lichen_ss.lib``, ``lichen_ff.lib``
-     - timing model: setup and hold of every input against its clock,
-       clock-to-output of every output, minimum and maximum clock tree arcs of
-       each clock, ``VDD`` and ``VSS`` as supply pins, the outline as area
+     - late timing model: setup and hold of every input against its clock,
+       clock-to-output of every output from its latest path, minimum and
+       maximum clock tree arcs of each clock, ``VDD`` and ``VSS`` as supply
+       pins, the outline as area
      - ``write_timing_model`` with the corner's extracted parasitics, from that
        corner's ``func`` SDC of the 1.125 GHz grade below without
        ``set_driving_cell``, ``set_load``,
@@ -669,8 +668,16 @@ and 0 C.
        are then replaced with derated flat timing, and the supply pins and the
        area are set, since the tool writes ``VDD`` and ``VSS`` as signal inputs
        and the cell area as the area
-     - OpenSTA: reads the model, finds every arc, and times every port against
-       flat timing (``make compare-model``)
+     - OpenSTA: reads the model and finds every arc. ``make compare-model``
+       times every port through the pair of models against flat timing
+   * - ``lichen_ss_early.lib``, ``lichen_ff_early.lib``
+     - early timing model: the late model with the clock-to-output arc of
+       every output taken from its earliest path
+     - in the late model's session, each output's earliest rise and fall are
+       timed in flat timing without derates at every load of the late model's
+       tables, and written into a copy of the late model
+     - OpenSTA: reads the model and finds the late model's arcs, no more and
+       no fewer
    * - ``lichen.v``
      - netlist without the physical-only cells, as ``final.v``
      - ``write_verilog -remove_cells``
@@ -702,8 +709,9 @@ and 0 C.
 
 ``make check-views`` reads every view back with those tools and fails when a
 view is missing or empty, when a tool cannot read it, or when a port is missing
-or differs in name, direction or bus width between the abstract, the two
-models, the two netlists and the six SDC files. It then takes the pin
+or differs in name, direction or bus width between the abstract, the four
+models, the two netlists and the six SDC files, or when an early model's arcs
+differ from those of its late model. It then takes the pin
 ``readout_data[77]`` out of a copy of the abstract and must see the check fail
 on that copy.
 
@@ -718,108 +726,176 @@ not carried over, and stand in ``constraints/func.sdc`` and
 ``constraints/shift.sdc``. The derates appear without ``-cell_delay`` and
 ``-net_delay``, which OpenSTA reads as both.
 
+Timing models
+-------------
+
+Each corner has a late model (``lichen_ss.lib``, ``lichen_ff.lib``) and an
+early model (``lichen_ss_early.lib``, ``lichen_ff_early.lib``). Both hold the
+cell ``lichen`` with the same pins and arcs, and they differ only in the
+values of the clock-to-output arcs. The late model gives the latest change of
+each output, for setup at your receivers, and the early model its earliest
+change, for hold there. The setup and hold checks of the inputs and the clock
+tree arcs are the same in both.
+
+Read the pair as the maximum and minimum libraries of the corner. In OpenSTA,
+after ``define_corners ss ff``::
+
+    read_liberty -corner ss -max lichen_ss.lib
+    read_liberty -corner ss -min lichen_ss_early.lib
+    read_liberty -corner ff -max lichen_ff.lib
+    read_liberty -corner ff -min lichen_ff_early.lib
+
+With a single corner, leave out ``-corner``. OpenSTA then takes the early
+model's arcs for min paths and the late model's for max paths. This was
+checked with OpenSTA 3.1.0 by reading release 2.1's four models as above,
+with ``lichen`` alone in a wrapper, a 5 fF load and no derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``command_ready`` (ps)
+     - latest change
+     - earliest change
+   * - SS, pair
+     - 539.9
+     - 460.9
+   * - FF, pair
+     - 300.9
+     - 257.0
+   * - SS, late model alone
+     - 539.9
+     - 534.6
+
+``make compare-model`` reads each corner's pair in this way without
+``-corner``. If your timer takes a single library for a corner, use the late
+model, and note that hold at your receivers then reads better than it is, by
+up to 69.8 ps at SS on ``command_ready`` and 28.5 ps on the scan outputs in
+release 2.1.
+
 Time the models with propagated clocks. Their arcs hold the insertion inside
 Lichen, and with ideal clocks OpenSTA takes the clock tree arcs out of every
-arc. Apply your own 5% cell derate to the model, as to the rest of the chip:
-the clock-to-output and clock tree arcs are written without a derate and take
+arc. Apply your own 5% cell derate to the models, as to the rest of the chip.
+The clock-to-output and clock tree arcs are written without a derate and take
 yours, while the setup and hold values of the inputs already carry Lichen's.
 
-A model does not read exactly as flat timing, for these reasons:
+The models are written as follows, which keeps them close to flat timing:
 
 * ``write_timing_model`` leaves ``set_timing_derate`` out. The script that
-  writes the model therefore times every input check again in the same
+  writes the models therefore times every input check again in the same
   session, from the port with no delay. It first checks that its figures
   without the derates equal the tool's (all 3,016 values of each corner agree
-  within 0.05 ps in run hold-budget), then writes the derated figures in their
-  place. This adds up to 23.9 ps at SS and 13.3 ps at FF.
-* A model has one clock-to-output arc for each output, from its latest path,
-  and OpenSTA reads it for the earliest change too. The earliest change of an
-  output therefore comes sooner than the model says, by up to 28.4 ps at SS on
-  the scan outputs in release 2.1 (35.9 ps in release 2.0). ``command_ready`` is also raised through the core reset
-  synchronizer when the reset is released, on a path that is longer than the
-  one from its own register. Its arc is that longer path, so hold at its
-  receivers reads 69.8 ps better than flat timing at SS in release 2.1 (75.8 ps
-  in release 2.0, 158.5 ps in release 1.2).
+  within 0.05 ps), then writes the derated figures in their place. On release
+  2.1's database this adds up to 24.7 ps at SS and 13.5 ps at FF.
+* ``write_timing_model`` gives each output one clock-to-output arc, from its
+  latest path, and the late model keeps it. For the early model the script
+  times each output's earliest rise and fall in the same session, without
+  derates as the tool does, at each load of the tool's tables (1.44 to
+  92.16 fF). It writes them, with the port's slew, into a copy of the late
+  model.
+* ``command_ready`` is also raised through the core reset synchronizer when
+  the reset is released, on a path that is longer than the one from its own
+  register. The late model keeps that path. The early model takes the
+  register's path, which the script times with the synchronizer's paths to
+  the port set false. It prints both rises at 1.44 fF, which were 456.2 ps
+  from the register and 496.5 ps from the synchronizer at SS on release 2.1.
+  Flat timing in ``make compare-model`` keeps the synchronizer's path, so a
+  layout in which that path came first would fail there.
 * ``readout_valid`` is driven low through the same synchronizer, but its
   register is cleared in the cycle that the reset is released, so the release
-  never reaches the port (proven by ``make reset-gate``). The synchronizer's
-  arc to that port is disabled while the model is written, and its arc is the
-  register's, shorter at SS (by 177.5 ps in release 1.2). Sign-off still times
+  never reaches the port (proven by ``make reset-gate``). Because
+  ``write_timing_model`` ignores false paths, the synchronizer's arc at the
+  gate is disabled while the tool writes the late model. Sign-off still times
   the longer path.
+* A disabled arc also drops its slew, while a false path keeps it. Flat timing
+  therefore gives the gate's output the slower slew of the reset arc, and in
+  release 2.0 ``readout_valid`` read 4.5 ps later there than with the arc
+  disabled (78.2 against 56.9 ps of slew at the gate's output, at SS). This
+  is why the readout's latest change needed a 6 ps margin. The script now
+  times ``readout_valid``'s latest path with the false path, as flat timing
+  does, and writes it into the late model in place of the tool's arc. On
+  release 2.1 this moved the arc by 0.9 ps at SS and 0.3 ps at FF.
 * Both ports are their register ANDed with the synchronized core reset, so
   that each falls as soon as the reset is asserted, with no clock edge. An
   asynchronous clear on the registers would do the same with one arc, but no
   ASAP7 scan flop has one, and the two registers would leave the scan chains.
-  The gates therefore stay, and the margins below cover their second arc.
+  The gates therefore stay.
 * The tool writes the reset ports' recovery against each clock without the
   derate, because flat timing has no check there to take it from. Flat timing
   bounds these ports by their 600 ps delay to the synchronizers instead.
   ``command_data[16]`` to ``command_data[19]`` are not read and have no arcs.
 
-Add the margins below to the model's figures so that no check reads better
+Add the margins below to the models' figures so that no check reads better
 than flat timing. Add a setup or hold margin to the check at the input, and a
 clock-to-output margin to the latest output change for setup at your receiver,
-or take it from the earliest change for hold there. A port row takes the place
-of its interface's row.
+or take it from the earliest change for hold there. No margin may exceed
+3 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 18 18
+   :widths: 22 20 12 12 34
 
    * - ports
      - quantity
      - margin at SS (ps)
      - margin at FF (ps)
+     - cause
    * - command, readout, mesh, lanes, scan
-     - setup
+     - setup, hold
      - 1
      - 1
-   * - command, readout, mesh, lanes, scan
-     - hold
+     - none known. The models hold flat timing's own derated checks, and
+       the margin covers rounding
+   * - command, readout, mesh, scan
+     - clock-to-output max, clock-to-output min
      - 1
      - 1
-   * - command, mesh, scan
-     - clock-to-output max
-     - 2
-     - 2
-   * - readout
-     - clock-to-output max
-     - 6
-     - 5
-   * - readout
-     - clock-to-output min
-     - 26
-     - 12
-   * - mesh
-     - clock-to-output min
-     - 20
-     - 12
-   * - scan
-     - clock-to-output min
-     - 37
-     - 17
-   * - ``command_ready``
-     - clock-to-output min
-     - 165
-     - 80
+     - the models interpolate linearly between the loads of their tables,
+       2.88 and 5.76 fF around a 5 fF load, where the delay rises less than
+       linearly, so both arcs read up to 0.5 ps early
 
 ``make compare-model`` times every port with a boundary register through the
-model and in flat timing, at SS and FF, and fails when a figure exceeds its
-margin or has no counterpart. Flat timing there is the netlist and SPEF views
-with the 1.125 GHz grade's ``func`` SDC without its boundary drivers, port
-delays and uncertainty, and without the synchronizer's arc to
-``readout_valid``. The margins are release 2.0's figures rounded up (run
-record *Release 2.0*, section Sign-off of the candidate), so the closest
-figure (``scan_out[8]``'s earliest change at SS, 35.9 ps) had 1.1 ps to
-spare, and a new layout needs the comparison again. Release 2.1's layout
-passed it with the same margins in run release-2.1, where the closest figure
-is ``readout_valid``'s earliest change at FF, 10.3 ps against 12. Release 1.2's layout read
-up to 1.7 ps on ``readout_valid``'s latest change and 30 ps on the scan
-outputs' earliest (run record *Model against flat timing*).
+pair of models and in flat timing, at SS and FF, and fails when a figure
+exceeds its margin, when a figure has no counterpart, or when a margin above
+exceeds 3 ps. Flat timing there is the netlist and SPEF views with the
+1.125 GHz grade's ``func`` SDC without its boundary drivers, port delays and
+uncertainty, and without the synchronizer's arc to ``readout_valid``. On the
+final database of run release-2.1 the models read as follows (model minus
+flat timing, in ps, over every compared port). A new layout needs the
+comparison again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quantity
+     - SS
+     - FF
+   * - setup and hold, 754 inputs
+     - 0.0
+     - 0.0
+   * - clock-to-output max, 723 outputs
+     - -0.5 to -0.2
+     - -0.5 to -0.2
+   * - clock-to-output min, 723 outputs
+     - -0.5 to -0.2
+     - -0.5 to -0.2
+
+The check then takes the SS early model with ``command_ready``'s arc replaced
+by the late model's, which is what a single model gives, and must fail on
+``command_ready``'s earliest change. On release 2.1 that figure read 69.8 ps
+better than flat timing, while ``command_ready``'s latest change stayed at
+-0.3 ps, which shows again that min paths take the early model and max paths
+the late one. Before release 2.2 each corner had the late model alone, and the
+margins for the earliest changes reached 165 ps at SS for ``command_ready``
+and 37 ps for the scan outputs.
 
 The kit's SRAM views are typical only (0.70 V, 25 C), so every figure near
 the macros, including the clock tree arcs of ``core_clk`` and the lane clocks,
 whose trees reach macro clock pins, is an estimate. Lichen's timing derates
 those macros by 10%. The models are written from constraints without
 ``set_driving_cell``, so that your own driver is not counted twice on the
-clock ports.
+clock ports. The clock tree arcs are not held to a margin. Against flat
+timing's earliest and latest arrival at the register and macro clock pins,
+the minimum arcs read up to 27.5 ps late and the maximum arcs up to 6.6 ps
+early at SS (``rx0_clk``).

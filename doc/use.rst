@@ -195,11 +195,11 @@ Targets
      - reads every view back and compares their ports, then checks an
        abstract without the pin ``readout_data[77]``, which must fail
    * - ``make compare-model``
-     - timing of every registered port through the SS and FF models against
-       flat timing of the same views, held to the margins in *Lichen
-       integration notes*, section Hand-off views, then the same figures
-       against notes with
-       ``command_ready``'s hold margin at 0, which must fail
+     - timing of every registered port through the late and early models of
+       SS and FF against flat timing of the same views, held to the margins
+       in *Lichen integration notes*, section Timing models, then the same
+       flat figures against an SS early model whose ``command_ready`` arc is
+       the late one, which must fail
    * - ``make compare-boundary``
      - die area and pins of the final DEF against ``BOUNDARY_DEF``, a DEF of
        release 1.2's build, then the same comparison with ``command_ready``
@@ -283,7 +283,11 @@ view is written in a session that loads one corner only.
    * - ``lichen_ss.spef``, ``lichen_ff.spef``
      - extracted parasitics
    * - ``lichen_ss.lib``, ``lichen_ff.lib``
-     - timing models, written from the 1.125 GHz grade's ``func`` SDC
+     - late timing models, written from the 1.125 GHz grade's ``func`` SDC,
+       whose clock-to-output arcs are each output's latest path
+   * - ``lichen_ss_early.lib``, ``lichen_ff_early.lib``
+     - early timing models, the same but for clock-to-output arcs from each
+       output's earliest path
    * - ``lichen_func_1062_CORNER.sdc``
      - ``func`` constraints of the 1.0625 GHz grade (``core_clk`` at 941 ps)
    * - ``lichen_func_1125_CORNER.sdc``

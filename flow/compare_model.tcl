@@ -49,8 +49,10 @@ if {$side eq "flat"} {
     # cycle (make reset-gate), and sign-off still times the arc.
     set_false_path -from [get_pins u_core_reset.stage2*/CLK] -to [get_ports readout_valid]
 } else {
-    # Place the model in a wrapper with the same ports
-    read_liberty $views/lichen_$corner.lib
+    # Place the model in a wrapper with the same ports, the late model timing the latest
+    # changes and the early one the earliest
+    read_liberty -max $::env(LATE)
+    read_liberty -min $::env(EARLY)
     set file [open $views/lichen.v]
     set netlist [read $file]
     close $file

@@ -219,3 +219,142 @@ set file [open $lib w]
 puts -nonewline $file $text
 close $file
 puts "views: wrote $lib"
+
+# Early model
+
+# Time the outputs from the registers alone, as flat timing does. The input delays set above
+# would add the reset ports' clear arcs as starts.
+foreach arc $arcs {
+    lassign $arc name clock
+    unset_input_delay -clock [get_clocks $clock] [get_ports $name]
+}
+
+# Enable the gate's reset arc again, because flat timing keeps it for the slews. Its paths
+# are set false below instead.
+unset_disable_timing -from [get_property $pin lib_pin_name] -to [get_property $output lib_pin_name] $gate
+
+# Find the clock-to-output arcs of the late model
+set marks [lmap pair [regexp -all -indices -inline {\n    pin\("} $text] {lindex $pair 0}]
+lappend marks [string length $text]
+set blocks [list [string range $text 0 [expr {[lindex $marks 0] - 1}]]]
+set outputs {}
+set loads {}
+foreach start [lrange $marks 0 end-1] next [lrange $marks 1 end] {
+    set block [string range $text $start [expr {$next - 1}]]
+    lappend blocks $block
+    if {![regexp {^\n    pin\("([^"]+)"\) \{\n      direction : output;} $block -> name]} {
+        continue
+    }
+    set groups [regexp -all -inline {related_pin : "([^"]+)";\n        timing_type : (\w+);} $block]
+    if {[llength $groups] != 3 || [lindex $groups 2] ne "rising_edge"} {
+        report_fail views "$lib: output $name has the arcs {$groups}, not one rising_edge arc"
+    }
+    set clock [lindex $groups 1]
+    if {![regexp {cell_rise\(\w+\) \{\n +index_1\("([^"]+)"\);} $block -> index]} {
+        report_fail views "$lib: output $name has no cell_rise table"
+    }
+    set index [lmap value [split $index ,] {string trim $value}]
+    if {$index ne [lsort -real $index]} {
+        report_fail views "$lib: the loads of $name's tables are not in order"
+    }
+    lappend outputs [list $name $clock $index [expr {[llength $blocks] - 1}]]
+    set loads [lsort -unique -real [concat $loads $index]]
+    set_output_delay 0 -clock [get_clocks $clock] [get_ports $name]
+}
+
+# Set the synchronizer's paths to both ports false, after timing the one to command_ready.
+# The release raises command_ready only on that longer path, which the late model keeps, so
+# the earliest change is the register's.
+set ports [get_ports [lmap output $outputs {lindex $output 0}]]
+set_load [lindex $loads 0] $ports
+set ends [find_timing_paths -from $release -rise_to [get_ports command_ready] -path_delay min]
+if {![llength $ends]} {
+    report_fail views "no path from the core reset synchronizer to command_ready"
+}
+set ready_release [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+set_false_path -from $release -to [get_ports {readout_valid command_ready}]
+
+# Time each output's earliest rise and fall at every load of its tables, and the latest of
+# readout_valid
+set timed [dict create]
+foreach load $loads {
+    set_load $load $ports
+    foreach output $outputs {
+        lassign $output name clock index
+        if {[lsearch -exact -real $index $load] < 0} {
+            continue
+        }
+        set delays [expr {$name eq "readout_valid" ? {min max} : {min}}]
+        foreach delay $delays {
+            foreach edge {rise fall} {
+                set ends [find_timing_paths -rise_from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $delay]
+                if {![llength $ends]} {
+                    report_fail views "no $delay $edge path from $clock to $name at $load fF"
+                }
+                set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+                dict lappend timed $delay,$name,cell_$edge $arrival
+                dict lappend timed $delay,$name,${edge}_transition [get_property [get_ports $name] slew_${delay}_$edge]
+                if {$name eq "command_ready" && $load == [lindex $index 0] && $edge eq "rise"} {
+                    set ready_start [get_full_name [get_cells -of_objects [get_property [lindex $ends 0] startpoint]]]
+                    set ready_register $arrival
+                }
+            }
+        }
+    }
+    puts "views: outputs timed at $load fF"
+}
+puts [format "views: command_ready early rise from %s, %.1f ps at %s fF, the synchronizer's %.1f ps" \
+    $ready_start $ready_register [lindex $loads 0] $ready_release]
+
+# Put timed values in place of an output's clock-to-output tables, and return the block with
+# the largest change of a delay
+proc replace_tables {block name timed delay} {
+    set change 0
+    foreach table {cell_rise rise_transition cell_fall fall_transition} {
+        set values [dict get $timed $delay,$name,$table]
+        set pattern [string map [list TABLE $table] {(\n        TABLE\(\w+\) \{\n          index_1\("[^"]+"\);\n          values\(")([^"]+)("\);)}]
+        if {![regexp $pattern $block -> head old tail]} {
+            report_fail views "output $name has no $table table"
+        }
+        if {[string match cell_* $table]} {
+            foreach value [split $old ,] new $values {
+                set change [expr {max($change, abs($value - $new))}]
+            }
+        }
+        set block [regsub $pattern $block "\\1[join [lmap value $values {format %.5f $value}] ,]\\3"]
+    }
+    return [list $block $change]
+}
+
+# Write readout_valid's latest values into the late model. The tool timed the gate with its
+# reset arc disabled, but flat timing keeps that arc's slower slew at the gate output, which
+# made readout_valid 4.5 ps later at SS in release 2.0.
+foreach output $outputs {
+    lassign $output name clock index at
+    if {$name eq "readout_valid"} {
+        lassign [replace_tables [lindex $blocks $at] $name $timed max] block change
+        lset blocks $at $block
+        puts [format "views: readout_valid latest arc up to %.1f ps from the tool's" $change]
+    }
+}
+set file [open $lib w]
+puts -nonewline $file [join $blocks ""]
+close $file
+puts "views: wrote $lib again"
+
+# Write the earliest values into a copy of the late model
+set widest 0
+foreach output $outputs {
+    lassign $output name clock index at
+    lassign [replace_tables [lindex $blocks $at] $name $timed min] block change
+    lset blocks $at $block
+    set widest [expr {max($widest, $change)}]
+}
+set text [regsub {^library \(lichen_(\w+)\)} [join $blocks ""] "library (lichen_\\1_early)"]
+set lib $views/lichen_${corner}_early.lib
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
+puts [format "views: %d outputs timed at %d loads, earliest up to %.1f ps from the latest" \
+    [llength $outputs] [llength $loads] $widest]
+puts "views: wrote $lib"

@@ -28,6 +28,7 @@ LIBERTY = [
     "asap7sc7p5t_SEQ_{vt}_{kit}_nldm_220123.lib",
 ]
 CORNERS = {"ss": "SS", "ff": "FF"}
+MODELS = ["", "_early"]
 CLOCKS = ["core_clk", "fabric_clk", "rx0_clk", "rx1_clk", "rx2_clk", "rx3_clk"]
 FIXED_PERIODS = {"fabric_clk": 800.0, **{f"rx{lane}_clk": 1280.0 for lane in range(4)}}
 
@@ -119,7 +120,8 @@ def edges_of(shape, width, height):
 def check_files(views, lef):
     paths = {"gds": views / "lichen.gds", "lef": lef, "netlist": views / "lichen.v", "power netlist": views / "lichen_power.v"}
     for corner in CORNERS:
-        paths[f"liberty {corner}"] = views / f"lichen_{corner}.lib"
+        for model in MODELS:
+            paths[f"liberty {corner}{model}"] = views / f"lichen_{corner}{model}.lib"
         paths[f"spef {corner}"] = views / f"lichen_{corner}.spef"
         for name in CONSTRAINTS:
             paths[f"sdc {name} {corner}"] = views / f"lichen_{name}_{corner}.sdc"
@@ -337,8 +339,9 @@ def main():
             "power_netlist": (["openroad", "-exit", "-no_splash", "-threads", "1", str(HERE / "read_power_netlist.tcl")],
                               {"LEF_FILES": lefs, "VIEWS": str(views)})}
     for corner in CORNERS:
-        jobs[f"model_{corner}"] = (["sta", "-no_splash", "-exit", str(HERE / "read_model.tcl")],
-                                   {"MODEL": str(views / f"lichen_{corner}.lib")})
+        for model in MODELS:
+            jobs[f"model_{corner}{model}"] = (["sta", "-no_splash", "-exit", str(HERE / "read_model.tcl")],
+                                              {"MODEL": str(views / f"lichen_{corner}{model}.lib")})
         for name, (mode, _) in CONSTRAINTS.items():
             jobs[f"netlist_{name}_{corner}"] = (["sta", "-no_splash", "-exit", str(HERE / "read_netlist.tcl")],
                                                 {"LIBERTY_FILES": liberty[corner], "VIEWS": str(views), "CORNER": corner,
@@ -362,7 +365,20 @@ def main():
     reference = netlists[("func_1125", "ss")]
     print(f"views: netlist {len(reference)} ports, {len(buses(reference))} buses, unread inputs {' '.join(sorted(unread))}", flush=True)
     for corner in CORNERS:
-        compared[f"Liberty {corner}"] = check_model(corner, outputs[f"model_{corner}"], (views / f"lichen_{corner}.lib").read_text(), unread)
+        for model in MODELS:
+            name = f"{corner}{model.replace('_', ' ')}"
+            compared[f"Liberty {name}"] = check_model(name, outputs[f"model_{corner}{model}"],
+                                                      (views / f"lichen_{corner}{model}.lib").read_text(), unread)
+
+        # Check that the early model has the late model's arcs, and its own library name
+        late, early = ({line for line in outputs[f"model_{corner}{model}"].splitlines() if line.startswith("arc ")} for model in MODELS)
+        if late != early:
+            fail(f"Liberty {corner} early and late differ in {len(late ^ early)} arcs, first {sorted(late ^ early)[0]}")
+        else:
+            print(f"views: Liberty {corner} early has the late model's {len(late)} arc sets", flush=True)
+        text = (views / f"lichen_{corner}_early.lib").read_text()
+        if not text.startswith(f"library (lichen_{corner}_early)"):
+            fail(f"Liberty {corner} early is not the library lichen_{corner}_early")
 
     # Supply pins of the power netlist
     power_lines = outputs["power_netlist"].splitlines()
