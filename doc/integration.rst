@@ -558,8 +558,9 @@ spare-census`` from its final database, and the release record keeps a copy.
 A metal-only change uses the pool as follows:
 
 - Take gates and flops from the groups nearest the logic that changes. Every
-  input of a spare is tied to its own group's ``spare_gNN_tielow`` or
-  ``spare_gNN_tiehigh``, and every gate output is open.
+  input of a spare is tied by its own group's ``spare_gNN_tielow`` or
+  ``spare_gNN_tiehigh``, on the net ``spare_gNN_low`` or ``spare_gNN_high``,
+  and every gate output is open.
 - Clear dont_touch on each spare gate and tie net that the change rewires,
   since the database refuses to connect a pin of a dont_touch cell or net.
 - Rewire a taken flop's D only. Its clock is already a leaf of its domain's

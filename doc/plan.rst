@@ -874,7 +874,9 @@ connected, so that no repair resizes, buffers or removes them. The flops are
 not, because a dont_touch flop stops the tree builder (ODB-0370), and nothing
 in the flow removes a flop. Spare names give the group number: gates are
 ``spare_gNN_KIND_I``, ties ``spare_gNN_tielow`` and ``spare_gNN_tiehigh``,
-and flops ``spare_gNN_flop_CLOCK_I``. Global placement writes the list of the
+and flops ``spare_gNN_flop_CLOCK_I``. The tie nets are ``spare_gNN_low`` and
+``spare_gNN_high``, since Verilator refuses a netlist in which a net has the
+name of an instance. Global placement writes the list of the
 spares that it created.
 
 ``make spare-census`` reads a database and fails when a created spare is

@@ -144,7 +144,7 @@ def main():
             if root != clock:
                 fail(f"{name} is clocked from {root or 'no port'} through more than tree buffers, not {clock}")
             d_net = inst.findITerm("D").getNet()
-            if d_net is None or d_net.getName() != f"spare_g{group:02d}_tielow":
+            if d_net is None or d_net.getName() != f"spare_g{group:02d}_low":
                 fail(f"{name} D is not tied to its group's low tie")
             if not buffered_from(inst.findITerm("SE").getNet(), "scan_en"):
                 fail(f"{name} scan enable is not on scan_en")

@@ -253,7 +253,7 @@ for {set group 0} {$group < [llength $sites]} {incr group} {
     set cells {}
     foreach {tie master} $tie_masters {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_tie$tie]
-        set net [odb::dbNet_create $block ${prefix}_tie$tie]
+        set net [odb::dbNet_create $block ${prefix}_$tie]
         [lindex [$inst getITerms] 0] connect $net
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {

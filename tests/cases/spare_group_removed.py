@@ -13,7 +13,7 @@ block = db.getChip().getBlock()
 removed = [inst for inst in block.getInsts() if inst.getName().startswith(GROUP)]
 if not removed:
     sys.exit(f"spare_group_removed: no cells {GROUP}* in {sys.argv[1]}")
-ties = [net for net in block.getNets() if net.getName().startswith(GROUP + "tie")]
+ties = [net for net in block.getNets() if net.getName() in (GROUP + "low", GROUP + "high")]
 for net in ties:
     net.setDoNotTouch(False)
 for inst in removed:

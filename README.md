@@ -159,8 +159,8 @@ The test command, which CI runs, is:
 It runs the reference model's tests, the vector check, the core path test,
 sign-off's function checks of `signoff/lichen.toml` and the lock check of
 `signoff/lichen-1125.toml`, the flow through global placement with its
-constraint and floorplan checks, the scan shift on that database, the
-four-state reset simulation, the reset gate and lane clear proofs, the ECO
+constraint and floorplan checks, the scan shift and the spare census on that
+database, the four-state reset simulation, the reset gate and lane clear proofs, the ECO
 procedure checks and `signoff run --early` at both grades. It prints
 `N passed, N failed` at the end.
 
