@@ -188,7 +188,10 @@ proc cell_setup_slack {name} {
 # routes of release 2.1 the setup passes left 15.0%, since synthesis maps a fifth of the
 # logic to SLVT for speed and the tree stage's hold repair added 2,900 fewer RVT buffers
 # than release 2.0's to share it with. In a trial on those routes the passes over 60 and
-# 40 ps left 4.2% at +16.3 ps, and one over 25 ps fell to +5.7 ps.
+# 40 ps left 4.2% at +16.3 ps, and one over 25 ps fell to +5.7 ps. The rounds that return
+# cells aim 1 ps over release 2.0's +15.1 ps of setup at SS: aimed at the swap margin, they
+# left release 2.2's first build at +15.0 ps.
+set recover_floor_ps 16.0
 foreach recover_ps {60.0 40.0} {
     set candidates {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -204,9 +207,9 @@ foreach recover_ps {60.0 40.0} {
     set recovered [dict create]
     swap_cells $candidates L recovered
     set restored 0
-    for {set round 1} {$round <= 4 && [worst max ss] < $swap_setup_margin} {incr round} {
+    for {set round 1} {$round <= 4 && [worst max ss] < $recover_floor_ps} {incr round} {
         set back {}
-        foreach name [failing_path_cells max ss $swap_setup_margin] {
+        foreach name [failing_path_cells max ss $recover_floor_ps] {
             if {[dict exists $recovered $name] && ![string match *_SL [get_property [get_cells $name] ref_name]]} {
                 lappend back $name
             }

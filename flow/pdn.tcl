@@ -66,10 +66,14 @@ add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 1.546 -pitch 4.18 -
 add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid regfile -layers {M7 M8}
 
-# Macros: their M4 supply pins meet the M5 straps that cross them
-define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+# Macros: their M4 supply pins meet the M5 straps that cross them. Below the bank row the
+# halo is the rows' 1.08 um, so that the core's M5 straps reach the top row's rail. With
+# 2 um they stopped short of it, and that rail had no via to M5 for 32 um under the link
+# memory and 38 um under the time memory, where two fabric tree buffers gave 3.24% of
+# static drop in release 2.2's first build.
+define_pdn_grid -name macro_upright -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 1.08 2.0 2.0} -default
 add_pdn_connect -grid macro_upright -layers {M4 M5}
-define_pdn_grid -name macro_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
+define_pdn_grid -name macro_turned -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {2.0 1.08 2.0 2.0} -default
 add_pdn_connect -grid macro_turned -layers {M4 M5}
 
 pdngen
