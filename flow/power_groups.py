@@ -473,9 +473,10 @@ def compare_report(rows, report_path, limits_path, groups):
         def section_sum(test):
             return 1e3 * math.fsum(values[4] for key, values in groups.items() if test(key))
         sums["clock_power_mw"] = section_sum(lambda key: key[0] in ("clock tree", "clock gates"))
-        sums["sequential_power_mw"] = section_sum(lambda key: key[0] == "registers" or key == ("mesh stage", "registers"))
+        flops = (("mesh stage", "registers"), ("spares", "spare flops"))
+        sums["sequential_power_mw"] = section_sum(lambda key: key[0] == "registers" or key in flops)
         sums["combinational_power_mw"] = section_sum(lambda key: key[0] not in ("clock tree", "clock gates", "registers", "macros")
-                                                     and key != ("mesh stage", "registers"))
+                                                     and key not in flops)
     for figure, value in sums.items():
         if figure not in figures:
             fail(f"{report_path} has no figure {figure}")
