@@ -535,7 +535,11 @@ flops of a chain differ between the two. The lengths below hold for both.
      - 673 on chains 10 and 15, 672 on the other eight
      - core logic
 
-A full load takes 673 shift cycles, 6.73 us at 100 MHz. For shift, hold
+From release 2.2 on, the spare flops (see Spare cells) are on the chains of
+their clocks, which then hold 259, 259, 259 and 263 flops on the lane chains,
+288 on each fabric chain, and 681 or 682 on the core chains, 8,430 in all (run
+attempt-1 of release 2.2), so a full load takes 682 shift cycles, 6.82 us at
+100 MHz. A full load of release 2.1 takes 673 shift cycles, 6.73 us. For shift, hold
 ``scan_en`` and ``test_mode`` at 1 and run every clock port at 100 MHz.
 ``test_mode`` bypasses the reset synchronizers, so hold the reset ports high
 while you shift. In functional mode hold ``scan_en`` and ``test_mode`` at 0.

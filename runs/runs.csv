@@ -91,3 +91,8 @@ release-2.1,2026-12-25,d28a1f1,cts,-4.9,76.8,370.4,449.5,433.4,400.1,-21,5.2,5.1
 release-2.1,2026-12-25,d28a1f1,groute,20.5,66.4,351.2,413.3,405.5,372.6,0,6.8,3.2,,,7935,53242
 release-2.1,2026-12-25,d28a1f1,route,-5.4,56.9,378.4,429.9,426.1,367.1,-6,5.3,-5.7,,,17314,125835
 release-2.1,2026-12-25,d28a1f1,eco,16.3,34.7,326.5,391.6,351.3,328.3,0,5.3,3.2,,,17314,125835
+attempt-1,2026-12-26,0c82f4f,place,80.2,106.3,416.5,483.4,459.6,403.0,0,-7.0,-12.2,,,7584,50768
+attempt-1,2026-12-26,0c82f4f,cts,-0.1,77.0,369.9,441.8,433.7,393.3,0,5.5,5.0,,,7989,53248
+attempt-1,2026-12-26,0c82f4f,groute,20.2,72.2,346.9,409.3,406.3,371.9,0,9.4,5.1,0,,8050,54055
+attempt-1,2026-12-26,0c82f4f,route,-11.0,53.5,364.8,427.8,430.2,397.6,-41,12.1,-5.2,,,17314,126099
+attempt-1,2026-12-26,0c82f4f,eco,15.0,36.2,315.5,385.2,356.3,335.6,0,12.1,3.8,,,17314,126099

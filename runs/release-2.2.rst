@@ -1,0 +1,307 @@
+Release 2.2
+===========
+
+Release 2.2 builds release 2.1's function and boundary again with a pool of
+spare cells designed into the layout, so that a later change can add gates and
+flops with metal alone, and with timing models that are right for both setup
+and hold. This record holds the pool's plan and review, how the pool was
+judged before routing, the release run, the census, the model comparison, the
+boundary comparison and the verdicts.
+
+Spare pool
+----------
+
+The pool is designed in *Lichen plan*, section Spare cells. Each of its groups
+holds 19 cells: 2 spare scan flops on ``core_clk``, 2 NAND2, 3 NOR2, 2
+inverters, an AOI21, an OAI21, an AO22 (with an inverter, the 2:1 mux that the
+kit lacks), 2 XOR2, an XNOR2, a buffer, an ``HB1xp67`` delay cell and its own
+low and high tie cells. Groups inside a lane's register area carry 2 more
+flops on that lane's clock. ``flow/spares.tcl`` creates the pool after global
+placement, before the chains are stitched, so the spare flops are stitched and
+then restitched by leaf group with the others. It took 46 groups and 902
+cells: 17 groups on the 20 um lattice, 20 to cover the ``core_clk`` registers
+that the lattice left, and 9 for the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - count
+   * - spare flops, ``core_clk``
+     - 92
+   * - spare flops, ``rx0_clk`` to ``rx3_clk``
+     - 6, 6, 6, 10
+   * - NAND2, NOR2, INV
+     - 92, 138, 92
+   * - AOI21, OAI21, AO22
+     - 46 each
+   * - XOR2, XNOR2
+     - 92, 46
+   * - BUFx2, HB1xp67
+     - 46 each
+   * - TIELO, TIEHI
+     - 46 each
+
+Review
+~~~~~~
+
+Before the first build, the plan, ``flow/spares.tcl`` and the census were
+read against a metal-only change's uses by a reviewer with no part in them.
+Its nine findings are rows S1 to S9 of *Lichen design review*, section Review
+of the spare pool. S1 was serious: the census wanted every spare flop's scan
+enable on the port's own net, which placement repair buffers, so it would
+have failed a correct final database. The census now follows the net through
+buffers. The others gave the groups a third NOR2, a second XOR2 and a delay
+cell, kept lane flops inside their lane's area, kept the ECO stage's hold pass
+off the spares' flavors, and put the census in CI.
+
+One more fault was found in the first trial's log, not by the review:
+``global_connect`` skips dont_touch cells (ODB-0383), so spares marked
+dont_touch at creation had no supply. The script now marks them after
+connecting their supplies. That trial was stopped at placement.
+
+Judged before routing
+---------------------
+
+The pool was judged in main's checkout (commit 930d175, whose layout
+scripts are the release's) at placement, at the tree stage with the spare
+flops as leaves, and at global route, each against release 2.1's own stage
+figures (run release-2.1). ``make congestion`` was run on the placed design
+at 4 threads beside it, and since the thread count is among each stage's
+inputs, it began to rebuild the floorplan, grid and global placement in the
+same folder. It was stopped during placement. The tree stage had read the
+placed database of the 8-thread run before that, and the release run below
+built every stage again from nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - with the pool
+   * - placement: ``core_clk`` WNS, hold at SS and FF
+     - +80.6, -7.0, -12.3 ps
+     - +80.2, -7.0, -12.2 ps
+   * - placement: cells, cell area
+     - 49,867, 7,465 um2
+     - 50,768, 7,584 um2
+   * - placement: trial global route (``flow/congestion.tcl``, 5 rounds),
+       demand and overflow
+     - 947,907, 23 edges
+     - 959,247, 27 edges
+   * - tree stage: ``core_clk`` WNS, hold at SS and FF
+     - -4.9, +5.2, +5.1 ps
+     - -0.1, +5.5, +5.0 ps
+   * - tree stage: ``core_clk`` skew and insertion at SS, registers
+     - 51.0 ps, 248.2 to 299.2 ps
+     - 46.9 ps, 254.2 to 301.1 ps
+   * - tree stage: lane skew at SS, registers
+     - 11.8 to 20.4 ps
+     - 11.2 to 21.9 ps
+   * - global route: ``core_clk`` WNS, hold at SS and FF
+     - +20.5, +6.8, +3.2 ps
+     - +20.2, +9.4, +5.1 ps
+   * - global route: demand, overflow
+     - 969,031, 0
+     - 982,005, 0
+   * - global route: cells, cell area
+     - 53,242, 7,935 um2
+     - 54,055, 8,050 um2
+
+Placement timing and congestion stayed within a few percent of release 2.1's,
+and the trial route's few overflowing edges (27 against 23) are of the same
+kind. The tree held with 92 more ``core_clk`` leaves and 6 to 10 more on each
+lane, and global route had no overflow, so the layout went on to routing. The
+census passed on the placed, tree and globally routed databases, with no
+``core_clk`` register more than 20.3 um from a group center and none more than
+19.9 um from a spare flop of its clock.
+
+Attempt 1
+---------
+
+Run attempt-1 is ``make signoff RECORD=1`` from a shallow clone of commit
+0c82f4f beside the specification's lock, with an empty build folder, on 8
+threads. An earlier start from commit b020abf was stopped during placement,
+once a CI rehearsal of that commit had failed its scan shift: Verilator
+refuses a netlist in which a net has its instance's name, and the spare tie
+nets were named as their tie cells (``Instance has the same name as
+variable: 'spare_g23_tiehigh'``). Commit 0c82f4f renamed the nets, and the
+scan shift of the placed netlist, its nets renamed the same way, then
+passed (16 chains, 8,430 flops).
+
+Every stage to global route wrote the same figures as the judging run above.
+The build reached GDS in 1 h 12 min, beside a CI rehearsal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lichen`` (941 ps)
+     - ``lichen-1125`` (888 ps)
+     - release 2.1
+   * - sign-off
+     - FAIL, 27 passed, ``ir`` failed
+     - FAIL, 27 passed, ``ir`` failed
+     - PASS, 28 passed each
+   * - static IR drop, VDD
+     - 3.24% (limit 3)
+     - 3.28%
+     - 2.11%, 2.20%
+   * - setup, func, SS
+     - +30.9 ps
+     - +15.0 ps (target at least +15.1)
+     - +34.6, +16.3 ps
+   * - hold, func, FF
+     - +3.8 ps
+     - +3.8 ps
+     - +3.2 ps
+   * - power at TT, workload
+     - 73.5 mW (goal 74.0)
+     - 74.5 mW (goal 75.0)
+     - 73.0, 74.1 mW
+   * - ``cell_area_um2``
+     - 8,050.43 um2
+     - the same
+     - 7,934.84 um2
+
+Both grades failed on the same point of the grid:
+
+::
+
+    fail drop/VDD: 3.2781 % (at most 3), 22.9 mV at clkbuf_2_3_0_fabric_clk (133.488, 52.65)
+
+The worst drop of every row below the bank row is near 0.693 V, but the VDD
+rail at y 52.65 um, the top row's, fell to 0.677 V under the time memory and
+to 0.685 V under the link memory. It was also release 2.1's worst point
+(0.685 V at ``clkbuf_1_0_0_core_clk``, x 66.96 um). That rail had no via stack
+to the M5 straps from x 45.85 to 78.25 um and from 116.05 to 153.85 um,
+against every 5.4 um elsewhere: the bank row's macro grids had a 2 um halo,
+so the core's M5 straps stopped 0.4 um short of it and the rail carried the
+current sideways on M1 and M2. With the pool in, the tree builder put two
+level-2 fabric tree buffers (BUFx12f at 1.25 GHz) and two ``core_clk`` split
+buffers on that rail under the time memory, where release 2.1 had them in the
+east bank channel.
+
+The ECO stage's SLVT recovery returned cells to SLVT only while setup at SS
+was under its 15.0 ps swap margin, so it stopped at +15.0 ps, 0.1 ps short of
+release 2.0's +15.1 ps that this release must keep. In release 2.1 it had
+stopped at +16.3 ps.
+
+No ``--release`` run was started, since neither grade passed.
+
+The rest of attempt 1's ``make signoff`` ran, and the make exited 2 after
+2 h 18 min (01:21 to 03:39), on sign-off and on the power grouping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - own checks
+     - floorplan (16 chains over 8,430 scan flops, 259 to 288 on the lane and
+       fabric chains, 681 and 682 on the core chains), scan shift of
+       ``final.v`` (16 chains, 8,430 flops), reset simulation, clock and Gray
+       reports, design report (SLVT 4.3%), core path and spare census passed.
+       The power grouping failed at both grades: ``sequential_power_mw``
+       read 0.150 and 0.158 mW above the file's, the 120 spare flops, which
+       its spares section had kept out of the sequential sum. Commit 8da1ae8
+       counts them, and the grouping then passed on both of attempt 1's
+       sign-off runs
+   * - views and check-views
+     - pass, with both early models. The abstract without
+       ``readout_data[77]`` fails as it must
+   * - compare-model
+     - pass, every figure within 0.5 ps of flat timing. The SS early model
+       with ``command_ready``'s late arc fails as it must, 74.6 ps better
+       than flat timing
+
+Clock trees at SS, with the macro clock pins (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - skew
+     - insertion
+     - release 2.1
+   * - ``core_clk``
+     - 44.6 ps
+     - 284.9 ps
+     - 63.1 ps, 292.6 ps
+   * - ``rx0_clk`` to ``rx3_clk``
+     - 43.9, 37.4, 12.1, 41.7 ps
+     - 153.8, 145.5, 156.2, 175.5 ps
+     - 18.9 to 44.5 ps, 149.8 to 160.4 ps
+   * - ``fabric_clk``
+     - 22.6 ps
+     - 192.3 ps
+     - 21.0 ps, 192.8 ps
+
+``rx3_clk`` reaches 175.5 ps at ``u_lane_rx3.low_word_q[18]``, 5.5 ps over the
+plan's lane tree budget of 170 ps (the limit is 350 ps). Its registers spread
+over 31.6 ps, against 20.1 ps in release 2.1.
+
+Spare census
+------------
+
+``make spare-census`` on attempt 1's final database:
+
+::
+
+    spares: 46 groups, 902 cells: flop 120, nand2 92, nor2 138, inv 92, aoi21 46, oai21 46, ao22 46, xor2 92, xnor2 46, buf 46, delay 46, tielow 46, tiehigh 46
+    spares: 902 of 54055 standard cells, 1.67%, 118.86 um2
+    spares: core_clk: 6856 registers, nearest spare flop at most 19.7 um (u_readout.work_evicted\[8\]$_DFFE_PP_), nearest group at most 20.3 um (u_allocator.context_tail\[240\]$_DFFE_PP_)
+    spares: rx0_clk: 283 registers, nearest spare flop at most 19.9 um (u_lane_reset0.stage2_q$_DFF_PN0_)
+    spares: rx1_clk: 283 registers, nearest spare flop at most 19.3 um (u_buffer1.u_write_pointer_sync.d\[5\]$_DFFE_PN0P_)
+    spares: rx2_clk: 283 registers, nearest spare flop at most 19.0 um (u_buffer2.write_binary\[3\]$_DFFE_PN0P_)
+    spares: rx3_clk: 283 registers, nearest spare flop at most 19.3 um (u_lane_rx3.word_q\[4\]$_DFF_P_)
+    spares: within 30 um of u_allocator.link_write_address\[0\]$_DFFE_PP_ (allocator link memory arbitration): 12 flop, 18 xor, 42 nand or nor, 12 inv
+    spares: within 30 um of u_readout.work_dropped\[11\]$_DFFE_PP_ (readout engine): 14 flop, 21 xor, 48 nand or nor, 14 inv
+    spares: PASS
+
+Every created spare survived every stage with its master, ties, clock and
+scan. The pool is 1.67% of the final standard cells and 118.86 um2, 1.5% of
+the cell area. The first change has within 30 um of one link arbitration
+register 12 spare ``core_clk`` flops and 72 gates (18 XOR or XNOR, 42 NAND,
+NOR, AOI21 or OAI21, 12 inverters), and of one readout engine register 14
+flops and 83 gates, against the 4 flops and 15 gates of a 4-bit counter with
+its compare. The copy without group 5 failed, naming its 19 cells.
+The spare flops draw 0.150 mW at 1.0625 GHz and 0.158 mW at 1.125 GHz, and
+the gates and ties under 1 uW (``make power-groups``).
+
+Timing models
+-------------
+
+Each corner now has an early model beside the late one. Its clock-to-output
+arcs are each output's earliest rise and fall, timed in flat timing in the
+session that writes the late model, at each load of the late model's tables,
+and ``command_ready``'s is its register's path, not the reset synchronizer's.
+The late model's ``readout_valid`` arc is now timed as flat timing times it:
+the arc that the tool disables for writing also drops its slower slew, which
+had left the readout's latest change 4.5 ps early in release 2.0 and needed a
+6 ps margin. ``make compare-model`` times every registered port through each
+pair, read as the maximum and minimum libraries, against flat timing, and
+holds it to 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model minus flat timing, attempt 1 (ps)
+     - SS
+     - FF
+     - release 2.1's single model, margins
+   * - setup and hold, 754 inputs
+     - 0.0
+     - 0.0
+     - 1 and 1
+   * - clock-to-output, latest, 723 outputs
+     - within 0.5
+     - within 0.5
+     - up to 6 (readout)
+   * - clock-to-output, earliest, 723 outputs
+     - within 0.5
+     - within 0.5
+     - up to 165 (``command_ready``) and 37 (scan)
+
+The clock tree arcs are not held to a margin, and the minimum arcs read up to
+28.0 ps later than flat timing at SS (``rx1_clk``).

@@ -75,8 +75,42 @@ the project's own checks, the views and compare-model, and `signoff run
 --release` passed on that build for both configurations. It took two of the
 three attempts that the release allowed (runs/release-2.1.rst).
 
-HEAD's flow builds release 2.1's layout. Release 2.0 builds from its own
-commit, 4e2d454.
+**Release 2.2: not yet released.** It builds release 2.1's function and
+boundary again with a pool of spare cells for metal-only changes and with an
+early timing model beside each late one (runs/release-2.2.rst). The pool is 46
+groups of 19 cells (2 scan flops on `core_clk`, NAND2, NOR2, inverters,
+AOI21, OAI21, AO22, XOR2, XNOR2, a buffer, a delay cell and their own ties),
+with 28 more spare flops on the lane clocks, placed after global placement so
+that every `core_clk` and lane register has a group and a spare flop of its
+clock within 30 um (*Lichen plan*, section Spare cells). Its spare flops are
+leaves of their trees and links of their chains. The early models bring
+`make compare-model` within 0.5 ps of flat timing on every port, where the
+single model needed margins of up to 165 ps.
+
+| figure (run attempt-1, commit 0c82f4f) | target | 1.0625 GHz | 1.125 GHz |
+|---|---|---|---|
+| `signoff run`, whole | SIGNOFF PASS | FAIL, `ir` | FAIL, `ir` |
+| static IR drop | 3%; release 2.2: 2.83% | 3.24% | 3.28% |
+| setup at SS | 888 ps: at least +15.1 ps | +30.9 ps | +15.0 ps |
+| hold at FF | at least +3.0 ps | +3.8 ps | +3.8 ps |
+| power at TT (workload) | 74.0 mW and 75.0 mW | 73.5 mW | 74.5 mW |
+| standard cell area | under 8,176.77 um2 | 8,050.43 um2, spares 118.86 | the same |
+| spare pool | 1 to 2% of cells, 30 um | 902 cells, 1.67%; at most 20.3 um | the same |
+| model against flat timing | within 3 ps | within 0.5 ps | the same |
+| core_clk skew, insertion at SS | 73.0 ps, 322.4 ps | 44.6 ps, 284.9 ps | the same |
+| lane clock skew at SS | at most 44.5 ps | 12.1 to 43.9 ps | the same |
+| hold buffers and delay cells | at most 1,400 | 1,121 | the same |
+| SLVT share | at most 13.2% | 4.3% | the same |
+
+Attempt 1 missed the drop, on the top row's VDD rail below the link and time
+memories, which had no via to the M5 straps for 32 and 38 um, and setup at
+888 ps by 0.1 ps, where the ECO stage's SLVT recovery stopped at its swap
+margin. Attempt 2 (commit cd9068d) gives that row vias every 5.4 um and
+makes the recovery stop 1 ps over release 2.0's +15.1 ps.
+ATTEMPT2_RESULT
+
+HEAD's flow builds release 2.2's candidate, attempt 2's layout. Release 2.1
+builds from its own commit, d28a1f1, and release 2.0 from 4e2d454.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
@@ -131,12 +165,19 @@ build and checks*, section Releases.
 - A lane reset that meets a header read of that lane in the same core cycle
   is proven only on the deskew alone (`make lane-clear`). The bench cannot
   reach it at the ports (run record *Lane status cleared by a lane reset*).
-- The timing models keep only the latest clock-to-output arc of each output,
-  so the earliest output change reads later than in flat timing: by up to
-  28.4 ps at SS on the scan outputs, and by 69.8 ps on `command_ready`,
-  which the core reset's release raises through the synchronizer. The
-  integration notes state a margin for each, which `make compare-model`
-  holds every port to.
+- Release 2.1's timing models keep only the latest clock-to-output arc of
+  each output, so its earliest output change reads later than in flat timing,
+  by up to 69.8 ps at SS on `command_ready`. From release 2.2 on, each corner
+  has a late and an early model, which a timer must read as its maximum and
+  minimum libraries. `make compare-model` holds every port of the pair to
+  1 ps of flat timing, but the clock tree arcs are not compared, and the
+  minimum arcs read up to 28.0 ps late at SS (attempt 1 of release 2.2).
+- Release 2.2 is not released: the run that builds one commit from nothing,
+  signs it off whole with the goals in and runs `--release` on it is still to
+  come (runs/release-2.2.rst, section Open).
+- In attempt 1 of release 2.2, `rx3_clk` reaches 175.5 ps at SS, 5.5 ps over
+  the plan's lane tree budget of 170 ps (limit 350 ps), and lane skew is up to
+  43.9 ps against release 2.1's 44.5 ps.
 - A take can wait without bound under back-to-back ingest at one record every
   two cycles (*Lichen interface*, section Readout under ingest).
 - Known limitations for integration are listed in *Lichen integration notes*,
