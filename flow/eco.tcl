@@ -154,21 +154,6 @@ for {set pass 1} {$pass <= 2 && [worst min {ss ff}] < $swap_hold_margin} {incr p
     report_eco "hold pass $pass, $count cells to RVT, $restored given back for setup"
 }
 
-# Slew: the drivers of pins over their limit go to SLVT
-tee -variable slew_report {report_check_types -max_slew -violators}
-set drivers {}
-foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        lappend drivers [get_full_name [get_cells -of_objects $driver]]
-    }
-}
-set count [swap_cells [lsort -unique $drivers] SL originals]
-report_eco "slew, [llength [lsort -unique $drivers]] drivers of pins over their limit, $count to SLVT"
-
 # Worst setup slack at SS through a cell's outputs
 proc cell_setup_slack {name} {
     set worst 1e9
@@ -228,6 +213,22 @@ foreach recover_ps {60.0 40.0} {
     }
     report_eco "recovery over $recover_ps ps, [llength $candidates] cells to LVT, $restored back to SLVT"
 }
+
+# Slew: the drivers of pins over their limit go to SLVT, after the recovery, which in
+# attempt 2 of release 2.2 took such a driver back to LVT and left a pin 2.4 ps over
+tee -variable slew_report {report_check_types -max_slew -violators}
+set drivers {}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+}
+set count [swap_cells [lsort -unique $drivers] SL originals]
+report_eco "slew, [llength [lsort -unique $drivers]] drivers of pins over their limit, $count to SLVT"
 
 # Hold buffers, only when ECO_HOLD_MARGIN is set: delay cells in front of the register pins
 # under the margin (in ps), legalized while every other cell is locked, and only the changed
