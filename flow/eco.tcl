@@ -268,6 +268,39 @@ if {$hold_margin ne ""} {
         report_eco "hold buffers round $round, extracted"
     }
 }
+# Route again the nets that crowd a grid via pad, each with an M4 keep-out over the pad
+# while it is routed. On the routes of attempt 2 of release 2.2 the detailed router left
+# net7524's M4 wire below the pad at (143.052, 35.370) um, closer than the deck's 24 nm,
+# and reported no violation.
+set crowded {net7524 143.052 35.370}
+set block [ord::get_db_block]
+set keepouts {}
+set nets {}
+foreach {name x y} $crowded {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name to route again"
+    }
+    lappend nets $net
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M4] \
+        [dbu [expr {$x - 0.2}]] [dbu [expr {$y - 0.08}]] [dbu [expr {$x + 0.2}]] [dbu [expr {$y + 0.08}]]]
+}
+if {[llength $nets]} {
+    file mkdir $build/reports
+    global_route -start_incremental
+    reroute_nets $nets $build/reports/eco_drc.rpt $build/eco_reroute_nets.txt
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+    set antennas [check_antennas -report_file $build/reports/eco_antennas.txt]
+    if {$antennas} {
+        error "eco: $antennas antenna violations after routing [llength $nets] nets again"
+    }
+    write_stage eco
+    extract_routed $build/eco.spef {ss ff}
+    report_eco "[llength $nets] nets routed again, extracted"
+    incr index
+}
 if {!$index} {
     report_eco after
     write_stage eco

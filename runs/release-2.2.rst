@@ -305,3 +305,134 @@ holds it to 1 ps.
 
 The clock tree arcs are not held to a margin, and the minimum arcs read up to
 28.0 ps later than flat timing at SS (``rx1_clk``).
+
+Attempt 2
+---------
+
+Attempt 2 answers both of attempt 1's misses at their causes (commit
+cd9068d). The bank row's macro grids keep a halo of 1.08 um below the macros,
+the rows' own, so the core's M5 straps reach the top row's VDD rail. Built
+alone, the grid stage then put a via stack on that rail every 5.4 um from
+x 2.65 to 191.65 um, where attempt 1's had none from 45.85 to 78.25 and from
+116.05 to 153.85 um. The ECO stage's recovery returns cells to SLVT until
+setup at SS is 16.0 ps, 1 ps over release 2.0's +15.1 ps. On attempt 1's
+routes, that ECO stage alone ended at +16.1 ps with 4.4% SLVT and hold at
++3.8 ps.
+
+Run attempt-2 is ``make signoff RECORD=1`` from a shallow clone of cd9068d,
+beside the lock, on 8 threads. Placement and the tree stage wrote the same
+figures as attempt 1's, since the grid's new vias change no placement. The
+routes differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, ``lichen`` (941 ps)
+     - attempt 2
+     - attempt 1
+   * - sign-off
+     - FAIL, 25 passed; ``routing``, ``drc`` and ``electrical`` failed
+     - FAIL, 27 passed; ``ir`` failed
+   * - static IR drop, VDD
+     - 1.68%
+     - 3.24%
+   * - setup at SS, 941 ps; ECO stage at 888 ps
+     - +30.2 ps; +16.2 ps
+     - +30.9 ps; +15.0 ps
+   * - hold at FF
+     - +3.4 ps
+     - +3.8 ps
+   * - power at TT
+     - 73.4 mW
+     - 73.5 mW
+   * - ``cell_area_um2``
+     - 8,051.29 um2
+     - 8,050.43 um2
+   * - SLVT share after the ECO stage
+     - 4.0%
+     - 4.3%
+
+The grid change cleared the drop. Two new faults came with the new routes:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst _54614_/A2 0.3224 ns (at most 0.32)
+    fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and net7524 at 143.103 35.355 um
+    fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (143.10, 35.35) in lichen, (143.10, 35.36) in lichen
+
+The ECO stage's slew step had swapped the driver of that pin (``_54612_``,
+AO21x1, driving a net of about 60 um) to SLVT, and the recovery that followed
+took it to LVT, since its paths had over 40 ps of setup slack. Commit 3ae76b6
+runs the slew step after the recovery. On attempt 2's routes the ECO stage
+then ends with that driver in SLVT, at +16.2 ps of setup, +3.4 ps of hold and
+4.0% SLVT.
+
+The spacing fault lies between an M4 wire of ``net7524`` and the M4 pad of the
+grid's via stack at x 143.05 um on the rail at y 35.37 um, above lane 2's
+register file. That via stack is in attempt 1's grid too, and its routes had
+no wire there. The detailed router ended with no violation
+(``DRT-0199 Number of violations = 0``), so it did not see this one. The
+wire is the same in the route, ECO and final databases, so no later stage
+made it: ``net7524`` runs on M4 at y 35.340 um from x 143.181 to 143.901 um,
+and again from 142.716 to 142.929 um at y 35.388 um, on both sides of the
+pad (``VIA45_1_2_58_58`` at 143.052, 35.370 um). Why the router took that
+gap for legal was not found in this session.
+
+Sign-off's electrical check alone (``signoff run signoff/lichen.toml --only
+electrical``, its own ``--out``), run on attempt 2's routes after that ECO
+stage and the final stage (run eco-slew), passed: 13 of 13 items. Routing, DRC
+and the rest were not run on it, and the spacing fault is in those routes.
+
+Attempt 3, ECO stage only
+-------------------------
+
+The third attempt takes attempt 2's layout, which the flow rebuilds exactly
+from commit 3ae76b6, and ends it in the ECO stage. Besides the slew step after
+the recovery, the stage routes ``net7524`` again with an M4 keep-out of
+0.4 x 0.16 um over the via pad while it routes, then removes the keep-out,
+checks antennas and extracts the new routes. On attempt 2's routes (run
+eco-reroute) the detailed router took 15.0 min for the one net and ended with
+no violation, and the stage ended at +16.2 ps of setup, +3.4 ps of hold and
+4.0% SLVT. Sign-off's routing, DRC and electrical checks alone
+(``signoff run signoff/lichen.toml --only routing,drc,electrical``, its own
+``--out``) then passed all three: routing 5 of 5 items, DRC 3 of 3 (on 60
+of the die's 300 windows, as every sign-off run here) and electrical 13 of
+13. The rest of sign-off was not run on it, and the net names in the keep-out
+list hold only for this layout.
+
+Boundary against release 1.2
+----------------------------
+
+``make compare-boundary`` with ``BOUNDARY_DEF`` set to the grid DEF of a build
+of release 1.2's commit aaf5469 found attempt 1's final DEF equal in die area
+and in all 1,497 pins, and the copy with ``command_ready`` moved failed as it
+must. ``flow/compare_def.py --boundary`` found attempt 2's final DEF equal too.
+
+CI
+--
+
+A rehearsal of commit b020abf on a clean clone with an empty HOME
+(``.ci/run``) failed the scan shift on the placed netlist (14 passed, 1
+failed), on the tie net names above. A rehearsal of commit 33ceaf8, with the
+tie nets renamed and the spare census in CI, passed 15 steps, 0 failed, in
+11 min 51 s, beside attempt 2's sign-off. The census step took 7 s.
+
+Open
+----
+
+- Release 2.2 is not released. The third attempt, the last that the release
+  allows, is HEAD's flow: attempt 2's layout with the ECO stage above. It
+  must be built from nothing by one ``make signoff RECORD=1`` from a shallow
+  clone, pass sign-off whole at both grades, and get ``--release`` at both.
+  If it misses, the release is the best layout that meets the pool's bounds,
+  with its miss in ``tb/pending``.
+- Why the detailed router took ``net7524``'s gap to the via pad for legal is
+  not known. The keep-out answers that one wire, by name.
+- ``rx3_clk`` reaches 175.5 ps at SS in attempt 1, 5.5 ps over the plan's lane
+  tree budget of 170 ps (the limit is 350 ps).
+- The repair census counts the spare gates and flops as synthesis cells and
+  the spare ties as ties, by their names. Its count of hold buffers and delay
+  cells (1,121 in attempt 1) leaves the spares' delay cells out for that
+  reason.
+- The power goals of 74.0 and 75.0 mW leave 0.5 mW at each grade in attempt 1
+  (73.5 and 74.5 mW).

@@ -58,6 +58,7 @@ attempt-1,2026-12-25,e628a70,cts,5.5,75.4,360.9,452.9,392.3,377.0,0,5.2,3.5,,,81
 attempt-1,2026-12-25,e628a70,groute,19.5,75.4,333.7,428.4,362.9,343.9,0,5.0,-8.6,0,,8229,56936
 attempt-1,2026-12-25,e628a70,route,-7.3,51.0,355.5,441.7,394.9,367.9,-13,7.3,-15.9,,0,17314,128624
 attempt-1,2026-12-25,e628a70,eco,0.3,51.0,355.5,441.7,394.9,367.9,0,7.3,-2.2,,,17314,128624
+eco-floor,2026-12-26,uncommitted,eco,16.1,36.2,315.5,385.2,356.3,335.6,0,12.1,3.8,,,17314,126099
 attempt-2,2026-12-25,ce181b8,place,78.8,105.4,395.0,485.6,413.9,403.2,0,-7.0,-12.2,,,7431,49400
 attempt-2,2026-12-25,ce181b8,cts,-1.3,75.4,360.8,452.9,392.3,378.3,-1,5.2,5.0,,,8111,55143
 attempt-2,2026-12-25,ce181b8,groute,20.1,64.3,332.2,428.9,362.9,342.6,0,5.0,5.0,0,,8177,56032
@@ -96,3 +97,10 @@ attempt-1,2026-12-26,0c82f4f,cts,-0.1,77.0,369.9,441.8,433.7,393.3,0,5.5,5.0,,,7
 attempt-1,2026-12-26,0c82f4f,groute,20.2,72.2,346.9,409.3,406.3,371.9,0,9.4,5.1,0,,8050,54055
 attempt-1,2026-12-26,0c82f4f,route,-11.0,53.5,364.8,427.8,430.2,397.6,-41,12.1,-5.2,,,17314,126099
 attempt-1,2026-12-26,0c82f4f,eco,15.0,36.2,315.5,385.2,356.3,335.6,0,12.1,3.8,,,17314,126099
+attempt-2,2026-12-26,cd9068d,place,80.2,106.3,416.5,483.4,459.6,403.0,0,-7.0,-12.2,,,7584,50768
+attempt-2,2026-12-26,cd9068d,cts,-0.1,77.0,369.9,441.8,433.7,393.3,0,5.5,5.0,,,7989,53248
+attempt-2,2026-12-26,cd9068d,groute,20.1,67.3,347.3,410.3,406.6,372.0,0,10.1,5.1,0,,8051,54059
+attempt-2,2026-12-26,cd9068d,route,-10.7,54.3,361.6,424.1,421.2,391.3,-247,11.6,-6.4,,,17314,126112
+attempt-2,2026-12-26,cd9068d,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112
+eco-slew,2026-12-26,3ae76b6,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112
+eco-reroute,2026-12-26,uncommitted,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112

@@ -17,6 +17,13 @@ the record banks in two pairs along the north edge, the link and time
 memories at the foot of the center column, and the lane register files on
 the south edge.
 
+![Spare groups](runs/lichen_spares.png)
+
+The spare groups of release 2.2's layout, drawn by `make image-spares`'s
+command from the final DEF and spare list of run attempt-1 (commit 0c82f4f):
+red squares hold spare gates and `core_clk` flops, blue ones also spare flops
+of a lane clock. The macros are grey and the M5 straps faint green.
+
 ## Results
 
 Every figure is from one build, run release-2.1: `make signoff RECORD=1`
@@ -107,9 +114,17 @@ memories, which had no via to the M5 straps for 32 and 38 um, and setup at
 888 ps by 0.1 ps, where the ECO stage's SLVT recovery stopped at its swap
 margin. Attempt 2 (commit cd9068d) gives that row vias every 5.4 um and
 makes the recovery stop 1 ps over release 2.0's +15.1 ps.
-ATTEMPT2_RESULT
+Attempt 2 cleared the drop (1.68% at 1.0625 GHz) and kept setup at 888 ps at
++16.2 ps in the ECO stage, but its new routes brought one M4 spacing fault
+against a grid via above lane 2's register file, which the router did not
+report, and one pin 2.4 ps over the slew limit, whose driver the recovery
+had taken back to LVT. For the third attempt, the last that the release
+allows, the ECO stage runs its slew step after the recovery and routes that
+one net again with an M4 keep-out over the pad. On attempt 2's routes that
+stage passed sign-off's routing, DRC and electrical checks. The third attempt
+is still to be built from nothing and signed off whole.
 
-HEAD's flow builds release 2.2's candidate, attempt 2's layout. Release 2.1
+HEAD's flow builds the third attempt of release 2.2. Release 2.1
 builds from its own commit, d28a1f1, and release 2.0 from 4e2d454.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
@@ -172,9 +187,11 @@ build and checks*, section Releases.
   minimum libraries. `make compare-model` holds every port of the pair to
   1 ps of flat timing, but the clock tree arcs are not compared, and the
   minimum arcs read up to 28.0 ps late at SS (attempt 1 of release 2.2).
-- Release 2.2 is not released: the run that builds one commit from nothing,
-  signs it off whole with the goals in and runs `--release` on it is still to
-  come (runs/release-2.2.rst, section Open).
+- Release 2.2 is not released. The run that builds the third attempt from
+  nothing, signs it off whole with the goals in and runs `--release` on it is
+  still to come (runs/release-2.2.rst, section Open). The detailed router
+  left one M4 wire of attempt 2 too close to a grid via pad without reporting
+  it, and the ECO stage routes that net again by name.
 - In attempt 1 of release 2.2, `rx3_clk` reaches 175.5 ps at SS, 5.5 ps over
   the plan's lane tree budget of 170 ps (limit 350 ps), and lane skew is up to
   43.9 ps against release 2.1's 44.5 ps.
