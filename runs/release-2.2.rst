@@ -352,6 +352,12 @@ routes differ.
      - 4.0%
      - 4.3%
 
+Its own checks passed but for the power grouping, which ran from cd9068d
+before commit 8da1ae8 fixed it: floorplan, scan shift (16 chains, 8,430
+flops), clock and Gray reports, core path and spare census. At SS,
+``core_clk`` skew was 46.0 ps with 285.2 ps of insertion, lane skew 12.5 to
+43.7 ps, and ``rx3_clk`` reached 179.6 ps. The views and check-views passed.
+
 The grid change cleared the drop. Two new faults came with the new routes:
 
 ::
@@ -428,8 +434,8 @@ Open
   with its miss in ``tb/pending``.
 - Why the detailed router took ``net7524``'s gap to the via pad for legal is
   not known. The keep-out answers that one wire, by name.
-- ``rx3_clk`` reaches 175.5 ps at SS in attempt 1, 5.5 ps over the plan's lane
-  tree budget of 170 ps (the limit is 350 ps).
+- ``rx3_clk`` reaches 175.5 ps at SS in attempt 1 and 179.6 ps in attempt 2,
+  over the plan's lane tree budget of 170 ps (the limit is 350 ps).
 - The repair census counts the spare gates and flops as synthesis cells and
   the spare ties as ties, by their names. Its count of hold buffers and delay
   cells (1,121 in attempt 1) leaves the spares' delay cells out for that
