@@ -421,7 +421,12 @@ A rehearsal of commit b020abf on a clean clone with an empty HOME
 (``.ci/run``) failed the scan shift on the placed netlist (14 passed, 1
 failed), on the tie net names above. A rehearsal of commit 33ceaf8, with the
 tie nets renamed and the spare census in CI, passed 15 steps, 0 failed, in
-11 min 51 s, beside attempt 2's sign-off. The census step took 7 s.
+11 min 51 s, beside attempt 2's sign-off. The census step took 7 s. A rehearsal of commit
+2c91c6f, with the third attempt's ECO stage, passed 15 steps, 0 failed, in
+11 min 17 s.
+
+Attempt 2's ``make signoff`` was stopped in its model comparison at the end
+of the session, after its views had passed.
 
 Open
 ----
