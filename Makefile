@@ -71,12 +71,12 @@ $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs
 	$(call run_logged,$(OPENROAD) flow/pdn.tcl,pdn)
 
-$(BUILD)/global.inputs: $(BUILD)/pdn.odb $(FLOW_COMMON) $(SDC) flow/global_place.tcl flow/spares.tcl FORCE
+$(BUILD)/global.inputs: $(BUILD)/pdn.odb $(FLOW_COMMON) $(SDC) flow/global_place.tcl flow/spares.tcl flow/sync_pairs.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
 
 $(BUILD)/global.odb: $(BUILD)/global.inputs
 	$(call run_logged,$(OPENROAD) flow/global_place.tcl,global)
-	@grep "^scan:" $(BUILD)/global.log
+	@grep -E "^(scan|sync):" $(BUILD)/global.log
 
 $(BUILD)/place.inputs: $(BUILD)/global.odb $(FLOW_COMMON) $(SDC) flow/place.tcl FORCE
 	$(call inputs_hash,THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD))
@@ -111,9 +111,10 @@ $(BUILD)/route.odb: $(BUILD)/route.inputs
 
 $(BUILD)/route.spef: $(BUILD)/route.odb ;
 
-# ECO_HOLD_MARGIN (ps), when set, adds hold buffers to the ECO stage
+# ECO_HOLD_MARGIN (ps), when set, adds hold buffers to the ECO stage. ECO_CROWDED names
+# nets to route again with a keep-out over the grid via pad that each crowds (net x y ...)
 $(BUILD)/eco.inputs: $(BUILD)/route.odb $(BUILD)/route.spef $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_procs.tcl flow/stage_report.tcl FORCE
-	$(call inputs_hash,THREADS=$(THREADS)$(if $(ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+	$(call inputs_hash,THREADS=$(THREADS)$(if $(ECO_HOLD_MARGIN), ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))$(if $(ECO_CROWDED), ECO_CROWDED=$(ECO_CROWDED)))
 
 # Run an ECO script again, up to four sessions in all, while it exits with 3: the detailed
 # router stopped with DRT-1231, and the script listed that pin's net to be routed afresh
@@ -188,6 +189,8 @@ checks: $(BUILD)/final.gds
 	$(MAKE) core-path || status=1; \
 	$(MAKE) power-groups || status=1; \
 	$(MAKE) spare-census || status=1; \
+	$(MAKE) sync-pairs || status=1; \
+	$(MAKE) faults || status=1; \
 	exit $$status
 
 # Power of each grade's sign-off run by design class, and the clock gates' enable activity
@@ -369,7 +372,7 @@ compare-model: $(VIEW_FILES)
 	echo "compare-model: the early model with command_ready's late arc fails as it must"
 
 # Project checks beyond sign-off
-.PHONY: spare-census scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census repair-census eco-procs
+.PHONY: spare-census sync-pairs scan-shift reset-sim reset-gate lane-clear clock-report gray-report clock-paths design-report hold-census repair-census eco-procs
 CHECKS := build/checks
 
 # Flush a pattern through every scan chain; SCAN_DESIGN may also name a netlist, such as final.v,
@@ -476,13 +479,38 @@ spare-census:
 	grep "^spares: FAIL" $(CHECKS)/spare_group_removed.log; \
 	echo "spare-census: the database without spare group 5 fails as it must"
 
+# Synchronizer pairs of a database, one corner a session: where the two stages sit, the
+# cells and loads between them, and the timing from one to the other. Then the same report
+# on a copy with one second stage moved away and a buffer between the stages of another
+# pair, which must fail. SYNC_SPEF may be empty, to estimate parasitics before routing.
+SYNC_ODB ?= $(BUILD)/final.odb
+SYNC_SPEF ?= $(BUILD)/eco.spef
+SYNC_LIST ?= $(BUILD)/reports/sync_pairs.txt
+SYNC_REPORT := SPEF=$(SYNC_SPEF) SYNC_LIST=$(SYNC_LIST) $(OPENROAD) flow/sync_pair_report.tcl
+sync-pairs: $(SYNC_ODB)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in ss ff; do \
+		DATABASE=$(SYNC_ODB) CORNER=$$corner $(SYNC_REPORT) > $(CHECKS)/sync_pairs_$$corner.log 2>&1 || status=1; \
+		grep -E "^(sync: (ss|ff) [0-9]+ pairs|sync: (ss|ff) (centres|stage)|sync: FAIL|SYNC PAIR|error)" $(CHECKS)/sync_pairs_$$corner.log; \
+	done; \
+	[ $$status -eq 0 ] || { echo "sync-pairs: FAIL, see $(CHECKS)/sync_pairs_ss.log and _ff.log"; exit 1; }
+	$(ODB_PYTHON) tests/cases/sync_pair_apart.py $(SYNC_ODB) $(CHECKS)/sync_pair_apart.odb
+	@if DATABASE=$(CHECKS)/sync_pair_apart.odb CORNER=ss $(SYNC_REPORT) > $(CHECKS)/sync_pair_apart.log 2>&1; then \
+		echo "sync-pairs: FAIL the report passed a database with a pair apart and a pair buffered"; exit 1; \
+	fi; \
+	grep -q "^sync: FAIL u_lock_sync2.stage1_q.* stages apart" $(CHECKS)/sync_pair_apart.log \
+		&& grep -q "^sync: FAIL u_buffer1.u_read_pointer_sync.stage1_q_n\[4\].* cells between the stages: sync_case_buffer" $(CHECKS)/sync_pair_apart.log \
+		|| { tail -20 $(CHECKS)/sync_pair_apart.log; echo "sync-pairs: FAIL the report failed without naming both broken pairs"; exit 1; }; \
+	grep "^sync: FAIL" $(CHECKS)/sync_pair_apart.log; \
+	echo "sync-pairs: the database with a pair apart and a pair buffered fails as it must"
+
 # Utilization and SLVT share
 DESIGN_ODB ?= $(BUILD)/place.odb
 design-report:
 	$(ODB_PYTHON) flow/design_report.py $(DESIGN_ODB)
 
 # Verification
-.PHONY: test-model check-vectors core-path take-probe function model ci
+.PHONY: test-model check-vectors core-path faults take-probe function model ci
 
 # Reference model against hand-worked cases
 test-model:
@@ -503,6 +531,36 @@ core-path:
 		|| { tail -20 $(CORE_PATH)/build.log; exit 1; }
 	$(CORE_PATH)/obj/Vcore_path_tb | tee $(CORE_PATH)/run.log
 	grep -q "^CORE PATH PASS" $(CORE_PATH)/run.log
+
+# Deskew, lane lock and power-up fault cases, each run from a zero start, and the power-up
+# runs also from random register values
+FAULTS := build/faults
+FAULT_TESTS := release_lock_loss release_lane_reset relock crc_skew crc_lane_down crc_after_skip crc_lane_reset power_up
+FAULT_SEEDS := 1 2 3 4 5 6 7 8
+faults:
+	@mkdir -p $(FAULTS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		--x-initial unique --x-assign unique --top-module lichen_faults_tb -Mdir $(FAULTS)/obj \
+		$(RTL_FILES) macros/*.sv $(CELL_MODELS) tests/faults/lichen_faults_tb.sv -j 4 > $(FAULTS)/build.log 2>&1 \
+		|| { tail -20 $(FAULTS)/build.log; exit 1; }
+	@status=0; \
+	for test in $(FAULT_TESTS); do \
+		log=$(FAULTS)/$$test.log; \
+		$(FAULTS)/obj/Vlichen_faults_tb +test=$$test > $$log 2>&1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "%Error" $$log; then echo "faults: $$test: PASS"; \
+		else echo "faults: $$test: FAIL"; grep -E "ERROR|%Error" $$log | head -5; status=1; fi; \
+	done; \
+	for cycles in 8 400; do for seed in $(FAULT_SEEDS); do \
+		log=$(FAULTS)/power_up_$${cycles}_$$seed.log; \
+		$(FAULTS)/obj/Vlichen_faults_tb +test=power_up +reset_cycles=$$cycles +verilator+rand+reset+2 \
+			+verilator+seed+$$seed > $$log 2>&1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+		if [ "$$verdict" = "BENCH PASS" ] && ! grep -q "%Error" $$log; then echo "faults: power_up random start $$seed, reset $$cycles cycles: PASS"; \
+		else echo "faults: power_up random start $$seed, reset $$cycles cycles: FAIL"; grep -E "ERROR|%Error" $$log | head -3; status=1; fi; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "faults: FAIL, see $(FAULTS)/*.log"; exit 1; fi; \
+	echo "faults: PASS"
 
 # Allocator events that the review run reaches, counted by a probe bound into the allocator; outside CI.
 # TAKE_PROBE_PART=+part=NAME runs one part of the review run.

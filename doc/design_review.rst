@@ -540,3 +540,94 @@ since only its D tie is replaced.
      - minor
      - Fixed. CI runs it on the globally placed database.
      - CI.
+
+Review of the lane and deskew mends
+-----------------------------------
+
+Five faults of the deskew, the lane receiver and the allocator were mended in
+one change (see *Lichen interface*, sections Lock, Buffer overflow and Deskew,
+and *Lichen plan*, section Buffer depth). The change adds one mechanism: a
+locked lane publishes the header of a bad frame alone, numbered as the frame
+it expected, and the deskew drops that frame on every lane at once. Before the
+RTL was built, the planned change was read against the requirements, the plan
+and the interface by a reviewer who had no part in it and who read no RTL. The
+reviewer recomputed the buffer budget with a CRC error on the latest lane and
+found it sound with the bad frame's header: the tight point stays the next
+frame's marker, with about 8 lane words left for stalls at 48 words of skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - A bad frame's header met by the down-lane or the older rule could be
+       stepped as a 17-entry frame, leaving the lane 16 entries into its
+       frames.
+     - serious
+     - Answered. Every round reads the headers of the lanes it steps, and a
+       bad frame's header is stepped as one entry on every path.
+     - ``crc_skew`` and ``crc_lane_down`` runs of the fault bench.
+   * - D2
+     - After a lane reset in a release, steps that waited for the whole reset
+       would keep the deskew in the release, and the healthy lanes would
+       overflow instead of discarding.
+     - serious
+     - Answered. Only the registered lost flag stops a release, and the rest
+       of the frame is then stepped at once on the other lanes.
+     - ``release_lane_reset`` run of the fault bench.
+   * - D3
+     - A release waits on a lane that lost lock and whose clock then stopped
+       without a reset, and the healthy lanes overflow meanwhile.
+     - count
+     - Not fixed. The discard that ended such a release before the change
+       waited on the same publish steps. The integration notes ask for
+       ``rxN_rst_n`` low while ``rxN_clk`` may stop.
+     - Listed in *Lichen integration notes*, Known limitations.
+   * - D4
+     - Extending the three-frame rule to a lane that is down breaks the
+       specification bench's overflow saturation case.
+     - note
+     - The rule stays limited to every lane up. Locking on a skipped candidate
+       removes the hang on its own.
+     - ``relock`` run of the fault bench, ``crc_lock`` of the bench.
+   * - D5
+     - With a saturated CRC error count no bad frame's header is published,
+       and a CRC error on the latest lane again costs a second frame.
+     - eased
+     - Stated in *Lichen plan*, section Buffer depth. It needs 65,535 counted
+       CRC errors since the lane's reset.
+     - None.
+   * - D6
+     - The count-change detection needs every header read before it is
+       stepped, its flag cleared with a lane or core reset, and each header to
+       carry every CRC error counted before it.
+     - note
+     - All three hold: rounds read the headers of the lanes they step, the
+       flag clears with the copy, and the count steps at the CRC word, before
+       the next marker is written.
+     - ``crc_skew`` run with frames back to back.
+   * - D7
+     - A number kept only at published frames is wrong after a lock on a
+       skipped candidate.
+     - note
+     - The expected number is loaded from every frame with a good CRC, stored
+       or not, and stepped at every other frame's end.
+     - ``relock`` run of the fault bench.
+   * - D8
+     - A bad frame's header cannot be written in the cycle of its CRC word.
+     - note
+     - It is written in the next cycle and published when a good header would
+       have been, a cycle after its write.
+     - ``crc_skew`` run of the fault bench.
+   * - D9
+     - The lane model and the plan still said that a lane that goes down ends
+       a release.
+     - note
+     - The lane model and *Lichen plan*, section Protocol models, follow the
+       change.
+     - ``make model``.

@@ -618,6 +618,10 @@ These items are open. Each comes with its reason, and the run records in
 * A lane that stops publishing frames while it stays locked makes the healthy
   lanes drop frames as counted discards until it publishes again. Reset such a
   lane with ``rxN_rst_n``.
+* A frame whose release has started waits for every lane's publish steps. A
+  lane that loses lock in a release and whose ``rxN_clk`` then stops holds the
+  release, and the other lanes overflow meanwhile. Hold ``rxN_rst_n`` low
+  whenever ``rxN_clk`` may stop.
 * The kit gives no metastability constants, so no MTBF is computed. The
   simulation has no delays, so no synchronizer ever samples a changing input.
   The lane reset's hazard in the core is covered by sign-off's crossing check

@@ -172,7 +172,8 @@ Lock
 
 After reset a lane hunts. Any valid word whose bits 31:16 equal the marker code
 starts a candidate frame. A candidate frame whose CRC is good is published and
-the lane becomes locked. A candidate frame with a bad CRC is discarded, and the
+the lane becomes locked. A candidate that was skipped for want of room (see
+Buffer overflow) locks the lane without being published. A candidate frame with a bad CRC is discarded, and the
 lane hunts again from the word after its CRC word.
 
 A locked lane expects a marker at the first word of every frame. A frame with a
@@ -182,7 +183,11 @@ lock: the loss is counted, the lane hunts, and that word is also examined as a
 possible marker.
 
 A frame is published only whole and only with a good CRC, so the core never
-sees a word of a bad frame.
+sees a payload word of a bad frame. In place of a frame that a locked lane
+counts as a CRC error, the lane publishes a header entry alone. It carries the
+number that the lane expected for that frame, since the marker itself may be
+the damaged word, and the error count with this error in it. The lane leaves
+it out once that count has saturated.
 
 Buffer overflow
 ~~~~~~~~~~~~~~~
@@ -190,7 +195,8 @@ Buffer overflow
 Each lane has an elastic buffer of 64 entries. A frame needs 17 entries (one
 header and 16 payload entries). If fewer than 17 entries are free when its
 marker arrives, the frame is not stored, the lane counts an overflow and stays
-locked, and the frame's words are skipped.
+locked, and the frame's words are skipped. A hunting lane skips and counts such
+a frame in the same way, but checks its CRC.
 
 Lane counters
 ~~~~~~~~~~~~~
@@ -230,6 +236,12 @@ headers are compared. The core does not wait for the rest of the frames: each
 record is released as soon as its four entries are published.
 
 - Equal numbers release the 16 records of that frame to the allocator in order.
+  A release that has started goes on if a lane loses lock meanwhile, since the
+  lane's buffer keeps the frame whole.
+- Equal numbers where a lane holds only the header of a bad frame (see Lock)
+  discard that frame on every lane. It is counted on each lane that held it
+  whole. The bad lane has counted a CRC error instead, and a bad frame's header
+  is never counted as a discard.
 - Otherwise every frame older than the newest is discarded and counted on its
   lane, and the headers are compared again. ``a`` is older than ``b`` when
   ``(a - b) mod 65536`` is 32768 or more.
@@ -237,8 +249,13 @@ record is released as soon as its four entries are published.
   frame published in the other buffers is discarded and counted, those already
   held too. Frames still held in the down lane's buffer are compared as usual
   once it is up again, so they are discarded as older.
-- A buffer that holds three whole published frames (51 entries) while another
-  buffer holds no published header has its oldest frame discarded and counted.
+- A lane reset during a release clears that lane's buffer. The records already
+  released stay, the rest of the frame is lost, and the frame counts as one
+  discard on each lane that was not reset. A frame whose 16 records were all
+  released is not counted.
+- A buffer that holds three whole published frames (51 entries) while every
+  lane is up and another buffer holds no published header has its oldest frame
+  discarded and counted.
 
 Every header that the core reads, of a released or a discarded frame, updates
 the lane's counters shown by ``LANE_STATUS``. With 48 words of skew the earliest

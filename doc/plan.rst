@@ -33,7 +33,7 @@ readout stream.
      - 4
      - ``rxN_clk``
      - input registers, marker lock, CRC-32 per frame, packing of two words
-       per entry, publishing of good frames
+       per entry, publishing of good frames and of bad frames' headers
    * - ``elastic_buffer``
      - 4
      - ``rxN_clk``, ``core_clk``
@@ -382,11 +382,22 @@ must hold no more than 47. The deskew has to free 4 entries (7 core cycles at
 the allocator's pace) and the read pointer has to cross back (about 4 core
 cycles). This leaves about 10 core cycles for a stall at 48 words of skew and
 about 44 at 24 words. The allocator must therefore not hold a waiting record
-for more than 4 core cycles beyond its two-cycle pace. Note also that the
-discard of a buffer with 56 or more published entries (*Lichen interface*,
-section Deskew) cannot be reached while its oldest frame is whole, because of
-the same 51-entry cap. A lane that publishes nothing makes the other lanes skip
-frames as overflows.
+for more than 4 core cycles beyond its two-cycle pace. A lane that publishes
+nothing makes the other lanes skip frames as overflows.
+
+A CRC error on the latest lane must not cost more room. If the other lanes
+kept their copy of the bad frame q until the bad lane's next header, a frame
+later, the earliest lane would hold frames q, q+1 and q+2 (51 entries) at the
+marker of q+3, which needs 17 free. The deskew would have to free 4 entries
+within 102 - 69 - S lane cycles of that header (S the skew in words), about 12
+lane cycles with the synchronizer and compare, so from about 22 words of skew
+the earliest lane would also lose frame q+3. The bad lane therefore publishes
+the bad frame's header alone, written in the cycle after the CRC word and
+published when a good header would have been. The deskew discards frame q
+then, at the point where it would have released it, and one entry a cycle, so
+the earliest lane never holds more than the 45 entries above. This holds while
+the bad lane's CRC error count is below ``16'hFFFF``, because a saturated count
+leaves the header out.
 
 Lane clocks up to 300 ppm fast or slow are up to 600 ppm apart. If each lane
 sent a word on every cycle, the skew would grow by 48 words in
@@ -1138,7 +1149,10 @@ The lane and deskew model covers frames, bad CRCs, lock loss and lane resets on
 the messages between a lane, its buffer and the deskew. A message that a state
 does not expect is an error. It checks that only good frames are released,
 that records leave in frame order with equal sequences on all lanes, and that
-alignment always comes back.
+alignment always comes back. It also checks that a release, once started,
+releases every record unless a lane reset clears a buffer, that a hunting lane
+locks on its first clean frame even when its buffer has no room for it, and
+that a single CRC error costs its own frame and no other.
 
 The allocator and readout model follows the pipeline cycle by cycle, with the
 contexts, age lists, free map, link words and their cached copies, and only the
@@ -1157,8 +1171,10 @@ Model checking results
 configuration with rumur, compiles it with ``-O2 -mcx16`` and runs it with a
 300 s limit. Every rule that the models depend on is also switched off once,
 and each of those runs must fail with its expected message. The script needs
-the Debian package ``rumur``. The figures below are from one run of the script
-(11 min 20 s for 29 configurations, four threads).
+the Debian package ``rumur``. It uses four threads unless you set
+``MODEL_THREADS``, and a run name prefix as its argument (``lane``, for example)
+runs only those configurations. The figures below are from one run of the
+script with three threads (18 min 49 s for 33 configurations).
 
 .. list-table::
    :header-rows: 1
@@ -1170,24 +1186,25 @@ the Debian package ``rumur``. The figures below are from one run of the script
      - result
    * - ``lane_deskew``
      - 2 lanes, 3-entry frames, 11-entry buffers, 8 words of skew, one fault
-     - 2,049,080
-     - 41 s
+     - 2,066,261
+     - 66 s
      - pass
    * - ``lane_deskew_progress``
-     - as above at 6 words of skew, with the no-deadlock check
-     - 643,234
-     - 73 s
+     - as above at 6 words of skew, with the no-deadlock and frame-loss
+       checks
+     - 765,605
+     - 104 s
      - pass
    * - ``allocator``
      - 2 sources, 2 classes, 4 segments, 2 patch entries, two-cycle take,
        with the no-deadlock check
      - 198,193
-     - 28 s
+     - 40 s
      - pass
    * - ``allocator_five``
      - as above with 5 segments
      - 910,647
-     - 148 s
+     - 207 s
      - pass
    * - ``allocator_query``
      - as ``allocator``, with status queries on the context read
@@ -1236,7 +1253,12 @@ The lane model checks that no record joins quarters of different frames, that
 records leave in sequence order, that a buffer side in reset shows no entry
 (R7), that the published pointer moves one entry a lane cycle (R8), that a
 locked lane refuses no frame while another lane is down (R13), and that records
-can always be released again. The allocator model checks that every segment is
+can always be released again. It also checks that no release starts on a frame
+with a bad-frame header, that a release ends before its last record only after
+a lane reset has cleared a buffer, that a lane that is not locked locks at the
+CRC word of a clean frame, and, up to 7 words of skew, that no frame is lost
+without a fault and that after one CRC error no frame other than the bad one
+is refused or discarded. The allocator model checks that every segment is
 exactly one of free, in one chain and its class's age list, or taken; that the
 head, tail and count registers, every cached link word and every memory word
 agree with the abstract lists; that a take takes the oldest segment and a
@@ -1247,6 +1269,35 @@ used; that a take refused for a stale copy is neither blocked by the ingest nor
 refused as stale in the next cycle, unless the refused cycle was a status query;
 and that the readout can always return to idle. R1 to R4, R7, R8 and R13 are
 each restored once by a switch and caught.
+
+The lane model follows the mended release, hunt and bad-frame rules of the
+deskew and lane receiver, and each of them is switched off once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - run
+     - rule switched off
+     - result
+   * - ``lane_release_cut``
+     - a release goes on while a lane is unlocked (it ends when a lane goes
+       down instead)
+     - a release ends after a lock loss at the next marker, with no buffer
+       cleared
+   * - ``lane_hunt_skips``
+     - a lane that is not locked checks a candidate that finds no room, and
+       locks on a good CRC without storing it
+     - the earlier lane loses lock with three frames held and skips the next
+       clean frame unlocked
+   * - ``lane_bad_frame_rewound``
+     - a bad frame on a locked lane is published as a bad-frame header
+       (rewound with nothing published instead), at 6 words of skew
+     - the other lane holds the bad frame until the bad lane's next header
+       and refuses a later good frame
+   * - ``lane_bad_frame_released``
+     - equal heads with a bad-frame header are discarded on every lane
+     - the release starts on the bad frame
 
 The models found these faults in the plan as first written. Each fix is in the
 design, and each trace is a bench case.
@@ -1300,7 +1351,18 @@ The modeller had to decide what the plan left open. The lane model's deskew
 starts a frame only when every buffer holds it whole, which is stricter than
 the design's start at the published headers; the design's start is needed for
 48 words of skew (see Deskew in *Lichen interface*) and is covered by the skew
-run. A lane that goes down during a release ends it. An allocation changes the
+run. A release goes on while a lane is unlocked, because its buffer keeps its
+frames, and ends early only when a lane reset clears a buffer. The records
+already released then stay, the rest of the frame is stepped past on the other
+lane, and the frame is lost. The model issues a record and steps its read
+pointers in one core cycle, so a release that has released every record has
+already ended, and no loss is counted for it. A bad frame on a locked lane is
+published as a bad-frame header alone, numbered with the frame's place in the
+stream, which at one fault is the number the lane expects. When all heads are
+equal and one is a bad-frame header, the deskew discards that frame on every
+lane and steps past the bad-frame header as one entry. The three-frame rule
+acts at 9 entries while every lane is up and another buffer holds no published
+header. An allocation changes the
 old tail's next-in-chain in every register copy in its update cycle and writes
 memory a cycle later, a take whose segment is evicted between its read and its
 update starts again, and the next take waits for the previous one's accesses.
@@ -1311,7 +1373,16 @@ stage rather than refusing the next record.
 
 The lane model leaves out four lanes, full frame and buffer sizes, two faults at
 once, a core reset, the lane counters and the 16-bit sequence wrap, and its
-lane clocks are never slower than the core. The allocator model leaves out
+lane clocks are never slower than the core. Without counters it does not check
+the discard counts, and the saturated CRC error counter, which publishes no
+bad-frame header, is left out. Because its deskew waits for whole frames, the
+earlier lane at 8 words of skew skips frames with no fault at all (a trial run
+found one at 371,714 states), so the loss checks act only up to 7 words and
+run at 6. A down lane keeps its frames, however many, until it is up again. A
+hunting lane that locks on a frame it had no room for comes up, and its older
+frames are then discarded by the compare. The model issues and steps each
+record together, so a lane reset between the last record and the last read
+step of a release, and the discard count in that case, are left to the bench. The allocator model leaves out
 the time memory's data (slot-1-valid, drop-before marks and timestamps), counts
 as numbers (the eviction count is only zero or not), gap, end and response
 record contents, capture enable, the mask, bad sources, ``CLEAR``, the

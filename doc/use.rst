@@ -113,6 +113,13 @@ netlist:
        to its nearest group and spare flop. It writes the spare list to
        ``build/lichen/spares.csv``, then must fail on a copy of the database
        without spare group 5
+   * - ``sync-pairs``
+     - the 74 synchronizer pairs at SS and FF, on the final database and the
+       ECO stage's extraction: the two stages of each pair share an edge, no
+       cell or other load sits between them, their masters are those that
+       global placement listed, and the slack from one stage to the next is
+       read. It then must fail on a copy of the database with one second stage
+       moved away and a buffer between the stages of another pair
 
 Continuous integration
 ----------------------
@@ -228,6 +235,9 @@ Targets
    * - ``make clock-report``, ``gray-report``
      - skew and insertion of every clock, and the eight Gray buses, at SS and
        FF (``REPORT_ODB``, ``REPORT_SPEF``)
+   * - ``make sync-pairs``
+     - the synchronizer pairs of another database (``SYNC_ODB``), with
+       ``SYNC_SPEF`` empty to estimate parasitics before routing
    * - ``make clock-paths``
      - each clock's branches at SS and the cells on its latest and earliest
        clock paths

@@ -646,6 +646,30 @@ dict for {port chains} $chains_of {
 }
 close $file
 
+# Clock the second stage of each synchronizer pair from its first stage's leaf. The tree
+# builder put the abutting stages of some pairs on leaves that part near the root, and in
+# run sync-pairs one such pair met hold at FF by 1.1 ps, which no repair can mend, since
+# the net between the stages is dont_touch.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match *stage1_q* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        set clock_pin [[$iterm getInst] findITerm CLK]
+        if {[$clock_pin getNet] ne $leaf} {
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+            incr joined
+        }
+    }
+}
+puts "cts: $joined synchronizer second stages moved to their first stage's leaf"
+
 # Legalize the tree buffers
 detailed_placement
 check_placement -verbose

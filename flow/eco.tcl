@@ -91,6 +91,15 @@ proc slvt_share {} {
     return [expr {double($slvt) / $total}]
 }
 
+proc on_dont_touch_net {cell} {
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Give each named cell its twin in flavor, at most limit cells, and remember its master
 proc swap_cells {names flavor originals {limit 1000000}} {
     upvar $originals kept
@@ -103,8 +112,9 @@ proc swap_cells {names flavor originals {limit 1000000}} {
         set master [get_property $cell ref_name]
         set other [twin $master $flavor]
 
-        # Keep the spares' flavors, which a metal-only change inherits
-        if {$other eq "" || [string match spare_* $name]} {
+        # Keep the spares' flavors, which a metal-only change inherits, and the masters of
+        # cells on a dont_touch net, such as the synchronizer stages
+        if {$other eq "" || [string match spare_* $name] || [on_dont_touch_net $cell]} {
             continue
         }
         if {![dict exists $kept $name]} {
@@ -242,7 +252,11 @@ set index 0
 if {$hold_margin ne ""} {
     file mkdir $build/reports
     for {set round 1} {$round <= 2} {incr round} {
-        set endpoints [hold_endpoints $hold_margin]
+        # Leave out pins on dont_touch nets, so that no delay cell goes between the
+        # synchronizer stages
+        set endpoints [dict filter [hold_endpoints $hold_margin] script {name slack} {
+            expr {![[sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]] isDoNotTouch]}
+        }]
         if {![dict size $endpoints]} {
             break
         }
@@ -268,11 +282,14 @@ if {$hold_margin ne ""} {
         report_eco "hold buffers round $round, extracted"
     }
 }
-# Route again the nets that crowd a grid via pad, each with an M4 keep-out over the pad
-# while it is routed. On the routes of attempt 2 of release 2.2 the detailed router left
-# net7524's M4 wire below the pad at (143.052, 35.370) um, closer than the deck's 24 nm,
-# and reported no violation.
-set crowded {net7524 143.052 35.370}
+# Route again the nets that ECO_CROWDED names, each with an M4 keep-out over the grid via
+# pad that it crowds while it is routed, as triples of net, x and y (um). The detailed
+# router can leave an M4 wire closer to such a pad than the deck's 24 nm and report no
+# violation, which only sign-off's DRC finds.
+set crowded [expr {[info exists ::env(ECO_CROWDED)] ? $::env(ECO_CROWDED) : ""}]
+if {[llength $crowded] % 3} {
+    error "eco: ECO_CROWDED holds [llength $crowded] words, not net, x and y triples"
+}
 set block [ord::get_db_block]
 set keepouts {}
 set nets {}

@@ -67,6 +67,9 @@ foreach inst $mesh_registers {
 # Add the spare pool; its flops join the chains below
 source [file dirname [info script]]/spares.tcl
 
+# Place each synchronizer pair abutting and fixed, and keep repair off the net between its stages
+source [file dirname [info script]]/sync_pairs.tcl
+
 # Find the clock port behind a clock pin, through clock gates and buffers
 proc clock_port {iterm} {
     set net [$iterm getNet]

@@ -1,15 +1,16 @@
 -- Lichen lane and deskew protocol
 
 -- Sizes are scaled from 16 records and 17 entries a frame, 34 words a frame,
--- 64 buffer entries, the 56-entry rule and 48 words of skew.
+-- 64 buffer entries, the three-frame rule and 48 words of skew.
 const
   LANES : 2;
   RECORDS : 2;
   FRAME : 3;
   WORDS : 6;
   DEPTH : 11;
-  FULL_LEVEL : 10;
+  FULL_LEVEL : 9;
   SKEW : 8;
+  ROOM_SKEW : 7;
   WINDOW : 8;
   POSITIONS : 48;
   FAULTS : 1;
@@ -28,6 +29,10 @@ const
   COMPARE_SEQUENCES : true;
   DISCARD_ON_LANE_DOWN : true;
   STREAM_NEVER_REPEATS : true;
+  RELEASE_ENDS_ON_CLEAR : true;
+  HUNT_CHECKS_REFUSED_FRAME : true;
+  BAD_FRAME_HEADER : true;
+  BAD_FRAME_DROPPED_EVERYWHERE : true;
 
 type
   LaneIndex : 0..LANES-1;
@@ -36,7 +41,7 @@ type
   WordIndex : 0..WORDS-1;
   Level : 0..DEPTH;
   RecordIndex : 0..RECORDS-1;
-  EntryKind : enum { HEADER, PAYLOAD, GARBAGE };
+  EntryKind : enum { HEADER, BAD_HEADER, PAYLOAD, GARBAGE };
   LaneAction : enum { IDLE, GOOD_WORD, BAD_WORD, FALSE_MARKER };
 
   Entry : record
@@ -80,6 +85,9 @@ var
   released_any : boolean;
   last_sequence : Sequence;
   last_index : RecordIndex;
+  release_cleared : boolean;
+  crc_error_seen : boolean;
+  crc_sequence : Sequence;
 
 -- Lane down as the specification defines it
 function LaneDown(l : LaneIndex) : boolean;
@@ -150,6 +158,9 @@ begin
   if released_any then
     used[last_sequence] := true;
   endif;
+  if crc_error_seen then
+    used[crc_sequence] := true;
+  endif;
 
   count := 0;
   for v : Sequence do
@@ -187,6 +198,9 @@ begin
   if released_any then
     last_sequence := rename[last_sequence];
   endif;
+  if crc_error_seen then
+    crc_sequence := rename[crc_sequence];
+  endif;
 end;
 
 -- Core read pointer steps one entry
@@ -220,6 +234,50 @@ begin
   endif;
 end;
 
+function HeadWhole(l : LaneIndex) : boolean;
+begin
+  if lane[l].published_seen = 0 then
+    return false;
+  endif;
+  if isundefined(lane[l].entry[0].kind) then
+    error "deskew read an entry that was never written";
+  endif;
+  return lane[l].entry[0].kind = BAD_HEADER | lane[l].published_seen >= FRAME;
+end;
+
+-- Up to ROOM_SKEW words of skew the buffers lose no frame without a fault,
+-- and a single CRC error costs its own frame and no other.
+procedure FrameLost(s : Sequence);
+begin
+  if SKEW <= ROOM_SKEW then
+    if faults = 0 then
+      error "frame lost with no fault";
+    endif;
+    if crc_error_seen & faults = 1 & s != crc_sequence then
+      error "second frame lost after one CRC error";
+    endif;
+  endif;
+end;
+
+-- Step past the head frame, or a bad-frame header as one entry
+procedure DropHead(l : LaneIndex);
+begin
+  alias b : lane[l] do
+    if isundefined(b.entry[0].kind) then
+      error "deskew read an entry that was never written";
+    endif;
+    if b.entry[0].kind = BAD_HEADER then
+      FrameLost(b.entry[0].sequence);
+      StepRead(l);
+    else
+      ExpectEntry(l, HEADER);
+      FrameLost(b.entry[0].sequence);
+      StepRead(l);
+      b.discard_left := FRAME - 1;
+    endif;
+  endalias;
+end;
+
 -- Marker seen: store the header or count an overflow
 procedure StartFrame(l : LaneIndex; genuine : boolean; s : Sequence);
 begin
@@ -250,6 +308,9 @@ begin
     else
       cover "frame refused for lack of room" true;
       b.frame_stored := false;
+      if genuine then
+        FrameLost(s);
+      endif;
     endif;
   endalias;
 end;
@@ -264,6 +325,14 @@ begin
   alias b : lane[l] do
     s := b.position / WORDS;
     w := b.position % WORDS;
+
+    -- note the frame of a lone CRC error
+    if b.locked & faults = 1 & !crc_error_seen
+       & ((action = BAD_WORD & b.word != 0 & !isundefined(b.frame_sequence))
+          | (action = FALSE_MARKER & b.word = 0 & w = 0)) then
+      crc_error_seen := true;
+      crc_sequence := s;
+    endif;
 
     -- marker expected or hunted
     if b.word = 0 then
@@ -303,7 +372,12 @@ begin
       if b.frame_stored then
         b.checked := b.written;
       endif;
-      b.locked := true;
+      if b.frame_stored | HUNT_CHECKS_REFUSED_FRAME then
+        b.locked := true;
+      endif;
+      if !b.locked then
+        error "hunting lane passed a clean frame without locking";
+      endif;
     elsif b.frame_stored then
       cover "bad frame rewound" true;
       for i : 0..DEPTH-1 do
@@ -312,6 +386,14 @@ begin
         endif;
       endfor;
       b.written := b.checked;
+
+      -- publish a bad-frame header in its place, numbered from the stream position
+      if BAD_FRAME_HEADER & b.locked then
+        b.entry[b.written].kind := BAD_HEADER;
+        b.entry[b.written].sequence := s;
+        b.written := b.written + 1;
+        b.checked := b.written;
+      endif;
     endif;
     b.word := 0;
     undefine b.frame_sequence;
@@ -380,9 +462,7 @@ begin
       b.discard_left := b.discard_left - 1;
     elsif start then
       cover "frame discarded while another lane is down" true;
-      ExpectEntry(l, HEADER);
-      StepRead(l);
-      b.discard_left := FRAME - 1;
+      DropHead(l);
     endif;
   endalias;
 end;
@@ -407,6 +487,7 @@ begin
     endif;
   endif;
   cover "record released after a fault" faults = FAULTS;
+  cover "record released with a lane unlocked" exists l : LaneIndex do !lane[l].lock_seen endexists;
   released_any := true;
   last_sequence := s;
   last_index := next_record;
@@ -417,6 +498,7 @@ begin
   endfor;
   if next_record = RECORDS - 1 then
     releasing := false;
+    release_cleared := false;
     undefine next_record;
   else
     next_record := next_record + 1;
@@ -428,7 +510,10 @@ var
   ready : boolean;
   up : array [LaneIndex] of boolean;
   all_up : boolean;
+  cut : boolean;
   newest : Sequence;
+  equal : boolean;
+  bad : boolean;
   short : boolean;
 begin
   -- allocator takes a record every two cycles
@@ -440,17 +525,27 @@ begin
     up[l] := lane[l].lock_seen & lane[l].buffer_reset = 0;
     all_up := all_up & up[l];
   endfor;
+  short := exists l : LaneIndex do lane[l].published_seen = 0 endexists;
 
   if releasing then
-    if !all_up then
-      -- drop the rest of the frame
+    if RELEASE_ENDS_ON_CLEAR then
+      cut := exists l : LaneIndex do lane[l].buffer_reset > 0 endexists;
+    else
+      cut := !all_up;
+    endif;
+    if cut then
+      -- keep what was released and drop the rest of the frame
+      if !release_cleared then
+        error "release ended early with no buffer cleared";
+      endif;
       for l : LaneIndex do
         if lane[l].buffer_reset = 0 then
           lane[l].discard_left := RECORDS - next_record;
         endif;
       endfor;
-      cover "release cut short by a lane going down" true;
+      cover "release cut short by a lane reset" true;
       releasing := false;
+      release_cleared := false;
       undefine next_record;
     elsif ready then
       ReleaseRecord();
@@ -460,8 +555,11 @@ begin
     -- discard frames as they are published
     for l : LaneIndex do
       if lane[l].buffer_reset = 0 then
-        DiscardStep(l, DISCARD_ON_LANE_DOWN
-                       & exists m : LaneIndex do m != l & !up[m] endexists);
+        if lane[l].discard_left > 0
+           | (DISCARD_ON_LANE_DOWN & exists m : LaneIndex do m != l & !up[m] endexists) then
+          DiscardStep(l, DISCARD_ON_LANE_DOWN
+                         & exists m : LaneIndex do m != l & !up[m] endexists);
+        endif;
       endif;
     endfor;
 
@@ -470,39 +568,51 @@ begin
       DiscardStep(l, false);
     endfor;
 
-  elsif forall l : LaneIndex do lane[l].published_seen >= FRAME endforall then
+  elsif forall l : LaneIndex do HeadWhole(l) endforall then
     -- compare header sequences
     newest := 0;
+    bad := false;
     for l : LaneIndex do
-      ExpectEntry(l, HEADER);
+      if lane[l].entry[0].kind = BAD_HEADER then
+        bad := true;
+      else
+        ExpectEntry(l, HEADER);
+      endif;
       if lane[l].entry[0].sequence > newest then
         newest := lane[l].entry[0].sequence;
       endif;
     endfor;
-    if !COMPARE_SEQUENCES | forall l : LaneIndex do lane[l].entry[0].sequence = newest endforall then
+    equal := forall l : LaneIndex do lane[l].entry[0].sequence = newest endforall;
+
+    if (equal | !COMPARE_SEQUENCES) & bad & BAD_FRAME_DROPPED_EVERYWHERE then
+      cover "frame with a bad CRC dropped on every lane" true;
+      for l : LaneIndex do
+        DropHead(l);
+      endfor;
+    elsif equal | !COMPARE_SEQUENCES then
+      if bad then
+        error "release started on a frame with a bad CRC";
+      endif;
       for l : LaneIndex do
         StepRead(l);
       endfor;
       releasing := true;
+      release_cleared := false;
       next_record := 0;
     else
       cover "older frame discarded after a compare" true;
       for l : LaneIndex do
         if lane[l].entry[0].sequence < newest then
-          StepRead(l);
-          lane[l].discard_left := FRAME - 1;
+          DropHead(l);
         endif;
       endfor;
     endif;
 
   else
-    -- full buffer while another holds no whole frame
-    short := exists l : LaneIndex do lane[l].published_seen < FRAME endexists;
+    -- full buffer while another holds no published header
     for l : LaneIndex do
       if short & lane[l].published_seen >= FULL_LEVEL then
-        ExpectEntry(l, HEADER);
-        StepRead(l);
-        lane[l].discard_left := FRAME - 1;
+        DropHead(l);
       endif;
     endfor;
   endif;
@@ -621,6 +731,9 @@ startstate "lanes locked at a frame boundary"
     released_any := false;
     undefine last_sequence;
     undefine last_index;
+    release_cleared := false;
+    crc_error_seen := false;
+    undefine crc_sequence;
   end;
 
 -- One core clock edge, with at most one edge on each running lane
@@ -675,6 +788,9 @@ ruleset l : LaneIndex do
   begin
     if lane[l].clock_running then
       faults := faults + 1;
+    endif;
+    if releasing then
+      release_cleared := true;
     endif;
     alias b : lane[l] do
       b.reset_pin := true;

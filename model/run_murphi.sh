@@ -5,6 +5,8 @@ set -euo pipefail
 model_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${MODEL_BUILD:-$model_dir/../build/model}
 time_limit=300
+threads=${MODEL_THREADS:-4}
+only=${1:-}
 mkdir -p "$build_dir"
 
 for tool in rumur cc timeout; do
@@ -21,6 +23,10 @@ failures=0
 check() {
   local name=$1 model=$2 expect=$3
   shift 3
+  case $name in
+    $only*) ;;
+    *) return ;;
+  esac
   local source=$build_dir/$name.m
   local log=$build_dir/$name.log
   cp "$model_dir/$model.m" "$source"
@@ -29,7 +35,7 @@ check() {
   done
 
   echo "== $name"
-  if ! rumur --threads 4 --pack-state off --deadlock-detection stuck \
+  if ! rumur --threads "$threads" --pack-state off --deadlock-detection stuck \
        "$source" --output "$build_dir/$name.c" > "$build_dir/$name.rumur.log" 2>&1; then
     echo "FAIL: rumur could not translate $name"
     cat "$build_dir/$name.rumur.log"
@@ -83,7 +89,8 @@ check() {
 
 drop_liveness='s/^liveness .*//'
 
-# lane and deskew protocol: safety at 8 words of skew, progress at 6
+# lane and deskew protocol: safety at 8 words of skew, progress and frame
+# losses at 6
 check lane_deskew lane_deskew pass "$drop_liveness"
 check lane_deskew_progress lane_deskew pass 's/SKEW : 8;/SKEW : 6;/'
 
@@ -114,6 +121,17 @@ check lane_no_discard lane_deskew "healthy buffer overflowed" \
   's/DISCARD_ON_LANE_DOWN : true/DISCARD_ON_LANE_DOWN : false/' "$drop_liveness"
 check lane_repeat lane_deskew "out of sequence order" \
   's/STREAM_NEVER_REPEATS : true/STREAM_NEVER_REPEATS : false/' "$drop_liveness"
+
+# release, lock and bad-frame rules before the mends
+check lane_release_cut lane_deskew "release ended early with no buffer cleared" \
+  's/RELEASE_ENDS_ON_CLEAR : true/RELEASE_ENDS_ON_CLEAR : false/' "$drop_liveness"
+check lane_hunt_skips lane_deskew "hunting lane passed a clean frame without locking" \
+  's/HUNT_CHECKS_REFUSED_FRAME : true/HUNT_CHECKS_REFUSED_FRAME : false/' "$drop_liveness"
+check lane_bad_frame_rewound lane_deskew "second frame lost after one CRC error" \
+  's/BAD_FRAME_HEADER : true/BAD_FRAME_HEADER : false/' 's/SKEW : 8;/SKEW : 6;/' \
+  "$drop_liveness"
+check lane_bad_frame_released lane_deskew "release started on a frame with a bad CRC" \
+  's/BAD_FRAME_DROPPED_EVERYWHERE : true/BAD_FRAME_DROPPED_EVERYWHERE : false/' "$drop_liveness"
 
 # allocator as first written, and each fault of the design review
 check allocator_memory_read allocator "cached words match the lists" \

@@ -607,9 +607,18 @@ module allocator #(
     end
   end
 
+  // Clear the walk source with the core, since outside a walk the read falls back to it
+  // and a power-up value with several bits set would OR their contexts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_select <= '0;
+    end else if (start_turn) begin
+      walk_select <= start_select;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_turn) begin
-      walk_select <= start_select;
       walk_in_range <= start_in_range;
     end
   end

@@ -51,6 +51,7 @@ module deskew (
   logic [3:0][6:0]  base_q;
   logic [3:0][6:0]  cursor_q;
   logic [3:0]       lost_q;
+  logic [3:0]       bad_q;
 
   // Buffer read port
   logic [3:0]       read_enable_q;
@@ -91,12 +92,14 @@ module deskew (
   logic [3:0][15:0] header_crc_errors;
   logic [3:0][15:0] header_overflows;
   logic [3:0][15:0] header_lock_losses;
+  logic [3:0]       header_bad;
 
   // Round choice
   logic [3:0]       round_lanes;
   logic             round_aligned;
   logic [3:0]       older;
   logic [3:0]       discard_lanes;
+  logic [3:0]       bad_header;
 
   // Release flow
   logic             pop;
@@ -118,11 +121,11 @@ module deskew (
     end
   end
 
-  // A read pointer that is not where this round's own steps put it means
-  // that a lane reset has cleared the buffer. The lane is seen down a cycle
-  // before the clear, and the check is registered, so steps may still reach
-  // the buffer in the first three cycles of the clear. The clear lasts longer
-  // than that and ignores them.
+  // A lane reset seen during a round, or a read pointer that is not where this
+  // round's own steps put it, means that the buffer was cleared. The flag holds
+  // until the round ends, because a cleared pointer can land where the steps would
+  // have put it. Steps that reach the buffer in the first cycles of the clear are
+  // ignored by it.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       misplaced[lane] = (pending_pointer[lane] != base_q[lane] + {2'b00, step_count_q});
@@ -130,7 +133,11 @@ module deskew (
   end
 
   always_ff @(posedge clk) begin
-    lost_q <= misplaced;
+    if (state_q == IDLE) begin
+      lost_q <= 4'b0000;
+    end else begin
+      lost_q <= lost_q | misplaced | lane_clear;
+    end
   end
 
   assign lost = lost_q;
@@ -153,6 +160,7 @@ module deskew (
     assign header_crc_errors[lane] = read_data[lane][31:16];
     assign header_overflows[lane] = read_data[lane][47:32];
     assign header_lock_losses[lane] = read_data[lane][63:48];
+    assign header_bad[lane] = header_crc_errors[lane][0] ^ crc_errors_q[lane][0];
   end
 
   // Choose the lanes of the next round
@@ -184,26 +192,32 @@ module deskew (
   // Pace the release by the free record slots
   assign pop = record_valid & record_ready;
   assign occupancy = {1'b0, slot_count_q} + {2'b00, payload_read_q} + {2'b00, payload_data_q};
-  assign issue = (state_q == RELEASE) && all_up && (read_count_q != FRAME_RECORDS) && (&entry_ready)
+  // A lane that loses lock keeps its buffer, so only a cleared buffer stops a release
+  assign issue = (state_q == RELEASE) && !(|lost) && (read_count_q != FRAME_RECORDS) && (&entry_ready)
                  && (occupancy < SLOTS + {2'b00, pop});
 
   // Step past the header and every payload entry already read
-  assign release_step = (state_q == RELEASE) && all_up && (step_count_q <= read_count_q);
+  assign release_step = (state_q == RELEASE) && !(|lost) && (step_count_q <= read_count_q);
 
   // Discard one entry a cycle once it is published on every lane
   assign discard_active = active_q & ~lost;
   assign discard_step = &(~discard_active | header_ready);
+
+  // A header whose CRC error count differs from the copy stands for a frame that failed
+  // its CRC on that lane. Each counted CRC error publishes one such header, in order, and
+  // steps the count by one, so the lowest bit tells.
+  assign bad_header = bad_q | ({4{state_q == HEADER_DATA}} & round_q & ~lost & header_bad);
 
   // Name the lanes whose frame is thrown away
   always_comb begin
     discard_lanes = 4'b0000;
     if (state_q == DECIDE) begin
       if (!aligned_q) begin
-        discard_lanes = round_q & ~lost;
+        discard_lanes = round_q & ~lost & ~bad_q;
       end else if (all_up && !(|lost)) begin
-        discard_lanes = older_q;
+        discard_lanes = ((older_q == 4'b0000) ? {4{|bad_q}} : older_q) & ~bad_q;
       end
-    end else if (state_q == RELEASE && !all_up) begin
+    end else if (state_q == RELEASE && (|lost) && read_count_q != FRAME_RECORDS) begin
       discard_lanes = active_q & ~lost;
     end
   end
@@ -250,7 +264,11 @@ module deskew (
               state_q <= IDLE;
             end else if (older_q == 4'b0000) begin
               active_q <= 4'b1111;
-              state_q <= RELEASE;
+              if (|bad_q) begin
+                state_q <= DISCARD;
+              end else begin
+                state_q <= RELEASE;
+              end
             end else begin
               active_q <= older_q;
               state_q <= DISCARD;
@@ -263,7 +281,7 @@ module deskew (
           end
         end
         RELEASE: begin
-          if (!all_up) begin
+          if (|lost) begin
             active_q <= active_q & ~lost;
             state_q <= DISCARD;
           end else begin
@@ -284,6 +302,9 @@ module deskew (
           end else if (discard_step) begin
             read_step_q <= discard_active;
             step_count_q <= step_count_q + 5'd1;
+            if (step_count_q == 5'd0) begin
+              active_q <= discard_active & ~bad_q;
+            end
             if (step_count_q == LAST_STEP) begin
               state_q <= IDLE;
             end
@@ -322,6 +343,18 @@ module deskew (
   always_ff @(posedge clk) begin
     if (state_q == COMPARE) begin
       older_q <= older;
+    end
+  end
+
+  // Remember a bad-frame header until it is stepped past, since a later round reads it
+  // again after the copy has taken its count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bad_q <= '0;
+    end else if (state_q == DISCARD && discard_step && step_count_q == 5'd0) begin
+      bad_q <= (bad_header & ~discard_active) & ~lane_clear;
+    end else begin
+      bad_q <= bad_header & ~lane_clear;
     end
   end
 

@@ -63,6 +63,8 @@ module lane_rx (
   logic [31:0] low_word_q;
   logic [31:0] crc_q;
   logic        locked_q;
+  logic [15:0] frame_sequence_q;
+  logic [15:0] expected_q;
 
   // Buffer pointers
   logic [6:0]  local_pointer_q;
@@ -92,14 +94,21 @@ module lane_rx (
   logic        lock_lost;
   logic        payload_word;
   logic        entry_done;
+  logic        checked_word;
+  logic        last_word;
   logic        crc_word;
   logic        crc_good;
   logic        frame_good;
   logic        frame_bad;
+  logic        candidate_good;
+  logic        bad_counted;
   logic        entry_write;
+  logic        write_any;
   logic [31:0] crc_base;
   logic [31:0] crc_input;
   logic [31:0] crc_next;
+  logic [15:0] header_crc_errors;
+  logic [15:0] header_sequence;
   logic [63:0] header;
 
   // Register the lane inputs
@@ -120,14 +129,26 @@ module lane_rx (
   assign lock_lost = first_word & ~word_marker & locked_q;
   assign payload_word = word_valid_q & in_frame_q & (word_index_q != CRC_INDEX);
   assign entry_done = payload_word & ~word_index_q[0];
-  assign crc_word = word_valid_q & in_frame_q & (word_index_q == CRC_INDEX);
+  assign checked_word = word_valid_q & frame_busy & (word_index_q != CRC_INDEX);
+  assign last_word = word_valid_q & frame_busy & (word_index_q == CRC_INDEX);
+  assign crc_word = last_word & in_frame_q;
   assign crc_good = (word_q == ~crc_q);
   assign frame_good = crc_word & crc_good;
   assign frame_bad = crc_word & ~crc_good;
   assign entry_write = frame_start | entry_done;
 
-  // Step the CRC over one word. It starts on every marker, since the CRC of
-  // a skipped frame is never checked, which keeps the space check off this path.
+  // A hunting lane also checks a frame that it skips for want of room, and locks on it,
+  // so that a full buffer cannot keep it hunting
+  assign candidate_good = last_word & skipping_q & ~locked_q & crc_good;
+
+  // Publish a bad frame on a locked lane as a header entry alone, so that the deskew drops
+  // that frame on the other lanes at once. It is left out once the error count saturates,
+  // since the deskew tells the header by a change of that count.
+  assign bad_counted = frame_bad & locked_q & (crc_errors_q != COUNT_MAX);
+  assign write_any = entry_write | bad_counted;
+
+  // Step the CRC over one word. It starts on every marker, which keeps the space
+  // check off this path.
   assign crc_base = marker_word ? 32'hFFFFFFFF : crc_q;
   assign crc_input = crc_base ^ word_q;
 
@@ -138,8 +159,22 @@ module lane_rx (
   end
 
   always_ff @(posedge clk) begin
-    if (marker_word || payload_word) begin
+    if (marker_word || checked_word) begin
       crc_q <= crc_next;
+    end
+  end
+
+  // Number each frame the lane takes, so that a bad one is published under the number
+  // that the link sent rather than its possibly damaged marker
+  always_ff @(posedge clk) begin
+    if (marker_word) begin
+      frame_sequence_q <= word_q[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_word) begin
+      expected_q <= (crc_good ? frame_sequence_q : expected_q) + 16'd1;
     end
   end
 
@@ -182,6 +217,9 @@ module lane_rx (
       local_pointer_q <= local_pointer_q + 7'd1;
     end else if (frame_good) begin
       committed_pointer_q <= local_pointer_q;
+    end else if (bad_counted) begin
+      local_pointer_q <= committed_pointer_q + 7'd1;
+      committed_pointer_q <= committed_pointer_q + 7'd1;
     end else if (frame_bad) begin
       local_pointer_q <= committed_pointer_q;
     end
@@ -205,7 +243,7 @@ module lane_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_q <= 1'b0;
-    end else if (frame_good) begin
+    end else if (frame_good || candidate_good) begin
       locked_q <= 1'b1;
     end else if (lock_lost) begin
       locked_q <= 1'b0;
@@ -231,21 +269,24 @@ module lane_rx (
     end
   end
 
-  // Write the header at the marker and every payload pair
-  assign header = {lock_losses_q, overflows_q, crc_errors_q, word_q[15:0]};
+  // Write the header at the marker and every payload pair. A bad frame's header counts
+  // its own error and carries the expected number.
+  assign header_crc_errors = bad_counted ? crc_errors_q + 16'd1 : crc_errors_q;
+  assign header_sequence = bad_counted ? expected_q : word_q[15:0];
+  assign header = {lock_losses_q, overflows_q, header_crc_errors, header_sequence};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_write_q <= 1'b0;
     end else begin
-      buffer_write_q <= entry_write;
+      buffer_write_q <= write_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_write) begin
-      buffer_write_address_q <= local_pointer_q[5:0];
-      buffer_write_data_q <= frame_start ? header : {word_q, low_word_q};
+    if (write_any) begin
+      buffer_write_address_q <= bad_counted ? committed_pointer_q[5:0] : local_pointer_q[5:0];
+      buffer_write_data_q <= entry_done ? {word_q, low_word_q} : header;
     end
   end
 

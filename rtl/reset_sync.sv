@@ -7,17 +7,18 @@ module reset_sync (
   output logic rst_n
 );
 
-  logic stage1_q;
+  logic stage1_q_n;
   logic stage2_q;
 
-  // Assert at once, release after two edges
+  // Assert at once, release after two edges. The first stage holds the inverted value,
+  // as in sync_2ff, so that no cell sits between the stages.
   always_ff @(posedge clk or negedge raw_rst_n) begin
     if (!raw_rst_n) begin
-      stage1_q <= 1'b0;
+      stage1_q_n <= 1'b1;
       stage2_q <= 1'b0;
     end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
+      stage1_q_n <= 1'b0;
+      stage2_q <= ~stage1_q_n;
     end
   end
 

@@ -9,17 +9,19 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage1_q_n;
   logic [WIDTH-1:0] stage2_q;
 
-  // Resample twice
+  // Resample twice. The kit's asynchronously cleared flop has a QN output only, so the
+  // first stage holds the inverted value and its QN drives the second stage's D with no
+  // cell between them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_q <= '0;
+      stage1_q_n <= '1;
       stage2_q <= '0;
     end else begin
-      stage1_q <= d;
-      stage2_q <= stage1_q;
+      stage1_q_n <= ~d;
+      stage2_q <= ~stage1_q_n;
     end
   end
 

@@ -49,6 +49,14 @@ what = "unread_input"
 names = ["command_data[16]", "command_data[17]", "command_data[18]", "command_data[19]"]
 reason = "bits 19:16 of a header's immediate are defined by no command, and argument words carry their values in bits 15:0"
 
+# Deskew, lane lock and power-up cases, a second bench of the top
+[[extra_bench]]
+top = "lichen_faults_tb"
+files = ["tests/faults/lichen_faults_tb.sv"]
+plusargs = ["+test=release_lock_loss", "+test=release_lane_reset", "+test=relock", "+test=crc_skew",
+            "+test=crc_lane_down", "+test=crc_after_skip", "+test=crc_lane_reset", "+test=power_up",
+            "+test=power_up +reset_cycles=400"]
+
 # Macros: the kit's views with our own simulation models
 [[macro]]
 name = "fakeregfile_64x64"

@@ -39,6 +39,7 @@ function_lane() {
     step vectors make check-vectors
     step power-cases make power-cases
     step core-path make core-path
+    step faults make faults
     step function make function FUNCTION_JOBS=6
     step lock-1125 signoff run signoff/lichen-1125.toml --only lock,design --out build/signoff/lock-1125
     step reset-sim make reset-sim
@@ -55,7 +56,7 @@ function_pid=$!
 wait $flow_pid $function_pid
 
 # Count the steps
-for name in model-tests vectors power-cases core-path function lock-1125 flow scan-shift spare-census reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
+for name in model-tests vectors power-cases core-path faults function lock-1125 flow scan-shift spare-census reset-sim reset-gate eco-procs lane-clear early-1062 early-1125; do
     if [ -f "$logs/$name.passed" ]; then
         passed=$((passed + 1))
     else

@@ -5,7 +5,7 @@ import sys
 
 import odb
 
-FLOP = "u_buffer0.u_write_pointer_sync.stage1_q[3]"
+FLOP = "u_buffer0.u_write_pointer_sync.stage1_q_n[3]"
 
 db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])

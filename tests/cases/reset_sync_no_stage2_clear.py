@@ -4,22 +4,22 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-CLEAR = """      stage1_q <= 1'b0;
+CLEAR = """      stage1_q_n <= 1'b1;
       stage2_q <= 1'b0;
     end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
+      stage1_q_n <= 1'b0;
+      stage2_q <= ~stage1_q_n;
     end
   end
 """
-PLAIN = """      stage1_q <= 1'b0;
+PLAIN = """      stage1_q_n <= 1'b1;
     end else begin
-      stage1_q <= 1'b1;
+      stage1_q_n <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage2_q <= stage1_q;
+    stage2_q <= ~stage1_q_n;
   end
 """
 
