@@ -616,8 +616,9 @@ These items are open. Each comes with its reason, and the run records in
   always return to idle. A take waits at most two cycles for a fresh copy of
   its source's context.
 * A lane that stops publishing frames while it stays locked makes the healthy
-  lanes drop frames as counted discards until it publishes again. Reset such a
-  lane with ``rxN_rst_n``.
+  lanes lose frames, as counted discards and as overflows, until it publishes
+  again (see *Lichen interface*, section Deskew). Reset such a lane with
+  ``rxN_rst_n``.
 * A frame whose release has started waits for every lane's publish steps. A
   lane that loses lock in a release and whose ``rxN_clk`` then stops holds the
   release, and the other lanes overflow meanwhile. Hold ``rxN_rst_n`` low

@@ -173,8 +173,9 @@ Lock
 After reset a lane hunts. Any valid word whose bits 31:16 equal the marker code
 starts a candidate frame. A candidate frame whose CRC is good is published and
 the lane becomes locked. A candidate that was skipped for want of room (see
-Buffer overflow) locks the lane without being published. A candidate frame with a bad CRC is discarded, and the
-lane hunts again from the word after its CRC word.
+Buffer overflow) locks the lane without being published. A candidate frame with
+a bad CRC is discarded without being counted, and the lane hunts again from the
+word after its CRC word.
 
 A locked lane expects a marker at the first word of every frame. A frame with a
 good CRC is published. A frame with a bad CRC is discarded and counted as a CRC
@@ -242,8 +243,8 @@ record is released as soon as its four entries are published.
   discard that frame on every lane. It is counted on each lane that held it
   whole. The bad lane has counted a CRC error instead, and a bad frame's header
   is never counted as a discard.
-- Otherwise every frame older than the newest is discarded and counted on its
-  lane, and the headers are compared again. ``a`` is older than ``b`` when
+- Otherwise every frame older than another head is discarded and counted on
+  its lane, and the headers are compared again. ``a`` is older than ``b`` when
   ``(a - b) mod 65536`` is 32768 or more.
 - While a lane is down (unlocked, or its lane or buffer in reset), every whole
   frame published in the other buffers is discarded and counted, those already
@@ -256,6 +257,12 @@ record is released as soon as its four entries are published.
 - A buffer that holds three whole published frames (51 entries) while every
   lane is up and another buffer holds no published header has its oldest frame
   discarded and counted.
+
+A lane that stays locked but publishes nothing (its clock stopped, say) holds
+the compare up. The other buffers then discard at three whole frames, and where
+frames come back to back some of their markers still find fewer than 17
+entries free, so the other lanes lose frames both as counted discards and as
+overflows.
 
 Every header that the core reads, of a released or a discarded frame, updates
 the lane's counters shown by ``LANE_STATUS``. With 48 words of skew the earliest
@@ -389,7 +396,8 @@ source's chain, oldest first, onto the readout stream, and ends with an end
 record. Only the segments that the chain holds when the command is accepted are
 read: the count taken then is reduced by each segment that the readout takes and
 by each segment of the source that is evicted, and the readout ends when the
-count reaches zero or the chain is empty. Records stored during the readout into
+count reaches zero or the chain is empty. A ``READOUT`` that waits behind a
+running one takes that count when it starts, after the running walk has ended. Records stored during the readout into
 segments created after the command stay in the store.
 
 For each segment taken, the stream carries in this order:
@@ -400,8 +408,10 @@ For each segment taken, the stream carries in this order:
 #. the segment's records, one or two, oldest first.
 
 A taken segment is removed from the chain and its age list at once, is never
-evicted and never receives another record, and becomes free after its records
-are sent. The newest segment of a source, if taken while it holds one record,
+evicted and never receives another record, and becomes free once its records
+have been read from the store into the readout, which can be before they are
+on the stream. How far the walk takes segments ahead of the stream is free (up
+to three), and ``SOURCE_STATUS`` shows the chain without them. The newest segment of a source, if taken while it holds one record,
 is closed, so the next record of the source starts a new segment.
 
 When the walk ends, the source's eviction count is read and cleared once more,
@@ -459,7 +469,8 @@ reset or a cut packet.
      - immediate
 
 A packet takes effect when its last argument word is accepted, or with its
-header when it has none. A header that arrives before the last argument of the
+header when it has none. A status command that arrives while a response waits
+takes effect when that response leaves (see Order of events). A header that arrives before the last argument of the
 previous packet cuts that packet, which then has no effect. Argument words
 outside a packet are ignored. A packet with an unknown opcode, or with a
 number of argument words other than the table gives, is consumed and has no
@@ -505,6 +516,10 @@ effect.
      - bits 5:0: source
      - sends a source status response
 
+Immediate bits outside a command's field are ignored (bits 19:6 of
+``READOUT`` and ``SOURCE_STATUS``, 19:2 of ``LANE_STATUS``, 19:1 of
+``CAPTURE``, and all of them in ``SOURCE_MASK`` and ``CLEAR``).
+
 After a core reset capture is enabled and every source is enabled.
 
 Responses
@@ -545,21 +560,34 @@ an empty chain reports class 0.
      - bad source records
      - 0
 
+The frame discard counts and the bad source count saturate at ``16'hFFFF``,
+like the lane counters and the eviction and drop counts.
+
 Order of events
 ---------------
 
 Commands are accepted in order. ``CAPTURE``, ``SOURCE_MASK`` and ``CLEAR``
 act on the records that reach the allocator after the cycle in which the packet
-takes effect.
+takes effect. When a record reaches the allocator is free. At rest, record
+``k`` of a frame reaches it about 12 + 2k core cycles after the latest lane's
+CRC word.
 
-A response record is sent at the next record boundary of the readout stream,
-ahead of any further record of a running readout, and never between the two
-beats of a record. One response can wait, so ``command_ready`` is 0 while a
-response waits and a second status command has arrived.
+A response is built a few cycles after its command is accepted (a
+``SOURCE_STATUS`` also waits for its query). It is sent at the first record
+boundary of the readout stream after that, ahead of any further record of a
+running readout, and never between the two beats of a record. Up to two
+records of a running readout that start after the command can therefore go
+ahead of the response. One response can wait, so ``command_ready`` is 0 while a
+response waits and a second status command has arrived. That second command is
+executed, and its counts and flags read, when the waiting response leaves for
+the stream, not when it is accepted. No other command acts in between.
 
-A ``READOUT`` command that arrives while a readout runs waits, and
-``command_ready`` is 0 until the running readout's end record has been sent and
-the waiting readout has started.
+A ``READOUT`` command that arrives while a readout runs waits. The port word
+is registered, so one more word can be accepted after it. A ``READOUT`` in that
+word waits behind the first, and any other command acts as it would without a
+waiting ``READOUT`` (a ``CAPTURE`` there acts at once). ``command_ready`` is
+then 0 until the running readout's end record has been sent and the last
+waiting readout has started.
 
 Where requests meet on one resource, the outcome is as follows.
 

@@ -172,8 +172,8 @@ Clocks, resets and modes
      - period
      - source and contents
    * - ``core_clk``
-     - 1.0625 GHz
-     - 0.941 ns
+     - 1.0625 GHz, or 1.125 GHz in the 1.125 GHz grade
+     - 0.941 ns, or 0.888 ns
      - I/O die PLL. Buffer read sides, deskew, allocator, record store,
        readout and command.
    * - ``rx0_clk`` to ``rx3_clk``
@@ -382,8 +382,11 @@ must hold no more than 47. The deskew has to free 4 entries (7 core cycles at
 the allocator's pace) and the read pointer has to cross back (about 4 core
 cycles). This leaves about 10 core cycles for a stall at 48 words of skew and
 about 44 at 24 words. The allocator must therefore not hold a waiting record
-for more than 4 core cycles beyond its two-cycle pace. A lane that publishes
-nothing makes the other lanes skip frames as overflows.
+for more than 4 core cycles beyond its two-cycle pace. While a locked lane
+publishes nothing, only the discard at three whole frames (51 entries,
+*Lichen interface*, section Deskew) frees the other buffers. Where frames come
+back to back some of their markers still find fewer than 17 entries free, so
+the other lanes lose frames both as discards and as overflows.
 
 A CRC error on the latest lane must not cost more room. If the other lanes
 kept their copy of the bad frame q until the bad lane's next header, a frame
@@ -735,7 +738,9 @@ within 30 um (56 copies of 14 gates on the placement of run full-pass).
 An ICG at a tap takes the place of a tree buffer, and no register sits behind
 two gates, so the core stays within about 300 ps. The first tree build
 measures it, because the gated stage is the largest unknown in the budget.
-Trunks use double width and spacing, and clock wire is estimated on M5. Each
+Trunks use double spacing, and clock wire is estimated on M5. They keep single
+width, because a double-width wire at a via breaks the kit's rectangle-only
+rule on M4 and M5. Each
 macro clock pin has a clock gate of its own, enabled by the macro's own enable
 (``ce_in``, or the register file's ``wen_in`` and ``ren_in``), because the
 macros' clock pin energy does not depend on the enable and the workload
@@ -1121,14 +1126,16 @@ CDC stands for the reference document *Why is one flip-flop not enough to
 bring a signal into another clock domain?* and Timing for *Timing, Hazards &
 Metastability*. A Gray bus is safe only if a sample can mix no more than two
 successive values. Its launch bound and spread together, 0.6 + 0.12 = 0.72 ns,
-stay inside 0.941 ns, the shortest period that steps a pointer. The bounds are
+stay inside 0.888 ns, the shortest period that steps a pointer (the core
+clock at the 1.125 GHz grade). The bounds are
 ``set_max_delay 0.6 -ignore_clock_latency`` with ``set_false_path -hold`` on
 the named paths. An AND of two active-low resets can glitch only toward
 release while the other reset is low, and the asynchronous clear overrides
 that at once, so the gate needs no register in front of the synchronizers.
 The kit gives no metastability constants, so the MTBF cannot be computed. Each
 synchronizer pair is placed adjacent and gets most of a destination period to
-resolve (about 870 ps in the core and 1,210 ps in a lane).
+resolve (about 820 ps in the core at the 1.125 GHz grade and 1,210 ps in a
+lane).
 
 Verification
 ------------
@@ -1321,7 +1328,8 @@ design, and each trace is a bench case.
        makes the healthy lanes refuse frames.
      - The rule acts at three whole frames (51 entries). R13 holds for lanes
        that are down. A lane that stops publishing while locked costs the
-       other lanes counted overflows until it publishes again or is reset.
+       other lanes frames, as counted discards and as overflows, until it
+       publishes again or is reset.
    * - 3
      - A tail's link word is never in memory, so a take of a one-segment chain
        reads a word that was never written.
