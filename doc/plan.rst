@@ -1133,9 +1133,29 @@ the named paths. An AND of two active-low resets can glitch only toward
 release while the other reset is low, and the asynchronous clear overrides
 that at once, so the gate needs no register in front of the synchronizers.
 The kit gives no metastability constants, so the MTBF cannot be computed. Each
-synchronizer pair is placed adjacent and gets most of a destination period to
-resolve (about 820 ps in the core at the 1.125 GHz grade and 1,210 ps in a
-lane).
+synchronizer pair gets most of a destination period to resolve (about 820 ps in
+the core at the 1.125 GHz grade and 1,210 ps in a lane), and no cell sits between its stages. The
+kit's asynchronously cleared flop has a QN output only, so the first stage of
+``sync_2ff`` and ``reset_sync`` holds the inverted value, and its QN drives the
+second stage's D alone.
+
+Each of the 74 pairs (56 Gray pointer bits, 4 lock levels, 4 lane release
+levels and 10 reset synchronizers) is placed adjacent. After global placement
+its two stages are put side by side in one row, at the free sites nearest the
+midpoint of where global placement had them, and fixed there (FIRM). The net
+between the stages is dont_touch, so no repair or ECO step buffers it, the ECO
+stage keeps the cells on it, and the clock tree stage clocks the second stage
+from the first stage's leaf. The second stage's output, which in a reset
+synchronizer drives a reset tree, is buffered as usual. A pair is adjacent
+when its two cells share an edge, abutting in one row or stacked in
+neighbouring rows, so that their facing edges are 0 um apart. Two abutting
+``DFFASRHQNx1`` cells have their centres 1.404 um apart. ``make sync-pairs``
+holds every pair to that bound and to an empty net between the stages.
+In run sync-pairs, on the tree stage's database with placement parasitics,
+all 74 pairs abutted in one row with nothing between the stages. The wire
+between the stages was 0.30 to 2.50 um from pin to pin, and the slack from one
+stage to the next was 689 to 1,170 ps of setup and 28.3 to 32.1 ps of hold at
+SS, and 8.8 to 12.1 ps of hold at FF. The run did not reach routing.
 
 Verification
 ------------

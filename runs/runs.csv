@@ -104,3 +104,5 @@ attempt-2,2026-12-26,cd9068d,route,-10.7,54.3,361.6,424.1,421.2,391.3,-247,11.6,
 attempt-2,2026-12-26,cd9068d,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112
 eco-slew,2026-12-26,3ae76b6,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112
 eco-reroute,2026-12-26,uncommitted,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112
+sync-pairs,2026-12-26,3a2bf1a,place,52.5,90.9,377.4,422.6,458.0,419.3,0,-5.6,-12.3,,,7508,49774
+sync-pairs,2026-12-26,3a2bf1a,cts,-8.9,51.0,366.7,412.7,433.1,396.3,-18,5.5,2.4,,,7968,52698
