@@ -190,17 +190,13 @@ foreach pair $pairs {
         }
     }
 
-    # Wire: routed length, or the pins' distance before routing, and the delay from QN to D
-    set wire_from routed
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        set length [um [[$net getWire] getLength]]
-    } else {
-        set wire_from pins
-        set pin1 [[$first findITerm QN] getBBox]
-        set pin2 [[$second findITerm D] getBBox]
-        set length [um [expr {abs([$pin1 xMin] + [$pin1 xMax] - [$pin2 xMin] - [$pin2 xMax]) / 2
-            + abs([$pin1 yMin] + [$pin1 yMax] - [$pin2 yMin] - [$pin2 yMax]) / 2}]]
-    }
+    # Wire: the pins' distance, and the delay from QN to D, which takes the routed wire from
+    # the SPEF. dbWire's getLength reaches Tcl as a pointer, so the routed length is not read.
+    set wire_from pins
+    set pin1 [[$first findITerm QN] getBBox]
+    set pin2 [[$second findITerm D] getBBox]
+    set length [um [expr {abs([$pin1 xMin] + [$pin1 xMax] - [$pin2 xMin] - [$pin2 xMax]) / 2
+        + abs([$pin1 yMin] + [$pin1 yMax] - [$pin2 yMin] - [$pin2 yMax]) / 2}]]
     set cell1 [get_cells -quiet [$first getName]]
     set from_pin [get_pins -quiet -of_objects $cell1 -filter "lib_pin_name == QN"]
     set to_pin [get_pins -quiet -of_objects [get_cells -quiet [$second getName]] -filter "lib_pin_name == D"]

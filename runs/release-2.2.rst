@@ -413,6 +413,10 @@ Boundary against release 1.2
 of release 1.2's commit aaf5469 found attempt 1's final DEF equal in die area
 and in all 1,497 pins, and the copy with ``command_ready`` moved failed as it
 must. ``flow/compare_def.py --boundary`` found attempt 2's final DEF equal too.
+Attempt 3's final DEF (run mends) is equal as well, in die area and all 1,497
+pins, against the grid DEF of a new build of aaf5469, and its copy with
+``command_ready`` moved failed (the comparison and the broken case were run by
+hand, as ``make compare-boundary`` runs them, beside the run's own checks).
 
 CI
 --
@@ -428,19 +432,78 @@ tie nets renamed and the spare census in CI, passed 15 steps, 0 failed, in
 Attempt 2's ``make signoff`` was stopped in its model comparison at the end
 of the session, after its views had passed.
 
+Attempt 3
+---------
+
+Before the third attempt was built, five faults of the deskew, the lane
+receiver and the allocator were mended in the RTL, and the synchronizer pairs
+were placed together (commit a088d1f, runs/lane-mends.rst). The release's RTL
+is therefore no longer release 2.1's. Attempt 3 is run mends: ``make signoff
+RECORD=1`` from a shallow clone of a088d1f beside the lock, on 8 threads,
+which built the layout from nothing in 2 h 21 min. Its ECO stage no longer
+routes attempt 2's ``net7524`` again, since the new layout has no such net.
+The keep-out step now takes its nets from ``ECO_CROWDED`` and ran with none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - attempt 3
+   * - ``signoff run``, whole
+     - SIGNOFF PASS at both grades
+     - ``lichen`` FAIL on ``goals`` alone (27 passed), ``lichen-1125``
+       FAIL on ``goals`` alone (27 passed)
+   * - setup at SS, 888 ps
+     - at least +15.1 ps
+     - +16.1 ps (ECO stage)
+   * - hold at FF
+     - at least +3.0 ps
+     - +2.85 ps
+   * - power at TT
+     - 74.0 and 75.0 mW
+     - 73.7 mW, 74.9 mW
+   * - standard cell area
+     - under 8,176.77 um2
+     - 8,200.7 um2
+   * - ``core_clk`` skew and insertion at SS, macro pins in
+     - at most 73.0 ps and 322.4 ps
+     - 77.0 ps, 312.3 ps (``make clock-report``; sign-off's figure 75.7 ps)
+   * - lane clock skew at SS, macro pins in
+     - at most 44.5 ps
+     - up to 44.2 ps
+   * - static IR drop
+     - at most 2.83%
+     - 1.66%, 1.68%
+   * - SLVT share
+     - at most 13.2%
+     - 5.7%
+   * - hold buffers and delay cells
+     - at most 1,400
+     - 1,449 (1,055 delay cells, 394 buffers)
+   * - spare pool
+     - 1 to 2% of cells, within 30 um
+     - 47 groups, 927 cells, 1.70%, 123.41 um2; at most 20.5 um to a group
+       and 19.5 um to a spare flop of the register's clock
+
+The area, hold and skew targets were missed. The mends add about 96 um2 of
+logic, and the tree came out less balanced than in attempts 1 and 2 (75.9 ps
+of ``core_clk`` skew at the tree stage against 46.9 ps), with more hold cells
+after it. The ECO stage's SLVT recovery took hold at FF from +3.0 ps back to
++2.85 ps. Since sign-off failed, ``--release`` was not run, and the area miss
+stands in ``tb/pending`` for both grades.
+
 Open
 ----
 
-- Release 2.2 is not released. The third attempt, the last that the release
-  allows, is HEAD's flow: attempt 2's layout with the ECO stage above. It
-  must be built from nothing by one ``make signoff RECORD=1`` from a shallow
-  clone, pass sign-off whole at both grades, and get ``--release`` at both.
-  If it misses, the release is the best layout that meets the pool's bounds,
-  with its miss in ``tb/pending``.
+- Release 2.2 is not released. All three attempts are spent. Attempt 3 meets
+  the pool's bounds, with the misses above.
 - Why the detailed router took ``net7524``'s gap to the via pad for legal is
-  not known. The keep-out answers that one wire, by name.
-- ``rx3_clk`` reaches 175.5 ps at SS in attempt 1 and 179.6 ps in attempt 2,
-  over the plan's lane tree budget of 170 ps (the limit is 350 ps).
+  not known. The keep-out step answers such wires by name.
+- ``rx3_clk`` reached 175.5 ps at SS in attempt 1 and 179.6 ps in attempt 2,
+  over the plan's lane tree budget of 170 ps (the limit is 350 ps). In
+  attempt 3 the lane trees reach at most 160.4 ps, with lane skew up to
+  44.2 ps (``make clock-report``, macro pins in).
 - The repair census counts the spare gates and flops as synthesis cells and
   the spare ties as ties, by their names. Its count of hold buffers and delay
   cells (1,121 in attempt 1) leaves the spares' delay cells out for that

@@ -106,3 +106,8 @@ eco-slew,2026-12-26,3ae76b6,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,1
 eco-reroute,2026-12-26,uncommitted,eco,16.2,35.2,308.2,383.1,346.1,328.7,0,11.6,3.4,,,17314,126112
 sync-pairs,2026-12-26,3a2bf1a,place,52.5,90.9,377.4,422.6,458.0,419.3,0,-5.6,-12.3,,,7508,49774
 sync-pairs,2026-12-26,3a2bf1a,cts,-8.9,51.0,366.7,412.7,433.1,396.3,-18,5.5,2.4,,,7968,52698
+mends,2026-12-26,a088d1f,place,99.4,103.5,340.4,390.7,449.5,371.0,0,-6.8,-12.1,,,7684,50829
+mends,2026-12-26,a088d1f,cts,-7.7,64.4,358.6,370.3,413.6,326.9,-44,5.0,4.8,,,8143,53760
+mends,2026-12-26,a088d1f,groute,20.2,57.8,341.1,341.3,379.4,306.9,0,6.8,5.0,,,8201,54538
+mends,2026-12-26,a088d1f,route,-2.8,47.9,341.2,366.1,406.8,341.4,-14,10.4,-3.3,,,17314,126235
+mends,2026-12-26,a088d1f,eco,16.1,33.4,313.5,296.0,342.9,282.6,0,10.5,2.8,,,17314,126235

@@ -10,8 +10,8 @@ and about 48,000 cells in ASAP7, placed flat.
 
 ![Routed layout](runs/lichen_route.png)
 
-The picture shows M4 (orange) and M5 (green) of routed release 2.1 (run
-release-2.1, commit d28a1f1, drawn by `make image-route`'s command from that
+The picture shows M4 (orange) and M5 (green) of the routed layout of run
+mends (commit a088d1f, drawn by `make image-route`'s command from that
 build's final DEF), with the macros in grey:
 the record banks in two pairs along the north edge, the link and time
 memories at the foot of the center column, and the lane register files on
@@ -19,52 +19,61 @@ the south edge.
 
 ![Spare groups](runs/lichen_spares.png)
 
-The spare groups of release 2.2's layout, drawn by `make image-spares`'s
-command from the final DEF and spare list of run attempt-1 (commit 0c82f4f):
-red squares hold spare gates and `core_clk` flops, blue ones also spare flops
-of a lane clock. The macros are grey and the M5 straps faint green.
+The spare groups of run mends' layout, drawn by `make image-spares`'s command
+from that build's final DEF and spare list (commit a088d1f): red squares hold
+spare gates and `core_clk` flops, blue ones also spare flops of a lane clock.
+The macros are grey and the M5 straps faint green. The pool took 47 groups
+and 927 cells there, 1.70% of the standard cells and 123.41 um2.
 
 ## Results
 
-Every figure is from one build, run release-2.1: `make signoff RECORD=1`
-from a shallow clone of commit d28a1f1 beside the specification's lock, on
-8 threads, which built the layout from nothing in 1 h 06 min and signed it
-off at both grades with the power and area goals in (runs/release-2.1.rst).
-Its final DEF equals that of attempt 2, which was signed off before it.
+Every figure is from one build, run mends: `make signoff RECORD=1` from a
+shallow clone of commit a088d1f beside the specification's lock, on 8
+threads, which built the layout with the lane and deskew mends, the spare pool
+and the synchronizer pairs from nothing in 2 h 21 min (runs/lane-mends.rst).
+It is not signed off: at both grades sign-off failed on the area goal alone,
+8,200.7 um2 against 8,176.7 um2.
 
 | target | limit | 1.0625 GHz (`lichen`) | 1.125 GHz (`lichen-1125`) |
 |---|---|---|---|
-| `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
-| `signoff run --release`, same build | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed |
-| setup at SS, TT, FF | 0 | +34.6, +115.2, +157.2 ps | +16.3, +115.2, +157.2 ps |
-| hold at SS, TT, FF | 0 | +5.3, +4.4, +3.2 ps | +5.3, +4.4, +3.2 ps |
-| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 63.1 ps, 292.6 ps | the same |
-| fabric_clk skew and insertion at SS | 80 ps, 350 ps | 21.0 ps, 192.8 ps | the same |
-| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 18.9 to 44.5 ps; 149.8 to 160.4 ps | the same |
-| clock pin slew at TT | 60 ps | 33.9 ps | the same |
-| Gray bus spread and delay, SS and FF | 120 ps, 600 ps | 55.3 ps worst spread, 196.3 ps worst delay | the same |
-| static IR drop | 3% | 2.11% | 2.20% |
-| power at TT (workload) | goal: 99.7 mW and 102.2 mW, 5% under release 2.0 | 73.0 mW (release 2.0: 105.0) | 74.1 mW (release 2.0: 107.6) |
-| standard cell area (`cell_area_um2`) | goal: under release 2.0's 8,176.77 um2 | 7,934.84 um2 | the same |
-| hold buffers and delay cells, final database | release 2.1: at most half of release 2.0's 4,332 | 1,247 | the same |
-| DRC, LVS | clean | 0 violations, LVS passes | the same |
-| SLVT share | at most 25% (release 2.1: at most 13.2%) | 4.2% of cells | the same |
-| cells (synthesis) | about 48,000, at most 96,000 | 47,068 (43,073 without ties and buffers) | the same |
-| die outline and pins | release 1.2's | equal to a build of aaf5469's files (`make compare-boundary`) | the same |
-| utilization, logic and macros | 52% at floorplan | 52.5% at floorplan, 59.3% final | the same |
+| `signoff run`, whole | SIGNOFF PASS | FAIL, `goals` (cell area); 27 passed | FAIL, `goals` (cell area); 27 passed |
+| setup at SS, TT, FF | 0 | +40.5, +113.3, +149.9 ps | +16.1, +113.3, +149.9 ps |
+| hold at SS, TT, FF | 0 | +10.5, +9.2, +2.8 ps | +10.5, +9.2, +2.8 ps |
+| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 77.0 ps, 312.3 ps | the same |
+| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 13.5 to 44.2 ps; 152.6 to 160.4 ps | the same |
+| static IR drop | 3% | 1.66% | 1.68% |
+| power at TT (workload) | goal: 74.0 mW and 75.0 mW | 73.7 mW | 74.9 mW |
+| standard cell area (`cell_area_um2`) | goal: under 8,176.77 um2 | 8,200.7 um2, missed | the same |
+| DRC, LVS, equivalence, crossings | clean | pass | the same |
+| SLVT share | at most 25% (release 2.2: 13.2%) | 5.7% of cells | the same |
+| cells (synthesis) | about 48,000, at most 96,000 | 47,215 (43,179 without ties and buffers) | the same |
 | record interval (bench) | at most 2.72 core cycles | 2.71 | 2.71 (bench at 1.0625 GHz) |
-| readout walk at the full link rate | 5.44 core cycles a record | 3.70, longest gap 14 | the same |
-| buffer read to bank write | at most 8 core cycles | 4 | the same |
 | lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, at least one slip each way | the same |
 | bench runs on RTL and netlists | all pass | 20 of 20, gate simulation 24 of 24 | the same |
-| coverage, mutants | 90%; 85% and 70% | pass; 29 of 30, 20 of 20 | the same |
-| scan shift, final netlist | every chain | 16 chains, 8,310 flops | the same |
-| control outputs after reset | none unknown | pass | the same |
+| coverage, mutants | 90%; 85% and 70% | 99.1% lines, 97.8% branches; 93.3%, 100% | the same |
+| fault bench (`make faults`) | all pass | 8 runs and 16 random starts | the same |
+| synchronizer pairs (`make sync-pairs`) | adjacent, nothing between | 74 of 74 abutting, no cell, QN to D 0.0 to 0.2 ps, hold at least +5.1 ps (FF) | the same |
 
+Release 2.1's figures, the last signed-off layout, are in runs/release-2.1.rst.
 The Gray buses, the timing of each stage and every run are in *Lichen build
 and checks*, *Lichen timing closure* and `runs/`.
 
 ## Status
+
+**Lane and deskew mends: commit a088d1f** (run mends, not signed off). A
+frame whose release has started is now released whole when a lane loses lock,
+and a lane reset during a release counts a discard only if records were lost.
+A hunting lane locks on a good frame that it had no room to store, so a lane
+can no longer hunt for ever behind its full buffer. A locked lane publishes a
+bad frame's header alone, and the deskew drops that frame on every lane at
+once, so one CRC error costs only its own frame up to 48 words of skew. The
+core reset clears the allocator's walk source. The 74 synchronizer pairs are
+placed abutting and fixed, with nothing between their stages. A second bench
+of the top, `tests/faults/lichen_faults_tb.sv`, holds a run for each fault,
+each failing on the RTL before the mends, and the lane model checks the new
+rules (runs/lane-mends.rst). The layout passed every sign-off check at both
+grades but the area goal: the mends add about 96 um2 of logic, and the
+final database holds 8,200.7 um2 against 8,176.7 um2.
 
 **Release 2.1: commit d28a1f1** (run release-2.1): release 2.0's function and
 boundary with its power and area recovered at both grades. Each macro clock
@@ -82,7 +91,7 @@ the project's own checks, the views and compare-model, and `signoff run
 --release` passed on that build for both configurations. It took two of the
 three attempts that the release allowed (runs/release-2.1.rst).
 
-**Release 2.2: not yet released.** It builds release 2.1's function and
+**Release 2.2: not released.** It builds release 2.1's function and
 boundary again with a pool of spare cells for metal-only changes and with an
 early timing model beside each late one (runs/release-2.2.rst). The pool is 46
 groups of 19 cells (2 scan flops on `core_clk`, NAND2, NOR2, inverters,
@@ -124,8 +133,16 @@ one net again with an M4 keep-out over the pad. On attempt 2's routes that
 stage passed sign-off's routing, DRC and electrical checks. The third attempt
 is still to be built from nothing and signed off whole.
 
-HEAD's flow builds the third attempt of release 2.2. Release 2.1
-builds from its own commit, d28a1f1, and release 2.0 from 4e2d454.
+The third attempt, the last that the release allows, is run mends. Its RTL
+carries the lane and deskew mends, so it is no longer release 2.1's. It missed
+the area goal as above, hold at FF by 0.15 ps (+2.85 ps against +3.0 ps) and
+`core_clk` skew (77.0 ps with the macro clock pins, against 73.0 ps), and so has no `--release` run.
+The ECO stage's reroute of attempt 2's net beside a grid via pad runs at commit
+2c91c6f. From a088d1f on, the ECO stage takes such nets from `ECO_CROWDED`,
+which is empty unless set.
+
+HEAD's flow builds run mends. Release 2.1 builds from its own commit,
+d28a1f1, and release 2.0 from 4e2d454.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
@@ -138,6 +155,7 @@ commit message.
 | 1.2 | aaf5469 | release-1.2 | layout identical to 1.1; ECO as a patch on the frozen design; rebuilds without history | `eco/lichen.toml` SIGNOFF PASS, 29 passed; `signoff/lichen.toml` SIGNOFF PASS, 28 passed; `--release` on `eco/lichen.toml` PASS, 30 passed |
 | 2.0 | 4e2d454 | release-2.0 | new layout closed at 1.125 GHz, lane status change in the RTL, boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each; `--release` PASS on both, 29 passed each |
 | 2.1 | d28a1f1 | release-2.1 | power and area recovered: macro clock gates, scan restitched by leaf group, hold repaired at its cause, SLVT recovery; boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` PASS on both, 29 passed each |
+| not released | a088d1f | mends | lane and deskew mends, spare pool, early models, synchronizer pairs placed; third attempt of 2.2 | `lichen` SIGNOFF FAIL, 27 passed, `goals` (cell area 8,200.7 um2); `lichen-1125` SIGNOFF FAIL, 27 passed, `goals` (cell area) |
 
 Releases 1.0 to 2.0 stay buildable from their own commits. A shallow clone
 (`git clone --depth 1`) of the release's commit, placed beside the
@@ -154,14 +172,16 @@ build and checks*, section Releases.
   build), because the gate of each write port hangs one level up the lane
   tree, which is two levels deep. Lane skew is up to 44.5 ps against 80 ps
   (release 2.0: 17.5 ps), and sign-off's timing includes it.
-- core_clk skew is 63.1 ps at SS with the macro clock pins, against 80 ps.
-  `take_alone`, which launched many of release 2.0's worst paths, is behind
-  no gate and is not advanced (runs/release-2.0.rst).
-- Margins are thin on hold: +3.2 ps at FF at both grades, against the ECO
-  stage's hold margin of 3 ps. Setup at SS is +16.3 ps at 1.125 GHz and
-  +34.6 ps at 1.0625 GHz; the latter fell from release 2.0's +54.4 ps because
-  the ECO stage's SLVT recovery spends slack that the 888 ps closure does not
-  need. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
+- core_clk skew is 77.0 ps at SS with the macro clock pins in run mends,
+  against 80 ps (release 2.1: 63.1 ps). Its earliest registers are the ingest select behind a gate copy
+  that the tree stage advanced by its full 60 ps for setup, and its latest the
+  deskew slots behind two of the tree builder's delay buffers. On the global
+  route database the next earliest registers arrive 15 ps after the advanced
+  ones (runs/lane-mends.rst).
+- Margins are thin on hold: +2.8 ps at FF in run mends (release 2.1: +3.2 ps),
+  under the ECO stage's hold margin of 3 ps, which its SLVT recovery took
+  back from +3.0 ps. Setup at SS is +16.1 ps at 888 ps and +40.5 ps at
+  941 ps. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
   and hold at +5.1 ps on release 2.0; by delay cells, the ECO stage's option
   put one on a time memory address with too little setup slack and stopped in
   its second round (run record *Post-route resizer*).
@@ -187,14 +207,25 @@ build and checks*, section Releases.
   minimum libraries. `make compare-model` holds every port of the pair to
   1 ps of flat timing, but the clock tree arcs are not compared, and the
   minimum arcs read up to 28.0 ps late at SS (attempt 1 of release 2.2).
-- Release 2.2 is not released. The run that builds the third attempt from
-  nothing, signs it off whole with the goals in and runs `--release` on it is
-  still to come (runs/release-2.2.rst, section Open). The detailed router
-  left one M4 wire of attempt 2 too close to a grid via pad without reporting
-  it, and the ECO stage routes that net again by name.
-- In attempt 1 of release 2.2, `rx3_clk` reaches 175.5 ps at SS, 5.5 ps over
-  the plan's lane tree budget of 170 ps (limit 350 ps), and lane skew is up to
-  43.9 ps against release 2.1's 44.5 ps.
+- The layout with the lane and deskew mends (run mends) misses the area goal
+  by 24 um2 (8,200.7 against 8,176.7 um2) at both grades, and stands in
+  `tb/pending`. The mends add about 96 um2 of logic by unit synthesis, and
+  the final database holds 1,449 hold cells where attempt 1 of release 2.2
+  held 1,121. Release 2.2 is therefore not released (runs/release-2.2.rst).
+- The detailed router left one M4 wire of attempt 2 of release 2.2 too close
+  to a grid via pad without reporting it. The ECO stage routes such nets
+  again when `ECO_CROWDED` names them, and sign-off's DRC is the only check
+  that finds them.
+- A locked overflow on the latest lane keeps the other lanes' copy of the
+  skipped frame until that lane's next header, so from about 24 words of skew
+  it can cost the earliest lane a later frame, as a CRC error did before the
+  mends. With a saturated CRC error count, a CRC error again costs a second
+  frame (runs/lane-mends.rst).
+- The lane trees reach at most 160.4 ps at SS in run mends (`make
+  clock-report`, macro pins in), under the plan's lane tree budget of 170 ps, where attempt 1 of release 2.2 took
+  `rx3_clk` to 175.5 ps. The tree balance varies from build to build: the
+  same flow gave `core_clk` 46.9 ps of skew at the tree stage in attempt 2 and
+  75.9 ps in run mends.
 - A take can wait without bound under back-to-back ingest at one record every
   two cycles (*Lichen interface*, section Readout under ingest).
 - Known limitations for integration are listed in *Lichen integration notes*,
@@ -218,8 +249,9 @@ It runs the reference model's tests, the vector check, the core path test,
 sign-off's function checks of `signoff/lichen.toml` and the lock check of
 `signoff/lichen-1125.toml`, the flow through global placement with its
 constraint and floorplan checks, the scan shift and the spare census on that
-database, the four-state reset simulation, the reset gate and lane clear proofs, the ECO
-procedure checks and `signoff run --early` at both grades. It prints
+database, the fault bench, the four-state reset simulation, the reset gate
+and lane clear proofs, the ECO procedure checks and `signoff run --early` at
+both grades. It prints
 `N passed, N failed` at the end.
 
 The whole sign-off, which takes hours and runs outside CI, is:
