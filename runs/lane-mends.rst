@@ -211,8 +211,12 @@ database passed at SS and FF (run by hand after the build)::
     sync: ff stage 1 to stage 2 setup 728.9 to 1210.9 ps, hold 5.1 to 12.6 ps
     sync-pairs: the database with a pair apart and a pair buffered fails as it must
 
-The hand-off views and ``make compare-model`` were still running when this
-record was written.
+The hand-off views passed (every view read back, 1,495 ports alike), and so
+did ``make check-views`` with its broken abstract failing. ``make
+compare-model`` held every port of the early and late models within 0.5 ps
+of flat timing at SS and FF, and the early model with ``command_ready``'s
+late arc failed as it must (104.0 ps). ``make signoff`` ended at 21:16 with
+exit 1, from the two grades' goals and the pair report's script fault.
 
 The final DEF equals release 1.2's boundary in die area and all 1,497 pins
 (``flow/compare_def.py --boundary`` against a new build of aaf5469's grid).

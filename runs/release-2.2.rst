@@ -481,6 +481,9 @@ The keep-out step now takes its nets from ``ECO_CROWDED`` and ran with none.
    * - hold buffers and delay cells
      - at most 1,400
      - 1,449 (1,055 delay cells, 394 buffers)
+   * - model against flat timing
+     - within 3 ps on every port
+     - within 0.5 ps at SS and FF (``make compare-model``)
    * - spare pool
      - 1 to 2% of cells, within 30 um
      - 47 groups, 927 cells, 1.70%, 123.41 um2; at most 20.5 um to a group

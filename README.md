@@ -52,6 +52,7 @@ It is not signed off: at both grades sign-off failed on the area goal alone,
 | bench runs on RTL and netlists | all pass | 20 of 20, gate simulation 24 of 24 | the same |
 | coverage, mutants | 90%; 85% and 70% | 99.1% lines, 97.8% branches; 93.3%, 100% | the same |
 | fault bench (`make faults`) | all pass | 8 runs and 16 random starts | the same |
+| early and late models against flat timing (`make compare-model`) | within 3 ps | within 0.5 ps at SS and FF | the same |
 | synchronizer pairs (`make sync-pairs`) | adjacent, nothing between | 74 of 74 abutting, no cell, QN to D 0.0 to 0.2 ps, hold at least +5.1 ps (FF) | the same |
 
 Release 2.1's figures, the last signed-off layout, are in runs/release-2.1.rst.
