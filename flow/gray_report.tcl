@@ -9,21 +9,9 @@ set bus_width 7
 # Read the database and one corner only, as sign-off does
 read_corner_design gray
 
-# Propagate the clocks once they have trees. Before that a port drives thousands of
-# pins on one net, so the clocks stay ideal and only the data paths are compared.
+# Propagate the clocks once they have trees
 set block [ord::get_db_block]
-set clocking propagated
-foreach clock {core_clk rx0_clk rx1_clk rx2_clk rx3_clk fabric_clk} {
-    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
-            set clocking ideal
-        }
-    }
-}
-if {$clocking eq "propagated"} {
-    set_propagated_clock [all_clocks]
-}
+set clocking [propagate_built_clocks]
 
 # Read or estimate parasitics
 set parasitics [read_parasitics]

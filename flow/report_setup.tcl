@@ -60,3 +60,20 @@ proc read_parasitics {} {
     estimate_parasitics -placement
     return "estimated from placement, clock wires on M5"
 }
+
+# Propagate the clocks once they have trees, and return "propagated" or "ideal". Before the
+# tree stage a port drives thousands of pins on one net, so the clocks stay ideal and only
+# the data paths are timed.
+proc propagate_built_clocks {} {
+    set block [ord::get_db_block]
+    foreach clock {core_clk rx0_clk rx1_clk rx2_clk rx3_clk fabric_clk} {
+        foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+                return ideal
+            }
+        }
+    }
+    set_propagated_clock [all_clocks]
+    return propagated
+}

@@ -7,20 +7,9 @@ set pair_count 74
 # Read the database and one corner only, as sign-off does
 read_corner_design sync
 
-# Propagate the clocks once they have trees, as the Gray report does
+# Propagate the clocks once they have trees
 set block [ord::get_db_block]
-set clocking propagated
-foreach clock {core_clk rx0_clk rx1_clk rx2_clk rx3_clk fabric_clk} {
-    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
-            set clocking ideal
-        }
-    }
-}
-if {$clocking eq "propagated"} {
-    set_propagated_clock [all_clocks]
-}
+set clocking [propagate_built_clocks]
 set parasitics [read_parasitics]
 sta::find_timing 1
 puts "sync: $database at $corner, $clocking clocks, parasitics $parasitics"
