@@ -19,7 +19,10 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 # read 465 ps of slew on it across the die in run two-cycle-take.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+set big_buffers [get_lib_cells {*/BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
+set_dont_use $big_buffers
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use $big_buffers
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
