@@ -59,7 +59,10 @@ if {[llength $mesh_registers] != 576} {
 
 # Place
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+set big_buffers [get_lib_cells {*/BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
+set_dont_use $big_buffers
 global_placement -timing_driven -density 0.60
+unset_dont_use $big_buffers
 foreach inst $mesh_registers {
     $inst setPlacementStatus PLACED
 }
