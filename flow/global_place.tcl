@@ -59,6 +59,8 @@ if {[llength $mesh_registers] != 576} {
 
 # Place
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+# Keep the placer's buffering, but with buffers of BUFx8 and smaller: in run mends it put
+# a BUFx12f or BUFx16f on each of the 576 mesh inputs and one other net (164.5 um2)
 set big_buffers [get_lib_cells {*/BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
 set_dont_use $big_buffers
 global_placement -timing_driven -density 0.60

@@ -18,6 +18,8 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 # freed meanwhile: held at 0 by case analysis, its net was left unbuffered, and sign-off
 # read 465 ps of slew on it across the die in run two-cycle-take.
 estimate_parasitics -placement
+# Buffers above BUFx8 are barred here: in run mends 415 of this repair's 433 buffers drove
+# scan_en, and 416 were BUFx16f (136 um2). Later stages may use them.
 unset_case_analysis [get_ports test_mode]
 set big_buffers [get_lib_cells {*/BUFx10_* */BUFx12_* */BUFx12f_* */BUFx16f_* */BUFx24_*}]
 set_dont_use $big_buffers
