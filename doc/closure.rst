@@ -34,10 +34,17 @@ The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
 
    * - stage
      - repair
+   * - global placement
+     - Timing-driven, keeping the placer's buffering, with buffers above
+       BUFx8 barred while it runs: in run mends the placer put a BUFx12f or
+       BUFx16f on each of the 576 mesh inputs and one other net.
    * - placement
-     - Slew and load (``test_mode`` freed from case analysis meanwhile), then
+     - Slew and load (``test_mode`` freed from case analysis meanwhile), with
+       buffers above BUFx8 barred (in run mends 415 of this repair's 433
+       buffers drove ``scan_en``, and 416 were BUFx16f, 136 um2), then
        setup with a 100 ps margin for what the tree and the routes take. The
-       repair stops short of the margin (+78.8 ps in run attempt-1).
+       repair stops short of the margin (+78.8 ps in run attempt-1). Later
+       stages may use the large buffers.
    * - tree
      - A clock gate whose registers launch the worst paths is clocked early,
        by half the difference between the worst setup slack into its

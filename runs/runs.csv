@@ -111,3 +111,15 @@ mends,2026-12-26,a088d1f,cts,-7.7,64.4,358.6,370.3,413.6,326.9,-44,5.0,4.8,,,814
 mends,2026-12-26,a088d1f,groute,20.2,57.8,341.1,341.3,379.4,306.9,0,6.8,5.0,,,8201,54538
 mends,2026-12-26,a088d1f,route,-2.8,47.9,341.2,366.1,406.8,341.4,-14,10.4,-3.3,,,17314,126235
 mends,2026-12-26,a088d1f,eco,16.1,33.4,313.5,296.0,342.9,282.6,0,10.5,2.8,,,17314,126235
+placer-keep-0,2026-12-26,uncommitted,place,12.0,102.5,410.1,467.6,464.0,437.9,0,-6.9,-12.2,,,7506,49938
+placer-keep-0,2026-12-26,uncommitted,cts,-0.3,78.4,411.7,441.2,472.5,422.9,-0,5.0,5.0,,,7943,52640
+slew-buffers,2026-12-26,39d3f32,place,99.0,103.5,340.4,391.1,454.6,375.2,0,-6.8,-12.1,,,7607,50817
+slew-buffers,2026-12-26,39d3f32,cts,-3.3,64.4,360.1,371.1,414.1,330.6,-10,5.0,4.8,,,8070,53751
+slew-buffers,2026-12-26,39d3f32,groute,20.7,50.5,340.7,338.3,380.7,305.6,0,5.4,5.1,,,8127,54520
+slew-buffers,2026-12-27,39d3f32,route,-7.0,35.6,354.9,366.6,400.5,342.7,-11,9.6,-2.3,,,17314,126723
+slew-buffers,2026-12-27,39d3f32,eco,16.7,33.4,314.6,297.7,348.8,283.7,0,9.7,3.1,,,17314,126723
+placer-buffers,2026-12-26,a4df9eb,place,99.4,100.1,409.7,389.9,445.3,378.7,0,-6.6,-12.4,,,7518,50784
+placer-buffers,2026-12-26,a4df9eb,cts,1.1,72.5,369.1,373.7,395.2,340.6,0,5.0,5.0,,,7955,53450
+placer-buffers,2026-12-26,a4df9eb,groute,20.4,68.9,339.6,338.1,375.2,315.3,0,5.9,5.0,,,8012,54222
+placer-buffers,2026-12-27,a4df9eb,route,-1.5,56.9,365.1,365.2,400.1,344.0,-2,7.8,-0.8,,,17314,128162
+placer-buffers,2026-12-27,a4df9eb,eco,15.5,49.1,265.7,293.5,343.8,285.3,0,8.0,3.4,,,17314,128162

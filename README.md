@@ -11,41 +11,41 @@ and about 48,000 cells in ASAP7, placed flat.
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed layout of run
-mends (commit a088d1f, drawn by `make image-route`'s command from that
-build's final DEF), with the macros in grey:
+placer-buffers (commit a4df9eb, drawn by `make image-route`'s command from
+that build's final DEF), with the macros in grey:
 the record banks in two pairs along the north edge, the link and time
 memories at the foot of the center column, and the lane register files on
 the south edge.
 
 ![Spare groups](runs/lichen_spares.png)
 
-The spare groups of run mends' layout, drawn by `make image-spares`'s command
-from that build's final DEF and spare list (commit a088d1f): red squares hold
-spare gates and `core_clk` flops, blue ones also spare flops of a lane clock.
-The macros are grey and the M5 straps faint green. The pool took 47 groups
-and 927 cells there, 1.70% of the standard cells and 123.41 um2.
+The spare groups of run placer-buffers' layout, drawn by `make image-spares`'s
+command from that build's final DEF and spare list (commit a4df9eb): red
+squares hold spare gates and `core_clk` flops, blue ones also spare flops of a
+lane clock. The macros are grey and the M5 straps faint green. The pool took
+47 groups and 925 cells there, 1.71% of the standard cells and 122.68 um2.
 
 ## Results
 
-Every figure is from one build, run mends: `make signoff RECORD=1` from a
-shallow clone of commit a088d1f beside the specification's lock, on 8
-threads, which built the layout with the lane and deskew mends, the spare pool
-and the synchronizer pairs from nothing in 2 h 21 min (runs/lane-mends.rst).
-It is not signed off: at both grades sign-off failed on the area goal alone,
-8,200.7 um2 against 8,176.7 um2.
+Every figure is from one build, run placer-buffers (runs/placer-buffers.rst):
+`make` in a clone of commit a4df9eb on 8 threads, with the synthesis,
+floorplan and grid stages taken from run mends' build, whose inputs hashed
+equal. It is the layout with the lane and deskew mends, the spare pool and the
+synchronizer pairs, with the placement stages' buffers held to BUFx8 and
+smaller. It is signed off at both grades.
 
 | target | limit | 1.0625 GHz (`lichen`) | 1.125 GHz (`lichen-1125`) |
 |---|---|---|---|
-| `signoff run`, whole | SIGNOFF PASS | FAIL, `goals` (cell area); 27 passed | FAIL, `goals` (cell area); 27 passed |
-| setup at SS, TT, FF | 0 | +40.5, +113.3, +149.9 ps | +16.1, +113.3, +149.9 ps |
-| hold at SS, TT, FF | 0 | +10.5, +9.2, +2.8 ps | +10.5, +9.2, +2.8 ps |
-| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 77.0 ps, 312.3 ps | the same |
-| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 13.5 to 44.2 ps; 152.6 to 160.4 ps | the same |
-| static IR drop | 3% | 1.66% | 1.68% |
-| power at TT (workload) | goal: 74.0 mW and 75.0 mW | 73.7 mW | 74.9 mW |
-| standard cell area (`cell_area_um2`) | goal: under 8,176.77 um2 | 8,200.7 um2, missed | the same |
+| `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
+| setup at SS, TT, FF | 0 | +46.3, +117.1, +157.1 ps | +15.5, +117.1, +157.1 ps |
+| hold at SS, TT, FF | 0 | +8.0, +6.5, +3.4 ps | +8.0, +6.5, +3.4 ps |
+| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 45.1 ps, 290.3 ps | the same |
+| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 17.0 to 41.1 ps; 149.8 to 161.7 ps | the same |
+| static IR drop | 3% | 1.58% | 1.60% |
+| power at TT (workload) | goal: 74.0 mW and 75.0 mW | 73.1 mW | 74.2 mW |
+| standard cell area (`cell_area_um2`) | goal: under 8,176.77 um2 | 8,012.3 um2 | the same |
 | DRC, LVS, equivalence, crossings | clean | pass | the same |
-| SLVT share | at most 25% (release 2.2: 13.2%) | 5.7% of cells | the same |
+| SLVT share | at most 25% (release 2.2: 13.2%) | 5.3% of cells | the same |
 | cells (synthesis) | about 48,000, at most 96,000 | 47,215 (43,179 without ties and buffers) | the same |
 | record interval (bench) | at most 2.72 core cycles | 2.71 | 2.71 (bench at 1.0625 GHz) |
 | lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, at least one slip each way | the same |
@@ -53,15 +53,16 @@ It is not signed off: at both grades sign-off failed on the area goal alone,
 | coverage, mutants | 90%; 85% and 70% | 99.1% lines, 97.8% branches; 93.3%, 100% | the same |
 | fault bench (`make faults`) | all pass | 8 runs and 16 random starts | the same |
 | early and late models against flat timing (`make compare-model`) | within 3 ps | within 0.5 ps at SS and FF | the same |
-| synchronizer pairs (`make sync-pairs`) | adjacent, nothing between | 74 of 74 abutting, no cell, QN to D 0.0 to 0.2 ps, hold at least +5.1 ps (FF) | the same |
+| synchronizer pairs (`make sync-pairs`) | adjacent, nothing between | 74 of 74 abutting, no cell, QN to D 0.0 to 0.2 ps, hold at least +7.4 ps (FF) | the same |
 
-Release 2.1's figures, the last signed-off layout, are in runs/release-2.1.rst.
+Release 2.1's figures, the last released layout, are in runs/release-2.1.rst.
 The Gray buses, the timing of each stage and every run are in *Lichen build
 and checks*, *Lichen timing closure* and `runs/`.
 
 ## Status
 
-**Lane and deskew mends: commit a088d1f** (run mends, not signed off). A
+**Lane and deskew mends: commit a088d1f, signed off at commit a4df9eb**
+(run placer-buffers). A
 frame whose release has started is now released whole when a lane loses lock,
 and a lane reset during a release counts a discard only if records were lost.
 A hunting lane locks on a good frame that it had no room to store, so a lane
@@ -72,9 +73,15 @@ core reset clears the allocator's walk source. The 74 synchronizer pairs are
 placed abutting and fixed, with nothing between their stages. A second bench
 of the top, `tests/faults/lichen_faults_tb.sv`, holds a run for each fault,
 each failing on the RTL before the mends, and the lane model checks the new
-rules (runs/lane-mends.rst). The layout passed every sign-off check at both
-grades but the area goal: the mends add about 96 um2 of logic, and the
-final database holds 8,200.7 um2 against 8,176.7 um2.
+rules (runs/lane-mends.rst). The first layout with the mends, run mends,
+passed every sign-off check at both grades but the area goal: the mends add
+about 96 um2 of logic, and its final database held 8,200.7 um2 against
+8,176.7 um2. Its placement stages had put large buffers where smaller ones
+serve: 416 BUFx16f among 433 slew buffers, 415 of which drive `scan_en`, and
+a BUFx12f or BUFx16f on each mesh input. With buffers above BUFx8 barred while
+the placer and the placement repair run (commits 39d3f32 and a4df9eb), run
+placer-buffers holds 8,012.3 um2 and passed sign-off whole at both grades
+(runs/placer-buffers.rst).
 
 **Release 2.1: commit d28a1f1** (run release-2.1): release 2.0's function and
 boundary with its power and area recovered at both grades. Each macro clock
@@ -142,8 +149,14 @@ The ECO stage's reroute of attempt 2's net beside a grid via pad runs at commit
 2c91c6f. From a088d1f on, the ECO stage takes such nets from `ECO_CROWDED`,
 which is empty unless set.
 
-HEAD's flow builds run mends. Release 2.1 builds from its own commit,
-d28a1f1, and release 2.0 from 4e2d454.
+Run placer-buffers came after the third attempt and is not an attempt of
+release 2.2.
+
+HEAD's flow builds run placer-buffers: commit 5a64919 after it adds only
+comments to the two placement scripts, so make runs the stages from global
+placement again; a build of 5a64919 from the same grid wrote global and
+placement databases equal byte for byte to run placer-buffers'. Release 2.1
+builds from its own commit, d28a1f1, and release 2.0 from 4e2d454.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
@@ -157,6 +170,7 @@ commit message.
 | 2.0 | 4e2d454 | release-2.0 | new layout closed at 1.125 GHz, lane status change in the RTL, boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each; `--release` PASS on both, 29 passed each |
 | 2.1 | d28a1f1 | release-2.1 | power and area recovered: macro clock gates, scan restitched by leaf group, hold repaired at its cause, SLVT recovery; boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` PASS on both, 29 passed each |
 | not released | a088d1f | mends | lane and deskew mends, spare pool, early models, synchronizer pairs placed; third attempt of 2.2 | `lichen` SIGNOFF FAIL, 27 passed, `goals` (cell area 8,200.7 um2); `lichen-1125` SIGNOFF FAIL, 27 passed, `goals` (cell area) |
+| not released | a4df9eb | placer-buffers | mends' RTL; placement stages' buffers held to BUFx8 and smaller | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` not run |
 
 Releases 1.0 to 2.0 stay buildable from their own commits. A shallow clone
 (`git clone --depth 1`) of the release's commit, placed beside the
@@ -173,21 +187,22 @@ build and checks*, section Releases.
   build), because the gate of each write port hangs one level up the lane
   tree, which is two levels deep. Lane skew is up to 44.5 ps against 80 ps
   (release 2.0: 17.5 ps), and sign-off's timing includes it.
-- core_clk skew is 77.0 ps at SS with the macro clock pins in run mends,
-  against 80 ps (release 2.1: 63.1 ps). Its earliest registers are the ingest select behind a gate copy
-  that the tree stage advanced by its full 60 ps for setup, and its latest the
-  deskew slots behind two of the tree builder's delay buffers. On the global
-  route database the next earliest registers arrive 15 ps after the advanced
-  ones (runs/lane-mends.rst).
-- Margins are thin on hold: +2.8 ps at FF in run mends (release 2.1: +3.2 ps),
-  under the ECO stage's hold margin of 3 ps, which its SLVT recovery took
-  back from +3.0 ps. Setup at SS is +16.1 ps at 888 ps and +40.5 ps at
-  941 ps. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
+- core_clk skew is 45.1 ps at SS with the macro clock pins in run
+  placer-buffers, against 80 ps (run mends: 77.0 ps; release 2.1: 63.1 ps).
+  The tree's balance varies from build to build of the same flow, and why it
+  came out lower here is not traced. In run mends the earliest registers were
+  the ingest select behind a gate copy that the tree stage advanced by its
+  full 60 ps for setup, and the latest the deskew slots behind two of the tree
+  builder's delay buffers (runs/lane-mends.rst).
+- Margins are thin on hold: +3.4 ps at FF in run placer-buffers (run mends:
+  +2.8 ps, under the ECO stage's hold margin of 3 ps, which its SLVT recovery
+  took back from +3.0 ps; release 2.1: +3.2 ps). Setup at SS is +15.5 ps at
+  888 ps and +46.3 ps at 941 ps. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
   and hold at +5.1 ps on release 2.0; by delay cells, the ECO stage's option
   put one on a time memory address with too little setup slack and stopped in
   its second round (run record *Post-route resizer*).
-- The Gray buses' worst spread rose from 28.0 to 55.3 ps (lane 3's read
-  pointer at SS), against 120 ps.
+- The Gray buses' worst spread rose from 28.0 to 54.7 ps (lane 3's read
+  pointer at SS, run placer-buffers; run mends: 55.3 ps), against 120 ps.
 - The ECO stage swaps threshold voltages only. The resizer's crash on the
   routed database is traced to the global router's callback in a session
   without global routing state; inside an incremental global route it sized
@@ -208,11 +223,10 @@ build and checks*, section Releases.
   minimum libraries. `make compare-model` holds every port of the pair to
   1 ps of flat timing, but the clock tree arcs are not compared, and the
   minimum arcs read up to 28.0 ps late at SS (attempt 1 of release 2.2).
-- The layout with the lane and deskew mends (run mends) misses the area goal
-  by 24 um2 (8,200.7 against 8,176.7 um2) at both grades, and stands in
-  `tb/pending`. The mends add about 96 um2 of logic by unit synthesis, and
-  the final database holds 1,449 hold cells where attempt 1 of release 2.2
-  held 1,121. Release 2.2 is therefore not released (runs/release-2.2.rst).
+- Release 2.2 is not released: its three attempts are spent, and the third,
+  run mends, missed its area, hold and skew targets (runs/release-2.2.rst).
+  Run placer-buffers came after them, with the mended RTL, and is signed off
+  at both grades, but no `signoff run --release` was run on it.
 - The detailed router left one M4 wire of attempt 2 of release 2.2 too close
   to a grid via pad without reporting it. The ECO stage routes such nets
   again when `ECO_CROWDED` names them, and sign-off's DRC is the only check
@@ -222,11 +236,12 @@ build and checks*, section Releases.
   it can cost the earliest lane a later frame, as a CRC error did before the
   mends. With a saturated CRC error count, a CRC error again costs a second
   frame (runs/lane-mends.rst).
-- The lane trees reach at most 160.4 ps at SS in run mends (`make
-  clock-report`, macro pins in), under the plan's lane tree budget of 170 ps, where attempt 1 of release 2.2 took
-  `rx3_clk` to 175.5 ps. The tree balance varies from build to build: the
-  same flow gave `core_clk` 46.9 ps of skew at the tree stage in attempt 2 and
-  75.9 ps in run mends.
+- The lane trees reach at most 161.7 ps at SS in run placer-buffers (`make
+  clock-report`, macro pins in), under the plan's lane tree budget of 170 ps,
+  where attempt 1 of release 2.2 took `rx3_clk` to 175.5 ps. The tree balance
+  varies from build to build: the flow gave `core_clk` 46.9 ps of skew at
+  the tree stage in attempt 2, 75.9 ps in run mends and 37.9 ps in run
+  placer-buffers.
 - A take can wait without bound under back-to-back ingest at one record every
   two cycles (*Lichen interface*, section Readout under ingest).
 - Known limitations for integration are listed in *Lichen integration notes*,
