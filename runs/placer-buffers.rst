@@ -180,9 +180,11 @@ Sign-off and own checks
 Run placer-buffers is ``make gds`` in a clone of commit a4df9eb (2 h 21 min
 from global placement to GDS, 23:07 to 01:27, detailed routing 84 min of it,
 beside the builds of slew-buffers and placer-keep-0), then ``make signoff-1062 RECORD=1``, ``make signoff-1125 RECORD=1``
-and ``make views`` side by side, then the own checks and ``make
-compare-model``. These are the steps of ``make signoff``, run by hand so
-that they overlap; ``make signoff`` itself was not run.
+and ``make views`` side by side. The own checks, each by its make target,
+and ``make compare-model`` ran beside the second sign-off runs below, and
+``make power-groups``, which reads both grades' runs, after them. These are
+the steps of ``make signoff``, run by hand so that they overlap; ``make
+signoff`` itself was not run.
 
 The first sign-off run of each grade failed on ``goals`` alone, because
 ``tb/pending`` still listed the area goal: ``nothing fails under the pending
