@@ -535,7 +535,7 @@ core-path:
 # Deskew, lane lock and power-up fault cases, each run from a zero start, and the power-up
 # runs also from random register values
 FAULTS := build/faults
-FAULT_TESTS := release_lock_loss release_lane_reset relock crc_skew crc_lane_down crc_after_skip crc_lane_reset power_up
+FAULT_TESTS := release_lock_loss release_lane_reset relock crc_skew crc_saturated crc_lane_down crc_after_skip skip_back_to_back crc_lane_reset power_up
 FAULT_SEEDS := 1 2 3 4 5 6 7 8
 faults:
 	@mkdir -p $(FAULTS)

@@ -92,7 +92,10 @@ module deskew (
   logic [3:0][15:0] header_crc_errors;
   logic [3:0][15:0] header_overflows;
   logic [3:0][15:0] header_lock_losses;
+  logic [3:0][1:0]  header_code;
   logic [3:0]       header_bad;
+  logic [3:0]       header_crc_mark;
+  logic [3:0][15:0] header_crc_count;
 
   // Round choice
   logic [3:0]       round_lanes;
@@ -160,7 +163,25 @@ module deskew (
     assign header_crc_errors[lane] = read_data[lane][31:16];
     assign header_overflows[lane] = read_data[lane][47:32];
     assign header_lock_losses[lane] = read_data[lane][63:48];
-    assign header_bad[lane] = header_crc_errors[lane][0] ^ crc_errors_q[lane][0];
+    assign header_code[lane] = header_crc_errors[lane][1:0] - crc_errors_q[lane][1:0];
+    assign header_bad[lane] = (header_code[lane] != 2'd0);
+    assign header_crc_mark[lane] = (header_code[lane] == 2'd1);
+  end
+
+  // Take the CRC error count from a header entry. A bad frame's mark past the saturated count
+  // carries zero, and a skipped frame's mark leaves the count as it is.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!header_bad[lane]) begin
+        header_crc_count[lane] = header_crc_errors[lane];
+      end else if (!header_crc_mark[lane]) begin
+        header_crc_count[lane] = crc_errors_q[lane];
+      end else if (header_crc_errors[lane] == 16'd0) begin
+        header_crc_count[lane] = COUNT_MAX;
+      end else begin
+        header_crc_count[lane] = header_crc_errors[lane];
+      end
+    end
   end
 
   // Choose the lanes of the next round
@@ -203,9 +224,10 @@ module deskew (
   assign discard_active = active_q & ~lost;
   assign discard_step = &(~discard_active | header_ready);
 
-  // A header whose CRC error count differs from the copy stands for a frame that failed
-  // its CRC on that lane. Each counted CRC error publishes one such header, in order, and
-  // steps the count by one, so the lowest bit tells.
+  // A header entry whose CRC error field differs from the copy's count is a mark, which
+  // stands for a frame that the lane did not store. Every CRC error on a locked lane
+  // publishes a mark, in order, so a header's field equals the copy. The two lowest bits
+  // tell a bad frame's mark (the count plus one) from a skipped frame's (the count less one).
   assign bad_header = bad_q | ({4{state_q == HEADER_DATA}} & round_q & ~lost & header_bad);
 
   // Name the lanes whose frame is thrown away
@@ -346,8 +368,8 @@ module deskew (
     end
   end
 
-  // Remember a bad-frame header until it is stepped past, since a later round reads it
-  // again after the copy has taken its count
+  // Remember a mark until it is stepped past, since a later round reads it again after the
+  // copy has taken a bad frame's count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bad_q <= '0;
@@ -373,7 +395,7 @@ module deskew (
           overflows_q[lane] <= '0;
           lock_losses_q[lane] <= '0;
         end else if (state_q == HEADER_DATA && round_q[lane] && !lost[lane]) begin
-          crc_errors_q[lane] <= header_crc_errors[lane];
+          crc_errors_q[lane] <= header_crc_count[lane];
           overflows_q[lane] <= header_overflows[lane];
           lock_losses_q[lane] <= header_lock_losses[lane];
         end

@@ -20,6 +20,7 @@ module lane_rx (
   localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB88320;
   localparam logic [5:0] CRC_INDEX = 6'd33;
   localparam logic [6:0] USED_LIMIT = 7'd47;
+  localparam logic [6:0] BUFFER_ENTRIES = 7'd64;
   localparam logic [15:0] COUNT_MAX = 16'hFFFF;
 
   // Advance a reflected CRC register over 32 bits
@@ -101,12 +102,17 @@ module lane_rx (
   logic        frame_good;
   logic        frame_bad;
   logic        candidate_good;
-  logic        bad_counted;
+  logic        skipped_word;
+  logic        mark_room;
+  logic        crc_mark;
+  logic        skip_mark;
+  logic        mark;
   logic        entry_write;
   logic        write_any;
   logic [31:0] crc_base;
   logic [31:0] crc_input;
   logic [31:0] crc_next;
+  logic [15:0] frame_number;
   logic [15:0] header_crc_errors;
   logic [15:0] header_sequence;
   logic [63:0] header;
@@ -141,11 +147,18 @@ module lane_rx (
   // so that a full buffer cannot keep it hunting
   assign candidate_good = last_word & skipping_q & ~locked_q & crc_good;
 
-  // Publish a bad frame on a locked lane as a header entry alone, so that the deskew drops
-  // that frame on the other lanes at once. It is left out once the error count saturates,
-  // since the deskew tells the header by a change of that count.
-  assign bad_counted = frame_bad & locked_q & (crc_errors_q != COUNT_MAX);
-  assign write_any = entry_write | bad_counted;
+  // Publish a header entry alone, a mark, in place of each frame that a locked lane does not
+  // store, so that the deskew drops that frame on the other lanes at once: a frame that fails
+  // its CRC, and a frame skipped for want of room. A bad frame's mark takes the frame's header
+  // entry. A skipped frame's mark is written after its CRC word and needs one free entry, so
+  // a full buffer leaves it out. A hunting lane marks no frame, since the other lanes discard
+  // their frames while it is down.
+  assign skipped_word = last_word & skipping_q;
+  assign mark_room = (used_entries != BUFFER_ENTRIES);
+  assign crc_mark = frame_bad & locked_q;
+  assign skip_mark = skipped_word & locked_q & mark_room;
+  assign mark = crc_mark | skip_mark;
+  assign write_any = entry_write | mark;
 
   // Step the CRC over one word. It starts on every marker, which keeps the space
   // check off this path.
@@ -164,17 +177,19 @@ module lane_rx (
     end
   end
 
-  // Number each frame the lane takes, so that a bad one is published under the number
-  // that the link sent rather than its possibly damaged marker
+  // Number each frame the lane takes, so that a mark carries the number that the link sent
+  // rather than a possibly damaged marker
   always_ff @(posedge clk) begin
     if (marker_word) begin
       frame_sequence_q <= word_q[15:0];
     end
   end
 
+  assign frame_number = crc_good ? frame_sequence_q : expected_q;
+
   always_ff @(posedge clk) begin
     if (last_word) begin
-      expected_q <= (crc_good ? frame_sequence_q : expected_q) + 16'd1;
+      expected_q <= frame_number + 16'd1;
     end
   end
 
@@ -217,7 +232,7 @@ module lane_rx (
       local_pointer_q <= local_pointer_q + 7'd1;
     end else if (frame_good) begin
       committed_pointer_q <= local_pointer_q;
-    end else if (bad_counted) begin
+    end else if (mark) begin
       local_pointer_q <= committed_pointer_q + 7'd1;
       committed_pointer_q <= committed_pointer_q + 7'd1;
     end else if (frame_bad) begin
@@ -269,10 +284,21 @@ module lane_rx (
     end
   end
 
-  // Write the header at the marker and every payload pair. A bad frame's header counts
-  // its own error and carries the expected number.
-  assign header_crc_errors = bad_counted ? crc_errors_q + 16'd1 : crc_errors_q;
-  assign header_sequence = bad_counted ? expected_q : word_q[15:0];
+  // Write the header at the marker and every payload pair. A header's CRC error field is the
+  // count, and a mark's field differs from the count in the lane's last entry, by which the
+  // deskew tells it: the count plus one (modulo 2^16) for a bad frame, the count less one
+  // for a skipped frame. A mark carries the frame's number.
+  always_comb begin
+    if (crc_mark) begin
+      header_crc_errors = crc_errors_q + 16'd1;
+    end else if (skip_mark) begin
+      header_crc_errors = crc_errors_q - 16'd1;
+    end else begin
+      header_crc_errors = crc_errors_q;
+    end
+  end
+
+  assign header_sequence = mark ? frame_number : word_q[15:0];
   assign header = {lock_losses_q, overflows_q, header_crc_errors, header_sequence};
 
   always_ff @(posedge clk) begin
@@ -285,7 +311,7 @@ module lane_rx (
 
   always_ff @(posedge clk) begin
     if (write_any) begin
-      buffer_write_address_q <= bad_counted ? committed_pointer_q[5:0] : local_pointer_q[5:0];
+      buffer_write_address_q <= mark ? committed_pointer_q[5:0] : local_pointer_q[5:0];
       buffer_write_data_q <= entry_done ? {word_q, low_word_q} : header;
     end
   end

@@ -9,12 +9,12 @@ CLEAR_FIRST = """        if (lane_clear[lane]) begin
           overflows_q[lane] <= '0;
           lock_losses_q[lane] <= '0;
         end else if (state_q == HEADER_DATA && round_q[lane] && !lost[lane]) begin
-          crc_errors_q[lane] <= header_crc_errors[lane];
+          crc_errors_q[lane] <= header_crc_count[lane];
           overflows_q[lane] <= header_overflows[lane];
           lock_losses_q[lane] <= header_lock_losses[lane];
         end"""
 HEADER_FIRST = """        if (state_q == HEADER_DATA && round_q[lane] && !lost[lane]) begin
-          crc_errors_q[lane] <= header_crc_errors[lane];
+          crc_errors_q[lane] <= header_crc_count[lane];
           overflows_q[lane] <= header_overflows[lane];
           lock_losses_q[lane] <= header_lock_losses[lane];
         end else if (lane_clear[lane]) begin

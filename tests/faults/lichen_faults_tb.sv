@@ -18,6 +18,7 @@ module lichen_faults_tb;
   localparam int MAX_FRAMES = 1024;
 
   // Command opcodes and control record kinds
+  localparam logic [6:0] OP_CLEAR = 7'h03;
   localparam logic [6:0] OP_READOUT = 7'h04;
   localparam logic [6:0] OP_LANE_STATUS = 7'h05;
   localparam logic [6:0] OP_SOURCE_STATUS = 7'h06;
@@ -769,7 +770,7 @@ module lichen_faults_tb;
   endtask
 
   // Fault 4: one bad CRC on the latest lane, lanes skewed 0, S/2, S/2 and S words, frames back to back
-  task automatic crc_episode(int skew_words, int bad_lane);
+  task automatic crc_episode(int skew_words, int bad_lane, bit saturated = 1'b0);
     int skew [LANES];
     int first;
     int q;
@@ -790,8 +791,9 @@ module lichen_faults_tb;
     wait_quiet();
     drain_store();
     read_lanes();
-    note($sformatf("skew %0d words, bad CRC on lane %0d: overflows +%0d +%0d +%0d +%0d, discards +%0d +%0d +%0d +%0d",
-                   skew_words, bad_lane, change(0, OVERFLOWS), change(1, OVERFLOWS), change(2, OVERFLOWS),
+    note($sformatf("skew %0d words, bad CRC on lane %0d%s: overflows +%0d +%0d +%0d +%0d, discards +%0d +%0d +%0d +%0d",
+                   skew_words, bad_lane, saturated ? string'(" with its CRC error count saturated") : string'(""),
+                   change(0, OVERFLOWS), change(1, OVERFLOWS), change(2, OVERFLOWS),
                    change(3, OVERFLOWS), change(0, DISCARDS), change(1, DISCARDS), change(2, DISCARDS),
                    change(3, DISCARDS)));
 
@@ -807,7 +809,7 @@ module lichen_faults_tb;
     /* verilator unroll_disable */
     for (int n = 0; n < LANES; n++) begin
       expect_locked(n);
-      expect_change(n, CRC_ERRORS, n == bad_lane ? 1 : 0, "CRC errors");
+      expect_change(n, CRC_ERRORS, (n == bad_lane && !saturated) ? 1 : 0, "CRC errors");
       expect_change(n, OVERFLOWS, 0, "overflows");
       expect_change(n, DISCARDS, n == bad_lane ? 0 : 1, "discards");
       expect_change(n, LOSSES, 0, "lock losses");
@@ -820,6 +822,76 @@ module lichen_faults_tb;
     foreach (skews[e]) crc_episode(skews[e], 3);
     crc_episode(48, 0);
     crc_episode(24, 0);
+  endtask
+
+  // Fault 4 with lane 3's CRC error count saturated. 65,535 frames, each with a bad CRC word on lane 3 only, back to
+  // back on lanes skewed 0, 24, 24 and 48 words, bring the count to 16'hFFFF. Their payload is zero and they are
+  // numbered on from the frame table, which they bypass, so a record of theirs in the store fails as unknown.
+  localparam int SATURATING_FRAMES = 65535;
+
+  function automatic logic [31:0] zero_frame_crc(logic [15:0] number);
+    logic [31:0] crc;
+    crc = crc_step(32'hFFFF_FFFF, {MARKER, number});
+    /* verilator unroll_disable */
+    for (int w = 1; w < FRAME_WORDS - 1; w++) crc = crc_step(crc, 32'h0);
+    return ~crc;
+  endfunction
+
+  function automatic void push_zero_frame(int n, logic [15:0] number, logic [31:0] crc_word);
+    push_word(n, 1'b1, {MARKER, number});
+    /* verilator unroll_disable */
+    for (int w = 1; w < FRAME_WORDS - 1; w++) push_word(n, 1'b1, 32'h0);
+    push_word(n, 1'b1, crc_word);
+  endfunction
+
+  task automatic saturate_crc_errors();
+    int skew [LANES] = '{0, 24, 24, 48};
+    logic [15:0] number;
+    logic [31:0] crc;
+    start_episode();
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANES; n++) push_idle(n, skew[n]);
+    /* verilator unroll_disable */
+    for (int i = 0; i < SATURATING_FRAMES; i++) begin
+      while (ring_put[3] - ring_take[3] > RING_WORDS - 2 * FRAME_WORDS) wait_core(16);
+      number = sequence_base + 16'(frames_made + i);
+      crc = zero_frame_crc(number);
+      /* verilator unroll_disable */
+      for (int n = 0; n < LANES; n++) push_zero_frame(n, number, n == 3 ? ~crc : crc);
+    end
+    sequence_base = sequence_base + 16'(SATURATING_FRAMES);
+    wait_quiet();
+    read_lanes();
+    note($sformatf("%0d frames with a bad CRC word on lane 3: CRC errors %h %h %h %h, overflows +%0d +%0d +%0d +%0d, discards %h %h %h %h",
+                   SATURATING_FRAMES, counts[0][CRC_ERRORS], counts[1][CRC_ERRORS], counts[2][CRC_ERRORS],
+                   counts[3][CRC_ERRORS], change(0, OVERFLOWS), change(1, OVERFLOWS), change(2, OVERFLOWS),
+                   change(3, OVERFLOWS), counts[0][DISCARDS], counts[1][DISCARDS], counts[2][DISCARDS],
+                   counts[3][DISCARDS]));
+    if (counts[3][CRC_ERRORS] != 16'hFFFF) fail($sformatf("lane 3 shows %0d CRC errors, not 16'hFFFF", counts[3][CRC_ERRORS]));
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANES; n++) begin
+      expect_locked(n);
+      expect_change(n, OVERFLOWS, 0, "overflows");
+      expect_change(n, LOSSES, 0, "lock losses");
+      if (n != 3) expect_change(n, CRC_ERRORS, 0, "CRC errors");
+      expect_change(n, DISCARDS, n == 3 ? 0 : SATURATING_FRAMES - baseline[n][DISCARDS], "discards");
+    end
+
+    // Clear the saturated discard counts, so that the next episodes see theirs
+    send_command(header(OP_CLEAR, 0));
+    read_lanes();
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANES; n++)
+      if (counts[n][DISCARDS] != 0) fail($sformatf("lane %0d shows %0d discards after CLEAR", n, counts[n][DISCARDS]));
+  endtask
+
+  task automatic run_crc_saturated();
+    int skews [4] = '{0, 24, 40, 48};
+    watchdog_ns = 3200000.0;
+    start_bench();
+    saturate_crc_errors();
+    foreach (skews[e]) crc_episode(skews[e], 3, 1'b1);
+    crc_episode(48, 0);
   endtask
 
   // Fault 5: 16 records of source 1, class 2 after the first core reset. Random register values at power-up
@@ -1046,15 +1118,16 @@ module lichen_faults_tb;
 
   // Lane 3, the latest lane, loses lock before four frames in a row. It relocks on the first three and keeps them
   // while it is down, so it meets the fourth with 51 entries in use, skips it and locks on it, then skips the fifth
-  // as a locked overflow and fails the CRC of the sixth (frame 7), whose header must carry that frame's number.
-  // Lanes 0 to 2 keep the skipped frame 6 until lane 3's next header, and with frames 35 words apart lane 0 then
-  // skips frame 9 from about 24 words of skew, with or without the bad CRC. The frames after frame 7 are 46 words
-  // apart to leave that loss out. A control episode sends frame 7 good.
+  // as a locked overflow and fails the CRC of the sixth (frame 7), whose mark must carry that frame's number. Lane 3
+  // publishes a mark for each skipped frame, so lanes 0 to 2 drop frames 5 and 6 without waiting for lane 3's next
+  // header. The frames after frame 7 come with the given number of idle words between them: 12, and none, where a
+  // skipped frame without a mark would cost lane 0 frame 9 from about 24 words of skew. A control episode sends
+  // frame 7 good.
   localparam int SKIP_CONTROL = 0;
   localparam int SKIP_BAD_PAYLOAD = 1;
   localparam int SKIP_BAD_NUMBER = 2;
 
-  task automatic skip_episode(int skew_words, int kind);
+  task automatic skip_episode(int skew_words, int kind, int gap_after = 12);
     bit bad_number;
     bit bad_crc;
     int skew [LANES];
@@ -1078,7 +1151,7 @@ module lichen_faults_tb;
         // Let the second frame's release end before lane 3 first loses lock
         if (i == 2) push_idle(n, 39);
         if (n == 3 && i >= 2 && i < 6) push_word(n, 1'b1, NO_MARKER_WORD);
-        else push_idle(n, i > 7 ? 12 : 1);
+        else push_idle(n, i > 7 ? gap_after : 1);
         push_frame(n, f, n == 3 && i == 7 && bad_crc, 1'b0, 1'b0, n == 3 && i == 7 && bad_number);
         if (!(n == 3 && (i == 5 || i == 6 || (i == 7 && kind != SKIP_CONTROL)))) published[n]++;
       end
@@ -1086,8 +1159,8 @@ module lichen_faults_tb;
     wait_quiet();
     drain_store();
     read_lanes();
-    note($sformatf("skew %0d words, %s on lane 3 after a lock on a skipped frame: overflows +%0d +%0d +%0d +%0d, discards +%0d +%0d +%0d +%0d",
-                   skew_words, kind == SKIP_CONTROL ? string'("frame 7 good") : kind == SKIP_BAD_NUMBER
+    note($sformatf("skew %0d words, %0d idle words after frame 7, %s on lane 3 after a lock on a skipped frame: overflows +%0d +%0d +%0d +%0d, discards +%0d +%0d +%0d +%0d",
+                   skew_words, gap_after, kind == SKIP_CONTROL ? string'("frame 7 good") : kind == SKIP_BAD_NUMBER
                    ? string'("bad number in frame 7") : string'("bad payload in frame 7"), change(0, OVERFLOWS),
                    change(1, OVERFLOWS), change(2, OVERFLOWS), change(3, OVERFLOWS), change(0, DISCARDS),
                    change(1, DISCARDS), change(2, DISCARDS), change(3, DISCARDS)));
@@ -1120,6 +1193,16 @@ module lichen_faults_tb;
       skip_episode(skews[e], SKIP_CONTROL);
       skip_episode(skews[e], SKIP_BAD_PAYLOAD);
       skip_episode(skews[e], SKIP_BAD_NUMBER);
+    end
+  endtask
+
+  task automatic run_skip_back_to_back();
+    int skews [5] = '{16, 24, 32, 40, 48};
+    start_bench();
+    foreach (skews[e]) begin
+      skip_episode(skews[e], SKIP_CONTROL, 0);
+      skip_episode(skews[e], SKIP_BAD_PAYLOAD, 0);
+      skip_episode(skews[e], SKIP_BAD_NUMBER, 0);
     end
   endtask
 
@@ -1232,9 +1315,11 @@ module lichen_faults_tb;
       "release_lane_reset": run_release_lane_reset();
       "relock": run_relock();
       "crc_skew": run_crc_skew();
+      "crc_saturated": run_crc_saturated();
       "power_up": run_power_up();
       "crc_lane_down": run_crc_lane_down();
       "crc_after_skip": run_crc_after_skip();
+      "skip_back_to_back": run_skip_back_to_back();
       "crc_lane_reset": run_crc_lane_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
