@@ -599,9 +599,10 @@ frame's marker, with about 8 lane words left for stalls at 48 words of skew.
      - With a saturated CRC error count no bad frame's header is published,
        and a CRC error on the latest lane again costs a second frame.
      - eased
-     - Stated in *Lichen plan*, section Buffer depth. It needs 65,535 counted
-       CRC errors since the lane's reset.
-     - None.
+     - Fixed. A bad frame's mark is published at any count, and the deskew
+       tells a mark by the two lowest bits of its CRC error field against the
+       copy, which stays at ``16'hFFFF``.
+     - ``crc_saturated`` run of the fault bench.
    * - D6
      - The count-change detection needs every header read before it is
        stepped, its flag cleared with a lane or core reset, and each header to

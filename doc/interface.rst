@@ -185,10 +185,11 @@ possible marker.
 
 A frame is published only whole and only with a good CRC, so the core never
 sees a payload word of a bad frame. In place of a frame that a locked lane
-counts as a CRC error, the lane publishes a header entry alone. It carries the
-number that the lane expected for that frame, since the marker itself may be
-the damaged word, and the error count with this error in it. The lane leaves
-it out once that count has saturated.
+counts as a CRC error, the lane publishes a header entry alone, a mark. It
+carries the number that the lane expected for that frame, since the marker
+itself may be the damaged word, and the lane's counts with this error in them.
+A saturated CRC error count stays at ``16'hFFFF`` and the mark is published all
+the same.
 
 Buffer overflow
 ~~~~~~~~~~~~~~~
@@ -199,14 +200,20 @@ marker arrives, the frame is not stored, the lane counts an overflow and stays
 locked, and the frame's words are skipped. A hunting lane skips and counts such
 a frame in the same way, but checks its CRC.
 
+After the CRC word of a frame that it skipped, a locked lane publishes a mark in
+its place if one entry is free. The mark carries the frame's number (the
+marker's if the frame's CRC is good, else the number that the lane expected)
+and the lane's counts with this overflow in them. A hunting lane publishes no
+mark, since the other lanes discard their frames while it is down.
+
 Lane counters
 ~~~~~~~~~~~~~
 
 Each lane counts CRC errors, overflows and lock losses in 16-bit counters that
 saturate at ``16'hFFFF``. They are cleared only by a reset of the lane or of the
-core. They reach the core in each frame's header entry, so ``LANE_STATUS``
-shows the values carried by the last header of that lane that the core read
-since the lane's last reset.
+core. They reach the core in each header entry, marks included, so
+``LANE_STATUS`` shows the values carried by the last header of that lane that
+the core read since the lane's last reset.
 
 The core keeps a copy of the three counts of each lane, and ``LANE_STATUS``
 returns that copy as it stands when the command is executed:
@@ -239,12 +246,13 @@ record is released as soon as its four entries are published.
 - Equal numbers release the 16 records of that frame to the allocator in order.
   A release that has started goes on if a lane loses lock meanwhile, since the
   lane's buffer keeps the frame whole.
-- Equal numbers where a lane holds only the header of a bad frame (see Lock)
-  discard that frame on every lane. It is counted on each lane that held it
-  whole. The bad lane has counted a CRC error instead, and a bad frame's header
-  is never counted as a discard.
+- Equal numbers where a lane holds a mark in place of the frame (see Lock and
+  Buffer overflow) discard that frame on every lane. It is counted on each lane
+  that held it whole. The marking lane has counted a CRC error or an overflow
+  instead, and a mark is never counted as a discard.
 - Otherwise every frame older than another head is discarded and counted on
-  its lane, and the headers are compared again. ``a`` is older than ``b`` when
+  its lane, an older mark is stepped past uncounted, and the headers are
+  compared again. ``a`` is older than ``b`` when
   ``(a - b) mod 65536`` is 32768 or more.
 - While a lane is down (unlocked, or its lane or buffer in reset), every whole
   frame published in the other buffers is discarded and counted, those already
@@ -264,8 +272,8 @@ frames come back to back some of their markers still find fewer than 17
 entries free, so the other lanes lose frames both as counted discards and as
 overflows.
 
-Every header that the core reads, of a released or a discarded frame, updates
-the lane's counters shown by ``LANE_STATUS``. With 48 words of skew the earliest
+Every header that the core reads, of a released or a discarded frame or a mark,
+updates the lane's counters shown by ``LANE_STATUS``. With 48 words of skew the earliest
 lane holds about 45 entries when the latest lane's header is published, and the
 buffer leaves room for read stalls above that.
 

@@ -395,12 +395,21 @@ marker of q+3, which needs 17 free. The deskew would have to free 4 entries
 within 102 - 69 - S lane cycles of that header (S the skew in words), about 12
 lane cycles with the synchronizer and compare, so from about 22 words of skew
 the earliest lane would also lose frame q+3. The bad lane therefore publishes
-the bad frame's header alone, written in the cycle after the CRC word and
-published when a good header would have been. The deskew discards frame q
-then, at the point where it would have released it, and one entry a cycle, so
-the earliest lane never holds more than the 45 entries above. This holds while
-the bad lane's CRC error count is below ``16'hFFFF``, because a saturated count
-leaves the header out.
+a mark, the bad frame's header entry alone, written in the cycle after the CRC
+word and published when a good header would have been. The deskew discards
+frame q then, at the point where it would have released it, and one entry a
+cycle, so the earliest lane never holds more than the 45 entries above. A
+frame that a locked lane skips for want of room would cost the same, so the
+lane publishes a mark for it too, after the skipped frame's CRC word, in an
+entry that must be free. A buffer that is full at that word has had nothing
+read for about a frame, and its lane leaves the mark out.
+
+The deskew tells a mark by the two lowest bits of its CRC error field against
+the core's copy of that count. A header carries the count, a bad frame's mark
+the count plus one (modulo 2^16) and a skipped frame's mark the count less
+one. Every counted CRC error publishes a mark, in order, so a header always
+carries the copy's count, and a saturated count changes nothing: the copy stays
+at ``16'hFFFF`` when a bad frame's mark carries zero.
 
 Lane clocks up to 300 ppm fast or slow are up to 600 ppm apart. If each lane
 sent a word on every cycle, the skew would grow by 48 words in
