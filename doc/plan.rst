@@ -1410,16 +1410,21 @@ stage rather than refusing the next record.
 
 The lane model leaves out four lanes, full frame and buffer sizes, two faults at
 once, a core reset, the lane counters and the 16-bit sequence wrap, and its
-lane clocks are never slower than the core. Without counters it does not check
-the discard counts, and the saturated CRC error counter, which publishes no
-bad-frame header, is left out. Because its deskew waits for whole frames, the
-earlier lane at 8 words of skew skips frames with no fault at all (a trial run
-found one at 371,714 states), so the loss checks act only up to 7 words and
-run at 6. A down lane keeps its frames, however many, until it is up again. A
-hunting lane that locks on a frame it had no room for comes up, and its older
-frames are then discarded by the compare. The model issues and steps each
-record together, so a lane reset between the last record and the last read
-step of a release, and the discard count in that case, are left to the bench. The allocator model leaves out
+lane clocks are never slower than the core. The header alone that a locked lane
+publishes for a frame it did not store (a mark) is an entry kind of its own in
+the model, where the deskew tells it by the CRC error count in the header, so
+without counters the model checks neither that count, its saturation nor the
+discard counts. Because its deskew waits for whole frames, the earlier lane at
+8 words of skew skips frames with no fault at all (a trial run found one at
+371,714 states), so the loss checks act only up to 7 words and run at 6. A down
+lane keeps its frames, however many, until it is up again. A hunting lane that
+locks on a frame it had no room for comes up, and its older frames are then
+discarded by the compare. With skipped frames marked, one fault never leaves a
+hunting lane without room at a marker, so the passing runs never reach such a
+lock, and the fault run of that rule allows two faults. The model issues and
+steps each record together, so a lane reset between the last record and the
+last read step of a release, and the discard count in that case, are left to
+the bench. The allocator model leaves out
 the time memory's data (slot-1-valid, drop-before marks and timestamps), counts
 as numbers (the eviction count is only zero or not), gap, end and response
 record contents, capture enable, the mask, bad sources, ``CLEAR``, the

@@ -33,6 +33,7 @@ const
   HUNT_CHECKS_REFUSED_FRAME : true;
   BAD_FRAME_HEADER : true;
   BAD_FRAME_DROPPED_EVERYWHERE : true;
+  SKIPPED_FRAME_MARK : true;
 
 type
   LaneIndex : 0..LANES-1;
@@ -41,6 +42,12 @@ type
   WordIndex : 0..WORDS-1;
   Level : 0..DEPTH;
   RecordIndex : 0..RECORDS-1;
+
+  -- A BAD_HEADER entry is a mark, a header alone in place of a frame that a
+  -- locked lane did not store (a bad CRC, or no room at its marker). A mark
+  -- carries the number of the frame on the wire, where the receiver gives a
+  -- frame with a bad CRC the number it expected, which differs only after the
+  -- lane missed words while locked.
   EntryKind : enum { HEADER, BAD_HEADER, PAYLOAD, GARBAGE };
   LaneAction : enum { IDLE, GOOD_WORD, BAD_WORD, FALSE_MARKER };
 
@@ -259,7 +266,7 @@ begin
   endif;
 end;
 
--- Step past the head frame, or a bad-frame header as one entry
+-- Step past the head frame, or a mark as one entry
 procedure DropHead(l : LaneIndex);
 begin
   alias b : lane[l] do
@@ -367,7 +374,20 @@ begin
       return;
     endif;
 
-    -- CRC word
+    -- mark a frame skipped while locked, if one entry is free
+    if SKIPPED_FRAME_MARK & b.locked & !b.frame_stored then
+      if b.written + b.read_lag < DEPTH then
+        cover "skipped frame marked" true;
+        b.entry[b.written].kind := BAD_HEADER;
+        b.entry[b.written].sequence := s;
+        b.written := b.written + 1;
+        b.checked := b.written;
+      else
+        cover "skipped frame left unmarked in a full buffer" true;
+      endif;
+    endif;
+
+    -- check the CRC
     if expected & b.frame_good then
       if b.frame_stored then
         b.checked := b.written;
@@ -387,7 +407,7 @@ begin
       endfor;
       b.written := b.checked;
 
-      -- publish a bad-frame header in its place, numbered from the stream position
+      -- mark the bad frame in its place
       if BAD_FRAME_HEADER & b.locked then
         b.entry[b.written].kind := BAD_HEADER;
         b.entry[b.written].sequence := s;
@@ -513,7 +533,7 @@ var
   cut : boolean;
   newest : Sequence;
   equal : boolean;
-  bad : boolean;
+  marked : boolean;
   short : boolean;
 begin
   -- allocator takes a record every two cycles
@@ -571,10 +591,10 @@ begin
   elsif forall l : LaneIndex do HeadWhole(l) endforall then
     -- compare header sequences
     newest := 0;
-    bad := false;
+    marked := false;
     for l : LaneIndex do
       if lane[l].entry[0].kind = BAD_HEADER then
-        bad := true;
+        marked := true;
       else
         ExpectEntry(l, HEADER);
       endif;
@@ -584,14 +604,14 @@ begin
     endfor;
     equal := forall l : LaneIndex do lane[l].entry[0].sequence = newest endforall;
 
-    if (equal | !COMPARE_SEQUENCES) & bad & BAD_FRAME_DROPPED_EVERYWHERE then
-      cover "frame with a bad CRC dropped on every lane" true;
+    if (equal | !COMPARE_SEQUENCES) & marked & BAD_FRAME_DROPPED_EVERYWHERE then
+      cover "marked frame dropped on every lane" true;
       for l : LaneIndex do
         DropHead(l);
       endfor;
     elsif equal | !COMPARE_SEQUENCES then
-      if bad then
-        error "release started on a frame with a bad CRC";
+      if marked then
+        error "release started on a marked frame";
       endif;
       for l : LaneIndex do
         StepRead(l);

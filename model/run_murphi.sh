@@ -4,7 +4,8 @@ set -euo pipefail
 
 model_dir=$(cd "$(dirname "$0")" && pwd)
 build_dir=${MODEL_BUILD:-$model_dir/../build/model}
-time_limit=300
+# The progress run's liveness pass alone takes about 6 minutes.
+time_limit=900
 threads=${MODEL_THREADS:-4}
 only=${1:-}
 mkdir -p "$build_dir"
@@ -73,7 +74,7 @@ check() {
       echo "pass: $explored ($elapsed s)"
     else
       echo "FAIL: $name found an error: $explored ($elapsed s)"
-      grep -A2 -E 'error trace for the error|violated|not hit' "$log" | head -8
+      grep -A2 -E 'error trace for the error|violated|not hit' "$log" | head -8 || true
       failures=$((failures + 1))
     fi
   else
@@ -81,7 +82,7 @@ check() {
       echo "fails as expected, \"$expect\": $explored ($elapsed s)"
     else
       echo "FAIL: $name did not fail with \"$expect\": $explored ($elapsed s)"
-      grep -A2 -E 'error trace for the error|violated' "$log" | head -8
+      grep -A2 -E 'error trace for the error|violated' "$log" | head -8 || true
       failures=$((failures + 1))
     fi
   fi
@@ -122,16 +123,24 @@ check lane_no_discard lane_deskew "healthy buffer overflowed" \
 check lane_repeat lane_deskew "out of sequence order" \
   's/STREAM_NEVER_REPEATS : true/STREAM_NEVER_REPEATS : false/' "$drop_liveness"
 
-# release, lock and bad-frame rules before the mends
+# release, lock and bad-frame rules before the mends. With skipped frames
+# marked, one fault never leaves a hunting lane without room at a marker, so
+# the hunt rule's run allows two faults: a lock loss on a lane that relocks
+# holding its older frames, and a second one once that buffer is full.
 check lane_release_cut lane_deskew "release ended early with no buffer cleared" \
   's/RELEASE_ENDS_ON_CLEAR : true/RELEASE_ENDS_ON_CLEAR : false/' "$drop_liveness"
 check lane_hunt_skips lane_deskew "hunting lane passed a clean frame without locking" \
-  's/HUNT_CHECKS_REFUSED_FRAME : true/HUNT_CHECKS_REFUSED_FRAME : false/' "$drop_liveness"
+  's/HUNT_CHECKS_REFUSED_FRAME : true/HUNT_CHECKS_REFUSED_FRAME : false/' \
+  's/FAULTS : 1;/FAULTS : 2;/' 's/SKEW : 8;/SKEW : 6;/' "$drop_liveness"
 check lane_bad_frame_rewound lane_deskew "second frame lost after one CRC error" \
   's/BAD_FRAME_HEADER : true/BAD_FRAME_HEADER : false/' 's/SKEW : 8;/SKEW : 6;/' \
   "$drop_liveness"
-check lane_bad_frame_released lane_deskew "release started on a frame with a bad CRC" \
+check lane_bad_frame_released lane_deskew "release started on a marked frame" \
   's/BAD_FRAME_DROPPED_EVERYWHERE : true/BAD_FRAME_DROPPED_EVERYWHERE : false/' "$drop_liveness"
+
+# Without the skipped-frame mark (SKIPPED_FRAME_MARK false) no property fails
+# at 6 or 8 words of skew, and only the mark's own covers go unhit, so that
+# switch has no run here.
 
 # allocator as first written, and each fault of the design review
 check allocator_memory_read allocator "cached words match the lists" \
