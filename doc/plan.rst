@@ -1289,8 +1289,8 @@ The lane model checks that no record joins quarters of different frames, that
 records leave in sequence order, that a buffer side in reset shows no entry
 (R7), that the published pointer moves one entry a lane cycle (R8), that a
 locked lane refuses no frame while another lane is down (R13), and that records
-can always be released again. It also checks that no release starts on a frame
-with a bad-frame header, that a release ends before its last record only after
+can always be released again. It also checks that no release starts on a
+marked frame, that a release ends before its last record only after
 a lane reset has cleared a buffer, that a lane that is not locked locks at the
 CRC word of a clean frame, and, up to 7 words of skew, that no frame is lost
 without a fault and that after one CRC error no frame other than the bad one
@@ -1306,8 +1306,8 @@ refused as stale in the next cycle, unless the refused cycle was a status query;
 and that the readout can always return to idle. R1 to R4, R7, R8 and R13 are
 each restored once by a switch and caught.
 
-The lane model follows the mended release, hunt and bad-frame rules of the
-deskew and lane receiver, and each of them is switched off once:
+The lane model follows the mended release, hunt and mark rules of the deskew
+and lane receiver, and each of them is switched off once:
 
 .. list-table::
    :header-rows: 1
@@ -1324,16 +1324,17 @@ deskew and lane receiver, and each of them is switched off once:
    * - ``lane_hunt_skips``
      - a lane that is not locked checks a candidate that finds no room, and
        locks on a good CRC without storing it
-     - the earlier lane loses lock with three frames held and skips the next
-       clean frame unlocked
+     - with two faults at 6 words of skew, a lane relocks holding a frame
+       older than the other lane's head, fills, loses lock again and skips
+       the next clean frame unlocked
    * - ``lane_bad_frame_rewound``
-     - a bad frame on a locked lane is published as a bad-frame header
-       (rewound with nothing published instead), at 6 words of skew
+     - a bad frame on a locked lane is published as a mark (rewound with
+       nothing published instead), at 6 words of skew
      - the other lane holds the bad frame until the bad lane's next header
        and refuses a later good frame
    * - ``lane_bad_frame_released``
-     - equal heads with a bad-frame header are discarded on every lane
-     - the release starts on the bad frame
+     - equal heads with a mark are discarded on every lane
+     - the release starts on the marked frame
 
 The models found these faults in the plan as first written. Each fix is in the
 design, and each trace is a bench case.
@@ -1393,11 +1394,12 @@ frames, and ends early only when a lane reset clears a buffer. The records
 already released then stay, the rest of the frame is stepped past on the other
 lane, and the frame is lost. The model issues a record and steps its read
 pointers in one core cycle, so a release that has released every record has
-already ended, and no loss is counted for it. A bad frame on a locked lane is
-published as a bad-frame header alone, numbered with the frame's place in the
-stream, which at one fault is the number the lane expects. When all heads are
-equal and one is a bad-frame header, the deskew discards that frame on every
-lane and steps past the bad-frame header as one entry. The three-frame rule
+already ended, and no loss is counted for it. A frame that a locked lane fails
+or skips for want of room is published as a mark alone, numbered with the
+frame's place in the stream. The RTL numbers a bad frame's mark with the
+number that the lane expects, which differs only after a locked lane has
+missed words. When all heads are equal and one is a mark, the deskew discards
+that frame on the other lanes and steps past the mark as one entry. The three-frame rule
 acts at 9 entries while every lane is up and another buffer holds no published
 header. An allocation changes the
 old tail's next-in-chain in every register copy in its update cycle and writes
