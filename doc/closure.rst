@@ -65,7 +65,10 @@ The flow closes the core clock at the 1.125 GHz grade (888 ps), so the
        setup by sizing and threshold voltage alone to a 20 ps margin (at most
        300 moves), then hold again with a 5 ps margin.
    * - ECO
-     - Threshold voltage only, on the route stage's extraction: cells on
+     - Threshold voltage only, on the route stage's extraction: first the
+       tree buffers that feed only ``core_clk`` sinks over 80 ps (derated at
+       SS) before the latest sink to RVT, which takes back a gate copy that
+       the tree stage advanced past the skew limit; then cells on
        setup paths under 15 ps at SS to SLVT, worst first, up to 24% of
        cells; cells on hold paths under 3 ps to RVT unless that puts them on
        a setup path under 15 ps; drivers of pins

@@ -134,6 +134,71 @@ proc swap_cells {names flavor originals {limit 1000000}} {
 report_eco before
 set originals [dict create]
 
+# Clock skew: the tree stage clocks a gate copy up to 60 ps early for setup, which can leave
+# a few core_clk registers more than the specification's 80 ps of skew before the latest
+# sink. In run lane-marks two registers behind one gate copy stood 83.8 ps early. The tree
+# buffers that feed only sinks over skew_target ps early (derated arrivals at SS, about 5%
+# over the clock report's) take their RVT twin, 4 to 5 ps slower each, on the same layout.
+set skew_target 80.0
+set clock_sinks [all_registers -clock core_clk -clock_pins]
+foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+        if {"core_clk" in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+            lappend clock_sinks $pin
+        }
+    }
+}
+
+proc sink_arrivals {sinks} {
+    set arrivals [dict create]
+    sta::find_timing 1
+    foreach pin $sinks {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        dict set arrivals [get_full_name $pin] [sta::time_sta_ui [$path arrival]]
+    }
+    return $arrivals
+}
+
+# A tree cell whose every sink below is early
+proc feeds_only {cell early} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $load] ref_name]
+        if {[dict exists $early [get_full_name $load]]} {
+            continue
+        }
+        if {![string match BUFx* $master] && ![string match ICG* $master]} {
+            return 0
+        }
+        if {![feeds_only [get_cells -of_objects $load] $early]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set arrivals [sink_arrivals $clock_sinks]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early [dict filter $arrivals script {name arrival} {expr {$arrival < $latest - $skew_target}}]
+set slowed [dict create]
+foreach name [dict keys $early] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    while {[get_property $cell ref_name] eq "BUFx12f_ASAP7_75t_L" && [feeds_only $cell $early]} {
+        dict set slowed [get_full_name $cell] 1
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+}
+foreach name [dict keys $slowed] {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx12f_ASAP7_75t_R] 0]
+}
+set arrivals [sink_arrivals $clock_sinks]
+puts [format "eco: clock skew, %d core_clk sinks over %.0f ps early, %d tree buffers to RVT, sinks now %.1f to %.1f ps at SS" \
+    [dict size $early] $skew_target [dict size $slowed] [tcl::mathfunc::min {*}[dict values $arrivals]] \
+    [tcl::mathfunc::max {*}[dict values $arrivals]]]
+report_eco "clock skew"
+
 # Setup: cells on paths under the setup margin at SS go to SLVT, worst path first, pass by
 # pass, up to four passes or 24% SLVT against the specification's 25%. The margins are for
 # the correlation of another timer: in run attempt-2 the swaps stopped at +10.4 ps of setup
