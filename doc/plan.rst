@@ -1160,11 +1160,11 @@ when its two cells share an edge, abutting in one row or stacked in
 neighbouring rows, so that their facing edges are 0 um apart. Two abutting
 ``DFFASRHQNx1`` cells have their centres 1.404 um apart. ``make sync-pairs``
 holds every pair to that bound and to an empty net between the stages.
-In run placer-buffers, on the final database with the extracted routes, all
-74 pairs abut in one row with nothing between the stages. The pins are 0.30
-to 2.50 um apart, the wire takes 0.0 to 0.2 ps, and the slack from one stage
-to the next is 689 to 1,170 ps of setup and 27.7 to 32.8 ps of hold at SS,
-and 729 to 1,210 ps of setup and 7.4 to 12.8 ps of hold at FF.
+In run lane-marks, on the final database with the extracted routes, all 74
+pairs abut in one row with nothing between the stages. The pins are 0.30 to
+2.50 um apart, the wire takes 0.0 to 0.2 ps, and the slack from one stage to
+the next is 689 to 1,170 ps of setup and 27.8 to 31.1 ps of hold at SS, and
+729 to 1,210 ps of setup and 8.0 to 11.6 ps of hold at FF.
 
 Verification
 ------------

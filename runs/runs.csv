@@ -123,3 +123,9 @@ placer-buffers,2026-12-26,a4df9eb,cts,1.1,72.5,369.1,373.7,395.2,340.6,0,5.0,5.0
 placer-buffers,2026-12-26,a4df9eb,groute,20.4,68.9,339.6,338.1,375.2,315.3,0,5.9,5.0,,,8012,54222
 placer-buffers,2026-12-27,a4df9eb,route,-1.5,56.9,365.1,365.2,400.1,344.0,-2,7.8,-0.8,,,17314,128162
 placer-buffers,2026-12-27,a4df9eb,eco,15.5,49.1,265.7,293.5,343.8,285.3,0,8.0,3.4,,,17314,128162
+lane-marks,2026-12-27,aeabca0,place,67.3,97.0,386.4,480.6,435.7,425.1,0,-6.9,-12.0,,,7540,51525
+lane-marks,2026-12-27,aeabca0,cts,-33.7,63.0,345.6,445.3,407.9,396.5,-62,5.8,5.1,,,7998,54492
+lane-marks,2026-12-27,aeabca0,groute,20.0,51.8,324.7,426.0,381.4,372.5,0,7.3,5.1,,,8058,55301
+lane-marks,2026-12-27,aeabca0,route,-11.5,42.4,354.5,433.2,400.2,398.8,-69,12.2,-1.5,,,17314,129716
+lane-marks,2026-12-27,aeabca0,eco,15.6,42.5,270.2,371.1,355.0,338.8,0,12.2,3.9,,,17314,129716
+lane-marks,2026-12-27,ec1d26e,eco,15.6,42.5,270.2,371.1,355.0,338.8,0,12.2,3.9,,,17314,129716

@@ -4,37 +4,37 @@ lichen,bench_skew_slips_least,1
 lichen,bench_skew_words,49.79
 lichen,bench_walk_beat_gap_max_cycles,14
 lichen,bench_walk_record_interval_cycles,3.7
-lichen,cell_area_um2,8012.31
+lichen,cell_area_um2,8058.05
 lichen,core_area_um2,25924.9
 lichen,die_area_um2,27354.4
 lichen,excepted_endpoints,10292
 lichen,exceptions,21
-lichen,hold_slack_ns,0.003439
+lichen,hold_slack_ns,0.00391
 lichen,max_delays_ns,0.6
 lichen,period_ns,0.941
-lichen,power_mw,73.0542
-lichen,setup_slack_ns,0.046273
-lichen,synth_cells,47215
-lichen,timed_endpoints,38642
-lichen,wire_length_um,554098
+lichen,power_mw,73.2006
+lichen,setup_slack_ns,0.045093
+lichen,synth_cells,48008
+lichen,timed_endpoints,38616
+lichen,wire_length_um,558258
 lichen-1125,bench_record_interval_cycles,2.71
 lichen-1125,bench_skew_slips_least,1
 lichen-1125,bench_skew_words,49.79
 lichen-1125,bench_walk_beat_gap_max_cycles,14
 lichen-1125,bench_walk_record_interval_cycles,3.7
-lichen-1125,cell_area_um2,8012.31
+lichen-1125,cell_area_um2,8058.05
 lichen-1125,core_area_um2,25924.9
 lichen-1125,die_area_um2,27354.4
 lichen-1125,excepted_endpoints,10292
 lichen-1125,exceptions,21
-lichen-1125,hold_slack_ns,0.003439
+lichen-1125,hold_slack_ns,0.00391
 lichen-1125,max_delays_ns,0.6
 lichen-1125,period_ns,0.888
-lichen-1125,power_mw,74.1525
-lichen-1125,setup_slack_ns,0.01547
-lichen-1125,synth_cells,47215
-lichen-1125,timed_endpoints,38642
-lichen-1125,wire_length_um,554098
+lichen-1125,power_mw,74.3069
+lichen-1125,setup_slack_ns,0.01562
+lichen-1125,synth_cells,48008
+lichen-1125,timed_endpoints,38616
+lichen-1125,wire_length_um,558258
 lichen-eco,bench_record_interval_cycles,2.71
 lichen-eco,bench_skew_slips_least,1
 lichen-eco,bench_skew_words,49.79

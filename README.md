@@ -11,55 +11,73 @@ and about 48,000 cells in ASAP7, placed flat.
 ![Routed layout](runs/lichen_route.png)
 
 The picture shows M4 (orange) and M5 (green) of the routed layout of run
-placer-buffers (commit a4df9eb, drawn by `make image-route`'s command from
-that build's final DEF), with the macros in grey:
+lane-marks (commit ec1d26e, drawn by `make image-route`'s command from that
+build's final DEF), with the macros in grey:
 the record banks in two pairs along the north edge, the link and time
 memories at the foot of the center column, and the lane register files on
 the south edge.
 
 ![Spare groups](runs/lichen_spares.png)
 
-The spare groups of run placer-buffers' layout, drawn by `make image-spares`'s
-command from that build's final DEF and spare list (commit a4df9eb): red
+The spare groups of run lane-marks' layout, drawn by `make image-spares`'s
+command from that build's final DEF and spare list (commit ec1d26e): red
 squares hold spare gates and `core_clk` flops, blue ones also spare flops of a
 lane clock. The macros are grey and the M5 straps faint green. The pool took
-47 groups and 925 cells there, 1.71% of the standard cells and 122.68 um2.
+47 groups and 925 cells there, 1.67% of the standard cells and 122.68 um2.
 
 ## Results
 
-Every figure is from one build, run placer-buffers (runs/placer-buffers.rst):
-`make` in a clone of commit a4df9eb on 8 threads, with the synthesis,
-floorplan and grid stages taken from run mends' build, whose inputs hashed
-equal. It is the layout with the lane and deskew mends, the spare pool and the
-synchronizer pairs, with the placement stages' buffers held to BUFx8 and
-smaller. It is signed off at both grades.
+Every figure is from one build, run lane-marks (runs/lane-marks.rst): `make
+gds` in a clone of commit aeabca0 on 8 threads from an empty build folder,
+with its ECO stage run again in a clone of commit ec1d26e, which adds the
+stage's clock skew step, from the same routed database. It is the layout with
+the lane marks, the lane and deskew mends, the spare pool and the
+synchronizer pairs. It is signed off at both grades.
 
 | target | limit | 1.0625 GHz (`lichen`) | 1.125 GHz (`lichen-1125`) |
 |---|---|---|---|
 | `signoff run`, whole | SIGNOFF PASS | PASS, 28 passed | PASS, 28 passed |
-| setup at SS, TT, FF | 0 | +46.3, +117.1, +157.1 ps | +15.5, +117.1, +157.1 ps |
-| hold at SS, TT, FF | 0 | +8.0, +6.5, +3.4 ps | +8.0, +6.5, +3.4 ps |
-| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 45.1 ps, 290.3 ps | the same |
-| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 17.0 to 41.1 ps; 149.8 to 161.7 ps | the same |
-| static IR drop | 3% | 1.58% | 1.60% |
-| power at TT (workload) | goal: 74.0 mW and 75.0 mW | 73.1 mW | 74.2 mW |
-| standard cell area (`cell_area_um2`) | goal: under 8,176.77 um2 | 8,012.3 um2 | the same |
+| setup at SS, TT, FF | 0 | +45.1, +113.8, +153.3 ps | +15.6, +113.8, +153.3 ps |
+| hold at SS, TT, FF | 0 | +12.2, +10.0, +3.9 ps | +12.2, +10.0, +3.9 ps |
+| core_clk skew and insertion at SS, macro pins in | 80 ps, 350 ps | 71.7 ps, 313.7 ps | the same |
+| lane clock skew and insertion at SS, macro pins in | 80 ps; 170 ps (plan) | 14.4 to 41.5 ps; 147.9 to 161.0 ps | the same |
+| static IR drop | 3% | 1.62% | 1.68% |
+| power at TT (workload) | goal: 74.0 mW and 75.0 mW | 73.2 mW | 74.3 mW |
+| standard cell area (`cell_area_um2`) | goal: under 8,176.77 um2 | 8,058.0 um2 | the same |
 | DRC, LVS, equivalence, crossings | clean | pass | the same |
-| SLVT share | at most 25% (release 2.2: 13.2%) | 5.3% of cells | the same |
-| cells (synthesis) | about 48,000, at most 96,000 | 47,215 (43,179 without ties and buffers) | the same |
+| SLVT share | at most 25% (release 2.2: 13.2%) | 4.9% of cells | the same |
+| cells (synthesis) | about 48,000, at most 96,000 | 48,008 (44,194 without ties and buffers) | the same |
 | record interval (bench) | at most 2.72 core cycles | 2.71 | 2.71 (bench at 1.0625 GHz) |
 | lane skew and clock offset | 48 words, 300 ppm each way | 49.79 words, at least one slip each way | the same |
 | bench runs on RTL and netlists | all pass | 20 of 20, gate simulation 24 of 24 | the same |
-| coverage, mutants | 90%; 85% and 70% | 99.1% lines, 97.8% branches; 93.3%, 100% | the same |
-| fault bench (`make faults`) | all pass | 8 runs and 16 random starts | the same |
-| early and late models against flat timing (`make compare-model`) | within 3 ps | within 0.5 ps at SS and FF | the same |
-| synchronizer pairs (`make sync-pairs`) | adjacent, nothing between | 74 of 74 abutting, no cell, QN to D 0.0 to 0.2 ps, hold at least +7.4 ps (FF) | the same |
+| coverage, mutants | 90%; 85% and 70% | 98.9% lines, 97.7% branches; 93.3%, 100% | the same |
+| fault bench (`make faults`) | all pass | 10 runs and 16 random starts | the same |
+| early and late models against flat timing (`make compare-model`) | within 3 ps | within 0.6 ps at SS and FF | the same |
+| synchronizer pairs (`make sync-pairs`) | adjacent, nothing between | 74 of 74 abutting, no cell, QN to D 0.0 to 0.2 ps, hold at least +8.0 ps (FF) | the same |
 
 Release 2.1's figures, the last released layout, are in runs/release-2.1.rst.
 The Gray buses, the timing of each stage and every run are in *Lichen build
 and checks*, *Lichen timing closure* and `runs/`.
 
 ## Status
+
+**Lane marks: commit aeabca0, signed off at commit ec1d26e** (run
+lane-marks).
+A locked lane publishes a mark, a header entry alone, in place of every frame
+that it does not store: a bad frame at any CRC error count, and a frame
+skipped for want of room when one entry is free. The deskew tells a mark by
+the two lowest bits of its CRC error field against the core's copy of the
+count, which stays at `16'hFFFF` once saturated. Before, a saturated count
+left the bad frame's mark out and a skipped frame had none, and from about 24
+words of skew either cost the earliest lane a second, good frame. The fault
+bench's runs `crc_saturated` and `skip_back_to_back` fail on the RTL before
+and pass now. The layout built from aeabca0 passed every stage, but its
+`core_clk` tree left two registers 83.8 ps before the latest sink, behind a
+gate copy that the tree stage had clocked early for setup. Commit ec1d26e
+gives the ECO stage a first step that takes the tree buffers feeding only
+such early sinks to RVT; run again on the same routes, it brought the skew to
+71.7 ps, and the layout passed sign-off whole at both grades, with the goals
+in, and every own check (runs/lane-marks.rst).
 
 **Lane and deskew mends: commit a088d1f, signed off at commit a4df9eb**
 (run placer-buffers). A
@@ -149,14 +167,13 @@ The ECO stage's reroute of attempt 2's net beside a grid via pad runs at commit
 2c91c6f. From a088d1f on, the ECO stage takes such nets from `ECO_CROWDED`,
 which is empty unless set.
 
-Run placer-buffers came after the third attempt and is not an attempt of
-release 2.2.
+Runs placer-buffers and lane-marks came after the third attempt and are not
+attempts of release 2.2.
 
-HEAD's flow builds run placer-buffers: commit 5a64919 after it adds only
-comments to the two placement scripts, so make runs the stages from global
-placement again; a build of 5a64919 from the same grid wrote global and
-placement databases equal byte for byte to run placer-buffers'. Release 2.1
-builds from its own commit, d28a1f1, and release 2.0 from 4e2d454.
+HEAD's RTL and flow build run lane-marks: the commits after ec1d26e change
+documents and run records only. Run placer-buffers builds from commit
+a4df9eb (5a64919 after it adds only comments), release 2.1 from its own
+commit, d28a1f1, and release 2.0 from 4e2d454.
 
 **RTL freeze: commit 782fd7a.** From the freeze on, a change to `rtl/` needs
 a reason from a report, a review finding or a failing test, named in its
@@ -171,6 +188,7 @@ commit message.
 | 2.1 | d28a1f1 | release-2.1 | power and area recovered: macro clock gates, scan restitched by leaf group, hold repaired at its cause, SLVT recovery; boundary equal to 1.2 | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` PASS on both, 29 passed each |
 | not released | a088d1f | mends | lane and deskew mends, spare pool, early models, synchronizer pairs placed; third attempt of 2.2 | `lichen` SIGNOFF FAIL, 27 passed, `goals` (cell area 8,200.7 um2); `lichen-1125` SIGNOFF FAIL, 27 passed, `goals` (cell area) |
 | not released | a4df9eb | placer-buffers | mends' RTL; placement stages' buffers held to BUFx8 and smaller | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` not run |
+| not released | ec1d26e | lane-marks | lane marks at a saturated count and for locked overflows (RTL of aeabca0); ECO stage's clock skew step | `lichen` and `lichen-1125` SIGNOFF PASS, 28 passed each, goals in; `--release` not run |
 
 Releases 1.0 to 2.0 stay buildable from their own commits. A shallow clone
 (`git clone --depth 1`) of the release's commit, placed beside the
@@ -187,22 +205,24 @@ build and checks*, section Releases.
   build), because the gate of each write port hangs one level up the lane
   tree, which is two levels deep. Lane skew is up to 44.5 ps against 80 ps
   (release 2.0: 17.5 ps), and sign-off's timing includes it.
-- core_clk skew is 45.1 ps at SS with the macro clock pins in run
-  placer-buffers, against 80 ps (run mends: 77.0 ps; release 2.1: 63.1 ps).
-  The tree's balance varies from build to build of the same flow, and why it
-  came out lower here is not traced. In run mends the earliest registers were
-  the ingest select behind a gate copy that the tree stage advanced by its
-  full 60 ps for setup, and the latest the deskew slots behind two of the tree
-  builder's delay buffers (runs/lane-mends.rst).
-- Margins are thin on hold: +3.4 ps at FF in run placer-buffers (run mends:
-  +2.8 ps, under the ECO stage's hold margin of 3 ps, which its SLVT recovery
-  took back from +3.0 ps; release 2.1: +3.2 ps). Setup at SS is +15.5 ps at
-  888 ps and +46.3 ps at 941 ps. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
+- core_clk skew is 71.7 ps at SS with the macro clock pins in run
+  lane-marks, against 80 ps (run placer-buffers: 45.1 ps; run mends: 77.0 ps).
+  The tree's balance varies from build to build of the same flow, from 38 to
+  92 ps at the tree stage, and why is not traced. The tree stage's early
+  clocking of gate copies for setup took two registers to 83.8 ps in run
+  lane-marks, which the ECO stage's clock skew step now takes back; it slows
+  only tree buffers that feed early sinks alone, so a wide tree with many
+  early sinks on shared buffers would still fail the clock report.
+- Margins are thin on hold: +3.9 ps at FF in run lane-marks (run
+  placer-buffers: +3.4 ps; run mends: +2.8 ps, under the ECO stage's hold
+  margin of 3 ps, which its SLVT recovery took back from +3.0 ps; release
+  2.1: +3.2 ps). Setup at SS is +15.6 ps at 888 ps and +45.1 ps at 941 ps. A 6 ps hold margin by threshold voltages alone left setup at +8.4 ps
   and hold at +5.1 ps on release 2.0; by delay cells, the ECO stage's option
   put one on a time memory address with too little setup slack and stopped in
   its second round (run record *Post-route resizer*).
-- The Gray buses' worst spread rose from 28.0 to 54.7 ps (lane 3's read
-  pointer at SS, run placer-buffers; run mends: 55.3 ps), against 120 ps.
+- The Gray buses' worst spread is 40.8 ps (lane 0's read pointer at SS, run
+  lane-marks; run placer-buffers: 54.7 ps; release 2.1: 28.0 ps), against
+  120 ps.
 - The ECO stage swaps threshold voltages only. The resizer's crash on the
   routed database is traced to the global router's callback in a session
   without global routing state; inside an incremental global route it sized
@@ -225,23 +245,24 @@ build and checks*, section Releases.
   minimum arcs read up to 28.0 ps late at SS (attempt 1 of release 2.2).
 - Release 2.2 is not released: its three attempts are spent, and the third,
   run mends, missed its area, hold and skew targets (runs/release-2.2.rst).
-  Run placer-buffers came after them, with the mended RTL, and is signed off
-  at both grades, but no `signoff run --release` was run on it.
+  Runs placer-buffers and lane-marks came after them and are signed off at
+  both grades, but no `signoff run --release` was run on either.
 - The detailed router left one M4 wire of attempt 2 of release 2.2 too close
   to a grid via pad without reporting it. The ECO stage routes such nets
   again when `ECO_CROWDED` names them, and sign-off's DRC is the only check
   that finds them.
-- A locked overflow on the latest lane keeps the other lanes' copy of the
-  skipped frame until that lane's next header, so from about 24 words of skew
-  it can cost the earliest lane a later frame, as a CRC error did before the
-  mends. With a saturated CRC error count, a CRC error again costs a second
-  frame (runs/lane-mends.rst).
-- The lane trees reach at most 161.7 ps at SS in run placer-buffers (`make
+- A skipped frame's mark needs one free entry, so a buffer that has had
+  nothing read for about a frame leaves it out, and the other lanes then keep
+  that frame until the lane's next header. A hunting lane marks nothing: the
+  other lanes discard a frame that it skips and locks on only while the core
+  sees it down, and keep one that they publish later until its next header
+  (runs/lane-marks.rst).
+- The lane trees reach at most 161.0 ps at SS in run lane-marks (`make
   clock-report`, macro pins in), under the plan's lane tree budget of 170 ps,
   where attempt 1 of release 2.2 took `rx3_clk` to 175.5 ps. The tree balance
   varies from build to build: the flow gave `core_clk` 46.9 ps of skew at
-  the tree stage in attempt 2, 75.9 ps in run mends and 37.9 ps in run
-  placer-buffers.
+  the tree stage in attempt 2, 75.9 ps in run mends, 37.9 ps in run
+  placer-buffers and 92.0 ps in run lane-marks.
 - A take can wait without bound under back-to-back ingest at one record every
   two cycles (*Lichen interface*, section Readout under ingest).
 - Known limitations for integration are listed in *Lichen integration notes*,
