@@ -80,7 +80,8 @@ The other fault runs, the specification's bench (12 runs), ``make lane-clear``
 RTL: coverage 98.9% of lines and 97.7% of branches, mutants 93.3% and 100%,
 with the two known survivors. A CI rehearsal of commit 24a9056 on a clean
 clone with an empty HOME passed in 21 min 43 s, beside this run's detailed
-routing, the fault bench's step taking 232 s.
+routing, the fault bench's step taking 232 s, and one of commit e696395, with
+the run's figures in, passed in 21 min 27 s on a machine otherwise idle.
 
 The lane model marks a locked lane's skipped frame too (*Lichen plan*,
 section Protocol models). ``make model`` passed all 33 runs as expected (24
