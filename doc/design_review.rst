@@ -130,8 +130,8 @@ top-level testbench, described in *Lichen plan*, section Verification.
      - Alignment drops when a lane is down, or when a buffer holds three
        whole frames (51 entries) while another holds no published header. The
        plan's 56 entries can never be reached with 17-entry frames. A lane
-       that stops publishing while it stays locked still costs the healthy
-       lanes counted overflows until it publishes again or is reset.
+       that stops publishing while it stays locked still costs every lane
+       frames, for as long as *Lichen interface*, section Deskew, states.
      - ``test=retrain`` shows no overflow on the healthy lanes. Lane Murphi
        model (no refused frame while a lane is down).
    * - R14
@@ -210,7 +210,8 @@ of ``test=review``, which can run alone with ``+part=NAME``.
      - serious
      - Already handled. A buffer that holds three whole frames while another
        holds no header loses its oldest frame, so the running lanes keep
-       only their newest frames and realign when lane 3 publishes again.
+       only their newest frames and realign after lane 3 publishes again,
+       with the losses that *Lichen interface*, section Deskew, states.
      - ``test=review`` part ``stopped_clock`` (shown failing with the rule
        removed). Lane Murphi model.
    * - S5

@@ -615,10 +615,9 @@ These items are open. Each comes with its reason, and the run records in
   with no proven bound. The allocator model shows only that the readout can
   always return to idle. A take waits at most two cycles for a fresh copy of
   its source's context.
-* A lane that stops publishing frames while it stays locked makes the healthy
-  lanes lose frames, as counted discards and as overflows, until it publishes
-  again (see *Lichen interface*, section Deskew). Reset such a lane with
-  ``rxN_rst_n``.
+* A lane that stops publishing frames while it stays locked makes every lane
+  lose frames, as counted discards and as overflows, for as long as *Lichen
+  interface*, section Deskew, states. Reset such a lane with ``rxN_rst_n``.
 * A frame whose release has started waits for every lane's publish steps. A
   lane that loses lock in a release and whose ``rxN_clk`` then stops holds the
   release, and the other lanes overflow meanwhile. Hold ``rxN_rst_n`` low

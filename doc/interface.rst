@@ -269,8 +269,10 @@ record is released as soon as its four entries are published.
 A lane that stays locked but publishes nothing (its clock stopped, say) holds
 the compare up. The other buffers then discard at three whole frames, and where
 frames come back to back some of their markers still find fewer than 17
-entries free, so the other lanes lose frames both as counted discards and as
-overflows.
+entries free. Every lane, this one included, therefore loses frames, as
+counted discards and as overflows, from the stop until the deskew has dropped
+what the other buffers gathered meanwhile, which is a few frames after the
+lane publishes again. Which frames are lost in that time is not specified.
 
 Every header that the core reads, of a released or a discarded frame or a mark,
 updates the lane's counters shown by ``LANE_STATUS``. With 48 words of skew the earliest

@@ -1357,9 +1357,9 @@ design, and each trace is a bench case.
        at 56 never fires. A lane that stops publishing while it stays locked
        makes the healthy lanes refuse frames.
      - The rule acts at three whole frames (51 entries). R13 holds for lanes
-       that are down. A lane that stops publishing while locked costs the
-       other lanes frames, as counted discards and as overflows, until it
-       publishes again or is reset.
+       that are down. A lane that stops publishing while locked costs every
+       lane frames, as counted discards and as overflows, for as long as
+       *Lichen interface*, section Deskew, states.
    * - 3
      - A tail's link word is never in memory, so a take of a one-segment chain
        reads a word that was never written.
